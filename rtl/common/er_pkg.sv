@@ -7,7 +7,7 @@ package er_pkg;
   parameter int EVENT_LINK_CREDITS = 4;
   parameter int MESH_BUFFER_DEPTH = 5;
   parameter int INGRESS_FIFO_DEPTH = 4;
-  parameter int DELIVERY_FIFO_DEPTH = 4;
+  parameter int DELIVERY_FIFO_DEPTH = 6;
 
   // cluster shape
   parameter int NUM_CORES = 4;

@@ -1,0 +1,546 @@
+Pleione-ER interface
+====================
+
+This page specifies what you see at the ports and registers of the cluster
+``pleione_er`` and of the partition ``core_router``, cycle by cycle, fully
+enough to build a reference model from. Cycle numbers count rising edges of
+``clk``. "Cycle n" is the clock period that begins with edge n, and a register
+"loads at the end of cycle n" takes its new value at edge n+1. Every size
+named in capitals lives in the package ``er_pkg``.
+
+Ports
+-----
+
+Cluster top
+~~~~~~~~~~~
+
+========================  =====  =========  ==========================================
+Port                      Dir    Clock      Function
+========================  =====  =========  ==========================================
+``clk``                   in               Core clock, 10 ns
+``rst_n``                 in     async     Core-domain reset, active low
+``reg_clk``               in               Register-port clock, 40 ns, asynchronous
+``reg_rst_n``             in     async     Register-port reset, active low
+``reg_req``               in     reg_clk   Access request (four-phase)
+``reg_write``             in     reg_clk   1 for a write
+``reg_addr[15:0]``        in     reg_clk   Word address
+``reg_wdata[31:0]``       in     reg_clk   Write data
+``reg_ack``               out    reg_clk   Access done (four-phase)
+``reg_rdata[31:0]``       out    reg_clk   Read data, valid while ``reg_ack`` is 1
+``mesh_D_in_flit[31:0]``  in     clk       Flit from the neighbor on side D
+``mesh_D_in_valid``       in     clk       Flit valid, one flit per cycle at most
+``mesh_D_in_credit``      out    clk       One buffer slot freed (pulse per slot)
+``mesh_D_out_flit[31:0]`` out    clk       Flit to the neighbor on side D
+``mesh_D_out_valid``      out    clk       Flit valid
+``mesh_D_out_credit``     in     clk       One slot freed in the neighbor's buffer
+``arrayC_spike_id[7:0]``  in     clk       Neuron that fired in array C
+``arrayC_spike_valid``    in     clk       Spike valid
+``arrayC_spike_ready``    out    clk       Spike accepted when valid and ready
+``arrayC_syn_word[32:0]`` out    clk       Synapse word for array C
+``arrayC_syn_valid``      out    clk       Word valid
+``arrayC_syn_ready``      in     clk       Word taken when valid and ready
+``scan_en``               in               Scan shift enable, 0 in ``func``
+``test_mode``             in               Test mode, 0 in ``func``
+``scan_in[20:0]``         in     clk       Scan chain inputs
+``scan_out[20:0]``        out    clk       Scan chain outputs
+========================  =====  =========  ==========================================
+
+D is one of ``n``, ``e``, ``s``, ``w`` and C is 0 to 3. Chains 4C to 4C+3 run
+through core C, chain 20 is the top's ``reg_clk`` chain and 16 to 19 are the
+top's ``clk`` chains.
+
+Partition
+~~~~~~~~~
+
+The partition has ``clk``, ``rst_n``, the array ports (``array_spike_id``,
+``array_spike_valid``, ``array_spike_ready``, ``array_syn_word``,
+``array_syn_valid``, ``array_syn_ready``) with the same meaning as above, and:
+
+=========================  =====  ==================================================
+Port                       Dir    Function
+=========================  =====  ==================================================
+``link_tag[10:0]``         in     Tag delivered to this core
+``link_tag_valid``         in     Tag valid, sent only against a credit
+``link_tag_credit``        out    One tag left the tag queue (pulse per tag)
+``link_event[31:0]``       out    Event (a fan-out entry) from this core
+``link_event_valid``       out    Event valid, sent only against a credit
+``link_event_credit``      in     One slot freed in the top's event buffer
+``cfg_req``                in     One-cycle access request
+``cfg_write``              in     1 for a write, valid with ``cfg_req``
+``cfg_addr[11:0]``         in     Word address in the core window
+``cfg_wdata[31:0]``        in     Write data, valid with ``cfg_req``
+``cfg_ack``                out    One-cycle completion of the access
+``cfg_rdata[31:0]``        out    Read data, valid with ``cfg_ack``
+``scan_en``                in     Scan shift enable, also the clock gates' test enable
+``scan_in[3:0]``           in     Scan chain inputs
+``scan_out[3:0]``          out    Scan chain outputs
+=========================  =====  ==================================================
+
+Every link and configuration signal is registered on both sides of the
+partition boundary. ``clk``, ``rst_n``, the scan ports and the array ports
+are the exceptions. The top sends at most one configuration access to a core
+at a time and waits for its ``cfg_ack``.
+
+Formats
+-------
+
+Fan-out entry and event
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A source-table row holds two 32-bit fan-out entries, entry 0 in bits 31:0 and
+entry 1 in bits 63:32. An event on the event link is a valid entry unchanged.
+
+=======  =========  ============================================
+Bits     Field      Meaning
+=======  =========  ============================================
+31:28    dx         Signed hops east (positive) or west
+27:24    dy         Signed hops north (positive) or south
+23       valid      1 if the entry makes an event
+22:15    reserved   Written as 0, ignored
+14:11    mask       Core mask for delivery inside this cluster
+10:0     tag        Tag
+=======  =========  ============================================
+
+Flit
+~~~~
+
+=======  =========  ================================================================
+Bits     Field      Meaning
+=======  =========  ================================================================
+31:28    dx         Signed hops still to go east (positive) or west
+27:24    dy         Signed hops still to go north (positive) or south
+23:11    reserved   Zero when injected here, forwarded unchanged
+10:0     tag        Tag
+=======  =========  ================================================================
+
+An event with dx and dy both zero is delivered inside the cluster to its own
+mask and never becomes a flit. Any other event becomes the flit
+``{dx, dy, 13'b0, tag}``, and its mask is not sent. A flit whose offsets are
+both zero leaves the mesh router on the local port.
+
+Tag bucket and synapse word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bucket is 64 bits and holds three 21-bit entries, entry k in bits
+21k+20 to 21k. Bit 63 is written as 0 and ignored.
+
+=======  ==========  ==========================
+Bits     Field       Meaning
+=======  ==========  ==========================
+20:10    tag         Tag that the entry serves
+9:2      neuron      Target neuron in the array
+1:0      type        Synapse type
+=======  ==========  ==========================
+
+An entry whose 21 bits are all 1 is empty, so the entry (tag 2047, neuron 255,
+type 3) cannot be stored. The table clear writes all ones to every bucket.
+
+A synapse word carries the matches of one bucket in three 11-bit slots, slot k
+in bits 11k+10 to 11k: valid (bit 11k+10), neuron (11k+9 to 11k+2) and type
+(11k+1 to 11k). Slot k is valid exactly when entry k of the bucket is not empty
+and its tag equals the looked-up tag. A bucket with no match sends no word.
+
+Ingress word
+~~~~~~~~~~~~
+
+The ingress table row at address tag[10:1] holds two 16-bit entries, the one
+for an even tag in bits 15:0 and for an odd tag in bits 31:16. The low four
+bits of the entry are the core mask, and bits 15:4 are ignored. The clear
+writes zero, so a flit for a tag without an entry is delivered to no core.
+
+Hash and bank mapping
+~~~~~~~~~~~~~~~~~~~~~
+
+The home bucket of tag t is ``h = t[9:0] ^ {5'b0, t[10:6]}``. A lookup reads
+buckets h, h+1, h+2 and h+3, modulo 1024, in that order. Bucket b lives in tag
+bank b[0] at row b[9:1]. Software that loads the table places each of a tag's
+entries in one of its four buckets.
+
+Register map
+------------
+
+``reg_addr`` is a word address. Unmapped addresses read 0, ignore writes and
+acknowledge as usual. Every access is free of side effects on repeat, because a
+core-domain reset can make the core side run an access twice. No register is
+cleared by a read.
+
+===============  ==============================================================
+Address          Contents
+===============  ==============================================================
+0xC000 + w       Core C window, word w (w = 0x000 to 0xFFF), C = 0 to 3
+0x4000 + r       Ingress table row r (r = 0 to 1023), 32 bits, read and write
+0x4800           ``MESH_CONNECT``: bits 3:0 connect the north, east, south and west
+                 outputs (bit 0 is north), reset 0, read and write
+0x4801           ``DROP_COUNT``: flits dropped at unconnected outputs, read only
+0x4802           ``TOP_STATUS``: bit 0 ingress clear busy, read only
+0x4803           ``FLITS_INJECTED``: flits entering the mesh router from the local
+                 input, read only
+0x4804           ``FLITS_EJECTED``: flits leaving on the local output, read only
+===============  ==============================================================
+
+The core windows start at 0x0000, 0x1000, 0x2000 and 0x3000. Within a window:
+
+===============  ==============================================================
+Word             Contents
+===============  ==============================================================
+0x000 + 2b       Tag bucket b, bits 31:0 (b = 0 to 1023)
+0x001 + 2b       Tag bucket b, bits 63:32
+0x800 + 2n       Source row n, bits 31:0 (entry 0) (n = 0 to 255)
+0x801 + 2n       Source row n, bits 63:32 (entry 1)
+0xA00            ``STATUS``: bit 0 half error, bit 1 core reset seen (both sticky,
+                 write 1 to clear), bit 2 clear busy, bit 3 low half loaded
+0xA01            ``SPIKE_COUNT``: spikes accepted, read only
+0xA02            ``EVENT_COUNT``: events sent on the event link, read only
+0xA03            ``TAG_COUNT``: lookups started, read only
+0xA04            ``WORD_COUNT``: synapse words taken by the array, read only
+===============  ==============================================================
+
+Counters are 32 bits, wrap, and reset to 0 with ``rst_n``. Other words of the
+window are unmapped.
+
+Writing a 64-bit row
+~~~~~~~~~~~~~~~~~~~~
+
+A table row is written as two accesses: the low word, then the high word. The
+low-word write loads the staging register and sets "low half loaded". The
+high-word write, if the flag is set, commits ``{wdata, staging}`` to the row
+that it addresses and clears the flag. A high-word write without the flag
+commits nothing and sets the sticky half error. The staging register and its
+flag serve both tables. ``rst_n`` clears the flag and sets "core reset seen",
+so a host that finds that bit set must reload the core's tables. A read of
+either word reads the row from the table and returns the addressed half.
+
+Register port protocol
+----------------------
+
+The host drives ``reg_req`` high with ``reg_write``, ``reg_addr`` and
+``reg_wdata``, holds them until ``reg_ack`` is 1, takes ``reg_rdata`` (for a
+read) and drops ``reg_req``. It may raise ``reg_req`` again once it has seen
+``reg_ack`` at 0. All four inputs are sampled on the rising edge of
+``reg_clk``.
+
+Crossing
+~~~~~~~~
+
+The ``reg_clk`` side accepts a request at the first ``reg_clk`` edge at which
+``reg_req`` is 1, its own state is idle and its synchronized acknowledge is 0.
+At that edge it loads the held request (address, data, write) and sets its
+request level. The held request has no reset and changes only at that edge.
+The ``clk`` side synchronizes the level through two registers, so it sees the
+request from the second ``clk`` edge that follows the ``reg_clk`` edge (a
+``clk`` edge at the same instant does not count). In the first cycle in which
+it sees the level at 1 while idle, it captures the held request, and it issues
+the access in the next cycle.
+
+When the access has completed, the ``clk`` side loads the held read data (no
+reset) and raises its acknowledge level. The ``reg_clk`` side synchronizes the
+acknowledge through two registers and, on seeing it at 1, loads ``reg_rdata``
+from the held read data and sets ``reg_ack``. When the host drops ``reg_req``
+the request level falls, the ``clk`` side then drops its acknowledge level, and
+the ``reg_clk`` side clears ``reg_ack`` once it sees that level at 0.
+
+Each access therefore completes as issued or not at all. The ``clk`` side
+records whether the synchronized request fell while the access was in
+progress. If it fell, the access still completes but is not acknowledged, and
+the ``clk`` side returns to idle and captures the next request only after
+that. A request seen at 1 when returning to idle is a new one.
+
+Access latency
+~~~~~~~~~~~~~~
+
+If the ``clk`` side captures a request at the end of cycle t:
+
+* a core access is on core C's ``cfg_req`` in cycle t+2 and in the core's
+  input register in cycle t+3, which is its arrival cycle at the core;
+* an ingress-table access arrives at the ingress lookup in cycle t+1;
+* a top register is read or written in cycle t+1.
+
+Where requests meet
+-------------------
+
+Tag banks
+~~~~~~~~~
+
+A lookup takes one tag per four cycles and reads one bucket per cycle, so the
+banks alternate and one bank is free in every cycle. At a tag boundary one
+bank can be read two cycles running. A configuration access to a tag bank
+(read, or a high-word write that commits) takes the bank in the first cycle at
+or after its arrival in which
+
+* the lookup does not issue a read to that bank, and
+* the lookup pipeline is not stalled in this cycle or the next one.
+
+The stall condition stands for "the bank's outputs hold a read that a stalled
+pipeline still needs". While the array takes every word, a configuration
+access waits at most two cycles. Under a stall it waits until the stall ends.
+A lookup that issues its read of bucket b after the cycle in which a write to
+b took the bank sees the new data. Lookups always win, so configuration
+traffic never moves lookup timing.
+
+Source table
+~~~~~~~~~~~~
+
+A configuration access to the source table takes it in the first cycle at or
+after its arrival in which the spike path does not issue a read. A spike read
+issued after that cycle sees the new row.
+
+Ingress table
+~~~~~~~~~~~~~
+
+A configuration access arriving at the ingress lookup in cycle a takes the
+table in the first cycle t >= a in which no flit lookup is issued, or in cycle
+a+16 at the latest. In that cycle the lookup issues nothing, so at full
+ejection a waiting access costs one ejection cycle. A flit lookup issued after
+the access's cycle sees a write.
+
+Mesh outputs
+~~~~~~~~~~~~
+
+Inputs that want one output in the same cycle are granted by round robin, see
+Mesh router below.
+
+Event links and delivery
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events from the four cores, and tags from the ingress lookup and from local
+events, are served by round robin as given below.
+
+Core router timing
+------------------
+
+Spike path
+~~~~~~~~~~
+
+The spike FIFO holds ``SPIKE_QUEUE_DEPTH`` neuron IDs and is written at the
+port. ``array_spike_ready`` is 1 in a cycle in which the FIFO's count is below
+its depth, and 0 during reset and the table clear. A spike valid and ready in
+cycle s is written at the end of cycle s and is the FIFO's head from cycle s+1
+if the FIFO was empty.
+
+The source lookup issues a read for the head in cycle t, and pops it, when the
+event queue has room for two events beyond its count and two for each read
+issued in cycles t-3 to t-1. The source address register loads at the end of
+cycle t, the table reads in cycle t+1, the read data register beside the
+table's pins loads at the end of t+2, and the row's valid entries are written
+into the event queue at the end of t+3, entry 0 ahead of entry 1. An entry
+whose valid bit is 0 makes no event.
+
+The event queue holds ``EVENT_QUEUE_DEPTH`` events. An event written at the
+end of cycle u can leave from cycle u+1. In each cycle in which the queue is
+not empty and the core holds an event credit, the head loads the event output
+register and is valid on ``link_event`` in the next cycle. The core starts
+with ``EVENT_LINK_CREDITS`` credits and regains one for each pulse on
+``link_event_credit``, which is registered on arrival and counted one cycle
+later. ``SPIKE_COUNT`` counts accepted spikes and ``EVENT_COUNT`` events sent.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+The lookup matches the reference for content and cycle. Take a tag valid on
+``link_tag`` in cycle 0, with an empty tag queue, an idle lookup and no stall.
+
+=====  ==========================================================================
+Cycle  Step
+=====  ==========================================================================
+0      Tag at the partition port, loaded into the link register
+1      Tag passes the empty tag queue and loads the lookup head register with its
+       hash h (the queue is fall-through), ``link_tag_credit`` is set for cycle 2
+2      Offset 0: bucket h's bank address register loads
+3      Bank reads bucket h
+4      Read data register beside that bank's pins loads bucket h
+5      Compare and pack, match register loads
+6      Transport to the array side, output register loads
+7      First synapse word valid at ``array_syn_valid`` (latency L = 7)
+=====  ==========================================================================
+
+Buckets h+1, h+2 and h+3 follow in cycles 3, 4 and 5 of the table above, one
+cycle apart. The head register holds a tag for four unstalled cycles (offsets 0
+to 3) and loads the next tag, from the queue head or through the fall-through
+path, at the end of offset 3. The lookup does not start before the table clear
+has ended. ``TAG_COUNT`` counts head loads.
+
+The cycle 6 stage carries the word from the tag band to the array pins. It
+exists because the floorplan puts the compare logic between the banks in the
+west column and the array pins on the north edge of the east column.
+
+Output and stall
+~~~~~~~~~~~~~~~~
+
+The output stage is an output register O, ahead of it a two-entry skid buffer
+S, and ahead of that the match register M. In each cycle:
+
+* a word is taken when O is valid and ``array_syn_ready`` is 1;
+* O loads when it is empty or its word is taken: from the head of S if S is not
+  empty, else from M if M moves this cycle, else O becomes empty;
+* M moves when it holds a word and the pipeline is not stalled; a moving word
+  goes into O directly when O loads and S is empty, else into the tail of S;
+* the stall of cycle t+1 is 1 when S is not empty in cycle t.
+
+``array_syn_ready`` drives O's load enable and S's pop directly, not through
+a register, so a word is taken exactly in each cycle in which valid and ready
+are both 1. A stall freezes the lookup head register, the bank address
+registers, the bank reads, the read data registers and M. S never holds more
+than two words. With ready held at 1 nothing stalls and the lookup runs at one
+tag per four cycles.
+
+Tag queue and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+The tag queue holds ``EVENT_QUEUE_DEPTH`` tags and is fall-through: when it
+is empty, the link register's tag can load the lookup head register directly. A tag leaves it (or passes
+through it) when the lookup head register loads, and the core then pulses
+``link_tag_credit`` in the next cycle. The top starts each core's tag credit
+counter at ``EVENT_QUEUE_DEPTH``, registers each credit pulse on arrival and
+counts it one cycle later.
+
+Configuration bus timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access on ``cfg_req`` in cycle p arrives in cycle p+1. A write to a
+register, a low-word write and a high-word write without the flag complete in
+their arrival cycle. A high-word write that commits completes in the cycle in
+which it takes its bank. A table read completes three cycles after it takes its
+table. ``cfg_ack`` is 1 in the cycle after completion, with ``cfg_rdata``.
+During the table clear an access waits and completes after the clear.
+
+Top timing
+----------
+
+Mesh router
+~~~~~~~~~~~
+
+The five ports are north, east, south, west and local, numbered 0 to 4. Each
+input has a FIFO of ``MESH_BUFFER_DEPTH`` flits. A flit valid at a mesh input
+in cycle n is written into that input's FIFO at the end of cycle n and is its
+head from cycle n+1 if the FIFO was empty.
+
+In each cycle, every input with a head flit computes its output in dimension
+order, x first: dx > 0 east, dx < 0 west, else dy > 0 north, dy < 0 south,
+else local. The forwarded flit's offset for that direction moves one step
+toward zero. A head routed to a mesh output whose ``MESH_CONNECT`` bit is 0 is
+popped and dropped in that cycle and counted in ``DROP_COUNT``. Otherwise the
+input requests its output if the output can take a flit: a mesh output when
+its credit counter is not zero, the local output when the ingress FIFO's count
+is below ``INGRESS_FIFO_DEPTH``. Each output grants one request per cycle by
+round robin: the first requesting input at or after its pointer, in cyclic
+order, wins, and the pointer moves to the winner plus one. Pointers reset to
+0. The winner is popped, and its flit enters the mesh output register (valid
+at the port in the next cycle) or the ingress FIFO at the end of the cycle.
+
+A mesh hop takes two cycles: a flit valid at an input in cycle n is valid at
+its output in cycle n+2.
+
+Each mesh output's credit counter resets to ``MESH_BUFFER_DEPTH``, drops by
+one for each flit sent, and rises by one for each pulse on
+``mesh_D_out_credit``. A pulse is registered on arrival and counted one cycle
+later. Credits are counted whether or not the output is connected, and the
+counter saturates at ``MESH_BUFFER_DEPTH``, so an output that is disconnected
+and later reconnected keeps every credit returned in between. A popped input
+FIFO entry (forwarded or dropped) sets that input's ``mesh_D_in_credit`` for
+the next cycle. The connected bits act on outputs only. Inputs accept flits
+under credits whatever the register holds.
+
+The round trip from an allocation to the returned credit being usable is five
+cycles, so ``MESH_BUFFER_DEPTH`` is 5 and a link carries one flit per cycle.
+
+The local input's FIFO is written by the event inject unit at the end of the
+cycle in which it sends, and that unit sends only when the FIFO's count is
+below ``MESH_BUFFER_DEPTH``.
+
+Event inject
+~~~~~~~~~~~~
+
+Each core's event link fills a FIFO of ``EVENT_LINK_CREDITS`` events at the
+top, written at the end of the cycle in which ``link_event_valid`` is 1 at the
+top, and readable from the next cycle. A popped event sets that core's ``link_event_credit``
+for the next cycle. In each cycle one event at most is taken: a round-robin
+pointer over cores 0 to 3 picks the first core at or after the pointer whose
+head can go on, and the pointer moves to that core plus one. An event with both
+offsets zero goes to the local delivery FIFO (``DELIVERY_FIFO_DEPTH``), if its
+count is below the depth. Any other event goes as a flit to the mesh router's
+local input, if that FIFO's count is below its depth.
+
+Ingress lookup
+~~~~~~~~~~~~~~
+
+The ingress FIFO (``INGRESS_FIFO_DEPTH`` flits) holds flits ejected at the
+local output. In a cycle in which the table is not taken by a configuration
+access, its head is popped and its lookup issued in cycle t if the ingress delivery
+FIFO's count plus the lookups issued in cycles t-3 to t-1 is below
+``DELIVERY_FIFO_DEPTH``. The
+address register loads at the end of that cycle, the table reads in the next,
+the read data register beside the table's pins loads in the one after, and the
+tag with the selected core mask is written into the ingress delivery FIFO at
+the end of the fourth cycle. Flits wait during the ingress clear.
+
+Event delivery
+~~~~~~~~~~~~~~
+
+The delivery register holds one tag and the set of cores still to receive
+it. In each cycle it sends the tag to every core in that set whose tag credit
+counter is not zero, through that core's tag output register (valid on the core's ``link_tag`` in
+the next cycle), and removes those cores from the set. When the register is empty, or its set becomes
+empty in this cycle, it loads the next entry at the end of the cycle. It takes
+the head of the ingress delivery FIFO or of the local delivery FIFO by
+alternating priority: the preferred source is taken if it has an entry, else
+the other, and after a load the other source becomes preferred. The ingress
+FIFO is preferred after reset. An entry with mask 0 is loaded and leaves in
+the next cycle without being sent.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``reg_clk`` are asynchronous, and the only crossing between them is
+in the register port. ``test_mode`` bypasses both reset synchronizers, and
+``scan_en`` enables every clock gate.
+
+Core-domain reset
+~~~~~~~~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``clk``. It must be held low for at least two ``clk`` periods
+(20 ns). While it is asserted, and until the table clears have ended, no port
+of the cluster accepts a transfer: ``arrayC_spike_ready`` is 0, register
+accesses wait, and no flit, tag or synapse word is sent.
+
+A core-domain reset empties every queue, FIFO and pipeline, returns every
+credit counter to full, clears ``MESH_CONNECT``, the counters, the staging
+flag and the sticky half error, sets "core reset seen", and starts the table
+clears. The synchronized reset is released at the second ``clk`` edge after
+``rst_n`` rises, and the clears start in the cycle that begins at that edge.
+They take ``CORE_CLEAR_CYCLES`` (512) cycles in each core (both banks and
+the source table in parallel) and ``INGRESS_CLEAR_CYCLES`` (1024) at the top.
+A core's spike port, configuration accesses and lookups start in the first
+cycle after its clear. The top's mesh router, event inject, ingress lookup and
+event delivery start in the first cycle after the top's clear. Mesh neighbors
+are expected to share ``rst_n``. Flits that a neighbor sends under its credits
+after reset are held in the input FIFOs until the top's clear has ended.
+
+A register access in flight during ``rst_n`` alone is lost on the ``clk``
+side. If the ``reg_clk`` side is still holding its request, the ``clk`` side
+captures it again after the reset and the clears, and runs it a second time.
+Because no access has a side effect on repeat, the host sees one access.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``reg_clk``. It must be held low for at least two
+``reg_clk`` periods (80 ns). It clears the ``reg_clk`` side: ``reg_ack`` and
+the request level fall, and the held request and held read data keep their
+values. With the request level held low from assertion until at least two
+``reg_clk`` edges after release, the ``clk`` side (two synchronizer stages at
+10 ns) always sees the level fall. An access that the ``clk`` side has
+captured completes without acknowledge, and the host's next access is
+captured only after it. An access that the ``clk`` side has not yet captured
+is lost.
+
+Modes
+~~~~~
+
+=========  =======  =========  ===========  ============
+Mode       clk      reg_clk    scan_en      test_mode
+=========  =======  =========  ===========  ============
+``func``   10 ns    40 ns      0            0
+``shift``  40 ns    40 ns      1            1
+=========  =======  =========  ===========  ============
