@@ -1,0 +1,315 @@
+Pleione-ER specification
+========================
+
+Pleione-ER is the spike event router of one four-core cluster of a digital
+neuromorphic processor. A spike from a core's neuron array is turned into
+events by that core's router, carried to other clusters over a five-port
+mesh router, and turned back into synapse words for the destination arrays.
+The cluster is closed on IHP SG13G2 at 100 MHz with 13 SRAMs. The chip places
+four clusters in a 2x2 mesh, for 16 cores and 4,096 neurons.
+
+The design has two levels. The top, ``pleione_er``, holds the mesh router,
+the ingress table and the register port. The partition, ``core_router``, is
+hardened once and placed four times (``u_core0`` north-west, ``u_core1``
+north-east, ``u_core2`` south-west, ``u_core3`` south-east). Core C is bit C
+of every core mask. What you see at the ports, the formats, the register map
+and the cycle timing are given in the interface specification (Pleione-ER
+interface). This page gives the structure, floorplan, clocking and the budgets
+behind them.
+
+Data flow
+---------
+
+Routing is two-stage and tag-based. A core router takes an 8-bit neuron ID
+from its array and reads a 64-bit row of its 256x64 source table. The row holds
+two fan-out entries, and each valid entry becomes an event with an 11-bit tag,
+a signed mesh offset and a core mask. An event with zero offset is delivered
+inside the cluster to its mask. Any other event becomes a 32-bit flit that the
+mesh router carries, in dimension order, to the destination cluster. There the
+flit leaves on the local port, reads the 1024x32 ingress table for its tag's
+core mask, and is broadcast to those cores.
+
+In the destination core the tag hashes to a home bucket h of a table of 1,024
+buckets of 64 bits. Each bucket holds three entries (tag, 8-bit neuron, 2-bit
+synapse type), and a tag's entries lie in buckets h to h+3. The lookup reads
+the four buckets one per cycle, compares their entries with the tag, and sends
+each bucket's matches to the array as one 33-bit word under valid/ready. A core
+takes one tag per four cycles, so the cluster handles 100 million tag events per
+second.
+
+Core router units
+~~~~~~~~~~~~~~~~~
+
+=====================  ========================================================
+Unit                   Function
+=====================  ========================================================
+``spike_input``        Spike FIFO of ``SPIKE_QUEUE_DEPTH`` neuron IDs
+``source_lookup``      Source table (``sram_256x64``), one row read per spike
+``event_queue``        ``EVENT_QUEUE_DEPTH`` events, drained to the top under
+                       credits
+``tag_queue``          ``EVENT_QUEUE_DEPTH`` tags, filled from the top under
+                       credits, fall-through when empty
+``tag_lookup``         Hash, two tag banks (``sram_512x64``), compare
+``synapse_output``     Match register, two-entry skid buffer, output register
+``core_config``        Configuration bus, staging register, sticky bits, table
+                       clear, counters
+=====================  ========================================================
+
+Top units
+~~~~~~~~~
+
+=====================  ========================================================
+Unit                   Function
+=====================  ========================================================
+``mesh_router``        Five ports, input FIFOs of ``MESH_BUFFER_DEPTH``,
+                       round-robin allocation, credit counters
+``event_inject``       Merges the four event links into local delivery or the
+                       mesh router's local input
+``ingress_lookup``     Ingress table (``sram_1024x32``) read for each ejected
+                       flit, bounded wait for register accesses
+``event_delivery``     Broadcasts tags to the cores of their mask under each
+                       core's credits
+``reg_port``           Register port on ``reg_clk``, crossing to ``clk``,
+                       address decode, configuration buses
+``top_registers``      Connected-port register, drop counter, flit counters
+=====================  ========================================================
+
+Tag table on two banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The memory release withdraws the 1024x64 single-port macro
+(RM_IHPSG13_1P_1024x64_c2_bm_bist) that each tag table was planned on. Each
+table now uses two 512x64 banks with the capacity, bucket format, hash, rate
+and latency unchanged. Bucket b lives in bank b[0] at row b[9:1]. A lookup
+reads consecutive buckets, so it alternates banks in each cycle as the single
+table was read one bucket per cycle, and its latency and rate are those of the
+old pipeline by construction. One bank is free in every cycle, and at a tag
+boundary one bank can be read in two cycles running. The technology set-up
+removes the withdrawn macro from the memory list at build time, and
+``make check-withdrawn`` fails on any netlist, DEF or GDS that names it.
+
+The reference model in the testbench keeps the single 1024x64 table and
+applies register writes in the cycle that the slot rule gives. The testbench
+compares every synapse word and its cycle with it.
+
+Lookup pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline from the partition's tag port to the array port has seven
+registers: link register, lookup head register (tag and hash), bank address
+register at the macro, the bank itself, read data register beside the bank's
+pins, match register, and output register. So the latency L from tag accepted
+to first synapse word is 7 cycles, which is the limit. The match register
+holds the packed word in the tag band between the banks. The next stage
+carries it to the output register at the array pins on the north edge of the
+logic column, about 700 um away. That transport cycle is the spare cycle of
+the budget, and the floorplan needs it because the compare sits between the
+banks in the west column.
+
+The skid buffer takes the words in flight when ``array_syn_ready`` falls. The
+stall is registered from the skid buffer's fill level, so one more word can
+arrive after the buffer stops being empty, and two entries cover it.
+``array_syn_ready`` itself drives the output register's load enable and the
+skid buffer's pop, so a word is taken exactly when valid and ready are both 1.
+
+Mesh router and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A mesh hop takes two cycles: the flit is written into the input FIFO at the
+port, and the allocation winner enters the output register in the next cycle.
+The credit round trip is five cycles (allocation, link, pop at the neighbor,
+credit link, counting), so ``MESH_BUFFER_DEPTH`` is 5 and a link carries one
+flit per cycle. A host-written register marks which mesh outputs are
+connected, with reset value none. A flit routed to an unconnected output is
+dropped and counted, so a wrong offset cannot hang the mesh. Credits returned
+to an output are counted whether or not it is connected, and the counter
+saturates at full, so a port that is disconnected and reconnected with credits
+outstanding keeps them.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request/acknowledge on ``reg_clk`` (25 MHz).
+The request and acknowledge levels cross through two-stage synchronizers. The
+held request (address, data, write) and the held read data have no reset, and
+the receiving side captures each once, after the synchronized level, so an
+access completes as issued or not at all. If the synchronized request falls
+while an access is in progress (a register-port reset), the access finishes
+without acknowledge and the next request is captured only after it. This
+keeps a stale acknowledge from completing a new access, however long a stalled
+lookup holds the bank.
+
+Accesses have no side effects on repeat, and no register clears on read,
+because a core-domain reset can make the ``clk`` side run an access a second
+time.
+
+Sizes and parameters
+--------------------
+
+=========================  =======  =================================================
+Parameter                  Value    Reason
+=========================  =======  =================================================
+``EVENT_QUEUE_DEPTH``      32       Event and tag queues, range 24 to 48; set from
+                                    the cell counts of the first synthesis
+``SPIKE_QUEUE_DEPTH``      4        Absorbs a burst while the source table is busy
+``EVENT_LINK_CREDITS``     4        Events are fewer than tags, so four of the five
+                                    round-trip cycles suffice
+``MESH_BUFFER_DEPTH``      5        Credit round trip of five cycles
+``INGRESS_FIFO_DEPTH``     4        Local output to ingress lookup
+``DELIVERY_FIFO_DEPTH``    6        Three lookups in flight plus the count lag, so the
+                                    ingress table can be read in every cycle
+=========================  =======  =================================================
+
+Clocks and resets
+-----------------
+
+=========  =======  ===========  ==================================================
+Clock      Period   Domain       Registers
+=========  =======  ===========  ==================================================
+``clk``    10 ns    core         Every partition register, the top's datapath
+``reg_clk`` 40 ns   register     The host side of the register port
+=========  =======  ===========  ==================================================
+
+The two clocks are asynchronous, and the only crossing is in the register
+port. In the ``shift`` mode both clocks run at 40 ns with ``scan_en`` and
+``test_mode`` at 1. Uncertainty is 0.3 ns for setup and 50 ps for hold in
+both modes. Setup is signed off at the slow corner (1.08 V, 125 C) with 5% OCV,
+hold at the slow and fast corners.
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer at the top, which ``test_mode`` bypasses. The
+synchronized ``rst_n`` goes to the partitions' registers without a register at
+the boundary, so the bypass reaches them in shift and the reset asserts without
+a clock. It is timed flat for recovery and removal. What each reset alone does
+and each reset's minimum length are given in the interface specification.
+
+Clock gating
+~~~~~~~~~~~~
+
+Inside a partition the clock pin feeds four root-level clock gates placed
+beside it: the tag path (lookup, skid buffer and output), the source path
+(spike FIFO and source lookup), the queues (event and tag queues and the link
+registers) and configuration with the counters. Each is enabled only while its
+unit has work, so an idle cluster stops nearly all of its tree. The top gates
+its mesh router, event inject and delivery, ingress lookup, and the register
+port's ``clk`` side alike. Every gate is sg13g2_slgcp_1 with its test enable on
+``scan_en``. At least 85% of the flops must sit behind a gate.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay from the ``clk`` port to every register and SRAM clock pin
+must be at most 5.1 ns at the slow corner, measured flat. It is split as at
+most 2.0 ns from the ``clk`` port to a partition clock pin and at most 3.1 ns
+inside a partition. ``clk`` enters on the west edge and runs along the band,
+in the strip on the ingress table's pin side, to a root at the cluster center.
+From there it branches to the four partition clock pins, which sit near the
+center, and to the top's own gated groups. The top balances its branches to
+the partitions' internal latency from their timing views. Port budgets count
+from the mean clock arrival at the registers, so insertion does not use them
+up, but port registers must stay within 500 ps of that mean.
+
+Timing budgets
+--------------
+
+=========================  ==========  ========================================
+Path                       Budget      Derivation
+=========================  ==========  ========================================
+Mesh ports                 4.0 ns      Specification's port limit, in and out
+Array ports at the cluster 3.5 ns      Specification's port limit
+Array ports at a partition 4.5 ns      3.5 ns plus 1.0 ns for the top's port
+                                       buffers and the wire to the die edge
+Link and configuration     4.0 ns      Registered on both sides, half of the
+ports at a partition                   cycle less uncertainty each way
+Register port              16 ns       Specification's port limit on ``reg_clk``
+Ingress table read         1.7 ns      10 ns less 7.4 ns with 5% OCV and
+slack to its capture                   0.3 ns of uncertainty
+Tag bank read slack        2.8 ns      10 ns less 6.6 ns with 5% OCV and
+to its capture                         0.3 ns of uncertainty
+Crossings and asynchronous 10 ns       Bound on every path between ``reg_clk``
+resets                                 and ``clk``, below the two synchronizer
+                                       cycles of the receiving side
+=========================  ==========  ========================================
+
+The ingress table's read sets the clock, because its capture register keeps
+only about 1.7 ns for the wire from the macro pins. The macros' inputs need
+about 1 ns of hold at the slow corner, and the flow leaves room for the hold
+buffers in the keep-out round each macro.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Metal5 is the only signal layer over a macro inside a partition and runs
+east-west, so north-south traffic must pass beside the macro stack. The
+partition is drawn as ``u_core0``, with north the array side, south the link
+side and east toward the cluster center.
+
+* A macro column on the west holds, from north to south, tag bank 0 with its
+  pins facing south, the tag band, tag bank 1 with its pins facing north, the
+  source table with its pins facing south, and the link band along the south
+  edge. Both tag banks face the tag band, which holds their address, read data
+  and compare logic, so the 128 read bits stay inside one band.
+* A logic column on the east carries the queues, the configuration logic, the
+  clock gates and all north-south traffic.
+* Array pins sit on the north edge above the logic column. Link,
+  configuration, scan, reset and clock pins sit on the south edge near the east
+  corner.
+* Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5 straps
+  that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which
+  carry the grid's pins.
+
+Utilization is the standard-cell and macro area over the core area of the
+routed partition and must be 52%, within 2 points. The three macros cover
+393,400 um2 (two of 784.48 x 191.34 um and one of 784.48 x 118.78 um). With a
+routed cell area A, the core is (A + 393,400 um2) / 0.52. Scan flops, hold
+buffers on the macro inputs, the clock tree and repair add about 15% to the
+synthesized area, which alone would use up the 2-point window. The trial
+outline therefore takes A from a synthesis that maps scan flops, plus 8%, and
+the outline frozen at RTL freeze takes A from the routed partition.
+
+Cluster
+~~~~~~~
+
+* ``u_core0`` (R0) and ``u_core1`` (MY) sit in the upper row, ``u_core2``
+  (MX) and ``u_core3`` (R180) in the lower row, so that every partition's link
+  corner faces the center.
+* The central cross is the top's placement region. Its horizontal arm is a
+  band about 420 um tall across the full width, set by the ingress table
+  (336.46 um) with its keep-out and a strip of capture and lookup logic on its
+  pin side. The ingress table sits in the band just west of the center, so the
+  center, where the four link corners and the vertical channel meet, holds the
+  crossbar, ``event_delivery`` and the clock root. The mesh router spreads
+  along the band.
+* The vertical arm is a channel of at most 40 um between the left and right
+  partitions. It holds only the north and south mesh links and their
+  repeaters.
+* The west and east mesh ports sit at the ends of the band, mid-edge. The north
+  and south mesh ports sit at the ends of the vertical channel, mid-edge, with
+  their 68 pins on Metal2 and Metal4 alternately, because one layer has too
+  few tracks in 40 um. ``clk``, the register port and the test ports enter on
+  the west edge at the band. Array C's ports sit on the die edge over
+  partition C's array pins, with a 15 um margin for the top's port buffers.
+* The outline is near-square. For a partition of W x H, 2W + 40 = 2H + 420,
+  so W = H + 190 um. At A = 180,000 um2 the partition is about 1,150 x 960 um
+  and the cluster about 2,340 x 2,340 um.
+* The top routes signals up to TopMetal1. TopMetal2 carries only the chip
+  grid's straps, which run east-west over the whole cluster at the chip's
+  pitch, join the top's and the partitions' TopMetal1, and are the cluster's
+  supply pins.
+* Static IR drop is shared between the levels, at most 1.5% inside a
+  partition and 1.5% at the top.
+
+Test
+----
+
+Scan chains hold at most 1,000 flops, each in one clock domain and none
+crossing a partition. A level's chain count in a domain is its flop count times
+1.25 over 1,000, rounded up. Each partition has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``), and the top five more, four on ``clk`` and one on
+``reg_clk``. Top chains 4C to 4C+3 belong to core C, and 16 to 20 to the top.
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement, both by script. No chain ends on a synchronizer's first
+stage.
