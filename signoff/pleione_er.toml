@@ -1,0 +1,39 @@
+# Pleione-ER cluster top
+include = "signoff/pleione_er.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/pleione_er/synth/pleione_er.v"
+def = "build/pleione_er/final/pleione_er.def"
+gds = "build/pleione_er/final/pleione_er.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pleione_er_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pleione_er_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "core_router"
+lef = "build/core_router/views/core_router.lef"
+gds = "build/core_router/final/core_router.gds"
+lib = { slow = "build/core_router/views/core_router_slow.lib", typical = "build/core_router/views/core_router_typ.lib", fast = "build/core_router/views/core_router_fast.lib" }
+report = "build/signoff/core_router/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
