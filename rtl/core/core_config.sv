@@ -1,0 +1,235 @@
+// Configuration, table clear and counters
+module core_config
+  import er_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // configuration bus
+  input  logic                          cfg_req,
+  input  logic                          cfg_write,
+  input  logic [CFG_ADDR_WIDTH-1:0]     cfg_addr,
+  input  logic [DATA_WIDTH-1:0]         cfg_wdata,
+  output logic                          cfg_ack,
+  output logic [DATA_WIDTH-1:0]         cfg_rdata,
+
+  // table clear
+  output logic                          clear_busy,
+  output logic                          clear_last,
+  output logic [BANK_ROW_WIDTH-1:0]     clear_row,
+
+  // table accesses
+  output logic                          table_write,
+  output logic [BUCKET_WIDTH-1:0]       table_write_data,
+  output logic [BUCKET_INDEX_WIDTH-1:0] tag_bucket,
+  output logic                          tag_request,
+  input  logic                          tag_grant,
+  input  logic [BUCKET_WIDTH-1:0]       tag_read_data,
+  output logic [SOURCE_ROW_WIDTH-1:0]   source_row,
+  output logic                          source_request,
+  input  logic                          source_grant,
+  input  logic [BUCKET_WIDTH-1:0]       source_read_data,
+
+  // counted events
+  input  logic                          spike_accepted,
+  input  logic                          event_sent,
+  input  logic                          tag_started,
+  input  logic                          word_taken,
+
+  output logic                          active
+);
+
+  localparam logic [CFG_ADDR_WIDTH-1:0] STATUS_ADDRESS = 12'hA00;
+  localparam logic [CFG_ADDR_WIDTH-1:0] SPIKE_COUNT_ADDRESS = 12'hA01;
+  localparam logic [CFG_ADDR_WIDTH-1:0] EVENT_COUNT_ADDRESS = 12'hA02;
+  localparam logic [CFG_ADDR_WIDTH-1:0] TAG_COUNT_ADDRESS = 12'hA03;
+  localparam logic [CFG_ADDR_WIDTH-1:0] WORD_COUNT_ADDRESS = 12'hA04;
+  localparam logic [BANK_ROW_WIDTH-1:0] LAST_CLEAR_ROW = BANK_ROW_WIDTH'(CORE_CLEAR_CYCLES - 1);
+  localparam int READ_DELAY = 3;
+
+  // request register
+  logic                      request_pending;
+  logic                      request_write;
+  logic [CFG_ADDR_WIDTH-1:0] request_address;
+  logic [DATA_WIDTH-1:0]     request_data;
+
+  // decode
+  logic                      tag_table;
+  logic                      source_table;
+  logic                      high_half;
+  logic                      table_commit;
+  logic                      table_read;
+  logic                      register_access;
+  logic                      register_done;
+  logic [READ_DELAY-1:0]     read_stage;
+  logic                      read_done;
+  logic                      access_done;
+  logic [DATA_WIDTH-1:0]     register_value;
+  logic [BUCKET_WIDTH-1:0]   table_row_data;
+  logic [DATA_WIDTH-1:0]     read_value;
+
+  // status and counters
+  logic [DATA_WIDTH-1:0]     staging;
+  logic                      low_half_loaded;
+  logic                      half_error;
+  logic                      reset_seen;
+  logic [DATA_WIDTH-1:0]     spike_count;
+  logic [DATA_WIDTH-1:0]     event_count;
+  logic [DATA_WIDTH-1:0]     tag_count;
+  logic [DATA_WIDTH-1:0]     word_count;
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (cfg_req) begin
+      request_write <= cfg_write;
+      request_address <= cfg_addr;
+      request_data <= cfg_wdata;
+    end
+  end
+
+  // Decode the core window
+  assign tag_table = !request_address[11];
+  assign source_table = (request_address[11:9] == 3'b100);
+  assign high_half = request_address[0];
+  assign table_commit = (tag_table || source_table) && request_write && high_half && low_half_loaded;
+  assign table_read = (tag_table || source_table) && !request_write;
+
+  // Hold accesses while the clear runs
+  assign register_access = request_pending && !clear_busy && !table_commit && !table_read;
+  assign tag_request = request_pending && !clear_busy && tag_table && (table_commit || table_read);
+  assign source_request = request_pending && !clear_busy && source_table && (table_commit || table_read);
+
+  assign table_write = request_write;
+  assign table_write_data = {request_data, staging};
+  assign tag_bucket = request_address[BUCKET_INDEX_WIDTH:1];
+  assign source_row = request_address[SOURCE_ROW_WIDTH:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_pending <= 1'b0;
+    end else if (cfg_req) begin
+      request_pending <= 1'b1;
+    end else if (register_access || tag_grant || source_grant) begin
+      request_pending <= 1'b0;
+    end
+  end
+
+  // Count a table read from the cycle it takes its table
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage <= '0;
+    end else begin
+      read_stage <= {read_stage[READ_DELAY-2:0], (tag_grant || source_grant) && !request_write};
+    end
+  end
+
+  assign read_done = read_stage[READ_DELAY-1];
+  assign register_done = register_access;
+  assign access_done = register_done || read_done || ((tag_grant || source_grant) && request_write);
+
+  // Staging register and status bits
+  always_ff @(posedge clk) begin
+    if (register_done && request_write && (tag_table || source_table) && !high_half) begin
+      staging <= request_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_half_loaded <= 1'b0;
+      half_error <= 1'b0;
+      reset_seen <= 1'b1;
+    end else begin
+      if (register_done && request_write && (tag_table || source_table) && !high_half) begin
+        low_half_loaded <= 1'b1;
+      end else if ((tag_grant || source_grant) && request_write) begin
+        low_half_loaded <= 1'b0;
+      end
+      if (register_done && request_write && (tag_table || source_table) && high_half) begin
+        half_error <= 1'b1;
+      end else if (register_done && request_write && request_address == STATUS_ADDRESS && request_data[0]) begin
+        half_error <= 1'b0;
+      end
+      if (register_done && request_write && request_address == STATUS_ADDRESS && request_data[1]) begin
+        reset_seen <= 1'b0;
+      end
+    end
+  end
+
+  // Table clear
+  assign clear_last = clear_busy && (clear_row == LAST_CLEAR_ROW);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b1;
+      clear_row <= '0;
+    end else if (clear_busy) begin
+      clear_busy <= !clear_last;
+      clear_row <= clear_row + 1'b1;
+    end
+  end
+
+  // Event counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spike_count <= '0;
+      event_count <= '0;
+      tag_count <= '0;
+      word_count <= '0;
+    end else begin
+      if (spike_accepted) begin
+        spike_count <= spike_count + 1'b1;
+      end
+      if (event_sent) begin
+        event_count <= event_count + 1'b1;
+      end
+      if (tag_started) begin
+        tag_count <= tag_count + 1'b1;
+      end
+      if (word_taken) begin
+        word_count <= word_count + 1'b1;
+      end
+    end
+  end
+
+  // Select the read data
+  always_comb begin
+    case (request_address)
+      STATUS_ADDRESS: register_value = {28'd0, low_half_loaded, clear_busy, reset_seen, half_error};
+      SPIKE_COUNT_ADDRESS: register_value = spike_count;
+      EVENT_COUNT_ADDRESS: register_value = event_count;
+      TAG_COUNT_ADDRESS: register_value = tag_count;
+      WORD_COUNT_ADDRESS: register_value = word_count;
+      default: register_value = '0;
+    endcase
+  end
+
+  assign table_row_data = tag_table ? tag_read_data : source_read_data;
+
+  always_comb begin
+    if (read_done) begin
+      read_value = high_half ? table_row_data[63:32] : table_row_data[31:0];
+    end else if (request_write) begin
+      read_value = '0;
+    end else begin
+      read_value = register_value;
+    end
+  end
+
+  // Acknowledge register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ack <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_ack <= access_done;
+      if (access_done) begin
+        cfg_rdata <= read_value;
+      end
+    end
+  end
+
+  assign active = cfg_req || request_pending || (read_stage != '0) || cfg_ack || clear_busy
+                || spike_accepted || event_sent || tag_started || word_taken;
+
+endmodule
