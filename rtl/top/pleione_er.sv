@@ -92,6 +92,7 @@ module pleione_er
   logic                                        register_enable;
   logic                                        status_enable;
   logic                                        clear_busy;
+  logic                                        resetting;
   logic                                        running;
   logic [NUM_MESH_PORTS-1:0]                   mesh_connect;
 
@@ -158,38 +159,42 @@ module pleione_er
     .reset_n       (register_reset_n)
   );
 
+  // Open every gate during reset, so that a simulation that starts with the
+  // synchronized reset already low still clears the gated flops on clock edges
+  assign resetting = !core_reset_n;
+
   // Root clock gates
   clock_gate u_mesh_clock_gate (
     .clock       (clk),
-    .enable      (mesh_enable),
+    .enable      (mesh_enable || resetting),
     .test_enable (scan_en),
     .gated_clock (mesh_clock)
   );
 
   clock_gate u_inject_clock_gate (
     .clock       (clk),
-    .enable      (inject_enable || delivery_enable),
+    .enable      (inject_enable || delivery_enable || resetting),
     .test_enable (scan_en),
     .gated_clock (inject_clock)
   );
 
   clock_gate u_ingress_clock_gate (
     .clock       (clk),
-    .enable      (ingress_enable),
+    .enable      (ingress_enable || resetting),
     .test_enable (scan_en),
     .gated_clock (ingress_clock)
   );
 
   clock_gate u_register_clock_gate (
     .clock       (clk),
-    .enable      (register_enable),
+    .enable      (register_enable || resetting),
     .test_enable (scan_en),
     .gated_clock (register_clock)
   );
 
   clock_gate u_status_clock_gate (
     .clock       (clk),
-    .enable      (status_enable),
+    .enable      (status_enable || resetting),
     .test_enable (scan_en),
     .gated_clock (status_clock)
   );
