@@ -15,6 +15,7 @@ module event_inject
   input  logic [$clog2(MESH_BUFFER_DEPTH+1)-1:0]      local_count,
   output logic                                        local_push,
   output logic [FLIT_WIDTH-1:0]                       local_flit,
+  output logic                                        inject_pulse,
 
   // local delivery FIFO
   input  logic                                        delivery_pop,
@@ -24,8 +25,8 @@ module event_inject
   output logic                                        clock_enable
 );
 
-  // dx, dy, core mask and tag of an event
-  localparam int STORED_WIDTH = 8 + NUM_CORES + TAG_WIDTH;
+  // zero-offset flag, dx, dy, core mask and tag of an event
+  localparam int STORED_WIDTH = 1 + 8 + NUM_CORES + TAG_WIDTH;
   localparam int LINK_COUNT_WIDTH = $clog2(EVENT_LINK_CREDITS + 1);
   localparam int DELIVERY_COUNT_WIDTH = $clog2(DELIVERY_FIFO_DEPTH + 1);
 
@@ -40,9 +41,9 @@ module event_inject
   logic                                       delivery_push;
   logic [DELIVERY_COUNT_WIDTH-1:0]            delivery_count;
 
-  // Event FIFOs at the link
+  // Event FIFOs at the link, with the zero-offset test made on arrival
   for (genvar core = 0; core < NUM_CORES; core++) begin : g_link
-    assign stored_event[core] = {link_event[core][31:24], link_event[core][14:0]};
+    assign stored_event[core] = {(link_event[core][31:24] == 8'h00), link_event[core][31:24], link_event[core][14:0]};
 
     register_fifo #(
       .WIDTH (STORED_WIDTH),
@@ -57,7 +58,7 @@ module event_inject
       .count     (count[core])
     );
 
-    assign local_event[core] = (head[core][STORED_WIDTH-1:STORED_WIDTH-8] == 8'h00);
+    assign local_event[core] = head[core][STORED_WIDTH-1];
   end
 
   // Heads that have room at their destination
@@ -95,7 +96,7 @@ module event_inject
   // Zero offset stays in the cluster, any other becomes a flit
   assign delivery_push = (|grant) && chosen_local;
   assign local_push = (|grant) && !chosen_local;
-  assign local_flit = {chosen[STORED_WIDTH-1:STORED_WIDTH-8], 13'b0, chosen[TAG_WIDTH-1:0]};
+  assign local_flit = {chosen[STORED_WIDTH-2:STORED_WIDTH-9], 13'b0, chosen[TAG_WIDTH-1:0]};
 
   register_fifo #(
     .WIDTH (TAG_WIDTH + NUM_CORES),
@@ -112,18 +113,20 @@ module event_inject
 
   assign delivery_ready = (delivery_count != '0);
 
-  // Return a credit for each popped event
+  // Return a credit for each popped event, mark each flit for the counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_event_credit <= '0;
+      inject_pulse <= 1'b0;
     end else begin
       link_event_credit <= grant;
+      inject_pulse <= local_push;
     end
   end
 
   // Clock while an event is held or arriving
   always_comb begin
-    clock_enable = (|link_event_valid) || (|link_event_credit) || delivery_ready;
+    clock_enable = (|link_event_valid) || (|link_event_credit) || delivery_ready || inject_pulse;
     for (int core = 0; core < NUM_CORES; core++) begin
       clock_enable = clock_enable || (count[core] != '0);
     end

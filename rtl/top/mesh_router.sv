@@ -25,6 +25,7 @@ module mesh_router
   output logic                                          eject_valid,
   output logic [TAG_WIDTH-1:0]                          eject_tag,
 
+  output logic                                          eject_pulse,
   output logic [2:0]                                    drop_count,
   output logic                                          clock_enable
 );
@@ -33,14 +34,16 @@ module mesh_router
   localparam int COUNT_WIDTH = $clog2(MESH_BUFFER_DEPTH + 1);
   localparam int CREDIT_WIDTH = $clog2(MESH_BUFFER_DEPTH + 1);
   localparam logic [CREDIT_WIDTH-1:0] FULL_CREDIT = CREDIT_WIDTH'(MESH_BUFFER_DEPTH);
+  localparam int STORED_WIDTH = PORTS + FLIT_WIDTH;
 
   logic [PORTS-1:0]                        push;
   logic [PORTS-1:0][FLIT_WIDTH-1:0]        push_flit;
+  logic [PORTS-1:0][STORED_WIDTH-1:0]      push_entry;
   logic [PORTS-1:0]                        pop;
-  logic [PORTS-1:0][FLIT_WIDTH-1:0]        head;
+  logic [PORTS-1:0][STORED_WIDTH-1:0]      head;
   logic [PORTS-1:0][COUNT_WIDTH-1:0]       count;
   logic [PORTS-1:0]                        has_head;
-  logic [PORTS-1:0][2:0]                   direction;
+  logic [PORTS-1:0][PORTS-1:0]             direction;
   logic [PORTS-1:0][FLIT_WIDTH-1:0]        forwarded;
   logic [PORTS-1:0]                        drop;
   logic [PORTS-1:0]                        request;
@@ -52,23 +55,28 @@ module mesh_router
   logic [NUM_MESH_PORTS-1:0]               output_ready;
   logic [NUM_MESH_PORTS-1:0]               credit_return;
   logic [NUM_MESH_PORTS-1:0][CREDIT_WIDTH-1:0] credit;
+  logic [2:0]                              drops;
 
-  // Output port in dimension order, x first
-  function automatic logic [2:0] route(input logic [7:0] offsets);
+  // Output port in dimension order, x first, one bit per port
+  function automatic logic [PORTS-1:0] route(input logic [7:0] offsets);
     logic signed [3:0] dx;
     logic signed [3:0] dy;
+    logic [PORTS-1:0]  port;
     dx = offsets[7:4];
     dy = offsets[3:0];
+    port = '0;
     if (dx > 0) begin
-      return 3'(PORT_EAST);
+      port[PORT_EAST] = 1'b1;
     end else if (dx < 0) begin
-      return 3'(PORT_WEST);
+      port[PORT_WEST] = 1'b1;
     end else if (dy > 0) begin
-      return 3'(PORT_NORTH);
+      port[PORT_NORTH] = 1'b1;
     end else if (dy < 0) begin
-      return 3'(PORT_SOUTH);
+      port[PORT_SOUTH] = 1'b1;
+    end else begin
+      port[PORT_LOCAL] = 1'b1;
     end
-    return 3'(PORT_LOCAL);
+    return port;
   endfunction
 
   // Move the routed offset one hop toward zero
@@ -89,19 +97,25 @@ module mesh_router
     return {dx, dy, flit[23:0]};
   endfunction
 
-  // Input buffers, written at the port
+  // Route and step each flit as it is written, to keep both off the allocation path
   assign push = {local_push, in_valid};
   assign push_flit = {local_flit, in_flit};
 
+  for (genvar port = 0; port < PORTS; port++) begin : g_route
+    assign push_entry[port] = {route(push_flit[port][31:24]), forward(push_flit[port])};
+  end
+
+  // Input buffers, written at the port
+
   for (genvar port = 0; port < PORTS; port++) begin : g_input
     register_fifo #(
-      .WIDTH (FLIT_WIDTH),
+      .WIDTH (STORED_WIDTH),
       .DEPTH (MESH_BUFFER_DEPTH)
     ) u_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
       .push      (push[port]),
-      .push_data (push_flit[port]),
+      .push_data (push_entry[port]),
       .pop       (pop[port]),
       .head      (head[port]),
       .count     (count[port])
@@ -115,18 +129,17 @@ module mesh_router
     assign output_ready[side] = mesh_connect[side] && (credit[side] != '0);
   end
 
-  // Route heads, drop those for unconnected outputs
+  // Drop heads for unconnected outputs, request the others
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       has_head[port] = running && (count[port] != '0);
-      direction[port] = route(head[port][31:24]);
-      forwarded[port] = forward(head[port]);
-      if (direction[port] == 3'(PORT_LOCAL)) begin
-        drop[port] = 1'b0;
+      direction[port] = head[port][FLIT_WIDTH +: PORTS];
+      forwarded[port] = head[port][FLIT_WIDTH-1:0];
+      drop[port] = has_head[port] && ((direction[port][NUM_MESH_PORTS-1:0] & ~mesh_connect) != '0);
+      if (direction[port][PORT_LOCAL]) begin
         request[port] = has_head[port] && (ingress_count < ($clog2(INGRESS_FIFO_DEPTH+1))'(INGRESS_FIFO_DEPTH));
       end else begin
-        drop[port] = has_head[port] && !mesh_connect[direction[port][1:0]];
-        request[port] = has_head[port] && output_ready[direction[port][1:0]];
+        request[port] = has_head[port] && ((direction[port][NUM_MESH_PORTS-1:0] & output_ready) != '0);
       end
     end
   end
@@ -135,7 +148,7 @@ module mesh_router
   always_comb begin
     for (int side = 0; side < PORTS; side++) begin
       for (int port = 0; port < PORTS; port++) begin
-        output_request[side][port] = request[port] && (direction[port] == 3'(side));
+        output_request[side][port] = request[port] && direction[port][side];
       end
     end
   end
@@ -215,18 +228,28 @@ module mesh_router
     end
   end
 
-  // Drops this cycle
+  // Count drops and ejections, registered for the top's counters
   always_comb begin
-    drop_count = '0;
+    drops = '0;
     for (int port = 0; port < PORTS; port++) begin
-      drop_count = drop_count + 3'(drop[port]);
+      drops = drops + 3'(drop[port]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+      eject_pulse <= 1'b0;
+    end else begin
+      drop_count <= drops;
+      eject_pulse <= sent[PORT_LOCAL];
     end
   end
 
   // Clock while a flit or credit is anywhere in the unit
   always_comb begin
     clock_enable = local_push || (|in_valid) || (|out_valid) || (|in_credit);
-    clock_enable = clock_enable || (|out_credit) || (|credit_return);
+    clock_enable = clock_enable || (|out_credit) || (|credit_return) || (drop_count != '0) || eject_pulse;
     for (int port = 0; port < PORTS; port++) begin
       clock_enable = clock_enable || (count[port] != '0);
     end

@@ -110,6 +110,8 @@ module pleione_er
   logic [TAG_WIDTH-1:0]                        eject_tag;
   logic [INGRESS_COUNT_WIDTH-1:0]              ingress_count;
   logic [2:0]                                  drop_count;
+  logic                                        eject_pulse;
+  logic                                        inject_pulse;
 
   logic [ENTRY_BITS-1:0]                       ingress_head;
   logic                                        ingress_ready;
@@ -239,6 +241,7 @@ module pleione_er
     .ingress_count (ingress_count),
     .eject_valid   (eject_valid),
     .eject_tag     (eject_tag),
+    .eject_pulse   (eject_pulse),
     .drop_count    (drop_count),
     .clock_enable  (mesh_enable)
   );
@@ -253,6 +256,7 @@ module pleione_er
     .local_count       (local_count),
     .local_push        (local_push),
     .local_flit        (local_flit),
+    .inject_pulse      (inject_pulse),
     .delivery_pop      (local_pop),
     .delivery_head     (local_head),
     .delivery_ready    (local_ready),
@@ -334,8 +338,8 @@ module pleione_er
     .write_data    (status_write_data),
     .read_data     (status_read_data),
     .drop_count    (drop_count),
-    .flit_injected (local_push),
-    .flit_ejected  (eject_valid),
+    .flit_injected (inject_pulse),
+    .flit_ejected  (eject_pulse),
     .clear_busy    (clear_busy),
     .mesh_connect  (mesh_connect),
     .clock_enable  (status_enable)

@@ -8,38 +8,23 @@ module round_robin_arbiter #(
   output logic [PORTS-1:0] grant
 );
 
-  localparam int INDEX_WIDTH = $clog2(PORTS);
-  localparam logic [INDEX_WIDTH-1:0] LAST = INDEX_WIDTH'(PORTS - 1);
+  // The pointer is kept as a mask of the ports at or after it, so that all
+  // ones stands for pointer 0 and a winner at the last port clears the mask.
+  logic [PORTS-1:0] pointer_mask;
+  logic [PORTS-1:0] upper;
+  logic [PORTS-1:0] search;
 
-  logic [INDEX_WIDTH-1:0] pointer;
-  logic [INDEX_WIDTH-1:0] winner;
-  logic                   found;
-
-  // Grant the first request at or after the pointer
-  always_comb begin
-    grant = '0;
-    winner = '0;
-    found = 1'b0;
-    for (int offset = 0; offset < PORTS; offset++) begin
-      int candidate;
-      candidate = int'(pointer) + offset;
-      if (candidate >= PORTS) begin
-        candidate = candidate - PORTS;
-      end
-      if (!found && request[candidate]) begin
-        found = 1'b1;
-        winner = INDEX_WIDTH'(candidate);
-        grant[candidate] = 1'b1;
-      end
-    end
-  end
+  // Grant the first request at or after the pointer, else the first one
+  assign upper = request & pointer_mask;
+  assign search = (upper != '0) ? upper : request;
+  assign grant = search & ~(search - 1'b1);
 
   // Move the pointer past the winner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer <= '0;
-    end else if (found) begin
-      pointer <= (winner == LAST) ? '0 : winner + 1'b1;
+      pointer_mask <= '1;
+    end else if (request != '0) begin
+      pointer_mask <= ~(grant | (grant - 1'b1));
     end
   end
 
