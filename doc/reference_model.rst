@@ -20,7 +20,9 @@ File                    Contents
 ``er_ref_reg_side.sv``  The ``reg_clk`` side of the register port
 ======================  ==========================================================
 
-The files are in ``tb/ref`` and need ``er_pkg`` compiled first.
+The files are in ``tb/ref`` and need ``er_pkg`` compiled first. The core
+model ``er_ref_core`` has the ports of the partition ``core_router``, so you
+can also place it beside one partition on its own.
 
 Using the model
 ---------------
