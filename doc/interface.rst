@@ -96,7 +96,7 @@ Bits     Field      Meaning
 31:28    dx         Signed hops east (positive) or west
 27:24    dy         Signed hops north (positive) or south
 23       valid      1 if the entry makes an event
-22:15    reserved   Written as 0, ignored
+22:15    reserved   Stored and read back as written, not sent
 14:11    mask       Core mask for delivery inside this cluster
 10:0     tag        Tag
 =======  =========  ============================================
@@ -122,7 +122,8 @@ Tag bucket and synapse word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A bucket is 64 bits and holds three 21-bit entries, entry k in bits
-21k+20 to 21k. Bit 63 is written as 0 and ignored.
+21k+20 to 21k. Bit 63 is stored and read back as written, and the lookup
+ignores it.
 
 =======  ==========  ==========================
 Bits     Field       Meaning
@@ -173,8 +174,8 @@ Address          Contents
                  outputs (bit 0 is north), reset 0, read and write
 0x4801           ``DROP_COUNT``: flits dropped at unconnected outputs, read only
 0x4802           ``TOP_STATUS``: bit 0 ingress clear busy, read only
-0x4803           ``FLITS_INJECTED``: flits entering the mesh router from the local
-                 input, read only
+0x4803           ``FLITS_INJECTED``: flits written into the mesh router's local
+                 input FIFO, read only
 0x4804           ``FLITS_EJECTED``: flits leaving on the local output, read only
 ===============  ==============================================================
 
@@ -255,6 +256,16 @@ If the ``clk`` side captures a request at the end of cycle t:
 * an ingress-table access arrives at the ingress lookup in cycle t+1;
 * a top register is read or written in cycle t+1.
 
+The ``clk`` side completes a core access in the cycle in which ``cfg_ack``
+is in the top's input register (the cycle after it is on the partition port),
+an ingress-table access in the third cycle after the cycle in which it takes
+the table, and a top register access in cycle t+1. At the end of the
+completion cycle it loads the held read data (for a read) and raises its
+acknowledge level, unless the request fell. ``reg_rdata`` changes only when a
+read is acknowledged, keeps its value through writes, and is cleared by
+``reg_rst_n``. The ``clk`` side captures no request before the top's clear
+has ended.
+
 Where requests meet
 -------------------
 
@@ -331,7 +342,8 @@ not empty and the core holds an event credit, the head loads the event output
 register and is valid on ``link_event`` in the next cycle. The core starts
 with ``EVENT_LINK_CREDITS`` credits and regains one for each pulse on
 ``link_event_credit``, which is registered on arrival and counted one cycle
-later. ``SPIKE_COUNT`` counts accepted spikes and ``EVENT_COUNT`` events sent.
+later. ``SPIKE_COUNT`` counts accepted spikes and ``EVENT_COUNT`` counts the
+cycles in which the event output register loads.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -396,9 +408,9 @@ counts it one cycle later.
 Configuration bus timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An access on ``cfg_req`` in cycle p arrives in cycle p+1. A write to a
-register, a low-word write and a high-word write without the flag complete in
-their arrival cycle. A high-word write that commits completes in the cycle in
+An access on ``cfg_req`` in cycle p arrives in cycle p+1. A register read or
+write, an access to an unmapped word, a low-word write and a high-word write
+without the flag complete in their arrival cycle. A high-word write that commits completes in the cycle in
 which it takes its bank. A table read completes three cycles after it takes its
 table. ``cfg_ack`` is 1 in the cycle after completion, with ``cfg_rdata``.
 During the table clear an access waits and completes after the clear.
@@ -499,9 +511,10 @@ Core-domain reset
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer on ``clk``. It must be held low for at least two ``clk`` periods
-(20 ns). While it is asserted, and until the table clears have ended, no port
-of the cluster accepts a transfer: ``arrayC_spike_ready`` is 0, register
-accesses wait, and no flit, tag or synapse word is sent.
+(20 ns). While it is asserted no port of the cluster accepts a transfer, and
+until the clear behind a port has ended that port accepts none either:
+``arrayC_spike_ready`` is 0, register accesses wait, and no flit, tag or
+synapse word is sent.
 
 A core-domain reset empties every queue, FIFO and pipeline, returns every
 credit counter to full, clears ``MESH_CONNECT``, the counters, the staging
@@ -509,10 +522,12 @@ flag and the sticky half error, sets "core reset seen", and starts the table
 clears. The synchronized reset is released at the second ``clk`` edge after
 ``rst_n`` rises, and the clears start in the cycle that begins at that edge.
 They take ``CORE_CLEAR_CYCLES`` (512) cycles in each core (both banks and
-the source table in parallel) and ``INGRESS_CLEAR_CYCLES`` (1024) at the top.
+the source table in parallel, writing all ones into the tag banks and zero
+into the source table) and ``INGRESS_CLEAR_CYCLES`` (1024) at the top.
 A core's spike port, configuration accesses and lookups start in the first
 cycle after its clear. The top's mesh router, event inject, ingress lookup and
-event delivery start in the first cycle after the top's clear. Mesh neighbors
+event delivery start in the first cycle after the top's clear, as does the ``clk`` side of the register port.
+Mesh neighbors
 are expected to share ``rst_n``. Flits that a neighbor sends under its credits
 after reset are held in the input FIFOs until the top's clear has ended.
 
