@@ -2,7 +2,7 @@
 package er_pkg;
 
   // queue sizing
-  parameter int EVENT_QUEUE_DEPTH = 32;
+  parameter int EVENT_QUEUE_DEPTH = 48;
   parameter int SPIKE_QUEUE_DEPTH = 4;
   parameter int EVENT_LINK_CREDITS = 4;
   parameter int MESH_BUFFER_DEPTH = 5;
