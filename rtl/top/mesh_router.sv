@@ -25,8 +25,10 @@ module mesh_router
   output logic                                          eject_valid,
   output logic [TAG_WIDTH-1:0]                          eject_tag,
 
+  // events for the top's counters
   output logic                                          eject_pulse,
   output logic [2:0]                                    drop_count,
+
   output logic                                          clock_enable
 );
 
@@ -106,7 +108,6 @@ module mesh_router
   end
 
   // Input buffers, written at the port
-
   for (genvar port = 0; port < PORTS; port++) begin : g_input
     register_fifo #(
       .WIDTH (STORED_WIDTH),
