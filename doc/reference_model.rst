@@ -6,8 +6,8 @@ the cluster ``pleione_er``, written from the Pleione-ER interface
 specification alone. It has exactly the ports of ``pleione_er``, so you
 instantiate it beside the design, drive both with the same inputs and compare
 their outputs in every cycle: each synapse word and its cycle,
-``arrayC_spike_ready``, the mesh outputs and credit pulses, and ``reg_ack``
-with ``reg_rdata``.
+``arrayC_spike_ready``, the mesh outputs and credit pulses, ``reg_ack`` and
+``reg_rdata``.
 
 ======================  ==========================================================
 File                    Contents
@@ -88,55 +88,63 @@ What it does not model
 * Clock gates, SRAM timing and metastability. A synchronizer stage always
   takes the value that it samples.
 * Output values while not valid. ``mesh_D_out_flit`` and ``arrayC_syn_word``
-  hold their last value, and ``reg_rdata`` is only meaningful while
-  ``reg_ack`` is 1. Compare them only when valid.
+  hold their last value, so compare them only when valid. At the partition
+  level, ``cfg_rdata`` is 0 with the acknowledge of a write, which the
+  specification leaves free, so compare it only with a read's ``cfg_ack``.
 * A neighbour that sends without a credit. The flit or event is dropped and
   the model prints a message.
 
 Readings of the specification
 -----------------------------
 
-Where the specification leaves a point open, the model takes the reading
-below. Each one is a question for the specification, and the model changes
-if the answer differs.
+Where the interface specification left a point open, the model took the
+reading below. The interface specification (Pleione-ER interface) now settles
+most of them, and the last column names the section that settles each one. In
+each settled point the model does what that section says. An open point is
+still a question for the specification, and the model changes if the answer
+differs.
 
-====  ========================================================  ===============================================================
-No.   Question                                                  Reading in the model
-====  ========================================================  ===============================================================
-1     What does the clear write into the source table?          Zero, so a spike from an unloaded row makes no event.
-2     When does ``arrayC_spike_ready`` first rise after a       In the first cycle after that core's own clear (cycle 512
-      core-domain reset?                                        after release). The partition has no port that carries the
-                                                                top's clear. The core then sends events to the top's event
-                                                                link FIFO, which is written during the top's clear.
-3     May the ``clk`` side capture a register request during    No. It captures from the first cycle after the top's clear
-      the clears?                                               (cycle 1,024 after release). ``STATUS`` bit 2 and
-                                                                ``TOP_STATUS`` bit 0 therefore always read 0.
-4     When does the ``clk`` side load the held read data and    At the end of the cycle in which the access completes at the
-      raise its acknowledge level?                              top: the cycle in which ``cfg_ack`` is 1 at the partition
-                                                                port for a core access, the access cycle (capture plus 1) for
-                                                                a top register or an unmapped top address, the cycle that takes
-                                                                the table for an ingress write and three cycles after it for
-                                                                an ingress read.
-5     When does a core register read (``STATUS``, counters)     In its arrival cycle, like a register write, with the value
-      or an access to an unmapped core word complete?           held in that cycle.
-6     Which flits does ``FLITS_INJECTED`` count?                Each flit that event inject writes into the mesh router's
-                                                                local input FIFO.
-7     When does ``EVENT_COUNT`` count?                          When the event loads the event output register.
-8     Which source is preferred after a delivery-register       The source that was not loaded from.
-      load?
-9     Does a request level seen at 0 in the completion cycle    Yes. The access completes without acknowledge.
-      count as fallen?
-10    What does ``reg_rdata`` hold after ``reg_rst_n`` or a     ``reg_rst_n`` clears it to 0, and a write returns 0 as its
-      write?                                                    read data.
-11    Does the ``reg_clk`` side drop the request level only     It drops the level at any ``reg_clk`` edge at which
-      after ``reg_ack``?                                        ``reg_req`` is 0 and the level is 1.
-12    Does the top register the event link before its FIFO?     No. The FIFO is written at the end of the cycle in which
-                                                                ``link_event_valid`` is 1 at the partition port.
-13    Does an idle lookup head load a tag during a stall?       No. A stall freezes the head register whether it holds a tag
-                                                                or not.
-14    Are bucket bit 63 and the reserved fan-out bits stored?   Yes. They are stored as written, read back, and ignored by
-                                                                the lookup and the flit format.
-====  ========================================================  ===============================================================
+====  ============================================  ==========================================================  ============================
+No.   Question                                      Reading in the model                                        Settled by
+====  ============================================  ==========================================================  ============================
+1     What does the clear write into the source     Zero, so a spike from an unloaded row makes no event.       Core-domain reset
+      table?
+2     When does ``arrayC_spike_ready`` first rise   In the first cycle after that core's own clear (cycle 512   Core-domain reset
+      after a core-domain reset?                    after release). The core then sends events to the top's
+                                                    event link FIFO, which is written during the top's clear.
+3     May the ``clk`` side capture a register       No. It captures from the first cycle after the top's clear  Access latency
+      request during the clears?                    (cycle 1,024 after release). ``STATUS`` bit 2 and
+                                                    ``TOP_STATUS`` bit 0 therefore always read 0.
+4     In which cycle does the ``clk`` side          For a core access, the cycle in which ``cfg_ack`` is in     Access latency
+      complete an access, load the held read data   the top's input register, one cycle after it is on the
+      and raise its acknowledge level?              partition port. For an ingress-table read or write, the
+                                                    third cycle after the one in which it takes the table. For
+                                                    a top register or an unmapped top address, the cycle after
+                                                    capture. The held read data loads at the end of that cycle
+                                                    for a read only, and the level rises with it.
+5     When does a core register read (``STATUS``,   In its arrival cycle, like a register write, with the       Configuration bus timing
+      counters) or an access to an unmapped core    value held in that cycle.
+      word complete?
+6     Which flits does ``FLITS_INJECTED`` count?    Each flit that event inject writes into the mesh router's   Register map
+                                                    local input FIFO.
+7     When does ``EVENT_COUNT`` count?              In each cycle in which the event output register loads.     Spike path
+8     Which source is preferred after a             The source that was not loaded from.                        Open
+      delivery-register load?
+9     Does a request level seen at 0 in the         Yes. The access completes without acknowledge.              Open
+      completion cycle count as fallen?
+10    What does ``reg_rdata`` hold after            ``reg_rst_n`` clears it to 0. It changes only when a read   Access latency
+      ``reg_rst_n`` or a write?                     is acknowledged and keeps its value through writes.
+11    Does the ``reg_clk`` side drop the request    It drops the level at any ``reg_clk`` edge at which         Open
+      level only after ``reg_ack``?                 ``reg_req`` is 0 and the level is 1.
+12    Does the top register the event link before   No. The FIFO is written at the end of the cycle in which    Open
+      its FIFO?                                     ``link_event_valid`` is 1 at the partition port.
+13    Does an idle lookup head load a tag during a  No. A stall freezes the head register whether it holds a    Output and stall
+      stall?                                        tag or not.
+14    Are bucket bit 63 and the reserved fan-out    Yes. They are stored as written and read back, and the      Formats
+      bits stored?                                  lookup ignores bit 63.
+15    Does ``link_event`` carry the reserved bits   Yes, because an event is the valid entry unchanged. "Not    Open
+      22:15 of a fan-out entry?                     sent" is read as "not put into the flit".
+====  ============================================  ==========================================================  ============================
 
 Checks
 ------
@@ -146,6 +154,17 @@ and run against small testbenches of its own: a tag loaded through the
 register port and reached by a flit with zero offsets at the west input (first
 synapse word 7 cycles after the tag at the core's link port), a write to each
 of a lookup's four buckets at each arrival offset, a read held back by a stall,
-and random traffic with random ``arrayC_syn_ready`` and both resets. Those
-testbenches are not part of the repository. The model has not yet been
+and random traffic with random ``arrayC_syn_ready`` and both resets.
+
+After the settled readings went in, the smoke testbench also checks the
+completion cycle of each kind of register access without traffic, counted from
+the capture cycle, and ``reg_rdata`` through writes and after ``reg_rst_n``. In
+that run a top register access completes 1 cycle after capture, an ingress
+read or write 4, a core register access, unmapped core word or row-half write
+5, and a core table read 8. The same checks, run on the previous version of the
+model, fail on the core access and ingress write timing and on ``reg_rdata``
+after writes. The random-traffic testbench passed with seeds 1 to 5 in
+Verilator and seed 3 in the project simulator.
+
+Those testbenches are not part of the repository. The model has not yet been
 compared with the RTL.
