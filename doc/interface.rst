@@ -96,7 +96,8 @@ Bits     Field      Meaning
 31:28    dx         Signed hops east (positive) or west
 27:24    dy         Signed hops north (positive) or south
 23       valid      1 if the entry makes an event
-22:15    reserved   Stored and read back as written, not sent
+22:15    reserved   Stored as written, carried on the event link, never put
+                   into a flit
 14:11    mask       Core mask for delivery inside this cluster
 10:0     tag        Tag
 =======  =========  ============================================
@@ -242,7 +243,8 @@ the ``reg_clk`` side clears ``reg_ack`` once it sees that level at 0.
 
 Each access therefore completes as issued or not at all. The ``clk`` side
 records whether the synchronized request fell while the access was in
-progress. If it fell, the access still completes but is not acknowledged, and
+progress, the completion cycle included. The request level falls early only
+after a register-port reset. If it fell, the access still completes but is not acknowledged, and
 the ``clk`` side returns to idle and captures the next request only after
 that. A request seen at 1 when returning to idle is a new one.
 
