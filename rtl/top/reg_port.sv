@@ -105,7 +105,7 @@ module reg_port
     end else begin
       if (accept) begin
         request_level <= 1'b1;
-      end else if (reg_ack && !reg_req) begin
+      end else if (!reg_req) begin
         request_level <= 1'b0;
       end
       if (request_level && !reg_ack && acknowledge_seen) begin

@@ -30,6 +30,8 @@ module top_registers
   logic [DATA_WIDTH-1:0] dropped;
   logic [DATA_WIDTH-1:0] injected;
   logic [DATA_WIDTH-1:0] ejected;
+  logic [DATA_WIDTH-1:0] counter_value;
+  logic [2:0]            counter_pending;
 
   // Connected mesh outputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,14 +59,35 @@ module top_registers
     end
   end
 
+  // Events arrive one cycle late, so a read adds the one still in its pulse
+  // register and sees every event up to the cycle before the read.
+  always_comb begin
+    case (select)
+      DROP_COUNT: begin
+        counter_value = dropped;
+        counter_pending = drop_count;
+      end
+      FLITS_INJECTED: begin
+        counter_value = injected;
+        counter_pending = 3'(flit_injected);
+      end
+      FLITS_EJECTED: begin
+        counter_value = ejected;
+        counter_pending = 3'(flit_ejected);
+      end
+      default: begin
+        counter_value = '0;
+        counter_pending = '0;
+      end
+    endcase
+  end
+
   // Read
   always_comb begin
     case (select)
       MESH_CONNECT: read_data = DATA_WIDTH'(mesh_connect);
-      DROP_COUNT: read_data = dropped;
       TOP_STATUS: read_data = DATA_WIDTH'(clear_busy);
-      FLITS_INJECTED: read_data = injected;
-      FLITS_EJECTED: read_data = ejected;
+      DROP_COUNT, FLITS_INJECTED, FLITS_EJECTED: read_data = counter_value + DATA_WIDTH'(counter_pending);
       default: read_data = '0;
     endcase
   end
