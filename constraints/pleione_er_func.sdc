@@ -97,16 +97,18 @@ set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Register port crossing
+# The bounds name the two clocks rather than their registers, because the scan
+# swap rebuilds every flop and would leave a register list empty.
 # The request level and the held request (address, data, write) leave reg_clk
 # registers and are captured on clk only after the request level has passed a
 # two-stage synchronizer. Bounding them below one clk period keeps the held
 # request settled before the synchronized level can capture it.
-set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The acknowledge level and the held read data cross back the same way and are
 # captured on reg_clk only after the synchronized acknowledge.
-set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The two clocks are asynchronous, so a crossing has no hold relation. The
 # synchronizers and the capture after the synchronized level make it safe.
-set_false_path -hold -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Same reasoning for the direction from clk to reg_clk.
-set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -97,13 +97,15 @@ set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Register port crossing
+# The bounds name the two clocks rather than their registers, because the scan
+# swap rebuilds every flop and would leave a register list empty.
 # clk and reg_clk stay asynchronous in shift. Every chain shifts in one
 # domain, so the only crossings are the register port's, bounded as in the
 # functional mode: the request level and held request cross into clk.
-set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The acknowledge level and held read data cross into reg_clk.
-set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Asynchronous clocks have no hold relation across the crossing.
-set_false_path -hold -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Same for the direction from clk to reg_clk.
-set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
