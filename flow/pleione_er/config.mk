@@ -1,0 +1,40 @@
+# Pleione-ER cluster top
+
+export DESIGN_NAME = pleione_er
+TOP_BUILD_DIR = $(BUILD_ROOT)/pleione_er
+MEMORIES = RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+include $(FLOW_ROOT)/flow/common/ihp-sg13g2.mk
+
+# Partition views
+# The core routers enter as one abstract and one timing model for each corner.
+PARTITION_VIEWS = $(TOP_BUILD_DIR)/partition
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/core_router.lef
+export SLOW_LIB_FILES += $(PARTITION_VIEWS)/core_router_slow.lib
+export FAST_LIB_FILES += $(PARTITION_VIEWS)/core_router_fast.lib
+export TYP_LIB_FILES += $(PARTITION_VIEWS)/core_router_typ.lib
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(TOP_BUILD_DIR)/synth/pleione_er.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(FLOW_ROOT)/constraints/pleione_er_func.sdc
+
+# Floorplan
+# The outline is derived from the partition abstract (see outline.mk beside it).
+include $(TOP_BUILD_DIR)/outline.mk
+export MACRO_PLACE_HALO = 5 5
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pleione_er/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/pleione_er/pins.tcl
+export TAPCELL_TCL = $(FLOW_ROOT)/flow/pleione_er/tapcell.tcl
+export PDN_TCL = $(FLOW_ROOT)/flow/pleione_er/pdn.tcl
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Scan swap
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_replace.tcl
+export SCAN_ENABLE_PORT = scan_en
+
+# Placement
+# The cross is mostly empty, so a moderate density keeps each unit near its
+# pins instead of spreading it along the band.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/pleione_er/scan_stitch.tcl

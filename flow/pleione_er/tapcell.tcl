@@ -1,0 +1,20 @@
+# Pleione-ER top rows
+
+# Cut rows under the partitions and the ingress table
+# A 5 um halo keeps 30 um of rows in the vertical channel.
+cut_rows -halo_width_x 5.0 -halo_width_y 5.0
+
+# Remove the row pieces between the partitions and the west and east edges
+# No top logic goes there, and their rails would reach no strap.
+set block [ord::get_db_block]
+set west_limit [[[$block findInst u_core0] getBBox] xMin]
+set east_limit [[[$block findInst u_core1] getBBox] xMax]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $west_limit || [$box xMin] >= $east_limit} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "rows: removed $removed row pieces beside the partitions"
