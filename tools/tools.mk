@@ -1,0 +1,21 @@
+# Tools of the flow
+
+# Programs
+SYNTH_TOOL := gatesyn
+ROUTER_TOOL := /usr/local/bin/laypnr
+SIMULATOR_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+TOOL_THREADS := 8
+
+# Synthesis
+# Each call takes the SYNTH_* variables from its recipe's environment; see tools/synth.tcl.
+SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) $(ROOT)/tools/synth.tcl
+SYNTH_REFERENCE = $(SYNTH_TOOL) ref --threads $(TOOL_THREADS)
+
+# Place and route
+ROUTER_RUN = $(ROUTER_TOOL) -exit -no_init -threads $(TOOL_THREADS)
+ROUTER_FLOW_VARS = OPENROAD_EXE=$(ROUTER_TOOL) NUM_CORES=$(TOOL_THREADS)
+
+# Equivalence
+# Arguments: work folder, top, netlist, synthesis stages, include folder, "Liberty files", sources.
+EQUIVALENCE_RUN = bash $(ROOT)/tools/equivalence.sh
