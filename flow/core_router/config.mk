@@ -1,0 +1,36 @@
+# Core router partition
+
+export DESIGN_NAME = core_router
+PARTITION_BUILD = $(BUILD_ROOT)/core_router
+MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+include $(FLOW_ROOT)/flow/common/ihp-sg13g2.mk
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(PARTITION_BUILD)/synth/core_router.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(FLOW_ROOT)/constraints/core_router_func.sdc
+
+# Floorplan
+# The outline script sizes the core from the synthesized cell area with scan flops, plus 8%, for 52% utilization
+# with W = H + 190 um. The first synthesis of the full RTL (16,355 cells, 3,208 flops) gave A = 323,395 um2 with
+# scan flops, 349,266 um2 with the 8%, and a core of (349,266 + 393,385) / 0.52 um2 = 1297.92 x 1107.54 um.
+# outline.txt beside outline.mk records the figures of each run.
+include $(PARTITION_BUILD)/outline.mk
+export TAG_BAND_SHARE = 0.35
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/core_router/macros.tcl
+export TAPCELL_TCL = $(FLOW_ROOT)/flow/core_router/tapcell.tcl
+export PDN_TCL = $(FLOW_ROOT)/flow/core_router/pdn.tcl
+export IO_CONSTRAINTS = $(FLOW_ROOT)/flow/core_router/pins.tcl
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_replace.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_LIMIT = 1000
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CLOCK = clk

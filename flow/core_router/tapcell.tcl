@@ -1,0 +1,4 @@
+# Rows around the macros
+# The kit has no tap cells, so rows are only cut, and the halo keeps cells away from the macro edges.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,182 @@
+# Physical flow: platform, synthesis, core router through placement, checks
+
+include $(ROOT)/tools/tools.mk
+
+PYTHON ?= python3
+FLOW_PLATFORM := $(ROOT)/build/platform/ihp-sg13g2
+CORE_BUILD := $(ROOT)/build/core_router
+TOP_BUILD := $(ROOT)/build/pleione_er
+TEST_BUILD := $(ROOT)/build/core_router/tests
+
+# Sources
+RTL_PACKAGE := $(ROOT)/rtl/common/er_pkg.sv
+RTL_COMMON := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(ROOT)/rtl/common/*.sv)))
+CORE_SOURCES := $(RTL_COMMON) $(sort $(wildcard $(ROOT)/rtl/core/*.sv))
+TOP_SOURCES := $(CORE_SOURCES) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
+CORE_SDC := $(ROOT)/constraints/core_router_func.sdc
+TOP_SDC := $(ROOT)/constraints/pleione_er_func.sdc
+
+# Libraries
+CORE_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_MEMORIES := RM_IHPSG13_1P_1024x32_c2_bm_bist
+slow_libs = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach memory,$(1),$(FLOW_PLATFORM)/lib/$(memory)_slow_1p08V_125C.lib)
+TECH_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LEFS = $(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef)
+
+.PHONY: platform synth synth-core_router synth-pleione_er outline-core_router floorplan-core_router \
+  place-core_router check-core_router report-core_router picture-core_router check-withdrawn-macro \
+  check-withdrawn-macro-bad check-floorplan check-floorplan-core_router check-floorplan-bad \
+  equivalence-core_router ci-core_router place
+
+# Platform copy
+platform: $(FLOW_PLATFORM)/memories.txt
+
+$(FLOW_PLATFORM)/memories.txt: $(ROOT)/flow/common/make_platform.sh
+	bash $< $(FLOW_PLATFORM)
+
+# Synthesis
+synth: synth-core_router synth-pleione_er
+
+synth-core_router: $(CORE_BUILD)/synth_cells.txt
+
+$(CORE_BUILD)/synth/core_router.v: $(CORE_SOURCES) $(CORE_SDC) $(ROOT)/tools/synth.tcl $(FLOW_PLATFORM)/memories.txt
+	mkdir -p $(@D)
+	SYNTH_TOP=core_router SYNTH_OUT=$(@D) SYNTH_SOURCES="$(CORE_SOURCES)" SYNTH_INCLUDE=$(ROOT)/rtl/common \
+	  SYNTH_LIBS="$(call slow_libs,$(CORE_MEMORIES))" SYNTH_LEF="$(TECH_LEFS)" SYNTH_SDC=$(CORE_SDC) \
+	  SYNTH_DONT_USE="$$(cat $(ROOT)/flow/common/dont_use.txt)" \
+	  $(SYNTH_RUN) >$(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(@D)/synth.log
+
+$(CORE_BUILD)/synth_cells.txt: $(CORE_BUILD)/synth/core_router.v $(ROOT)/flow/common/count_cells.py
+	$(PYTHON) $(ROOT)/flow/common/count_cells.py --netlist $< --top core_router \
+	  --liberty $(call slow_libs,$(CORE_MEMORIES)) --output $@
+
+# The top is counted with the core routers as boxes, so its own logic stands alone.
+synth-pleione_er: $(TOP_BUILD)/synth_cells.txt
+
+$(TOP_BUILD)/synth/pleione_er.v: $(TOP_SOURCES) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(FLOW_PLATFORM)/memories.txt
+	mkdir -p $(@D)
+	SYNTH_TOP=pleione_er SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_INCLUDE=$(ROOT)/rtl/common \
+	  SYNTH_BLACKBOXES=core_router SYNTH_LIBS="$(call slow_libs,$(TOP_MEMORIES))" SYNTH_LEF="$(TECH_LEFS)" \
+	  SYNTH_SDC=$(TOP_SDC) SYNTH_DONT_USE="$$(cat $(ROOT)/flow/common/dont_use.txt)" \
+	  $(SYNTH_RUN) >$(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(@D)/synth.log
+
+$(TOP_BUILD)/synth_cells.txt: $(TOP_BUILD)/synth/pleione_er.v $(ROOT)/flow/common/count_cells.py
+	$(PYTHON) $(ROOT)/flow/common/count_cells.py --netlist $< --top pleione_er --box core_router \
+	  --liberty $(call slow_libs,$(TOP_MEMORIES)) --output $@
+
+# Trial outline
+outline-core_router: $(CORE_BUILD)/outline.mk
+
+$(CORE_BUILD)/outline.mk: $(CORE_BUILD)/synth_cells.txt $(ROOT)/flow/common/outline.py
+	$(PYTHON) $(ROOT)/flow/common/outline.py --cells $< --utilization 0.52 --growth 1.08 --width-excess 190 \
+	  --margin-x 4.80 --margin-y 3.78 --text $(CORE_BUILD)/outline.txt --make $@
+
+# Core router through placement
+CORE_FLOW_HOME := $(CORE_BUILD)/flow
+CORE_RESULTS := $(CORE_FLOW_HOME)/results/ihp-sg13g2/core_router/base
+CORE_LOGS := $(CORE_FLOW_HOME)/logs/ihp-sg13g2/core_router/base
+CORE_FLOW = $(MAKE) --no-print-directory -C $(CORE_FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/core_router/config.mk FLOW_ROOT=$(ROOT) BUILD_ROOT=$(ROOT)/build \
+  WORK_HOME=$(CORE_FLOW_HOME) YOSYS_EXE=$$(command -v yosys) $(ROUTER_FLOW_VARS)
+CORE_FLOW_INPUTS := $(CORE_BUILD)/synth/core_router.v $(CORE_BUILD)/outline.mk $(CORE_SDC) \
+  $(addprefix $(ROOT)/flow/common/,ihp-sg13g2.mk dont_use.txt make_tracks.tcl fastroute.tcl scan_replace.tcl scan_stitch.tcl) \
+  $(wildcard $(ROOT)/flow/core_router/*)
+
+floorplan-core_router: $(CORE_RESULTS)/2_floorplan.odb
+place-core_router: $(CORE_RESULTS)/3_place.odb
+place: place-core_router
+
+$(CORE_RESULTS)/2_floorplan.odb: $(CORE_FLOW_INPUTS)
+	rm -rf $(CORE_FLOW_HOME)
+	mkdir -p $(CORE_FLOW_HOME)
+	$(CORE_FLOW) floorplan
+
+$(CORE_RESULTS)/3_place.odb: $(CORE_RESULTS)/2_floorplan.odb
+	$(CORE_FLOW) -o $(CORE_RESULTS)/1_2_yosys.v -o $(CORE_RESULTS)/1_2_yosys.sdc place
+
+# Placement checks, timing, DEF and netlist
+CORE_SLOW_LIBS = $(call slow_libs,$(CORE_MEMORIES))
+CORE_FAST_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach memory,$(CORE_MEMORIES),$(FLOW_PLATFORM)/lib/$(memory)_fast_1p32V_m55C.lib)
+CORE_REPORTS := $(CORE_BUILD)/reports
+UNMATCHED_NAMES := STA-[0-9]+\].*(not found|does nothing|matched nothing)|SDC-002
+
+check-core_router: $(CORE_BUILD)/placed.def
+
+$(CORE_BUILD)/placed.def: $(CORE_RESULTS)/3_place.odb $(ROOT)/flow/common/check_place.tcl
+	mkdir -p $(CORE_REPORTS)
+	CHECK_ODB=$< CHECK_SDC=$(CORE_SDC) CHECK_REPORTS=$(CORE_REPORTS) CHECK_DEF=$@.partial \
+	  CHECK_NETLIST=$(CORE_BUILD)/placed.v PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  SLOW_LIB_FILES="$(CORE_SLOW_LIBS)" FAST_LIB_FILES="$(CORE_FAST_LIBS)" \
+	  $(ROUTER_RUN) $(ROOT)/flow/common/check_place.tcl 2>&1 | tee $(CORE_REPORTS)/check_place.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@if grep -HE "$(UNMATCHED_NAMES)" $(CORE_BUILD)/synth/synth.log $(CORE_LOGS)/*.log $(CORE_REPORTS)/check_place.log; then \
+	  echo "check: FAIL constraints name objects that do not exist"; exit 1; \
+	else \
+	  echo "check: every constraint matches, in synthesis, the flow's logs and the check"; \
+	fi
+	mv $@.partial $@
+
+# Layout picture
+picture-core_router: $(CORE_BUILD)/placed.png
+
+$(CORE_BUILD)/placed.png: $(CORE_BUILD)/placed.def $(ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -no_splash -no_init -exit $(ROOT)/flow/common/picture.tcl
+
+# Flow settings that the floorplan check reads
+SETTINGS_NAMES := MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_PLACE_HALO IO_PLACER_V
+
+$(CORE_BUILD)/flow_settings.txt: $(CORE_FLOW_INPUTS)
+	$(CORE_FLOW) $(addprefix print-,$(SETTINGS_NAMES)) >$@.partial
+	mv $@.partial $@
+
+# Floorplan and scan check
+FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen FLOORPLAN_LEFS="$(CELL_LEFS)" FLOORPLAN_DEF=$(CORE_BUILD)/placed.def \
+  openroad -no_splash -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
+check-floorplan: check-floorplan-core_router
+
+check-floorplan-core_router: $(CORE_BUILD)/placed.def $(CORE_BUILD)/flow_settings.txt
+	FLOORPLAN_SETTINGS=$(CORE_BUILD)/flow_settings.txt $(FLOORPLAN_CHECK)
+
+# The check must fail on settings whose top routing layer is TopMetal1
+check-floorplan-bad: $(CORE_BUILD)/placed.def
+	mkdir -p $(TEST_BUILD)
+	FLOORPLAN_SETTINGS=$(ROOT)/tests/cases/check_floorplan/wrong_top_layer.txt $(FLOORPLAN_CHECK) \
+	  >$(TEST_BUILD)/check_floorplan_bad.log 2>&1; status=$$?; cat $(TEST_BUILD)/check_floorplan_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL top routing layer is TopMetal1" $(TEST_BUILD)/check_floorplan_bad.log; then \
+	    echo "check-floorplan-bad: the check failed on the wrong top layer, as it must"; \
+	  else \
+	    echo "check-floorplan-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
+
+# Withdrawn memory check
+WITHDRAWN_CHECK = $${PYTHON_EXE:-python3} $(ROOT)/scripts/check_withdrawn_macro.py
+WITHDRAWN_INPUTS = $(CORE_BUILD)/synth/core_router.v $(CORE_BUILD)/placed.def $(CORE_BUILD)/placed.v \
+  $(foreach memory,$(CORE_MEMORIES),$(FLOW_PLATFORM)/gds/$(memory).gds)
+
+check-withdrawn-macro: $(CORE_BUILD)/placed.def
+	$(WITHDRAWN_CHECK) $(WITHDRAWN_INPUTS) $(wildcard $(TOP_BUILD)/synth/pleione_er.v)
+
+# The check must fail on a netlist that instantiates the withdrawn shape
+check-withdrawn-macro-bad:
+	mkdir -p $(TEST_BUILD)
+	$(WITHDRAWN_CHECK) $(ROOT)/tests/cases/check_withdrawn_macro/withdrawn_tag_table.v \
+	  >$(TEST_BUILD)/check_withdrawn_macro_bad.log 2>&1; status=$$?; cat $(TEST_BUILD)/check_withdrawn_macro_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL" $(TEST_BUILD)/check_withdrawn_macro_bad.log; then \
+	    echo "check-withdrawn-macro-bad: the check failed on the withdrawn shape, as it must"; \
+	  else \
+	    echo "check-withdrawn-macro-bad: FAIL the check did not fail (exit $$status)"; exit 1; \
+	  fi
+
+# Equivalence of the placed netlist with the RTL, scan held off
+equivalence-core_router: $(CORE_BUILD)/placed.def
+	$(EQUIVALENCE_RUN) $(CORE_BUILD)/equivalence core_router $(CORE_BUILD)/placed.v $(CORE_BUILD)/synth/stages \
+	  $(ROOT)/rtl/common "$(CORE_SLOW_LIBS)" $(CORE_SOURCES)
+
+# The partition's part of CI
+ci-core_router: check-withdrawn-macro-bad check-core_router check-floorplan-core_router check-floorplan-bad \
+  check-withdrawn-macro equivalence-core_router
