@@ -25,7 +25,7 @@ TECH_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_st
 CELL_LEFS = $(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef)
 
 .PHONY: platform synth synth-core_router synth-pleione_er outline-core_router floorplan-core_router \
-  place-core_router check-core_router report-core_router picture-core_router check-withdrawn-macro \
+  place-core_router check-core_router check-core_router-bad picture-core_router check-withdrawn-macro \
   check-withdrawn-macro-bad check-floorplan check-floorplan-core_router check-floorplan-bad \
   equivalence-core_router ci-core_router place
 
@@ -104,21 +104,37 @@ CORE_FAST_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 CORE_REPORTS := $(CORE_BUILD)/reports
 UNMATCHED_NAMES := STA-[0-9]+\].*(not found|does nothing|matched nothing)|SDC-002
 
+# Arguments: constraints, reports folder, DEF, netlist
+define place_check
+	mkdir -p $(2)
+	( CHECK_ODB=$(CORE_RESULTS)/3_place.odb CHECK_SDC=$(1) CHECK_REPORTS=$(2) CHECK_DEF=$(3) CHECK_NETLIST=$(4) \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) SLOW_LIB_FILES="$(CORE_SLOW_LIBS)" FAST_LIB_FILES="$(CORE_FAST_LIBS)" \
+	  $(ROUTER_RUN) $(ROOT)/flow/common/check_place.tcl >$(2)/check_place.log 2>&1; status=$$?; \
+	  cat $(2)/check_place.log; \
+	  if grep -HE "$(UNMATCHED_NAMES)" $(CORE_BUILD)/synth/synth.log $(CORE_LOGS)/*.log $(2)/check_place.log; then \
+	    echo "check: FAIL constraints name objects that do not exist"; status=1; \
+	  else \
+	    echo "check: every constraint matches, in synthesis, the flow's logs and the check"; \
+	  fi; \
+	  exit $$status )
+endef
+
 check-core_router: $(CORE_BUILD)/placed.def
 
 $(CORE_BUILD)/placed.def: $(CORE_RESULTS)/3_place.odb $(ROOT)/flow/common/check_place.tcl
-	mkdir -p $(CORE_REPORTS)
-	CHECK_ODB=$< CHECK_SDC=$(CORE_SDC) CHECK_REPORTS=$(CORE_REPORTS) CHECK_DEF=$@.partial \
-	  CHECK_NETLIST=$(CORE_BUILD)/placed.v PLATFORM_DIR=$(FLOW_PLATFORM) \
-	  SLOW_LIB_FILES="$(CORE_SLOW_LIBS)" FAST_LIB_FILES="$(CORE_FAST_LIBS)" \
-	  $(ROUTER_RUN) $(ROOT)/flow/common/check_place.tcl 2>&1 | tee $(CORE_REPORTS)/check_place.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	@if grep -HE "$(UNMATCHED_NAMES)" $(CORE_BUILD)/synth/synth.log $(CORE_LOGS)/*.log $(CORE_REPORTS)/check_place.log; then \
-	  echo "check: FAIL constraints name objects that do not exist"; exit 1; \
-	else \
-	  echo "check: every constraint matches, in synthesis, the flow's logs and the check"; \
-	fi
+	$(call place_check,$(CORE_SDC),$(CORE_REPORTS),$@.partial,$(CORE_BUILD)/placed.v)
 	mv $@.partial $@
+
+# The check must fail on constraints with gaps and a name that matches nothing
+check-core_router-bad: $(CORE_RESULTS)/3_place.odb
+	$(call place_check,$(ROOT)/tests/cases/check_place/incomplete.sdc,$(TEST_BUILD)/check_place,$(TEST_BUILD)/check_place/placed.def,$(TEST_BUILD)/check_place/placed.v) \
+	  && { echo "check-core_router-bad: FAIL the check passed on incomplete constraints"; exit 1; } || true
+	@if grep -q "FAIL constraints have gaps" $(TEST_BUILD)/check_place/check_place.log && \
+	  grep -q "STA-0366.*link_tag_ready" $(TEST_BUILD)/check_place/check_place.log; then \
+	  echo "check-core_router-bad: the check failed on the gaps and on the unmatched name, as it must"; \
+	else \
+	  echo "check-core_router-bad: FAIL the check did not report both faults"; exit 1; \
+	fi
 
 # Layout picture
 picture-core_router: $(CORE_BUILD)/placed.png
@@ -178,5 +194,5 @@ equivalence-core_router: $(CORE_BUILD)/placed.def
 	  $(ROOT)/rtl/common "$(CORE_SLOW_LIBS)" $(CORE_SOURCES)
 
 # The partition's part of CI
-ci-core_router: check-withdrawn-macro-bad check-core_router check-floorplan-core_router check-floorplan-bad \
+ci-core_router: check-withdrawn-macro-bad check-core_router check-core_router-bad check-floorplan-core_router check-floorplan-bad \
   check-withdrawn-macro equivalence-core_router

@@ -104,6 +104,33 @@ foreach net {VDD VSS} {
   }
 }
 
+# Check that scan enable reaches its pins through a buffer tree
+set fanout_limit 8
+set nets [list [[$block findBTerm scan_en] getNet]]
+set buffers 0
+set widest 0
+set enable_pins 0
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      incr buffers
+      lappend nets [[$inst findITerm X] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr enable_pins
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts "check: scan enable tree of $buffers buffers reaches $enable_pins enable pins, largest fanout $widest"
+if {$buffers == 0 || $widest > $fanout_limit} {
+  fail "scan enable has no buffer tree within a fanout of $fanout_limit"
+}
+
 # Report slack at the slow corner with ideal clocks
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} -digits 3 > $reports/setup_slow.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_fast.txt
