@@ -24,33 +24,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Interfaces
-# Link and configuration signals are registered on both sides of the boundary, so they keep the top's 4.0 ns.
-# Array signals pass the top through port buffers only: the cluster's 3.5 ns plus 1.0 ns for those buffers and the wire.
-set link_inputs [get_ports {link_tag[*] link_tag_valid link_event_credit}]
-set link_outputs [get_ports {link_tag_credit link_event[*] link_event_valid}]
-set config_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
-set config_outputs [get_ports {cfg_ack cfg_rdata*}]
-set array_inputs [get_ports {array_spike_id* array_spike_valid array_syn_ready}]
-set array_outputs [get_ports {array_spike_ready array_syn_word* array_syn_valid}]
+# Shift runs every port at 40 ns, and the cluster gives each port 16 ns of it in this mode, so the partition keeps that.
+set functional_ports [get_ports {link_tag[*] link_tag_valid link_event_credit cfg_req cfg_write cfg_addr* cfg_wdata* array_spike_id* array_spike_valid array_syn_ready rst_n}]
+set functional_outputs [get_ports {link_tag_credit link_event[*] link_event_valid cfg_ack cfg_rdata* array_spike_ready array_syn_word* array_syn_valid}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
 
-# Link and configuration
-set_input_delay {*}$outside -max 4.0 [concat $link_inputs $config_inputs]
-set_input_delay {*}$outside -min 0.0 [concat $link_inputs $config_inputs]
-set_output_delay {*}$outside -max 4.0 [concat $link_outputs $config_outputs]
-set_output_delay {*}$outside -min 0.0 [concat $link_outputs $config_outputs]
-
-# Neuron array
-set_input_delay {*}$outside -max 4.5 $array_inputs
-set_input_delay {*}$outside -min 0.0 $array_inputs
-set_output_delay {*}$outside -max 4.5 $array_outputs
-set_output_delay {*}$outside -min 0.0 $array_outputs
-
-# Reset
-# rst_n comes straight from the top's synchronizer and is timed for recovery and removal.
-set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# Functional ports
+set_input_delay {*}$outside -max 16.0 $functional_ports
+set_input_delay {*}$outside -min 0.0 $functional_ports
+set_output_delay {*}$outside -max 16.0 $functional_outputs
+set_output_delay {*}$outside -min 0.0 $functional_outputs
 
 # Scan
 set_input_delay {*}$outside -max 16.0 $scan_inputs
