@@ -20,12 +20,15 @@ views-core_router outline-pleione_er floorplan-pleione_er place-pleione_er repor
 # Each corner is written in a session of its own, from the partition's constraints less their drivers.
 views-core_router: $(TOP_VIEWS)/core_router.lef
 
-$(TOP_VIEWS)/core_router.lef: $(ROOT)/flow/pleione_er/partition_views.tcl $(PARTITION_SDC) $(FLOW_PLATFORM)/memories.txt
+# The partition's database is copied first, since its own flow may rewrite it meanwhile.
+$(TOP_VIEWS)/core_router.lef: $(ROOT)/flow/pleione_er/partition_views.tcl $(PARTITION_SDC) $(FLOW_PLATFORM)/memories.txt \
+  $(wildcard $(PARTITION_DB))
 	@test -f $(PARTITION_DB) || { echo "views: $(PARTITION_DB) is missing; run the partition's flow first"; exit 1; }
 	mkdir -p $(@D)
+	cp $(PARTITION_DB) $(@D)/core_router_source.odb
 	grep -v set_driving_cell $(PARTITION_SDC) >$(@D)/core_router_views.sdc
 	for corner in fast typ slow; do \
-	  PLATFORM_DIR=$(FLOW_PLATFORM) VIEW_CORNER=$$corner VIEW_DIR=$(@D) PARTITION_DB=$(PARTITION_DB) \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) VIEW_CORNER=$$corner VIEW_DIR=$(@D) PARTITION_DB=$(@D)/core_router_source.odb \
 	    PARTITION_SDC=$(@D)/core_router_views.sdc $(ROUTER_RUN) $(ROOT)/flow/pleione_er/partition_views.tcl \
 	    >$(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
