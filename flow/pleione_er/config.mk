@@ -22,7 +22,9 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/pleione_er_func.sdc
 # Floorplan
 # The outline is derived from the partition abstract (see outline.mk beside it).
 include $(TOP_BUILD_DIR)/outline.mk
-export MACRO_PLACE_HALO = 5 5
+# The macro placer's own keep-outs would fill the 15 um margins, so they are
+# left out and the row cuts and keep-outs of the floorplan apply instead.
+export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pleione_er/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/pleione_er/pins.tcl
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/pleione_er/tapcell.tcl

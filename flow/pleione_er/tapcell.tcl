@@ -1,8 +1,9 @@
 # Pleione-ER top rows
 
 # Cut rows under the partitions and the ingress table
-# A 5 um halo keeps 30 um of rows in the vertical channel.
-cut_rows -halo_width_x 5.0 -halo_width_y 5.0
+# A 5 um halo across keeps 30 um of rows in the vertical channel, and 2 um
+# up and down keeps two rows in the 15 um margins for the array port buffers.
+cut_rows -halo_width_x 5.0 -halo_width_y 2.0
 
 # Remove the row pieces between the partitions and the west and east edges
 # No top logic goes there, and their rails would reach no strap.
