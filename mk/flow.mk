@@ -196,3 +196,94 @@ equivalence-core_router: $(CORE_BUILD)/placed.def
 # The partition's part of CI
 ci-core_router: check-withdrawn-macro-bad check-core_router check-core_router-bad check-floorplan-core_router check-floorplan-bad \
   check-withdrawn-macro equivalence-core_router
+
+# Core router from placement to GDS
+# Each stage reruns the flow's step unconditionally, so a changed hook takes effect from its own stage on.
+CORE_FINAL := $(CORE_BUILD)/final
+CORE_VIEWS := $(CORE_BUILD)/views
+CORE_TYP_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach memory,$(CORE_MEMORIES),$(FLOW_PLATFORM)/lib/$(memory)_typ_1p20V_25C.lib)
+
+.PHONY: cts-core_router grt-core_router route-core_router final-core_router views-partition-core_router \
+  routed-picture-core_router gds-core_router
+
+cts-core_router: $(CORE_RESULTS)/4_cts.odb
+grt-core_router: $(CORE_RESULTS)/5_1_grt.odb
+route-core_router: $(CORE_RESULTS)/5_route.odb
+gds-core_router: $(CORE_FINAL)/core_router.gds
+final-core_router: $(CORE_FINAL)/core_router.gds $(CORE_VIEWS)/core_router.lef
+
+$(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(ROOT)/flow/common/post_cts.tcl
+	$(CORE_FLOW) do-cts
+	grep -E "post cts|worst slack" $(CORE_LOGS)/4_1_cts.log
+
+$(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(ROOT)/flow/common/port_antennas.tcl
+	$(CORE_FLOW) do-5_1_grt
+	grep -E "port antennas|Total.*Overflow|GRT-0096|worst slack" $(CORE_LOGS)/5_1_grt.log | tail -8
+
+$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb
+	$(CORE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E "DRT-0199|violations|antenna" $(CORE_LOGS)/5_2_route.log | tail -6
+
+# Final database, netlist, parasitics and GDS
+$(CORE_FINAL)/core_router.gds: $(CORE_RESULTS)/5_route.odb
+	$(CORE_FLOW) do-finish do-gds
+	mkdir -p $(@D)
+	cp $(CORE_RESULTS)/6_final.def $(@D)/core_router.def
+	cp $(CORE_RESULTS)/6_final.v $(@D)/core_router.v
+	cp $(CORE_RESULTS)/6_final.spef $(@D)/core_router.spef
+	cp $(CORE_RESULTS)/6_final.sdc $(@D)/core_router.sdc
+	cp $(CORE_RESULTS)/6_final.gds $@
+
+# Abstract and timing views
+# Each corner is written in a session of its own, from the constraints less their drivers.
+views-partition-core_router: $(CORE_VIEWS)/core_router.lef
+
+$(CORE_VIEWS)/core_router.lef: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common/write_views.tcl $(CORE_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(CORE_SDC) >$(@D)/core_router_views.sdc
+	for corner in fast typ slow; do \
+	  case $$corner in slow) libs="$(CORE_SLOW_LIBS)";; typ) libs="$(CORE_TYP_LIBS)";; fast) libs="$(CORE_FAST_LIBS)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DESIGN=core_router VIEW_LIB_FILES="$$libs" \
+	    VIEW_ODB=$(CORE_RESULTS)/6_final.odb VIEW_SPEF=$(CORE_FINAL)/core_router.spef VIEW_SDC=$(@D)/core_router_views.sdc \
+	    $(ROUTER_RUN) $(ROOT)/flow/common/write_views.tcl >$(@D)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	grep -h "views:" $(@D)/views_*.log
+
+# Routed picture
+routed-picture-core_router: $(CORE_BUILD)/routed.png
+
+$(CORE_BUILD)/routed.png: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(CORE_FINAL)/core_router.def PICTURE_PNG=$@ \
+	  PICTURE_SIGNALS=1 openroad -no_splash -no_init -exit $(ROOT)/flow/common/picture.tcl
+
+# Stage figures: slack at both corners, clock tree, limits and area
+.PHONY: report-core_router check-macro-straps check-macro-straps-bad
+STAGE_REPORT = PLATFORM_DIR=$(FLOW_PLATFORM) SLOW_LIB_FILES="$(CORE_SLOW_LIBS)" FAST_LIB_FILES="$(CORE_FAST_LIBS)" \
+  STAGE_SDC=$(CORE_SDC) $(ROUTER_RUN) $(ROOT)/flow/common/report_stage.tcl
+
+report-core_router: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common/report_stage.tcl
+	mkdir -p $(CORE_REPORTS)
+	STAGE_ODB=$(CORE_RESULTS)/4_cts.odb STAGE_PARASITICS=placement $(STAGE_REPORT) >$(CORE_REPORTS)/stage_cts.txt 2>&1
+	STAGE_ODB=$(CORE_RESULTS)/5_1_grt.odb STAGE_PARASITICS=global_routing $(STAGE_REPORT) >$(CORE_REPORTS)/stage_grt.txt 2>&1
+	STAGE_ODB=$(CORE_RESULTS)/6_final.odb STAGE_PARASITICS=$(CORE_FINAL)/core_router.spef $(STAGE_REPORT) \
+	  >$(CORE_REPORTS)/stage_final.txt 2>&1
+	for stage in cts grt final; do echo "== $$stage"; sed -n '/^stage:/,$$p' $(CORE_REPORTS)/stage_$$stage.txt; done
+
+# Macro supply straps on the routed partition
+STRAP_CHECK = STRAP_ODB=$(CORE_RESULTS)/6_final.odb $(ROUTER_RUN) $(ROOT)/flow/common/check_macro_straps.tcl
+
+check-macro-straps: $(CORE_FINAL)/core_router.gds
+	$(STRAP_CHECK)
+
+# The check must fail once the vias over one macro are gone
+check-macro-straps-bad: $(CORE_FINAL)/core_router.gds
+	mkdir -p $(TEST_BUILD)
+	STRAP_REMOVE_ONE=1 $(STRAP_CHECK) >$(TEST_BUILD)/check_macro_straps_bad.log 2>&1; status=$$?; \
+	  cat $(TEST_BUILD)/check_macro_straps_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL 3 supply pins" $(TEST_BUILD)/check_macro_straps_bad.log; then \
+	    echo "check-macro-straps-bad: the check failed on the unstrapped macro, as it must"; \
+	  else \
+	    echo "check-macro-straps-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi

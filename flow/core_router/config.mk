@@ -34,3 +34,12 @@ export SCAN_CHAINS = 4
 export SCAN_CHAIN_LIMIT = 1000
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CLOCK = clk
+
+# Clock tree
+# Timing is repaired in the hook, once the constraints have been read again on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/common/post_cts.tcl
+export PARTITION_SDC_FILE = $(SDC_FILE)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/common/port_antennas.tcl
