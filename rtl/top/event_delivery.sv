@@ -35,14 +35,14 @@ module event_delivery
   logic [NUM_CORES-1:0]                    credit_return;
   logic [NUM_CORES-1:0][CREDIT_WIDTH-1:0]  credit;
 
-  // Send to every pending core that holds a credit
+  // Send to pending cores with credits
   for (genvar core = 0; core < NUM_CORES; core++) begin : g_send
     assign send[core] = pending[core] && (credit[core] != '0);
   end
 
   assign remaining = pending & ~send;
 
-  // Load the next entry once the set is empty, alternating sources
+  // Load the next entry, alternating sources
   assign load = running && (remaining == '0);
   assign ingress_pop = load && ingress_ready && (!prefer_local || !local_ready);
   assign local_pop = load && local_ready && (prefer_local || !ingress_ready);
@@ -83,7 +83,7 @@ module event_delivery
     end
   end
 
-  // Tag credit counters, credits counted one cycle after arrival
+  // Tag credit counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_return <= '0;
@@ -102,7 +102,7 @@ module event_delivery
     end
   end
 
-  // Clock while a tag is held or a credit moves
+  // Clock enable
   assign clock_enable = (pending != '0) || ingress_ready || local_ready || (|link_tag_valid)
                         || (|link_tag_credit) || (|credit_return);
 

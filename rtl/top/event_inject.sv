@@ -61,7 +61,7 @@ module event_inject
     assign local_event[core] = head[core][STORED_WIDTH-1];
   end
 
-  // Heads that have room at their destination
+  // Heads with room downstream
   always_comb begin
     for (int core = 0; core < NUM_CORES; core++) begin
       if (local_event[core]) begin
@@ -93,7 +93,7 @@ module event_inject
     end
   end
 
-  // Zero offset stays in the cluster, any other becomes a flit
+  // Local delivery or mesh flit
   assign delivery_push = (|grant) && chosen_local;
   assign local_push = (|grant) && !chosen_local;
   assign local_flit = {chosen[STORED_WIDTH-2:STORED_WIDTH-9], 13'b0, chosen[TAG_WIDTH-1:0]};
@@ -113,7 +113,7 @@ module event_inject
 
   assign delivery_ready = (delivery_count != '0);
 
-  // Return a credit for each popped event, mark each flit for the counter
+  // Link credits and counter pulse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_event_credit <= '0;
@@ -124,7 +124,7 @@ module event_inject
     end
   end
 
-  // Clock while an event is held or arriving
+  // Clock enable
   always_comb begin
     clock_enable = (|link_event_valid) || (|link_event_credit) || delivery_ready || inject_pulse;
     for (int core = 0; core < NUM_CORES; core++) begin

@@ -55,7 +55,7 @@ module ingress_lookup
   logic [3:1][TAG_WIDTH-1:0]        lookup_tag;
   logic [NUM_CORES-1:0]             lookup_mask;
 
-  // Ingress clear writes zero to every row after reset
+  // Ingress clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
@@ -70,7 +70,7 @@ module ingress_lookup
 
   assign running = !clear_busy;
 
-  // Ingress FIFO holds the tags of ejected flits
+  // Ingress FIFO of ejected tags
   register_fifo #(
     .WIDTH (TAG_WIDTH),
     .DEPTH (INGRESS_FIFO_DEPTH)
@@ -148,7 +148,7 @@ module ingress_lookup
     read_data <= sram_read_data;
   end
 
-  // Pipeline of issued lookups and accesses
+  // Lookup pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid <= '0;
@@ -192,7 +192,7 @@ module ingress_lookup
   assign access_done = access_valid[3];
   assign access_read_data = read_data;
 
-  // Clock while clearing, holding a flit or an access, or delivering
+  // Clock enable
   assign clock_enable = clear_busy || eject_valid || (ingress_count != '0) || (|lookup_valid)
                         || (|access_valid) || access_active || delivery_ready;
 

@@ -59,7 +59,7 @@ module mesh_router
   logic [NUM_MESH_PORTS-1:0][CREDIT_WIDTH-1:0] credit;
   logic [2:0]                              drops;
 
-  // Output port in dimension order, x first, one bit per port
+  // Dimension-order route, x first
   function automatic logic [PORTS-1:0] route(input logic [7:0] offsets);
     logic signed [3:0] dx;
     logic signed [3:0] dy;
@@ -81,7 +81,7 @@ module mesh_router
     return port;
   endfunction
 
-  // Move the routed offset one hop toward zero
+  // Step the routed offset
   function automatic logic [FLIT_WIDTH-1:0] forward(input logic [FLIT_WIDTH-1:0] flit);
     logic signed [3:0] dx;
     logic signed [3:0] dy;
@@ -130,7 +130,7 @@ module mesh_router
     assign output_ready[side] = mesh_connect[side] && (credit[side] != '0);
   end
 
-  // Drop heads for unconnected outputs, request the others
+  // Drop or request
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       has_head[port] = running && (count[port] != '0);
@@ -145,7 +145,7 @@ module mesh_router
     end
   end
 
-  // Switch allocation, one round-robin pointer per output
+  // Switch allocation
   always_comb begin
     for (int side = 0; side < PORTS; side++) begin
       for (int port = 0; port < PORTS; port++) begin
@@ -201,7 +201,7 @@ module mesh_router
   assign eject_valid = sent[PORT_LOCAL];
   assign eject_tag = selected[PORT_LOCAL][TAG_WIDTH-1:0];
 
-  // Credits returned for popped input entries
+  // Input credits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_credit <= '0;
@@ -229,7 +229,7 @@ module mesh_router
     end
   end
 
-  // Count drops and ejections, registered for the top's counters
+  // Counter events
   always_comb begin
     drops = '0;
     for (int port = 0; port < PORTS; port++) begin
@@ -247,7 +247,7 @@ module mesh_router
     end
   end
 
-  // Clock while a flit or credit is anywhere in the unit
+  // Clock enable
   always_comb begin
     clock_enable = local_push || (|in_valid) || (|out_valid) || (|in_credit);
     clock_enable = clock_enable || (|out_credit) || (|credit_return) || (drop_count != '0) || eject_pulse;

@@ -79,7 +79,7 @@ module reg_port
   logic                          acknowledge;
   logic [DATA_WIDTH-1:0]         read_value;
 
-  // Host side: accept, hold the request, raise the request level
+  // Host side
   sync_2ff u_acknowledge_sync (
     .clock    (reg_clk),
     .reset_n  (reg_rst_n),
@@ -119,7 +119,7 @@ module reg_port
     end
   end
 
-  // Core side: see the request level two edges late
+  // Request synchronizer
   sync_2ff u_request_sync (
     .clock    (clk),
     .reset_n  (rst_n),
@@ -201,7 +201,7 @@ module reg_port
   assign status_select = capture_address[2:0];
   assign status_write_data = capture_write_data[NUM_MESH_PORTS-1:0];
 
-  // Completion: top registers at issue, others on their done
+  // Completion
   always_comb begin
     if (core_target) begin
       done = cfg_ack_in[core_index];
@@ -253,14 +253,14 @@ module reg_port
     end
   end
 
-  // Held read data for the host side, no reset
+  // Held read data, no reset
   always_ff @(posedge gated_clk) begin
     if (finish && acknowledge && !capture_write) begin
       held_read_data <= read_value;
     end
   end
 
-  // Clock while an access is open or a request is seen
+  // Clock enable
   assign clock_enable = (state != IDLE) || request_seen;
 
 endmodule
