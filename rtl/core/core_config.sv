@@ -31,31 +31,34 @@ module core_config
   input  logic [BUCKET_WIDTH-1:0]       source_read_data,
 
   // counted events
-  input  logic                          spike_accepted,
+  input  logic                          spike_accepted_last,
   input  logic                          event_sent,
   input  logic                          tag_started,
-  input  logic                          word_taken,
+  input  logic                          word_taken_last,
 
   output logic                          active
 );
 
   localparam logic [CFG_ADDR_WIDTH-1:0] STATUS_ADDRESS = 12'hA00;
-  localparam logic [CFG_ADDR_WIDTH-1:0] SPIKE_COUNT_ADDRESS = 12'hA01;
-  localparam logic [CFG_ADDR_WIDTH-1:0] EVENT_COUNT_ADDRESS = 12'hA02;
-  localparam logic [CFG_ADDR_WIDTH-1:0] TAG_COUNT_ADDRESS = 12'hA03;
-  localparam logic [CFG_ADDR_WIDTH-1:0] WORD_COUNT_ADDRESS = 12'hA04;
+  localparam int REGISTERS = 5;
+  localparam int STATUS = 0;
+  localparam int SPIKE_COUNT = 1;
+  localparam int EVENT_COUNT = 2;
+  localparam int TAG_COUNT = 3;
+  localparam int WORD_COUNT = 4;
   localparam logic [BANK_ROW_WIDTH-1:0] LAST_CLEAR_ROW = BANK_ROW_WIDTH'(CORE_CLEAR_CYCLES - 1);
   localparam int READ_DELAY = 3;
 
   // request register
   logic                      request_pending;
   logic                      request_write;
-  logic [CFG_ADDR_WIDTH-1:0] request_address;
+  logic [CFG_ADDR_WIDTH-2:0] request_address;
   logic [DATA_WIDTH-1:0]     request_data;
-
-  // decode
   logic                      tag_table;
   logic                      source_table;
+  logic [REGISTERS-1:0]      register_select;
+
+  // decode
   logic                      high_half;
   logic                      table_commit;
   logic                      table_read;
@@ -64,6 +67,7 @@ module core_config
   logic [READ_DELAY-1:0]     read_stage;
   logic                      read_done;
   logic                      access_done;
+  logic [DATA_WIDTH-1:0]     status_value;
   logic [DATA_WIDTH-1:0]     register_value;
   logic [BUCKET_WIDTH-1:0]   table_row_data;
   logic [DATA_WIDTH-1:0]     read_value;
@@ -77,19 +81,34 @@ module core_config
   logic [DATA_WIDTH-1:0]     event_count;
   logic [DATA_WIDTH-1:0]     tag_count;
   logic [DATA_WIDTH-1:0]     word_count;
+  logic                      event_sent_last;
+  logic                      tag_started_last;
 
-  // Input register
+  // Input register, decoded on capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_write <= 1'b0;
+      tag_table <= 1'b0;
+      source_table <= 1'b0;
+      register_select <= '0;
+    end else if (cfg_req) begin
+      request_write <= cfg_write;
+      tag_table <= !cfg_addr[11];
+      source_table <= (cfg_addr[11:9] == 3'b100);
+      for (int index = 0; index < REGISTERS; index++) begin
+        register_select[index] <= (cfg_addr == STATUS_ADDRESS + CFG_ADDR_WIDTH'(index));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (cfg_req) begin
-      request_write <= cfg_write;
-      request_address <= cfg_addr;
+      request_address <= cfg_addr[CFG_ADDR_WIDTH-2:0];
       request_data <= cfg_wdata;
     end
   end
 
-  // Decode the core window
-  assign tag_table = !request_address[11];
-  assign source_table = (request_address[11:9] == 3'b100);
+  // Classify the access
   assign high_half = request_address[0];
   assign table_commit = (tag_table || source_table) && request_write && high_half && low_half_loaded;
   assign table_read = (tag_table || source_table) && !request_write;
@@ -147,10 +166,10 @@ module core_config
       end
       if (register_done && request_write && (tag_table || source_table) && high_half) begin
         half_error <= 1'b1;
-      end else if (register_done && request_write && request_address == STATUS_ADDRESS && request_data[0]) begin
+      end else if (register_done && request_write && register_select[STATUS] && request_data[0]) begin
         half_error <= 1'b0;
       end
-      if (register_done && request_write && request_address == STATUS_ADDRESS && request_data[1]) begin
+      if (register_done && request_write && register_select[STATUS] && request_data[1]) begin
         reset_seen <= 1'b0;
       end
     end
@@ -170,6 +189,19 @@ module core_config
   end
 
   // Event counters
+  // Count every event a cycle late, so that no counter carry chain hangs off a late enable. A read adds the event
+  // still in flight, so the value read is the same as counting in the cycle of the event. Spikes and words come
+  // registered from their own units, which keeps the array pins out of this gate's enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_sent_last <= 1'b0;
+      tag_started_last <= 1'b0;
+    end else begin
+      event_sent_last <= event_sent;
+      tag_started_last <= tag_started;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spike_count <= '0;
@@ -177,32 +209,28 @@ module core_config
       tag_count <= '0;
       word_count <= '0;
     end else begin
-      if (spike_accepted) begin
+      if (spike_accepted_last) begin
         spike_count <= spike_count + 1'b1;
       end
-      if (event_sent) begin
+      if (event_sent_last) begin
         event_count <= event_count + 1'b1;
       end
-      if (tag_started) begin
+      if (tag_started_last) begin
         tag_count <= tag_count + 1'b1;
       end
-      if (word_taken) begin
+      if (word_taken_last) begin
         word_count <= word_count + 1'b1;
       end
     end
   end
 
   // Select the read data
-  always_comb begin
-    case (request_address)
-      STATUS_ADDRESS: register_value = {28'd0, low_half_loaded, clear_busy, reset_seen, half_error};
-      SPIKE_COUNT_ADDRESS: register_value = spike_count;
-      EVENT_COUNT_ADDRESS: register_value = event_count;
-      TAG_COUNT_ADDRESS: register_value = tag_count;
-      WORD_COUNT_ADDRESS: register_value = word_count;
-      default: register_value = '0;
-    endcase
-  end
+  assign status_value = {28'd0, low_half_loaded, clear_busy, reset_seen, half_error};
+  assign register_value = ({DATA_WIDTH{register_select[STATUS]}} & status_value)
+                        | ({DATA_WIDTH{register_select[SPIKE_COUNT]}} & (spike_count + DATA_WIDTH'(spike_accepted_last)))
+                        | ({DATA_WIDTH{register_select[EVENT_COUNT]}} & (event_count + DATA_WIDTH'(event_sent_last)))
+                        | ({DATA_WIDTH{register_select[TAG_COUNT]}} & (tag_count + DATA_WIDTH'(tag_started_last)))
+                        | ({DATA_WIDTH{register_select[WORD_COUNT]}} & (word_count + DATA_WIDTH'(word_taken_last)));
 
   assign table_row_data = tag_table ? tag_read_data : source_read_data;
 
@@ -230,6 +258,7 @@ module core_config
   end
 
   assign active = cfg_req || request_pending || (read_stage != '0) || cfg_ack || clear_busy
-                || spike_accepted || event_sent || tag_started || word_taken;
+                || spike_accepted_last || event_sent || event_sent_last || tag_started || tag_started_last
+                || word_taken_last;
 
 endmodule

@@ -67,7 +67,7 @@ module core_router
   logic                          spike_valid;
   logic [NEURON_WIDTH-1:0]       spike_id;
   logic                          spike_take;
-  logic                          spike_accepted;
+  logic                          spike_accepted_last;
   logic [COUNT_WIDTH-1:0]        event_count;
   logic                          row_valid;
   logic [BUCKET_WIDTH-1:0]       row;
@@ -81,7 +81,7 @@ module core_router
   logic                          stall_next;
   logic                          match_valid;
   logic [SYN_WORD_WIDTH-1:0]     match_word;
-  logic                          word_taken;
+  logic                          word_taken_last;
 
   // configuration accesses
   logic                          table_write;
@@ -131,18 +131,18 @@ module core_router
 
   // Spike path
   spike_input u_spike_input (
-    .clk               (source_clock),
-    .rst_n             (rst_n),
-    .array_spike_id    (array_spike_id),
-    .array_spike_valid (array_spike_valid),
-    .array_spike_ready (array_spike_ready),
-    .clear_busy        (clear_busy),
-    .clear_last        (clear_last),
-    .spike_valid       (spike_valid),
-    .spike_id          (spike_id),
-    .spike_take        (spike_take),
-    .spike_accepted    (spike_accepted),
-    .active            (spike_active)
+    .clk                 (source_clock),
+    .rst_n               (rst_n),
+    .array_spike_id      (array_spike_id),
+    .array_spike_valid   (array_spike_valid),
+    .array_spike_ready   (array_spike_ready),
+    .clear_busy          (clear_busy),
+    .clear_last          (clear_last),
+    .spike_valid         (spike_valid),
+    .spike_id            (spike_id),
+    .spike_take          (spike_take),
+    .spike_accepted_last (spike_accepted_last),
+    .active              (spike_active)
   );
 
   source_lookup u_source_lookup (
@@ -221,38 +221,38 @@ module core_router
     .array_syn_word  (array_syn_word),
     .array_syn_valid (array_syn_valid),
     .array_syn_ready (array_syn_ready),
-    .word_taken      (word_taken),
+    .word_taken_last (word_taken_last),
     .active          (output_active)
   );
 
   // Configuration and counters
   core_config u_core_config (
-    .clk              (config_clock),
-    .rst_n            (rst_n),
-    .cfg_req          (cfg_req),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
-    .cfg_ack          (cfg_ack),
-    .cfg_rdata        (cfg_rdata),
-    .clear_busy       (clear_busy),
-    .clear_last       (clear_last),
-    .clear_row        (clear_row),
-    .table_write      (table_write),
-    .table_write_data (table_write_data),
-    .tag_bucket       (tag_bucket),
-    .tag_request      (tag_request),
-    .tag_grant        (tag_grant),
-    .tag_read_data    (tag_read_data),
-    .source_row       (source_row),
-    .source_request   (source_request),
-    .source_grant     (source_grant),
-    .source_read_data (row),
-    .spike_accepted   (spike_accepted),
-    .event_sent       (event_sent),
-    .tag_started      (tag_take),
-    .word_taken       (word_taken),
-    .active           (config_unit_active)
+    .clk                 (config_clock),
+    .rst_n               (rst_n),
+    .cfg_req             (cfg_req),
+    .cfg_write           (cfg_write),
+    .cfg_addr            (cfg_addr),
+    .cfg_wdata           (cfg_wdata),
+    .cfg_ack             (cfg_ack),
+    .cfg_rdata           (cfg_rdata),
+    .clear_busy          (clear_busy),
+    .clear_last          (clear_last),
+    .clear_row           (clear_row),
+    .table_write         (table_write),
+    .table_write_data    (table_write_data),
+    .tag_bucket          (tag_bucket),
+    .tag_request         (tag_request),
+    .tag_grant           (tag_grant),
+    .tag_read_data       (tag_read_data),
+    .source_row          (source_row),
+    .source_request      (source_request),
+    .source_grant        (source_grant),
+    .source_read_data    (row),
+    .spike_accepted_last (spike_accepted_last),
+    .event_sent          (event_sent),
+    .tag_started         (tag_take),
+    .word_taken_last     (word_taken_last),
+    .active              (config_unit_active)
   );
 
   // Leave the chains to scan insertion

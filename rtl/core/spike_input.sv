@@ -19,7 +19,7 @@ module spike_input
   output logic [NEURON_WIDTH-1:0] spike_id,
   input  logic                    spike_take,
 
-  output logic                    spike_accepted,
+  output logic                    spike_accepted_last,
   output logic                    active
 );
 
@@ -33,6 +33,7 @@ module spike_input
   logic [COUNT_WIDTH-1:0]   count;
   logic [COUNT_WIDTH-1:0]   count_next;
   logic                     clear_busy_next;
+  logic                     spike_accepted;
 
   assign spike_accepted = array_spike_valid && array_spike_ready;
   assign spike_valid = (count != '0);
@@ -81,6 +82,15 @@ module spike_input
     end
   end
 
-  assign active = array_spike_valid || spike_valid || clear_busy;
+  // Count accepted spikes a cycle late, away from the array pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spike_accepted_last <= 1'b0;
+    end else begin
+      spike_accepted_last <= spike_accepted;
+    end
+  end
+
+  assign active = array_spike_valid || spike_valid || clear_busy || spike_accepted_last;
 
 endmodule

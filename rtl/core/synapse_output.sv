@@ -16,7 +16,7 @@ module synapse_output
   output logic                      array_syn_valid,
   input  logic                      array_syn_ready,
 
-  output logic                      word_taken,
+  output logic                      word_taken_last,
   output logic                      active
 );
 
@@ -28,6 +28,7 @@ module synapse_output
   logic                      skid_slot;
   logic                      output_load;
   logic                      match_moves;
+  logic                      word_taken;
 
   // Use ready unregistered, so that a word leaves exactly when valid and ready meet
   assign word_taken = array_syn_valid && array_syn_ready;
@@ -85,6 +86,15 @@ module synapse_output
     end
   end
 
-  assign active = array_syn_valid || !skid_empty || stall;
+  // Count taken words a cycle late, away from the array pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_taken_last <= 1'b0;
+    end else begin
+      word_taken_last <= word_taken;
+    end
+  end
+
+  assign active = array_syn_valid || !skid_empty || stall || word_taken_last;
 
 endmodule

@@ -104,25 +104,34 @@ module tag_lookup
       address_valid <= 1'b0;
       memory_valid <= 1'b0;
       data_valid <= 1'b0;
+      address_bank <= 1'b0;
+      memory_bank <= 1'b0;
+      data_bank <= 1'b0;
     end else if (!stall) begin
       address_valid <= issue;
       memory_valid <= address_valid;
       data_valid <= memory_valid;
+      if (issue) begin
+        address_bank <= issue_bucket[0];
+      end
+      if (address_valid) begin
+        memory_bank <= address_bank;
+      end
+      if (memory_valid) begin
+        data_bank <= memory_bank;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
       if (issue) begin
-        address_bank <= issue_bucket[0];
         address_tag <= head_tag;
       end
       if (address_valid) begin
-        memory_bank <= address_bank;
         memory_tag <= address_tag;
       end
       if (memory_valid) begin
-        data_bank <= memory_bank;
         data_tag <= memory_tag;
       end
     end
