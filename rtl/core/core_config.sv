@@ -56,12 +56,11 @@ module core_config
   logic [DATA_WIDTH-1:0]     request_data;
   logic                      tag_table;
   logic                      source_table;
+  logic                      table_access;
   logic [REGISTERS-1:0]      register_select;
 
   // decode
   logic                      high_half;
-  logic                      table_commit;
-  logic                      table_read;
   logic                      register_access;
   logic                      register_done;
   logic [READ_DELAY-1:0]     read_stage;
@@ -85,16 +84,20 @@ module core_config
   logic                      tag_started_last;
 
   // Input register, decoded on capture
+  // Decide a row commit here as well. The flag that it reads cannot change before this access completes, because the
+  // bus carries one access at a time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_write <= 1'b0;
       tag_table <= 1'b0;
       source_table <= 1'b0;
+      table_access <= 1'b0;
       register_select <= '0;
     end else if (cfg_req) begin
       request_write <= cfg_write;
       tag_table <= !cfg_addr[11];
       source_table <= (cfg_addr[11:9] == 3'b100);
+      table_access <= (!cfg_addr[11] || cfg_addr[11:9] == 3'b100) && (!cfg_write || (cfg_addr[0] && low_half_loaded));
       for (int index = 0; index < REGISTERS; index++) begin
         register_select[index] <= (cfg_addr == STATUS_ADDRESS + CFG_ADDR_WIDTH'(index));
       end
@@ -108,15 +111,11 @@ module core_config
     end
   end
 
-  // Classify the access
-  assign high_half = request_address[0];
-  assign table_commit = (tag_table || source_table) && request_write && high_half && low_half_loaded;
-  assign table_read = (tag_table || source_table) && !request_write;
-
   // Hold accesses while the clear runs
-  assign register_access = request_pending && !clear_busy && !table_commit && !table_read;
-  assign tag_request = request_pending && !clear_busy && tag_table && (table_commit || table_read);
-  assign source_request = request_pending && !clear_busy && source_table && (table_commit || table_read);
+  assign high_half = request_address[0];
+  assign register_access = request_pending && !clear_busy && !table_access;
+  assign tag_request = request_pending && !clear_busy && tag_table && table_access;
+  assign source_request = request_pending && !clear_busy && source_table && table_access;
 
   assign table_write = request_write;
   assign table_write_data = {request_data, staging};

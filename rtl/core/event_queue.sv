@@ -26,8 +26,8 @@ module event_queue
 
   logic [EVENT_WIDTH-1:0]   storage [EVENT_QUEUE_DEPTH];
   logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] second_pointer;
+  logic [EVENT_QUEUE_DEPTH-1:0] write_slot;
+  logic [EVENT_QUEUE_DEPTH-1:0] second_slot;
   logic [CREDIT_WIDTH-1:0]  credits;
   logic                     credit_returned;
   logic                     empty;
@@ -47,15 +47,17 @@ module event_queue
   assign first_write = entry0_valid || entry1_valid;
   assign second_write = entry0_valid && entry1_valid;
   assign first_event = entry0_valid ? entry0 : entry1;
-  assign second_pointer = (write_pointer == LAST_SLOT) ? '0 : write_pointer + 1'b1;
+  assign second_slot = {write_slot[EVENT_QUEUE_DEPTH-2:0], write_slot[EVENT_QUEUE_DEPTH-1]};
 
   // Write entry 0 ahead of entry 1
+  // The write slot is one-hot, so that no pointer decode sits between the source row and the queue's 1,500 flops.
   always_ff @(posedge clk) begin
-    if (first_write) begin
-      storage[write_pointer] <= first_event;
-    end
-    if (second_write) begin
-      storage[second_pointer] <= entry1;
+    for (int slot = 0; slot < EVENT_QUEUE_DEPTH; slot++) begin
+      if (first_write && write_slot[slot]) begin
+        storage[slot] <= first_event;
+      end else if (second_write && second_slot[slot]) begin
+        storage[slot] <= entry1;
+      end
     end
   end
 
@@ -66,16 +68,16 @@ module event_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
-      write_pointer <= '0;
+      write_slot <= EVENT_QUEUE_DEPTH'(1);
       count <= '0;
     end else begin
       if (event_sent) begin
         read_pointer <= (read_pointer == LAST_SLOT) ? '0 : read_pointer + 1'b1;
       end
       if (second_write) begin
-        write_pointer <= (second_pointer == LAST_SLOT) ? '0 : second_pointer + 1'b1;
+        write_slot <= {second_slot[EVENT_QUEUE_DEPTH-2:0], second_slot[EVENT_QUEUE_DEPTH-1]};
       end else if (first_write) begin
-        write_pointer <= second_pointer;
+        write_slot <= second_slot;
       end
       count <= count + first_write + second_write - event_sent;
     end
