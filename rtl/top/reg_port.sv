@@ -113,7 +113,7 @@ module reg_port
         if (!held_write) begin
           reg_rdata <= held_read_data;
         end
-      end else if (!request_level && reg_ack && !acknowledge_seen) begin
+      end else if (reg_ack && !acknowledge_seen) begin
         reg_ack <= 1'b0;
       end
     end
