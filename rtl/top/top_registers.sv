@@ -30,8 +30,9 @@ module top_registers
   logic [DATA_WIDTH-1:0] dropped;
   logic [DATA_WIDTH-1:0] injected;
   logic [DATA_WIDTH-1:0] ejected;
-  logic [DATA_WIDTH-1:0] counter_value;
-  logic [2:0]            counter_pending;
+  logic [DATA_WIDTH-1:0] dropped_next;
+  logic [DATA_WIDTH-1:0] injected_next;
+  logic [DATA_WIDTH-1:0] ejected_next;
 
   // Connected mesh outputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,51 +44,31 @@ module top_registers
   end
 
   // Wrapping event counters
+  assign dropped_next = dropped + DATA_WIDTH'(drop_count);
+  assign injected_next = injected + DATA_WIDTH'(flit_injected);
+  assign ejected_next = ejected + DATA_WIDTH'(flit_ejected);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= '0;
       injected <= '0;
       ejected <= '0;
     end else begin
-      dropped <= dropped + DATA_WIDTH'(drop_count);
-      if (flit_injected) begin
-        injected <= injected + 1'b1;
-      end
-      if (flit_ejected) begin
-        ejected <= ejected + 1'b1;
-      end
+      dropped <= dropped_next;
+      injected <= injected_next;
+      ejected <= ejected_next;
     end
   end
 
-  // Events arrive one cycle late, so a read adds the one still in its pulse
-  // register and sees every event up to the cycle before the read.
-  always_comb begin
-    case (select)
-      DROP_COUNT: begin
-        counter_value = dropped;
-        counter_pending = drop_count;
-      end
-      FLITS_INJECTED: begin
-        counter_value = injected;
-        counter_pending = 3'(flit_injected);
-      end
-      FLITS_EJECTED: begin
-        counter_value = ejected;
-        counter_pending = 3'(flit_ejected);
-      end
-      default: begin
-        counter_value = '0;
-        counter_pending = '0;
-      end
-    endcase
-  end
-
-  // Read
+  // Events arrive one cycle late, so a read returns each counter's next value,
+  // which holds every event up to the cycle before the read.
   always_comb begin
     case (select)
       MESH_CONNECT: read_data = DATA_WIDTH'(mesh_connect);
+      DROP_COUNT: read_data = dropped_next;
       TOP_STATUS: read_data = DATA_WIDTH'(clear_busy);
-      DROP_COUNT, FLITS_INJECTED, FLITS_EJECTED: read_data = counter_value + DATA_WIDTH'(counter_pending);
+      FLITS_INJECTED: read_data = injected_next;
+      FLITS_EJECTED: read_data = ejected_next;
       default: read_data = '0;
     endcase
   end
