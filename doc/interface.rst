@@ -169,7 +169,7 @@ cleared by a read.
 ===============  ==============================================================
 Address          Contents
 ===============  ==============================================================
-0xC000 + w       Core C window, word w (w = 0x000 to 0xFFF), C = 0 to 3
+C x 0x1000 + w   Core C window, word w (w = 0x000 to 0xFFF), C = 0 to 3
 0x4000 + r       Ingress table row r (r = 0 to 1023), 32 bits, read and write
 0x4800           ``MESH_CONNECT``: bits 3:0 connect the north, east, south and west
                  outputs (bit 0 is north), reset 0, read and write
@@ -197,7 +197,8 @@ Word             Contents
 0xA04            ``WORD_COUNT``: synapse words taken by the array, read only
 ===============  ==============================================================
 
-Counters are 32 bits, wrap, and reset to 0 with ``rst_n``. Other words of the
+Counters are 32 bits, wrap, and reset to 0 with ``rst_n``. A read returns
+the count of the events in the cycles before the cycle in which it is read. Other words of the
 window are unmapped.
 
 Writing a 64-bit row
