@@ -16,6 +16,11 @@ SYNTH_REFERENCE = $(SYNTH_TOOL) ref --threads $(TOOL_THREADS)
 ROUTER_RUN = $(ROUTER_TOOL) -exit -no_init -threads $(TOOL_THREADS)
 ROUTER_FLOW_VARS = OPENROAD_EXE=$(ROUTER_TOOL) NUM_CORES=$(TOOL_THREADS)
 
+# Clock tree
+# The tree builder spends skew on timing unless -max_skew bounds it. CTS_ARGS replaces the flow's own tree
+# options, so the leaf cluster size of 8, the Liberty fanout limit, is given again.
+ROUTER_TREE_VARS = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.3"
+
 # Equivalence
 # Arguments: work folder, top, netlist, synthesis stages, include folder, "Liberty files", sources.
 EQUIVALENCE_RUN = bash $(ROOT)/tools/equivalence.sh
