@@ -80,7 +80,7 @@ CORE_RESULTS := $(CORE_FLOW_HOME)/results/ihp-sg13g2/core_router/base
 CORE_LOGS := $(CORE_FLOW_HOME)/logs/ihp-sg13g2/core_router/base
 CORE_FLOW = $(MAKE) --no-print-directory -C $(CORE_FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/core_router/config.mk FLOW_ROOT=$(ROOT) BUILD_ROOT=$(ROOT)/build \
-  WORK_HOME=$(CORE_FLOW_HOME) YOSYS_EXE=$$(command -v yosys) $(ROUTER_FLOW_VARS)
+  WORK_HOME=$(CORE_FLOW_HOME) YOSYS_EXE=$$(command -v yosys) $(ROUTER_FLOW_VARS) $(ROUTER_TREE_VARS)
 CORE_FLOW_INPUTS := $(CORE_BUILD)/synth/core_router.v $(CORE_BUILD)/outline.mk $(CORE_SDC) \
   $(addprefix $(ROOT)/flow/common/,ihp-sg13g2.mk dont_use.txt make_tracks.tcl fastroute.tcl scan_replace.tcl scan_stitch.tcl) \
   $(wildcard $(ROOT)/flow/core_router/*)
@@ -213,7 +213,7 @@ route-core_router: $(CORE_RESULTS)/5_route.odb
 gds-core_router: $(CORE_FINAL)/core_router.gds
 final-core_router: $(CORE_FINAL)/core_router.gds $(CORE_VIEWS)/core_router.lef
 
-$(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(ROOT)/flow/common/post_cts.tcl
+$(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(ROOT)/flow/common/post_cts.tcl $(ROOT)/tools/tools.mk
 	$(CORE_FLOW) do-cts
 	grep -E "post cts|worst slack" $(CORE_LOGS)/4_1_cts.log
 
@@ -287,3 +287,8 @@ check-macro-straps-bad: $(CORE_FINAL)/core_router.gds
 	  else \
 	    echo "check-macro-straps-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
 	  fi
+
+# Withdrawn memory in the routed partition
+.PHONY: check-withdrawn-macro-routed
+check-withdrawn-macro-routed: $(CORE_FINAL)/core_router.gds
+	$(WITHDRAWN_CHECK) $(CORE_FINAL)/core_router.def $(CORE_FINAL)/core_router.v $(CORE_FINAL)/core_router.gds

@@ -37,7 +37,8 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
-# The Liberty fanout limit of 8 binds the tree's leaves too.
+# The Liberty fanout limit of 8 binds the tree's leaves too. CTS_BUF_DISTANCE stays unset because the router's
+# tree builder spaces its own buffers. At 100 um it raised the distance to 151 um anyway, and built a tree of 22
+# levels where 10 serve.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.1

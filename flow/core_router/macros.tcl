@@ -38,7 +38,10 @@ set source_table [lindex $source_tables 0]
 # The tag band takes a share of the height that the macros leave; the link band along the south edge gets the rest.
 set bank_height [expr {[[[$block findInst $bank0] getMaster] getHeight] / double($dbu)}]
 set source_height [expr {[[[$block findInst $source_table] getMaster] getHeight] / double($dbu)}]
-set free_height [expr {$core_top - $core_bottom - 2 * $bank_height - $source_height}]
+# Keep one row between bank 1 and the source table. The memories carry Metal2 edge shapes 25 nm inside their
+# outlines, so abutted memories stand 50 nm apart on Metal2 and break rule M2.b in the merged GDS.
+set memory_gap $row_height
+set free_height [expr {$core_top - $core_bottom - 2 * $bank_height - $source_height - $memory_gap}]
 set tag_band [expr {round($free_height * $::env(TAG_BAND_SHARE) / $row_height) * $row_height}]
 set link_band [expr {$free_height - $tag_band}]
 puts [format "macro column: tag band %.2f um, link band %.2f um" $tag_band $link_band]
@@ -47,7 +50,7 @@ puts [format "macro column: tag band %.2f um, link band %.2f um" $tag_band $link
 # IHP SRAM pins all lie on the bottom edge in R0, so MX turns them to face north.
 set bank0_bottom [expr {$core_top - $bank_height}]
 set bank1_bottom [expr {$bank0_bottom - $tag_band - $bank_height}]
-set source_bottom [expr {$bank1_bottom - $source_height}]
+set source_bottom [expr {$bank1_bottom - $memory_gap - $source_height}]
 place_macro -macro_name $bank0 -location [list $core_left $bank0_bottom] -orientation R0 -exact
 place_macro -macro_name $bank1 -location [list $core_left $bank1_bottom] -orientation MX -exact
 place_macro -macro_name $source_table -location [list $core_left $source_bottom] -orientation R0 -exact
