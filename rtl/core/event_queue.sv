@@ -50,7 +50,7 @@ module event_queue
   assign second_slot = {write_slot[EVENT_QUEUE_DEPTH-2:0], write_slot[EVENT_QUEUE_DEPTH-1]};
 
   // Write entry 0 ahead of entry 1
-  // The write slot is one-hot, so that no pointer decode sits between the source row and the queue's 1,500 flops.
+  // Keep the write slot one-hot, so that no pointer decode sits between the source row and the queue storage.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < EVENT_QUEUE_DEPTH; slot++) begin
       if (first_write && write_slot[slot]) begin

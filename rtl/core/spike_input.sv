@@ -71,7 +71,7 @@ module spike_input
     end
   end
 
-  // Register ready from the next count, low until the clear has ended
+  // Register ready from the next count
   assign clear_busy_next = clear_busy && !clear_last;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -30,7 +30,7 @@ module synapse_output
   logic                      match_moves;
   logic                      word_taken;
 
-  // Use ready unregistered, so that a word leaves exactly when valid and ready meet
+  // Use ready unregistered, so that a word leaves exactly in a cycle where valid and ready meet.
   assign word_taken = array_syn_valid && array_syn_ready;
   assign output_load = !array_syn_valid || array_syn_ready;
 

@@ -137,7 +137,9 @@ module tag_lookup
     end
   end
 
-  // Grant a bank that the lookup leaves free, while the output is not stalled in this cycle or the next
+  // Grant free bank slots to configuration
+  // A bank also counts as busy while the output is stalled in this cycle or the next, because its outputs may then
+  // hold a read that the stalled pipeline still needs.
   assign table_grant = |bank_grant;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -171,7 +173,7 @@ module tag_lookup
       end
     end
 
-    // Hold a stalled read at the macro so that its outputs keep the last bucket
+    // Gate the macro enable with the stall, so that a held read is not repeated and the outputs keep their bucket.
     sram_512x64 u_bank (
       .clock        (clk),
       .enable       (bank_enable[bank] && !stall),
@@ -189,7 +191,7 @@ module tag_lookup
       end
     end
 
-    // Capture configuration reads apart, because a stall can freeze the read data register
+    // Capture configuration reads in their own register, because a stall can freeze the read data register.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         config_read_issued[bank] <= 1'b0;
