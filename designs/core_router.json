@@ -66,7 +66,7 @@
       "+test=rowreset",
       "+test=wrap",
       "+test=regreset_stall",
-      "+test=model_cases"
+      "+test=model"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_core0"

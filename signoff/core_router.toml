@@ -22,6 +22,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The ingress table lies outside the partition; the cluster bench that tests it needs its model
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
