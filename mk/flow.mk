@@ -236,16 +236,25 @@ $(CORE_FINAL)/core_router.gds: $(CORE_RESULTS)/5_route.odb
 	cp $(CORE_RESULTS)/6_final.gds $@
 
 # Abstract and timing views
-# Each corner is written in a session of its own, from the constraints less their drivers.
+# Each corner is written in a session of its own, from the constraints less their drivers. The extraction rules
+# are nominal, so the wire capacitance is scaled by 1.12 for the slow view and by 0.88 for the fast one, as
+# sign-off does for its slow and fast corners.
 views-partition-core_router: $(CORE_VIEWS)/core_router.lef
 
-$(CORE_VIEWS)/core_router.lef: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common/write_views.tcl $(CORE_SDC)
+$(CORE_VIEWS)/core_router.lef: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common/write_views.tcl \
+  $(ROOT)/flow/common/scale_spef.py $(CORE_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(CORE_SDC) >$(@D)/core_router_views.sdc
 	for corner in fast typ slow; do \
-	  case $$corner in slow) libs="$(CORE_SLOW_LIBS)";; typ) libs="$(CORE_TYP_LIBS)";; fast) libs="$(CORE_FAST_LIBS)";; esac; \
+	  case $$corner in \
+	    slow) libs="$(CORE_SLOW_LIBS)"; factor=1.12;; \
+	    typ) libs="$(CORE_TYP_LIBS)"; factor=1.0;; \
+	    fast) libs="$(CORE_FAST_LIBS)"; factor=0.88;; \
+	  esac; \
+	  $(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $(CORE_FINAL)/core_router.spef \
+	    --output $(@D)/core_router_$$corner.spef --factor $$factor || exit 1; \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DESIGN=core_router VIEW_LIB_FILES="$$libs" \
-	    VIEW_ODB=$(CORE_RESULTS)/6_final.odb VIEW_SPEF=$(CORE_FINAL)/core_router.spef VIEW_SDC=$(@D)/core_router_views.sdc \
+	    VIEW_ODB=$(CORE_RESULTS)/6_final.odb VIEW_SPEF=$(@D)/core_router_$$corner.spef VIEW_SDC=$(@D)/core_router_views.sdc \
 	    $(ROUTER_RUN) $(ROOT)/flow/common/write_views.tcl >$(@D)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
