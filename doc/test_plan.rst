@@ -106,9 +106,11 @@ resets              Both resets together from the random start state, then ``rst
                     offered in the first cycle after each reset ends. Traffic after each
                     reset is checked in full.
 crossing            ``reg_rst_n`` started every 5 ns across an ingress-table write and     R6
-                    across a read, and ``rst_n`` started once in every ``clk`` cycle of
-                    an access. Each access must complete as issued or not at all, no row
-                    may take mixed data, and the next access must be correct.
+                    across a read at two phases of ``reg_clk``, then across low-half
+                    writes of a core row and ``MESH_CONNECT`` writes at a third phase.
+                    ``rst_n`` is started once in every ``clk`` cycle of an ingress
+                    write or read. Each access must complete as issued or not at all,
+                    no row may take mixed data, and the next access must be correct.
 backpressure        Traffic with four words a tag (one word a cycle) under random          R1, R2, S1
                     ``syn_ready``, then with ``syn_ready`` falling in the cycle a word
                     first appears (at least 100 such words), then spikes at full rate so
@@ -220,8 +222,12 @@ Limits of the bench
   The slots run sweeps the flit timing over 22 cycles so that the access lands
   at every offset around the bank reads, but which offsets were hit rests on
   the reference model's timing and on the scoreboard.
-* The crossing run keeps ``reg_clk`` at one phase for a seed, so the
-  synchronizers see the same phase at every point of the sweep. The phase
-  changes with the seed.
+* ``reg_clk`` keeps a fixed phase against ``clk`` except where the crossing
+  run moves it twice, so the synchronizers see three phases in that run and
+  one in the others. The phases change with the seed.
+* Line coverage of the RTL over the twelve runs is complete, and two branch
+  arms were not reached: one in the register port and one in the reset
+  synchronizer, which is likely the ``test_mode`` bypass that these runs
+  never select.
 * The disconnect cases use a single output at a time.
 * Scan and test mode are held at 0, and ``scan_out`` is not compared.
