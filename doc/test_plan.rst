@@ -15,7 +15,7 @@ Testbench structure
 You run the bench through sign-off (``signoff run signoff/pleione_er.toml
 --only design,bench``), which builds it from ``design.json`` and runs each
 entry of its plusargs list with ``+period_ns=10`` added. The runs take about
-8 seconds together in the two-state simulator that sign-off uses. They also
+9 seconds together in the two-state simulator that sign-off uses. They also
 pass in the four-state simulator from an unknown start state, with the SRAM
 models' timing checks off.
 
