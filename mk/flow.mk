@@ -267,6 +267,11 @@ $(CORE_BUILD)/routed.png: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common/pict
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(CORE_FINAL)/core_router.def PICTURE_PNG=$@ \
 	  PICTURE_SIGNALS=1 openroad -no_splash -no_init -exit $(ROOT)/flow/common/picture.tcl
 
+# Reduce it for the run records
+.PHONY: runs-picture-core_router
+runs-picture-core_router: $(CORE_BUILD)/routed.png
+	convert $< -resize 800x800 -colors 64 $(ROOT)/runs/core_router_routed.png
+
 # Stage figures: slack at both corners, clock tree, limits and area
 .PHONY: report-core_router check-macro-straps check-macro-straps-bad
 STAGE_REPORT = PLATFORM_DIR=$(FLOW_PLATFORM) SLOW_LIB_FILES="$(CORE_SLOW_LIBS)" FAST_LIB_FILES="$(CORE_FAST_LIBS)" \
