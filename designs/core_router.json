@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=latency",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=crossing",
+      "+test=crossing +verilator+rand+reset+2 +verilator+seed+3 +seed=3",
       "+test=backpressure",
       "+test=slots",
       "+test=ingress",
