@@ -133,8 +133,12 @@ What was not checked
   inserts no metal fill.
 - Nothing inside the memories is checked by sign-off's DRC and LVS. The
   abutment above was found only in the unfiltered report.
-- The stricter antenna deck for nets across the partition's edge was not run.
-  Each input port has a diode beside its first gate instead (75 diodes).
+- Each input port has a diode beside its first gate (75 diodes), because the
+  abstract carries no antenna data for the top. A stricter copy of the kit's
+  antenna deck, which credits no diode that only a higher metal joins, was run
+  once by hand on layout B's GDS (10 minutes) and reported no marker. It sees
+  the partition alone, so the top's wires into the inputs stay unchecked until
+  the cluster's GDS is run through it. That deck is not part of the flow.
 - The timing views of layout B were first written from the nominal SPEF. They
   are now written with the wire capacitance scaled by 1.12 (slow) and 0.88
   (fast), as sign-off does, and give the same worst slack as sign-off within
