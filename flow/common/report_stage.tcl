@@ -23,8 +23,10 @@ if {$source in {placement global_routing}} {
 
 # Report slack at each corner
 foreach corner {slow fast} {
-  puts "stage: $corner corner"
-  report_check_types -scenes $corner -max_delay -min_delay -recovery -removal -format slack_only
+  puts "stage: $corner corner, setup and recovery"
+  report_check_types -scenes $corner -max_delay -recovery -format slack_only
+  puts "stage: $corner corner, hold and removal"
+  report_check_types -scenes $corner -min_delay -removal -format slack_only
 }
 report_tns -max
 report_tns -min
