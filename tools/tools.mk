@@ -24,3 +24,7 @@ ROUTER_TREE_VARS = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.3"
 # Equivalence
 # Arguments: work folder, top, netlist, synthesis stages, include folder, "Liberty files", sources.
 EQUIVALENCE_RUN = bash $(ROOT)/tools/equivalence.sh
+
+# Gate-level simulation
+# Arguments: file list, top, plusargs. GATE_SIM_THREADS and GATE_SIM_VCD come from the environment.
+GATE_SIM_RUN = bash $(ROOT)/tools/gate_sim.sh
