@@ -319,6 +319,21 @@ Event links and delivery
 Events from the four cores, and tags from the ingress lookup and from local
 events, are served by round robin as given below.
 
+Order
+~~~~~
+
+Order is kept per source and destination: the tags that one core receives
+from one source (its ingress lookups, or the local events of one core) arrive
+in the order they were sent, and flits from one router input to one output
+keep their order. There is no order between sources, nor between a core's
+local and remote events. A broadcast holds the delivery register until every
+core of its mask has taken it, so one core short of credits delays the tags
+of the others.
+
+Disconnecting a mesh output is not a drain: flits already in its output
+register or on the link are delivered, and flits routed to it afterwards are
+dropped. A host that wants no drops stops the traffic first.
+
 Core router timing
 ------------------
 
