@@ -77,4 +77,7 @@ F2     An all-ones entry marks an empty slot, so a lookup of tag    minor       
        2047 on a cleared table would match every empty entry.                  type 3) cannot be stored, which the interface states.
 F3     A core's clear ends 512 cycles before the top's, so spikes  minor       None needed: the top's units start after its own clear and    bench:resets (access in the first cycle
        accepted in between wait at the top.                                    the events wait in the event FIFOs under credits.             after reset)
+F4     A broadcast waits in the delivery register until every      minor       None: it cannot deadlock, and each core's credits return      links model (make model), bench:wrap
+       core of its mask has a credit, so one slow core delays the              within the array's bounded time. The interface states it.
+       tags of the others.
 =====  ==========================================================  ==========  ============================================================  ==========================================
