@@ -15,7 +15,8 @@ Testbench structure
 You run the bench through sign-off (``signoff run signoff/pleione_er.toml
 --only design,bench``), which builds it from ``design.json`` and runs each
 entry of its plusargs list with ``+period_ns=10`` added. The runs take about
-9 seconds together in the two-state simulator that sign-off uses. They also
+10 seconds of simulation together in the two-state simulator that sign-off
+uses (sign-off bench check of this revision). They also
 pass in the four-state simulator from an unknown start state, with the SRAM
 models' timing checks off.
 
@@ -73,7 +74,10 @@ design and the model is still seen:
   ``WORD_COUNT``, ``DROP_COUNT``, ``FLITS_INJECTED``, ``FLITS_EJECTED``). The
   phase ends when the cluster has been quiet for 64 cycles.
 * Register reads are checked against the bench's copy of the tables and the
-  status bits that the interface gives.
+  status bits that the interface gives. A checked read drives all ones on
+  ``reg_wdata``, and every core's ``STATUS`` is read twice after a reset
+  before it is cleared, so that a read taken as a write to a sticky bit
+  shows.
 * The array model fails a synapse word that is withdrawn or changes while
   ``syn_ready`` is 0. The mesh partner fails a flit sent into its full buffer
   and a credit returned beyond its depth.
@@ -91,60 +95,74 @@ resets and crossing runs start from a random state of the design
 (``+verilator+rand+reset+2 +verilator+seed+N``). The findings are those of the
 design review (Pleione-ER design review).
 
-==================  =====================================================================  ===================
-Run                 What it does                                                           Findings
-==================  =====================================================================  ===================
-workload            All four cores busy at one tag per four cycles, fed by zero-offset     throughput target
+==================  =======================================================================  ===================
+Run                 What it does                                                             Findings
+==================  =======================================================================  ===================
+workload            All four cores busy at one tag per four cycles, fed by zero-offset       throughput target
                     flits from all four sides (ingress mask 0xF) and local events from
                     spikes. ``syn_ready`` is high 95% of cycles at random, and held high
                     over a 2,400-cycle measuring window. Then a 2,000-cycle quiet stretch.
-latency             One flit from each side to all four cores, with nothing else in the    latency targets
-                    cluster, then one hop in each direction and one local spike.
-resets              Both resets together from the random start state, then ``rst_n``       R6, F3
+latency             One flit from each side to all four cores, with nothing else in the      latency targets
+                    cluster, then one hop in each direction and one local spike. Then
+                    sparse spikes on every core with the host idle, on rows that make
+                    one event (in entry 0 or in entry 1) or two flits, all with even
+                    tags, so that single events fill every event queue slot. The
+                    counters are read afterwards.
+resets              Both resets together from the random start state, then ``rst_n``         R6, F3
                     alone, ``reg_rst_n`` alone and both together in mid-traffic. A spike
                     on every array, a flit from every side and a register read are
                     offered in the first cycle after each reset ends. Traffic after each
                     reset is checked in full.
-crossing            ``reg_rst_n`` started every 5 ns across an ingress-table write and     R6
+crossing            ``reg_rst_n`` started every 5 ns across an ingress-table write and       R6
                     across a read at two phases of ``reg_clk``, then across low-half
                     writes of a core row and ``MESH_CONNECT`` writes at a third phase.
                     ``rst_n`` is started once in every ``clk`` cycle of an ingress
                     write or read. Each access must complete as issued or not at all,
                     no row may take mixed data, and the next access must be correct.
-backpressure        Traffic with four words a tag (one word a cycle) under random          R1, R2, S1
+backpressure        Traffic with four words a tag (one word a cycle) under random            R1, R2, S1
                     ``syn_ready``, then with ``syn_ready`` falling in the cycle a word
                     first appears (at least 100 such words), then spikes at full rate so
                     that the design holds ``spike_ready`` low (at least 64 cycles) while
                     the arrays still take words at 60%.
-slots               Writes and reads of each of a lookup's four buckets, swept over 22     R3, R5, R8
+slots               Writes and reads of each of a lookup's four buckets, swept over 22       R3, R5, R8
                     cycle offsets against two back-to-back lookups whose windows overlap,
-                    so that one bank is read two cycles running. Then reads of both banks
-                    while the array stalls the lookup, which must wait for the stall.
-ingress             All four sides send zero-offset flits for full ejection while the      R4, F1
+                    so that one bank is read two cycles running. Then whole-row writes
+                    back to back in one bank and across banks with no lookup between
+                    them, read back and looked up. Then a row written in each bank just
+                    before a stall, a low half staged during it, and reads of both
+                    banks while the array stalls the lookup, which must wait for the
+                    stall.
+ingress             All four sides send zero-offset flits for full ejection while the        R4, F1
                     host writes and reads ingress rows. Each access must take at most its
                     idle time plus 16 cycles plus one ``reg_clk`` period, and at least one
                     must wait.
-offmesh             North and south connected only, with events and flits bound east,      R7, S3
+offmesh             North and south connected only, with events and flits bound east,        R7, S3
                     west and off the mesh, and checked drops. Then the east neighbor is
                     filled, east is disconnected with its five credits outstanding, the
                     credits come back while disconnected, east is reconnected, and 40
                     flits must leave in 40 consecutive cycles.
-rowreset            ``rst_n`` alone between the two halves of a bucket write, and between  R9
+rowreset            ``rst_n`` alone between the two halves of a bucket write, and between    R9
                     the halves of a source row with traffic running. Checks the half
                     error and core reset seen bits, the table content and the lookup.
-wrap                Tags with home buckets 1022 and 1023, with entries on both sides of    F2
+                    Then buckets and source rows that set and clear each address bit
+                    are loaded, ``rst_n`` is pulsed, and they must read cleared, their
+                    tags must make no words and spikes on all 256 neuron IDs of every
+                    core must make no events. Source rows one address bit apart then
+                    hold different flits. Last, the halves of row writes to two cores
+                    are interleaved and all four cores are written back to back.
+wrap                Tags with home buckets 1022 and 1023, with entries on both sides of      F2
                     the window, broadcast by ingress masks and by a local event. Words
                     must come in bucket order. Tag 2047 over cleared buckets makes none.
-regreset_stall      The array holds ``syn_ready`` low so the lookup stalls, write A waits,  S2
+regreset_stall      The array holds ``syn_ready`` low so the lookup stalls, write A waits,    S2
                     ``reg_rst_n`` is pulsed, then write B and a read follow and the stall
                     ends. B must be acknowledged only after A, A must commit once with its
                     own low half, and the read must return its own data.
-model               Directed cases from the mesh router and link models: three inputs      S3, R2 (links
-                    turning south under slow credits with round-robin order and per-input  model cases)
+model               Directed cases from the mesh router and link models: three inputs        S3, R2 (links
+                    turning south under slow credits with round-robin order and per-input    model cases)
                     order checked, two-hop offsets, four sides into the local output, the
                     order of one source's tags at every core, masks of zero, and credits
                     returned late around a disconnect.
-==================  =====================================================================  ===================
+==================  =======================================================================  ===================
 
 R10 to R15 concern scan, utilization, clock insertion, chain counts and the
 floorplan, and no bench run covers them. The model counterexample cases are
@@ -188,14 +206,14 @@ Results
 These figures come from the runs above on the RTL of this repository with the
 reference model beside it, seed 1.
 
-=======================  ==================  ========  ======
-Figure                   Run                 Value     Limit
-=======================  ==================  ========  ======
-``tag_rate_mps``         test=workload       100.0     >= 100
-``tag_latency_cycles``   test=latency        7         <= 7
-``mesh_hop_cycles``      test=latency        2         <= 4
-``spike_latency_cycles`` test=latency        17
-=======================  ==================  ========  ======
+========================  ==================  ========  ======
+Figure                    Run                 Value     Limit
+========================  ==================  ========  ======
+``tag_rate_mps``          test=workload       100.0     >= 100
+``tag_latency_cycles``    test=latency        7         <= 7
+``mesh_hop_cycles``       test=latency        2         <= 4
+``spike_latency_cycles``  test=latency        17
+========================  ==================  ========  ======
 
 Checks seen to fail
 -------------------
@@ -215,6 +233,185 @@ Credits ignored while disconnected (both)        test=offmesh    East traffic di
 ``reg_rdata`` bit 8 inverted (both)              test=rowreset   Core 0 ``STATUS`` read 0x102, expected 0x2
 ===============================================  ==============  ======================================================
 
+The checks added for the surviving mutants (the second ``STATUS`` read, the
+even-tag events, the reads after the clear and the rows one address bit apart)
+were seen to fail on the mutants that they answer, as listed under Mutants.
+The back-to-back and interleaved row writes in the slots and rowreset runs
+have not been seen to fail. They are register reads and phase totals, kinds of
+check that did fail above.
+
+Mutants
+-------
+
+Sign-off runs the twelve runs against mutants of the RTL (``signoff run
+signoff/pleione_er.toml --only mutants`` for the cluster and ``signoff run
+signoff/core_router.toml --only mutants`` for the partition). Partition mutants
+sit in ``u_core0`` and are run through this cluster bench. A surviving mutant
+gets a better test, and the design is never changed to remove one.
+
+The first runs of both levels left the survivors below. Each was answered by a
+check added to an existing run, or found to change no output that the cluster
+ports can show. The run named for a caught mutant is the one that the second
+sign-off mutant run records, and the failure is that run's message.
+
+=============  ===================================================  ===========================================
+Mutant         Change                                               Outcome
+=============  ===================================================  ===========================================
+cluster 0      Core 1 ``STATUS`` sticky bits cleared by a read      Caught by test=regreset_stall: core 1
+               whose ``reg_wdata`` has the bit set                  ``STATUS`` reads 0 on the second read after
+                                                                    reset
+cluster 15,    Source-path gate of core 1 open after reset and      No output changes (power only), see below
+cluster 103    shut during it, or open in every cycle
+cluster 16     Configuration gate's test enable inverted            No output changes (power only)
+cluster 17     Top counter gate held open                           No output changes (power only)
+cluster 20     Mesh gate held open                                  No output changes (power only)
+cluster 26     Mesh router's gate enable held at 1                  No output changes (power only)
+cluster 90     Mesh gate open after reset and shut during it        No output changes (power only)
+cluster 100    Tag bank enables of core 1 not reset                 No output changes, see below
+cluster 23     Register-request synchronizer not reset by           No output changes, see below
+               ``rst_n``
+cluster 28     Configuration gate of core 2 without its term for    No output changes, see below
+               the cycle in which an event is counted
+partition 4    Source-table clear writes in the second half of      No output changes, see below
+               the clear instead of the first
+partition 11   Source-table address bit 6 stuck at 1                Caught by test=rowreset: row 0x2D reads the
+                                                                    entry written to row 0x6D
+partition 12   Event queue entry 1 bit 18 (reserved) stuck at 1     Not observable at the cluster ports
+partition 13   Event queue first-event tag bit 0 stuck at 1         Caught by test=latency: a word missing at
+                                                                    core 0 for an even tag
+partition 30   Tag bank enables held at 1 in every unstalled cycle  No output changes found, see below. Set
+                                                                    aside by sign-off in the second run
+partition 95   Configuration input register loads ``cfg_wdata``     No output changes found, see below
+               in every cycle
+partition 100  Tag-path gate term for a set bank enable inverted    No output changes (power only), see below
+partition 105  Source-path gate held open                           No output changes (power only)
+partition 111  Tag bank clear address constant inverted             Caught by test=rowreset: bucket 0 reads
+                                                                    0xFFE00000 after the clear
+=============  ===================================================  ===========================================
+
+The outcomes marked "see below" rest on reasoning from the specification and
+on all twelve runs passing with the mutant in place. None of them is proved.
+
+The second sign-off mutant runs, with these checks in place, gave the counts
+below. The cluster's bar over all modules is still missed, because seven of
+its thirty mutants only change clock gating or reset behaviour that no
+output shows, and sign-off did not prove them equivalent.
+
+=========  ============  ========  ====================================  ======================
+Level      Draw          Bar       First run                             Second run
+=========  ============  ========  ====================================  ======================
+Cluster    All modules   85%       22 of 30 (73%)                        23 of 30 (77%)
+Cluster    Control       70%       18 of 20 (90%), 1 set aside           17 of 20 (85%)
+Partition  All modules   85%       25 of 30 (83%), 1 set aside           28 of 30 (93%),
+                                                                         2 set aside
+Partition  Control       70%       16 of 20 (80%), 1 equivalent,         17 of 20 (85%),
+                                   2 set aside                           1 equivalent,
+                                                                         2 set aside
+=========  ============  ========  ====================================  ======================
+
+In the cluster's control draw, cluster 100 moved from set aside to survivor
+between the runs, which is why that count fell by one although no check was
+removed.
+
+Clock gates
+~~~~~~~~~~~
+
+The specification makes the clock gates a power measure. Each gate is enabled
+in every cycle in which its unit has work, the interface specification defines
+every output without them, and a reset asserts without a clock. A mutant that
+holds an enable at 1, or inverts a test enable so that the gate is open in the
+``func`` mode, adds edges only in cycles in which the unit is idle. Cluster 15
+and 90 also shut a gate during reset, but every register that must be
+cleared is reset asynchronously, and after reset the gate is open in every
+cycle. These mutants change no output as long as every register behind a
+gate keeps its value by its own enable while its unit is idle. That is a rule
+of the design, and the bench cannot see it.
+
+Partition 100 opens the tag-path gate whenever no bank is enabled, and shuts
+it in a cycle in which a bank is enabled and the unit has nothing else to do.
+The bank access of that cycle then waits for the next edge of the gate. Every
+lookup opens the gate in its own terms before it reads a bank, so the waiting
+access lands before any lookup read. The slots and rowreset runs read tag
+banks with the cluster otherwise idle, and every read returned its data with
+this mutant in place.
+
+Register-request synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is asserted the ``clk`` side of the register port is held in
+reset and does not read its synchronized request. After release it captures no
+request before the top's clear has ended, 1,024 cycles later, and by then two
+``clk`` edges have loaded the request level into both stages, with or without
+a reset. The first capture and everything after it are therefore the same. The
+crossing run starts ``rst_n`` in every ``clk`` cycle of an access while the
+host holds its request, and it passes with this mutant.
+
+Event counter gate
+~~~~~~~~~~~~~~~~~~
+
+``EVENT_COUNT`` counts an event in the cycle after the event output register
+loads. Cluster 28 removes the term that keeps core 2's configuration gate open
+in that cycle, so the count of a lone event waits for the next edge of the
+gate. The next event or the next access to the core brings that edge, and an
+access opens the gate in its ``cfg_req`` cycle, one cycle before it arrives.
+A read of ``EVENT_COUNT`` therefore includes every event sent before its
+arrival, as the specification's counter rule requires. The latency run sends
+lone events from every core with the host idle and then reads the counters,
+and it passes with this mutant. Only the core's configuration bus outside
+the cycles of an access could show the late count, and the top does not pass
+it on.
+
+Reserved event bits
+~~~~~~~~~~~~~~~~~~~
+
+Bits 22 to 15 of a fan-out entry are reserved. They are carried on the event
+link, never put into a flit, and a local event uses only its mask and tag. A
+register read of a source row reads the table, not the event queue. No cluster
+output depends on them, so partition 12 is not observable at the cluster ports,
+and only a bench of the partition's event link could catch it.
+
+Source-table clear
+~~~~~~~~~~~~~~~~~~
+
+The source table has 256 rows and the clear lasts 512 cycles. Partition 4
+writes the rows while bit 8 of the clear counter is 1 instead of 0, so in the
+last 256 cycles instead of the first, with the same zeros. Nothing reads the
+table before the clear has ended, so the end state is the same. The rowreset
+run checks that rows loaded before a reset read zero after it and that spikes
+on all 256 neuron IDs make no events, and it passes with this mutant.
+
+Tag bank enable
+~~~~~~~~~~~~~~~
+
+Cluster 100 leaves the tag bank enables of core 1 without reset, so a bank
+can stay enabled while ``rst_n`` is asserted and repeat its last access. The
+table clear that follows writes every row of both banks before any port
+accepts a transfer, and the enables are loaded in every cycle of it. The first
+cluster run set this mutant aside as changing only SRAM pins, and the second
+left it as a survivor.
+
+Partition 30 enables both tag banks in every unstalled cycle, so each bank
+repeats its last access. The slots run writes whole rows back to back in one
+bank and across banks with no lookup between them, stages a low half during a
+stall that follows writes to both banks, reads both banks under the stall and
+looks up every row written. All of it passes with this mutant in place, which
+fits a repeated access that keeps the address, write enable and data of the
+one before it. Repeating a read, or writing the same data to the same row
+again, changes no table content and no output.
+
+Configuration input register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition 95 makes the core's input register take ``cfg_wdata`` in every
+cycle. The core uses the write data in the access's arrival cycle, in which it
+holds the data sent with the request either way, and a high-half write that
+waits for its bank uses it until it takes the bank. The top sends one
+configuration access at a time and waits for its acknowledge, so no other
+access reaches ``cfg_wdata`` before then. The rowreset run interleaves the
+halves of row writes to two cores and writes all four cores back to back, and
+the regreset_stall run keeps a high-half write waiting on a stall across a
+register-port reset. Both pass with this mutant in place.
+
 Limits of the bench
 -------------------
 
@@ -231,3 +428,9 @@ Limits of the bench
   never select.
 * The disconnect cases use a single output at a time.
 * Scan and test mode are held at 0, and ``scan_out`` is not compared.
+* The surviving mutants listed under Mutants are explained by reasoning, not
+  caught. Those on clock gates rest on a design rule that the bench cannot
+  see, and partition 12 can only be caught by a bench of the partition's
+  event link.
+* Outputs are not compared in cycles in which their valid is 0, because the
+  interface specification does not fix their value then.
