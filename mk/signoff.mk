@@ -1,0 +1,251 @@
+# Sign-off: every level to GDS, the sign-off command on each, and the project's own checks
+
+OWN_BUILD := $(ROOT)/build/own_checks
+OWN_SCRIPTS := $(ROOT)/scripts/signoff
+OWN_CASES := $(ROOT)/tests/cases/own_checks
+OWN_THREADS := 2
+OWN_ROUTER = $(ROUTER_TOOL) -exit -no_init -threads $(OWN_THREADS)
+OWN_SIMULATOR = env GATE_SIM_THREADS=$(OWN_THREADS) $(GATE_SIM_RUN)
+
+# Final views of each level
+OWN_CORE_FINAL := $(CORE_BUILD)/final
+OWN_CORE_VIEWS := $(CORE_BUILD)/views
+OWN_TOP_FINAL := $(TOP_BUILD)/final
+PARTITION_NETLIST ?= $(OWN_CORE_FINAL)/core_router.v
+PARTITION_DEF ?= $(OWN_CORE_FINAL)/core_router.def
+TOP_NETLIST ?= $(OWN_TOP_FINAL)/pleione_er.v
+TOP_DEF ?= $(OWN_TOP_FINAL)/pleione_er.def
+TOP_SPEF ?= $(OWN_TOP_FINAL)/pleione_er.spef
+PARTITION_INSTANCES := u_core0 u_core1 u_core2 u_core3
+ALL_MEMORIES := $(CORE_MEMORIES) $(TOP_MEMORIES)
+
+# Libraries by corner
+own_libs = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_$(2).lib $(foreach memory,$(1),$(FLOW_PLATFORM)/lib/$(memory)_$(3).lib)
+OWN_LIBS_slow = $(call own_libs,$(ALL_MEMORIES),slow_1p08V_125C,slow_1p08V_125C)
+OWN_LIBS_fast = $(call own_libs,$(ALL_MEMORIES),fast_1p32V_m40C,fast_1p32V_m55C)
+OWN_LIBS_typ = $(call own_libs,$(ALL_MEMORIES),typ_1p20V_25C,typ_1p20V_25C)
+OWN_LEFS = $(TECH_LEFS) $(foreach memory,$(ALL_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef) $(OWN_CORE_VIEWS)/core_router.lef
+
+# Levels as the netlist scripts take them, partition first
+OWN_LEVELS = --level core_router $(PARTITION_NETLIST) --level pleione_er $(TOP_NETLIST)
+OWN_NETLIST_ARGS = --liberty $(OWN_LIBS_slow) --work $(OWN_BUILD)/netlists
+
+# Flat design: the top's parasitics scaled like the partition views, the partition's under each instance
+# The extraction rules are nominal, so wire capacitance is scaled by 1.12 for slow and 0.88 for fast.
+own_spef = $(OWN_BUILD)/pleione_er_$(1).spef $(foreach instance,$(PARTITION_INSTANCES),$(instance)=$(OWN_CORE_VIEWS)/core_router_$(1).spef)
+FLAT_ENV = FLAT_TOP=pleione_er FLAT_NETLISTS="$(PARTITION_NETLIST) $(TOP_NETLIST)" \
+  FLAT_SDC_func=$(ROOT)/constraints/pleione_er_func.sdc FLAT_SDC_shift=$(ROOT)/constraints/pleione_er_shift.sdc \
+  FLAT_LIBS_slow="$(OWN_LIBS_slow)" FLAT_LIBS_fast="$(OWN_LIBS_fast)" FLAT_LIBS_typ="$(OWN_LIBS_typ)" \
+  FLAT_SPEF_slow="$(call own_spef,slow)" FLAT_SPEF_fast="$(call own_spef,fast)" FLAT_SPEF_typ="$(call own_spef,typ)"
+PARTITION_ENV = FLAT_TOP=core_router FLAT_NETLISTS="$(PARTITION_NETLIST)" \
+  FLAT_SDC_func=$(ROOT)/constraints/core_router_func.sdc FLAT_SDC_shift=$(ROOT)/constraints/core_router_shift.sdc \
+  FLAT_LIBS_slow="$(OWN_LIBS_slow)" FLAT_LIBS_fast="$(OWN_LIBS_fast)" \
+  FLAT_SPEF_slow=$(OWN_CORE_VIEWS)/core_router_slow.spef FLAT_SPEF_fast=$(OWN_CORE_VIEWS)/core_router_fast.spef
+
+OWN_CHECKS := gated-flops insertion-delay flat-timing floorplan-figures scan-chains scan-shift reset-unknowns \
+  clock-slew idle-power withdrawn-macro-all
+.PHONY: signoff own-checks own-checks-bad own-spef $(addprefix own-,$(OWN_CHECKS)) \
+  $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
+
+# Top parasitics by corner
+own-spef: $(OWN_BUILD)/pleione_er_slow.spef
+
+$(OWN_BUILD)/pleione_er_slow.spef: $(TOP_SPEF) $(ROOT)/flow/common/scale_spef.py
+	mkdir -p $(@D)
+	for pair in slow:1.12 typ:1.0 fast:0.88; do \
+	  $(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $(TOP_SPEF) --output $(@D)/pleione_er_$${pair%%:*}.spef \
+	    --factor $${pair##*:} || exit 1; \
+	done
+
+# Arguments: check name, line the failure must print, command
+define expect_failure
+	mkdir -p $(OWN_BUILD)/bad
+	$(3) >$(OWN_BUILD)/bad/$(1).log 2>&1; status=$$?; cat $(OWN_BUILD)/bad/$(1).log; \
+	  if [ $$status -eq 1 ] && grep -q "$(2)" $(OWN_BUILD)/bad/$(1).log; then \
+	    echo "$(1)-bad: the check failed on the bad input, as it must"; \
+	  else \
+	    echo "$(1)-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
+endef
+
+# Arguments: fault option of break_netlist.py, output netlist
+define broken_partition
+	mkdir -p $(OWN_BUILD)/bad
+	$(PYTHON) $(OWN_CASES)/break_netlist.py --input $(PARTITION_NETLIST) --output $(2) --top core_router \
+	  $(1) --liberty $(OWN_LIBS_slow) --work $(OWN_BUILD)/bad
+endef
+
+# Gated flops
+own-gated-flops:
+	$(PYTHON) $(OWN_SCRIPTS)/gated_flops.py $(OWN_LEVELS) $(OWN_NETLIST_ARGS)
+
+# The check must fail on a partition whose clock gates are bypassed
+own-gated-flops-bad:
+	$(call broken_partition,--bypass-gates,$(OWN_BUILD)/bad/ungated.v)
+	$(call expect_failure,gated_flops,FAIL core_router is below 85,\
+	  $(PYTHON) $(OWN_SCRIPTS)/gated_flops.py --level core_router $(OWN_BUILD)/bad/ungated.v $(OWN_NETLIST_ARGS))
+
+# Insertion delay, the partition alone against its share, then flat
+own-insertion-delay: $(OWN_BUILD)/pleione_er_slow.spef
+	$(PARTITION_ENV) INSERTION_LIMIT_NS=3.1 $(OWN_ROUTER) $(OWN_SCRIPTS)/insertion_delay.tcl \
+	  >$(OWN_BUILD)/insertion_partition.log 2>&1; status=$$?; grep "^insertion_delay\|^flat" $(OWN_BUILD)/insertion_partition.log; \
+	  $(FLAT_ENV) INSERTION_LIMIT_NS=5.1 INSERTION_PIN_LIMIT_NS=2.0 INSERTION_INSIDE_LIMIT_NS=3.1 \
+	  $(OWN_ROUTER) $(OWN_SCRIPTS)/insertion_delay.tcl >$(OWN_BUILD)/insertion_flat.log 2>&1 || status=1; \
+	  grep "^insertion_delay\|^flat" $(OWN_BUILD)/insertion_flat.log; exit $$status
+
+# The check must fail on 4 ns of source latency
+own-insertion-delay-bad: $(OWN_BUILD)/pleione_er_slow.spef
+	$(call expect_failure,insertion_delay,FAIL .* is over 5.1 ns,\
+	  $(FLAT_ENV) FLAT_SDC_func=$(OWN_CASES)/late_clock.sdc INSERTION_LIMIT_NS=5.1 INSERTION_PIN_LIMIT_NS=2.0 \
+	  $(OWN_ROUTER) $(OWN_SCRIPTS)/insertion_delay.tcl)
+
+# Flat timing at each corner and mode
+own-flat-timing: $(OWN_BUILD)/pleione_er_slow.spef
+	status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(OWN_ROUTER) $(OWN_SCRIPTS)/flat_timing.tcl \
+	    >$(OWN_BUILD)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^flat_timing\|^flat:.*cells" $(OWN_BUILD)/flat_timing_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# The check must fail on 6 ns of setup uncertainty, on the partition alone
+own-flat-timing-bad:
+	$(call expect_failure,flat_timing,FAIL func slow setup slack,\
+	  $(PARTITION_ENV) FLAT_SDC_func=$(OWN_CASES)/wide_uncertainty.sdc FLAT_CORNER=slow FLAT_MODE=func \
+	  $(OWN_ROUTER) $(OWN_SCRIPTS)/flat_timing.tcl)
+
+# Partition utilization and channels
+FLOORPLAN_FIGURES = $(PYTHON) $(OWN_SCRIPTS)/floorplan_figures.py --lef $(OWN_LEFS)
+
+own-floorplan-figures:
+	$(FLOORPLAN_FIGURES) --partition-def $(PARTITION_DEF) --top-def $(TOP_DEF)
+
+# The check must fail on a sparse partition and on 60 um channels
+own-floorplan-figures-bad:
+	$(call expect_failure,floorplan_figures,FAIL channel between u_core0 and u_core1 is 60.00 um,\
+	  $(FLOORPLAN_FIGURES) --partition-def $(OWN_CASES)/sparse_partition.def --top-def $(OWN_CASES)/wide_channel_top.def)
+	grep -q "FAIL utilization 18.57 %" $(OWN_BUILD)/bad/floorplan_figures.log
+
+# Scan chains
+own-scan-chains:
+	mkdir -p $(OWN_BUILD)
+	$(PYTHON) $(OWN_SCRIPTS)/scan_chains.py $(OWN_LEVELS) $(OWN_NETLIST_ARGS) --output $(OWN_BUILD)/chains.json
+
+# The check must fail on a chain cut inside the partition
+own-scan-chains-bad:
+	$(call broken_partition,--cut-chain,$(OWN_BUILD)/bad/cut_chain.v)
+	$(call expect_failure,scan_chains,FAIL core_router chain 2: 0 scan loads,\
+	  $(PYTHON) $(OWN_SCRIPTS)/scan_chains.py --level core_router $(OWN_BUILD)/bad/cut_chain.v $(OWN_NETLIST_ARGS))
+
+# Scan shift through every chain, the partition alone and the cluster
+# The trace is taken whether or not it meets the limits, since the simulation only needs its lengths.
+SCAN_SHIFT = $(PYTHON) $(OWN_SCRIPTS)/scan_shift.py --liberty $(OWN_LIBS_slow) --simulator "$(OWN_SIMULATOR)" \
+  --macros $(ALL_MEMORIES) --work $(OWN_BUILD)/simulation
+
+own-scan-shift:
+	mkdir -p $(OWN_BUILD)
+	$(PYTHON) $(OWN_SCRIPTS)/scan_chains.py $(OWN_LEVELS) $(OWN_NETLIST_ARGS) --output $(OWN_BUILD)/shift_chains.json \
+	  >$(OWN_BUILD)/shift_chains.log 2>&1 || true
+	status=0; \
+	$(SCAN_SHIFT) --chains $(OWN_BUILD)/shift_chains.json --level core_router $(PARTITION_NETLIST) || status=1; \
+	$(SCAN_SHIFT) --chains $(OWN_BUILD)/shift_chains.json $(OWN_LEVELS) || status=1; \
+	exit $$status
+
+# The check must fail on a partition whose chain 2 is cut, against the trace of the whole netlist
+own-scan-shift-bad:
+	$(call broken_partition,--cut-chain,$(OWN_BUILD)/bad/cut_chain.v)
+	$(PYTHON) $(OWN_SCRIPTS)/scan_chains.py --level core_router $(PARTITION_NETLIST) $(OWN_NETLIST_ARGS) \
+	  --output $(OWN_BUILD)/bad/whole_chains.json >/dev/null
+	$(call expect_failure,scan_shift,FAIL core_router,\
+	  $(SCAN_SHIFT) --chains $(OWN_BUILD)/bad/whole_chains.json --level core_router $(OWN_BUILD)/bad/cut_chain.v \
+	  --work $(OWN_BUILD)/bad)
+
+# Unknown control outputs after reset, the partition alone and the cluster
+RESET_UNKNOWNS = $(PYTHON) $(OWN_SCRIPTS)/reset_unknowns.py --liberty $(OWN_LIBS_slow) --simulator "$(OWN_SIMULATOR)" \
+  --macros $(ALL_MEMORIES) --work $(OWN_BUILD)/simulation
+
+own-reset-unknowns:
+	status=0; \
+	$(RESET_UNKNOWNS) --level core_router $(PARTITION_NETLIST) || status=1; \
+	$(RESET_UNKNOWNS) $(OWN_LEVELS) || status=1; \
+	exit $$status
+
+# The check must fail on a partition whose cfg_ack flop has lost its reset
+own-reset-unknowns-bad:
+	$(call broken_partition,--lose-reset cfg_ack,$(OWN_BUILD)/bad/lost_reset.v)
+	$(call expect_failure,reset_unknowns,cfg_ack=x,\
+	  $(RESET_UNKNOWNS) --level core_router $(OWN_BUILD)/bad/lost_reset.v --work $(OWN_BUILD)/bad)
+
+# Clock-path slew, measured only where an SDC limits it
+CLOCK_SLEW_SDCS := $(sort $(wildcard $(ROOT)/constraints/*.sdc))
+
+own-clock-slew: $(OWN_BUILD)/pleione_er_slow.spef
+	status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  $(FLAT_ENV) CLOCK_SLEW_SDCS="$(CLOCK_SLEW_SDCS)" FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    $(OWN_ROUTER) $(OWN_SCRIPTS)/clock_slew.tcl >$(OWN_BUILD)/clock_slew.log 2>&1 || status=1; \
+	  grep "^clock_slew" $(OWN_BUILD)/clock_slew.log; \
+	  if grep -q "PASS with no limit set" $(OWN_BUILD)/clock_slew.log; then exit $$status; fi; \
+	done; done; exit $$status
+
+# The check must fail on a 50 ps limit, on the partition alone
+own-clock-slew-bad:
+	$(call expect_failure,clock_slew,FAIL .* pins over 0.050 ns,\
+	  $(PARTITION_ENV) FLAT_SDC_func=$(OWN_CASES)/clock_slew_limit.sdc CLOCK_SLEW_SDCS=$(OWN_CASES)/clock_slew_limit.sdc \
+	  FLAT_CORNER=slow FLAT_MODE=func $(OWN_ROUTER) $(OWN_SCRIPTS)/clock_slew.tcl)
+
+# Idle standard-cell power, from the workload run on the final netlists
+IDLE_POWER = $(FLAT_ENV) $(PYTHON) $(OWN_SCRIPTS)/idle_power.py --design $(ROOT)/design.json \
+  --macros $(ALL_MEMORIES) --simulator "$(OWN_SIMULATOR)" --router "$(OWN_ROUTER)" --scope pleione_er_tb/dut
+
+own-idle-power: $(OWN_BUILD)/pleione_er_slow.spef
+	$(IDLE_POWER) --netlists $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(OWN_BUILD)/power
+
+# The check must fail when the idle window is the workload's own, on the dump of the run above
+own-idle-power-bad:
+	@test -f $(OWN_BUILD)/power/workload.vcd || { echo "idle_power-bad: FAIL run make own-idle-power first"; exit 1; }
+	$(call expect_failure,idle_power,FAIL idle power is over the limit,\
+	  $(IDLE_POWER) --netlists $(PARTITION_NETLIST) $(TOP_NETLIST) --vcd $(OWN_BUILD)/power/workload.vcd \
+	  --figures $(OWN_CASES)/busy_as_idle.log --work $(OWN_BUILD)/bad/power)
+
+# Withdrawn memory in every netlist, DEF and GDS under build/, the kit's own copy aside
+own-withdrawn-macro-all:
+	files=$$(find $(ROOT)/build/ -path $(ROOT)/build/platform -prune -o -type f \
+	  \( -name '*.v' -o -name '*.def' -o -name '*.gds' -o -name '*.v.gz' -o -name '*.def.gz' -o -name '*.gds.gz' \) -print); \
+	  test -n "$$files" || { echo "withdrawn macro: FAIL no netlist, DEF or GDS under build/"; exit 1; }; \
+	  $(WITHDRAWN_CHECK) $$files
+
+own-withdrawn-macro-all-bad: check-withdrawn-macro-bad
+
+# Every check, each run even when one before it fails
+own-checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== own-$$check"; \
+	  $(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
+
+own-checks-bad:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== own-$$check-bad"; \
+	  $(MAKE) --no-print-directory own-$$check-bad || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks on bad inputs: FAIL$$failed"; exit 1; fi; \
+	echo "own checks on bad inputs: every check failed as it must"
+
+# Every level to GDS, the sign-off command on each, then the own checks
+# The top's run reads the partition's report, so the partition goes first.
+signoff:
+	failed=""; \
+	for target in final-core_router final-pleione_er; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for level in core_router pleione_er; do \
+	  signoff run signoff/$$level.toml || failed="$$failed signoff-$$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: every level, the sign-off command and the own checks pass"
