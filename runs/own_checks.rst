@@ -1,0 +1,182 @@
+Own sign-off checks on the first routed cluster
+===============================================
+
+The project's own checks measure the targets that the sign-off command does not:
+gated flops, flat insertion delay and timing, partition utilization and channels,
+scan chains and a shift through them, unknown control outputs after reset, clock
+slew, idle power and the withdrawn memory. ``make own-checks`` runs them all, and
+``make signoff`` runs them after it has built every level to GDS and run the
+sign-off command on the core router and then on the top. Each check also has a
+``-bad`` target that passes only when the check fails on its bad input
+(``make own-checks-bad`` runs them all). The scripts are in ``scripts/signoff`` and
+the bad inputs in ``tests/cases/own_checks``. Every run uses two threads.
+
+Inputs
+------
+
+Every figure below comes from one run of ``make own-checks`` (exit 0, log in
+``build/own_checks/own_checks.log``) on these files:
+
+=============== ====================================================================
+Level           Files
+=============== ====================================================================
+``core_router`` ``build/core_router/final`` (netlist, DEF, SPEF) written at 23:06,
+                and ``build/core_router/views`` (LEF, corner SPEFs) at 23:29
+``pleione_er``  ``build/pleione_er/final`` (netlist, DEF, SPEF) written at 23:44
+=============== ====================================================================
+
+The top's wire capacitance was scaled by 1.12 for the slow corner and 0.88 for
+the fast one, as the partition views are, because the flow's extraction rules are
+nominal. The partition SPEF is read under each of ``u_core0`` to ``u_core3``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 18 10
+
+   * - Check (make target)
+     - Figure
+     - Limit
+     - Result
+   * - Gated flops (``own-gated-flops``)
+     - core_router 3,251 of 3,251 (100.0%), pleione_er 2,547 of 2,638 (96.6%), cluster 15,551 of 15,642 (99.4%)
+     - at least 85%
+     - pass
+   * - Insertion delay, slow corner (``own-insertion-delay``)
+     - cluster 1.867 ns over 15,568 sinks; to each partition's first clock loads 0.434 to 0.439 ns; the partition alone 1.368 ns over 3,254 sinks
+     - 5.1 ns; 2.0 ns; 3.1 ns
+     - pass
+   * - Flat timing (``own-flat-timing``)
+     - func: setup 1.246 ns and hold 0.058 ns slow, setup 4.192 ns and hold 0.013 ns fast; shift: setup 5.836 and 8.376 ns, hold 0.058 and 0.013 ns
+     - no negative slack
+     - pass
+   * - Utilization and channels (``own-floorplan-figures``)
+     - utilization 52.51%; channels of 40.00 um between u_core0 and u_core1 and between u_core2 and u_core3; 420 um across the band, excepted
+     - 52% within 2 points; 40 um
+     - pass
+   * - Scan chains (``own-scan-chains``)
+     - partition chains of 813, 813, 813 and 812 flops on ``clk``; top chains 0 to 15 each one chain of core C = chain / 4; chains 16 to 19 of 638, 638, 638 and 637 flops on ``clk``; chain 20 of 87 flops on ``reg_clk``; no scan flop off a chain
+     - 1,000 flops, one clock, no crossing
+     - pass
+   * - Scan shift (``own-scan-shift``)
+     - 261 bits (partition) and 2,796 bits (cluster) compared at ``scan_out``, none wrong
+     - no wrong bit
+     - pass
+   * - Reset unknowns (``own-reset-unknowns``)
+     - 5 control outputs (partition) and 17 (cluster), 2,000 ``clk`` cycles after the release, none unknown
+     - none unknown
+     - pass
+   * - Clock slew (``own-clock-slew``)
+     - no SDC sets ``set_max_transition -clock_path``, so nothing was measured
+     - only where an SDC sets one
+     - pass, with that note
+   * - Idle power (``own-idle-power``)
+     - standard cells 61.470 mW in the workload window, 1.800 mW idle: 2.9%
+     - at most 15%
+     - pass
+   * - Withdrawn macro (``own-withdrawn-macro-all``)
+     - 159 netlists, DEFs and GDS files under ``build/`` name no RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - in no file
+     - pass
+
+The idle power comes from the bench's workload run on both final netlists with the
+kit's cell and memory models (``BENCH PASS`` at 100.0 million tag events per
+second). The workload window is 100,445 to 124,445 ns and the idle window
+143,095 to 163,095 ns. Activity was read from the run's VCD for each window at the
+typical corner. Standard-cell power is the sequential, combinational and clock
+groups of the report, without macros. These lines are from the run:
+
+.. code-block:: text
+
+   idle_power: busy standard-cell power 61.470 mW (105 s)
+   idle_power: idle standard-cell power 1.800 mW (118 s)
+   idle_power: idle over workload 2.9 %, limit 15 %
+
+Bad inputs
+----------
+
+``make own-checks-bad`` passed: every check failed on its bad input with the
+expected line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - Gated flops
+     - partition netlist with its four clock gates replaced by buffers
+     - ``FAIL core_router is below 85 %`` (0 of 3,251 gated)
+   * - Insertion delay
+     - cluster SDC with 4 ns of source latency on ``clk`` (``late_clock.sdc``)
+     - ``FAIL 5.867 ns is over 5.1 ns``, and each partition pin at 4.43 ns, over 2.0 ns
+   * - Flat timing
+     - partition SDC with 6 ns of setup uncertainty (``wide_uncertainty.sdc``)
+     - ``FAIL func slow setup slack -3.589 ns is negative``
+   * - Utilization and channels
+     - ``sparse_partition.def`` and ``wide_channel_top.def``
+     - utilization 18.57% and channels of 60.00 um, each a FAIL line
+   * - Scan chains
+     - partition netlist with the scan input of its first scan flop tied low
+     - ``FAIL core_router chain 2: 0 scan loads and 0 scan outputs after 403 flops``
+   * - Scan shift
+     - the same netlist, against the trace of the whole one
+     - 31 of 261 bits wrong
+   * - Reset unknowns
+     - partition netlist whose ``cfg_ack`` flop has no reset and holds its value
+     - ``cfg_ack=x`` in all 2,000 cycles
+   * - Clock slew
+     - partition SDC with a 50 ps clock-path limit (``clock_slew_limit.sdc``)
+     - ``FAIL 4198 pins over 0.050 ns at func slow``
+   * - Idle power
+     - the workload's dump with the idle window set to the workload's (``busy_as_idle.log``)
+     - ``idle over workload 100.0 %``
+   * - Withdrawn macro
+     - the existing case netlist that instantiates the withdrawn shape
+     - one reference found, exit 1
+
+Not run
+-------
+
+``make signoff`` was not run end to end for this record, and the sign-off command was
+not run by it, because both levels were being rebuilt by their own flows at the same
+time. Its parts were run: the own checks above on the final views that the flows
+had written. The flat timing and clock slew bad inputs run on the partition alone,
+to keep them short. The idle power bad input reuses the dump of
+``make own-idle-power``, so that target must run first.
+
+Known weaknesses
+----------------
+
+* The insertion delay to a partition clock pin is read at the first clock loads
+  inside the partition, because the timer keeps no arrival at a hierarchical pin.
+  It includes the partition's wire from its pin, so the top's share reads slightly
+  high and the inside share slightly low. The partition is therefore also judged
+  alone against 3.1 ns. Arrivals include the 5% late derate of the SDC.
+* The flat parasitics are nominal extraction scaled by 1.12 and 0.88, not the
+  sign-off command's own slow and fast extraction. The top's and the partition's
+  SPEF name antenna diodes that the final netlists leave out (STA-1647 and
+  STA-1654, over 1,000 warnings), so their pin capacitance is not counted.
+* Flat timing reports the worst late and early slack over all path ends. It does
+  not list recovery, removal and gating checks apart.
+* The chain trace follows buffers, delay cells and inverters between scan flops.
+  A chain through any other cell, such as a lockup latch, is reported as broken.
+* The shift simulation runs with zero delay and the cells' specify blocks off, and
+  compares 65 bits on the longest chains. It checks shift only, not capture.
+* The reset bench holds every other input low and sends no traffic, and its reset
+  lasts eight ``reg_clk`` cycles, not the interface specification's minimum.
+* A flop counts as gated if a clock gate whose enable is not tied high stands on
+  its clock path. Whether the enables close when idle is seen only in the idle
+  power figure.
+* Idle power uses the typical corner and activity from a four-state run. The bench
+  sets both windows, and the idle window follows the workload's drain.
+* Utilization takes the core as the bounding box of the rows and leaves out fill
+  cells only. The band exception is taken for any pair of partitions whose facing
+  edges enclose the ingress table.
+* The withdrawn macro check reads every netlist, DEF and GDS under ``build/``,
+  bench and trial outputs included, except the platform copy.
+* The clock slew measurement has run only on the bad input, since no SDC sets a
+  limit.
