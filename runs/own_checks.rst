@@ -61,11 +61,11 @@ Results
      - 1,000 flops, one clock, no crossing
      - pass
    * - Scan shift (``own-scan-shift``)
-     - 261 bits (partition) and 2,796 bits (cluster) compared at ``scan_out``, none wrong
+     - 1,029 bits (partition) and 6,828 bits (cluster) compared at ``scan_out``, none wrong
      - no wrong bit
      - pass
    * - Reset unknowns (``own-reset-unknowns``)
-     - 5 control outputs (partition) and 17 (cluster), 2,000 ``clk`` cycles after the release, none unknown
+     - 5 control outputs (partition) and 17 (cluster), unknown in no ``clk`` cycle in reset and none of 2,000 after the release
      - none unknown
      - pass
    * - Clock slew (``own-clock-slew``)
@@ -77,7 +77,7 @@ Results
      - at most 15%
      - pass
    * - Withdrawn macro (``own-withdrawn-macro-all``)
-     - 159 netlists, DEFs and GDS files under ``build/`` name no RM_IHPSG13_1P_1024x64_c2_bm_bist
+  - 156 netlists, DEFs and GDS files under ``build/`` name no RM_IHPSG13_1P_1024x64_c2_bm_bist
      - in no file
      - pass
 
@@ -90,8 +90,8 @@ groups of the report, without macros. These lines are from the run:
 
 .. code-block:: text
 
-   idle_power: busy standard-cell power 61.470 mW (105 s)
-   idle_power: idle standard-cell power 1.800 mW (118 s)
+   idle_power: busy standard-cell power 61.470 mW (147 s)
+   idle_power: idle standard-cell power 1.800 mW (212 s)
    idle_power: idle over workload 2.9 %, limit 15 %
 
 Bad inputs
@@ -124,7 +124,7 @@ expected line.
      - ``FAIL core_router chain 2: 0 scan loads and 0 scan outputs after 403 flops``
    * - Scan shift
      - the same netlist, against the trace of the whole one
-     - 31 of 261 bits wrong
+     - 131 of 1,029 bits wrong
    * - Reset unknowns
      - partition netlist whose ``cfg_ack`` flop has no reset and holds its value
      - ``cfg_ack=x`` in all 2,000 cycles
@@ -152,22 +152,25 @@ Known weaknesses
 ----------------
 
 * The insertion delay to a partition clock pin is read at the first clock loads
-  inside the partition, because the timer keeps no arrival at a hierarchical pin.
-  It includes the partition's wire from its pin, so the top's share reads slightly
-  high and the inside share slightly low. The partition is therefore also judged
-  alone against 3.1 ns. Arrivals include the 5% late derate of the SDC.
+  inside the partition. It includes the partition's wire from its pin, so the
+  top's share reads high and the inside share low by that wire. The timer's own
+  arrival at the hierarchical pin ``u_core0/clk`` reads 0.434 ns as well. The
+  partition is also judged alone against 3.1 ns. Arrivals include the 5% late
+  derate of the SDC.
 * The flat parasitics are nominal extraction scaled by 1.12 and 0.88, not the
   sign-off command's own slow and fast extraction. The top's and the partition's
   SPEF name antenna diodes that the final netlists leave out (STA-1647 and
   STA-1654, over 1,000 warnings), so their pin capacitance is not counted.
-* Flat timing reports the worst late and early slack over all path ends. It does
-  not list recovery, removal and gating checks apart.
+* Flat timing reports the worst late and early slack over all path ends, which
+  include recovery and removal at the reset pins. It does not list them apart.
 * The chain trace follows buffers, delay cells and inverters between scan flops.
   A chain through any other cell, such as a lockup latch, is reported as broken.
 * The shift simulation runs with zero delay and the cells' specify blocks off, and
-  compares 65 bits on the longest chains. It checks shift only, not capture.
-* The reset bench holds every other input low and sends no traffic, and its reset
-  lasts eight ``reg_clk`` cycles, not the interface specification's minimum.
+  compares 257 bits on the longest chains. It checks shift only, not capture.
+* The reset bench asserts both resets together from time 0 and releases each after
+  its minimum length in the interface specification (20 ns for ``rst_n``, 80 ns
+  for ``reg_rst_n``). It holds every other input low and sends no traffic, so the
+  resets in mid-traffic are left to the testbench.
 * A flop counts as gated if a clock gate whose enable is not tied high stands on
   its clock path. Whether the enables close when idle is seen only in the idle
   power figure.

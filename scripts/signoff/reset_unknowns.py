@@ -14,7 +14,8 @@ parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--macros", nargs="*", default=[])
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--periods", default="clk=10,reg_clk=40")
-parser.add_argument("--reset-cycles", type=int, default=8, help="slowest clock's cycles in reset")
+parser.add_argument("--resets", default="rst_n=20,reg_rst_n=80",
+                    help="each reset's minimum length in ns, from the interface specification")
 parser.add_argument("--cycles", type=int, default=2000, help="clk cycles watched after reset")
 parser.add_argument("--work", required=True)
 arguments = parser.parse_args()
@@ -31,14 +32,20 @@ print(f"reset_unknowns: {module}: watching {len(controls)} control outputs: {' '
 # Functional mode: scan off, resets asserted, every other input low
 periods = dict(entry.split("=") for entry in arguments.periods.split(","))
 clocks = [name for name in sim.inputs_of(design) if name in periods]
-resets = [name for name in sim.inputs_of(design) if name.endswith("rst_n")]
+lengths = {name: float(length) for name, length in (entry.split("=") for entry in arguments.resets.split(","))}
+resets = [name for name in sim.inputs_of(design) if name in lengths]
 if "clk" not in clocks or not resets:
     print(f"reset_unknowns: FAIL cannot run, {module} lacks clk or a reset")
+    sys.exit(2)
+unknown = [name for name in sim.inputs_of(design) if name.endswith("rst_n") and name not in lengths]
+if unknown:
+    print(f"reset_unknowns: FAIL cannot run, no minimum length for {' '.join(unknown)}")
     sys.exit(2)
 settings = [f"    {name} = 1'b0;" for name in clocks]
 settings += [f"    {name} = '0;" for name in sim.inputs_of(design) if name not in clocks]
 clock_lines = "\n".join(f"  always #{float(periods[name]) / 2} {name} = ~{name};" for name in clocks)
-reset_ns = arguments.reset_cycles * max(float(periods[name]) for name in clocks)
+reset_ns = max(lengths[name] for name in resets)
+releases = "\n".join(f"  initial #({lengths[name]}) {name} = 1'b1;" for name in resets)
 watch = " || ".join(f"$isunknown({name})" for name in controls)
 report = " ".join(f"{name}=%b" for name in controls)
 values = ", ".join(controls)
@@ -50,7 +57,7 @@ module reset_unknowns_bench;
   int unknown_cycles = 0;
   int unknown_in_reset = 0;
   int watched = 0;
-  bit in_reset = 0;
+  bit in_reset = 1;
   bit watching = 0;
 
 {sim.instance(design)}
@@ -58,8 +65,9 @@ module reset_unknowns_bench;
 {clock_lines}
 
   // Check every clk cycle after the release, and count unknowns in reset apart
+  // The step of clk from unknown to 0 at time 0 is no cycle, so it is skipped.
   always @(negedge clk) begin
-    if (in_reset && ({watch}))
+    if (in_reset && $time > 0 && ({watch}))
       unknown_in_reset++;
     if (watching) begin
       watched++;
@@ -71,15 +79,17 @@ module reset_unknowns_bench;
     end
   end
 
+  // Assert every reset from the start, and release each after its minimum length
   initial begin
 {chr(10).join(settings)}
-    #({2 * float(periods['clk'])});
-    in_reset = 1;
+  end
+{releases}
+
+  initial begin
     #({reset_ns});
-{chr(10).join(f"    {name} = 1'b1;" for name in resets)}
     in_reset = 0;
     watching = 1;
-    $display("reset_unknowns: resets released after {reset_ns + 2 * float(periods['clk']):.0f} ns, %0d cycles in reset with an unknown control output", unknown_in_reset);
+    $display("reset_unknowns: last reset released after {reset_ns:.0f} ns, %0d cycles in reset with an unknown control output", unknown_in_reset);
     repeat ({arguments.cycles}) @(posedge clk);
     $display("reset_unknowns: %0d cycles watched, %0d with an unknown control output", watched, unknown_cycles);
     if (unknown_cycles == 0)

@@ -16,7 +16,7 @@ parser.add_argument("--chains", required=True, help="chain lengths from scan_cha
 parser.add_argument("--macros", nargs="*", default=[])
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--period", type=float, default=40.0)
-parser.add_argument("--extra", type=int, default=64, help="cycles shifted beyond the longest chain")
+parser.add_argument("--extra", type=int, default=256, help="cycles shifted beyond the longest chain")
 parser.add_argument("--work", required=True)
 arguments = parser.parse_args()
 
