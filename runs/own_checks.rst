@@ -77,7 +77,7 @@ Results
      - at most 15%
      - pass
    * - Withdrawn macro (``own-withdrawn-macro-all``)
-  - 156 netlists, DEFs and GDS files under ``build/`` name no RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 156 netlists, DEFs and GDS files under ``build/`` name no RM_IHPSG13_1P_1024x64_c2_bm_bist
      - in no file
      - pass
 
