@@ -7,12 +7,13 @@ MEMORIES = RM_IHPSG13_1P_1024x32_c2_bm_bist
 include $(FLOW_ROOT)/flow/common/ihp-sg13g2.mk
 
 # Partition views
-# The core routers enter as one abstract and one timing model for each corner.
-PARTITION_VIEWS = $(TOP_BUILD_DIR)/partition
+# The core routers enter as the routed partition's abstract, one timing model for each corner and its GDS.
+PARTITION_VIEWS = $(BUILD_ROOT)/core_router/views
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/core_router.lef
 export SLOW_LIB_FILES += $(PARTITION_VIEWS)/core_router_slow.lib
 export FAST_LIB_FILES += $(PARTITION_VIEWS)/core_router_fast.lib
 export TYP_LIB_FILES += $(PARTITION_VIEWS)/core_router_typ.lib
+export ADDITIONAL_GDS += $(BUILD_ROOT)/core_router/final/core_router.gds
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(TOP_BUILD_DIR)/synth/pleione_er.v
@@ -40,3 +41,19 @@ export SCAN_ENABLE_PORT = scan_en
 # pins instead of spreading it along the band.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/pleione_er/scan_stitch.tcl
+# Repair keeps slew and load 20% inside the limits. The flow times nominal wires, and sign-off's slow corner,
+# with its 11% more wire capacitance, found a 460 um net of a weak gate over the slew limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Clock tree
+# The partitions' timing models carry their internal latency, which the tree builder takes as the insertion
+# delay of their clock pins. Timing is repaired in the hook, once the constraints have been read again on the
+# built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/pleione_er/post_cts.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# Routing
+export FASTROUTE_TCL = $(FLOW_ROOT)/flow/pleione_er/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/pleione_er/antennas.tcl

@@ -96,6 +96,18 @@ foreach {name column row} {u_core0 0 1 u_core1 1 1 u_core2 0 0 u_core3 1 0} {
     odb::dbBlockage_create $block $x_low [$box yMin] $x_high [$box yMax]
 }
 
+# Keep general logic out of the vertical channel
+# The placer otherwise spreads the south mesh input buffer into the channel and global routing overflows there.
+# A soft keep-out still lets repair put the mesh links' repeaters in the channel's rows.
+foreach {west east side} {u_core0 u_core1 north u_core2 u_core3 south} {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set channel_keepout [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+    $channel_keepout setSoft
+    puts [format "floorplan: soft keep-out over the %s channel, %.2f um wide" $side \
+        [microns [expr {[$east_box xMin] - [$west_box xMax]}]]]
+}
+
 # Keep general logic off the ingress table's pin side
 # The soft keep-out leaves the rows next to the pins to the capture
 # registers' hold buffers that repair adds later.

@@ -128,3 +128,31 @@ dict for {chain flops} $chains {
         error "scan stitch: chain $chain ends on a synchronizer's first stage"
     }
 }
+
+# Buffer the stitched scan ports
+# The flow buffers ports before global placement, when these ports had no loads yet, so each gets its buffer
+# here, beside the port. An input keeps its net and hands its loads to the buffer, an output gets a new net.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+foreach {chain clock} $chain_clocks {
+    foreach {direction name} [list in "scan_in\[$chain\]" out "scan_out\[$chain\]"] {
+        set port [$block findBTerm $name]
+        set port_net [$port getNet]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_buffer_$chain"]
+        if {$direction eq "in"} {
+            set inner_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+            foreach iterm [$port_net getITerms] { $iterm connect $inner_net }
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm X] connect $inner_net
+        } else {
+            $port disconnect
+            set outer_net [odb::dbNet_create $block "scan_out_port_$chain"]
+            $port connect $outer_net
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm X] connect $outer_net
+        }
+        set box [$port getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "scan stitch: buffered scan_in\[$chain\] and scan_out\[$chain\]"
+}
