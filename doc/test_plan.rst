@@ -15,7 +15,7 @@ Testbench structure
 You run the bench through sign-off (``signoff run signoff/pleione_er.toml
 --only design,bench``), which builds it from ``design.json`` and runs each
 entry of its plusargs list with ``+period_ns=10`` added. The runs take about
-10 seconds of simulation together in the two-state simulator that sign-off
+8 seconds of simulation together in the two-state simulator that sign-off
 uses (sign-off bench check of this revision). They also
 pass in the four-state simulator from an unknown start state, with the SRAM
 models' timing checks off.
@@ -26,9 +26,11 @@ Part                    File              Job
 Bench top               pleione_er_tb.sv  Clocks, resets, scoreboard, expected traffic, the twelve runs
 Register host           er_host.sv        Four-phase accesses on ``reg_clk``, dropped at ``reg_rst_n``
 Mesh partner (x4)       er_mesh_partner   Sends only against credits, buffers ``MESH_BUFFER_DEPTH`` flits and
-                                          returns a credit per flit it drains, has its own reset synchronizer
+                                          returns a credit per flit it drains, has its own reset synchronizer,
+                                          and can register each credit and count it a cycle later
 Neuron array (x4)       er_array.sv       Holds a spike valid until taken, drives ``syn_ready`` high, low,
-                                          at random, or low in the first cycle of a new word
+                                          at random, low in the first cycle of a new word, or high in one
+                                          cycle of every 64
 Shared helpers          er_tb_pkg.sv      Formats, register map, routing, match words, random numbers
 ======================  ================  ===================================================================
 
@@ -161,13 +163,63 @@ model               Directed cases from the mesh router and link models: three i
                     turning south under slow credits with round-robin order and per-input    model cases)
                     order checked, two-hop offsets, four sides into the local output, the
                     order of one source's tags at every core, masks of zero, and credits
-                    returned late around a disconnect.
+                    returned late around a disconnect. Then the four counterexample
+                    cases below, each after its own reset.
 ==================  =======================================================================  ===================
 
 R10 to R15 concern scan, utilization, clock insertion, chain counts and the
-floorplan, and no bench run covers them. The model counterexample cases are
-written into the model run by hand as they appear. None had been written when
-this plan was made.
+floorplan, and no bench run covers them.
+
+Model counterexample cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every counterexample of the model checks (Pleione-ER model checking, Directed
+tests) is a directed case at the end of the model run. Each case resets the
+cluster, loads only the table rows that its case file names and drives the
+stimulus that the file gives, while the scoreboard compares every cycle with
+the reference model. Where the file's west partner registers each credit and
+counts it a cycle later, the bench's west partner does the same. A case runs
+all of its own checks and prints each one that fails, so that one faulty input
+shows every check it trips, and then ends the run with ``BENCH FAIL`` if any
+failed. Otherwise the phase totals and counters are checked as in the other
+runs. To run one case alone, add ``+model_case=NAME`` to ``+test=model``, where
+NAME is the case file's name without ``.txt``.
+
+============================================  ==============================  ====================================================
+Case                                          Stimulus                        Checks
+============================================  ==============================  ====================================================
+``tests/cases/model_ingress_full.txt``        80 flits of tag 9 from the      The west input is full, with flits waiting and no
+                                              west for core 0 only, with      credit for at least 200 cycles, before cycle 600.
+                                              ``array0_syn_ready`` low for    Array 0 then takes exactly 80 words, each with slot
+                                              600 cycles                      0 valid for neuron 1, arrays 1 to 3 take none, and
+                                                                              ``FLITS_EJECTED``, core 0 ``TAG_COUNT`` and
+                                                                              ``WORD_COUNT`` each rise by 80. The west partner
+                                                                              fails a credit beyond its depth.
+``tests/cases/model_disconnect_credits.txt``  Six steps on core 0's spike 2   Step 1 puts one flit on ``mesh_e_out``, step 3 puts
+                                              (a flit east): a flit, a        none and ``DROP_COUNT`` reads 1, and step 4 returns
+                                              disconnect, a dropped flit, a   one credit. In step 6 exactly five flits leave with
+                                              credit returned while           ``mesh_e_out_credit`` held at 0, and the sixth
+                                              disconnected, a reconnect and   leaves only after the partner's next credit. In all,
+                                              six more flits                  7 flits leave east, ``DROP_COUNT`` rises by 1 and
+                                                                              ``FLITS_INJECTED`` by 8.
+``tests/cases/model_array_rule.txt``          Spikes at full rate on arrays   The sources still offer at cycle 4000, and
+                                              0 and 1 (local broadcasts to    ``spike_ready`` of both arrays is low for at least
+                                              both cores) and west flits      64 cycles running. Each array takes a word in every
+                                              broadcast to both, for 4,000    256-cycle window before cycle 4000. The cluster is
+                                              cycles with ``syn_ready`` high  quiet within 2,000 cycles after it, and
+                                              one cycle in 64                 ``TAG_COUNT`` and ``WORD_COUNT`` of cores 0 and 1
+                                                                              each equal the spikes of both cores plus the flits
+                                                                              sent.
+``tests/cases/model_link_rate.txt``           200 flits west to east (dx      Every flit is valid at east two cycles after it was
+                                              +1), with the east partner      valid at west, with dx 0 and its own tag, in order.
+                                              returning each credit two       ``mesh_w_in_valid`` and ``mesh_e_out_valid`` are 1
+                                              cycles after the flit           in 200 consecutive cycles. The east partner fails a
+                                                                              flit into its full buffer.
+============================================  ==============================  ====================================================
+
+In the array rule case the spike that is on the port at cycle 4000 stays valid
+until it is taken, as the spike handshake requires, and the expected words are
+worked out from the spikes and flits that were accepted.
 
 Figures
 -------
@@ -239,6 +291,56 @@ were seen to fail on the mutants that they answer, as listed under Mutants.
 The back-to-back and interleaved row writes in the slots and rowreset runs
 have not been seen to fail. They are register reads and phase totals, kinds of
 check that did fail above.
+
+Model case checks
+~~~~~~~~~~~~~~~~~
+
+The checks of the four model counterexample cases were run in the same way,
+each case alone (``+model_case``), with a faulty copy of the reference model
+in place of both instances. For the array rule case the bad input was a copy
+of the array model that drives ``syn_ready`` low while a spike waits, which is
+the array without its rule, with the correct reference model. Every check
+that failed is listed.
+
+===================================================  ==========================  ================================================
+Fault                                                Case                        Checks that failed
+===================================================  ==========================  ================================================
+Local output grants into a full ingress FIFO, which  model_ingress_full          West input not held full, 62 words of 80, core
+drops the flit                                                                   0 ``TAG_COUNT`` and ``WORD_COUNT`` 62
+Ingress lookup ignores the delivery FIFO's room      model_ingress_full          West input not held full
+Core 1's synapse port carries core 0's words         model_ingress_full          664 words at arrays 1 to 3
+Neuron bit 0 of every match inverted                 model_ingress_full          80 words differ from 0x404
+``FLITS_EJECTED`` skips grants into a FIFO holding   model_ingress_full          ``FLITS_EJECTED`` rose by 61, expected 80
+3 or more, ``FLITS_INJECTED`` counts only while      model_disconnect_credits    ``FLITS_INJECTED`` rose by 7, expected 8
+east is connected
+``TAG_COUNT`` skips loads through the fall-through   model_ingress_full          Core 0 ``TAG_COUNT`` rose by 79, expected 80
+path                                                 model_array_rule            ``TAG_COUNT`` 246 and ``WORD_COUNT`` 247 on
+                                                                                 cores 0 and 1, expected 174 spikes plus 73
+                                                                                 flits
+Credits ignored while disconnected                   model_disconnect_credits    4 flits left east with the credit held, not 5
+Flits for a disconnected output are forwarded        model_disconnect_credits    Flit left east while disconnected,
+                                                                                 ``DROP_COUNT`` 0 after step 3, 2 credits in
+                                                                                 step 4, 8 flits east in all, ``DROP_COUNT``
+                                                                                 rose by 0
+Forwarded flit keeps its dx                          model_disconnect_credits    Step 1 flit has the wrong offsets
+                                                     model_link_rate             200 flits out of order or with wrong offsets
+Array takes no word while a spike waits (array       model_array_rule            Arrays 0 and 1 took no word for 3,999 cycles
+model)
+Spike FIFO 1,000 deep                                model_array_rule            Sources ran dry, ``spike_ready`` not low for 64
+                                                                                 cycles, not quiet within 2,000 cycles
+Mesh output credit counters reset and saturate at 4  model_link_rate             196 flits late at east, ``mesh_w_in_valid``
+                                                                                 fell 48 times, ``mesh_e_out_valid`` 49 times
+Input credit pulses one cycle late                   model_link_rate             ``mesh_w_in_valid`` and ``mesh_e_out_valid``
+                                                                                 each fell 39 times
+===================================================  ==========================  ================================================
+
+Six of the case checks have not been seen to fail: the flit count of step 1
+and of step 6 and the rule that the sixth flit of step 6 waits for a credit
+(model_disconnect_credits), the 200-flit count of model_link_rate, and the
+drain limits of model_ingress_full and model_disconnect_credits. A fault that
+lets the sixth flit go early trips the partner's full-buffer check first,
+which ends the run. The drain limits use the same wait as the array rule
+case's quiet check, which did fail.
 
 Mutants
 -------
