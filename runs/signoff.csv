@@ -1,0 +1,22 @@
+name,figure,value
+core_router,bench_busy_end_ns,124445
+core_router,bench_busy_start_ns,100445
+core_router,bench_cycles,16309
+core_router,bench_idle_end_ns,163095
+core_router,bench_idle_start_ns,143095
+core_router,bench_mesh_hop_cycles,2
+core_router,bench_spike_latency_cycles,17
+core_router,bench_tag_latency_cycles,7
+core_router,bench_tag_rate_mps,100
+core_router,cell_area_um2,361418
+core_router,core_area_um2,1.4375e+06
+core_router,die_area_um2,1.45802e+06
+core_router,excepted_endpoints,0
+core_router,exceptions,2
+core_router,hold_slack_ns,0.076272
+core_router,period_ns,10
+core_router,power_mw,4.8272
+core_router,setup_slack_ns,2.11429
+core_router,synth_cells,16584
+core_router,timed_endpoints,14438
+core_router,wire_length_um,1.22492e+06
