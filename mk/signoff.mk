@@ -8,9 +8,17 @@ OWN_ROUTER = $(ROUTER_TOOL) -exit -no_init -threads $(OWN_THREADS)
 OWN_SIMULATOR = env GATE_SIM_THREADS=$(OWN_THREADS) $(GATE_SIM_RUN)
 
 # Final views of each level
+# OWN_SNAPSHOT=1 takes them from the copy that own-snapshot made, so that a flow that rewrites its level
+# while the checks run cannot mix two layouts in one run.
 OWN_CORE_FINAL := $(CORE_BUILD)/final
 OWN_CORE_VIEWS := $(CORE_BUILD)/views
 OWN_TOP_FINAL := $(TOP_BUILD)/final
+OWN_SNAPSHOT_DIR := $(OWN_BUILD)/snapshot
+ifdef OWN_SNAPSHOT
+OWN_CORE_FINAL := $(OWN_SNAPSHOT_DIR)
+OWN_CORE_VIEWS := $(OWN_SNAPSHOT_DIR)
+OWN_TOP_FINAL := $(OWN_SNAPSHOT_DIR)
+endif
 PARTITION_NETLIST ?= $(OWN_CORE_FINAL)/core_router.v
 PARTITION_DEF ?= $(OWN_CORE_FINAL)/core_router.def
 TOP_NETLIST ?= $(OWN_TOP_FINAL)/pleione_er.v
@@ -44,8 +52,18 @@ PARTITION_ENV = FLAT_TOP=core_router FLAT_NETLISTS="$(PARTITION_NETLIST)" \
 
 OWN_CHECKS := gated-flops insertion-delay flat-timing floorplan-figures scan-chains scan-shift reset-unknowns \
   clock-slew idle-power withdrawn-macro-all
-.PHONY: signoff own-checks own-checks-bad own-spef $(addprefix own-,$(OWN_CHECKS)) \
+.PHONY: signoff own-checks own-checks-bad own-spef own-snapshot $(addprefix own-,$(OWN_CHECKS)) \
   $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
+
+# Copy of the final views, with the time each was written
+own-snapshot:
+	rm -rf $(OWN_SNAPSHOT_DIR)
+	mkdir -p $(OWN_SNAPSHOT_DIR)
+	ls -l --time-style=full-iso $(CORE_BUILD)/final/core_router.{v,def,spef} $(CORE_BUILD)/views/core_router.lef \
+	  $(CORE_BUILD)/views/core_router_{slow,typ,fast}.spef $(TOP_BUILD)/final/pleione_er.{v,def,spef} \
+	  | tee $(OWN_SNAPSHOT_DIR)/sources.txt
+	cp $(CORE_BUILD)/final/core_router.{v,def,spef} $(CORE_BUILD)/views/core_router.lef \
+	  $(CORE_BUILD)/views/core_router_{slow,typ,fast}.spef $(TOP_BUILD)/final/pleione_er.{v,def,spef} $(OWN_SNAPSHOT_DIR)
 
 # Top parasitics by corner
 own-spef: $(OWN_BUILD)/pleione_er_slow.spef

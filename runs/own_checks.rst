@@ -14,15 +14,20 @@ the bad inputs in ``tests/cases/own_checks``. Every run uses two threads.
 Inputs
 ------
 
-Every figure below comes from one run of ``make own-checks`` (exit 0, log in
-``build/own_checks/own_checks.log``) on these files:
+Both levels were being rebuilt by their own flows while the checks ran, and an
+earlier run read a partition netlist that its flow rewrote halfway through. The
+final views were therefore copied first with ``make own-snapshot``, and every
+figure below comes from one run of ``make own-checks OWN_SNAPSHOT=1`` (exit 0)
+followed by one run of ``make own-checks-bad OWN_SNAPSHOT=1`` (exit 0) on that
+copy:
 
 =============== ====================================================================
-Level           Files
+Level           Files copied (time written, 24 December 2026)
 =============== ====================================================================
-``core_router`` ``build/core_router/final`` (netlist, DEF, SPEF) written at 23:06,
-                and ``build/core_router/views`` (LEF, corner SPEFs) at 23:29
-``pleione_er``  ``build/pleione_er/final`` (netlist, DEF, SPEF) written at 23:44
+``core_router`` ``build/core_router/final`` (netlist, DEF, SPEF) of 00:17:49, and
+                ``build/core_router/views`` (LEF, corner SPEFs) of 00:17:52 to
+                00:18:05
+``pleione_er``  ``build/pleione_er/final`` (netlist, DEF, SPEF) of 00:28:05
 =============== ====================================================================
 
 The top's wire capacitance was scaled by 1.12 for the slow corner and 0.88 for
@@ -45,11 +50,11 @@ Results
      - at least 85%
      - pass
    * - Insertion delay, slow corner (``own-insertion-delay``)
-     - cluster 1.867 ns over 15,568 sinks; to each partition's first clock loads 0.434 to 0.439 ns; the partition alone 1.368 ns over 3,254 sinks
+     - cluster 1.774 ns over 15,568 sinks; to each partition's first clock loads 0.422 to 0.432 ns; the partition alone 1.368 ns over 3,254 sinks
      - 5.1 ns; 2.0 ns; 3.1 ns
      - pass
    * - Flat timing (``own-flat-timing``)
-     - func: setup 1.246 ns and hold 0.058 ns slow, setup 4.192 ns and hold 0.013 ns fast; shift: setup 5.836 and 8.376 ns, hold 0.058 and 0.013 ns
+     - func: setup 1.453 ns and hold 0.215 ns slow, setup 4.211 ns and hold 0.076 ns fast; shift: setup 6.112 and 8.487 ns, hold 0.215 and 0.076 ns
      - no negative slack
      - pass
    * - Utilization and channels (``own-floorplan-figures``)
@@ -73,11 +78,11 @@ Results
      - only where an SDC sets one
      - pass, with that note
    * - Idle power (``own-idle-power``)
-     - standard cells 61.470 mW in the workload window, 1.800 mW idle: 2.9%
+     - standard cells 61.397 mW in the workload window, 1.794 mW idle: 2.9%
      - at most 15%
      - pass
    * - Withdrawn macro (``own-withdrawn-macro-all``)
-     - 156 netlists, DEFs and GDS files under ``build/`` name no RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 167 netlists, DEFs and GDS files under ``build/`` name no RM_IHPSG13_1P_1024x64_c2_bm_bist
      - in no file
      - pass
 
@@ -90,15 +95,15 @@ groups of the report, without macros. These lines are from the run:
 
 .. code-block:: text
 
-   idle_power: busy standard-cell power 61.470 mW (147 s)
-   idle_power: idle standard-cell power 1.800 mW (212 s)
+   idle_power: busy standard-cell power 61.397 mW (106 s)
+   idle_power: idle standard-cell power 1.794 mW (198 s)
    idle_power: idle over workload 2.9 %, limit 15 %
 
 Bad inputs
 ----------
 
-``make own-checks-bad`` passed: every check failed on its bad input with the
-expected line.
+``make own-checks-bad OWN_SNAPSHOT=1`` passed: every check failed on its bad input
+with the expected line.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +117,7 @@ expected line.
      - ``FAIL core_router is below 85 %`` (0 of 3,251 gated)
    * - Insertion delay
      - cluster SDC with 4 ns of source latency on ``clk`` (``late_clock.sdc``)
-     - ``FAIL 5.867 ns is over 5.1 ns``, and each partition pin at 4.43 ns, over 2.0 ns
+     - ``FAIL 5.774 ns is over 5.1 ns``, and each partition pin at 4.42 to 4.43 ns, over 2.0 ns
    * - Flat timing
      - partition SDC with 6 ns of setup uncertainty (``wide_uncertainty.sdc``)
      - ``FAIL func slow setup slack -3.589 ns is negative``
@@ -154,7 +159,8 @@ Known weaknesses
 * The insertion delay to a partition clock pin is read at the first clock loads
   inside the partition. It includes the partition's wire from its pin, so the
   top's share reads high and the inside share low by that wire. The timer's own
-  arrival at the hierarchical pin ``u_core0/clk`` reads 0.434 ns as well. The
+  arrivals at the hierarchical pins ``u_core0/clk`` and ``u_core1/clk`` read
+  0.422 and 0.432 ns as well. The
   partition is also judged alone against 3.1 ns. Arrivals include the 5% late
   derate of the SDC.
 * The flat parasitics are nominal extraction scaled by 1.12 and 0.88, not the
@@ -163,6 +169,9 @@ Known weaknesses
   STA-1654, over 1,000 warnings), so their pin capacitance is not counted.
 * Flat timing reports the worst late and early slack over all path ends, which
   include recovery and removal at the reset pins. It does not list them apart.
+  The top's SDC places its port delays at the mean register arrival, which the
+  flat run takes over the partitions' registers too, whereas the sign-off command
+  times the top with the partitions as timing views.
 * The chain trace follows buffers, delay cells and inverters between scan flops.
   A chain through any other cell, such as a lockup latch, is reported as broken.
 * The shift simulation runs with zero delay and the cells' specify blocks off, and
