@@ -13,11 +13,13 @@ OWN_SIMULATOR = env GATE_SIM_THREADS=$(OWN_THREADS) $(GATE_SIM_RUN)
 OWN_CORE_FINAL := $(CORE_BUILD)/final
 OWN_CORE_VIEWS := $(CORE_BUILD)/views
 OWN_TOP_FINAL := $(TOP_BUILD)/final
+OWN_SPEF_DIR := $(OWN_BUILD)/parasitics
 OWN_SNAPSHOT_DIR := $(OWN_BUILD)/snapshot
 ifdef OWN_SNAPSHOT
 OWN_CORE_FINAL := $(OWN_SNAPSHOT_DIR)
 OWN_CORE_VIEWS := $(OWN_SNAPSHOT_DIR)
 OWN_TOP_FINAL := $(OWN_SNAPSHOT_DIR)
+OWN_SPEF_DIR := $(OWN_SNAPSHOT_DIR)/parasitics
 endif
 PARTITION_NETLIST ?= $(OWN_CORE_FINAL)/core_router.v
 PARTITION_DEF ?= $(OWN_CORE_FINAL)/core_router.def
@@ -40,7 +42,7 @@ OWN_NETLIST_ARGS = --liberty $(OWN_LIBS_slow) --work $(OWN_BUILD)/netlists
 
 # Flat design: the top's parasitics scaled like the partition views, the partition's under each instance
 # The extraction rules are nominal, so wire capacitance is scaled by 1.12 for slow and 0.88 for fast.
-own_spef = $(OWN_BUILD)/pleione_er_$(1).spef $(foreach instance,$(PARTITION_INSTANCES),$(instance)=$(OWN_CORE_VIEWS)/core_router_$(1).spef)
+own_spef = $(OWN_SPEF_DIR)/pleione_er_$(1).spef $(foreach instance,$(PARTITION_INSTANCES),$(instance)=$(OWN_CORE_VIEWS)/core_router_$(1).spef)
 FLAT_ENV = FLAT_TOP=pleione_er FLAT_NETLISTS="$(PARTITION_NETLIST) $(TOP_NETLIST)" \
   FLAT_SDC_func=$(ROOT)/constraints/pleione_er_func.sdc FLAT_SDC_shift=$(ROOT)/constraints/pleione_er_shift.sdc \
   FLAT_LIBS_slow="$(OWN_LIBS_slow)" FLAT_LIBS_fast="$(OWN_LIBS_fast)" FLAT_LIBS_typ="$(OWN_LIBS_typ)" \
@@ -66,9 +68,9 @@ own-snapshot:
 	  $(CORE_BUILD)/views/core_router_{slow,typ,fast}.spef $(TOP_BUILD)/final/pleione_er.{v,def,spef} $(OWN_SNAPSHOT_DIR)
 
 # Top parasitics by corner
-own-spef: $(OWN_BUILD)/pleione_er_slow.spef
+own-spef: $(OWN_SPEF_DIR)/pleione_er_slow.spef
 
-$(OWN_BUILD)/pleione_er_slow.spef: $(TOP_SPEF) $(ROOT)/flow/common/scale_spef.py
+$(OWN_SPEF_DIR)/pleione_er_slow.spef: $(TOP_SPEF) $(ROOT)/flow/common/scale_spef.py
 	mkdir -p $(@D)
 	for pair in slow:1.12 typ:1.0 fast:0.88; do \
 	  $(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $(TOP_SPEF) --output $(@D)/pleione_er_$${pair%%:*}.spef \
@@ -104,7 +106,7 @@ own-gated-flops-bad:
 	  $(PYTHON) $(OWN_SCRIPTS)/gated_flops.py --level core_router $(OWN_BUILD)/bad/ungated.v $(OWN_NETLIST_ARGS))
 
 # Insertion delay, the partition alone against its share, then flat
-own-insertion-delay: $(OWN_BUILD)/pleione_er_slow.spef
+own-insertion-delay: $(OWN_SPEF_DIR)/pleione_er_slow.spef
 	$(PARTITION_ENV) INSERTION_LIMIT_NS=3.1 $(OWN_ROUTER) $(OWN_SCRIPTS)/insertion_delay.tcl \
 	  >$(OWN_BUILD)/insertion_partition.log 2>&1; status=$$?; grep "^insertion_delay\|^flat" $(OWN_BUILD)/insertion_partition.log; \
 	  $(FLAT_ENV) INSERTION_LIMIT_NS=5.1 INSERTION_PIN_LIMIT_NS=2.0 INSERTION_INSIDE_LIMIT_NS=3.1 \
@@ -112,13 +114,13 @@ own-insertion-delay: $(OWN_BUILD)/pleione_er_slow.spef
 	  grep "^insertion_delay\|^flat" $(OWN_BUILD)/insertion_flat.log; exit $$status
 
 # The check must fail on 4 ns of source latency
-own-insertion-delay-bad: $(OWN_BUILD)/pleione_er_slow.spef
+own-insertion-delay-bad: $(OWN_SPEF_DIR)/pleione_er_slow.spef
 	$(call expect_failure,insertion_delay,FAIL .* is over 5.1 ns,\
 	  $(FLAT_ENV) FLAT_SDC_func=$(OWN_CASES)/late_clock.sdc INSERTION_LIMIT_NS=5.1 INSERTION_PIN_LIMIT_NS=2.0 \
 	  $(OWN_ROUTER) $(OWN_SCRIPTS)/insertion_delay.tcl)
 
 # Flat timing at each corner and mode
-own-flat-timing: $(OWN_BUILD)/pleione_er_slow.spef
+own-flat-timing: $(OWN_SPEF_DIR)/pleione_er_slow.spef
 	status=0; \
 	for corner in slow fast; do for mode in func shift; do \
 	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(OWN_ROUTER) $(OWN_SCRIPTS)/flat_timing.tcl \
@@ -197,7 +199,7 @@ own-reset-unknowns-bad:
 # Clock-path slew, measured only where an SDC limits it
 CLOCK_SLEW_SDCS := $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-own-clock-slew: $(OWN_BUILD)/pleione_er_slow.spef
+own-clock-slew: $(OWN_SPEF_DIR)/pleione_er_slow.spef
 	status=0; \
 	for corner in slow fast; do for mode in func shift; do \
 	  $(FLAT_ENV) CLOCK_SLEW_SDCS="$(CLOCK_SLEW_SDCS)" FLAT_CORNER=$$corner FLAT_MODE=$$mode \
@@ -216,7 +218,7 @@ own-clock-slew-bad:
 IDLE_POWER = $(FLAT_ENV) $(PYTHON) $(OWN_SCRIPTS)/idle_power.py --design $(ROOT)/design.json \
   --macros $(ALL_MEMORIES) --simulator "$(OWN_SIMULATOR)" --router "$(OWN_ROUTER)" --scope pleione_er_tb/dut
 
-own-idle-power: $(OWN_BUILD)/pleione_er_slow.spef
+own-idle-power: $(OWN_SPEF_DIR)/pleione_er_slow.spef
 	$(IDLE_POWER) --netlists $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(OWN_BUILD)/power
 
 # The check must fail when the idle window is the workload's own, on the dump of the run above
