@@ -10,74 +10,75 @@ top-level testbench, given with ``+test=NAME``.
 Plan review
 -----------
 
-=====  ==========================================================  ==========  ============================================================  ==========================================
-ID     Failing case                                                Severity    Fix or reason for none                                        Covered by
-=====  ==========================================================  ==========  ============================================================  ==========================================
-R1     With ``syn_ready`` registered on both sides, a one-cycle     serious     Array ports keep valid/ready, pass the top with port          bench:backpressure
-       drop at full rate loses two words in flight. A handshake                 buffers only, and are registered in the partition.
-       without a buffer needs four cycles per word.                             ``synapse_output`` has a two-entry skid buffer, and the
-                                                                                lookup stalls on its fill level.
-R2     An array that holds ``syn_ready`` low while a spike waits    serious     The array must accept every synapse word within a bounded     bench:backpressure, links model
-       closes a loop through the queues and the mesh.                          time whatever ``spike_ready`` does (integration notes).
-R3     A write committed in a free bank slot lands where the        moderate    Slot rule: a write takes its bank in the first cycle at or    bench:slots
-       single-table reference is busy, so words or cycles differ.              after arrival without a lookup read. The model applies
-                                                                                writes by that rule.
-R4     The ingress table has no free cycle at full ejection, so     moderate    A waiting access takes the table after 16 cycles at the       bench:ingress
-       register accesses to it starve.                                          latest, at the cost of one ejection cycle.
-R5     "Each bank idle every other cycle" is false at a tag         minor       Restated: one bank free every cycle, at most two reads in a   bench:slots
-       boundary.                                                                row.
-R6     A reset of one domain clears held data that the other        serious     Held request and read data have no reset and are captured     bench:crossing, bench:resets
-       domain samples, giving a phantom, mixed or torn access.                  once. The ``reg_clk`` side waits for acknowledge low.
-R7     An off-mesh offset sends flits to an unconnected edge port   serious     Connected-port register. A flit routed to an unconnected      bench:offmesh
-       until its credits run out and every core hangs.                          output is dropped and counted.
-R8     A register read takes a bank whose outputs hold a stalled    moderate    A bank is busy while the pipeline is stalled or about to      bench:slots
-       lookup's bucket, and that bucket is lost.                                stall, since its outputs may hold a needed read.
-R9     A core reset between the two halves of a row write commits   moderate    "Low half loaded" flag cleared by reset, sticky half error,   bench:rowreset
-       a torn row.                                                              sticky "core reset seen".
-R10    A partition ``rst_n`` registered at the boundary is a scan   moderate    ``rst_n``, ``clk``, scan and array ports are exempt from the  Scan shift and four-state simulations
-       flop that clears the partition in shift.                                 boundary rule. The reset is timed flat.                       (not built yet)
-R11    Routed utilization lands near 55% because the outline came   serious     Trial outline from a synthesis with scan flops plus 8%.       Utilization script on the routed partition
-       from a synthesis without scan, hold, tree and repair cells.             Frozen outline from the first full pass's routed area.        (first full pass, not run yet)
-R12    Insertion delay against the mesh output budget (partly       moderate    Cap split as 2.0 ns to a partition pin and 3.1 ns inside.     Flat insertion-delay script (not built
-       rejected: budgets count from the mean arrival).                          Port registers within 500 ps of the mean.                     yet), sign-off clocks check
-R13    Three top ``clk`` chains cannot hold 2,600 to 3,700 flops.   moderate    Chains per domain: flops x 1.25 / 1000, rounded up. Four       Floorplan and scan check after stitching
-                                                                                top ``clk`` chains and one ``reg_clk`` chain.
-R14    68 mesh pins do not fit one vertical layer in 40 um.         minor       Pins on Metal2 and Metal4 alternately.                        Floorplan check (pin sides and layers)
-R15    The cluster center lies inside the ingress table.            minor       Ingress table just west of the center.                        Top layout picture
-=====  ==========================================================  ==========  ============================================================  ==========================================
+=====  ===========================================================  ========  ============================================================  =============================================
+ID     Failing case                                                 Severity  Fix or reason for none                                        Covered by
+=====  ===========================================================  ========  ============================================================  =============================================
+R1     With ``syn_ready`` registered on both sides, a one-cycle     serious   Array ports keep valid/ready, pass the top with port          bench:backpressure
+       drop at full rate loses two words in flight. A handshake               buffers only, and are registered in the partition.
+       without a buffer needs four cycles per word.                           ``synapse_output`` has a two-entry skid buffer, and the
+                                                                              lookup stalls on its fill level.
+R2     An array that holds ``syn_ready`` low while a spike waits    serious   The array must accept every synapse word within a bounded     bench:backpressure, links model
+       closes a loop through the queues and the mesh.                         time whatever ``spike_ready`` does (integration notes).
+R3     A write committed in a free bank slot lands where the        moderate  Slot rule: a write takes its bank in the first cycle at or    bench:slots
+       single-table reference is busy, so words or cycles differ.             after arrival without a lookup read. The model applies
+                                                                              writes by that rule.
+R4     The ingress table has no free cycle at full ejection, so     moderate  A waiting access takes the table after 16 cycles at the       bench:ingress
+       register accesses to it starve.                                        latest, at the cost of one ejection cycle.
+R5     "Each bank idle every other cycle" is false at a tag         minor     Restated: one bank free every cycle, at most two reads in a   bench:slots
+       boundary.                                                              row.
+R6     A reset of one domain clears held data that the other        serious   Held request and read data have no reset and are captured     bench:crossing, bench:resets
+       domain samples, giving a phantom, mixed or torn access.                once. The ``reg_clk`` side waits for acknowledge low.
+R7     An off-mesh offset sends flits to an unconnected edge port   serious   Connected-port register. A flit routed to an unconnected      bench:offmesh
+       until its credits run out and every core hangs.                        output is dropped and counted.
+R8     A register read takes a bank whose outputs hold a stalled    moderate  A bank is busy while the pipeline is stalled or about to      bench:slots
+       lookup's bucket, and that bucket is lost.                              stall, since its outputs may hold a needed read.
+R9     A core reset between the two halves of a row write commits   moderate  "Low half loaded" flag cleared by reset, sticky half error,   bench:rowreset
+       a torn row.                                                            sticky "core reset seen".
+R10    A partition ``rst_n`` registered at the boundary is a scan   moderate  ``rst_n``, ``clk``, scan and array ports are exempt from the  make own-scan-shift, own-reset-unknowns,
+       flop that clears the partition in shift.                               boundary rule. The reset is timed flat.                       own-flat-timing
+R11    Routed utilization lands near 55% because the outline came   serious   Trial outline from a synthesis with scan flops plus 8%.       make own-floorplan-figures on the routed
+       from a synthesis without scan, hold, tree and repair cells.            Frozen outline from the first full pass's routed area.        partition (52.51%)
+R12    Insertion delay against the mesh output budget (partly       moderate  Cap split as 2.0 ns to a partition pin and 3.1 ns inside.     make own-insertion-delay (1.774 ns), sign-off
+       rejected: budgets count from the mean arrival).                        Port registers within 500 ps of the mean.                     clocks check
+R13    Three top ``clk`` chains cannot hold 2,600 to 3,700 flops.   moderate  Chains per domain: flops x 1.25 / 1000, rounded up. Four      make own-scan-chains after stitching
+                                                                              top ``clk`` chains and one ``reg_clk`` chain.
+R14    68 mesh pins do not fit one vertical layer in 40 um.         minor     Pins on Metal2 and Metal4 alternately.                        Floorplan check (pin sides and layers)
+R15    The cluster center lies inside the ingress table.            minor     Ingress table just west of the center.                        Top layout picture
+=====  ===========================================================  ========  ============================================================  =============================================
 
 Second review of the plan
 -------------------------
 
-=====  ==========================================================  ==========  ============================================================  ==========================================
-ID     Failing case                                                Severity    Fix or reason for none                                        Covered by
-=====  ==========================================================  ==========  ============================================================  ==========================================
-S1     With ``array_syn_ready`` registered at the pin, the output  serious     ``array_syn_ready`` drives the output register's load enable  bench:backpressure (ready falling in the
-       register loads the next word while the array refuses the               and the skid buffer's pop directly. The stall is registered   cycle a word is presented)
-       current one, and a word is lost, then another duplicated.               from the fill level. It is the one array input used before
-                                                                                a register.
-S2     After a register-port reset, a stalled access that was      serious     If the synchronized request falls during an access, the       bench:regreset_stall
-       already captured acknowledges the host's next access,                   access completes without acknowledge and the next request
-       which was never captured. A stall has no time bound.                    is captured after it. ``reg_rst_n`` is at least 80 ns.
-S3     A mesh output disconnected with credits outstanding         serious     Returned credits are counted whether or not the output is     bench:offmesh (disconnect and reconnect),
-       ignores the returned credits, and after reconnection the                connected, and the counter saturates at full.                 links model
+=====  ==========================================================  ========  ============================================================  =========================================
+ID     Failing case                                                Severity  Fix or reason for none                                        Covered by
+=====  ==========================================================  ========  ============================================================  =========================================
+S1     With ``array_syn_ready`` registered at the pin, the output  serious   ``array_syn_ready`` drives the output register's load enable  bench:backpressure (ready falling in the
+       register loads the next word while the array refuses the              and the skid buffer's pop directly. The stall is registered   cycle a word is presented)
+       current one, and a word is lost, then another duplicated.             from the fill level. It is the one array input used before
+                                                                             a register.
+S2     After a register-port reset, a stalled access that was      serious   If the synchronized request falls during an access, the       bench:regreset_stall
+       already captured acknowledges the host's next access,                 access completes without acknowledge and the next request
+       which was never captured. A stall has no time bound.                  is captured after it. ``reg_rst_n`` is at least 80 ns.
+S3     A mesh output disconnected with credits outstanding         serious   Returned credits are counted whether or not the output is     bench:offmesh (disconnect and reconnect),
+       ignores the returned credits, and after reconnection the              connected, and the counter saturates at full.                 links model
        link hangs or loses bandwidth for good.
-=====  ==========================================================  ==========  ============================================================  ==========================================
+=====  ==========================================================  ========  ============================================================  =========================================
 
 Further findings
 ----------------
 
-=====  ==========================================================  ==========  ============================================================  ==========================================
-ID     Failing case                                                Severity    Fix or reason for none                                        Covered by
-=====  ==========================================================  ==========  ============================================================  ==========================================
-F1     With a delivery FIFO of four and three ingress lookups in   moderate    ``DELIVERY_FIFO_DEPTH`` is 6.                                 bench:ingress (full ejection)
+=====  ==========================================================  ========  ===========================================================  ========================================
+ID     Failing case                                                Severity  Fix or reason for none                                       Covered by
+=====  ==========================================================  ========  ===========================================================  ========================================
+F1     With a delivery FIFO of four and three ingress lookups in   moderate  ``DELIVERY_FIFO_DEPTH`` is 6.                                bench:ingress (full ejection)
        flight, the in-flight rule lets the table be read only
        three cycles in four, so full ejection is never reached.
-F2     An all-ones entry marks an empty slot, so a lookup of tag    minor       Empty entries never match. The entry (tag 2047, neuron 255,   bench:wrap (tag 2047 on a cleared table)
-       2047 on a cleared table would match every empty entry.                  type 3) cannot be stored, which the interface states.
-F3     A core's clear ends 512 cycles before the top's, so spikes  minor       None needed: the top's units start after its own clear and    bench:resets (access in the first cycle
-       accepted in between wait at the top.                                    the events wait in the event FIFOs under credits.             after reset)
-F4     A broadcast waits in the delivery register until every      minor       None: it cannot deadlock, and each core's credits return      links model (make model), bench:wrap
-       core of its mask has a credit, so one slow core delays the              within the array's bounded time. The interface states it.
+F2     An all-ones entry marks an empty slot, so a lookup of tag   minor     Empty entries never match. The entry (tag 2047, neuron 255,  bench:wrap (tag 2047 on a cleared table)
+       2047 on a cleared table would match every empty entry.                type 3) cannot be stored, which the interface states.
+F3     A core's clear ends 512 cycles before the top's, so spikes  minor     None needed: the top's units start after its own clear and   bench:resets (access in the first cycle
+       accepted in between wait at the top.                                  the events wait in the event FIFOs under credits.            after reset)
+F4     A broadcast waits in the delivery register until every      minor     None: it cannot deadlock, and each core's credits return     links model (make model), bench:wrap
+       core of its mask has a credit, so one slow core delays the            within the array's bounded time. The interface states it.
        tags of the others.
-=====  ==========================================================  ==========  ============================================================  ==========================================
+=====  ==========================================================  ========  ===========================================================  ========================================
+

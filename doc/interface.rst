@@ -14,36 +14,36 @@ Ports
 Cluster top
 ~~~~~~~~~~~
 
-========================  =====  =========  ==========================================
-Port                      Dir    Clock      Function
-========================  =====  =========  ==========================================
-``clk``                   in               Core clock, 10 ns
-``rst_n``                 in     async     Core-domain reset, active low
-``reg_clk``               in               Register-port clock, 40 ns, asynchronous
-``reg_rst_n``             in     async     Register-port reset, active low
-``reg_req``               in     reg_clk   Access request (four-phase)
-``reg_write``             in     reg_clk   1 for a write
-``reg_addr[15:0]``        in     reg_clk   Word address
-``reg_wdata[31:0]``       in     reg_clk   Write data
-``reg_ack``               out    reg_clk   Access done (four-phase)
-``reg_rdata[31:0]``       out    reg_clk   Read data, valid while ``reg_ack`` is 1
-``mesh_D_in_flit[31:0]``  in     clk       Flit from the neighbor on side D
-``mesh_D_in_valid``       in     clk       Flit valid, one flit per cycle at most
-``mesh_D_in_credit``      out    clk       One buffer slot freed (pulse per slot)
-``mesh_D_out_flit[31:0]`` out    clk       Flit to the neighbor on side D
-``mesh_D_out_valid``      out    clk       Flit valid
-``mesh_D_out_credit``     in     clk       One slot freed in the neighbor's buffer
-``arrayC_spike_id[7:0]``  in     clk       Neuron that fired in array C
-``arrayC_spike_valid``    in     clk       Spike valid
-``arrayC_spike_ready``    out    clk       Spike accepted when valid and ready
-``arrayC_syn_word[32:0]`` out    clk       Synapse word for array C
-``arrayC_syn_valid``      out    clk       Word valid
-``arrayC_syn_ready``      in     clk       Word taken when valid and ready
-``scan_en``               in               Scan shift enable, 0 in ``func``
-``test_mode``             in               Test mode, 0 in ``func``
-``scan_in[20:0]``         in     clk       Scan chain inputs
-``scan_out[20:0]``        out    clk       Scan chain outputs
-========================  =====  =========  ==========================================
+=============================  ===  =======  ========================================
+Port                           Dir  Clock    Function
+=============================  ===  =======  ========================================
+``clk``                        in            Core clock, 10 ns
+``rst_n``                      in   async    Core-domain reset, active low
+``reg_clk``                    in            Register-port clock, 40 ns, asynchronous
+``reg_rst_n``                  in   async    Register-port reset, active low
+``reg_req``                    in   reg_clk  Access request (four-phase)
+``reg_write``                  in   reg_clk  1 for a write
+``reg_addr[15:0]``             in   reg_clk  Word address
+``reg_wdata[31:0]``            in   reg_clk  Write data
+``reg_ack``                    out  reg_clk  Access done (four-phase)
+``reg_rdata[31:0]``            out  reg_clk  Read data, valid while ``reg_ack`` is 1
+``mesh_D_in_flit[31:0]``       in   clk      Flit from the neighbor on side D
+``mesh_D_in_valid``            in   clk      Flit valid, one flit per cycle at most
+``mesh_D_in_credit``           out  clk      One buffer slot freed (pulse per slot)
+``mesh_D_out_flit[31:0]``      out  clk      Flit to the neighbor on side D
+``mesh_D_out_valid``           out  clk      Flit valid
+``mesh_D_out_credit``          in   clk      One slot freed in the neighbor's buffer
+``arrayC_spike_id[7:0]``       in   clk      Neuron that fired in array C
+``arrayC_spike_valid``         in   clk      Spike valid
+``arrayC_spike_ready``         out  clk      Spike accepted when valid and ready
+``arrayC_syn_word[32:0]``      out  clk      Synapse word for array C
+``arrayC_syn_valid``           out  clk      Word valid
+``arrayC_syn_ready``           in   clk      Word taken when valid and ready
+``scan_en``                    in            Scan shift enable, 0 in ``func``
+``test_mode``                  in            Test mode, 0 in ``func``
+``scan_in[20:0]``              in   clk      Scan chain inputs
+``scan_out[20:0]``             out  clk      Scan chain outputs
+=============================  ===  =======  ========================================
 
 D is one of ``n``, ``e``, ``s``, ``w`` and C is 0 to 3. Chains 4C to 4C+3 run
 through core C, chain 20 is the top's ``reg_clk`` chain and 16 to 19 are the
@@ -56,25 +56,25 @@ The partition has ``clk``, ``rst_n``, the array ports (``array_spike_id``,
 ``array_spike_valid``, ``array_spike_ready``, ``array_syn_word``,
 ``array_syn_valid``, ``array_syn_ready``) with the same meaning as above, and:
 
-=========================  =====  ==================================================
-Port                       Dir    Function
-=========================  =====  ==================================================
-``link_tag[10:0]``         in     Tag delivered to this core
-``link_tag_valid``         in     Tag valid, sent only against a credit
-``link_tag_credit``        out    One tag left the tag queue (pulse per tag)
-``link_event[31:0]``       out    Event (a fan-out entry) from this core
-``link_event_valid``       out    Event valid, sent only against a credit
-``link_event_credit``      in     One slot freed in the top's event buffer
-``cfg_req``                in     One-cycle access request
-``cfg_write``              in     1 for a write, valid with ``cfg_req``
-``cfg_addr[11:0]``         in     Word address in the core window
-``cfg_wdata[31:0]``        in     Write data, valid with ``cfg_req``
-``cfg_ack``                out    One-cycle completion of the access
-``cfg_rdata[31:0]``        out    Read data, valid with ``cfg_ack``
-``scan_en``                in     Scan shift enable, also the clock gates' test enable
-``scan_in[3:0]``           in     Scan chain inputs
-``scan_out[3:0]``          out    Scan chain outputs
-=========================  =====  ==================================================
+=====================  ===  ====================================================
+Port                   Dir  Function
+=====================  ===  ====================================================
+``link_tag[10:0]``     in   Tag delivered to this core
+``link_tag_valid``     in   Tag valid, sent only against a credit
+``link_tag_credit``    out  One tag left the tag queue (pulse per tag)
+``link_event[31:0]``   out  Event (a fan-out entry) from this core
+``link_event_valid``   out  Event valid, sent only against a credit
+``link_event_credit``  in   One slot freed in the top's event buffer
+``cfg_req``            in   One-cycle access request
+``cfg_write``          in   1 for a write, valid with ``cfg_req``
+``cfg_addr[11:0]``     in   Word address in the core window
+``cfg_wdata[31:0]``    in   Write data, valid with ``cfg_req``
+``cfg_ack``            out  One-cycle completion of the access
+``cfg_rdata[31:0]``    out  Read data, valid with ``cfg_ack``
+``scan_en``            in   Scan shift enable, also the clock gates' test enable
+``scan_in[3:0]``       in   Scan chain inputs
+``scan_out[3:0]``      out  Scan chain outputs
+=====================  ===  ====================================================
 
 Every link and configuration signal is registered on both sides of the
 partition boundary. ``clk``, ``rst_n``, the scan ports and the array ports
@@ -90,29 +90,29 @@ Fan-out entry and event
 A source-table row holds two 32-bit fan-out entries, entry 0 in bits 31:0 and
 entry 1 in bits 63:32. An event on the event link is a valid entry unchanged.
 
-=======  =========  ============================================
-Bits     Field      Meaning
-=======  =========  ============================================
-31:28    dx         Signed hops east (positive) or west
-27:24    dy         Signed hops north (positive) or south
-23       valid      1 if the entry makes an event
-22:15    reserved   Stored as written, carried on the event link, never put
-                   into a flit
-14:11    mask       Core mask for delivery inside this cluster
-10:0     tag        Tag
-=======  =========  ============================================
+=====  ========  =======================================================
+Bits   Field     Meaning
+=====  ========  =======================================================
+31:28  dx        Signed hops east (positive) or west
+27:24  dy        Signed hops north (positive) or south
+23     valid     1 if the entry makes an event
+22:15  reserved  Stored as written, carried on the event link, never put
+                 into a flit
+14:11  mask      Core mask for delivery inside this cluster
+10:0   tag       Tag
+=====  ========  =======================================================
 
 Flit
 ~~~~
 
-=======  =========  ================================================================
-Bits     Field      Meaning
-=======  =========  ================================================================
-31:28    dx         Signed hops still to go east (positive) or west
-27:24    dy         Signed hops still to go north (positive) or south
-23:11    reserved   Zero when injected here, forwarded unchanged
-10:0     tag        Tag
-=======  =========  ================================================================
+=====  ========  =================================================
+Bits   Field     Meaning
+=====  ========  =================================================
+31:28  dx        Signed hops still to go east (positive) or west
+27:24  dy        Signed hops still to go north (positive) or south
+23:11  reserved  Zero when injected here, forwarded unchanged
+10:0   tag       Tag
+=====  ========  =================================================
 
 An event with dx and dy both zero is delivered inside the cluster to its own
 mask and never becomes a flit. Any other event becomes the flit
@@ -126,13 +126,13 @@ A bucket is 64 bits and holds three 21-bit entries, entry k in bits
 21k+20 to 21k. Bit 63 is stored and read back as written, and the lookup
 ignores it.
 
-=======  ==========  ==========================
-Bits     Field       Meaning
-=======  ==========  ==========================
-20:10    tag         Tag that the entry serves
-9:2      neuron      Target neuron in the array
-1:0      type        Synapse type
-=======  ==========  ==========================
+=====  ======  ==========================
+Bits   Field   Meaning
+=====  ======  ==========================
+20:10  tag     Tag that the entry serves
+9:2    neuron  Target neuron in the array
+1:0    type    Synapse type
+=====  ======  ==========================
 
 An entry whose 21 bits are all 1 is empty, so the entry (tag 2047, neuron 255,
 type 3) cannot be stored. The table clear writes all ones to every bucket.
@@ -166,36 +166,36 @@ acknowledge as usual. Every access is free of side effects on repeat, because a
 core-domain reset can make the core side run an access twice. No register is
 cleared by a read.
 
-===============  ==============================================================
-Address          Contents
-===============  ==============================================================
-C x 0x1000 + w   Core C window, word w (w = 0x000 to 0xFFF), C = 0 to 3
-0x4000 + r       Ingress table row r (r = 0 to 1023), 32 bits, read and write
-0x4800           ``MESH_CONNECT``: bits 3:0 connect the north, east, south and west
-                 outputs (bit 0 is north), reset 0, read and write
-0x4801           ``DROP_COUNT``: flits dropped at unconnected outputs, read only
-0x4802           ``TOP_STATUS``: bit 0 ingress clear busy, read only
-0x4803           ``FLITS_INJECTED``: flits written into the mesh router's local
-                 input FIFO, read only
-0x4804           ``FLITS_EJECTED``: flits leaving on the local output, read only
-===============  ==============================================================
+==============  ==================================================================
+Address         Contents
+==============  ==================================================================
+C x 0x1000 + w  Core C window, word w (w = 0x000 to 0xFFF), C = 0 to 3
+0x4000 + r      Ingress table row r (r = 0 to 1023), 32 bits, read and write
+0x4800          ``MESH_CONNECT``: bits 3:0 connect the north, east, south and west
+                outputs (bit 0 is north), reset 0, read and write
+0x4801          ``DROP_COUNT``: flits dropped at unconnected outputs, read only
+0x4802          ``TOP_STATUS``: bit 0 ingress clear busy, read only
+0x4803          ``FLITS_INJECTED``: flits written into the mesh router's local
+                input FIFO, read only
+0x4804          ``FLITS_EJECTED``: flits leaving on the local output, read only
+==============  ==================================================================
 
 The core windows start at 0x0000, 0x1000, 0x2000 and 0x3000. Within a window:
 
-===============  ==============================================================
-Word             Contents
-===============  ==============================================================
-0x000 + 2b       Tag bucket b, bits 31:0 (b = 0 to 1023)
-0x001 + 2b       Tag bucket b, bits 63:32
-0x800 + 2n       Source row n, bits 31:0 (entry 0) (n = 0 to 255)
-0x801 + 2n       Source row n, bits 63:32 (entry 1)
-0xA00            ``STATUS``: bit 0 half error, bit 1 core reset seen (both sticky,
-                 write 1 to clear), bit 2 clear busy, bit 3 low half loaded
-0xA01            ``SPIKE_COUNT``: spikes accepted, read only
-0xA02            ``EVENT_COUNT``: events sent on the event link, read only
-0xA03            ``TAG_COUNT``: lookups started, read only
-0xA04            ``WORD_COUNT``: synapse words taken by the array, read only
-===============  ==============================================================
+==========  =================================================================
+Word        Contents
+==========  =================================================================
+0x000 + 2b  Tag bucket b, bits 31:0 (b = 0 to 1023)
+0x001 + 2b  Tag bucket b, bits 63:32
+0x800 + 2n  Source row n, bits 31:0 (entry 0) (n = 0 to 255)
+0x801 + 2n  Source row n, bits 63:32 (entry 1)
+0xA00       ``STATUS``: bit 0 half error, bit 1 core reset seen (both sticky,
+            write 1 to clear), bit 2 clear busy, bit 3 low half loaded
+0xA01       ``SPIKE_COUNT``: spikes accepted, read only
+0xA02       ``EVENT_COUNT``: events sent on the event link, read only
+0xA03       ``TAG_COUNT``: lookups started, read only
+0xA04       ``WORD_COUNT``: synapse words taken by the array, read only
+==========  =================================================================
 
 Counters are 32 bits, wrap, and reset to 0 with ``rst_n``. A read returns
 the count of the events in the cycles before the cycle in which it is read. Other words of the
@@ -571,9 +571,9 @@ is lost.
 Modes
 ~~~~~
 
-=========  =======  =========  ===========  ============
-Mode       clk      reg_clk    scan_en      test_mode
-=========  =======  =========  ===========  ============
-``func``   10 ns    40 ns      0            0
-``shift``  40 ns    40 ns      1            1
-=========  =======  =========  ===========  ============
+=========  =====  =======  =======  =========
+Mode       clk    reg_clk  scan_en  test_mode
+=========  =====  =======  =======  =========
+``func``   10 ns  40 ns    0        0
+``shift``  40 ns  40 ns    1        1
+=========  =====  =======  =======  =========

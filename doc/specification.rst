@@ -40,39 +40,39 @@ second.
 Core router units
 ~~~~~~~~~~~~~~~~~
 
-=====================  ========================================================
-Unit                   Function
-=====================  ========================================================
-``spike_input``        Spike FIFO of ``SPIKE_QUEUE_DEPTH`` neuron IDs
-``source_lookup``      Source table (``sram_256x64``), one row read per spike
-``event_queue``        ``EVENT_QUEUE_DEPTH`` events, drained to the top under
-                       credits
-``tag_queue``          ``EVENT_QUEUE_DEPTH`` tags, filled from the top under
-                       credits, fall-through when empty
-``tag_lookup``         Hash, two tag banks (``sram_512x64``), compare
-``synapse_output``     Match register, two-entry skid buffer, output register
-``core_config``        Configuration bus, staging register, sticky bits, table
-                       clear, counters
-=====================  ========================================================
+==================  =======================================================
+Unit                Function
+==================  =======================================================
+``spike_input``     Spike FIFO of ``SPIKE_QUEUE_DEPTH`` neuron IDs
+``source_lookup``   Source table (``sram_256x64``), one row read per spike
+``event_queue``     ``EVENT_QUEUE_DEPTH`` events, drained to the top under
+                    credits
+``tag_queue``       ``EVENT_QUEUE_DEPTH`` tags, filled from the top under
+                    credits, fall-through when empty
+``tag_lookup``      Hash, two tag banks (``sram_512x64``), compare
+``synapse_output``  Match register, two-entry skid buffer, output register
+``core_config``     Configuration bus, staging register, sticky bits, table
+                    clear, counters
+==================  =======================================================
 
 Top units
 ~~~~~~~~~
 
-=====================  ========================================================
-Unit                   Function
-=====================  ========================================================
-``mesh_router``        Five ports, input FIFOs of ``MESH_BUFFER_DEPTH``,
-                       round-robin allocation, credit counters
-``event_inject``       Merges the four event links into local delivery or the
-                       mesh router's local input
-``ingress_lookup``     Ingress table (``sram_1024x32``) read for each ejected
-                       flit, bounded wait for register accesses
-``event_delivery``     Broadcasts tags to the cores of their mask under each
-                       core's credits
-``reg_port``           Register port on ``reg_clk``, crossing to ``clk``,
-                       address decode, configuration buses
-``top_registers``      Connected-port register, drop counter, flit counters
-=====================  ========================================================
+==================  ======================================================
+Unit                Function
+==================  ======================================================
+``mesh_router``     Five ports, input FIFOs of ``MESH_BUFFER_DEPTH``,
+                    round-robin allocation, credit counters
+``event_inject``    Merges the four event links into local delivery or the
+                    mesh router's local input
+``ingress_lookup``  Ingress table (``sram_1024x32``) read for each ejected
+                    flit, bounded wait for register accesses
+``event_delivery``  Broadcasts tags to the cores of their mask under each
+                    core's credits
+``reg_port``        Register port on ``reg_clk``, crossing to ``clk``,
+                    address decode, configuration buses
+``top_registers``   Connected-port register, drop counter, flit counters
+==================  ======================================================
 
 Tag table on two banks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -146,29 +146,29 @@ time.
 Sizes and parameters
 --------------------
 
-=========================  =======  =================================================
-Parameter                  Value    Reason
-=========================  =======  =================================================
-``EVENT_QUEUE_DEPTH``      32       Event and tag queues, range 24 to 48; set from
-                                    the cell counts of the first synthesis
-``SPIKE_QUEUE_DEPTH``      4        Absorbs a burst while the source table is busy
-``EVENT_LINK_CREDITS``     4        Events are fewer than tags, so four of the five
-                                    round-trip cycles suffice
-``MESH_BUFFER_DEPTH``      5        Credit round trip of five cycles
-``INGRESS_FIFO_DEPTH``     4        Local output to ingress lookup
-``DELIVERY_FIFO_DEPTH``    6        Three lookups in flight plus the count lag, so the
-                                    ingress table can be read in every cycle
-=========================  =======  =================================================
+=======================  =====  ==================================================
+Parameter                Value  Reason
+=======================  =====  ==================================================
+``EVENT_QUEUE_DEPTH``    32     Event and tag queues, range 24 to 48; set from
+                                the cell counts of the first synthesis
+``SPIKE_QUEUE_DEPTH``    4      Absorbs a burst while the source table is busy
+``EVENT_LINK_CREDITS``   4      Events are fewer than tags, so four of the five
+                                round-trip cycles suffice
+``MESH_BUFFER_DEPTH``    5      Credit round trip of five cycles
+``INGRESS_FIFO_DEPTH``   4      Local output to ingress lookup
+``DELIVERY_FIFO_DEPTH``  6      Three lookups in flight plus the count lag, so the
+                                ingress table can be read in every cycle
+=======================  =====  ==================================================
 
 Clocks and resets
 -----------------
 
-=========  =======  ===========  ==================================================
-Clock      Period   Domain       Registers
-=========  =======  ===========  ==================================================
-``clk``    10 ns    core         Every partition register, the top's datapath
-``reg_clk`` 40 ns   register     The host side of the register port
-=========  =======  ===========  ==================================================
+=================  ======  ========  ============================================
+Clock              Period  Domain    Registers
+=================  ======  ========  ============================================
+``clk``            10 ns   core      Every partition register, the top's datapath
+``reg_clk`` 40 ns          register  The host side of the register port
+=================  ======  ========  ============================================
 
 The two clocks are asynchronous, and the only crossing is in the register
 port. In the ``shift`` mode both clocks run at 40 ns with ``scan_en`` and
@@ -212,24 +212,24 @@ up, but port registers must stay within 500 ps of that mean.
 Timing budgets
 --------------
 
-=========================  ==========  ========================================
-Path                       Budget      Derivation
-=========================  ==========  ========================================
-Mesh ports                 4.0 ns      Specification's port limit, in and out
-Array ports at the cluster 3.5 ns      Specification's port limit
-Array ports at a partition 4.5 ns      3.5 ns plus 1.0 ns for the top's port
-                                       buffers and the wire to the die edge
-Link and configuration     4.0 ns      Registered on both sides, half of the
-ports at a partition                   cycle less uncertainty each way
-Register port              16 ns       Specification's port limit on ``reg_clk``
-Ingress table read         1.7 ns      10 ns less 7.4 ns with 5% OCV and
-slack to its capture                   0.3 ns of uncertainty
-Tag bank read slack        2.8 ns      10 ns less 6.6 ns with 5% OCV and
-to its capture                         0.3 ns of uncertainty
-Crossings and asynchronous 10 ns       Bound on every path between ``reg_clk``
-resets                                 and ``clk``, below the two synchronizer
-                                       cycles of the receiving side
-=========================  ==========  ========================================
+=================================  ======  =========================================
+Path                               Budget  Derivation
+=================================  ======  =========================================
+Mesh ports                         4.0 ns  Specification's port limit, in and out
+Array ports at the cluster         3.5 ns  Specification's port limit
+Array ports at a partition         4.5 ns  3.5 ns plus 1.0 ns for the top's port
+                                           buffers and the wire to the die edge
+Link and configuration             4.0 ns  Registered on both sides, half of the
+ports at a partition                       cycle less uncertainty each way
+Register port                      16 ns   Specification's port limit on ``reg_clk``
+Ingress table read                 1.7 ns  10 ns less 7.4 ns with 5% OCV and
+slack to its capture                       0.3 ns of uncertainty
+Tag bank read slack                2.8 ns  10 ns less 6.6 ns with 5% OCV and
+to its capture                             0.3 ns of uncertainty
+Crossings and asynchronous         10 ns   Bound on every path between ``reg_clk``
+resets                                     and ``clk``, below the two synchronizer
+                                           cycles of the receiving side
+=================================  ======  =========================================
 
 The ingress table's read sets the clock, because its capture register keeps
 only about 1.7 ns for the wire from the macro pins. The macros' inputs need

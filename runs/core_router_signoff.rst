@@ -16,20 +16,20 @@ The second, with ``--record``, wrote runs/signoff.csv and ended in::
 
     SIGNOFF PASS core_router: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-====================  ==========  =======================================
-Figure                Value       Note
-====================  ==========  =======================================
-Setup slack           2.114 ns    slow corner, extracted, 5% OCV
-Hold slack            0.076 ns    worst of slow and fast
-Cell area             361,420 um2
-Core area             1,437,500   utilization 52.5% with the macros
-                      um2
-Power                 4.83 mW     bench workload, partition u_core0
-Mutants               90% (all),  bar 85% and 70%
-                      80% control
-Tag rate              100 M/s     bench workload
-Tag latency           7 cycles    bench latency
-====================  ==========  =======================================
+===========  ===========  =================================
+Figure       Value        Note
+===========  ===========  =================================
+Setup slack  2.114 ns     slow corner, extracted, 5% OCV
+Hold slack   0.076 ns     worst of slow and fast
+Cell area    361,420 um2
+Core area    1,437,500    utilization 52.5% with the macros
+             um2
+Power        4.83 mW      bench workload, partition u_core0
+Mutants      90% (all),   bar 85% and 70%
+             80% control
+Tag rate     100 M/s      bench workload
+Tag latency  7 cycles     bench latency
+===========  ===========  =================================
 
 Both runs took about 25 minutes, most of it in DRC (1,495 s of the first).
 The gate-level simulations, power and static IR drop ran for the first time
