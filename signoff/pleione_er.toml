@@ -37,3 +37,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Register-port crossing: request and acknowledge levels, each through two stages
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.acknowledge_level", "u_reg_port.request_level"]
+reason = "four-phase levels of the register port, each read only through a two-stage synchronizer"
+
+# Held request and read data, captured once after the synchronized level
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_read_data", "u_reg_port.held_write_data", "u_reg_port.held_write", "u_reg_port.held_address"]
+reason = "held with no reset and stable from before the level that the receiving side synchronizes until after it is captured"
+
+# Resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n", "rst_n"]
+modes = ["func"]
+reason = "each domain's reset is released through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n", "rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, so the resets come straight from their ports"
