@@ -6,19 +6,22 @@ Each row is a run that decided something. Slack is at the slow corner with
 otherwise, in ns. Placement rows use ideal clocks and estimated wires. The
 records named in the last column give the paths and the causes.
 
-===========  =========  ==============  ======  ======  ======  ========  =====  ==========  =====================================
-Level        Commit     Stage reached   WNS     TNS     Hold    Overflow  DRC    Cell area   Record
-                                                                                  (um2)
-===========  =========  ==============  ======  ======  ======  ========  =====  ==========  =====================================
-core_router  c3aa71a+   Synthesis       n/a     n/a     n/a     n/a       n/a    212,748     Cell counts and the event queue depth
-                        (depth 32)
-pleione_er   c3aa71a+   Synthesis       n/a     n/a     n/a     n/a       n/a    200,871     Cell counts and the event queue depth
-core_router  a0ffdaf+   Placement       -0.648  n/a     n/a     n/a       n/a    n/a         Trial placement
-core_router  4b8a8ee    Placement       +1.732  0.000   -0.267  n/a       n/a    n/a         Trial placement
-pleione_er   9691370    Placement       -0.288  -0.631  -0.498  n/a       n/a    261,852     Trial placement
-core_router  22697b2    Sign-off (A)    +2.597  0.000   +0.034  1 edge    0      352,023     Core router, first routed pass
-core_router  22697b2    Sign-off (B)    +2.114  0.000   +0.076  1 edge    0      361,418     Core router, first routed pass
-===========  =========  ==============  ======  ======  ======  ========  =====  ==========  =====================================
+===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
+Level        Commit    Stage reached  WNS     TNS     Hold    Overflow  DRC  Cell area  Record
+                                                                             (um2)
+===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
+core_router  c3aa71a+  Synthesis      n/a     n/a     n/a     n/a       n/a  212,748    Cell counts and the event queue depth
+                       (depth 32)
+pleione_er   c3aa71a+  Synthesis      n/a     n/a     n/a     n/a       n/a  200,871    Cell counts and the event queue depth
+core_router  a0ffdaf+  Placement      -0.648  n/a     n/a     n/a       n/a  n/a        Trial placement
+core_router  4b8a8ee   Placement      +1.732  0.000   -0.267  n/a       n/a  n/a        Trial placement
+pleione_er   9691370   Placement      -0.288  -0.631  -0.498  n/a       n/a  261,852    Trial placement
+core_router  22697b2   Sign-off (A)   +2.597  0.000   +0.034  1 edge    0    352,023    Core router, first routed pass
+core_router  22697b2   Sign-off (B)   +2.114  0.000   +0.076  1 edge    0    361,418    Core router, first routed pass
+core_router  22697b2   Sign-off       +2.114  0.000   +0.076  1 edge    0    361,420    Core router sign-off (SIGNOFF PASS)
+pleione_er   60c5946   Global route   +1.174  0.000   +0.095  0         n/a  n/a        Cluster top, first routed pass (C)
+pleione_er   60c5946   Sign-off (C)   +1.534  0.000   +0.088  0         0    275,303    Cluster top, first routed pass (C)
+===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
 working tree after the commit named with a plus. The placement row at a0ffdaf+
