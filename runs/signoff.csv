@@ -20,3 +20,25 @@ core_router,setup_slack_ns,2.11429
 core_router,synth_cells,16584
 core_router,timed_endpoints,14438
 core_router,wire_length_um,1.22492e+06
+pleione_er,bench_busy_end_ns,124445
+pleione_er,bench_busy_start_ns,100445
+pleione_er,bench_cycles,16309
+pleione_er,bench_idle_end_ns,163095
+pleione_er,bench_idle_start_ns,143095
+pleione_er,bench_mesh_hop_cycles,2
+pleione_er,bench_spike_latency_cycles,17
+pleione_er,bench_tag_latency_cycles,7
+pleione_er,bench_tag_rate_mps,100
+pleione_er,cell_area_um2,275303
+pleione_er,core_area_um2,7.19489e+06
+pleione_er,die_area_um2,7.19644e+06
+pleione_er,excepted_endpoints,1396
+pleione_er,exceptions,16
+pleione_er,hold_slack_ns,0.088211
+pleione_er,max_delays_ns,10
+pleione_er,period_ns,10
+pleione_er,power_mw,24.2086
+pleione_er,setup_slack_ns,1.53376
+pleione_er,synth_cells,11602
+pleione_er,timed_endpoints,12928
+pleione_er,wire_length_um,1.26845e+06
