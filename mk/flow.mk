@@ -67,12 +67,19 @@ $(TOP_BUILD)/synth_cells.txt: $(TOP_BUILD)/synth/pleione_er.v $(ROOT)/flow/commo
 	$(PYTHON) $(ROOT)/flow/common/count_cells.py --netlist $< --top pleione_er --box core_router \
 	  --liberty $(call slow_libs,$(TOP_MEMORIES)) --output $@
 
-# Trial outline
+# Frozen outline
+# The core is sized from the routed cell area of the first full pass (fill cells left out), 361,418 um2 in
+# make own-floorplan-figures on that run's routed partition, for 52% utilization with W = H + 190 um. The macro
+# area comes from the synthesized netlist. The trial outline took the synthesized area with scan flops plus 8%
+# (OUTLINE_ARGS = --growth 1.08).
+FROZEN_CELL_AREA_UM2 := 361418
+OUTLINE_ARGS ?= --cell-area $(FROZEN_CELL_AREA_UM2)
 outline-core_router: $(CORE_BUILD)/outline.mk
 
-$(CORE_BUILD)/outline.mk: $(CORE_BUILD)/synth_cells.txt $(ROOT)/flow/common/outline.py
-	$(PYTHON) $(ROOT)/flow/common/outline.py --cells $< --utilization 0.52 --growth 1.08 --width-excess 190 \
-	  --margin-x 4.80 --margin-y 3.78 --text $(CORE_BUILD)/outline.txt --make $@
+$(CORE_BUILD)/outline.mk: $(CORE_BUILD)/synth_cells.txt $(ROOT)/flow/common/outline.py $(ROOT)/mk/flow.mk
+	$(PYTHON) $(ROOT)/flow/common/outline.py --cells $< --utilization 0.52 $(OUTLINE_ARGS) --width-excess 190 \
+	  --margin-x 4.80 --margin-y 3.78 --text $(CORE_BUILD)/outline.txt --make $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Core router through placement
 CORE_FLOW_HOME := $(CORE_BUILD)/flow

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trial outline of a partition from its synthesis"""
+"""Outline of a partition: the trial one from its synthesis, the frozen one from a routed cell area"""
 import argparse
 import math
 
@@ -19,7 +19,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", required=True, help="cell count of the level")
     parser.add_argument("--utilization", type=float, required=True)
-    parser.add_argument("--growth", type=float, required=True, help="factor on the scan cell area")
+    parser.add_argument("--growth", type=float, default=1.0, help="factor on the scan cell area")
+    parser.add_argument("--cell-area", type=float,
+                        help="routed standard-cell area in um2, fill left out; replaces the synthesized area and growth")
     parser.add_argument("--width-excess", type=float, required=True, help="W - H in um")
     parser.add_argument("--margin-x", type=float, required=True)
     parser.add_argument("--margin-y", type=float, required=True)
@@ -32,7 +34,12 @@ def main():
     macro_area = float(figures["macro_area_um2"])
 
     # Size the core for the target utilization
-    cell_area = scan_area * args.growth
+    if args.cell_area is not None:
+        if args.growth != 1.0:
+            parser.error("--growth applies only to the synthesized area")
+        cell_area = args.cell_area
+    else:
+        cell_area = scan_area * args.growth
     core_area = (cell_area + macro_area) / args.utilization
     height = (-args.width_excess + math.sqrt(args.width_excess ** 2 + 4 * core_area)) / 2
     height = math.ceil(height / ROW_HEIGHT) * ROW_HEIGHT
@@ -46,6 +53,7 @@ def main():
     lines = [
         ("scan_cell_area_um2", f"{scan_area:.1f}"),
         ("growth", f"{args.growth:.3f}"),
+        ("source", "routed cell area" if args.cell_area is not None else "synthesized cell area with growth"),
         ("cell_area_um2", f"{cell_area:.1f}"),
         ("macro_area_um2", f"{macro_area:.1f}"),
         ("target_utilization", f"{args.utilization:.3f}"),

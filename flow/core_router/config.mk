@@ -12,10 +12,10 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(FLOW_ROOT)/constraints/core_router_func.sdc
 
 # Floorplan
-# The outline script sizes the core from the synthesized cell area with scan flops, plus 8%, for 52% utilization
-# with W = H + 190 um. The first synthesis of the full RTL (16,355 cells, 3,208 flops) gave A = 323,395 um2 with
-# scan flops, 349,266 um2 with the 8%, and a core of (349,266 + 393,385) / 0.52 um2 = 1297.92 x 1107.54 um.
-# outline.txt beside outline.mk records the figures of each run.
+# The outline is frozen: outline.py sizes the core from the routed cell area of the first full pass,
+# A = 361,418 um2, for 52% utilization with W = H + 190 um: (361,418 + 393,385) / 0.52 um2 = 1,451,544 um2,
+# rounded up to whole rows and sites, 1305.12 x 1115.10 um. The trial outline (1297.92 x 1107.54 um) took A
+# from the synthesis with scan flops, plus 8%. outline.txt beside outline.mk records the figures of each run.
 include $(PARTITION_BUILD)/outline.mk
 export TAG_BAND_SHARE = 0.35
 export MACRO_PLACE_HALO = 10 10
