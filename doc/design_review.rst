@@ -37,7 +37,7 @@ R9     A core reset between the two halves of a row write commits   moderate  "L
 R10    A partition ``rst_n`` registered at the boundary is a scan   moderate  ``rst_n``, ``clk``, scan and array ports are exempt from the  make own-scan-shift, own-reset-unknowns,
        flop that clears the partition in shift.                               boundary rule. The reset is timed flat.                       own-flat-timing
 R11    Routed utilization lands near 55% because the outline came   serious   Trial outline from a synthesis with scan flops plus 8%.       make own-floorplan-figures on the routed
-       from a synthesis without scan, hold, tree and repair cells.            Frozen outline from the first full pass's routed area.        partition (52.51%)
+       from a synthesis without scan, hold, tree and repair cells.            Frozen outline from the first full pass's routed area.        partition (52.51% trial, 51.71% frozen)
 R12    Insertion delay against the mesh output budget (partly       moderate  Cap split as 2.0 ns to a partition pin and 3.1 ns inside.     make own-insertion-delay (1.774 ns), sign-off
        rejected: budgets count from the mean arrival).                        Port registers within 500 ps of the mean.                     clocks check
 R13    Three top ``clk`` chains cannot hold 2,600 to 3,700 flops.   moderate  Chains per domain: flops x 1.25 / 1000, rounded up. Four      make own-scan-chains after stitching

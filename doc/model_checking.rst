@@ -58,7 +58,7 @@ Size                            Value                   Specification's value
 ==============================  ======================  =======================================
 Cores                           2 (1 with the mesh)     4
 Event link credits              1                       ``EVENT_LINK_CREDITS`` (4)
-Tag queue and tag credits       1                       ``EVENT_QUEUE_DEPTH`` (32)
+Tag queue and tag credits       1                       ``EVENT_QUEUE_DEPTH`` (48)
 Delivery FIFOs                  1                       ``DELIVERY_FIFO_DEPTH`` (6)
 Mesh local input                1                       ``MESH_BUFFER_DEPTH`` (5)
 East link (to the partner)      2                       ``MESH_BUFFER_DEPTH`` (5)

@@ -149,8 +149,9 @@ Sizes and parameters
 =======================  =====  ==================================================
 Parameter                Value  Reason
 =======================  =====  ==================================================
-``EVENT_QUEUE_DEPTH``    32     Event and tag queues, range 24 to 48; set from
-                                the cell counts of the first synthesis
+``EVENT_QUEUE_DEPTH``    48     Event and tag queues, range 24 to 48. At 32 the
+                                partition synthesized to 12,416 cells against
+                                its plan of 16,000, so it is at its upper bound
 ``SPIKE_QUEUE_DEPTH``    4      Absorbs a burst while the source table is busy
 ``EVENT_LINK_CREDITS``   4      Events are fewer than tags, so four of the five
                                 round-trip cycles suffice
@@ -267,8 +268,9 @@ routed partition and must be 52%, within 2 points. The three macros cover
 routed cell area A, the core is (A + 393,400 um2) / 0.52. Scan flops, hold
 buffers on the macro inputs, the clock tree and repair add about 15% to the
 synthesized area, which alone would use up the 2-point window. The trial
-outline therefore takes A from a synthesis that maps scan flops, plus 8%, and
-the outline frozen at RTL freeze takes A from the routed partition.
+outline therefore took A from a synthesis that maps scan flops, plus 8%, and
+the outline frozen at RTL freeze takes A from the routed partition (see RTL
+freeze).
 
 Cluster
 ~~~~~~~
@@ -313,3 +315,27 @@ crossing a partition. A level's chain count in a domain is its flop count times
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement, both by script. No chain ends on a synchronizer's first
 stage.
+
+RTL freeze
+----------
+
+The RTL is frozen. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.
+
+=========================  ==========================================================
+Item                       Frozen value
+=========================  ==========================================================
+Partition core             1,305.12 x 1,115.10 um (295 rows)
+Partition outline          1,314.72 x 1,122.66 um, with 4.80 and 3.78 um margins
+Cluster outline            2,699.44 x 2,695.32 um
+Partition scan ports       ``scan_in[3:0]``, ``scan_out[3:0]``
+Top scan ports             ``scan_in[20:0]``, ``scan_out[20:0]``
+``EVENT_QUEUE_DEPTH``      48
+=========================  ==========================================================
+
+The partition core takes A = 361,418 um2, the standard-cell area of the first
+routed partition with fill cells left out. (361,418 + 393,385) / 0.52 gives
+1,451,544 um2, and with W = H + 190 um the core is rounded up to whole rows of
+3.78 um and sites of 0.48 um. The cluster is two partition outlines and the
+40 um channel wide, two outlines and the 420 um band tall, plus 15 um at each
+die edge for the array port buffers.
