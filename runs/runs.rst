@@ -21,6 +21,8 @@ core_router  22697b2   Sign-off (B)   +2.114  0.000   +0.076  1 edge    0    361
 core_router  22697b2   Sign-off       +2.114  0.000   +0.076  1 edge    0    361,420    Core router sign-off (SIGNOFF PASS)
 pleione_er   60c5946   Global route   +1.174  0.000   +0.095  0         n/a  n/a        Cluster top, first routed pass (C)
 pleione_er   60c5946   Sign-off (C)   +1.534  0.000   +0.088  0         0    275,303    Cluster top, first routed pass (C)
+core_router  c77d3e9   Sign-off       +2.296  0.000   +0.075  0         0    359,238    Frozen outline (SIGNOFF PASS)
+pleione_er   c77d3e9   Sign-off       +1.565  0.000   +0.093  0         0    274,834    Frozen outline (SIGNOFF OPEN)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
