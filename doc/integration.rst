@@ -66,3 +66,17 @@ to every register and SRAM clock pin is at most 5.1 ns at the slow corner.
 Port budgets count from the mean clock arrival at the registers, so the chip's
 clock tree must deliver ``clk`` to the mesh neighbors and the arrays with the
 insertion delay given in the timing model.
+
+Fill and antennas
+-----------------
+
+The cluster's GDS holds filler cells in every free row site but no metal or
+active fill, and the kit's density rules were not run on it. The chip's fill
+step must fill the cluster and check density over it. Fill must leave the
+partitions' grid straps and the memories' pin areas clear.
+
+Each partition input, each top gate that a partition output drives and each
+gate that a cluster input port drives has an antenna diode beside it, because
+the partition abstract carries no antenna data. The cluster's GDS passes the
+kit's antenna deck as edited to count only diodes joined on the checked layer
+(``make own-antenna-strict``).
