@@ -53,7 +53,7 @@ PARTITION_ENV = FLAT_TOP=core_router FLAT_NETLISTS="$(PARTITION_NETLIST)" \
   FLAT_SPEF_slow=$(OWN_CORE_VIEWS)/core_router_slow.spef FLAT_SPEF_fast=$(OWN_CORE_VIEWS)/core_router_fast.spef
 
 OWN_CHECKS := gated-flops insertion-delay flat-timing floorplan-figures scan-chains scan-shift reset-unknowns \
-  clock-slew idle-power withdrawn-macro-all
+  clock-slew idle-power withdrawn-macro-all mutant-proofs
 .PHONY: signoff own-checks own-checks-bad own-spef own-snapshot $(addprefix own-,$(OWN_CHECKS)) \
   $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
 
@@ -236,6 +236,20 @@ own-withdrawn-macro-all:
 	  $(WITHDRAWN_CHECK) $$files
 
 own-withdrawn-macro-all-bad: check-withdrawn-macro-bad
+
+# Surviving mutants of the top, each proved to change no output of its unit
+MUTANT_PROOFS = $(PYTHON) $(OWN_SCRIPTS)/mutant_proofs.py --jobs 4 --timeout 300
+MUTANT_CASES := $(ROOT)/tests/cases/mutant_proofs
+
+own-mutant-proofs:
+	$(MUTANT_PROOFS) --cases $(MUTANT_CASES)/survivors.toml --work $(OWN_BUILD)/mutant_proofs
+
+# The miter must fail on a mutant that the bench catches, and the hold form on a wrong activity
+own-mutant-proofs-bad:
+	$(call expect_failure,mutant_proofs,mutant  95 (control): FAILED,\
+	  $(MUTANT_PROOFS) --cases $(MUTANT_CASES)/bad.toml --work $(OWN_BUILD)/mutant_proofs/bad)
+	$(call expect_failure,mutant_proofs_hold,mutant  15 (all): FAILED,\
+	  $(MUTANT_PROOFS) --cases $(MUTANT_CASES)/bad_hold.toml --work $(OWN_BUILD)/mutant_proofs/bad_hold)
 
 # Every check, each run even when one before it fails
 own-checks:
