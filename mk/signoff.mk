@@ -140,9 +140,9 @@ FLOORPLAN_FIGURES = $(PYTHON) $(OWN_SCRIPTS)/floorplan_figures.py --lef $(OWN_LE
 own-floorplan-figures:
 	$(FLOORPLAN_FIGURES) --partition-def $(PARTITION_DEF) --top-def $(TOP_DEF)
 
-# The check must fail on a sparse partition and on 60 um channels
+# The check must fail on a sparse partition and on channels wider than 40 um
 own-floorplan-figures-bad:
-	$(call expect_failure,floorplan_figures,FAIL channel between u_core0 and u_core1 is 60.00 um,\
+	$(call expect_failure,floorplan_figures,FAIL channel between u_core0 and u_core1 is,\
 	  $(FLOORPLAN_FIGURES) --partition-def $(OWN_CASES)/sparse_partition.def --top-def $(OWN_CASES)/wide_channel_top.def)
 	grep -q "FAIL utilization 18.57 %" $(OWN_BUILD)/bad/floorplan_figures.log
 

@@ -14,21 +14,22 @@ the bad inputs in ``tests/cases/own_checks``. Every run uses two threads.
 Inputs
 ------
 
-Both levels were being rebuilt by their own flows while the checks ran, and an
-earlier run read a partition netlist that its flow rewrote halfway through. The
-final views were therefore copied first with ``make own-snapshot``, and every
-figure below comes from one run of ``make own-checks OWN_SNAPSHOT=1`` (exit 0)
-followed by one run of ``make own-checks-bad OWN_SNAPSHOT=1`` (exit 0) on that
-copy:
+The figures below come from one run of ``make own-checks`` (exit 0) on the
+layouts of the frozen outline (commit c77d3e9), after both levels' whole
+sign-off runs (runs/frozen_outline.rst), followed by one run of ``make
+own-checks-bad``. Nothing was being rebuilt at the time, so no snapshot was
+needed:
 
 =============== ====================================================================
-Level           Files copied (time written, 24 December 2026)
+Level           Files read (time written, 24 December 2026)
 =============== ====================================================================
-``core_router`` ``build/core_router/final`` (netlist, DEF, SPEF) of 00:17:49, and
-                ``build/core_router/views`` (LEF, corner SPEFs) of 00:17:52 to
-                00:18:05
-``pleione_er``  ``build/pleione_er/final`` (netlist, DEF, SPEF) of 00:28:05
+``core_router`` ``build/core_router/final`` (netlist, DEF, SPEF) of 02:54:22, and
+                ``build/core_router/views`` (LEF, corner SPEFs) of 02:54
+``pleione_er``  ``build/pleione_er/final`` (netlist, DEF, SPEF) of 02:57:20
 =============== ====================================================================
+
+The surviving-mutant proofs (``own-mutant-proofs``) are recorded on their own in
+runs/mutant_proofs.rst.
 
 The top's wire capacitance was scaled by 1.12 for the slow corner and 0.88 for
 the fast one, as the partition views are, because the flow's extraction rules are
@@ -50,15 +51,15 @@ Results
      - at least 85%
      - pass
    * - Insertion delay, slow corner (``own-insertion-delay``)
-     - cluster 1.774 ns over 15,568 sinks; to each partition's first clock loads 0.422 to 0.432 ns; the partition alone 1.368 ns over 3,254 sinks
+     - cluster 1.744 ns over 15,568 sinks; to each partition's first clock loads 0.429 to 0.432 ns, then 1.245 ns inside; the partition alone 1.272 ns over 3,254 sinks
      - 5.1 ns; 2.0 ns; 3.1 ns
      - pass
    * - Flat timing (``own-flat-timing``)
-     - func: setup 1.453 ns and hold 0.215 ns slow, setup 4.211 ns and hold 0.076 ns fast; shift: setup 6.112 and 8.487 ns, hold 0.215 and 0.076 ns
+     - func: setup 1.402 ns and hold 0.205 ns slow, setup 4.261 ns and hold 0.078 ns fast; shift: setup 5.908 and 8.380 ns, hold 0.205 and 0.078 ns
      - no negative slack
      - pass
    * - Utilization and channels (``own-floorplan-figures``)
-     - utilization 52.51%; channels of 40.00 um between u_core0 and u_core1 and between u_core2 and u_core3; 420 um across the band, excepted
+     - utilization 51.71% (359,238 um2 of cells, core 1,305.12 x 1,115.10 um); channels of 40.00 um between u_core0 and u_core1 and between u_core2 and u_core3; 420 um across the band, excepted
      - 52% within 2 points; 40 um
      - pass
    * - Scan chains (``own-scan-chains``)
@@ -78,11 +79,15 @@ Results
      - only where an SDC sets one
      - pass, with that note
    * - Idle power (``own-idle-power``)
-     - standard cells 61.397 mW in the workload window, 1.794 mW idle: 2.9%
+     - standard cells 58.528 mW in the workload window, 1.619 mW idle: 2.8%
      - at most 15%
      - pass
+   * - Strict antennas (``own-antenna-strict``)
+     - 0 markers over the cluster's GDS, partitions flat, in 1,530 s
+     - none
+     - pass
    * - Withdrawn macro (``own-withdrawn-macro-all``)
-     - 167 netlists, DEFs and GDS files under ``build/`` name no RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 225 netlists, DEFs and GDS files under ``build/`` name no RM_IHPSG13_1P_1024x64_c2_bm_bist
      - in no file
      - pass
 
@@ -95,15 +100,19 @@ groups of the report, without macros. These lines are from the run:
 
 .. code-block:: text
 
-   idle_power: busy standard-cell power 61.397 mW (106 s)
-   idle_power: idle standard-cell power 1.794 mW (198 s)
-   idle_power: idle over workload 2.9 %, limit 15 %
+   idle_power: busy standard-cell power 58.528 mW (197 s)
+   idle_power: idle standard-cell power 1.619 mW (123 s)
+   idle_power: idle over workload 2.8 %, limit 15 %
 
 Bad inputs
 ----------
 
-``make own-checks-bad OWN_SNAPSHOT=1`` passed: every check failed on its bad input
-with the expected line.
+In ``make own-checks-bad`` every check failed on its bad input. The run itself
+failed on the utilization and channels case: its top DEF places the partitions
+for the trial outline, so with the frozen, larger abstract the channel reads
+52.80 um where the target expected the text of 60.00 um. The target now expects
+the FAIL line of the channel without its width, and passed on its own after
+that change.
 
 .. list-table::
    :header-rows: 1
@@ -117,16 +126,16 @@ with the expected line.
      - ``FAIL core_router is below 85 %`` (0 of 3,251 gated)
    * - Insertion delay
      - cluster SDC with 4 ns of source latency on ``clk`` (``late_clock.sdc``)
-     - ``FAIL 5.774 ns is over 5.1 ns``, and each partition pin at 4.42 to 4.43 ns, over 2.0 ns
+     - ``FAIL 5.744 ns is over 5.1 ns``, and each partition pin at 4.429 to 4.432 ns, over 2.0 ns
    * - Flat timing
      - partition SDC with 6 ns of setup uncertainty (``wide_uncertainty.sdc``)
-     - ``FAIL func slow setup slack -3.589 ns is negative``
+     - ``FAIL func slow setup slack -3.399 ns is negative``
    * - Utilization and channels
      - ``sparse_partition.def`` and ``wide_channel_top.def``
-     - utilization 18.57% and channels of 60.00 um, each a FAIL line
+     - utilization 18.57% and channels of 52.80 um, each a FAIL line
    * - Scan chains
      - partition netlist with the scan input of its first scan flop tied low
-     - ``FAIL core_router chain 2: 0 scan loads and 0 scan outputs after 403 flops``
+     - ``FAIL core_router chain 2: 0 scan loads and 0 scan outputs after 414 flops``
    * - Scan shift
      - the same netlist, against the trace of the whole one
      - 131 of 1,029 bits wrong
@@ -135,23 +144,26 @@ with the expected line.
      - ``cfg_ack=x`` in all 2,000 cycles
    * - Clock slew
      - partition SDC with a 50 ps clock-path limit (``clock_slew_limit.sdc``)
-     - ``FAIL 4198 pins over 0.050 ns at func slow``
+     - ``FAIL 4043 pins over 0.050 ns at func slow``
    * - Idle power
      - the workload's dump with the idle window set to the workload's (``busy_as_idle.log``)
      - ``idle over workload 100.0 %``
    * - Withdrawn macro
      - the existing case netlist that instantiates the withdrawn shape
      - one reference found, exit 1
+   * - Strict antennas
+     - one gate joined by a contact to a 200 x 200 um Metal1 plate with no diode (``antenna_gate.py``)
+     - ``FAIL 7 antenna markers in antenna_gate``
 
 Not run
 -------
 
-``make signoff`` was not run end to end for this record, and the sign-off command was
-not run by it, because both levels were being rebuilt by their own flows at the same
-time. Its parts were run: the own checks above on the final views that the flows
-had written. The flat timing and clock slew bad inputs run on the partition alone,
-to keep them short. The idle power bad input reuses the dump of
-``make own-idle-power``, so that target must run first.
+These records come from the working tree, not from ``make signoff``. A run of
+``make signoff`` from a clean checkout is recorded in runs/frozen_outline.rst.
+The flat timing and clock slew bad inputs run on the partition alone, to keep
+them short. The idle power bad input reuses the dump of ``make
+own-idle-power``, so that target must run first. The strict antenna check ran
+on its own after the others, with ``make own-antenna-strict``.
 
 Known weaknesses
 ----------------
