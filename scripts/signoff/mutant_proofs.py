@@ -118,13 +118,14 @@ def side(name, unit, files, cut, folder):
             handle.write(f"expose -evert {' '.join(unit['top'] + '/c:' + cell for cell in cut)}\n")
         handle.write("flatten\n")
         if "hold" in unit:
-            handle.write(f"expose {' '.join(unit['top'] + '/w:' + wire for wire in unit['hold']['active'])}\n")
+            wires = sorted({wire for group in hold_groups(unit) for wire in group["active"]})
+            handle.write(f"expose {' '.join(unit['top'] + '/w:' + wire for wire in wires)}\n")
         handle.write("memory -nomap\n")
         handle.write("memory_map\n")
         handle.write("opt_clean\n")
         if "hold" in unit:
-            registers = " ".join(f"{unit['top']}/w:{pattern}" for pattern in unit["hold"]["registers"])
-            handle.write(f"expose -dff {registers}\n")
+            patterns = sorted({pattern for group in hold_groups(unit) for pattern in group["registers"]})
+            handle.write(f"expose -dff {' '.join(unit['top'] + '/w:' + pattern for pattern in patterns)}\n")
         handle.write(f"rename {unit['top']} {name}\n")
         handle.write(f"write_rtlil {name}.il\n")
         handle.write(f"write_json {name}.json\n")
@@ -136,6 +137,25 @@ def side(name, unit, files, cut, folder):
 
 def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
+
+
+# Hold the cut ports to the protocol that the specification gives them
+def monitor_lines(monitor, free, outputs, side_name):
+    if not monitor:
+        return []
+
+    def signal(port):
+        if port == "clk":
+            return "clk"
+        if port in free:
+            return f"in_{free.index(port)}"
+        if port in outputs:
+            return f"{side_name}_{outputs.index(port)}"
+        raise CannotRun(f"monitor port {port} is not a port of the unit")
+
+    connections = [f"    .{name}({{{', '.join(signal(port) for port in group)}}})"
+                   for name, group in monitor["ports"].items()]
+    return [f"  {monitor['module']} u_monitor (", "    .clk(clk),", ",\n".join(connections), "  );", ""]
 
 
 # Write the miter: both sides on shared inputs, every output compared in every step
@@ -167,19 +187,7 @@ def miter(ports, ignore, monitor, folder):
                 value = f"{name}_{outputs.index(port)}"
             connections.append(f"    .{escaped(port)}({value})")
         lines += [f"  {name} u_{name} (", ",\n".join(connections), "  );", ""]
-    # Hold the cut ports to the protocol that the specification gives them
-    if monitor:
-        def signal(port):
-            if port == "clk":
-                return "clk"
-            if port in free:
-                return f"in_{free.index(port)}"
-            if port in outputs:
-                return f"gold_{outputs.index(port)}"
-            raise CannotRun(f"monitor port {port} is not a port of the unit")
-        connections = [f"    .{name}({{{', '.join(signal(port) for port in group)}}})"
-                       for name, group in monitor["ports"].items()]
-        lines += [f"  {monitor['module']} u_monitor (", "    .clk(clk),", ",\n".join(connections), "  );", ""]
+    lines += monitor_lines(monitor, free, outputs, "gold")
 
     lines.append("  always @* begin")
     for index, port in enumerate(outputs):
@@ -194,15 +202,16 @@ def miter(ports, ignore, monitor, folder):
     return len(free), len(compared), len(outputs) - len(compared)
 
 
-# Write the hold check: at every clk edge after a cycle with the unit idle, every register behind the gate keeps
-# its value, in the mutated unit whose gate is open
-def hold_check(ports, hold, folder):
+# Write the hold check: at every clk edge after a cycle in which a group's activity is 0 out of reset, every
+# register of the group keeps its value, in the mutated unit
+def hold_groups(unit):
+    hold = unit["hold"]
+    return hold if isinstance(hold, list) else [hold]
+
+
+def hold_check(ports, groups, monitor, folder):
     free = [port for port, (direction, _) in ports.items() if direction == "input" and port not in ENVIRONMENT_INPUTS]
     outputs = [port for port, (direction, _) in ports.items() if direction == "output"]
-    registers = [port for port in outputs if any(fnmatch.fnmatchcase(port, pattern) for pattern in hold["registers"])]
-    missing = [wire for wire in hold["active"] if wire not in outputs]
-    if missing or not registers:
-        raise CannotRun(f"hold check: no register or no activity wire {' '.join(missing)}")
     lines = ["// Hold check, written by mutant_proofs.py", "module proof ("]
     lines += [f"  input wire [{ports[port][1] - 1}:0] in_{index}," for index, port in enumerate(free)]
     lines += ["  input wire rst_n,", "  input wire reg_clk,", "  input wire reg_rst_n", ");", "", "  wire clk;"]
@@ -218,26 +227,38 @@ def hold_check(ports, hold, folder):
             value = f"gate_{outputs.index(port)}"
         connections.append(f"    .{escaped(port)}({value})")
     lines += ["  gate u_gate (", ",\n".join(connections), "  );", ""]
-    active = " | ".join(f"(|gate_{outputs.index(wire)})" for wire in hold["active"])
-    lines += ["  reg clk_last;", "  reg rst_n_last;", "  reg active_last;"]
-    lines += [f"  reg [{ports[port][1] - 1}:0] last_{index};" for index, port in enumerate(outputs) if port in registers]
-    lines += ["", "  initial begin", "    clk_last = 1'b0;", "    rst_n_last = 1'b0;", "    active_last = 1'b1;",
-              "  end", "", "  always @($global_clock) begin", "    clk_last <= clk;", "    rst_n_last <= rst_n;",
-              f"    active_last <= {active};"]
-    lines += [f"    last_{index} <= gate_{index};" for index, port in enumerate(outputs) if port in registers]
-    lines += ["  end", "", "  always @* begin", "    if (clk && !clk_last && rst_n && rst_n_last && !active_last) begin"]
-    lines += [f"      assert (gate_{index} == last_{index});  // {port}" for index, port in enumerate(outputs)
-              if port in registers]
-    lines += ["    end"]
-    if hold.get("active_in_reset"):
-        lines += ["    if (!rst_n) begin", f"      assert ({active});", "    end"]
-    lines += ["  end", "", "endmodule", ""]
+    lines += monitor_lines(monitor, free, outputs, "gate")
+
+    # Sample each group's activity and registers one step back
+    held = set()
+    lines += ["  reg clk_last = 1'b0;", "  reg rst_n_last = 1'b0;"]
+    checks = []
+    for number, group in enumerate(groups):
+        registers = [port for port in outputs
+                     if any(fnmatch.fnmatchcase(port, pattern) for pattern in group["registers"])]
+        missing = [wire for wire in group["active"] if wire not in outputs]
+        if missing or not registers:
+            raise CannotRun(f"hold group {number}: no register or no activity wire {' '.join(missing)}")
+        held.update(registers)
+        active = " | ".join(f"(|gate_{outputs.index(wire)})" for wire in group["active"])
+        lines.append(f"  reg active_last_{number} = 1'b1;")
+        lines.append(f"  always @($global_clock) active_last_{number} <= {active};")
+        checks.append(f"    if (clk && !clk_last && rst_n && rst_n_last && !active_last_{number}) begin")
+        checks += [f"      assert (gate_{outputs.index(port)} == last_{outputs.index(port)});  // {port}"
+                   for port in registers]
+        checks.append("    end")
+        if group.get("active_in_reset"):
+            checks += ["    if (!rst_n) begin", f"      assert ({active});", "    end"]
+    lines += [f"  reg [{ports[port][1] - 1}:0] last_{index};" for index, port in enumerate(outputs) if port in held]
+    lines += ["", "  always @($global_clock) begin", "    clk_last <= clk;", "    rst_n_last <= rst_n;"]
+    lines += [f"    last_{index} <= gate_{index};" for index, port in enumerate(outputs) if port in held]
+    lines += ["  end", "", "  always @* begin"] + checks + ["  end", "", "endmodule", ""]
     with open(os.path.join(folder, "proof.sv"), "w") as handle:
         handle.write("\n".join(lines))
     with open(os.path.join(folder, "outputs.txt"), "w") as handle:
-        handle.write("\n".join(f"{index} {port}{' held' if port in registers else ''}"
+        handle.write("\n".join(f"{index} {port}{' held' if port in held else ''}"
                                for index, port in enumerate(outputs)) + "\n")
-    return len(free), len(registers)
+    return len(free), len(held)
 
 
 def sby_file(folder, name, depth, hold=False):
@@ -312,7 +333,7 @@ def prove(mutant, unit, gold_files, gate_files, folder):
         hold = "hold" in unit
         if hold:
             gate_ports = side("gate", unit, gate_paths, cut, folder)
-            inputs, held = hold_check(gate_ports, unit["hold"], folder)
+            inputs, held = hold_check(gate_ports, hold_groups(unit), unit.get("monitor"), folder)
             print(f"mutant_proofs: {mutant['number']} {unit['name']}: {inputs} free inputs, {held} registers held "
                   f"while idle, {len(cut)} instances cut, proving", flush=True)
         else:
