@@ -392,7 +392,9 @@ partition 111  Tag bank clear address constant inverted             Caught by te
 =============  ===================================================  ===========================================
 
 The outcomes marked "see below" rest on reasoning from the specification and
-on all twelve runs passing with the mutant in place. None of them is proved.
+on all twelve runs passing with the mutant in place. The cluster survivors of the
+second run are proved where "Surviving mutants" says so, and the partition ones are
+not proved.
 
 The second sign-off mutant runs, with these checks in place, gave the counts
 below. The cluster's bar over all modules is still missed, because seven of
@@ -513,6 +515,171 @@ access reaches ``cfg_wdata`` before then. The rowreset run interleaves the
 halves of row writes to two cores and writes all four cores back to back, and
 the regreset_stall run keeps a high-half write waiting on a stall across a
 register-port reset. Both pass with this mutant in place.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The cluster's second sign-off mutant run leaves seven survivors among its thirty
+mutants over all modules (15, 16, 17, 20, 23, 26, 28) and three among its twenty
+in control logic (90, 100, 103). Sign-off tries to prove each one equivalent on the
+whole flattened cluster, and every such proof ends undecided there, so the cluster's
+bar stays open in ``signoff/pending``. The project runs its own proof of each survivor
+instead, in the smallest unit that holds the mutant and everything it drives. You
+run the proofs with ``make own-mutant-proofs``, and ``make own-mutant-proofs-bad``
+passes only when the same script fails on a mutant that the bench catches. The run
+record "Mutant proofs" gives the last run.
+
+``scripts/signoff/mutant_proofs.py`` reads ``tests/cases/mutant_proofs/survivors.toml``,
+which gives each mutant as a literal edit of one line of a copy of ``rtl/`` (the
+script fails if the original text is not found exactly once on that line), its unit
+and its reason. A unit is the cluster top or the partition with every instance that
+it does not keep cut out at its ports: the outputs of a cut instance become free
+inputs, and its inputs become outputs of the unit. Because every input is free in
+every step, a proof on a unit covers every behaviour of the logic that was cut out.
+Clock gates are modelled as they are built, a latch on ``GATE`` or ``SCE`` that is
+transparent while the clock is low, ANDed with the clock, and every register keeps
+its own clock and asynchronous reset. Each SRAM macro is a behavioural memory of two
+words, selected by the lowest address bit, with the kit's pin behaviour: no access
+without ``A_MEN``, outputs held between reads, and a write with ``A_REN`` passing
+the written word through.
+
+Most mutants are proved with a miter: the original and the mutated unit share every
+input, and every output of the unit is compared in every step, half clock periods
+included, from the first step on. ABC's sequential equivalence check proves every
+comparison equal in every reachable state, or finds the step of a difference, which
+is then replayed into a waveform. Cluster 15 and 103 are proved in the hold form,
+on the mutated unit alone: at every ``clk`` edge that follows a cycle in which the
+source path has no activity, every register behind its gate keeps its value, the
+source table's words and outputs included, and for 15 the activity is 1 in every
+cycle of reset. The original and the mutant then load the same values at every
+edge.
+
+Every proof runs in the same environment:
+
+=====================  =======================================================================
+Input                  Assumption
+=====================  =======================================================================
+Start                  Every register and memory word at 0, ``rst_n`` and ``reg_rst_n``
+                       asserted in the first step
+``clk``                Toggles in every step, so a period is two steps
+``rst_n``              Held low for at least two ``clk`` periods whenever it is asserted
+                       (Interface specification, Core-domain reset)
+``reg_clk``            Free
+``reg_rst_n``          Held low over at least two ``reg_clk`` edges whenever it is asserted
+                       (Interface specification, Register-port reset)
+``test_mode``          0, the ``func`` mode (Interface specification, Modes)
+Every other input      Free in every step, ``scan_en`` included
+=====================  =======================================================================
+
+The register unit of cluster 16 and the access unit of cluster 90 add one rule of
+the configuration bus for the partitions that they cut out (Interface
+specification, Partition ports and Configuration bus timing): a partition
+acknowledges only an access that it has received and not yet acknowledged, and its
+reset loses the access. Without it a free acknowledge can end an access in its issue
+cycle and leave ``cfg_req`` set while the register port's gate is shut. The other
+proofs use no rule of this kind.
+
+Each survivor, why it changes no output, and the proof (commit 0a2a500, one run
+of ``make own-mutant-proofs``, 300 s for each unit):
+
+=======  ==========================================================  ================  ==========================
+Mutant   Why no output changes                                       Unit, form        Result
+=======  ==========================================================  ================  ==========================
+15       Source-path gate open in every cycle out of reset. In       Source, hold      Proved, 8 s
+         reset it follows the path's activity, which holds
+         ``clear_busy``, set at once by the reset. In a cycle with
+         no activity no spike is accepted or taken, the table is
+         not enabled and ``array_spike_ready`` already holds the
+         value that it would load.
+16       Register-port gate open in every cycle with ``scan_en``     Register, miter   Undecided, 311 s
+         at 0, and following its enable with ``scan_en`` at 1,
+         where the original is open. Both add or drop edges only
+         while the ``clk`` side is idle.
+17       Top register gate open in every cycle. The registers load   Status, miter     Proved, 7 s
+         only on a write or a counted event, which are the enable's
+         terms.
+20, 26   Mesh gate open in every cycle. The router's registers       Mesh, miter       Proved, 41 s and 42 s
+         hold while no flit, credit, drop or eject pulse is
+         pending, which are the enable's terms.
+23       Request synchronizer's second stage without reset. It is    Register, miter   Proved, 16 s
+         loaded from the reset first stage at every ``clk`` edge,
+         the ``clk`` side is in reset meanwhile with its gate held
+         open by ``resetting``, and nothing is captured before the
+         top's clear ends.
+28       Configuration gate without its term for the cycle after     Partition, miter  Proved, 184 s
+         an event. The count of a lone event waits for the gate's
+         next edge, and a read adds the pending event.
+90       Every top gate open in every cycle out of reset, and        Mesh, access and  Mesh and status proved
+         following its own enable in reset, where every register     status, miters    (37 s, 8 s), access
+         that a reset must clear has an asynchronous reset.                            undecided (318 s)
+100      Tag bank enables without reset. The bank write and read     Tag, miter        Proved, 17 s
+         enables keep theirs, so an enable loaded in reset makes
+         no access.
+103      Source-path gate open in every cycle, as 15 out of reset.   Source, hold      Proved, 8 s
+=======  ==========================================================  ================  ==========================
+
+The units keep these instances, with the rest of their top cut out:
+
+==========  ============  ======================================================================
+Unit        Top           Kept
+==========  ============  ======================================================================
+Source      core_router   ``u_source_gate``, ``u_spike_input``, ``u_source_lookup``,
+                          ``u_config_gate``, ``u_core_config``
+Tag         core_router   ``u_tag_gate``, ``u_tag_lookup``, ``u_synapse_output``
+Partition   core_router   everything
+Mesh        pleione_er    ``u_core_reset``, ``u_mesh_clock_gate``, ``u_mesh_router``
+Status      pleione_er    ``u_core_reset``, ``u_status_clock_gate``, ``u_top_registers``
+Register    pleione_er    both reset synchronizers, ``u_register_clock_gate``, ``u_reg_port``,
+                          ``u_ingress_clock_gate``, ``u_ingress_lookup``
+Access      pleione_er    the register unit with ``u_inject_clock_gate``, ``u_event_inject``
+                          and ``u_event_delivery``
+==========  ============  ======================================================================
+
+Cluster 16 and the access unit of cluster 90 are neither proved nor shown to differ,
+so they remain survivors that need a proof or a better test. A proof of either likely
+needs facts about reachable states of the register port after the 1,024-cycle top
+clear, such as no ``cfg_req`` while the ``clk`` side is idle. The solver settled
+neither in 300 s, nor in 900 s in an earlier run, and a hold form of cluster 16, on
+a model with the register-port gate open in every cycle, was stopped after seven
+minutes without a verdict. Sign-off mutates one instance of a shared
+module, so cluster 16 is applied to a copy of ``clock_gate`` that only
+``u_register_clock_gate`` uses, and cluster 23 to a copy of ``sync_2ff`` that only
+``u_request_sync`` uses.
+
+Cluster 90 drives all five top gates, so its proof is split into three units that
+together hold every top instance except the partitions: the mesh router, the access
+unit (event inject and delivery, register port and ingress lookup) and the top
+registers. Each is proved for any values at its cut ports, and equal outputs of each
+unit for any inputs give equal outputs of their composition. A unit's cut ports on
+the gates that the other units keep are not compared, because each unit computes its
+own gate's enable from ``resetting``. The ingress lookup shares a unit with the event
+delivery, because its gate holds only while its delivery FIFO is empty, and a pop of
+an empty FIFO, which the delivery never makes, would change it.
+
+The proofs do not cover the following:
+
+* Memories have two words, so rows that differ above the lowest address bit share a
+  word. Both sides of a miter use the same model, and none of these mutants acts on
+  an address.
+* Every proof starts from zeros, as sign-off's does, with both resets asserted in
+  its first step. A random power-up state is not covered.
+* A reset shorter than the specification's minimum, and the ``shift`` mode, are not
+  covered.
+* ``clk`` runs at a fixed period. ``reg_clk`` is free, so every phase between the
+  clocks is covered.
+* The proofs are on the RTL. Netlists are held to the RTL by the equivalence check
+  of the flow.
+* The hold form checks the registers that the case file names by pattern
+  (``u_spike_input.*``, ``u_source_lookup.*``), which are every register clocked by
+  the source-path gate, against the activity wires that it names, which are the
+  gate's enable terms besides ``!rst_n``. That these are the right registers and
+  terms, and that holding them makes the original and the mutant equal, is read
+  from the RTL, not proved.
+* The configuration bus rule of the register and access units is an assumption
+  about the partitions, which those units cut out.
+* In cluster 90, a unit's ports on the gates that other units keep are not compared,
+  and the composition of the three units is an argument, not a proof.
+* The partition's own survivors are not proved here.
 
 Limits of the bench
 -------------------
