@@ -139,9 +139,9 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
 
 
-# Hold the cut ports to the protocol that the specification gives them
-def monitor_lines(monitor, free, outputs, side_name):
-    if not monitor:
+# Hold the cut ports to the protocols that the specification gives them
+def monitor_lines(monitors, free, outputs, side_name):
+    if not monitors:
         return []
 
     def signal(port):
@@ -153,9 +153,12 @@ def monitor_lines(monitor, free, outputs, side_name):
             return f"{side_name}_{outputs.index(port)}"
         raise CannotRun(f"monitor port {port} is not a port of the unit")
 
-    connections = [f"    .{name}({{{', '.join(signal(port) for port in group)}}})"
-                   for name, group in monitor["ports"].items()]
-    return [f"  {monitor['module']} u_monitor (", "    .clk(clk),", ",\n".join(connections), "  );", ""]
+    lines = []
+    for number, monitor in enumerate(monitors if isinstance(monitors, list) else [monitors]):
+        connections = [f"    .{name}({{{', '.join(signal(port) for port in group)}}})"
+                       for name, group in monitor["ports"].items()]
+        lines += [f"  {monitor['module']} u_monitor_{number} (", "    .clk(clk),", ",\n".join(connections), "  );", ""]
+    return lines
 
 
 # Write the miter: both sides on shared inputs, every output compared in every step

@@ -95,3 +95,31 @@ module proof_partition_bus #(
   end
 
 endmodule
+
+// Top clear seen by the register port
+// The clear runs from the reset, and once it has ended it starts again only with the next reset.
+module proof_top_clear (
+  input wire clk,
+  input wire reset_n,
+  input wire clear_busy
+);
+
+  reg clear_busy_last;
+
+  initial begin
+    clear_busy_last = 1'b1;
+  end
+
+  always @($global_clock) begin
+    clear_busy_last <= clear_busy;
+  end
+
+  always @* begin
+    if (!reset_n) begin
+      assume (clear_busy);
+    end else if (!clear_busy_last) begin
+      assume (!clear_busy);
+    end
+  end
+
+endmodule
