@@ -535,7 +535,8 @@ script fails if the original text is not found exactly once on that line), its u
 and its reason. A unit is the cluster top or the partition with every instance that
 it does not keep cut out at its ports: the outputs of a cut instance become free
 inputs, and its inputs become outputs of the unit. Because every input is free in
-every step, a proof on a unit covers every behaviour of the logic that was cut out.
+every step, a proof on a unit covers every behaviour of the logic that was cut out,
+except where a rule below holds a cut port to the specification.
 Clock gates are modelled as they are built, a latch on ``GATE`` or ``SCE`` that is
 transparent while the clock is low, ANDed with the clock, and every register keeps
 its own clock and asynchronous reset. Each SRAM macro is a behavioural memory of two
@@ -571,15 +572,18 @@ Start                  Every register and memory word at 0, ``rst_n`` and ``reg_
 Every other input      Free in every step, ``scan_en`` included
 =====================  =======================================================================
 
-The register unit of cluster 16 and the access unit of cluster 90 add one rule of
-the configuration bus for the partitions that they cut out (Interface
-specification, Partition ports and Configuration bus timing): a partition
-acknowledges only an access that it has received and not yet acknowledged, and its
-reset loses the access. Without it a free acknowledge can end an access in its issue
-cycle and leave ``cfg_req`` set while the register port's gate is shut. The other
-proofs use no rule of this kind.
+The register units of cluster 16 and 90 add two rules for the instances that they
+cut out. Under the configuration bus rule (Interface specification, Partition ports
+and Configuration bus timing), a partition acknowledges only an access that it has
+received and not yet acknowledged, and its reset loses the access. Without it a free
+acknowledge can end an access in its issue cycle and leave ``cfg_req`` set while the
+register port's gate is shut. Under the top clear rule (Interface specification,
+Core-domain reset), the ingress lookup's ``clear_busy`` is 1 while the synchronized
+reset is asserted, and once it has fallen it stays 0 until the next reset, so the
+register port starts only after the clear. The ingress lookup's own clear does the
+same. The other proofs use no rule of this kind.
 
-Each survivor, why it changes no output, and the proof (commit 0a2a500, one run
+Each survivor, why it changes no output, and the proof (commit 6bcd022, one run
 of ``make own-mutant-proofs``, 300 s for each unit):
 
 =======  ==========================================================  ================  ==========================
@@ -591,31 +595,32 @@ Mutant   Why no output changes                                       Unit, form 
          no activity no spike is accepted or taken, the table is
          not enabled and ``array_spike_ready`` already holds the
          value that it would load.
-16       Register-port gate open in every cycle with ``scan_en``     Register, miter   Undecided, 311 s
+16       Register-port gate open in every cycle with ``scan_en``     Register, miter   Proved, 16 s
          at 0, and following its enable with ``scan_en`` at 1,
          where the original is open. Both add or drop edges only
          while the ``clk`` side is idle.
 17       Top register gate open in every cycle. The registers load   Status, miter     Proved, 7 s
          only on a write or a counted event, which are the enable's
          terms.
-20, 26   Mesh gate open in every cycle. The router's registers       Mesh, miter       Proved, 41 s and 42 s
+20, 26   Mesh gate open in every cycle. The router's registers       Mesh, miter       Proved, 35 s and 42 s
          hold while no flit, credit, drop or eject pulse is
          pending, which are the enable's terms.
-23       Request synchronizer's second stage without reset. It is    Register, miter   Proved, 16 s
+23       Request synchronizer's second stage without reset. It is    Register, miter   Proved, 15 s
          loaded from the reset first stage at every ``clk`` edge,
          the ``clk`` side is in reset meanwhile with its gate held
          open by ``resetting``, and nothing is captured before the
          top's clear ends.
-28       Configuration gate without its term for the cycle after     Partition, miter  Proved, 184 s
+28       Configuration gate without its term for the cycle after     Partition, miter  Proved, 181 s
          an event. The count of a lone event waits for the gate's
          next edge, and a read adds the pending event.
-90       Every top gate open in every cycle out of reset, and        Mesh, access and  Mesh and status proved
-         following its own enable in reset, where every register     status, miters    (37 s, 8 s), access
-         that a reset must clear has an asynchronous reset.                            undecided (318 s)
-100      Tag bank enables without reset. The bank write and read     Tag, miter        Proved, 17 s
+90       Every top gate open in every cycle out of reset, and        Mesh, register,   Mesh, register and status
+         following its own enable in reset, where every register     delivery and      proved (38 s, 11 s,
+         that a reset must clear has an asynchronous reset.          status, miters    7 s), delivery undecided
+                                                                                       (314 s)
+100      Tag bank enables without reset. The bank write and read     Tag, miter        Proved, 15 s
          enables keep theirs, so an enable loaded in reset makes
          no access.
-103      Source-path gate open in every cycle, as 15 out of reset.   Source, hold      Proved, 8 s
+103      Source-path gate open in every cycle, as 15 out of reset.   Source, hold      Proved, 6 s
 =======  ==========================================================  ================  ==========================
 
 The units keep these instances, with the rest of their top cut out:
@@ -630,26 +635,26 @@ Partition   core_router   everything
 Mesh        pleione_er    ``u_core_reset``, ``u_mesh_clock_gate``, ``u_mesh_router``
 Status      pleione_er    ``u_core_reset``, ``u_status_clock_gate``, ``u_top_registers``
 Register    pleione_er    both reset synchronizers, ``u_register_clock_gate``, ``u_reg_port``,
-                          ``u_ingress_clock_gate``, ``u_ingress_lookup``
-Access      pleione_er    the register unit with ``u_inject_clock_gate``, ``u_event_inject``
-                          and ``u_event_delivery``
+                          and for cluster 23 also ``u_ingress_clock_gate`` and ``u_ingress_lookup``
+Delivery    pleione_er    ``u_core_reset``, ``u_inject_clock_gate``, ``u_event_inject``,
+                          ``u_event_delivery``, ``u_ingress_clock_gate``, ``u_ingress_lookup``
 ==========  ============  ======================================================================
 
-Cluster 16 and the access unit of cluster 90 are neither proved nor shown to differ,
-so they remain survivors that need a proof or a better test. A proof of either likely
-needs facts about reachable states of the register port after the 1,024-cycle top
-clear, such as no ``cfg_req`` while the ``clk`` side is idle. The solver settled
-neither in 300 s, nor in 900 s in an earlier run, and a hold form of cluster 16, on
-a model with the register-port gate open in every cycle, was stopped after seven
-minutes without a verdict. Sign-off mutates one instance of a shared
+The delivery unit of cluster 90 is neither proved nor shown to differ, so cluster 90
+remains a survivor that needs a proof or a better test. The mutant opens the gates of
+the event inject and delivery and of the ingress lookup together, and the solver
+settled the unit neither in 300 s nor in 600 s in an earlier run. The event inject
+and delivery alone were proved in 213 s in an earlier run, and the ingress lookup
+alone, with its FIFO pops held to the delivery's rule, was undecided in 300 s.
+Sign-off mutates one instance of a shared
 module, so cluster 16 is applied to a copy of ``clock_gate`` that only
 ``u_register_clock_gate`` uses, and cluster 23 to a copy of ``sync_2ff`` that only
 ``u_request_sync`` uses.
 
-Cluster 90 drives all five top gates, so its proof is split into three units that
-together hold every top instance except the partitions: the mesh router, the access
-unit (event inject and delivery, register port and ingress lookup) and the top
-registers. Each is proved for any values at its cut ports, and equal outputs of each
+Cluster 90 drives all five top gates, so its proof is split into four units that
+together hold every top instance except the partitions: the mesh router, the
+register port, the delivery unit (event inject and delivery and ingress lookup) and
+the top registers. Each is proved for any values at its cut ports, and equal outputs of each
 unit for any inputs give equal outputs of their composition. A unit's cut ports on
 the gates that the other units keep are not compared, because each unit computes its
 own gate's enable from ``resetting``. The ingress lookup shares a unit with the event
@@ -675,10 +680,10 @@ The proofs do not cover the following:
   gate's enable terms besides ``!rst_n``. That these are the right registers and
   terms, and that holding them makes the original and the mutant equal, is read
   from the RTL, not proved.
-* The configuration bus rule of the register and access units is an assumption
-  about the partitions, which those units cut out.
+* The configuration bus and top clear rules of the register units are assumptions
+  about the instances that those units cut out, taken from the specification.
 * In cluster 90, a unit's ports on the gates that other units keep are not compared,
-  and the composition of the three units is an argument, not a proof.
+  and the composition of the four units is an argument, not a proof.
 * The partition's own survivors are not proved here.
 
 Limits of the bench

@@ -4,25 +4,25 @@ Mutant proofs
 The cluster's second sign-off mutant run left ten survivors that sign-off could not
 prove equivalent on the flattened cluster. ``make own-mutant-proofs`` proves each
 one in its own unit, as the test plan describes under "Surviving mutants". The run
-below was made at commit 0a2a500 on 24 December 2026, with four proofs at once and
+below was made at commit 6bcd022 on 24 December 2026, with four proofs at once and
 300 s for each unit, and it ended with exit 1 (make exit 2)::
 
     mutant  15 (all): PROVED         8 s  source PROVED
-    mutant  16 (all): UNDECIDED    311 s  register UNDECIDED
+    mutant  16 (all): PROVED        16 s  register PROVED
     mutant  17 (all): PROVED         7 s  status PROVED
-    mutant  20 (all): PROVED        41 s  mesh PROVED
-    mutant  23 (all): PROVED        16 s  register PROVED
+    mutant  20 (all): PROVED        35 s  mesh PROVED
+    mutant  23 (all): PROVED        15 s  register PROVED
     mutant  26 (all): PROVED        42 s  mesh PROVED
-    mutant  28 (all): PROVED       184 s  core PROVED
-    mutant  90 (control): UNDECIDED    364 s  mesh PROVED, access UNDECIDED, status PROVED
-    mutant 100 (control): PROVED        17 s  tag PROVED
-    mutant 103 (control): PROVED         8 s  source PROVED
-    mutant_proofs: FAIL 8 PROVED, 2 UNDECIDED
+    mutant  28 (all): PROVED       181 s  core PROVED
+    mutant  90 (control): UNDECIDED    370 s  mesh PROVED, register PROVED, delivery UNDECIDED, status PROVED
+    mutant 100 (control): PROVED        15 s  tag PROVED
+    mutant 103 (control): PROVED         6 s  source PROVED
+    mutant_proofs: FAIL 9 PROVED, 1 UNDECIDED
 
-``make own-mutant-proofs-bad`` then passed (exit 0, 15 s). Cluster 95, which the
-bench catches, ended ``FAILED in 10 s`` with a waveform of the difference, and the
-hold form with the source path's activity cut down to the spike FIFO's valid ended
-``FAILED in 5 s``.
+``make own-mutant-proofs-bad`` passed at the same commit (exit 0, 12 s). Cluster
+95, which the bench catches, ended ``FAILED in 7 s`` with a waveform of the
+difference, and the hold form with the source path's activity cut down to the spike
+FIFO's valid ended ``FAILED in 4 s``.
 
 How the proofs got there
 ------------------------
@@ -38,22 +38,31 @@ show equal in both copies, proved 17, 20, 23, 26, 100 and three units of 90 in
 4 to 213 s. It left the rest undecided:
 
 * Cluster 28 was undecided on core_config alone, whose grant inputs were free. On
-  the whole partition it is proved in 184 s.
+  the whole partition it was proved in 184 s.
 * Cluster 15 stayed undecided in 900 s, and 103 in 900 s with phase abstraction
   and in 600 s on the whole partition. The hold form on the mutated unit proves each
-  in 8 s.
+  in 6 to 8 s.
 * Cluster 16 was applied at first to ``clock_gate`` itself, which also changed the
   ingress gate in the same unit. The check then found a difference at step 2,057 on
   ``u_event_delivery.ingress_ready``. Read from the RTL, the cause is a pop of the
   empty delivery FIFO from the cut event delivery, which counts down only in the
-  copy whose ingress gate is open. That was a fault of the case, not of the design: sign-off mutates only
-  ``u_register_clock_gate``, so the case now gives that instance its own copy of the
-  module, and cluster 90's ingress lookup now shares a unit with the event delivery.
+  copy whose ingress gate is open. That was a fault of the case, not of the design.
+  Sign-off mutates only ``u_register_clock_gate``, so the case now gives that
+  instance its own copy of the module, and cluster 90's ingress lookup now shares a
+  unit with the event delivery.
 * With a free acknowledge from the cut partitions, the register port can finish an
   access in its issue cycle and keep ``cfg_req`` while its gate is shut. The
   configuration bus rule of the interface specification now holds the acknowledges.
-  With it, cluster 16 and the access unit of 90 were still undecided after 900 s, and
-  a hold form of 16 was stopped after seven minutes.
+  With it, cluster 16 (with the ingress lookup in its unit) and cluster 90's unit of
+  event inject, delivery, register port and ingress lookup were still undecided
+  after 900 s, and a hold form of 16 was stopped after seven minutes. The run at
+  commit 0a2a500 ended with 8 proved and these 2 undecided.
+* The register units then cut the ingress lookup out as well, under the top clear
+  rule of the interface specification, in place of its 1,024-cycle clear. Cluster
+  16 is proved in 16 s and cluster 90's register unit in 11 s. Cluster 90's other
+  gates are left in one delivery unit (event inject and delivery, ingress lookup),
+  which stayed undecided in 300 s and in 600 s. The ingress lookup alone, with its
+  FIFO pops held to the delivery's rule, was undecided in 300 s.
 
 ======================  ===========  ===========  ==========  ==========
 Attempt                 Proved       Undecided    Failed      No verdict
@@ -61,16 +70,16 @@ Attempt                 Proved       Undecided    Failed      No verdict
 PDR, 300 s              1            3            1 (90)      5
 Sequential check,       5            5            0           0
 300 s
-Final cases, 300 s      8            2            0           0
+Commit 0a2a500, 300 s   8            2            0           0
+Commit 6bcd022, 300 s   9            1            0           0
 ======================  ===========  ===========  ==========  ==========
 
 What is open
 ------------
 
-Cluster 16 and cluster 90 (its access unit) are neither proved nor shown to change
-an output, so they remain survivors and need a proof or a better test. The
-equivalence checker of the flow was tried on cluster 17 and ended inconclusive twice
-(tools/README.rst). The partition's own survivors were not run. Every proof rests on
+Cluster 90 (its delivery unit) is neither proved nor shown to change an output, so
+it remains a survivor that needs a proof or a better test. The equivalence checker
+of the flow was tried on cluster 17 and ended inconclusive twice (tools/README.rst). The partition's own survivors were not run. Every proof rests on
 the environment that the test plan lists, on two-word memory models, and on the
 RTL, and the hold form and the split of cluster 90 rest on reasoning that is stated
 there.
