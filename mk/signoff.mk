@@ -271,15 +271,18 @@ own-checks-bad:
 	echo "own checks on bad inputs: every check failed as it must"
 
 # Every level to GDS, the sign-off command on each, then the own checks
-# The top's run reads the partition's report, so the partition goes first.
+# The top's run reads the partition's report, so the partition goes first. Only SIGNOFF PASS counts, since an
+# open run also exits 0.
 signoff:
 	failed=""; \
 	for target in final-core_router final-pleione_er; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	mkdir -p $(ROOT)/build; \
 	for level in core_router pleione_er; do \
-	  signoff run signoff/$$level.toml || failed="$$failed signoff-$$level"; \
+	  signoff run signoff/$$level.toml 2>&1 | tee $(ROOT)/build/signoff_$$level.log; \
+	  grep -q "^SIGNOFF PASS" $(ROOT)/build/signoff_$$level.log || failed="$$failed signoff-$$level"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: every level, the sign-off command and the own checks pass"
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS on every level, and the own checks pass"

@@ -52,6 +52,21 @@ survivors and the reason that they stay open are in signoff/pending. Every
 other check passed, DRC and LVS included, with the partition's run as the
 top's ``levels`` prerequisite.
 
+From a clean checkout
+---------------------
+
+``make signoff`` was then run in a fresh clone of commit 50b7274, with an
+empty build folder and an empty home folder. It rebuilt both levels from the
+RTL to GDS, ran the sign-off command on each and then the own checks, in 73
+minutes on 8 threads. The partition ended in ``SIGNOFF PASS`` and the top in
+``SIGNOFF OPEN`` on its mutant score alone, as above. Both ``record`` checks
+passed: the figures of the clean build equal those of the runs above (setup
++2.296 and +1.565 ns, hold +0.075 and +0.093 ns), so the flow repeats
+exactly. In that clone ``lock`` printed N/A, because the locked limits are
+not beside it. The own checks of that commit passed. The target then
+reported success, since an open run also exits 0. It now succeeds only when
+every level gives ``SIGNOFF PASS``.
+
 What was not run
 ----------------
 
