@@ -78,8 +78,14 @@ What is open
 ------------
 
 Cluster 90 (its delivery unit) is neither proved nor shown to change an output, so
-it remains a survivor that needs a proof or a better test. The equivalence checker
-of the flow was tried on cluster 17 and ended inconclusive twice (tools/README.rst). The partition's own survivors were not run. Every proof rests on
-the environment that the test plan lists, on two-word memory models, and on the
-RTL, and the hold form and the split of cluster 90 rest on reasoning that is stated
-there.
+it remains a survivor that needs a proof or a better test. A later run of that
+mutant alone at commit 039ba55, with 2,400 s for each unit (``--only 90 --timeout
+2400``), ended the same way::
+
+    mutant  90 (control): UNDECIDED   2472 s  mesh PROVED, register PROVED, delivery UNDECIDED, status PROVED
+
+The equivalence checker of the flow was tried on cluster 17 and ended
+inconclusive twice (tools/README.rst). The partition's own survivors were not
+run. Every proof rests on the environment that the test plan lists, on
+two-word memory models, and on the RTL, and the hold form and the split of
+cluster 90 rest on reasoning that is stated there.
