@@ -196,6 +196,34 @@ its mesh router, event inject and delivery, ingress lookup, and the register
 port's ``clk`` side alike. Every gate is sg13g2_slgcp_1 with its test enable on
 ``scan_en``. At least 85% of the flops must sit behind a gate.
 
+Each gate must also close once its unit's work is done. Because a unit's work
+is not visible outside, the rule is stated at the cluster's ports. The cluster
+is quiet in a cycle of ``clk`` when all of the following hold:
+
+* no ``arrayN_spike_valid`` and no ``arrayN_syn_valid`` is 1,
+* no ``mesh_D_in_valid`` and no ``mesh_D_out_valid`` is 1,
+* every flit taken at a mesh input has had its ``mesh_D_in_credit`` pulse,
+* every mesh output holds its full count of ``MESH_BUFFER_DEPTH`` credits,
+  counted from ``mesh_D_out_valid`` and ``mesh_D_out_credit`` since the last
+  reset,
+* ``reg_req`` and ``reg_ack`` are both 0.
+
+With ``scan_en`` at 0, every one of the 21 root gates (four in each partition
+and five at the top) must be closed, so that its gated clock has no rising
+edge, in every cycle that follows at least 200 quiet cycles in a row, as long
+as the cluster stays quiet. This holds only from 1,100 cycles after ``rst_n``
+last rose, which covers the ingress table's clear of 1,024 cycles and the
+reset synchronizer. A reset of ``reg_clk`` alone does not restart that count.
+During a reset of ``clk``'s domain every gate is open, so that registers whose
+reset is released before the clock starts are still cleared.
+
+The 200 cycles leave a wide margin over the internal work that can follow the
+last transfer at a port, such as credit returns on the core links, counter
+updates and the register port's synchronizers. A gate that stays open past
+that bound wastes idle power, which is limited to 15% of sustained-workload
+power, and no output shows it. The project's gate-closing check tests this
+rule in every testbench run (test plan, Clock-gate closing).
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 
