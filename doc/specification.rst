@@ -161,6 +161,24 @@ Parameter                Value  Reason
                                 ingress table can be read in every cycle
 =======================  =====  ==================================================
 
+The planned cell counts below are for synthesis, before scan, the clock tree
+and repair. The requirements estimated 15,000 cells for the top. The top's
+logic (mesh router, event inject and delivery, ingress lookup, register port
+and registers) synthesizes to 11,602 standard cells, 10,805 with buffers and
+ties aside as the size check counts them, in the netlist that the top's
+sign-off run from a clean checkout read (run record Frozen outline, commit
+50b7274), and
+``EVENT_QUEUE_DEPTH``, which is already at its upper bound of 48, acts only on
+the partitions. The top's plan is therefore corrected to 11,600 cells. No
+logic is added or removed to meet either plan.
+
+===============  ========  ======  ===========  ===========================
+Level            Estimate  Plan    Synthesized  Without buffers and ties
+===============  ========  ======  ===========  ===========================
+``core_router``  16,000    16,000  16,584       14,393
+``pleione_er``   15,000    11,600  11,602       10,805, partitions as boxes
+===============  ========  ======  ===========  ===========================
+
 Clocks and resets
 -----------------
 
@@ -264,6 +282,71 @@ The ingress table's read sets the clock, because its capture register keeps
 only about 1.7 ns for the wire from the macro pins. The macros' inputs need
 about 1 ns of hold at the slow corner, and the flow leaves room for the hold
 buffers in the keep-out round each macro.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The constraints hold the exceptions below and no others. The endpoint counts
+are those that the top's sign-off run from a clean checkout (run record
+Frozen outline, commit 50b7274) gives for each exception at the slow corner,
+1,396 in all out of 12,928 timed endpoints. The partition's constraints hold
+only its two case analyses, which except no endpoint.
+
+=====  =====================================  ==============================  =========  ===========================================
+Mode   Exception                              Matches                         Endpoints  Reason
+=====  =====================================  ==============================  =========  ===========================================
+func   ``set_case_analysis 0``                ``scan_en``                     none       Functional mode, no shift
+func   ``set_case_analysis 0``                ``test_mode``                   none       Functional mode, reset synchronizers in use
+func   ``set_max_delay 10.0`` from ports      ``rst_n``, ``reg_rst_n``        8          Asynchronous assertion, release through a
+                                                                                         two-stage synchronizer
+func   ``set_false_path -hold`` from ports    ``rst_n``, ``reg_rst_n``        8          No hold relation at an asynchronous input
+func   ``set_max_delay 10.0``                 ``reg_clk`` to ``clk``          50         Register-port crossing, captured after the
+                                                                                         synchronized request level
+func   ``set_max_delay 10.0``                 ``clk`` to ``reg_clk``          33         Register-port crossing, captured after the
+                                                                                         synchronized acknowledge level
+func   ``set_false_path -hold``               ``reg_clk`` to ``clk``          50         Asynchronous clocks have no hold relation
+func   ``set_false_path -hold``               ``clk`` to ``reg_clk``          33         Asynchronous clocks have no hold relation
+shift  ``set_case_analysis 1``                ``scan_en``                     none       Every scan flop takes its scan input
+shift  ``set_case_analysis 1``                ``test_mode``                   none       Reset synchronizers bypassed
+shift  ``set_max_delay 10.0`` from ports      ``rst_n``, ``reg_rst_n``        524        As in func, and through the bypass to
+                                                                                         every reset pin
+shift  ``set_false_path -hold`` from ports    ``rst_n``, ``reg_rst_n``        524        As in func
+shift  ``set_max_delay 10.0``                 ``reg_clk`` to ``clk``          50         As in func
+shift  ``set_max_delay 10.0``                 ``clk`` to ``reg_clk``          33         As in func
+shift  ``set_false_path -hold``               ``reg_clk`` to ``clk``          50         As in func
+shift  ``set_false_path -hold``               ``clk`` to ``reg_clk``          33         As in func
+=====  =====================================  ==============================  =========  ===========================================
+
+No exception lies inside one clock, so none needs a proof or a testbench
+assertion of its own. The reset exceptions start at inputs that have no input
+delay, and the clock-to-clock exceptions join the two asynchronous clocks.
+
+The clock-to-clock bounds name the clocks rather than registers, so they would
+also take any new path between the clocks. In the sign-off run every path
+that they match starts and ends in the register port, in both modes:
+
+==================  ======================================  ==================================================  =========
+Direction           Start                                   End                                                 Endpoints
+==================  ======================================  ==================================================  =========
+``reg_clk``         ``u_reg_port.request_level``            ``u_reg_port.u_request_sync.first_stage``           1
+to ``clk``
+``reg_clk``         ``u_reg_port.held_address[15:0]``       ``u_reg_port.capture_address[15:0]``                16
+to ``clk``
+``reg_clk``         ``u_reg_port.held_write``               ``u_reg_port.capture_write``                        1
+to ``clk``
+``reg_clk``         ``u_reg_port.held_write_data[31:0]``    ``u_reg_port.capture_write_data[31:0]``             32
+to ``clk``
+``clk``             ``u_reg_port.acknowledge_level``        ``u_reg_port.u_acknowledge_sync.first_stage``       1
+to ``reg_clk``
+``clk``             ``u_reg_port.held_read_data[31:0]``     ``u_reg_port.reg_rdata[31:0]``                      32
+to ``reg_clk``
+==================  ======================================  ==================================================  =========
+
+These are the two synchronized levels and the held words that the crossing
+check of the sign-off run takes as qualified by them. A new path between the
+clocks would change these counts, which the sign-off record keeps as the
+figure ``excepted_endpoints``. The crossing run of the testbench starts each
+reset in every cycle of an access between the clocks (test plan, Runs).
 
 Floorplan
 ---------
