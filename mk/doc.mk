@@ -1,4 +1,4 @@
-# Integration documents
+# Integration documents and risk measurements
 
 # Pin order of the partition and the cluster
 PIN_ORDER_BUILD := $(ROOT)/build/pin_order
@@ -7,7 +7,8 @@ PIN_ORDER_DEF := build/pleione_er/final/pleione_er.def
 PIN_ORDER_FILES := pins_core_router.rst pins_pleione_er.rst
 PIN_ORDER = $(PYTHON) $(ROOT)/scripts/doc/pin_order.py
 
-.PHONY: pin-order pin-order-update pin-order-bad 
+.PHONY: pin-order pin-order-update pin-order-bad risks risks-inputs risk-bank-paths risk-cross-congestion \
+  risk-root-gates risk-root-gates-bad risks-picture
 
 # Arguments: output folder
 define pin_order_files
@@ -60,3 +61,85 @@ pin-order-bad:
 .PHONY: pin-order-compare-bad
 pin-order-compare-bad:
 	$(call pin_order_compare,$(PIN_ORDER_BUILD),$(PIN_ORDER_BUILD)/bad)
+
+# Risks on the final layouts
+RISK_BUILD := $(ROOT)/build/risks
+RISK_INPUTS := $(RISK_BUILD)/inputs
+RISK_THREADS := 4
+RISK_ROUTER = $(ROUTER_TOOL) -exit -no_init -threads $(RISK_THREADS)
+RISK_SCRIPTS := $(ROOT)/scripts/risks
+RISK_CORE_ODB := $(ROOT)/build/core_router/flow/results/ihp-sg13g2/core_router/base/6_final.odb
+RISK_TOP_GRT_ODB := $(ROOT)/build/pleione_er/flow/results/ihp-sg13g2/pleione_er/base/5_1_grt.odb
+RISK_TOP_GRT_LOG := $(ROOT)/build/pleione_er/flow/logs/ihp-sg13g2/pleione_er/base/5_1_grt.log
+RISK_SIGNOFF_SPEF := $(ROOT)/build/signoff/core_router/parasitics/slow_1p08V_125C.spef
+RISK_FLOW_SPEF := $(ROOT)/build/core_router/final/core_router.spef
+RISK_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach memory,$(CORE_MEMORIES) $(TOP_MEMORIES),$(FLOW_PLATFORM)/lib/$(memory)_slow_1p08V_125C.lib)
+
+# Flat cluster on the flow's final netlists, the partition's slow view under each instance
+RISK_FLAT_ENV = FLAT_TOP=pleione_er \
+  FLAT_NETLISTS="$(ROOT)/build/core_router/final/core_router.v $(ROOT)/build/pleione_er/final/pleione_er.v" \
+  FLAT_SDC_func=$(ROOT)/constraints/pleione_er_func.sdc FLAT_LIBS_slow="$(RISK_LIBS)" \
+  FLAT_SPEF_slow="$(RISK_INPUTS)/pleione_er_slow.spef \
+  $(foreach instance,u_core0 u_core1 u_core2 u_core3,$(instance)=$(RISK_INPUTS)/core_router_slow_view.spef)"
+
+# Copy the parasitics with the time each was written
+# The partition's read paths take the sign-off run's slow extraction where it exists, else the flow's own.
+# The flat run takes the slow views, as the own checks do.
+risks-inputs:
+	rm -rf $(RISK_INPUTS)
+	mkdir -p $(RISK_INPUTS)
+	if [ -f $(RISK_SIGNOFF_SPEF) ]; then spef=$(RISK_SIGNOFF_SPEF); else spef=$(RISK_FLOW_SPEF); fi; \
+	  ls -l --time-style=full-iso $$spef $(RISK_CORE_ODB) $(RISK_TOP_GRT_ODB) $(ROOT)/build/core_router/final/core_router.sdc \
+	    $(ROOT)/build/core_router/views/core_router_slow.spef $(ROOT)/build/pleione_er/final/pleione_er.spef \
+	    | tee $(RISK_INPUTS)/sources.txt; \
+	  cp $$spef $(RISK_INPUTS)/core_router_slow.spef
+	cp $(ROOT)/build/core_router/views/core_router_slow.spef $(RISK_INPUTS)/core_router_slow_view.spef
+	$(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $(ROOT)/build/pleione_er/final/pleione_er.spef \
+	  --output $(RISK_INPUTS)/pleione_er_slow.spef --factor 1.12
+
+# Tag bank read data to the compare, in the partition
+risk-bank-paths:
+	RISK_ODB=$(RISK_CORE_ODB) RISK_SDC=$(ROOT)/build/core_router/final/core_router.sdc \
+	  RISK_SPEF=$(RISK_INPUTS)/core_router_slow.spef RISK_LIBS="$(RISK_LIBS)" \
+	  $(RISK_ROUTER) $(RISK_SCRIPTS)/bank_paths.tcl >$(RISK_BUILD)/bank_paths.log 2>&1; status=$$?; \
+	  grep "^bank_paths:" $(RISK_BUILD)/bank_paths.log | grep -v " net "; exit $$status
+
+# Congestion over the central cross at global route of the top
+risk-cross-congestion:
+	RISK_GRT_ODB=$(RISK_TOP_GRT_ODB) RISK_GRT_LOG=$(RISK_TOP_GRT_LOG) RISK_PPM=$(RISK_BUILD)/cross_congestion.ppm \
+	  RISK_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" RISK_PEAK_LAYERS="Metal2 Metal3 Metal4 Metal5" \
+	  $(RISK_ROUTER) $(RISK_SCRIPTS)/cross_congestion.tcl >$(RISK_BUILD)/cross_congestion.log 2>&1; status=$$?; \
+	  grep "^cross_congestion:" $(RISK_BUILD)/cross_congestion.log; exit $$status
+	convert $(RISK_BUILD)/cross_congestion.ppm -scale 200% $(RISK_BUILD)/cross_congestion.png
+
+# Root clock gates of the partitions, flat
+risk-root-gates:
+	$(RISK_FLAT_ENV) INSERTION_LIMIT_NS=5.1 $(RISK_ROUTER) $(RISK_SCRIPTS)/root_gates.tcl \
+	  >$(RISK_BUILD)/root_gates.log 2>&1; status=$$?; grep "^root_gates:\|^flat" $(RISK_BUILD)/root_gates.log; exit $$status
+
+# The gate check must fail against a cap below the measured insertion
+risk-root-gates-bad:
+	$(RISK_FLAT_ENV) INSERTION_LIMIT_NS=1.5 $(RISK_ROUTER) $(RISK_SCRIPTS)/root_gates.tcl \
+	  >$(RISK_BUILD)/root_gates_bad.log 2>&1; status=$$?; grep "^root_gates:" $(RISK_BUILD)/root_gates_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL .* is over 1.5 ns" $(RISK_BUILD)/root_gates_bad.log; then \
+	    echo "risk-root-gates-bad: the check failed on the low cap, as it must"; \
+	  else \
+	    echo "risk-root-gates-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
+
+# Every risk, each run even when one before it fails
+risks:
+	mkdir -p $(RISK_BUILD)
+	$(MAKE) --no-print-directory risks-inputs
+	failed=""; \
+	for risk in bank-paths cross-congestion root-gates; do \
+	  echo "== risk-$$risk"; \
+	  $(MAKE) --no-print-directory risk-$$risk || failed="$$failed $$risk"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "risks: FAIL$$failed"; exit 1; fi; \
+	echo "risks: every measurement ran"
+
+# Congestion picture for the run record
+risks-picture:
+	convert $(RISK_BUILD)/cross_congestion.png -colors 32 $(ROOT)/runs/cross_congestion.png
