@@ -109,6 +109,7 @@ risk-bank-paths:
 risk-cross-congestion:
 	RISK_GRT_ODB=$(RISK_TOP_GRT_ODB) RISK_GRT_LOG=$(RISK_TOP_GRT_LOG) RISK_PPM=$(RISK_BUILD)/cross_congestion.ppm \
 	  RISK_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" RISK_PEAK_LAYERS="Metal2 Metal3 Metal4 Metal5" \
+	  RISK_MEMORY_LAYERS=Metal5 \
 	  $(RISK_ROUTER) $(RISK_SCRIPTS)/cross_congestion.tcl >$(RISK_BUILD)/cross_congestion.log 2>&1; status=$$?; \
 	  grep "^cross_congestion:" $(RISK_BUILD)/cross_congestion.log; exit $$status
 	convert $(RISK_BUILD)/cross_congestion.ppm -scale 200% $(RISK_BUILD)/cross_congestion.png

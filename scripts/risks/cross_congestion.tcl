@@ -65,12 +65,17 @@ set rows [$grid getGridY]
 lappend columns [$die xMax]
 lappend rows [$die yMax]
 
-# Find the partitions and the other macros
-set macros {}
+# Find the partitions and the memories
+set partition_boxes {}
+set memory_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set box [$inst getBBox]
-  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[[$inst getMaster] getName] eq "core_router"} {
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set boxes([$inst getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   puts [format "cross_congestion: macro %s at (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] \
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
@@ -111,6 +116,11 @@ foreach {name side} {u_core0 west u_core1 east} {
 set center [list $link_west [lindex $band 1] $link_east [lindex $band 3]]
 
 set regions [list band $band "north channel" $north_channel "south channel" $south_channel center $center]
+if {[llength $memory_boxes] != 1} {
+  puts "cross_congestion: FAIL cannot run, expected the ingress table alone beside the partitions"
+  exit 2
+}
+lappend regions "ingress table" [lindex $memory_boxes 0]
 foreach {name box} $regions {
   lassign $box x0 y0 x1 y1
   puts [format "cross_congestion: %s (%.1f, %.1f) to (%.1f, %.1f) um" $name [microns $x0] [microns $y0] \
@@ -140,6 +150,7 @@ foreach name [setting RISK_LAYERS] {
   lappend layers $layer
 }
 set peak_layers [setting RISK_PEAK_LAYERS]
+set memory_layers [setting RISK_MEMORY_LAYERS]
 set picture [open [setting RISK_PPM] w]
 puts $picture "P3"
 puts $picture "[expr {[llength $columns] - 1}] [expr {[llength $rows] - 1}]"
@@ -162,12 +173,22 @@ for {set row [expr {[llength $rows] - 2}]} {$row >= 0} {incr row -1} {
     set x1 [lindex $columns [expr {$column + 1}]]
     set y0 [lindex $rows $row]
     set y1 [lindex $rows [expr {$row + 1}]]
+    # Take a gcell over a memory by the layers above the memory's blockage alone
     set blocked 0
-    foreach macro $macros {
-      if {[overlaps $macro $x0 $y0 $x1 $y1]} {
+    set over_memory 0
+    foreach box $partition_boxes {
+      if {[overlaps $box $x0 $y0 $x1 $y1]} {
         set blocked 1
       }
     }
+    foreach box $memory_boxes {
+      if {[inside $box $x0 $y0 $x1 $y1]} {
+        set over_memory 1
+      } elseif {[overlaps $box $x0 $y0 $x1 $y1]} {
+        set blocked 1
+      }
+    }
+    set counted_layers [expr {$over_memory ? $memory_layers : $peak_layers}]
     set usage {}
     set peak 0.0
     set peak_layer ""
@@ -176,14 +197,14 @@ for {set row [expr {[llength $rows] - 2}]} {$row >= 0} {incr row -1} {
       if {$capacity <= 0} continue
       set ratio [expr {[$grid getUsage $layer $column $row] / double($capacity)}]
       dict set usage [$layer getName] $ratio
-      if {[$layer getName] in $peak_layers && $ratio > $peak} {
+      if {[$layer getName] in $counted_layers && $ratio > $peak} {
         set peak $ratio
         set peak_layer [$layer getName]
       }
     }
     if {!$blocked} {
       foreach {name box} $regions {
-        if {![inside $box $x0 $y0 $x1 $y1]} continue
+        if {![inside $box $x0 $y0 $x1 $y1] || $over_memory != ($name eq "ingress table")} continue
         incr stats($name,count)
         if {$peak >= 1.0} { incr stats($name,full) }
         if {$peak >= 0.9} { incr stats($name,high) }
@@ -198,17 +219,23 @@ for {set row [expr {[llength $rows] - 2}]} {$row >= 0} {incr row -1} {
       }
     }
 
-    # Color the gcell: gray under a macro, else blue through green and yellow to red, magenta over capacity
+    # Color the gcell from 60% of its tracks used (blue) through green and yellow to full (red)
+    # Gray is a partition or a memory's edge, and magenta over capacity. The flow's reserve alone fills about
+    # 65% of Metal2.
     if {$blocked} {
       lappend line 96 96 96
     } elseif {$peak > 1.0} {
       lappend line 255 0 255
-    } elseif {$peak >= 0.5} {
-      set part [expr {($peak - 0.5) / 0.5}]
-      lappend line [expr {int(255 * min(1.0, 2 * $part))}] [expr {int(255 * min(1.0, 2 * (1 - $part)))}] 0
     } else {
-      set part [expr {$peak / 0.5}]
-      lappend line 0 [expr {int(255 * $part)}] [expr {int(255 * (1 - $part))}]
+      set part [expr {min(1.0, max(0.0, ($peak - 0.6) / 0.4))}]
+      if {$part < 1.0 / 3} {
+        set step [expr {3 * $part}]
+        lappend line 0 [expr {int(255 * $step)}] [expr {int(255 * (1 - $step))}]
+      } elseif {$part < 2.0 / 3} {
+        lappend line [expr {int(255 * (3 * $part - 1))}] 255 0
+      } else {
+        lappend line 255 [expr {int(255 * (3 - 3 * $part))}] 0
+      }
     }
   }
   puts $picture $line
@@ -218,7 +245,7 @@ close $picture
 # Report each region
 foreach {name box} $regions {
   if {!$stats($name,count)} {
-    puts "cross_congestion: FAIL cannot run, no free gcell in the $name"
+    puts "cross_congestion: FAIL cannot run, no gcell counted in the $name"
     exit 2
   }
   set means {}
@@ -227,7 +254,7 @@ foreach {name box} $regions {
     lappend means [format "%s %.0f and %.0f%%" $layer_name [expr {100 * $stats($name,$layer_name,sum) / $stats($name,count)}] \
       [expr {100 * $stats($name,$layer_name,worst)}]]
   }
-  puts [format "cross_congestion: %s: %d free gcells, worst %.0f%% on %s, %d at 90%% or more, %d at 100%% or more" \
+  puts [format "cross_congestion: %s: %d gcells, worst %.0f%% on %s, %d at 90%% or more, %d at 100%% or more" \
     $name $stats($name,count) [expr {100 * $stats($name,worst)}] $stats($name,where) $stats($name,high) \
     $stats($name,full)]
   puts "cross_congestion: $name mean and worst usage by layer: [join $means {, }]"
