@@ -1,0 +1,21 @@
+# Clock-gate closing at the cluster's ports
+# Every bench run on the RTL and on the synthesized and final netlists, with a monitor bound beside the bench.
+
+# This file is read before signoff.mk, whose OWN_CHECKS := would drop a plain append, so the check joins the list
+# only for the targets that read it. Variables of signoff.mk are taken at recipe time.
+own-checks own-checks-bad: OWN_CHECKS += gate-closing
+GATE_CLOSING_BUILD = $(OWN_BUILD)/gate_closing
+GATE_CLOSING_CASES = $(ROOT)/tests/cases/gate_closing
+GATE_CLOSING_THREADS := 4
+GATE_CLOSING = $(PYTHON) $(OWN_SCRIPTS)/gate_closing.py --design $(ROOT)/design.json --macros $(ALL_MEMORIES) \
+  --simulator "env GATE_SIM_THREADS=$(GATE_CLOSING_THREADS) $(GATE_SIM_RUN)" --jobs 2
+.PHONY: own-gate-closing own-gate-closing-bad
+
+own-gate-closing:
+	$(GATE_CLOSING) --rtl --netlist-form synth $(CORE_BUILD)/synth/core_router.v $(TOP_BUILD)/synth/pleione_er.v \
+	  --netlist-form final $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(GATE_CLOSING_BUILD)
+
+# The check must fail at the named gate on each sign-off survivor that leaves a gate open, in the workload run
+own-gate-closing-bad:
+	$(PYTHON) $(GATE_CLOSING_CASES)/run_mutants.py --cases $(GATE_CLOSING_CASES)/mutants.toml \
+	  --check '$(GATE_CLOSING) --rtl --runs workload' --work $(GATE_CLOSING_BUILD)/bad
