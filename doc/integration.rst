@@ -1,9 +1,16 @@
 Pleione-ER integration notes
 ============================
 
-The cluster is delivered as a hard block with its GDS, netlist, LEF abstract,
-Liberty timing models at the slow, typical and fast corners, SPEF and SDC by
-mode. This page lists what the chip around it must do.
+The cluster is a hard block of 2,699.44 x 2,695.32 um that holds four placed
+copies of the partition ``core_router`` around a central cross of top logic.
+It is delivered with its GDS, netlist, SPEF and SDC by mode from the top's
+final run, with its abstract and timing models. This page lists what the chip
+around it must do, and where its pins, memories, clocks and supplies are.
+
+Every figure below names the run that made it. "Own checks" is the run of the
+project's own checks on the layouts of the frozen outline (run record "Own
+sign-off checks on the first routed cluster"), and "risks" is the run recorded
+in "Risks measured on the final layout".
 
 Neuron arrays
 -------------
@@ -37,35 +44,234 @@ share ``rst_n`` and ``clk``. A mesh port at the chip's edge is tied off with
 ``MESH_CONNECT`` is left at 0 so that flits routed off the mesh are dropped and
 counted.
 
+The east and west ports sit mid-edge on Metal3 at a pitch of 1.26 um. The
+north and south ports sit at the ends of the vertical channel on Metal2 and
+Metal4 alternately, at a pitch of 0.48 um, so a mesh wire that leaves them on
+one layer must change layer before it spreads out.
+
 Register port
 -------------
 
 The host drives the four-phase port on ``reg_clk`` and must wait for
 ``reg_ack`` at 0 before it raises ``reg_req`` again. After a core-domain
 reset, ``STATUS`` bit 1 of each core reads 1 and the tables read empty: the
-host must reload them. ``reg_rst_n`` must be held low for at least 80 ns and
-``rst_n`` for at least 20 ns.
+host must reload them.
+
+Placement and pin order
+-----------------------
+
+The partition is drawn as ``u_core0``, with north its array side. The top
+places the four copies with every link corner toward the center:
+
+============  ===========  =========================
+Instance      Orientation  Lower-left corner (um)
+============  ===========  =========================
+``u_core0``   R0           (15.00, 1,557.66)
+``u_core1``   MY           (1,369.72, 1,557.66)
+``u_core2``   MX           (15.00, 15.00)
+``u_core3``   R180         (1,369.72, 15.00)
+============  ===========  =========================
+
+The tables below are generated from the final layouts, so they hold every
+pin. ``make pin-order`` writes them again from the current build and fails
+when a committed table differs from the fresh one, and ``make
+pin-order-update`` replaces them. ``make pin-order-bad`` shows the comparison
+failing on a copy in which the first pin of one bus is moved by one site.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+.. include:: pins_core_router.rst
+
+Cluster pins
+~~~~~~~~~~~~
+
+These tables are read from the top's final DEF. The cluster's abstract is
+written from the same layout, and its pins were not compared with these
+tables.
+
+.. include:: pins_pleione_er.rst
+
+Bank mapping
+------------
+
+Each core's tag table of 1,024 buckets is split over two 512x64 banks, and
+its source table is one 256x64 macro. The top holds the 1024x32 ingress
+table. The instance names below are those of the final netlists. In the
+cluster netlist each core's macros sit under ``u_coreC``.
+
+=======================  ====================================  ==================================  ====================  =================================
+Table                    Instance                              Macro                               Place (um), in the    Contents
+                                                                                                   partition or cluster
+=======================  ====================================  ==================================  ====================  =================================
+Tag bank 0               ``u_tag_lookup.g_bank[0].u_bank``     RM_IHPSG13_1P_512x64_c2_bm_bist     (4.80, 927.54) R0,    Even buckets, row b[9:1]
+                         ``.u_macro``                                                              pins south
+Tag bank 1               ``u_tag_lookup.g_bank[1].u_bank``     RM_IHPSG13_1P_512x64_c2_bm_bist     (4.80, 524.52) MX,    Odd buckets, row b[9:1]
+                         ``.u_macro``                                                              pins north
+Source table             ``u_source_lookup.u_table.u_macro``   RM_IHPSG13_1P_256x64_c2_bm_bist     (4.80, 401.96) R0,    Row n for neuron n
+                                                                                                   pins south
+Ingress table (top)      ``u_ingress_lookup.u_table.u_macro``  RM_IHPSG13_1P_1024x32_c2_bm_bist    (573.12, 1,216.20)    Row tag[10:1]
+                                                                                                   R0, pins south
+=======================  ====================================  ==================================  ====================  =================================
+
+Bucket b of a core lives in bank b[0] at row b[9:1], and the lookup reads
+buckets h to h+3 of the tag's home bucket h, so it alternates banks from one
+cycle to the next (specification, Tag table on two banks). The bucket word is
+stored whole in one 64-bit row:
+
+==========  ==============  ===============  =============
+Macro bits  Entry           Field            Entry bits
+==========  ==============  ===============  =============
+62:52       2               Tag              20:10
+51:44       2               Neuron           9:2
+43:42       2               Synapse type     1:0
+41:31       1               Tag              20:10
+30:23       1               Neuron           9:2
+22:21       1               Synapse type     1:0
+20:10       0               Tag              20:10
+9:2         0               Neuron           9:2
+1:0         0               Synapse type     1:0
+63          none            Spare            stored, not compared
+==========  ==============  ===============  =============
+
+An entry whose 21 bits are all 1 is empty, and the table clear after
+``rst_n`` writes all ones into both banks. Each bank's read data register
+(``u_tag_lookup.bank_read_data[b]``) sits beside the bank's pins and holds
+bits 62:0 only. Bit 63 reaches the host through the configuration read
+register (``u_tag_lookup.config_read_data[b]``) alone.
+
+A source row holds fan-out entry 0 in bits 31:0 and entry 1 in bits 63:32.
+An ingress row holds the 16-bit entry of the even tag in bits 15:0 and of the
+odd tag in bits 31:16, and ``tag[0]`` selects the half. The core mask is the
+low four bits of that half (bits 3:0 or 19:16). The formats of the fields and
+the register words through which the host loads each table are given in the
+interface specification (Pleione-ER interface, Tag bucket and synapse word,
+Ingress word and Register map).
+
+The macros' BIST port and their other test and timing pins are tied off by
+the memory wrappers, and every bit has its own tie cell in the final netlists
+(``build/core_router/final/core_router.v`` and
+``build/pleione_er/final/pleione_er.v``, all four macro instances checked):
+
+=================================================  =====  ===================================
+Pins                                               Level  Tie
+=================================================  =====  ===================================
+``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,     0      ``sg13g2_tielo``
+``A_BIST_WEN``, ``A_BIST_REN``
+``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``     0      ``sg13g2_tielo``, one per bit
+``A_BM`` (bit write mask)                          1      ``sg13g2_tiehi``, one per bit, so
+                                                          every write stores the whole row
+``A_DLY``                                          1      ``sg13g2_tiehi``
+=================================================  =====  ===================================
+
+The macros are on no scan chain and have no BIST access, so a memory test of
+the cluster must write and read the tables through the register port.
+
+Clock
+-----
+
+``clk`` enters on the west edge at the band (Metal3, 1,176.84 um from the
+south-west corner) and runs along the band, on the ingress table's pin side,
+to a root at the cluster center. From there it branches to the four partition
+clock pins, which sit on each partition's link edge near the center, and to
+the top's own gated groups. ``reg_clk`` enters about 10 um further north. Inside a
+partition the clock pin feeds four root-level clock gates, and every register
+and SRAM clock pin of the partition sits behind one of them.
+
+The insertion delay from the ``clk`` pin to every register and SRAM clock pin
+must be at most 5.1 ns at the slow corner, measured flat, with at most 2.0 ns
+to a partition clock pin and 3.1 ns inside. The slow corner was read with the
+flow's extraction scaled for that corner:
+
+=========================  ===========================================  =======  ===========
+Level                      Slow-corner insertion                        Limit    Run
+=========================  ===========================================  =======  ===========
+Cluster, flat              1.744 ns at most over 15,568 sinks           5.1 ns   Own checks
+Top, to each partition     0.429 to 0.432 ns, read at the partition's   2.0 ns   Own checks
+                           first clock loads
+Partition, inside          1.245 ns in the flat run, 1.272 ns over      3.1 ns   Own checks
+                           3,254 sinks for the partition alone
+Partition root gates,      0.696 to 0.830 ns to the gates, 1.408 to     5.1 ns   Risks
+flat                       1.677 ns to their registers, at most
+                           0.267 ns of skew in one partition
+=========================  ===========================================  =======  ===========
+
+Port budgets count from the mean clock arrival at the registers, so the
+chip's clock tree must deliver ``clk`` to the mesh neighbors and the arrays
+with the insertion delay given in the timing model. ``reg_clk`` is
+asynchronous to ``clk`` and its insertion was not measured.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
+released through two-stage synchronizers, ``rst_n`` on ``clk`` and
+``reg_rst_n`` on ``reg_clk``. The two resets are independent, so you can
+assert either one alone and release them in any order. What each does alone is
+given in the interface specification (Pleione-ER interface, Core-domain reset
+and Register-port reset).
+
+=============  ============================  ============================================
+Reset          Minimum low time              After release
+=============  ============================  ============================================
+``rst_n``      20 ns (two ``clk`` periods)   Table clears of 512 cycles in each core and
+                                             1,024 at the top, during which the ports
+                                             take nothing
+``reg_rst_n``  80 ns (two ``reg_clk``        The register port accepts the next request
+               periods)
+=============  ============================  ============================================
+
+``clk`` must run for the release of ``rst_n`` and for the clears. Mesh
+neighbors must share ``rst_n``. In the ``shift`` mode ``test_mode`` bypasses
+both synchronizers.
+
+Test
+----
+
+The cluster has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``,
+all on the west edge. In the ``shift`` mode both clocks run at 40 ns with
+``scan_en`` and ``test_mode`` at 1. In the ``func`` mode both are 0.
+``scan_en`` is also the test enable of every clock gate, so it opens them all
+while you shift. The chains, from the scan chain check of the own checks:
+
+=============  ===========  ===========  ===============
+Chains         Clock        Partition    Flops per chain
+=============  ===========  ===========  ===============
+4C to 4C+2     ``clk``      ``u_coreC``  813
+4C+3           ``clk``      ``u_coreC``  812
+16 to 18       ``clk``      top          638
+19             ``clk``      top          637
+20             ``reg_clk``  top          87
+=============  ===========  ===========  ===============
+
+C is 0 to 3, so chains 0 to 15 run through the partitions, one partition
+chain each, and no chain crosses a partition boundary.
 
 Power grid
 ----------
 
 The partitions carry their own grid on Metal1, Metal5 and TopMetal1, with
-their supply pins on TopMetal1. The top routes up to TopMetal1. TopMetal2 is
-left to the chip grid, whose straps run east-west over the whole cluster at
-the chip's pitch and must join the top's and the partitions' TopMetal1 straps
-through vias. Those straps are the cluster's supply pins. The static IR drop
-limit of 3% per rail is shared, 1.5% inside a partition and 1.5% at the top, so
-the chip grid must feed each strap so that the drop at the cluster's TopMetal2
-is negligible against that.
+their supply pins on TopMetal1 straps that run north-south, 2.2 um wide at a
+pitch of 75.6 um. The top routes signals up to TopMetal1 and draws its own
+TopMetal1 straps at the same pitch, offset so that one VDD and VSS pair lies
+in the vertical channel.
 
-Clock
------
+No signal of the cluster uses TopMetal2. The top draws the chip grid's
+TopMetal2 straps over the whole cluster, east-west, 4.0 um wide with 33.8 um
+between VDD and VSS and a pitch of 75.6 um (VDD centers at 10.0 + k x 75.6 um
+from the south edge, VSS at 47.8 + k x 75.6 um, and three straps of 2.0 um at
+the north and south edges), joined by vias to every
+TopMetal1 strap of the top and the partitions. These straps are the cluster's
+supply pins (``VDD`` and ``VSS``, listed with the cluster pins above), and the
+chip grid must continue them at the east and west edges. The DEF also lists
+the ends of the Metal1 rails on the west edge under the same pins. You only
+need to connect on TopMetal2.
 
-``clk`` enters on the west edge at the band. The insertion delay from that pin
-to every register and SRAM clock pin is at most 5.1 ns at the slow corner.
-Port budgets count from the mean clock arrival at the registers, so the chip's
-clock tree must deliver ``clk`` to the mesh neighbors and the arrays with the
-insertion delay given in the timing model.
+The static IR drop limit of 3% per rail is shared, 1.5% inside a partition and
+1.5% at the top, so the chip grid must feed each strap so that the drop at the
+cluster's TopMetal2 is negligible against that. Sign-off on the frozen outline
+measured 0.026% in the partition and 0.112% at the top, with every supply pin
+fed (run record "Frozen outline").
 
 Fill and antennas
 -----------------
