@@ -206,10 +206,11 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
 released through two-stage synchronizers, ``rst_n`` on ``clk`` and
-``reg_rst_n`` on ``reg_clk``. The two resets are independent, so you can
-assert either one alone and release them in any order. What each does alone is
-given in the interface specification (Pleione-ER interface, Core-domain reset
-and Register-port reset).
+``reg_rst_n`` on ``reg_clk``. You can assert either reset alone or both
+together. What each does alone is given in the interface specification
+(Pleione-ER interface, Core-domain reset and Register-port reset), and the
+testbench applies them alone and together at their minimum lengths
+(Pleione-ER test plan, Runs).
 
 =============  ============================  ============================================
 Reset          Minimum low time              After release
@@ -217,8 +218,9 @@ Reset          Minimum low time              After release
 ``rst_n``      20 ns (two ``clk`` periods)   Table clears of 512 cycles in each core and
                                              1,024 at the top, during which the ports
                                              take nothing
-``reg_rst_n``  80 ns (two ``reg_clk``        The register port accepts the next request
-               periods)
+``reg_rst_n``  80 ns (two ``reg_clk``        An access already taken on the ``clk`` side
+               periods)                      completes without acknowledge, and the next
+                                             request is taken after it
 =============  ============================  ============================================
 
 ``clk`` must run for the release of ``rst_n`` and for the clears. Mesh

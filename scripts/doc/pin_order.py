@@ -2,6 +2,7 @@
 """Pin order of a block, by edge"""
 
 import argparse
+import os
 import re
 import sys
 import textwrap
@@ -267,6 +268,9 @@ def main():
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
+    for path in (arguments.lef, arguments.def_file):
+        if path and not os.path.isfile(path):
+            fail(f"cannot run, {path} is missing")
     if arguments.lef:
         print(f"pin_order: reading {arguments.lef}")
         pins, box = read_lef(arguments.lef, arguments.macro)
