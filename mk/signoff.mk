@@ -40,17 +40,38 @@ OWN_LEFS = $(TECH_LEFS) $(foreach memory,$(ALL_MEMORIES),$(FLOW_PLATFORM)/lef/$(
 OWN_LEVELS = --level core_router $(PARTITION_NETLIST) --level pleione_er $(TOP_NETLIST)
 OWN_NETLIST_ARGS = --liberty $(OWN_LIBS_slow) --work $(OWN_BUILD)/netlists
 
-# Flat design: the top's parasitics scaled like the partition views, the partition's under each instance
-# The extraction rules are nominal, so wire capacitance is scaled by 1.12 for slow and 0.88 for fast.
+# Flat design: both levels as the sign-off runs exported and extracted them, the partition's under each instance
+# OWN_PARASITICS=flow takes the flow's netlists and extraction instead (the top's scaled here by 1.12 for slow
+# and 0.88 for fast, like the partition views), to compare the two.
+OWN_PARASITICS ?= signoff
+SIGNOFF_OUT := $(ROOT)/build/signoff
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+ifeq ($(OWN_PARASITICS),flow)
 own_spef = $(OWN_SPEF_DIR)/pleione_er_$(1).spef $(foreach instance,$(PARTITION_INSTANCES),$(instance)=$(OWN_CORE_VIEWS)/core_router_$(1).spef)
-FLAT_ENV = FLAT_TOP=pleione_er FLAT_NETLISTS="$(PARTITION_NETLIST) $(TOP_NETLIST)" \
+partition_spef = $(OWN_CORE_VIEWS)/core_router_$(1).spef
+FLAT_PARTITION_NETLIST := $(PARTITION_NETLIST)
+FLAT_TOP_NETLIST := $(TOP_NETLIST)
+OWN_SPEF_READY := $(OWN_SPEF_DIR)/pleione_er_slow.spef
+else ifeq ($(OWN_PARASITICS),signoff)
+own_spef = $(call signoff_spef,pleione_er,$(1)) $(foreach instance,$(PARTITION_INSTANCES),$(instance)=$(call signoff_spef,core_router,$(1)))
+partition_spef = $(call signoff_spef,core_router,$(1))
+FLAT_PARTITION_NETLIST := $(SIGNOFF_OUT)/core_router/layout/final.v
+FLAT_TOP_NETLIST := $(SIGNOFF_OUT)/pleione_er/layout/final.v
+OWN_SPEF_READY :=
+else
+$(error OWN_PARASITICS must be signoff or flow)
+endif
+FLAT_ENV = FLAT_TOP=pleione_er FLAT_NETLISTS="$(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST)" \
   FLAT_SDC_func=$(ROOT)/constraints/pleione_er_func.sdc FLAT_SDC_shift=$(ROOT)/constraints/pleione_er_shift.sdc \
   FLAT_LIBS_slow="$(OWN_LIBS_slow)" FLAT_LIBS_fast="$(OWN_LIBS_fast)" FLAT_LIBS_typ="$(OWN_LIBS_typ)" \
   FLAT_SPEF_slow="$(call own_spef,slow)" FLAT_SPEF_fast="$(call own_spef,fast)" FLAT_SPEF_typ="$(call own_spef,typ)"
-PARTITION_ENV = FLAT_TOP=core_router FLAT_NETLISTS="$(PARTITION_NETLIST)" \
+PARTITION_ENV = FLAT_TOP=core_router FLAT_NETLISTS="$(FLAT_PARTITION_NETLIST)" \
   FLAT_SDC_func=$(ROOT)/constraints/core_router_func.sdc FLAT_SDC_shift=$(ROOT)/constraints/core_router_shift.sdc \
   FLAT_LIBS_slow="$(OWN_LIBS_slow)" FLAT_LIBS_fast="$(OWN_LIBS_fast)" \
-  FLAT_SPEF_slow=$(OWN_CORE_VIEWS)/core_router_slow.spef FLAT_SPEF_fast=$(OWN_CORE_VIEWS)/core_router_fast.spef
+  FLAT_SPEF_slow=$(call partition_spef,slow) FLAT_SPEF_fast=$(call partition_spef,fast)
 
 OWN_CHECKS := gated-flops insertion-delay flat-timing floorplan-figures scan-chains scan-shift reset-unknowns \
   clock-slew idle-power withdrawn-macro-all mutant-proofs
@@ -68,7 +89,7 @@ own-snapshot:
 	  $(CORE_BUILD)/views/core_router_{slow,typ,fast}.spef $(TOP_BUILD)/final/pleione_er.{v,def,spef} $(OWN_SNAPSHOT_DIR)
 
 # Top parasitics by corner
-own-spef: $(OWN_SPEF_DIR)/pleione_er_slow.spef
+own-spef: $(OWN_SPEF_READY)
 
 $(OWN_SPEF_DIR)/pleione_er_slow.spef: $(TOP_SPEF) $(ROOT)/flow/common/scale_spef.py
 	mkdir -p $(@D)
@@ -106,7 +127,7 @@ own-gated-flops-bad:
 	  $(PYTHON) $(OWN_SCRIPTS)/gated_flops.py --level core_router $(OWN_BUILD)/bad/ungated.v $(OWN_NETLIST_ARGS))
 
 # Insertion delay, the partition alone against its share, then flat
-own-insertion-delay: $(OWN_SPEF_DIR)/pleione_er_slow.spef
+own-insertion-delay: $(OWN_SPEF_READY)
 	$(PARTITION_ENV) INSERTION_LIMIT_NS=3.1 $(OWN_ROUTER) $(OWN_SCRIPTS)/insertion_delay.tcl \
 	  >$(OWN_BUILD)/insertion_partition.log 2>&1; status=$$?; grep "^insertion_delay\|^flat" $(OWN_BUILD)/insertion_partition.log; \
 	  $(FLAT_ENV) INSERTION_LIMIT_NS=5.1 INSERTION_PIN_LIMIT_NS=2.0 INSERTION_INSIDE_LIMIT_NS=3.1 \
@@ -114,13 +135,13 @@ own-insertion-delay: $(OWN_SPEF_DIR)/pleione_er_slow.spef
 	  grep "^insertion_delay\|^flat" $(OWN_BUILD)/insertion_flat.log; exit $$status
 
 # The check must fail on 4 ns of source latency
-own-insertion-delay-bad: $(OWN_SPEF_DIR)/pleione_er_slow.spef
+own-insertion-delay-bad: $(OWN_SPEF_READY)
 	$(call expect_failure,insertion_delay,FAIL .* is over 5.1 ns,\
 	  $(FLAT_ENV) FLAT_SDC_func=$(OWN_CASES)/late_clock.sdc INSERTION_LIMIT_NS=5.1 INSERTION_PIN_LIMIT_NS=2.0 \
 	  $(OWN_ROUTER) $(OWN_SCRIPTS)/insertion_delay.tcl)
 
 # Flat timing at each corner and mode
-own-flat-timing: $(OWN_SPEF_DIR)/pleione_er_slow.spef
+own-flat-timing: $(OWN_SPEF_READY)
 	status=0; \
 	for corner in slow fast; do for mode in func shift; do \
 	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(OWN_ROUTER) $(OWN_SCRIPTS)/flat_timing.tcl \
@@ -199,7 +220,7 @@ own-reset-unknowns-bad:
 # Clock-path slew, measured only where an SDC limits it
 CLOCK_SLEW_SDCS := $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-own-clock-slew: $(OWN_SPEF_DIR)/pleione_er_slow.spef
+own-clock-slew: $(OWN_SPEF_READY)
 	status=0; \
 	for corner in slow fast; do for mode in func shift; do \
 	  $(FLAT_ENV) CLOCK_SLEW_SDCS="$(CLOCK_SLEW_SDCS)" FLAT_CORNER=$$corner FLAT_MODE=$$mode \
@@ -218,7 +239,7 @@ own-clock-slew-bad:
 IDLE_POWER = $(FLAT_ENV) $(PYTHON) $(OWN_SCRIPTS)/idle_power.py --design $(ROOT)/design.json \
   --macros $(ALL_MEMORIES) --simulator "$(OWN_SIMULATOR)" --router "$(OWN_ROUTER)" --scope pleione_er_tb/dut
 
-own-idle-power: $(OWN_SPEF_DIR)/pleione_er_slow.spef
+own-idle-power: $(OWN_SPEF_READY)
 	$(IDLE_POWER) --netlists $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(OWN_BUILD)/power
 
 # The check must fail when the idle window is the workload's own, on the dump of the run above

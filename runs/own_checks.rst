@@ -155,6 +155,48 @@ that change.
      - one gate joined by a contact to a 200 x 200 um Metal1 plate with no diode (``antenna_gate.py``)
      - ``FAIL 7 antenna markers in antenna_gate``
 
+Sign-off parasitics
+-------------------
+
+The flat checks now read, by default, what the sign-off runs themselves export
+and extract for each level: ``build/signoff/LEVEL/layout/final.v`` and
+``build/signoff/LEVEL/parasitics/CORNER.spef``, the partition's under each of
+``u_core0`` to ``u_core3`` (``OWN_PARASITICS=signoff`` in mk/signoff.mk;
+``OWN_PARASITICS=flow`` gives the flow's netlists and extraction as above). The
+sign-off extraction also reads the kit's one set of nominal extraction rules,
+with its own via resistances, and writes each corner with the wire capacitance
+scaled in the SPEF header (``*C_UNIT 1.12 PF`` slow, ``1 PF`` typical,
+``0.88 PF`` fast). So it is no per-corner extraction either, but it is the
+one that the sign-off timing uses.
+
+The run below read the sign-off outputs of the clean-checkout ``make signoff``
+at commit 50b7274 (run record Frozen outline), whose final netlists and DEFs
+are the same files, byte for byte, as the ones above. It ran ``make
+own-flat-timing own-insertion-delay own-clock-slew own-idle-power`` with
+``SIGNOFF_OUT`` set to that run's folder, at commit 66774ca with the new
+setting, and every target passed. Loaded at the slow corner in ``func``,
+``report_parasitic_annotation`` found 0 unannotated drivers. The sign-off
+netlists hold the antenna diodes, so the SPEF warnings of the flow's netlists
+are gone.
+
+=====================================  ==================  ==================
+Figure                                 Flow extraction     Sign-off extraction
+=====================================  ==================  ==================
+Flat setup, func, slow                 +1.402 ns           +1.565 ns
+Flat hold, func, slow                  +0.205 ns           +0.196 ns
+Flat setup, func, fast                 +4.261 ns           +4.237 ns
+Flat hold, func, fast                  +0.078 ns           +0.075 ns
+Flat setup, shift, slow and fast       +5.908, +8.380 ns   +5.892, +8.342 ns
+Flat hold, shift, slow and fast        +0.205, +0.078 ns   +0.196, +0.075 ns
+Insertion, cluster, slow               1.744 ns            1.750 ns
+Insertion to partition clock loads     0.429 to 0.432 ns   0.457 to 0.466 ns
+Insertion inside a partition           1.245 ns            1.273 to 1.274 ns
+Insertion, partition alone             1.272 ns            1.299 ns
+Idle power over workload power         2.8%                2.8%
+Workload and idle cell power           58.528, 1.619 mW    58.086, 1.622 mW
+Clock slew                             no limit set        no limit set
+=====================================  ==================  ==================
+
 Not run
 -------
 
@@ -175,9 +217,11 @@ Known weaknesses
   0.422 and 0.432 ns as well. The
   partition is also judged alone against 3.1 ns. Arrivals include the 5% late
   derate of the SDC.
-* The flat parasitics are nominal extraction scaled by 1.12 and 0.88, not the
-  sign-off command's own slow and fast extraction. The top's and the partition's
-  SPEF name antenna diodes that the final netlists leave out (STA-1647 and
+* The flat parasitics are the sign-off runs' own (section Sign-off
+  parasitics), which are themselves one nominal extraction with the wire
+  capacitance scaled by 1.12 and 0.88, not an extraction at each corner. With
+  the flow's extraction (``OWN_PARASITICS=flow``) the top's and the partition's
+  SPEF name antenna diodes that the flow's netlists leave out (STA-1647 and
   STA-1654, over 1,000 warnings), so their pin capacitance is not counted.
 * Flat timing reports the worst late and early slack over all path ends, which
   include recovery and removal at the reset pins. It does not list them apart.
