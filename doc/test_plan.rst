@@ -686,6 +686,132 @@ The proofs do not cover the following:
   and the composition of the four units is an argument, not a proof.
 * The partition's own survivors are not proved here.
 
+Clock-gate closing
+------------------
+
+Every root clock gate must be closed once the cluster has been quiet at its
+ports for 200 cycles, from 1,100 cycles after ``rst_n`` last rose, and every
+gate must be open while ``rst_n`` is asserted (specification, Clock gating). No
+output shows either rule, so the bench cannot check them. ``make
+own-gate-closing`` checks both with a monitor that is bound into the unchanged
+bench (``bind pleione_er_tb``), so the bench itself still never looks inside
+``dut``. The monitor reads the cluster's ports and the output pin (``GCLK``) of
+each gate cell, and it is generated for each form by
+``scripts/signoff/gate_closing.py``.
+
+The script finds the gates in the form that is simulated. In the RTL they are
+the instances of the ``clock_gate`` wrapper, found by reading the sources from
+the top down. In a netlist they are the sg13g2_slgcp_1 cells found the same way
+in both netlists, named after their wrapper (``\u_mesh_clock_gate.u_cell``
+becomes ``u_mesh_clock_gate``, and the partition's cells sit under
+``u_core0`` to ``u_core3``). The RTL must hold 21 gates, five at the top and
+four in each partition, and each netlist form must hold exactly the RTL's.
+
+The monitor judges each ``clk`` cycle at its falling edge, after the bench has
+driven its inputs (1 ns after the rising edge) and the design has settled. A
+rising edge of a gated clock belongs to the cycle that it starts.
+
+==========================  ===================================================================
+Count or condition          How the monitor forms it
+==========================  ===================================================================
+Quiet cycle                 Every ``arrayN_spike_valid``, ``arrayN_syn_valid``,
+                            ``mesh_D_in_valid``, ``mesh_D_out_valid``, ``reg_req`` and
+                            ``reg_ack`` is 0 (an unknown value is not quiet), no flit taken at
+                            a mesh input lacks its credit pulse, and every mesh output holds
+                            all 5 credits. The two counts include the cycle's own pulses
+                            and are restarted while ``rst_n`` is low.
+Quiet run                   Quiet cycles in a row before the cycle judged
+Cycles since reset          Rising edges of ``clk`` since ``rst_n`` last rose, the edge that
+                            starts the cycle included. ``reg_rst_n`` does not restart it.
+Closing rule applies        The cycle is quiet, the quiet run is at least 200, more than 1,100
+                            cycles have passed since reset and ``scan_en`` is 0
+Reset rule applies          ``rst_n`` was low at the previous falling edge and at the rising
+                            edge that starts the cycle, and ``scan_en`` is 0
+==========================  ===================================================================
+
+A run fails at any rising edge of a gated clock in a cycle under the closing
+rule, and at any gate without a rising edge in a cycle under the reset rule.
+Each failure names the gate, the form, the run, the time of the edge and the
+rule (the first three of each gate and rule are printed, and the rest
+counted). A run also fails when the bench does not pass, when the closing rule
+applies in no cycle of it, when a gate never opens at all, or when the rule
+holds in less than 90% of the workload run's idle window (its
+``idle_start_ns`` and ``idle_end_ns`` figures). For every gate the script
+prints the margin, which is 200 less the longest quiet run after which the
+gate was still seen open, counted in quiet cycles more than 1,100 cycles after
+reset. It also prints, for each rise of ``rst_n``, in how many cycles the
+closing rule then applied before the next reset or the end of the run.
+
+Forms and runs
+~~~~~~~~~~~~~~
+
+Each of the twelve runs of the bench is run on three forms of the cluster, two
+runs at a time with four threads each, in the four-state simulator through the
+wrapper in tools/. The netlists use the PDK's cell and SRAM models without
+their timing and start from unknown values.
+
+===========  ==========================================================================
+Form         Design
+===========  ==========================================================================
+``rtl``      The sources of ``design.json``, with the PDK's model of the gate cell
+``synth``    ``build/core_router/synth/core_router.v`` under each ``u_coreN`` and
+             ``build/pleione_er/synth/pleione_er.v``
+``final``    ``build/core_router/final/core_router.v`` and
+             ``build/pleione_er/final/pleione_er.v``
+===========  ==========================================================================
+
+The bench's random-start plusargs of the resets and crossing runs are meant for
+the two-state simulator of sign-off, and this simulator starts those runs from
+unknown values instead. All 36 simulations took 112 s (run record,
+Clock-gate closing run).
+
+Bad inputs
+~~~~~~~~~~
+
+``make own-gate-closing-bad`` applies each sign-off survivor that leaves a gate
+open to a copy of the RTL (``tests/cases/gate_closing/mutants.toml``, applied
+by ``run_mutants.py`` in the same folder) and runs the RTL form of the workload
+run on it. The target passes only when the check exits with 1 and names the
+gate listed below. Where sign-off mutated one instance of a shared module, the
+instance gets a renamed copy of the module, so only that instance changes.
+
+=======  ================================================  ==========================
+Mutant   Change                                            Gate that must be named
+=======  ================================================  ==========================
+15       Source-path gate of core 1 open out of reset      ``u_core1.u_source_gate``
+16       Register-port gate's test enable inverted         ``u_register_clock_gate``
+17       Top register gate's enable held at 1              ``u_status_clock_gate``
+20       Mesh gate's enable held at 1                      ``u_mesh_clock_gate``
+26       Mesh router's gate enable held at 1               ``u_mesh_clock_gate``
+90       Top gates open out of reset and following         ``u_mesh_clock_gate``
+         their enables in reset
+103      Source-path gate of core 1 open in every cycle    ``u_core1.u_source_gate``
+=======  ================================================  ==========================
+
+Mutant 90 also fails the reset rule at four of the top gates. The same target
+runs survivors 23, 28 and 100, which need not leave a gate open, and reports
+whether the check fails on them without requiring it.
+
+What the check leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Only the workload run stays quiet for 200 cycles after the first 1,100, so
+  the closing rule is checked in about 2,000 cycles of one run per form, and
+  the check fails the eleven other runs as untested. In each of them the array
+  and mesh ports are quiet for 1,500 cycles or more at a time, but a register
+  access comes at least every 133 cycles (run record, Clock-gate closing run).
+* The rule after a later reset of ``rst_n`` is untested. Only the workload's
+  single reset is followed by a cycle under the rule, and no run that resets
+  ``rst_n`` in mid-run is quiet afterwards for long enough.
+* ``scan_en`` is 0 in every run, so the exception for scan is not exercised.
+* The simulations have no delays, so a glitch on a gated clock, or a race
+  between an enable and the clock, is not seen.
+* Each run uses one seed, and the netlists start from unknown values rather
+  than the random values that sign-off's gate-level runs use.
+* The source reader does not follow generate blocks. No gate sits in one now,
+  and a gate given a wrong path stops the build of the monitor rather than
+  passing.
+
 Limits of the bench
 -------------------
 
