@@ -1,0 +1,213 @@
+# Hand-off views of the cluster: GDS, netlists, abstract, timing models, parasitics and constraints
+
+HANDOFF := $(ROOT)/build/handoff
+HANDOFF_BAD := $(ROOT)/build/handoff_bad
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_SCRIPTS := $(ROOT)/flow/handoff
+HANDOFF_CHECKS := $(ROOT)/scripts/handoff
+HANDOFF_CASES := $(ROOT)/tests/cases/handoff
+HANDOFF_THREADS := 4
+HANDOFF_PYTHON_KLAYOUT = $${PYTHON_EXE:-python3}
+HANDOFF_PARTITIONS := u_core0 u_core1 u_core2 u_core3
+HANDOFF_MEMORIES := $(CORE_MEMORIES) $(TOP_MEMORIES)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+
+# Every session of the hand-off uses four threads
+$(HANDOFF)/%: TOOL_THREADS := $(HANDOFF_THREADS)
+$(HANDOFF_BAD)/%: TOOL_THREADS := $(HANDOFF_THREADS)
+handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-check \
+  handoff-check-bad handoff-gds-bad: TOOL_THREADS := $(HANDOFF_THREADS)
+
+# Final databases of both levels
+handoff_odb_pleione_er := $(TOP_RESULTS)/6_final.odb
+handoff_odb_core_router := $(CORE_RESULTS)/6_final.odb
+HANDOFF_LAYOUTS = $(handoff_odb_pleione_er) $(handoff_odb_core_router) $(TOP_FINAL)/pleione_er.gds \
+  $(TOP_FINAL)/pleione_er.def $(CORE_VIEWS)/core_router_slow.lib
+
+# Libraries by corner
+handoff_libs = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach memory,$(HANDOFF_MEMORIES),$(FLOW_PLATFORM)/lib/$(memory)_$(2).lib)
+HANDOFF_LIBS_slow = $(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C)
+HANDOFF_LIBS_typ = $(call handoff_libs,typ_1p20V_25C,typ_1p20V_25C)
+HANDOFF_LIBS_fast = $(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# Views
+HANDOFF_NETLISTS := $(foreach level,pleione_er core_router,$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_pg.v)
+HANDOFF_SPEFS := $(foreach level,pleione_er core_router,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef))
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/pleione_er_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/pleione_er_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_NETLISTS) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS) \
+  $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+
+.PHONY: handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-check \
+  handoff-check-bad handoff-gds-bad
+
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check
+	ls -l $(HANDOFF_VIEWS)
+
+handoff-gds: $(HANDOFF)/gds/pleione_er.gds
+handoff-netlist: $(HANDOFF_NETLISTS)
+handoff-lef: $(HANDOFF)/lef/pleione_er.lef
+handoff-lib: $(HANDOFF_MODELS)
+handoff-spef: $(HANDOFF_SPEFS)
+handoff-sdc: $(HANDOFF_SDCS)
+
+# Layout checksums
+# The views follow the final databases through this list, which changes only when one of them does. The layouts
+# are never rebuilt from here.
+$(HANDOFF)/layouts.sha256: FORCE
+	mkdir -p $(@D)
+	for layout in $(HANDOFF_LAYOUTS); do \
+	  test -e $$layout || { echo "handoff: FAIL $$layout is missing; build the final layouts first"; exit 1; }; \
+	done
+	sha256sum $(HANDOFF_LAYOUTS) >$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: the final layouts changed"; fi
+
+# Merged GDS
+# The top's GDS is checked for every block's layout and copied, since the flow merges it already.
+$(HANDOFF)/gds/pleione_er.gds: $(HANDOFF)/layouts.sha256 $(HANDOFF_SCRIPTS)/gds.py $(HANDOFF)/netlist/pleione_er.v \
+  $(HANDOFF)/netlist/core_router.v
+	mkdir -p $(@D)
+	$(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_SCRIPTS)/gds.py --gds $(TOP_FINAL)/pleione_er.gds --top pleione_er \
+	  --partition core_router --memories $(HANDOFF_MEMORIES) --top-netlist $(HANDOFF)/netlist/pleione_er.v \
+	  --partition-netlist $(HANDOFF)/netlist/core_router.v --def $(TOP_FINAL)/pleione_er.def \
+	  --kit-gds $(foreach memory,$(HANDOFF_MEMORIES),$(FLOW_PLATFORM)/gds/$(memory).gds) \
+	  --cells $(@D)/pleione_er_cells.txt --output $@
+
+# The GDS check must fail on a stream whose partition cell is empty
+handoff-gds-bad: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF)/netlist/core_router.v
+	mkdir -p $(HANDOFF_BAD)
+	$(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_CASES)/empty_partition.py --input $(TOP_FINAL)/pleione_er.gds \
+	  --output $(HANDOFF_BAD)/unmerged.gds --cell core_router
+	$(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_SCRIPTS)/gds.py --gds $(HANDOFF_BAD)/unmerged.gds --top pleione_er \
+	  --partition core_router --memories $(HANDOFF_MEMORIES) --top-netlist $(HANDOFF)/netlist/pleione_er.v \
+	  --partition-netlist $(HANDOFF)/netlist/core_router.v --def $(TOP_FINAL)/pleione_er.def \
+	  --kit-gds $(foreach memory,$(HANDOFF_MEMORIES),$(FLOW_PLATFORM)/gds/$(memory).gds) \
+	  --cells $(HANDOFF_BAD)/unmerged_cells.txt --output $(HANDOFF_BAD)/copied.gds >$(HANDOFF_BAD)/gds.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_BAD)/gds.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL core_router has no layout" $(HANDOFF_BAD)/gds.log && [ ! -e $(HANDOFF_BAD)/copied.gds ]; then \
+	    echo "handoff-gds-bad: the check failed on the empty partition and copied nothing, as it must"; \
+	  else \
+	    echo "handoff-gds-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
+
+# Netlists, logical and with supplies
+$(HANDOFF)/netlist/%_pg.v: $(HANDOFF)/netlist/%.v ;
+
+$(HANDOFF)/netlist/%.v: $(HANDOFF)/layouts.sha256 $(HANDOFF_SCRIPTS)/write_netlist.tcl
+	mkdir -p $(@D)
+	HANDOFF_ODB=$(handoff_odb_$*) HANDOFF_DIR=$(@D) $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/write_netlist.tcl \
+	  >$(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	grep "^netlist:" $(@D)/$*.log
+
+# Parasitics
+# The kit's extraction rules hold one nominal model, so each level is extracted once for the typical corner, and
+# the slow and fast files scale every capacitance by 1.12 and 0.88, as for the partition's views.
+$(HANDOFF)/spef/%_typ.spef: $(HANDOFF)/layouts.sha256 $(HANDOFF_SCRIPTS)/extract.tcl
+	mkdir -p $(@D)
+	HANDOFF_ODB=$(handoff_odb_$*) HANDOFF_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules HANDOFF_SPEF=$@ \
+	  $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/extract.tcl >$(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	grep "^extract:" $(@D)/$*.log
+
+$(HANDOFF)/spef/%_slow.spef: $(HANDOFF)/spef/%_typ.spef $(ROOT)/flow/common/scale_spef.py
+	$(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $< --output $@ --factor 1.12
+
+$(HANDOFF)/spef/%_fast.spef: $(HANDOFF)/spef/%_typ.spef $(ROOT)/flow/common/scale_spef.py
+	$(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $< --output $@ --factor 0.88
+
+# Abstract
+$(HANDOFF)/lef/pleione_er.lef: $(HANDOFF)/layouts.sha256 $(HANDOFF_SCRIPTS)/write_abstract.tcl \
+  $(HANDOFF_SCRIPTS)/fix_abstract.py
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(handoff_odb_pleione_er) HANDOFF_LEF=$(HANDOFF_WORK)/pleione_er_abstract.lef \
+	  $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/write_abstract.tcl >$(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	$(PYTHON) $(HANDOFF_SCRIPTS)/fix_abstract.py --input $(HANDOFF_WORK)/pleione_er_abstract.lef --output $@
+
+# Timing models
+# Each corner is written in a session of its own from the flat routed cluster, with the functional constraints
+# less their set_driving_cell lines and with scan left free, as the partition's views are.
+$(HANDOFF_WORK)/pleione_er_model.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< >$@
+
+$(HANDOFF)/lib/pleione_er_%.lib: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF)/netlist/core_router.v \
+  $(HANDOFF)/spef/pleione_er_%.spef $(HANDOFF)/spef/core_router_%.spef $(HANDOFF_WORK)/pleione_er_model.sdc \
+  $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_SCRIPTS)/write_model.tcl
+	mkdir -p $(@D)
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(@D) HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_TOP_NETLIST=$(HANDOFF)/netlist/pleione_er.v \
+	  HANDOFF_PARTITION_NETLIST=$(HANDOFF)/netlist/core_router.v HANDOFF_TOP_SPEF=$(HANDOFF)/spef/pleione_er_$*.spef \
+	  HANDOFF_PARTITION_SPEF=$(HANDOFF)/spef/core_router_$*.spef HANDOFF_PARTITIONS="$(HANDOFF_PARTITIONS)" \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/pleione_er_model.sdc HANDOFF_LEF=$(HANDOFF)/lef/pleione_er.lef \
+	  $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/write_model.tcl >$(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
+	grep "^model:\|^worst slack" $(@D)/model_$*.log
+
+# Constraints by mode, resolved for the chip
+# Each mode is read on the routed top with the partitions' models at the slow corner, as sign-off reads it, and
+# its port timing references are written out as register pins.
+$(HANDOFF)/sdc/pleione_er_%.sdc: $(ROOT)/constraints/pleione_er_%.sdc $(HANDOFF)/layouts.sha256 \
+  $(HANDOFF)/spef/pleione_er_slow.spef $(HANDOFF_SCRIPTS)/resolve_sdc.tcl
+	mkdir -p $(@D)
+	HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@ HANDOFF_ODB=$(handoff_odb_pleione_er) \
+	  HANDOFF_LIBS="$(call slow_libs,$(TOP_MEMORIES)) $(CORE_VIEWS)/core_router_slow.lib" \
+	  HANDOFF_SPEF=$(HANDOFF)/spef/pleione_er_slow.spef \
+	  $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/resolve_sdc.tcl >$(@D)/resolve_$*.log 2>&1 || { tail -20 $(@D)/resolve_$*.log; exit 1; }
+	grep "^resolve_sdc:" $(@D)/resolve_$*.log
+
+# View check
+# The slow model and the flat routed cluster are timed port by port with the same constraints, and the pins of
+# the netlist, the abstract and the three models are compared.
+HANDOFF_PORT_SDC = PORT_SDC=$(HANDOFF_WORK)/pleione_er_model.sdc
+HANDOFF_ROUTED_PORTS = PORT_DESIGN=routed PORT_TOP=pleione_er PORT_LIBS="$(HANDOFF_LIBS_slow)" \
+  PORT_NETLISTS="$(HANDOFF)/netlist/core_router.v $(HANDOFF)/netlist/pleione_er.v" \
+  PORT_SPEF="$(HANDOFF)/spef/pleione_er_slow.spef $(foreach instance,$(HANDOFF_PARTITIONS),$(instance)=$(HANDOFF)/spef/core_router_slow.spef)"
+HANDOFF_MODEL_PORTS = PORT_DESIGN=model PORT_TOP=pleione_er_model PORT_NETLISTS=$(HANDOFF_CHECK)/model_wrapper.v PORT_SPEF=
+
+# Arguments: slow model, its port timing table
+define handoff_check_views
+	$(PYTHON) $(HANDOFF_CHECKS)/check_views.py check --top pleione_er --netlist $(HANDOFF)/netlist/pleione_er.v \
+	  --pg-netlist $(HANDOFF)/netlist/pleione_er_pg.v --lef $(HANDOFF)/lef/pleione_er.lef --def $(TOP_FINAL)/pleione_er.def \
+	  --liberty $(1) $(HANDOFF)/lib/pleione_er_typ.lib $(HANDOFF)/lib/pleione_er_fast.lib \
+	  --routed-timing $(HANDOFF_CHECK)/routed.tsv --model-timing $(2) --limit-ps 50 --supplies VDD VSS \
+	  --supply-layer TopMetal2 --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+endef
+
+$(HANDOFF_CHECK)/model_wrapper.v: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF_CHECKS)/check_views.py
+	mkdir -p $(@D)
+	$(PYTHON) $(HANDOFF_CHECKS)/check_views.py wrapper --netlist $< --top pleione_er --module pleione_er_model --output $@
+
+$(HANDOFF_CHECK)/routed.tsv: $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_WORK)/pleione_er_model.sdc \
+  $(HANDOFF_CHECKS)/port_timing.tcl
+	mkdir -p $(@D)
+	$(HANDOFF_ROUTED_PORTS) $(HANDOFF_PORT_SDC) PORT_TABLE=$@ $(ROUTER_RUN) $(HANDOFF_CHECKS)/port_timing.tcl \
+	  >$(@D)/routed.log 2>&1 || { tail -20 $(@D)/routed.log; exit 1; }
+	grep "^port_timing: routed," $(@D)/routed.log
+
+$(HANDOFF_CHECK)/model.tsv: $(HANDOFF)/lib/pleione_er_slow.lib $(HANDOFF_CHECK)/model_wrapper.v \
+  $(HANDOFF_WORK)/pleione_er_model.sdc $(HANDOFF_CHECKS)/port_timing.tcl
+	$(HANDOFF_MODEL_PORTS) PORT_LIBS=$< $(HANDOFF_PORT_SDC) PORT_TABLE=$@ $(ROUTER_RUN) $(HANDOFF_CHECKS)/port_timing.tcl \
+	  >$(@D)/model.log 2>&1 || { tail -20 $(@D)/model.log; exit 1; }
+	grep "^port_timing: model," $(@D)/model.log
+
+handoff-check: $(HANDOFF_CHECK)/routed.tsv $(HANDOFF_CHECK)/model.tsv $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS)
+	$(call handoff_check_views,$(HANDOFF)/lib/pleione_er_slow.lib,$(HANDOFF_CHECK)/model.tsv)
+
+# The check must fail on a slow model whose setup arc at one mesh input is 200 ps late
+handoff-check-bad: $(HANDOFF_CHECK)/routed.tsv $(HANDOFF_CHECK)/model_wrapper.v $(HANDOFF)/lef/pleione_er.lef \
+  $(HANDOFF_MODELS)
+	mkdir -p $(HANDOFF_BAD)
+	$(PYTHON) $(HANDOFF_CASES)/move_arc.py --input $(HANDOFF)/lib/pleione_er_slow.lib \
+	  --output $(HANDOFF_BAD)/pleione_er_slow.lib --pin mesh_n_in_valid --related-pin clk --timing-type setup_rising \
+	  --shift 0.2
+	$(HANDOFF_MODEL_PORTS) PORT_LIBS=$(HANDOFF_BAD)/pleione_er_slow.lib $(HANDOFF_PORT_SDC) PORT_TABLE=$(HANDOFF_BAD)/model.tsv \
+	  $(ROUTER_RUN) $(HANDOFF_CHECKS)/port_timing.tcl >$(HANDOFF_BAD)/model.log 2>&1 || { tail -20 $(HANDOFF_BAD)/model.log; exit 1; }
+	$(call handoff_check_views,$(HANDOFF_BAD)/pleione_er_slow.lib,$(HANDOFF_BAD)/model.tsv) \
+	  >$(HANDOFF_BAD)/check_views.log 2>&1; status=$$?; cat $(HANDOFF_BAD)/check_views.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL setup at mesh_n_in_valid against clk differs by" $(HANDOFF_BAD)/check_views.log; then \
+	    echo "handoff-check-bad: the check failed on the moved arc, as it must"; \
+	  else \
+	    echo "handoff-check-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
