@@ -89,3 +89,26 @@ inconclusive twice (tools/README.rst). The partition's own survivors were not
 run. Every proof rests on the environment that the test plan lists, on
 two-word memory models, and on the RTL, and the hold form and the split of
 cluster 90 rest on reasoning that is stated there.
+
+Survivors caught by the gate-closing check
+------------------------------------------
+
+Seven of the ten survivors leave a root clock gate open in cycles in which its
+unit is idle. The clock-gate closing check of the test plan fails on each of
+them (runs/gate_closing.rst), so they are no longer survivors without a test.
+The cases file marks them with ``caught``, and ``make own-mutant-proofs`` now
+lists them and proves only the other three. The run at commit 54f6870 on 24
+December 2026, with the same four proofs at once and 300 s a unit, passed
+(exit 0)::
+
+    mutant  15 (all): CAUGHT by the clock-gate closing check (make own-gate-closing-bad), not proved
+    ...
+    mutant 103 (control): CAUGHT by the clock-gate closing check (make own-gate-closing-bad), not proved
+    mutant  23 (all): PROVED        13 s  register PROVED
+    mutant  28 (all): PROVED       175 s  core PROVED
+    mutant 100 (control): PROVED        14 s  tag PROVED
+    mutant_proofs: PASS 3 PROVED, 7 CAUGHT
+
+Cluster 90's delivery unit is still undecided when its proof is run on its own
+(``--only 90``), as above. It no longer needs a proof, since the gate-closing
+check fails on it at all five top gates.

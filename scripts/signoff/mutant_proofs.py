@@ -399,6 +399,12 @@ def run_mutant(mutant):
 with open(arguments.cases, "rb") as handle:
     cases = tomllib.load(handle)
 mutants = [mutant for mutant in cases.get("mutant", []) if not arguments.only or mutant["number"] in arguments.only]
+
+# Leave out the mutants that an own check is seen to catch, unless asked for by number
+caught = [mutant for mutant in mutants if "caught" in mutant and not arguments.only]
+for mutant in caught:
+    print(f"mutant {mutant['number']:>3} ({mutant['draw']}): CAUGHT by {mutant['caught']}, not proved")
+mutants = [mutant for mutant in mutants if mutant not in caught]
 if not mutants:
     print("mutant_proofs: FAIL no mutant to prove")
     sys.exit(1)
@@ -448,6 +454,8 @@ for mutant in mutants:
 
 summary = ", ".join(f"{counts[verdict]} {verdict}" for verdict in ("PROVED", "FAILED", "UNDECIDED", "ERROR")
                     if verdict in counts)
+if caught:
+    summary += f", {len(caught)} CAUGHT"
 if counts.get("PROVED", 0) == len(mutants):
     print(f"mutant_proofs: PASS {summary}")
     sys.exit(0)
