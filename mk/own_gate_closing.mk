@@ -15,7 +15,18 @@ own-gate-closing:
 	$(GATE_CLOSING) --rtl --netlist-form synth $(CORE_BUILD)/synth/core_router.v $(TOP_BUILD)/synth/pleione_er.v \
 	  --netlist-form final $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(GATE_CLOSING_BUILD)
 
-# The check must fail at the named gate on each sign-off survivor that leaves a gate open, in the workload run
+# The check must fail at the named gate on each sign-off survivor that leaves a gate open, in the workload run.
+# That run resets both domains together only, so only that kind of reset is required there.
 own-gate-closing-bad:
 	$(PYTHON) $(GATE_CLOSING_CASES)/run_mutants.py --cases $(GATE_CLOSING_CASES)/mutants.toml \
-	  --check '$(GATE_CLOSING) --rtl --runs workload' --work $(GATE_CLOSING_BUILD)/bad
+	  --check '$(GATE_CLOSING) --rtl --runs workload --reset-kinds both' --work $(GATE_CLOSING_BUILD)/bad
+
+# Unmutated RTL on too few runs must fail for the resets and the idle window that those runs leave out
+	mkdir -p $(GATE_CLOSING_BUILD)/bad
+	$(GATE_CLOSING) --rtl --runs workload --work $(GATE_CLOSING_BUILD)/bad/workload_only \
+	  > $(GATE_CLOSING_BUILD)/bad/workload_only.log; test $$? -eq 1
+	grep "FAIL rtl: the rule was not exercised after any reset of rst_n$$" $(GATE_CLOSING_BUILD)/bad/workload_only.log
+	grep "FAIL rtl: the rule was not exercised after any reset of reg_rst_n$$" $(GATE_CLOSING_BUILD)/bad/workload_only.log
+	$(GATE_CLOSING) --rtl --runs resets --work $(GATE_CLOSING_BUILD)/bad/resets_only \
+	  > $(GATE_CLOSING_BUILD)/bad/resets_only.log; test $$? -eq 1
+	grep "FAIL rtl: no run gave the workload's idle window" $(GATE_CLOSING_BUILD)/bad/resets_only.log

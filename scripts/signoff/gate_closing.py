@@ -24,6 +24,7 @@ MESH_SIDES = "nesw"
 ARRAYS = 4
 REPORTS_PER_GATE = 3
 IDLE_COVERAGE = 0.9
+RESET_KINDS = ("rst_n", "reg_rst_n", "both")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True, help="design.json, for the RTL and bench files and the runs")
@@ -33,6 +34,8 @@ parser.add_argument("--netlist-form", nargs=3, action="append", default=[], meta
                     help="a netlist form: its name, the partition's netlist and the top's")
 parser.add_argument("--runs", nargs="*", help="test names of the runs, all of design.json's by default")
 parser.add_argument("--netlist-runs", nargs="*", help="test names of the runs on netlist forms, --runs by default")
+parser.add_argument("--reset-kinds", nargs="*", choices=RESET_KINDS, default=list(RESET_KINDS),
+                    help="kinds of reset after which the rule must apply at least once in each form")
 parser.add_argument("--macros", nargs="*", default=[])
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--jobs", type=int, default=2)
@@ -191,6 +194,7 @@ def monitor_text(gates):
     lines += ["  // Ports of the cluster",
               f"  wire clk = {port}clk;",
               f"  wire rst_n = {port}rst_n;",
+              f"  wire reg_rst_n = {port}reg_rst_n;",
               f"  wire scan_en = {port}scan_en;",
               f"  wire reg_req = {port}reg_req;",
               f"  wire reg_ack = {port}reg_ack;"]
@@ -232,39 +236,59 @@ def monitor_text(gates):
       since_reset++;
   end
 
-  // Keep one record per rise of rst_n
+  // Restart the count at each rise of rst_n
+  always @(posedge rst_n) begin
+    risen = 1;
+    since_reset = 0;
+  end
+  always @(negedge rst_n)
+    since_reset = 0;
+
+  // Keep one record per reset, named by the resets that it held: rst_n, reg_rst_n or both
   int resets = 0;
+  bit in_reset = 0;
+  bit core_held = 0;
+  bit register_held = 0;
+  string reset_kind = "";
   realtime reset_rise = 0;
   longint reset_applied = 0;
   longint reset_longest_quiet = 0;
+  longint reset_quiet_run = 0;
   longint reset_cycles = 0;
   bit reset_open = 0;
   function automatic void close_reset();
     if (reset_open)
-      $display("GATE_CLOSING reset %0d %0.1f %0d %0d %0d", resets, reset_rise, reset_applied, reset_longest_quiet,
-               reset_cycles);
+      $display("GATE_CLOSING reset %0d %s %0.1f %0d %0d %0d", resets, reset_kind, reset_rise, reset_applied,
+               reset_longest_quiet, reset_cycles);
     reset_open = 0;
   endfunction
-  always @(posedge rst_n) begin
-    close_reset();
-    resets++;
-    risen = 1;
-    since_reset = 0;
-    reset_rise = $realtime;
-    reset_applied = 0;
-    reset_longest_quiet = 0;
-    reset_cycles = 0;
-    reset_open = 1;
-  end
-  always @(negedge rst_n) begin
-    close_reset();
-    since_reset = 0;
-  end
+  always @(rst_n or reg_rst_n)
+    if (rst_n !== 1'b1 || reg_rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        close_reset();
+        in_reset = 1;
+        core_held = 0;
+        register_held = 0;
+      end
+      core_held |= rst_n !== 1'b1;
+      register_held |= reg_rst_n !== 1'b1;
+    end else if (in_reset) begin
+      in_reset = 0;
+      resets++;
+      reset_kind = core_held && register_held ? "both" : core_held ? "rst_n" : "reg_rst_n";
+      reset_rise = $realtime;
+      reset_applied = 0;
+      reset_longest_quiet = 0;
+      reset_quiet_run = 0;
+      reset_cycles = 0;
+      reset_open = 1;
+    end
 
   // Judge each cycle at the falling edge, once the bench has driven and the design settled
   int in_flits [4];
   int out_credits [4] = '{default: CREDITS};
   longint quiet_run = 0;
+  longint longest_quiet = 0;
   longint applied = 0;
   longint cycles = 0;
   longint scan_cycles = 0;
@@ -305,6 +329,9 @@ def monitor_text(gates):
         quiet = 0;
     applies = quiet && quiet_run >= QUIET_CYCLES && risen && rst_n === 1'b1 && since_reset > RESET_CYCLES
               && scan_en === 1'b0;
+    if (quiet && risen && rst_n === 1'b1 && since_reset > RESET_CYCLES && scan_en === 1'b0
+        && quiet_run + 1 > longest_quiet)
+      longest_quiet = quiet_run + 1;
 
     // Check each gate
     for (int gate = 0; gate < GATES; gate++) begin
@@ -343,8 +370,9 @@ def monitor_text(gates):
       reset_cycles++;
       if (applies)
         reset_applied++;
-      if (quiet_run + quiet > reset_longest_quiet && since_reset > 0)
-        reset_longest_quiet = quiet_run + quiet;
+      reset_quiet_run = quiet ? reset_quiet_run + 1 : 0;
+      if (reset_quiet_run > reset_longest_quiet)
+        reset_longest_quiet = reset_quiet_run;
     end
     quiet_run = quiet ? quiet_run + 1 : 0;
   end
@@ -357,7 +385,7 @@ def monitor_text(gates):
     for (int gate = 0; gate < GATES; gate++)
       $display("GATE_CLOSING gate %s %0d %0d %0d %0d", gate_name[gate], longest[gate], closing_faults[gate],
                reset_faults[gate], total_rises[gate]);
-    $display("GATE_CLOSING summary %0d %0d %0d %0d", GATES, cycles, applied, scan_cycles);
+    $display("GATE_CLOSING summary %0d %0d %0d %0d %0d", GATES, cycles, applied, scan_cycles, longest_quiet);
   end
 endmodule
 
@@ -394,8 +422,9 @@ def judge(form, run, status, text, seconds, log_path, gates):
         print("\n".join(lines[-15:]))
         result["verdict"] = "FAIL"
         return result
-    _, _, count, cycles, applied, scan_cycles = summary[-1]
-    result.update(cycles=int(cycles), applied=int(applied), scan_cycles=int(scan_cycles))
+    _, _, count, cycles, applied, scan_cycles, longest_quiet = summary[-1]
+    result.update(cycles=int(cycles), applied=int(applied), scan_cycles=int(scan_cycles),
+                  longest_quiet=int(longest_quiet))
     if int(count) != len(gates):
         fail(f"{label}: the monitor watched {count} gates, expected {len(gates)}")
     if status != 0 or not passed:
@@ -442,24 +471,35 @@ def judge(form, run, status, text, seconds, log_path, gates):
         say(f"{label}: idle window {start:.0f} to {end:.0f} ns, {100 * covered / (end - start):.1f} % under the rule")
         if covered < IDLE_COVERAGE * (end - start):
             fail(f"{label}: the rule held in only {100 * covered / (end - start):.1f} % of the idle window")
-    elif run == "workload" and passed:
+    elif run == "workload":
         fail(f"{label}: the workload printed no idle window")
 
-    # Resets of rst_n and whether the rule then applied
+    # Resets and whether the rule then applied
     result["resets"] = []
     for line in lines:
         if line.startswith("GATE_CLOSING reset "):
-            _, _, index, rise, applied_after, longest_quiet, cycles_after = line.split()
-            result["resets"].append({"index": int(index), "rise_ns": float(rise), "applied": int(applied_after),
-                                     "longest_quiet": int(longest_quiet), "cycles": int(cycles_after)})
-    tested = sum(entry["applied"] > 0 for entry in result["resets"])
-    say(f"{label}: {len(result['resets'])} resets of rst_n, the rule applied after {tested} of them")
-    if int(applied) == 0:
-        fail(f"{label}: the rule applied in no cycle, so nothing was checked")
+            _, _, index, kind, rise, applied_after, longest_quiet_after, cycles_after = line.split()
+            result["resets"].append({"index": int(index), "kind": kind, "rise_ns": float(rise),
+                                     "applied": int(applied_after), "longest_quiet": int(longest_quiet_after),
+                                     "cycles": int(cycles_after)})
+    for kind in RESET_KINDS:
+        after = [entry for entry in result["resets"] if entry["kind"] == kind]
+        if after:
+            say(f"{label}: after {kind}: {sum(entry['applied'] > 0 for entry in after)} of {len(after)} resets "
+                f"exercised, {sum(entry['applied'] for entry in after)} cycles under the rule")
+
+    # A run without a long enough quiet stretch checks nothing, which is reported but is no failure
     margins = [entry["longest"] for entry in result["gates"].values()]
-    say(f"{label}: {applied} of {cycles} cycles under the rule, longest quiet run before an open gate "
-        f"{max(margins) if margins else 'none'}, {seconds:.0f} s")
-    result["verdict"] = "FAIL" if faults or status != 0 or not passed or int(applied) == 0 else "PASS"
+    if int(applied) == 0:
+        say(f"{label}: not exercised, longest all-ports-quiet stretch {longest_quiet} cycles, "
+            f"{QUIET_CYCLES} needed, {seconds:.0f} s")
+    else:
+        say(f"{label}: {applied} of {cycles} cycles under the rule, longest quiet run before an open gate "
+            f"{max(margins) if margins else 'none'}, {seconds:.0f} s")
+    if faults or status != 0 or not passed:
+        result["verdict"] = "FAIL"
+    else:
+        result["verdict"] = "PASS" if int(applied) else "NOT_EXERCISED"
     return result
 
 
@@ -507,9 +547,8 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
 # Report per form
 for name, _, gates, form_runs in forms:
     form_results = [entry for entry in results if entry["form"] == name]
-    applied = sum(entry.get("applied", 0) for entry in form_results)
-    if applied == 0:
-        fail(f"{name}: the rule applied in no cycle of any run")
+    if not any("idle_window" in entry for entry in form_results):
+        fail(f"{name}: no run gave the workload's idle window, so the idle power case is unchecked")
     say(f"{name}: margin per gate, the longest quiet run after which the gate was still seen open, "
         f"against {QUIET_CYCLES}")
     for gate in sorted(gates):
@@ -522,31 +561,29 @@ for name, _, gates, form_runs in forms:
         else:
             text = f"{worst} quiet cycles, margin {QUIET_CYCLES - worst}"
         say(f"{name}: {gate:28s} {text}")
+
+    # Each kind of reset must be followed by cycles under the rule somewhere in the form
     resets = [(entry["run"], reset) for entry in form_results for reset in entry.get("resets", [])]
-    tested = [item for item in resets if item[1]["applied"] > 0]
-    if not tested:
-        say(f"{name}: UNTESTED no run stayed quiet long enough after a reset for the rule to apply")
-    else:
-        say(f"{name}: the rule applied after {len(tested)} of {len(resets)} resets of rst_n")
-    untested = sorted({run for run, reset in resets if reset["applied"] == 0 and reset["index"] > 1})
-    if untested:
-        say(f"{name}: runs with a later reset of rst_n after which the rule never applied: {' '.join(untested)}")
+    for kind in RESET_KINDS:
+        after = [(run, reset) for run, reset in resets if reset["kind"] == kind]
+        tested = [(run, reset) for run, reset in after if reset["applied"] > 0]
+        where = " ".join(f"{run}:{reset['index']}:{reset['applied']}" for run, reset in tested)
+        say(f"{name}: after {kind}: {len(tested)} of {len(after)} resets exercised"
+            f"{' (run:reset:cycles ' + where + ')' if where else ''}")
+        if kind in arguments.reset_kinds and not tested:
+            fail(f"{name}: the rule was not exercised after any reset of {kind}")
 
 # Tabulate the runs of each form
-say("form    run             verdict  cycles  under the rule  idle window  seconds")
+say("form    run             verdict        cycles  under rule  longest quiet  idle window  seconds")
 for entry in sorted(results, key=lambda item: ([name for name, *_ in forms].index(item["form"]), item["run"])):
     window = f"{entry['idle_window'][2]:.1f} %" if "idle_window" in entry else "-"
-    verdict = entry["verdict"]
-    if verdict == "FAIL" and entry.get("applied") == 0 and not any(
-            gate["closing"] or gate["reset"] for gate in entry.get("gates", {}).values()):
-        verdict = "UNTESTED"
-    say(f"{entry['form']:7s} {entry['run']:15s} {verdict:8s} {entry.get('cycles', 0):6d}  "
-        f"{entry.get('applied', 0):14d}  {window:>11s}  {entry['seconds']:7d}")
+    say(f"{entry['form']:7s} {entry['run']:15s} {entry['verdict']:13s} {entry.get('cycles', 0):7d}  "
+        f"{entry.get('applied', 0):10d}  {entry.get('longest_quiet', 0):13d}  {window:>11s}  {entry['seconds']:7d}")
 broken = sorted({f"{entry['form']} {entry['run']}" for entry in results
                  if any(gate["closing"] or gate["reset"] for gate in entry.get("gates", {}).values())})
-untested = sorted({f"{entry['form']} {entry['run']}" for entry in results if entry.get("applied") == 0})
+unexercised = sorted(f"{entry['form']} {entry['run']}" for entry in results if entry["verdict"] == "NOT_EXERCISED")
 say(f"runs that broke the rule: {len(broken)}{': ' + ', '.join(broken) if broken else ''}")
-say(f"runs with no cycle under the rule: {len(untested)}")
+say(f"runs not exercised: {len(unexercised)}{': ' + ', '.join(unexercised) if unexercised else ''}")
 
 report = os.path.join(arguments.work, "gate_closing.json")
 with open(report, "w") as handle:
