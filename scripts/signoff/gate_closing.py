@@ -581,9 +581,11 @@ for entry in sorted(results, key=lambda item: ([name for name, *_ in forms].inde
         f"{entry.get('applied', 0):10d}  {entry.get('longest_quiet', 0):13d}  {window:>11s}  {entry['seconds']:7d}")
 broken = sorted({f"{entry['form']} {entry['run']}" for entry in results
                  if any(gate["closing"] or gate["reset"] for gate in entry.get("gates", {}).values())})
-unexercised = sorted(f"{entry['form']} {entry['run']}" for entry in results if entry["verdict"] == "NOT_EXERCISED")
+unexercised = [sum(entry["form"] == name and entry["verdict"] == "NOT_EXERCISED" for entry in results)
+               for name, *_ in forms]
 say(f"runs that broke the rule: {len(broken)}{': ' + ', '.join(broken) if broken else ''}")
-say(f"runs not exercised: {len(unexercised)}{': ' + ', '.join(unexercised) if unexercised else ''}")
+say(f"runs not exercised: {sum(unexercised)} ("
+    f"{', '.join(f'{name} {count}' for (name, *_), count in zip(forms, unexercised))})")
 
 report = os.path.join(arguments.work, "gate_closing.json")
 with open(report, "w") as handle:
