@@ -114,7 +114,10 @@ resets              Both resets together from the random start state, then ``rst
                     alone, ``reg_rst_n`` alone and both together in mid-traffic. A spike
                     on every array, a flit from every side and a register read are
                     offered in the first cycle after each reset ends. Traffic after each
-                    reset is checked in full.
+                    reset is checked in full. After each of the three resets in
+                    mid-traffic, every port is held quiet for 300 cycles, and after a
+                    reset of ``rst_n`` that stretch ends no earlier than 1,400 cycles
+                    after ``rst_n`` rose.
 crossing            ``reg_rst_n`` started every 5 ns across an ingress-table write and       R6
                     across a read at two phases of ``reg_clk``, then across low-half
                     writes of a core row and ``MESH_CONNECT`` writes at a third phase.
@@ -727,20 +730,37 @@ Closing rule applies        The cycle is quiet, the quiet run is at least 200, m
                             cycles have passed since reset and ``scan_en`` is 0
 Reset rule applies          ``rst_n`` was low at the previous falling edge and at the rising
                             edge that starts the cycle, and ``scan_en`` is 0
+Reset and its kind          A stretch in which ``rst_n`` or ``reg_rst_n`` is not 1, named
+                            ``rst_n``, ``reg_rst_n`` or ``both`` after the resets that it held.
+                            Its window runs from its end to the start of the next reset.
 ==========================  ===================================================================
 
 A run fails at any rising edge of a gated clock in a cycle under the closing
 rule, and at any gate without a rising edge in a cycle under the reset rule.
 Each failure names the gate, the form, the run, the time of the edge and the
 rule (the first three of each gate and rule are printed, and the rest
-counted). A run also fails when the bench does not pass, when the closing rule
-applies in no cycle of it, when a gate never opens at all, or when the rule
-holds in less than 90% of the workload run's idle window (its
-``idle_start_ns`` and ``idle_end_ns`` figures). For every gate the script
-prints the margin, which is 200 less the longest quiet run after which the
-gate was still seen open, counted in quiet cycles more than 1,100 cycles after
-reset. It also prints, for each rise of ``rst_n``, in how many cycles the
-closing rule then applied before the next reset or the end of the run.
+counted). A run also fails when the bench or the simulator does not pass, when
+a gate never opens at all, or when the rule holds in less than 90% of the
+workload run's idle window (its ``idle_start_ns`` and ``idle_end_ns``
+figures). A form fails when a gate is missing or extra, when no run gives the
+idle window, and when the rule applies in no window of some kind of reset
+(``rst_n``, ``reg_rst_n`` and ``both`` are each required).
+
+A run whose ports are never quiet for 200 cycles in a row after the first
+1,100 checks nothing, which is normal for most runs because the host keeps the
+register port busy. Such a run does not fail. It is reported as not exercised,
+with its longest all-ports-quiet stretch in cycles more than 1,100 cycles after
+``rst_n`` rose, as in this line::
+
+    gate_closing: rtl latency: not exercised, longest all-ports-quiet stretch 69 cycles, 200 needed, 1 s
+
+For every gate the script prints the margin, which is 200 less the longest
+quiet run after which the gate was still seen open, counted in quiet cycles
+more than 1,100 cycles after ``rst_n`` rose. For each kind of reset it prints
+how many resets were followed by a cycle under the rule and in how many cycles
+the rule then applied. The last lines are a table with one row per form and
+run (verdict ``PASS``, ``NOT_EXERCISED`` or ``FAIL``, cycles, cycles under the
+rule, longest quiet run, idle window and seconds).
 
 Forms and runs
 ~~~~~~~~~~~~~~
@@ -760,10 +780,17 @@ Form         Design
              ``build/pleione_er/final/pleione_er.v``
 ===========  ==========================================================================
 
+The rule is exercised in two runs. The workload run has a quiet stretch of
+2,000 cycles after its traffic. The resets run holds every port quiet after
+each of its three resets in mid-traffic, for 300 cycles and to at least 1,400
+cycles after ``rst_n`` rose, which gives the rule at least 100 cycles after
+each kind of reset. The bench only drives these stretches and checks nothing
+about gates in them.
+
 The bench's random-start plusargs of the resets and crossing runs are meant for
 the two-state simulator of sign-off, and this simulator starts those runs from
-unknown values instead. All 36 simulations took 112 s (run record,
-Clock-gate closing run).
+unknown values instead. All 36 simulations took 90 s (run record, Clock-gate
+closing run, second round).
 
 Bad inputs
 ~~~~~~~~~~
@@ -790,19 +817,29 @@ Mutant   Change                                            Gate that must be nam
 
 Mutant 90 also fails the reset rule at four of the top gates. The same target
 runs survivors 23, 28 and 100, which need not leave a gate open, and reports
-whether the check fails on them without requiring it.
+whether the check fails on them without requiring it. Because the workload
+resets both domains together only, the mutant runs require the ``both`` kind
+alone.
+
+The target then runs the unmutated RTL twice on too few runs, and each must
+fail. The workload run alone must fail because the rule was not exercised
+after a reset of ``rst_n`` alone or of ``reg_rst_n`` alone. The resets run
+alone must fail because no run gives the idle window.
 
 What the check leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Only the workload run stays quiet for 200 cycles after the first 1,100, so
-  the closing rule is checked in about 2,000 cycles of one run per form, and
-  the check fails the eleven other runs as untested. In each of them the array
-  and mesh ports are quiet for 1,500 cycles or more at a time, but a register
-  access comes at least every 133 cycles (run record, Clock-gate closing run).
-* The rule after a later reset of ``rst_n`` is untested. Only the workload's
-  single reset is followed by a cycle under the rule, and no run that resets
-  ``rst_n`` in mid-run is quiet afterwards for long enough.
+* Ten of the twelve runs are not exercised. In each of them the array and mesh
+  ports are quiet for 1,500 cycles or more at a time, but a register access
+  comes at least every 133 cycles (run record, Clock-gate closing run). The
+  closing rule is checked in 2,526 cycles per form, all in the workload and
+  resets runs.
+* Of the 367 resets in the twelve runs, four are followed by cycles under the
+  rule: one of each kind in the resets run and the workload's only reset. The
+  after-reset windows of the resets run give the rule 152 to 230 cycles. A
+  gate that stays open past 200 quiet cycles after one of these resets is
+  seen, but one that is slow only after another reset, such as those of the
+  crossing run, is not.
 * ``scan_en`` is 0 in every run, so the exception for scan is not exercised.
 * The simulations have no delays, so a glitch on a gated clock, or a race
   between an enable and the clock, is not seen.

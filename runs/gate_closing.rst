@@ -189,3 +189,128 @@ Not checked
 * Delays. Every form runs without timing.
 * Random start states. The simulator starts each run from unknown values.
 * The mutant cases on the netlist forms.
+
+Second round
+============
+
+The first round left the rule untested in eleven runs and after every later
+reset, and it failed the check on that account. Two things were changed.
+
+* The check no longer fails a run in which the ports are never quiet for 200
+  cycles after the first 1,100. It reports the run as not exercised, with its
+  longest all-ports-quiet stretch. A form fails instead when the rule is not
+  exercised after at least one reset of each kind (``rst_n`` alone,
+  ``reg_rst_n`` alone and both together), or when no run gives the workload's
+  idle window. Gate faults, missing or extra gates and failed runs still fail
+  as before.
+* The testbench's resets run now holds every port quiet after each of its
+  three resets in mid-traffic: for 300 cycles, and after a reset of ``rst_n``
+  until at least 1,400 cycles after ``rst_n`` rose. The other runs are
+  unchanged, and the bench still has twelve runs.
+
+Both checks ran at commit ed15f90 on 24 December 2026, on the netlists of the
+first round. ``make own-gate-closing`` passed (exit 0, 90 s), and ``make
+own-gate-closing-bad`` passed (exit 0, 25 s).
+
+Bench and coverage
+------------------
+
+The bench was run alone with the design and coverage checks of sign-off
+(``signoff run signoff/pleione_er.toml --only design,bench,coverage``, output
+in ``build/gate_closing2/signoff_bench``). All twelve runs passed, and the
+three checks gave ``PASS``. The resets run grew from 36,277 to 37,277 cycles.
+Its bench log notes where each quiet stretch begins::
+
+    122695.0 ns  resets: after rst_n: ports quiet from 1104 cycles after rst_n rose
+    247275.0 ns  resets: after reg_rst_n: ports quiet from 13562 cycles after rst_n rose
+    270155.0 ns  resets: after both resets: ports quiet from 1114 cycles after rst_n rose
+
+==========================  ==============================  ======================
+Figure                      Value                           Limit
+==========================  ==============================  ======================
+Twelve runs, sum of times   11.4 s (resets 1.3 s)           40 s
+Line coverage               100% (692 of 692)               90%
+Branch coverage             99.7% (332 of 333)              90%
+==========================  ==============================  ======================
+
+The branch arm not reached is the ``test_mode`` bypass of the reset
+synchronizer, which no run selects. The test plan's limits of the bench name
+two arms not reached, one of them in the register port. In this run only the
+reset synchronizer's was missed, and which change reached the other was not
+traced.
+
+Cycles under the rule
+---------------------
+
+The three forms gave the same counts in every run, and no gate broke either
+rule. Ten runs per form are not exercised, with the same longest quiet
+stretches as in the first round (12 to 133 cycles).
+
+==============  =======  ==============  =============  =====================
+Run             Cycles   Under the rule  Verdict        Seconds (rtl, synth,
+                                                        final)
+==============  =======  ==============  =============  =====================
+workload        16,309   1,984           pass           1, 8, 8
+resets          37,277   542             pass           2, 9, 6
+other ten       4,185    0               not exercised  17, 57, 62
+                to
+                62,626
+Total                    2,526                          20, 74, 76
+==============  =======  ==============  =============  =====================
+
+The simulations ran two at a time, so the 170 s of simulation took 90 s.
+
+After each kind of reset
+------------------------
+
+Of the 367 resets in the twelve runs, four are followed by cycles under the
+rule, in every form. The window of a reset runs from its end to the start of
+the next one.
+
+=========  ======  =====================  ====================  ===========
+Kind       Resets  Exercised (run)        Cycles under the      Longest
+                                          rule                  quiet run
+=========  ======  =====================  ====================  ===========
+rst_n      28      1 (resets)             152                   352
+reg_rst_n  322     1 (resets)             230                   430
+both       17      2 (workload, resets)   1,984 and 160         2,184, 360
+=========  ======  =====================  ====================  ===========
+
+After ``rst_n`` alone the first-cycle accesses ended 1,040 cycles after
+``rst_n`` rose, and the ports were quiet from about 1,057 cycles. The rule
+therefore applied from about 1,257 cycles after ``rst_n`` rose rather than
+from 1,101. After both resets together the window is alike.
+
+Margins
+-------
+
+Over all runs the margins are those of the first round, since the runs that
+set them are unchanged (smallest margin 185, at the tag, queue and
+configuration gates in the wrap run). In the resets run no gate was seen open
+after more than one quiet cycle in a cycle more than 1,100 cycles after reset,
+so every gate has a margin of at least 199 there, in all three forms.
+
+Bad inputs
+----------
+
+The seven mutants were caught at their named gates, and survivors 23, 28 and
+100 passed, as in the first round. The mutant runs now require the ``both``
+kind only, because the workload run has no other reset. Two new cases on the
+unmutated RTL failed as they must::
+
+    gate_closing: FAIL rtl: the rule was not exercised after any reset of rst_n
+    gate_closing: FAIL rtl: the rule was not exercised after any reset of reg_rst_n
+    gate_closing: FAIL rtl: no run gave the workload's idle window, so the idle power case is unchecked
+
+The first two come from the workload run alone and the third from the resets
+run alone. A probe, not kept, ran the check on the RTL with the first round's
+testbench and failed with the first two lines, while the workload passed.
+
+Not checked
+-----------
+
+* The rule in the ten runs that are not exercised, and after 363 of the 367
+  resets, among them every reset of the crossing and rowreset runs.
+* The rule between 1,101 and about 1,257 cycles after a reset of ``rst_n``
+  alone, which the stretch does not reach.
+* ``scan_en`` at 1, delays and random start states, as in the first round.
