@@ -532,6 +532,16 @@ run the proofs with ``make own-mutant-proofs``, and ``make own-mutant-proofs-bad
 passes only when the same script fails on a mutant that the bench catches. The run
 record "Mutant proofs" gives the last run.
 
+Seven of the ten survivors (15, 16, 17, 20, 26, 90 and 103) leave a root clock
+gate open while its unit is idle. The clock-gate closing check fails on each of
+them (section Clock-gate closing), so the cases file marks them as caught, and
+``make own-mutant-proofs`` proves only 23, 28 and 100. The sign-off command's
+mutant runs cannot count that check: its bench may not reach inside the design,
+and its mutants are simulated as a flattened netlist, so no run of the bench can
+see a gate. The cluster's score in sign-off therefore stays at 23 of 30, and the
+bar stays open in ``signoff/pending``. The proofs of the seven are kept in the
+cases file and run with ``--only``.
+
 ``scripts/signoff/mutant_proofs.py`` reads ``tests/cases/mutant_proofs/survivors.toml``,
 which gives each mutant as a literal edit of one line of a copy of ``rtl/`` (the
 script fails if the original text is not found exactly once on that line), its unit

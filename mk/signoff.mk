@@ -293,7 +293,9 @@ own-checks-bad:
 
 # Every level to GDS, the sign-off command on each, then the own checks
 # The top's run reads the partition's report, so the partition goes first. Only SIGNOFF PASS counts, since an
-# open run also exits 0.
+# open run also exits 0. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	failed=""; \
 	for target in final-core_router final-pleione_er; do \
@@ -301,7 +303,7 @@ signoff:
 	done; \
 	mkdir -p $(ROOT)/build; \
 	for level in core_router pleione_er; do \
-	  signoff run signoff/$$level.toml 2>&1 | tee $(ROOT)/build/signoff_$$level.log; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(ROOT)/build/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(ROOT)/build/signoff_$$level.log || failed="$$failed signoff-$$level"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
