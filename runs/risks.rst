@@ -42,9 +42,10 @@ Slack is in ns at the slow corner. Over all read data nets, bank 0's 64
 output nets hold 4,855 um of wire and its 63 register outputs 4,037 um, and
 bank 1's hold 4,689 um and 6,162 um, none of it over a macro.
 
-The read slack of 2.33 ns is 0.47 ns below the specification's budget of
-2.8 ns for the tag bank read (Pleione-ER specification, Timing budgets). The
-macro's access time is 6.77 ns here with the late derate, and the output feeds the configuration
+The specification's budget leaves 2.8 ns of the cycle for the wire from a
+tag bank's read data to its capture register (Pleione-ER specification, Timing
+budgets), and 2.33 ns of it is left as slack. The macro's access time is
+6.77 ns here with the late derate, and the output feeds the configuration
 read register as well, so repair put a 236 ps buffer and 268 um of Metal5 on
 it before the read register's enable mux:
 
