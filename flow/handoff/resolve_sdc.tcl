@@ -16,6 +16,13 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $source
 set_propagated_clock [all_clocks]
+with_output_to_variable setup {report_worst_slack -max -digits 4}
+with_output_to_variable hold {report_worst_slack -min -digits 4}
+if {![regexp {worst slack max (\S+)} $setup -> setup_slack] || ![regexp {worst slack min (\S+)} $hold -> hold_slack]} {
+  puts "resolve_sdc: FAIL no worst slack in the reports"
+  exit 1
+}
+puts "resolve_sdc: $mode source slack setup $setup_slack hold $hold_slack"
 
 # Resolve each port timing reference to its register pin
 set file [open $source]
