@@ -182,30 +182,30 @@ def read_table(path):
     return table
 
 
-def check_timing(args, ports, clocks, failures):
-    routed = read_table(args.routed_timing)
-    model = read_table(args.model_timing)
-    limit = args.limit_ps / 1000.0
-    print(f"check_views: port timing of {args.model_timing} against {args.routed_timing}, limit {args.limit_ps:g} ps")
+def check_timing(corner, routed_path, model_path, limit_ps, ports, clocks, failures):
+    routed = read_table(routed_path)
+    model = read_table(model_path)
+    limit = limit_ps / 1000.0
+    print(f"check_views: {corner} port timing of {model_path} against {routed_path}, limit {limit_ps:g} ps")
     for kind in LIMIT_KINDS:
         keys = sorted(key for key in set(routed) | set(model) if key[0] == kind)
         for key in keys:
             if key not in model:
-                failures.append(f"{kind} at {key[1]} against {key[2]} has no arc in the model")
+                failures.append(f"{corner} {kind} at {key[1]} against {key[2]} has no arc in the model")
             elif key not in routed:
-                failures.append(f"{kind} at {key[1]} against {key[2]} has no path in the routed cluster")
+                failures.append(f"{corner} {kind} at {key[1]} against {key[2]} has no path in the routed cluster")
         common = [key for key in keys if key in routed and key in model]
         if not common:
-            failures.append(f"no {kind} figure in either table")
+            failures.append(f"{corner}: no {kind} figure in either table")
             continue
         worst = max(common, key=lambda key: abs(model[key] - routed[key]))
         difference = abs(model[worst] - routed[worst])
-        print(f"check_views: {kind:20s} {len(common):4d} arcs, worst difference {difference * 1000:6.1f} ps at "
+        print(f"check_views: {corner} {kind:20s} {len(common):4d} arcs, worst difference {difference * 1000:6.1f} ps at "
               f"{worst[1]} against {worst[2]} (routed {routed[worst]:.3f} ns, model {model[worst]:.3f} ns)")
         over = [key for key in common if abs(model[key] - routed[key]) > limit]
         for key in over:
-            failures.append(f"{kind} at {key[1]} against {key[2]} differs by "
-                            f"{abs(model[key] - routed[key]) * 1000:.1f} ps, over {args.limit_ps:g} ps")
+            failures.append(f"{corner} {kind} at {key[1]} against {key[2]} differs by "
+                            f"{abs(model[key] - routed[key]) * 1000:.1f} ps, over {limit_ps:g} ps")
 
     # Every data port needs an arc on both sides
     data = {name: direction for name, direction in ports.items() if name not in clocks}
@@ -214,14 +214,15 @@ def check_timing(args, ports, clocks, failures):
     for name, direction in sorted(data.items()):
         for side, table in (("the routed cluster", routed), ("the model", model)):
             if not any(key[1] == name for key in table):
-                failures.append(f"{direction} {name} has no arc in {side}")
+                failures.append(f"{corner}: {direction} {name} has no arc in {side}")
         for kind in needed.get(direction, ()):
             if not any(key[0] == kind and key[1] == name for key in list(routed) + list(model)):
                 neither.setdefault(kind, []).append(name)
     for kind, names in neither.items():
-        print(f"check_views: note no {kind} at {', '.join(names)} in either, as the constraints' false paths leave them")
-    print(f"check_views: {len(data)} data ports timed, {len(clocks)} clock ports ({', '.join(sorted(clocks))}) left to "
-          f"the model's clock arcs")
+        print(f"check_views: {corner} note no {kind} at {', '.join(names)} in either, as the constraints' false paths "
+              f"leave them")
+    print(f"check_views: {corner} {len(data)} data ports timed, {len(clocks)} clock ports ({', '.join(sorted(clocks))}) "
+          f"left to the model's clock arcs")
 
 
 def check_pins(args, failures):
@@ -306,7 +307,8 @@ def check_pins(args, failures):
 def check(args):
     failures = []
     ports, clocks = check_pins(args, failures)
-    check_timing(args, ports, clocks, failures)
+    for corner, routed, model in args.timing:
+        check_timing(corner, routed, model, args.limit_ps, ports, clocks, failures)
     for failure in failures[:40]:
         print(f"check_views: FAIL {failure}")
     if len(failures) > 40:
@@ -330,8 +332,8 @@ def main():
     views.add_argument("--lef", required=True)
     views.add_argument("--def", dest="def_file", required=True)
     views.add_argument("--liberty", nargs="+", required=True)
-    views.add_argument("--routed-timing", required=True)
-    views.add_argument("--model-timing", required=True)
+    views.add_argument("--timing", nargs=3, action="append", required=True, metavar=("CORNER", "ROUTED", "MODEL"),
+                       help="port timing tables of the routed cluster and of the model at one corner")
     views.add_argument("--limit-ps", type=float, required=True)
     views.add_argument("--supplies", nargs="+", required=True)
     views.add_argument("--supply-layer", required=True)
