@@ -147,57 +147,70 @@ $(HANDOFF)/lib/pleione_er_%.lib: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF)/netl
 
 # Constraints by mode, resolved for the chip
 # Each mode is read on the routed top with the partitions' models at the slow corner, as sign-off reads it, and
-# its port timing references are written out as register pins.
+# its port timing references are written out as register pins. The copy is then read back in a session of its
+# own, and must give the same slack and match every name.
+HANDOFF_SDC_ENV = HANDOFF_ODB=$(handoff_odb_pleione_er) HANDOFF_SPEF=$(HANDOFF)/spef/pleione_er_slow.spef \
+  HANDOFF_LIBS="$(call slow_libs,$(TOP_MEMORIES)) $(CORE_VIEWS)/core_router_slow.lib"
+
 $(HANDOFF)/sdc/pleione_er_%.sdc: $(ROOT)/constraints/pleione_er_%.sdc $(HANDOFF)/layouts.sha256 \
-  $(HANDOFF)/spef/pleione_er_slow.spef $(HANDOFF_SCRIPTS)/resolve_sdc.tcl
+  $(HANDOFF)/spef/pleione_er_slow.spef $(HANDOFF_SCRIPTS)/resolve_sdc.tcl $(HANDOFF_SCRIPTS)/read_sdc.tcl
 	mkdir -p $(@D)
-	HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@ HANDOFF_ODB=$(handoff_odb_pleione_er) \
-	  HANDOFF_LIBS="$(call slow_libs,$(TOP_MEMORIES)) $(CORE_VIEWS)/core_router_slow.lib" \
-	  HANDOFF_SPEF=$(HANDOFF)/spef/pleione_er_slow.spef \
-	  $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/resolve_sdc.tcl >$(@D)/resolve_$*.log 2>&1 || { tail -20 $(@D)/resolve_$*.log; exit 1; }
-	grep "^resolve_sdc:" $(@D)/resolve_$*.log
+	$(HANDOFF_SDC_ENV) HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@.partial $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/resolve_sdc.tcl \
+	  >$(@D)/resolve_$*.log 2>&1 || { tail -20 $(@D)/resolve_$*.log; exit 1; }
+	$(HANDOFF_SDC_ENV) HANDOFF_MODE=$* HANDOFF_SDC_OUT=$@.partial $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/read_sdc.tcl \
+	  >$(@D)/read_$*.log 2>&1 || { tail -20 $(@D)/read_$*.log; exit 1; }
+	grep -h "^resolve_sdc:\|^read_sdc:" $(@D)/resolve_$*.log $(@D)/read_$*.log
+	if grep -HE "$(UNMATCHED_NAMES)" $(@D)/read_$*.log; then echo "handoff: FAIL the $* copy names objects that do not exist"; exit 1; fi
+	source=$$(sed -n 's/^resolve_sdc: .* source slack //p' $(@D)/resolve_$*.log); \
+	  copy=$$(sed -n 's/^read_sdc: .* copy slack //p' $(@D)/read_$*.log); \
+	  if [ -z "$$source" ] || [ "$$source" != "$$copy" ]; then \
+	    echo "handoff: FAIL the $* copy gives slack $$copy, the source $$source"; exit 1; \
+	  fi
+	mv $@.partial $@
 
 # View check
-# The slow model and the flat routed cluster are timed port by port with the same constraints, and the pins of
-# the netlist, the abstract and the three models are compared.
+# Each model and the flat routed cluster are timed port by port with the same constraints at its corner, and the
+# pins of the netlist, the abstract and the three models are compared.
 HANDOFF_PORT_SDC = PORT_SDC=$(HANDOFF_WORK)/pleione_er_model.sdc
-HANDOFF_ROUTED_PORTS = PORT_DESIGN=routed PORT_TOP=pleione_er PORT_LIBS="$(HANDOFF_LIBS_slow)" \
+handoff_routed_ports = PORT_DESIGN=routed PORT_TOP=pleione_er PORT_LIBS="$(HANDOFF_LIBS_$(1))" \
   PORT_NETLISTS="$(HANDOFF)/netlist/core_router.v $(HANDOFF)/netlist/pleione_er.v" \
-  PORT_SPEF="$(HANDOFF)/spef/pleione_er_slow.spef $(foreach instance,$(HANDOFF_PARTITIONS),$(instance)=$(HANDOFF)/spef/core_router_slow.spef)"
+  PORT_SPEF="$(HANDOFF)/spef/pleione_er_$(1).spef $(foreach instance,$(HANDOFF_PARTITIONS),$(instance)=$(HANDOFF)/spef/core_router_$(1).spef)"
 HANDOFF_MODEL_PORTS = PORT_DESIGN=model PORT_TOP=pleione_er_model PORT_NETLISTS=$(HANDOFF_CHECK)/model_wrapper.v PORT_SPEF=
+HANDOFF_TABLES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/routed_$(corner).tsv $(HANDOFF_CHECK)/model_$(corner).tsv)
 
-# Arguments: slow model, its port timing table
+# Arguments: port timing tables of the slow model, then of the typical and fast ones
 define handoff_check_views
 	$(PYTHON) $(HANDOFF_CHECKS)/check_views.py check --top pleione_er --netlist $(HANDOFF)/netlist/pleione_er.v \
 	  --pg-netlist $(HANDOFF)/netlist/pleione_er_pg.v --lef $(HANDOFF)/lef/pleione_er.lef --def $(TOP_FINAL)/pleione_er.def \
 	  --liberty $(1) $(HANDOFF)/lib/pleione_er_typ.lib $(HANDOFF)/lib/pleione_er_fast.lib \
-	  --routed-timing $(HANDOFF_CHECK)/routed.tsv --model-timing $(2) --limit-ps 50 --supplies VDD VSS \
-	  --supply-layer TopMetal2 --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+	  --timing slow $(HANDOFF_CHECK)/routed_slow.tsv $(2) \
+	  --timing typ $(HANDOFF_CHECK)/routed_typ.tsv $(HANDOFF_CHECK)/model_typ.tsv \
+	  --timing fast $(HANDOFF_CHECK)/routed_fast.tsv $(HANDOFF_CHECK)/model_fast.tsv \
+	  --limit-ps 50 --supplies VDD VSS --supply-layer TopMetal2 --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 endef
 
 $(HANDOFF_CHECK)/model_wrapper.v: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF_CHECKS)/check_views.py
 	mkdir -p $(@D)
 	$(PYTHON) $(HANDOFF_CHECKS)/check_views.py wrapper --netlist $< --top pleione_er --module pleione_er_model --output $@
 
-$(HANDOFF_CHECK)/routed.tsv: $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_WORK)/pleione_er_model.sdc \
-  $(HANDOFF_CHECKS)/port_timing.tcl
+$(HANDOFF_CHECK)/routed_%.tsv: $(HANDOFF_NETLISTS) $(HANDOFF)/spef/pleione_er_%.spef $(HANDOFF)/spef/core_router_%.spef \
+  $(HANDOFF_WORK)/pleione_er_model.sdc $(HANDOFF_CHECKS)/port_timing.tcl
 	mkdir -p $(@D)
-	$(HANDOFF_ROUTED_PORTS) $(HANDOFF_PORT_SDC) PORT_TABLE=$@ $(ROUTER_RUN) $(HANDOFF_CHECKS)/port_timing.tcl \
-	  >$(@D)/routed.log 2>&1 || { tail -20 $(@D)/routed.log; exit 1; }
-	grep "^port_timing: routed," $(@D)/routed.log
+	$(call handoff_routed_ports,$*) $(HANDOFF_PORT_SDC) PORT_TABLE=$@ $(ROUTER_RUN) $(HANDOFF_CHECKS)/port_timing.tcl \
+	  >$(@D)/routed_$*.log 2>&1 || { tail -20 $(@D)/routed_$*.log; exit 1; }
+	grep "^port_timing: routed," $(@D)/routed_$*.log
 
-$(HANDOFF_CHECK)/model.tsv: $(HANDOFF)/lib/pleione_er_slow.lib $(HANDOFF_CHECK)/model_wrapper.v \
+$(HANDOFF_CHECK)/model_%.tsv: $(HANDOFF)/lib/pleione_er_%.lib $(HANDOFF_CHECK)/model_wrapper.v \
   $(HANDOFF_WORK)/pleione_er_model.sdc $(HANDOFF_CHECKS)/port_timing.tcl
 	$(HANDOFF_MODEL_PORTS) PORT_LIBS=$< $(HANDOFF_PORT_SDC) PORT_TABLE=$@ $(ROUTER_RUN) $(HANDOFF_CHECKS)/port_timing.tcl \
-	  >$(@D)/model.log 2>&1 || { tail -20 $(@D)/model.log; exit 1; }
-	grep "^port_timing: model," $(@D)/model.log
+	  >$(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
+	grep "^port_timing: model," $(@D)/model_$*.log
 
-handoff-check: $(HANDOFF_CHECK)/routed.tsv $(HANDOFF_CHECK)/model.tsv $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS)
-	$(call handoff_check_views,$(HANDOFF)/lib/pleione_er_slow.lib,$(HANDOFF_CHECK)/model.tsv)
+handoff-check: $(HANDOFF_TABLES) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS)
+	$(call handoff_check_views,$(HANDOFF)/lib/pleione_er_slow.lib,$(HANDOFF_CHECK)/model_slow.tsv)
 
 # The check must fail on a slow model whose setup arc at one mesh input is 200 ps late
-handoff-check-bad: $(HANDOFF_CHECK)/routed.tsv $(HANDOFF_CHECK)/model_wrapper.v $(HANDOFF)/lef/pleione_er.lef \
-  $(HANDOFF_MODELS)
+handoff-check-bad: $(HANDOFF_TABLES) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS)
 	mkdir -p $(HANDOFF_BAD)
 	$(PYTHON) $(HANDOFF_CASES)/move_arc.py --input $(HANDOFF)/lib/pleione_er_slow.lib \
 	  --output $(HANDOFF_BAD)/pleione_er_slow.lib --pin mesh_n_in_valid --related-pin clk --timing-type setup_rising \
@@ -206,7 +219,8 @@ handoff-check-bad: $(HANDOFF_CHECK)/routed.tsv $(HANDOFF_CHECK)/model_wrapper.v 
 	  $(ROUTER_RUN) $(HANDOFF_CHECKS)/port_timing.tcl >$(HANDOFF_BAD)/model.log 2>&1 || { tail -20 $(HANDOFF_BAD)/model.log; exit 1; }
 	$(call handoff_check_views,$(HANDOFF_BAD)/pleione_er_slow.lib,$(HANDOFF_BAD)/model.tsv) \
 	  >$(HANDOFF_BAD)/check_views.log 2>&1; status=$$?; cat $(HANDOFF_BAD)/check_views.log; \
-	  if [ $$status -eq 1 ] && grep -q "FAIL setup at mesh_n_in_valid against clk differs by" $(HANDOFF_BAD)/check_views.log; then \
+	  if [ $$status -eq 1 ] && grep -q "FAIL slow setup at mesh_n_in_valid against clk differs by" $(HANDOFF_BAD)/check_views.log && \
+	    grep -q "FAIL with 1 faults" $(HANDOFF_BAD)/check_views.log; then \
 	    echo "handoff-check-bad: the check failed on the moved arc, as it must"; \
 	  else \
 	    echo "handoff-check-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
