@@ -18,7 +18,7 @@ HANDOFF_MODES := func shift
 $(HANDOFF)/%: TOOL_THREADS := $(HANDOFF_THREADS)
 $(HANDOFF_BAD)/%: TOOL_THREADS := $(HANDOFF_THREADS)
 handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-check \
-  handoff-check-bad handoff-gds-bad: TOOL_THREADS := $(HANDOFF_THREADS)
+  handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad: TOOL_THREADS := $(HANDOFF_THREADS)
 
 # Final databases of both levels
 handoff_odb_pleione_er := $(TOP_RESULTS)/6_final.odb
@@ -42,7 +42,7 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_NETLISTS) $(HANDOFF)/le
   $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 .PHONY: handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-check \
-  handoff-check-bad handoff-gds-bad
+  handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
@@ -152,21 +152,46 @@ $(HANDOFF)/lib/pleione_er_%.lib: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF)/netl
 HANDOFF_SDC_ENV = HANDOFF_ODB=$(handoff_odb_pleione_er) HANDOFF_SPEF=$(HANDOFF)/spef/pleione_er_slow.spef \
   HANDOFF_LIBS="$(call slow_libs,$(TOP_MEMORIES)) $(CORE_VIEWS)/core_router_slow.lib"
 
+# Arguments: mode, constraint copy, log folder
+define handoff_read_back
+	$(HANDOFF_SDC_ENV) HANDOFF_MODE=$(1) HANDOFF_SDC_OUT=$(2) $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/read_sdc.tcl \
+	  >$(3)/read_$(1).log 2>&1 || { tail -20 $(3)/read_$(1).log; echo "handoff: FAIL the $(1) copy cannot be read"; exit 1; }; \
+	grep -h "^resolve_sdc:\|^read_sdc:" $(HANDOFF)/sdc/resolve_$(1).log $(3)/read_$(1).log; \
+	if grep -HE "$(UNMATCHED_NAMES)" $(3)/read_$(1).log; then \
+	  echo "handoff: FAIL the $(1) copy names objects that do not exist"; exit 1; \
+	fi; \
+	source=$$(sed -n 's/^resolve_sdc: .* source slack //p' $(HANDOFF)/sdc/resolve_$(1).log); \
+	copy=$$(sed -n 's/^read_sdc: .* copy slack //p' $(3)/read_$(1).log); \
+	if [ -z "$$source" ] || [ "$$source" != "$$copy" ]; then \
+	  echo "handoff: FAIL the $(1) copy gives slack $$copy, the source $$source"; exit 1; \
+	fi
+endef
+
 $(HANDOFF)/sdc/pleione_er_%.sdc: $(ROOT)/constraints/pleione_er_%.sdc $(HANDOFF)/layouts.sha256 \
   $(HANDOFF)/spef/pleione_er_slow.spef $(HANDOFF_SCRIPTS)/resolve_sdc.tcl $(HANDOFF_SCRIPTS)/read_sdc.tcl
 	mkdir -p $(@D)
 	$(HANDOFF_SDC_ENV) HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@.partial $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/resolve_sdc.tcl \
 	  >$(@D)/resolve_$*.log 2>&1 || { tail -20 $(@D)/resolve_$*.log; exit 1; }
-	$(HANDOFF_SDC_ENV) HANDOFF_MODE=$* HANDOFF_SDC_OUT=$@.partial $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/read_sdc.tcl \
-	  >$(@D)/read_$*.log 2>&1 || { tail -20 $(@D)/read_$*.log; exit 1; }
-	grep -h "^resolve_sdc:\|^read_sdc:" $(@D)/resolve_$*.log $(@D)/read_$*.log
-	if grep -HE "$(UNMATCHED_NAMES)" $(@D)/read_$*.log; then echo "handoff: FAIL the $* copy names objects that do not exist"; exit 1; fi
-	source=$$(sed -n 's/^resolve_sdc: .* source slack //p' $(@D)/resolve_$*.log); \
-	  copy=$$(sed -n 's/^read_sdc: .* copy slack //p' $(@D)/read_$*.log); \
-	  if [ -z "$$source" ] || [ "$$source" != "$$copy" ]; then \
-	    echo "handoff: FAIL the $* copy gives slack $$copy, the source $$source"; exit 1; \
-	  fi
+	$(call handoff_read_back,$*,$@.partial,$(@D))
 	mv $@.partial $@
+
+# The read-back must fail on a functional copy whose clk reference names a register that does not exist, and on one
+# whose mesh inputs arrive 2 ns later
+handoff-sdc-bad: $(HANDOFF)/sdc/pleione_er_func.sdc
+	mkdir -p $(HANDOFF_BAD)/misnamed $(HANDOFF_BAD)/moved
+	sed 's/storage\[3\]\[16\]/storage[3][99]/' $< >$(HANDOFF_BAD)/misnamed/pleione_er_func.sdc
+	sed 's/-max 4.0 $$mesh_inputs/-max 6.0 $$mesh_inputs/' $< >$(HANDOFF_BAD)/moved/pleione_er_func.sdc
+	for case in misnamed:"cannot be read" moved:"gives slack"; do \
+	  folder=$(HANDOFF_BAD)/$${case%%:*}; \
+	  if cmp -s $< $$folder/pleione_er_func.sdc; then echo "handoff-sdc-bad: FAIL the $${case%%:*} copy is unchanged"; exit 1; fi; \
+	  ( $(call handoff_read_back,func,$$folder/pleione_er_func.sdc,$$folder) ) >$$folder/sdc.log 2>&1; \
+	  status=$$?; grep "^read_sdc:\|FAIL" $$folder/sdc.log; \
+	  if [ $$status -ne 0 ] && grep -q "handoff: FAIL the func copy $${case#*:}" $$folder/sdc.log; then \
+	    echo "handoff-sdc-bad: the read-back failed on the $${case%%:*} copy, as it must"; \
+	  else \
+	    echo "handoff-sdc-bad: FAIL the read-back of the $${case%%:*} copy passed or failed for another reason"; exit 1; \
+	  fi; \
+	done
 
 # View check
 # Each model and the flat routed cluster are timed port by port with the same constraints at its corner, and the
@@ -178,10 +203,10 @@ handoff_routed_ports = PORT_DESIGN=routed PORT_TOP=pleione_er PORT_LIBS="$(HANDO
 HANDOFF_MODEL_PORTS = PORT_DESIGN=model PORT_TOP=pleione_er_model PORT_NETLISTS=$(HANDOFF_CHECK)/model_wrapper.v PORT_SPEF=
 HANDOFF_TABLES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/routed_$(corner).tsv $(HANDOFF_CHECK)/model_$(corner).tsv)
 
-# Arguments: port timing tables of the slow model, then of the typical and fast ones
+# Arguments: slow model, its port timing table, abstract
 define handoff_check_views
 	$(PYTHON) $(HANDOFF_CHECKS)/check_views.py check --top pleione_er --netlist $(HANDOFF)/netlist/pleione_er.v \
-	  --pg-netlist $(HANDOFF)/netlist/pleione_er_pg.v --lef $(HANDOFF)/lef/pleione_er.lef --def $(TOP_FINAL)/pleione_er.def \
+	  --pg-netlist $(HANDOFF)/netlist/pleione_er_pg.v --lef $(3) --def $(TOP_FINAL)/pleione_er.def \
 	  --liberty $(1) $(HANDOFF)/lib/pleione_er_typ.lib $(HANDOFF)/lib/pleione_er_fast.lib \
 	  --timing slow $(HANDOFF_CHECK)/routed_slow.tsv $(2) \
 	  --timing typ $(HANDOFF_CHECK)/routed_typ.tsv $(HANDOFF_CHECK)/model_typ.tsv \
@@ -207,7 +232,7 @@ $(HANDOFF_CHECK)/model_%.tsv: $(HANDOFF)/lib/pleione_er_%.lib $(HANDOFF_CHECK)/m
 	grep "^port_timing: model," $(@D)/model_$*.log
 
 handoff-check: $(HANDOFF_TABLES) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS)
-	$(call handoff_check_views,$(HANDOFF)/lib/pleione_er_slow.lib,$(HANDOFF_CHECK)/model_slow.tsv)
+	$(call handoff_check_views,$(HANDOFF)/lib/pleione_er_slow.lib,$(HANDOFF_CHECK)/model_slow.tsv,$(HANDOFF)/lef/pleione_er.lef)
 
 # The check must fail on a slow model whose setup arc at one mesh input is 200 ps late
 handoff-check-bad: $(HANDOFF_TABLES) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS)
@@ -217,11 +242,24 @@ handoff-check-bad: $(HANDOFF_TABLES) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MOD
 	  --shift 0.2
 	$(HANDOFF_MODEL_PORTS) PORT_LIBS=$(HANDOFF_BAD)/pleione_er_slow.lib $(HANDOFF_PORT_SDC) PORT_TABLE=$(HANDOFF_BAD)/model.tsv \
 	  $(ROUTER_RUN) $(HANDOFF_CHECKS)/port_timing.tcl >$(HANDOFF_BAD)/model.log 2>&1 || { tail -20 $(HANDOFF_BAD)/model.log; exit 1; }
-	$(call handoff_check_views,$(HANDOFF_BAD)/pleione_er_slow.lib,$(HANDOFF_BAD)/model.tsv) \
+	$(call handoff_check_views,$(HANDOFF_BAD)/pleione_er_slow.lib,$(HANDOFF_BAD)/model.tsv,$(HANDOFF)/lef/pleione_er.lef) \
 	  >$(HANDOFF_BAD)/check_views.log 2>&1; status=$$?; cat $(HANDOFF_BAD)/check_views.log; \
 	  if [ $$status -eq 1 ] && grep -q "FAIL slow setup at mesh_n_in_valid against clk differs by" $(HANDOFF_BAD)/check_views.log && \
 	    grep -q "FAIL with 1 faults" $(HANDOFF_BAD)/check_views.log; then \
 	    echo "handoff-check-bad: the check failed on the moved arc, as it must"; \
 	  else \
 	    echo "handoff-check-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
+
+# The pin comparison must fail on an abstract without the pin reg_ack
+handoff-pins-bad: $(HANDOFF_TABLES) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS)
+	mkdir -p $(HANDOFF_BAD)
+	$(PYTHON) $(HANDOFF_CASES)/drop_pin.py --input $(HANDOFF)/lef/pleione_er.lef --output $(HANDOFF_BAD)/pleione_er.lef --pin reg_ack
+	$(call handoff_check_views,$(HANDOFF)/lib/pleione_er_slow.lib,$(HANDOFF_CHECK)/model_slow.tsv,$(HANDOFF_BAD)/pleione_er.lef) \
+	  >$(HANDOFF_BAD)/pins.log 2>&1; status=$$?; grep "FAIL" $(HANDOFF_BAD)/pins.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL LEF has no pin reg_ack" $(HANDOFF_BAD)/pins.log && \
+	    grep -q "FAIL with 1 faults" $(HANDOFF_BAD)/pins.log; then \
+	    echo "handoff-pins-bad: the check failed on the missing pin, as it must"; \
+	  else \
+	    echo "handoff-pins-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
 	  fi
