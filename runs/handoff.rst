@@ -3,10 +3,11 @@ Hand-off views
 
 The hand-off views were written from the final databases of the frozen
 outline: the partition's of 02:54 and the top's of 02:57 on 24 December 2026,
-the layouts that the own checks record also reads. The run below is ``make`` on
-a clean export of commit b1e4536 (in /tmp/ho/clean, with ``build/`` linked to
-the project's build folder), one target after another and then ``make -j2
-handoff`` from an empty ``build/handoff``, on 24 December 2026. Every session
+the layouts that the own checks record also reads. The runs below are ``make``
+on clean exports (in /tmp/ho/clean, with ``build/`` linked to the project's
+build folder) on 24 December 2026: one target after another at commit c84c860,
+then ``make -j2 handoff`` from an empty ``build/handoff`` and the four bad-input
+targets at commit d327e6b, which added the last two of those. Every session
 used four threads.
 
 Views and run times
@@ -15,20 +16,22 @@ Views and run times
 =====================  ===========================================  =========  ========
 Target                 Output                                       Size       Time
 =====================  ===========================================  =========  ========
-``handoff-netlist``    netlist/pleione_er.v, core_router.v          2.2, 2.7   0.9 s
+``handoff-netlist``    netlist/pleione_er.v, core_router.v          2.2, 2.7   0.8 s
                        netlist/pleione_er_pg.v, core_router_pg.v    6.4, 6.6
-``handoff-spef``       spef/pleione_er_{slow,typ,fast}.spef         22.5 each  13.5 s
+``handoff-spef``       spef/pleione_er_{slow,typ,fast}.spef         22.5 each  12.4 s
                        spef/core_router_{slow,typ,fast}.spef        30.0 each
-``handoff-lef``        lef/pleione_er.lef                           0.3        0.7 s
-``handoff-gds``        gds/pleione_er.gds                           50.9       4.1 s
-slow model             lib/pleione_er_slow.lib                      1.8        17.3 s
-typical model          lib/pleione_er_typ.lib                       1.8        18.2 s
-fast model             lib/pleione_er_fast.lib                      1.8        18.2 s
-``handoff-sdc``        sdc/pleione_er_func.sdc, _shift.sdc          0.005      2.8 s
-``handoff-check``      check/                                                  5.9 s
-``handoff-check-bad``  build/handoff_bad/                                      2.6 s
-``handoff-gds-bad``    build/handoff_bad/                                      6.7 s
-``make -j2 handoff``   all of the above but the bad inputs          223 all    45.2 s
+``handoff-lef``        lef/pleione_er.lef                           0.3        0.8 s
+``handoff-gds``        gds/pleione_er.gds                           50.9       4.5 s
+slow model             lib/pleione_er_slow.lib                      1.8        12.8 s
+typical model          lib/pleione_er_typ.lib                       1.8        12.6 s
+fast model             lib/pleione_er_fast.lib                      1.8        13.6 s
+``handoff-sdc``        sdc/pleione_er_func.sdc, _shift.sdc          0.005      3.8 s
+``handoff-check``      check/                                                  11.4 s
+``handoff-check-bad``  build/handoff_bad/                                      3.3 s
+``handoff-gds-bad``    build/handoff_bad/                                      5.0 s
+``handoff-sdc-bad``    build/handoff_bad/                                      1.5 s
+``handoff-pins-bad``   build/handoff_bad/                                      3.1 s
+``make -j2 handoff``   all of the above but the bad inputs          223 all    46.4 s
 =====================  ===========================================  =========  ========
 
 Sizes are in MB. The netlists and the merged GDS are written as the final
@@ -110,21 +113,33 @@ signal pins and doubled the area with the fill cells, so the edit was kept.
 Port timing check
 -----------------
 
-``scripts/handoff/port_timing.tcl`` times the flat routed cluster and the slow
-model, placed alone in a wrapper, with the same SDC. Each port's delay is set to
-0 against each clock in turn, uncertainty to 0, and the ``set_max_delay``
-bounds are left out, since the model counts from the clock port and holds none
-of them. ``check_views.py`` then compares 1,164 figures for 581 data ports:
+``scripts/handoff/port_timing.tcl`` times the flat routed cluster and each
+model, placed alone in a wrapper, with the same SDC at one corner. Each port's
+delay is set to 0 against each clock in turn, uncertainty to 0, and the
+``set_max_delay`` bounds are left out, since the model counts from the clock
+port and holds none of them. ``check_views.py`` then compares 1,164 figures for
+581 data ports at each corner:
 
 ::
 
-  check_views: setup                 253 arcs, worst difference    3.9 ps at mesh_e_in_flit[29] against clk (routed 1.366 ns, model 1.370 ns)
-  check_views: hold                  251 arcs, worst difference    0.0 ps at array0_spike_id[0] against clk (routed 0.880 ns, model 0.880 ns)
-  check_views: clock_to_output       330 arcs, worst difference    4.8 ps at scan_out[12] against clk (routed 4.486 ns, model 4.491 ns)
-  check_views: clock_to_output_min   330 arcs, worst difference    1.6 ps at mesh_w_out_flit[16] against clk (routed 2.572 ns, model 2.570 ns)
-  check_views: note no hold at reg_rst_n, rst_n in either, as the constraints' false paths leave them
-  check_views: 581 data ports timed, 2 clock ports (clk, reg_clk) left to the model's clock arcs
+  check_views: slow setup                 253 arcs, worst difference    3.9 ps at mesh_e_in_flit[29] against clk (routed 1.366 ns, model 1.370 ns)
+  check_views: slow hold                  251 arcs, worst difference    0.0 ps at array0_spike_id[0] against clk (routed 0.880 ns, model 0.880 ns)
+  check_views: slow clock_to_output       330 arcs, worst difference    4.8 ps at scan_out[12] against clk (routed 4.486 ns, model 4.491 ns)
+  check_views: slow clock_to_output_min   330 arcs, worst difference    1.6 ps at mesh_w_out_flit[16] against clk (routed 2.572 ns, model 2.570 ns)
+  check_views: slow note no hold at reg_rst_n, rst_n in either, as the constraints' false paths leave them
+  check_views: slow 581 data ports timed, 2 clock ports (clk, reg_clk) left to the model's clock arcs
   check_views: PASS with 0 faults
+
+=========================  ========  ========  ===============  ===================
+Worst difference           Setup     Hold      Clock to output  Clock to output,
+                                                                early
+=========================  ========  ========  ===============  ===================
+Slow                       3.9 ps    0.0 ps    4.8 ps           1.6 ps
+Typical                    4.5 ps    0.0 ps    1.4 ps           1.4 ps
+Fast                       5.1 ps    0.0 ps    1.1 ps           1.3 ps
+=========================  ========  ========  ===============  ===================
+
+The worst setup difference is at ``mesh_e_in_flit[29]`` at every corner.
 
 The first comparison took the derates off the model's side, since the model
 was written with them. Inputs then agreed within a picosecond, but outputs did
@@ -151,14 +166,16 @@ the check failed as it must:
 
 ::
 
-  check_views: setup                 253 arcs, worst difference  200.4 ps at mesh_n_in_valid against clk (routed 1.653 ns, model 1.853 ns)
-  check_views: FAIL setup at mesh_n_in_valid against clk differs by 200.4 ps, over 50 ps
+  check_views: slow setup                 253 arcs, worst difference  200.4 ps at mesh_n_in_valid against clk (routed 1.653 ns, model 1.853 ns)
+  check_views: FAIL slow setup at mesh_n_in_valid against clk differs by 200.4 ps, over 50 ps
   check_views: FAIL with 1 faults
   handoff-check-bad: the check failed on the moved arc, as it must
 
 The same check found the 62 ports of the netlist (583 bits) equal, in name,
 direction and bus width, to the pins of the three models and the abstract, and
-the supply ports of the netlist with supplies equal to VDD and VSS.
+the supply ports of the netlist with supplies equal to VDD and VSS. On a copy of
+the abstract without ``reg_ack`` (``make handoff-pins-bad``) it failed with
+``FAIL LEF has no pin reg_ack`` and no other fault.
 
 Parasitics and constraints
 --------------------------
@@ -181,9 +198,21 @@ header, the case analysis in place, and each reference as a register pin:
   resolve_sdc: func clk counts from u_mesh_router.g_input[0].u_buffer.storage[3][16]$_DFFE_PP_/CLK, mean register arrival 1.616 ns
   resolve_sdc: func reg_clk counts from u_reg_port.reg_rdata[8]$_DFFE_PP0P_/CLK, mean register arrival 0.399 ns
 
-The shift mode gave the same pins and figures. The functional copy was read
-back once by hand on the routed top with the partitions' slow views, without an
-error.
+The shift mode gave the same pins and figures. Each copy is then read back in a
+session of its own, without the mode variable, and must match every name and
+give the source's slack:
+
+::
+
+  resolve_sdc: func source slack setup 1.4015 hold 0.2598
+  read_sdc: func copy slack setup 1.4015 hold 0.2598
+  resolve_sdc: shift source slack setup 6.6813 hold 0.2598
+  read_sdc: shift copy slack setup 6.6813 hold 0.2598
+
+``make handoff-sdc-bad`` reads two edited copies of the functional file. The one
+whose ``clk`` reference names a register that does not exist stopped the
+session (``FAIL the func copy cannot be read``), and the one whose mesh inputs
+arrive 2 ns later gave ``slack setup -0.0663``, which the comparison refused.
 
 What was not done
 -----------------
@@ -195,8 +224,6 @@ What was not done
   south edges, and the half rails of Metal1 (8/0) along the outermost rows. The
   abstract's outline does not show this, so a block that abuts the cluster must
   keep that clearance.
-* Only the slow model is timed against the cluster. The typical and fast models
-  are checked for their pins only.
 * The check measures the model against a timer run on the same netlists, SPEF
   and constraints. It does not check the extraction, the scaled corners or the
   constraints themselves.
@@ -204,7 +231,11 @@ What was not done
   ``scan_en`` to ``reg_clk`` registers are then ordinary setup arcs against
   ``reg_clk``, which is tighter than the crossing's bound.
 * The register pins of the resolved constraints were chosen at the slow corner
-  only. The resolved copies were not read by the sign-off command.
+  only, and the copies were read back at that corner only. The sign-off command
+  did not read them.
+* The bad inputs cover the slow model's timing, one missing abstract pin, two
+  constraint copies and an emptied partition. The checks of supply pins,
+  obstructions and bus widths were not seen to fail on a bad input.
 * No LVS was run on the netlists with supplies, and no other tool read the
   abstract.
 * The leakage leaves out the fill cells, which the logical netlist drops.
