@@ -72,6 +72,12 @@ Instance      Orientation  Lower-left corner (um)
 ``u_core3``   R180         (1,369.72, 15.00)
 ============  ===========  =========================
 
+The cluster's rows fill its outline to the edge, so its Metal1 rails and the
+ends of its TopMetal1 straps, with their Metal5 via pads, reach up to 0.63 um
+past the outline (run record Hand-off views). The abstract does not show this.
+A block that abuts the cluster must keep that clearance from the outline on
+those layers.
+
 The tables below are generated from the final layouts, so they hold every
 pin. ``make pin-order`` writes them again from the current build and fails
 when a committed table differs from the fresh one, and ``make

@@ -23,6 +23,8 @@ pleione_er   60c5946   Global route   +1.174  0.000   +0.095  0         n/a  n/a
 pleione_er   60c5946   Sign-off (C)   +1.534  0.000   +0.088  0         0    275,303    Cluster top, first routed pass (C)
 core_router  c77d3e9   Sign-off       +2.296  0.000   +0.075  0         0    359,238    Frozen outline (SIGNOFF PASS)
 pleione_er   c77d3e9   Sign-off       +1.565  0.000   +0.093  0         0    274,834    Frozen outline (SIGNOFF OPEN)
+core_router  22e57a3   Release        +2.296  0.000   +0.075  0         0    359,238    Closure run and release 1.0 (PASS)
+pleione_er   22e57a3   Release        +1.565  0.000   +0.093  0         0    274,834    Closure run and release 1.0 (FAIL)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
