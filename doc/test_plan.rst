@@ -869,15 +869,18 @@ Limits of the bench
 * ``reg_clk`` keeps a fixed phase against ``clk`` except where the crossing
   run moves it twice, so the synchronizers see three phases in that run and
   one in the others. The phases change with the seed.
-* Line coverage of the RTL over the twelve runs is complete, and two branch
-  arms were not reached: one in the register port and one in the reset
-  synchronizer, which is likely the ``test_mode`` bypass that these runs
-  never select.
+* Line coverage of the RTL over the twelve runs is complete (692 of 692
+  lines), and one branch arm of 333 was not reached: the ``test_mode`` bypass
+  of the reset synchronizer, which these runs never select. This is the
+  coverage of the sign-off run of commit ed15f90 (design, bench and coverage
+  only). An arm of the register port that earlier runs missed is now reached,
+  and what reaches it was not traced.
 * The disconnect cases use a single output at a time.
 * Scan and test mode are held at 0, and ``scan_out`` is not compared.
 * The surviving mutants listed under Mutants are explained by reasoning, not
-  caught. Those on clock gates rest on a design rule that the bench cannot
-  see, and partition 12 can only be caught by a bench of the partition's
+  caught by the bench. Those on clock gates break the specification's
+  closing rule, which the bench cannot see and the clock-gate closing check
+  tests, and partition 12 can only be caught by a bench of the partition's
   event link.
 * Outputs are not compared in cycles in which their valid is 0, because the
   interface specification does not fix their value then.
