@@ -21,7 +21,7 @@ handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff
   handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad: TOOL_THREADS := $(HANDOFF_THREADS)
 
 # Final databases of both levels
-handoff_odb_pleione_er := $(TOP_RESULTS)/6_final.odb
+handoff_odb_pleione_er := $(TOP_FINAL_ODB)
 handoff_odb_core_router := $(CORE_RESULTS)/6_final.odb
 HANDOFF_LAYOUTS = $(handoff_odb_pleione_er) $(handoff_odb_core_router) $(TOP_FINAL)/pleione_er.gds \
   $(TOP_FINAL)/pleione_er.def $(CORE_VIEWS)/core_router_slow.lib
@@ -38,13 +38,15 @@ HANDOFF_NETLISTS := $(foreach level,pleione_er core_router,$(HANDOFF)/netlist/$(
 HANDOFF_SPEFS := $(foreach level,pleione_er core_router,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef))
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/pleione_er_$(corner).lib)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/pleione_er_$(mode).sdc)
+HANDOFF_REFERENCES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/reference_$(corner).txt)
 HANDOFF_VIEWS := $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_NETLISTS) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS) \
-  $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+  $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_REFERENCES)
 
 .PHONY: handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-check \
-  handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad
+  handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad handoff-outline handoff-outline-bad
 
 handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-outline
 	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF_VIEWS)
 
@@ -92,6 +94,27 @@ handoff-gds-bad: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF)/netlist/core_router.
 	    echo "handoff-gds-bad: the check failed on the empty partition and copied nothing, as it must"; \
 	  else \
 	    echo "handoff-gds-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
+
+# Outline
+# Every shape of the merged GDS, and of the partition's own, lies inside its level's outline, and each abstract's
+# outline equals its GDS's extent.
+handoff-outline: $(HANDOFF)/gds/pleione_er.gds $(HANDOFF)/lef/pleione_er.lef
+	$(OUTLINE_CHECK) --gds $(CORE_FINAL)/core_router.gds --top core_router --def $(CORE_FINAL)/core_router.def \
+	  --lef $(CORE_VIEWS)/core_router.lef
+	$(OUTLINE_CHECK) --gds $(HANDOFF)/gds/pleione_er.gds --top pleione_er --def $(TOP_FINAL)/pleione_er.def \
+	  --lef $(HANDOFF)/lef/pleione_er.lef
+
+# The outline check must fail on the release 1.0 GDS against the same abstract
+handoff-outline-bad: $(TOP_RELEASE_10)/pleione_er.gds $(HANDOFF)/lef/pleione_er.lef
+	mkdir -p $(HANDOFF_BAD)
+	$(OUTLINE_CHECK) --gds $(TOP_RELEASE_10)/pleione_er.gds --top pleione_er --def $(TOP_RELEASE_10)/pleione_er.def \
+	  --lef $(HANDOFF)/lef/pleione_er.lef >$(HANDOFF_BAD)/outline.log 2>&1; status=$$?; grep "FAIL\|extent" $(HANDOFF_BAD)/outline.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL the abstract's outline differs from the GDS extent" $(HANDOFF_BAD)/outline.log && \
+	    grep -q "FAIL pleione_er with 17 faults" $(HANDOFF_BAD)/outline.log; then \
+	    echo "handoff-outline-bad: the check failed on the release 1.0 GDS, as it must"; \
+	  else \
+	    echo "handoff-outline-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
 	  fi
 
 # Netlists, logical and with supplies
@@ -174,6 +197,18 @@ $(HANDOFF)/sdc/pleione_er_%.sdc: $(ROOT)/constraints/pleione_er_%.sdc $(HANDOFF)
 	  >$(@D)/resolve_$*.log 2>&1 || { tail -20 $(@D)/resolve_$*.log; exit 1; }
 	$(call handoff_read_back,$*,$@.partial,$(@D))
 	mv $@.partial $@
+
+# Port timing reference at each corner
+# Each corner is read in a session of its own, with the partitions' models of that corner.
+
+$(HANDOFF)/sdc/reference_%.txt: $(HANDOFF)/sdc/pleione_er_func.sdc $(HANDOFF)/spef/pleione_er_%.spef \
+  $(HANDOFF_SCRIPTS)/port_reference.tcl
+	HANDOFF_ODB=$(handoff_odb_pleione_er) HANDOFF_SPEF=$(HANDOFF)/spef/pleione_er_$*.spef HANDOFF_CORNER=$* \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*) $(CORE_VIEWS)/core_router_$*.lib" HANDOFF_SDC=$(ROOT)/constraints/pleione_er_func.sdc \
+	  HANDOFF_SDC_OUT=$< $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/port_reference.tcl >$(@D)/reference_$*.log 2>&1 \
+	  || { tail -20 $(@D)/reference_$*.log; exit 1; }
+	grep "^port_reference:" $(@D)/reference_$*.log >$@
+	cat $@
 
 # The read-back must fail on a functional copy whose clk reference names a register that does not exist, and on one
 # whose mesh inputs arrive 2 ns later

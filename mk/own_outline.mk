@@ -1,0 +1,18 @@
+# Layout outline of both levels
+# Every shape of the merged cluster GDS, partitions and memories included, and of the partition's own GDS, lies
+# inside its level's outline.
+
+# Read before signoff.mk, so the check joins the list only for the targets that read it (see own_gate_closing.mk).
+own-checks own-checks-bad: OWN_CHECKS += outline
+OUTLINE_CHECK = $${PYTHON_EXE:-python3} $(ROOT)/scripts/handoff/check_outline.py
+.PHONY: own-outline own-outline-bad
+
+own-outline:
+	$(OUTLINE_CHECK) --gds $(OWN_CORE_FINAL)/core_router.gds --top core_router --def $(PARTITION_DEF) \
+	  --lef $(OWN_CORE_VIEWS)/core_router.lef
+	$(OUTLINE_CHECK) --gds $(OWN_TOP_FINAL)/pleione_er.gds --top pleione_er --def $(TOP_DEF)
+
+# The check must fail on the release 1.0 GDS, whose rails, cells and strap ends reach past the outline
+own-outline-bad: $(TOP_RELEASE_10)/pleione_er.gds
+	$(call expect_failure,outline,FAIL pleione_er with 16 faults in 38 layers,\
+	  $(OUTLINE_CHECK) --gds $(TOP_RELEASE_10)/pleione_er.gds --top pleione_er --def $(TOP_RELEASE_10)/pleione_er.def)
