@@ -103,7 +103,7 @@ handoff-outline: $(HANDOFF)/gds/pleione_er.gds $(HANDOFF)/lef/pleione_er.lef
 	$(OUTLINE_CHECK) --gds $(CORE_FINAL)/core_router.gds --top core_router --def $(CORE_FINAL)/core_router.def \
 	  --lef $(CORE_VIEWS)/core_router.lef
 	$(OUTLINE_CHECK) --gds $(HANDOFF)/gds/pleione_er.gds --top pleione_er --def $(TOP_FINAL)/pleione_er.def \
-	  --lef $(HANDOFF)/lef/pleione_er.lef
+	  --lef $(HANDOFF)/lef/pleione_er.lef $(OUTLINE_CLEARANCE)
 
 # The outline check must fail on the release 1.0 GDS against the same abstract
 handoff-outline-bad: $(TOP_RELEASE_10)/pleione_er.gds $(HANDOFF)/lef/pleione_er.lef

@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="DEF whose DIEAREA is the outline")
     parser.add_argument("--lef", help="abstract whose outline must equal the outline and the GDS extent")
+    parser.add_argument("--clearance", nargs="*", default=[], metavar="EDGE=UM",
+                        help="least gap from the edge to every shape that does not touch it")
     args = parser.parse_args()
 
     # Read the layout and its outline
@@ -98,6 +100,42 @@ def main():
             faults += 1
     if layers == 0:
         sys.exit(f"outline: FAIL {args.gds} holds no shapes under {args.top}")
+
+    # Measure the gap to each edge of every shape that does not touch it
+    # Shapes that touch an edge are the signal pins, their wires and the supply pins that the chip continues.
+    band = int(round(10.0 / dbu))
+    inside = {
+        "north": db.Box(x1, y2 - band, x2, y2), "south": db.Box(x1, y1, x2, y1 + band),
+        "east": db.Box(x2 - band, y1, x2, y2), "west": db.Box(x1, y1, x1 + band, y2),
+    }
+    for edge, box in inside.items():
+        gap = None
+        nearest = ""
+        touching = 0
+        for index in layout.layer_indexes():
+            shapes = top.begin_shapes_rec_overlapping(index, box)
+            while not shapes.at_end():
+                if shapes.shape().is_text():
+                    shapes.next()
+                    continue
+                shape = shapes.shape().bbox().transformed(shapes.trans())
+                distance = {"north": y2 - shape.top, "south": shape.bottom - y1,
+                            "east": x2 - shape.right, "west": shape.left - x1}[edge]
+                if shape.width() >= x2 - x1 and shape.height() >= y2 - y1:
+                    pass
+                elif distance <= 0:
+                    touching += 1
+                elif gap is None or distance < gap:
+                    gap = distance
+                    nearest = layer_name(layout.get_info(index))
+                shapes.next()
+        text = f"{gap * dbu:.3f} um on {nearest}" if gap is not None else "no shape"
+        print(f"outline: {edge} edge, {touching} shapes touch it, the nearest other shape is {text}")
+        for rule in args.clearance:
+            name, _, value = rule.partition("=")
+            if name == edge and gap is not None and gap * dbu < float(value):
+                print(f"outline: FAIL a shape on {nearest} lies {gap * dbu:.3f} um from the {edge} edge, under {value} um")
+                faults += 1
 
     # Compare the extent with the outline and the abstract
     extent = top.dbbox()
