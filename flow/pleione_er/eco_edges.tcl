@@ -63,6 +63,24 @@ foreach {edge zone} $zones {
     odb::dbBlockage_create $block {*}$zone
 }
 
+# List the TopMetal2 supply pins, which the chip grid lands on
+proc supply_pin_shapes {} {
+    set shapes {}
+    foreach net_name {VDD VSS} {
+        foreach term [[[ord::get_db_block] findNet $net_name] getBTerms] {
+            foreach pin [$term getBPins] {
+                foreach box [$pin getBoxes] {
+                    if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                        lappend shapes [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+    }
+    lsort $shapes
+}
+set start_supply_pins [supply_pin_shapes]
+
 report_slack "release 1.0 extracted"
 remove_fillers
 global_route -start_incremental
@@ -253,6 +271,12 @@ foreach inst [$block getInsts] {
         error "eco: [$inst getName] stands in an edge zone"
     }
 }
+
+# Check that the TopMetal2 supply pins have not moved
+if {[supply_pin_shapes] ne $start_supply_pins} {
+    error "eco: the TopMetal2 supply pins differ from release 1.0"
+}
+puts "eco: [llength $start_supply_pins] TopMetal2 supply pin shapes as in release 1.0"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "eco: done"
