@@ -82,3 +82,27 @@ F4     A broadcast waits in the delivery register until every      minor     Non
        tags of the others.
 =====  ==========================================================  ========  ===========================================================  ========================================
 
+
+Review of the edge ECO
+----------------------
+
+These findings on the plan for release 1.1 each name the run that answers it,
+in the run record "Release 1.1 edge ECO".
+
+=====  ==========================================================  ========  ==========================================================  ==========================================
+ID     Failing case                                                Severity  Fix or reason for none                                      Covered by
+=====  ==========================================================  ========  ==========================================================  ==========================================
+E1     A full rebuild from edited floorplan scripts is a new       serious   The release 1.0 scripts are unchanged and ``make`` builds   Sign-off ``frozen`` on the top: logic,
+       placement, so the cluster would no longer be the one that             the release 1.0 database first. The ECO is a stage of its   ports, pins, pin order and outline with
+       was signed off, and ``logic`` would fail.                             own on that database.                                       0 changes
+E2     The kit's cells draw rails, NWell and implants past their   serious   No cell in the outermost north and south rows or the first  ``make own-outline`` and ``make handoff``:
+       boundary, so trimming metal alone cannot clear the                    west site, under hard placement blockages. 164 cells        0 of 38 layers past the outline
+       outermost rows.                                                       moved, and fill was removed and placed again.               (release 1.0: 16 layers)
+E3     The TopMetal2 supply pins count their offset from the core  serious   The core area stays. The grid is cut back in place, never   The ECO's own check (148 pin shapes as
+       edge, so a moved core moves the pins off the chip grid.               regenerated.                                                in release 1.0), ``frozen`` outline
+E4     The timing model derates its check arcs but leaves its      minor     None needed: this is the usual split, stated as a rule in   ``make handoff`` view check, with the
+       delay arcs to the chip's cell-delay derate.                           the integration notes (Timing models).                      SDC's derates on both sides
+E5     The port delays count from a register chosen at the slow    moderate  The hand-off gives each clock's mean register arrival and   ``make handoff``, one corner per session
+       corner, whose arrival differs at the others, so hold at               the reference's arrival at every corner.                    (fast: mean 0.664 ns, reference
+       the ports cannot be judged from the fast model alone.                                                                             0.657 ns)
+=====  ==========================================================  ========  ==========================================================  ==========================================

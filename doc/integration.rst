@@ -72,11 +72,31 @@ Instance      Orientation  Lower-left corner (um)
 ``u_core3``   R180         (1,369.72, 15.00)
 ============  ===========  =========================
 
-The cluster's rows fill its outline to the edge, so its Metal1 rails and the
-ends of its TopMetal1 straps, with their Metal5 via pads, reach up to 0.63 um
-past the outline (run record Hand-off views). The abstract does not show this.
-A block that abuts the cluster must keep that clearance from the outline on
-those layers.
+Every shape of the cluster, the partitions' and memories' included, lies
+inside its outline on every layer, and the abstract's outline equals the GDS's
+extent (``make handoff``, run record "Release 1.1 edge ECO"). An array can
+abut the north or south edge with its own shapes drawn up to its edge:
+
+=====  =====================================================================
+Edge   What reaches the edge, and the nearest other shape
+=====  =====================================================================
+North  Only the signal pins on Metal2 and Metal4 and their wires. The
+       outermost row holds no cell, rail or supply via. The nearest other
+       shape is a Metal2 wire 0.455 um inside, and cell layers and Metal1
+       start 3.74 um inside.
+South  As north. The nearest other shape is a Metal2 wire 0.275 um inside,
+       and cell layers and Metal1 start 3.39 um inside.
+West   The pins of ``clk``, the register port, the test ports and the west
+       mesh port on Metal3, the Metal1 rails with their pin shapes, and the
+       TopMetal2 supply straps. NWell stays 0.24 um inside.
+East   The east mesh pins on Metal3. NWell stays 0.16 um inside, and the
+       rails and TopMetal2 straps end 0.40 um inside.
+=====  =====================================================================
+
+The hand-off check fails if a shape that does not touch the north or south
+edge lies closer to it than 0.21 um, the spacing of Metal2 to Metal5, so such
+a shape is always far enough from an array's shape at the abutment. The rule is given in the
+specification (Floorplan, Edges).
 
 The tables below are generated from the final layouts, so they hold every
 pin. ``make pin-order`` writes them again from the current build and fails
@@ -206,6 +226,38 @@ Port budgets count from the mean clock arrival at the registers, so the
 chip's clock tree must deliver ``clk`` to the mesh neighbors and the arrays
 with the insertion delay given in the timing model. ``reg_clk`` is
 asynchronous to ``clk`` and its insertion was not measured.
+
+The resolved constraints name, for each clock, the register whose arrival is
+nearest the mean at the slow corner, and count every port delay from it. The
+tree is faster at the other corners, so the reference moves with the corner.
+Read each port budget at a corner from that corner's mean, for example hold
+at the ports with the fast model from the fast row. The figures come from
+``make handoff`` on the release 1.1 layouts, one corner per session, with the
+partitions' models of that corner:
+
+======  =================  ======================  =================  ======================
+Corner  ``clk`` mean       ``clk`` reference       ``reg_clk`` mean   ``reg_clk`` reference
+        register arrival   register's arrival      register arrival   register's arrival
+======  =================  ======================  =================  ======================
+Slow    1.617 ns           1.617 ns                0.398 ns           0.399 ns
+Typ     1.008 ns           1.003 ns                0.248 ns           0.248 ns
+Fast    0.664 ns           0.657 ns                0.163 ns           0.163 ns
+======  =================  ======================  =================  ======================
+
+The ``clk`` reference is
+``u_mesh_router.g_input[0].u_buffer.storage[3][16]$_DFFE_PP_/CLK`` and the
+``reg_clk`` reference ``u_reg_port.reg_rdata[8]$_DFFE_PP0P_/CLK``.
+
+Timing models
+-------------
+
+The models' setup and hold arcs at the inputs include the 5% on-chip
+variation derate of the cluster's constraints. Their delay arcs, clock to
+output, do not, and must take the 5% cell-delay derate that the chip applies
+to its own cells. This is the usual split between a block's check and delay
+arcs and stays in later releases. The models hold no ``set_max_delay``
+bound, so the register port's crossing bounds are timed only inside the
+cluster.
 
 Resets
 ------

@@ -112,15 +112,15 @@ Pins                       Dir     Layer   Offset (um)           Pitch (um)  Cou
 Supply pins
 ^^^^^^^^^^^
 
-=======  =========  ==================================  ======================================  ==========
-Pin      Layer      Shapes                              Centers (um)                            Pitch (um)
-=======  =========  ==================================  ======================================  ==========
-``VDD``  TopMetal2  36 straps east-west, 4.000 wide     y 10.000 to 2656.000                    75.600
-``VDD``  TopMetal2  1 strap east-west, 2.000 wide       y 2686.000                              -
-``VDD``  Metal1     59 shorter shapes on the west edge  x 0.000 to 0.160, y 3.560 to 2695.360   -
-``VDD``  TopMetal2  37 shorter shapes on the west edge  x 0.000 to 2.000, y 8.000 to 2687.000   -
-``VSS``  TopMetal2  35 straps east-west, 4.000 wide     y 47.800 to 2618.200                    75.600
-``VSS``  TopMetal2  2 straps east-west, 2.000 wide      y 2.000, 2690.000                       -
-``VSS``  Metal1     59 shorter shapes on the west edge  x 0.000 to 0.160, y -0.220 to 2691.580  -
-``VSS``  TopMetal2  37 shorter shapes on the west edge  x 0.000 to 2.000, y 1.000 to 2691.000   -
-=======  =========  ==================================  ======================================  ==========
+=======  =========  ==================================  =====================================  ==========
+Pin      Layer      Shapes                              Centers (um)                           Pitch (um)
+=======  =========  ==================================  =====================================  ==========
+``VDD``  TopMetal2  36 straps east-west, 4.000 wide     y 10.000 to 2656.000                   75.600
+``VDD``  TopMetal2  1 strap east-west, 2.000 wide       y 2686.000                             -
+``VDD``  Metal1     58 shorter shapes on the west edge  x 0.000 to 0.160, y 3.560 to 2687.800  -
+``VDD``  TopMetal2  37 shorter shapes on the west edge  x 0.000 to 2.000, y 8.000 to 2687.000  -
+``VSS``  TopMetal2  35 straps east-west, 4.000 wide     y 47.800 to 2618.200                   75.600
+``VSS``  TopMetal2  2 straps east-west, 2.000 wide      y 2.000, 2690.000                      -
+``VSS``  Metal1     58 shorter shapes on the west edge  x 0.000 to 0.160, y 7.340 to 2691.580  -
+``VSS``  TopMetal2  37 shorter shapes on the west edge  x 0.000 to 2.000, y 1.000 to 2691.000  -
+=======  =========  ==================================  =====================================  ==========

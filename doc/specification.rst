@@ -415,6 +415,43 @@ Cluster
 * Static IR drop is shared between the levels, at most 1.5% inside a
   partition and 1.5% at the top.
 
+Edges
+~~~~~
+
+Every shape of the cluster, the partitions' and memories' included, lies
+inside the outline on every layer. The neuron arrays abut the north and south
+edges, so a shape past the outline there would short or break spacing against
+an array. The kit's cells draw their rails, NWell and implants up to 0.4 um
+past their own boundary, so a row on the outline cannot hold a cell, and
+trimming metal alone does not clear it.
+
+=====  ==================================================================
+Edge   Kept free
+=====  ==================================================================
+North  The outermost row holds no cell (hard placement blockage). It has
+and    no Metal1 rail, no supply via stack and no Metal5 patch. The top's
+south  TopMetal1 strap ends stop at their last via, at least 1.0 um inside.
+       Every other shape except the signal pins on Metal2 and Metal4 and
+       their wires keeps at least 0.275 um from the edge, more than the
+       0.21 um spacing of Metal2 to Metal5, so an array may draw up to its
+       own edge.
+West   The first site of every row holds no cell (hard placement blockage),
+       so NWell stays 0.24 um inside. The Metal1 rails, their pin shapes
+       and the TopMetal2 straps run to the edge, where the chip grid
+       continues them.
+East   Rows end 0.40 um short of the edge, so NWell stays 0.16 um inside.
+=====  ==================================================================
+
+Release 1.1 reached this state by an ECO on the release 1.0 layout, which kept
+the core area equal to the die with rows on the outline. The outer rows stay
+in the database under their blockages, so the core area and the TopMetal2
+supply pins, whose offset counts from the core edge, did not move. The next
+full implementation should start the core one row inside the north and south
+edges and one site inside the west edge, and end the top's TopMetal1 straps at
+their last via, so that the flow keeps these edges without an ECO. Its grid
+offsets must then be recounted so that the TopMetal2 pins stay where the chip
+grid lands on them.
+
 Test
 ----
 

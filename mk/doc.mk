@@ -144,3 +144,14 @@ risks:
 # Congestion picture for the run record
 risks-picture:
 	convert $(RISK_BUILD)/cross_congestion.png -colors 32 $(ROOT)/runs/cross_congestion.png
+
+# Edge pictures of releases 1.0 and 1.1
+# The south edge at the TopMetal1 strap over x = 674.4 um, with the outline drawn in black.
+EDGE_WINDOW := 664 -3 686 12
+EDGE_PICTURE = $${PYTHON_EXE:-python3} $(ROOT)/scripts/doc/edge_picture.py --top pleione_er \
+  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --window $(EDGE_WINDOW) --outline 0 0 2699.44 2695.32
+.PHONY: edge-pictures
+
+edge-pictures: $(ROOT)/build/pleione_er/final_1.0/pleione_er.gds $(ROOT)/build/pleione_er/final/pleione_er.gds
+	$(EDGE_PICTURE) --gds $(TOP_RELEASE_10)/pleione_er.gds --output $(ROOT)/runs/edge_south_1.0.png
+	$(EDGE_PICTURE) --gds $(TOP_FINAL)/pleione_er.gds --output $(ROOT)/runs/edge_south_1.1.png
