@@ -219,11 +219,12 @@ What was not done
 
 * The eight empty memory cells come from the kit's layouts, so the GDS cannot
   show that no cell is empty.
-* The GDS reaches past the outline on 17 layers, by up to 0.63 um: the
+* In release 1.0 the GDS reached past the outline by up to 0.63 um: the
   TopMetal1 straps (126/0) and their Metal5 via pads (67/0) at the north and
-  south edges, and the half rails of Metal1 (8/0) along the outermost rows. The
-  abstract's outline does not show this, so a block that abuts the cluster must
-  keep that clearance.
+  south edges, and the half rails of Metal1 (8/0) along the outermost rows.
+  The outline check of release 1.1 counts 16 layers past it, and an extent
+  that differs from the abstract's outline. Release 1.1 keeps every shape
+  inside (run record Release 1.1 edge ECO).
 * The check measures the model against a timer run on the same netlists, SPEF
   and constraints. It does not check the extraction, the scaled corners or the
   constraints themselves.
@@ -232,7 +233,10 @@ What was not done
   ``reg_clk``, which is tighter than the crossing's bound.
 * The register pins of the resolved constraints were chosen at the slow corner
   only, and the copies were read back at that corner only. The sign-off command
-  did not read them.
+  did not read them. Since release 1.1 the hand-off gives each clock's mean
+  register arrival and the reference register's arrival at every corner
+  (integration notes, Clock); the fast reference of ``clk`` lies 7 ps before
+  the fast mean.
 * The bad inputs cover the slow model's timing, one missing abstract pin, two
   constraint copies and an emptied partition. The checks of supply pins,
   obstructions and bus widths were not seen to fail on a bad input.

@@ -25,6 +25,12 @@ core_router  c77d3e9   Sign-off       +2.296  0.000   +0.075  0         0    359
 pleione_er   c77d3e9   Sign-off       +1.565  0.000   +0.093  0         0    274,834    Frozen outline (SIGNOFF OPEN)
 core_router  22e57a3   Release        +2.296  0.000   +0.075  0         0    359,238    Closure run and release 1.0 (PASS)
 pleione_er   22e57a3   Release        +1.565  0.000   +0.093  0         0    274,834    Closure run and release 1.0 (FAIL)
+pleione_er   336f101   ECO, global    +1.077  n/a     +0.102  n/a       n/a  n/a        Release 1.1 edge ECO
+                       route
+core_router  336f101   Sign-off       +2.296  0.000   +0.075  0         0    359,238    Release 1.1 edge ECO (SIGNOFF PASS)
+pleione_er   336f101   Sign-off       +1.565  0.000   +0.093  0         0    274,834    Release 1.1 edge ECO (SIGNOFF OPEN)
+core_router  336f101   Release        +2.296  0.000   +0.075  0         0    359,238    Release 1.1 edge ECO (PASS)
+pleione_er   336f101   Release        +1.565  0.000   +0.093  0         0    274,834    Release 1.1 edge ECO (FAIL)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the

@@ -37,8 +37,8 @@ pleione_er,exceptions,16
 pleione_er,hold_slack_ns,0.093137
 pleione_er,max_delays_ns,10
 pleione_er,period_ns,10
-pleione_er,power_mw,23.3951
+pleione_er,power_mw,23.3915
 pleione_er,setup_slack_ns,1.56528
 pleione_er,synth_cells,11602
 pleione_er,timed_endpoints,12928
-pleione_er,wire_length_um,1.26656e+06
+pleione_er,wire_length_um,1.26869e+06
