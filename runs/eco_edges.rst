@@ -122,10 +122,21 @@ clone of commit 336f101 with an empty build folder and an empty home folder.
 It rebuilt both levels from synthesis, the release 1.0 top and then the ECO,
 ran the sign-off command on the partition and then on the top, and ran the own
 checks. The routed DEF of the ECO is byte for byte the one of the working runs
-before it. The verdict lines were::
+before it. The run took 1 h 45 min of wall time, with the top's release run
+and ``make handoff`` sharing the machine for its last 40 minutes, and ended
+with exit 2 on ``signoff: not signed off: signoff-pleione_er``. The verdict
+lines were::
 
     SIGNOFF PASS core_router: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN pleione_er (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+    own checks: PASS
+
+Every own check passed on the release 1.1 layouts with the same figures as in
+release 1.0 (run record Closure run and release 1.0) except these: flat
+insertion delay 1.751 ns (1.750), 116 files free of the withdrawn macro (109,
+with the release 1.0 top's views now built beside the ECO's), the stricter
+antenna deck with 0 markers in 1,588 s, the clock-gate closing check on all
+three forms, and the new outline check on both levels.
 
 The top's ``frozen`` check compared the final DEF with the release 1.0 DEF
 that the same build made::
