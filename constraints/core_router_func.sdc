@@ -1,7 +1,16 @@
 # Core router constraints, functional mode
 
+# Functional clk period of the speed grade: 8 ns where the 125 MHz grade file was read just before this file,
+# else 10 ns (100 MHz). The setting is dropped here, so it holds for this read only.
+if {[info exists ::pleione_clk_period_ns]} {
+    set clk_period $::pleione_clk_period_ns
+    unset ::pleione_clk_period_ns
+} else {
+    set clk_period 10.0
+}
+
 # Clock
-create_clock -name clk -period 10.0 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

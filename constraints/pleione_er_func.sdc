@@ -2,8 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
+# Functional clk period of the speed grade: 8 ns where the 125 MHz grade file was read just before this file,
+# else 10 ns (100 MHz). The setting is dropped here, so it holds for this read only.
+if {[info exists ::pleione_clk_period_ns]} {
+    set clk_period $::pleione_clk_period_ns
+    unset ::pleione_clk_period_ns
+} else {
+    set clk_period 10.0
+}
+
 # Clocks
-create_clock -name clk -period 10.0 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -21,6 +30,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: reset synchronizers in use
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # The flow leaves both free for hold repair only. Sign-off holds each at 0 in this mode and times scan_en at
+    # the 40 ns shift period in the shift mode, so their setup at the functional period is not repaired.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Scan chains 0 to 19 shift on clk, chain 20 on reg_clk
@@ -91,7 +104,7 @@ set reset_inputs [get_ports {rst_n reg_rst_n}]
 # rst_n and reg_rst_n assert without a clock and are released through
 # two-stage synchronizers, so only the wire to the first stages (and to every
 # reset pin through the test_mode bypass) is bounded, below one clk period.
-set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
 # Assertion is asynchronous and release is synchronized, so no hold relation
 # exists at the reset ports.
 set_false_path -hold -from $reset_inputs
@@ -103,10 +116,10 @@ set_false_path -hold -from $reset_inputs
 # registers and are captured on clk only after the request level has passed a
 # two-stage synchronizer. Bounding them below one clk period keeps the held
 # request settled before the synchronized level can capture it.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The acknowledge level and the held read data cross back the same way and are
 # captured on reg_clk only after the synchronized acknowledge.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The two clocks are asynchronous, so a crossing has no hold relation. The
 # synchronizers and the capture after the synchronized level make it safe.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

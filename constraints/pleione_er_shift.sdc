@@ -2,6 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Functional clk period of the speed grade: 8 ns where the 125 MHz grade file was read just before this file,
+# else 10 ns (100 MHz). The setting is dropped here, so it holds for this read only.
+if {[info exists ::pleione_clk_period_ns]} {
+    set clk_period $::pleione_clk_period_ns
+    unset ::pleione_clk_period_ns
+} else {
+    set clk_period 10.0
+}
+
 # Clocks
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
@@ -91,7 +100,7 @@ set reset_inputs [get_ports {rst_n reg_rst_n}]
 # rst_n and reg_rst_n assert without a clock. In shift they reach every reset
 # pin through the test_mode bypass, and that wire is bounded below one
 # functional clk period as in the functional mode.
-set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
 # Assertion is asynchronous and release is synchronized or held off during
 # shift, so no hold relation exists at the reset ports.
 set_false_path -hold -from $reset_inputs
@@ -102,9 +111,9 @@ set_false_path -hold -from $reset_inputs
 # clk and reg_clk stay asynchronous in shift. Every chain shifts in one
 # domain, so the only crossings are the register port's, bounded as in the
 # functional mode: the request level and held request cross into clk.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The acknowledge level and held read data cross into reg_clk.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Asynchronous clocks have no hold relation across the crossing.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Same for the direction from clk to reg_clk.

@@ -8,13 +8,6 @@ synth = "build/pleione_er/synth/pleione_er.v"
 def = "build/pleione_er/final/pleione_er.def"
 gds = "build/pleione_er/final/pleione_er.gds"
 
-# Release 1.1 is the edge ECO on the release 1.0 layout, which the same build makes first. The start is its DEF,
-# since the release 1.0 database is written in a newer schema than sign-off reads.
-[frozen]
-start = "build/pleione_er/final_1.0/pleione_er.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the edge ECO moves cells out of the outermost rows and cuts the supply grid back inside the outline"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/pleione_er_func.sdc"]
