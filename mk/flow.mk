@@ -13,8 +13,14 @@ RTL_PACKAGE := $(ROOT)/rtl/common/er_pkg.sv
 RTL_COMMON := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(ROOT)/rtl/common/*.sv)))
 CORE_SOURCES := $(RTL_COMMON) $(sort $(wildcard $(ROOT)/rtl/core/*.sv))
 TOP_SOURCES := $(CORE_SOURCES) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
-CORE_SDC := $(ROOT)/constraints/core_router_func.sdc
-TOP_SDC := $(ROOT)/constraints/pleione_er_func.sdc
+# Speed grade of the layout
+# Release 2.0 closes both levels at 8 ns (125 MHz). Synthesis and the flow read the grade file and a level's
+# functional constraints as one file, joined here; sign-off reads the two files in that order. The level's file
+# alone gives the 100 MHz grade.
+GRADE_SDC := $(ROOT)/constraints/grade_125.sdc
+FLOW_SDC_DIR := $(ROOT)/build/constraints
+CORE_SDC := $(FLOW_SDC_DIR)/core_router_func.sdc
+TOP_SDC := $(FLOW_SDC_DIR)/pleione_er_func.sdc
 
 # Libraries
 CORE_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -28,6 +34,12 @@ CELL_LEFS = $(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES),$(FLOW_PLATFORM)/lef/
   place-core_router check-core_router check-core_router-bad picture-core_router check-withdrawn-macro \
   check-withdrawn-macro-bad check-floorplan check-floorplan-core_router check-floorplan-bad \
   equivalence-core_router ci-core_router place
+
+# Constraints of the layout's grade
+$(FLOW_SDC_DIR)/%.sdc: $(GRADE_SDC) $(ROOT)/constraints/%.sdc
+	mkdir -p $(@D)
+	cat $^ >$@.partial
+	if cmp -s $@.partial $@; then rm $@.partial; else mv $@.partial $@; fi
 
 # Platform copy
 platform: $(FLOW_PLATFORM)/memories.txt
@@ -220,7 +232,8 @@ route-core_router: $(CORE_RESULTS)/5_route.odb
 gds-core_router: $(CORE_FINAL)/core_router.gds
 final-core_router: $(CORE_FINAL)/core_router.gds $(CORE_VIEWS)/core_router.lef
 
-$(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(ROOT)/flow/common/post_cts.tcl $(ROOT)/tools/tools.mk
+$(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(ROOT)/flow/common/post_cts.tcl $(ROOT)/flow/common/macro_skew.tcl \
+  $(ROOT)/tools/tools.mk
 	$(CORE_FLOW) do-cts
 	grep -E "post cts|worst slack" $(CORE_LOGS)/4_1_cts.log
 

@@ -6,20 +6,16 @@ TOP_RESULTS := $(TOP_FLOW_HOME)/results/ihp-sg13g2/pleione_er/base
 TOP_LOGS := $(TOP_FLOW_HOME)/logs/ihp-sg13g2/pleione_er/base
 TOP_PLACED := $(TOP_BUILD)/placed
 TOP_FINAL := $(TOP_BUILD)/final
-TOP_ECO_RESULTS := $(TOP_FLOW_HOME)/results/ihp-sg13g2/pleione_er/eco
-TOP_ECO_LOGS := $(TOP_FLOW_HOME)/logs/ihp-sg13g2/pleione_er/eco
-TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
-TOP_RELEASE_10 := $(TOP_BUILD)/final_1.0
+TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
 TOP_REPORTS := $(TOP_BUILD)/reports
 
 .PHONY: views-core_router outline-pleione_er floorplan-pleione_er place-pleione_er report-pleione_er \
   picture-pleione_er cts-pleione_er grt-pleione_er route-pleione_er final-pleione_er stages-pleione_er \
-  routed-picture-pleione_er runs-picture-pleione_er final-1.0-pleione_er eco-pleione_er
+  routed-picture-pleione_er runs-picture-pleione_er
 
 # Every run of the top uses four threads
 views-core_router outline-pleione_er floorplan-pleione_er place-pleione_er report-pleione_er \
   cts-pleione_er grt-pleione_er route-pleione_er final-pleione_er stages-pleione_er \
-  final-1.0-pleione_er eco-pleione_er \
   synth-pleione_er $(TOP_BUILD)/synth/pleione_er.v: TOOL_THREADS := $(TOP_THREADS)
 
 # Partition views
@@ -52,7 +48,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_FLOW_HOME) -f $(FLOW_HOME)/Make
   DESIGN_CONFIG=$(ROOT)/flow/pleione_er/config.mk FLOW_ROOT=$(ROOT) BUILD_ROOT=$(ROOT)/build \
   WORK_HOME=$(TOP_FLOW_HOME) YOSYS_EXE=$$(command -v yosys) $(ROUTER_FLOW_VARS) $(ROUTER_TREE_VARS)
 TOP_LATE_SCRIPTS := $(addprefix $(ROOT)/flow/pleione_er/,post_cts.tcl antennas.tcl report_stage.tcl \
-  report_place.tcl picture.tcl eco_edges.tcl)
+  report_place.tcl picture.tcl)
 TOP_FLOW_INPUTS := $(TOP_BUILD)/synth/pleione_er.v $(TOP_BUILD)/outline.mk $(TOP_SDC) $(TOP_PARTITION_SUMS) \
   $(wildcard $(ROOT)/flow/common/*) $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard $(ROOT)/flow/pleione_er/*))
 
@@ -101,11 +97,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -E "DRT-0199|violations|antenna" $(TOP_LOGS)/5_2_route.log | tail -6
 
-# Release 1.0 database, netlist, parasitics and GDS
-# The scripts above still build the release 1.0 layout unchanged. The edge ECO starts from its database.
-final-1.0-pleione_er: $(TOP_RELEASE_10)/pleione_er.gds
-
-$(TOP_RELEASE_10)/pleione_er.gds: $(TOP_RESULTS)/5_route.odb
+# Final database, netlist, parasitics and GDS
+# The floorplan keeps the specification's edges, so the routed database is the release. The GDS merge takes the
+# partition's GDS and the ingress table's beside the cells'.
+$(TOP_FINAL)/pleione_er.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish do-gds
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $(@D)/pleione_er.def
@@ -113,34 +108,6 @@ $(TOP_RELEASE_10)/pleione_er.gds: $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/6_final.spef $(@D)/pleione_er.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(@D)/pleione_er.sdc
 	cp $(TOP_RESULTS)/6_final.gds $@
-
-# Edge ECO on the release 1.0 database
-# It runs as a flow variant of its own, so that the final report and the GDS merge work on its result alone.
-eco-pleione_er: $(TOP_ECO_RESULTS)/6_1_fill.odb
-
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RELEASE_10)/pleione_er.gds $(ROOT)/flow/pleione_er/eco_edges.tcl
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_FLOW_HOME)/reports/ihp-sg13g2/pleione_er/eco \
-	  $(TOP_FLOW_HOME)/objects/ihp-sg13g2/pleione_er/eco
-	mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.odb $(@D)/6_0_start.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(@D)/6_0_start.sdc
-	cp $(TOP_RESULTS)/6_final.spef $(@D)/6_0_start.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
-	$(TOP_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/pleione_er/eco_edges.tcl RUN_LOG_NAME_STEM=6_0_eco run \
-	  >$(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
-	grep -E "^eco:" $(@D)/eco.log
-
-# Release 1.1 database, netlist, parasitics and GDS
-# The GDS merge takes the partition's GDS and the ingress table's beside the cells'.
-$(TOP_FINAL)/pleione_er.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	mkdir -p $(@D)
-	cp $(TOP_ECO_RESULTS)/6_final.def $(@D)/pleione_er.def
-	cp $(TOP_ECO_RESULTS)/6_final.v $(@D)/pleione_er.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(@D)/pleione_er.spef
-	cp $(TOP_ECO_RESULTS)/6_final.sdc $(@D)/pleione_er.sdc
-	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
 # Stage figures: slack, latency at the partition clock pins, scan enable and register clock trees
 # Each corner is timed in a session of its own, as sign-off does.
@@ -150,11 +117,8 @@ TOP_STAGE_REPORT = PLATFORM_DIR=$(FLOW_PLATFORM) VIEW_DIR=$(CORE_VIEWS) STAGE_SD
 stages-pleione_er: $(TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleione_er/report_stage.tcl
 	mkdir -p $(TOP_REPORTS)
 	for corner in slow fast; do \
-	  for stage in 4_cts:placement 5_1_grt:global_routing 6_final_1.0:$(TOP_RELEASE_10)/pleione_er.spef \
-	      6_final:$(TOP_FINAL)/pleione_er.spef; do \
+	  for stage in 4_cts:placement 5_1_grt:global_routing 6_final:$(TOP_FINAL)/pleione_er.spef; do \
 	    name=$${stage%%:*}; odb=$(TOP_RESULTS)/$$name.odb; \
-	    [ $$name = 6_final_1.0 ] && odb=$(TOP_RESULTS)/6_final.odb; \
-	    [ $$name = 6_final ] && odb=$(TOP_FINAL_ODB); \
 	    report=$(TOP_REPORTS)/stage_$${name}_$$corner.txt; \
 	    STAGE_CORNER=$$corner STAGE_ODB=$$odb STAGE_PARASITICS=$${stage#*:} \
 	      $(TOP_STAGE_REPORT) >$$report 2>&1 || { tail -20 $$report; exit 1; }; \

@@ -42,3 +42,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # levels where 10 serve.
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
+# Repair keeps 0.3 ns of setup margin. At 8 ns the flow's estimates after the tree and after global routing read
+# up to 0.6 ns better than sign-off's extraction on long nets of weak gates (a nand4_1 on 111 fF in the
+# partition's event queue read, -0.185 ns at sign-off where global routing saw no violation).
+export SETUP_SLACK_MARGIN = 0.3

@@ -9,6 +9,14 @@ read_sdc $::env(PARTITION_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the clocks of the registers that capture a memory's output, where the level asks for it
+if {[info exists ::env(MACRO_SKEW)] && $::env(MACRO_SKEW) ne ""} {
+    source $::env(MACRO_SKEW_TCL)
+    build_macro_skew $::env(MACRO_SKEW)
+    estimate_parasitics -placement
+    puts "post cts: after skew, setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 

@@ -9,7 +9,9 @@ include $(FLOW_ROOT)/flow/common/ihp-sg13g2.mk
 # Synthesis
 export SYNTH_NETLIST_FILES = $(PARTITION_BUILD)/synth/core_router.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(FLOW_ROOT)/constraints/core_router_func.sdc
+# The functional constraints at the layout's grade, 8 ns, joined by the make files from the grade file and the
+# level's constraints
+export SDC_FILE = $(BUILD_ROOT)/constraints/core_router_func.sdc
 
 # Floorplan
 # The outline is frozen: outline.py sizes the core from the routed cell area of the first full pass,
@@ -40,6 +42,11 @@ export SCAN_CLOCK = clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/common/post_cts.tcl
 export PARTITION_SDC_FILE = $(SDC_FILE)
+# The tag banks' reads (6.4 to 6.6 ns at the slow corner) leave about 0.3 ns at 8 ns: the registers that capture
+# a bank's output are clocked 0.3 ns after the bank (flow/common/macro_skew.tcl). The source table's read is
+# 5.3 ns and needs none.
+export MACRO_SKEW_TCL = $(FLOW_ROOT)/flow/common/macro_skew.tcl
+export MACRO_SKEW = RM_IHPSG13_1P_512x64_c2_bm_bist 0.3
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/common/port_antennas.tcl

@@ -34,3 +34,9 @@ foreach bus {array_spike_id array_syn_word link_tag link_event cfg_addr cfg_wdat
   }
   set_io_pin_constraint -group -order -pin_names $bits
 }
+
+# Keep every signal pin of release 1.1
+# The constraints above let the I/O placer choose spots from the placement, which moves with the netlist. The
+# partition's pins are frozen since release 1.1, so each is placed and fixed here where that release had it, and
+# the placer keeps them.
+source [file join [file dirname [info script]] pins_release_1.1.tcl]

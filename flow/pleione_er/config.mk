@@ -18,7 +18,9 @@ export ADDITIONAL_GDS += $(BUILD_ROOT)/core_router/final/core_router.gds
 # Synthesis
 export SYNTH_NETLIST_FILES = $(TOP_BUILD_DIR)/synth/pleione_er.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(FLOW_ROOT)/constraints/pleione_er_func.sdc
+# The functional constraints at the layout's grade, 8 ns, joined by the make files from the grade file and the
+# level's constraints
+export SDC_FILE = $(BUILD_ROOT)/constraints/pleione_er_func.sdc
 
 # Floorplan
 # The outline is derived from the partition abstract (see outline.mk beside it).
@@ -30,6 +32,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pleione_er/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/pleione_er/pins.tcl
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/pleione_er/tapcell.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/pleione_er/pdn.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/flow/pleione_er/pdn_edges.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Scan swap
@@ -53,6 +56,10 @@ export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/pleione_er/post_cts.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
+# The ingress table's read (7.25 to 7.4 ns at the slow corner) does not fit 8 ns with balanced clocks: the
+# registers that capture its output are clocked 0.7 ns after it (flow/common/macro_skew.tcl).
+export MACRO_SKEW_TCL = $(FLOW_ROOT)/flow/common/macro_skew.tcl
+export MACRO_SKEW = RM_IHPSG13_1P_1024x32_c2_bm_bist 0.7
 
 # Routing
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/pleione_er/fastroute.tcl

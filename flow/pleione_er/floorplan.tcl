@@ -116,3 +116,11 @@ set keepout [expr {round(10.0 * $dbu)}]
 set pin_keepout [odb::dbBlockage_create $block [expr {[$ingress_box xMin] - $keepout}] \
     [expr {[$ingress_box yMin] - $keepout}] [expr {[$ingress_box xMax] + $keepout}] [$ingress_box yMin]]
 $pin_keepout setSoft
+
+# Keep the first site of every row free at the west edge
+# The kit's cells draw NWell and implants past their boundary, so a cell on the outline would put shapes past
+# it. A hard keep-out one site wide holds placement, repair, legalization and fill off it.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$die xMin] [$core yMin] [expr {[$die xMin] + $site_width}] [$core yMax]
+puts [format "floorplan: hard keep-out over the first %.2f um of the rows at the west edge" [microns $site_width]]

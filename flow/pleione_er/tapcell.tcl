@@ -19,3 +19,22 @@ foreach row [$block getRows] {
     }
 }
 puts "rows: removed $removed row pieces beside the partitions"
+
+# Remove the outermost rows at the north and south edges
+# The kit's cells draw rails, NWell and implants up to 0.4 um past their boundary, and the arrays abut these
+# edges, so the outermost rows hold no cell. Without the rows the grid draws no rail or via stack there either.
+set south [[$block getCoreArea] yMax]
+set north [[$block getCoreArea] yMin]
+foreach row [$block getRows] {
+    set south [expr {min($south, [[$row getBBox] yMin])}]
+    set north [expr {max($north, [[$row getBBox] yMax])}]
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $south || [$box yMax] == $north} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "rows: removed $removed row pieces on the outermost rows"
