@@ -5,8 +5,9 @@ Pleione-ER is the spike event router of one four-core cluster of a digital
 neuromorphic processor. A spike from a core's neuron array is turned into
 events by that core's router, carried to other clusters over a five-port
 mesh router, and turned back into synapse words for the destination arrays.
-The cluster is closed on IHP SG13G2 at 100 MHz with 13 SRAMs. The chip places
-four clusters in a 2x2 mesh, for 16 cores and 4,096 neurons.
+The cluster is closed on IHP SG13G2 with 13 SRAMs in two speed grades, 100 MHz
+and 125 MHz, from one layout of each level. The chip places four clusters in a
+2x2 mesh, for 16 cores and 4,096 neurons.
 
 The design has two levels. The top, ``pleione_er``, holds the mesh router,
 the ingress table and the register port. The partition, ``core_router``, is
@@ -182,15 +183,17 @@ Level            Estimate  Plan    Synthesized  Without buffers and ties
 Clocks and resets
 -----------------
 
-=================  ======  ========  ============================================
-Clock              Period  Domain    Registers
-=================  ======  ========  ============================================
-``clk``            10 ns   core      Every partition register, the top's datapath
-``reg_clk`` 40 ns          register  The host side of the register port
-=================  ======  ========  ============================================
+===========  =============  ========  ============================================
+Clock        Period         Domain    Registers
+===========  =============  ========  ============================================
+``clk``      10 ns or 8 ns  core      Every partition register, the top's datapath
+``reg_clk``  40 ns          register  The host side of the register port
+===========  =============  ========  ============================================
 
-The two clocks are asynchronous, and the only crossing is in the register
-port. In the ``shift`` mode both clocks run at 40 ns with ``scan_en`` and
+``clk`` runs at 10 ns in the 100 MHz grade and at 8 ns in the 125 MHz grade.
+The grades share the layout, the cycle behaviour at every port and every other
+limit, so a 125 MHz cluster drops into a 100 MHz slot unchanged. The two clocks
+are asynchronous, and the only crossing is in the register port. In the ``shift`` mode both clocks run at 40 ns with ``scan_en`` and
 ``test_mode`` at 1. Uncertainty is 0.3 ns for setup and 50 ps for hold in
 both modes. Setup is signed off at the slow corner (1.08 V, 125 C) with 5% OCV,
 hold at the slow and fast corners.
@@ -256,6 +259,36 @@ the partitions' internal latency from their timing views. Port budgets count
 from the mean clock arrival at the registers, so insertion does not use them
 up, but port registers must stay within 500 ps of that mean.
 
+Memory read skew
+~~~~~~~~~~~~~~~~
+
+At the slow corner a memory's read takes most of the 8 ns cycle (1024x32
+ingress table 7.25 to 7.4 ns, 512x64 tag banks 6.4 to 6.6 ns, 256x64 source
+table 5.15 to 5.3 ns). With 5% OCV, 0.3 ns of uncertainty and the capture
+register's setup, the ingress read does not fit 8 ns with balanced clocks, and
+a tag bank keeps about 0.3 ns. Reads therefore close by clock skew built into
+the tree, never by a multicycle path: the ingress table is read in every cycle
+at full ejection, so a two-cycle read would be false.
+
+Every register that one memory's output reaches is that memory's skew group,
+and the whole group is clocked later than the memory by its target. A tag
+bank's group holds both ``bank_read_data`` and ``config_read_data``.
+
+====================  ========  ===========================================
+Memory                Target    Group
+====================  ========  ===========================================
+Ingress table         0.7 ns    ``u_ingress_lookup.read_data``
+Tag bank (each)       0.3 ns    ``bank_read_data`` and ``config_read_data``
+                                of that bank
+Source table          none      Its read keeps over 2 ns at 8 ns
+====================  ========  ===========================================
+
+The delay comes out of the group's outgoing paths and adds to the hold
+requirement of its incoming paths, which must meet hold at the fast corner in
+``func`` and ``shift``. A group whose registers feed the same memory's inputs
+within a cycle forms a loop and gets no skew. The skew adds to the insertion
+delay, which stays within the split above.
+
 Timing budgets
 --------------
 
@@ -270,16 +303,23 @@ Link and configuration             4.0 ns  Registered on both sides, half of the
 ports at a partition                       cycle less uncertainty each way
 Register port                      16 ns   Specification's port limit on ``reg_clk``
 Ingress table read                 1.7 ns  10 ns less 7.4 ns with 5% OCV and
-slack to its capture                       0.3 ns of uncertainty
+slack to its capture, 100 MHz              0.3 ns of uncertainty
+Ingress table read                 0.4 ns  8 ns plus the 0.7 ns skew, less
+slack to its capture, 125 MHz              7.4 ns with 5% OCV and 0.3 ns
 Tag bank read slack                2.8 ns  10 ns less 6.6 ns with 5% OCV and
-to its capture                             0.3 ns of uncertainty
-Crossings and asynchronous         10 ns   Bound on every path between ``reg_clk``
-resets                                     and ``clk``, below the two synchronizer
-                                           cycles of the receiving side
+to its capture, 100 MHz                    0.3 ns of uncertainty
+Tag bank read slack                1.1 ns  8 ns plus the 0.3 ns skew, less
+to its capture, 125 MHz                    6.6 ns with 5% OCV and 0.3 ns
+Crossings and asynchronous         P       Bound on every path between ``reg_clk``
+resets                                     and ``clk``, one ``clk`` period of the
+                                           grade (10 ns or 8 ns), below the two
+                                           synchronizer cycles of the receiving
+                                           side
 =================================  ======  =========================================
 
 The ingress table's read sets the clock, because its capture register keeps
-only about 1.7 ns for the wire from the macro pins. The macros' inputs need
+only about 1.7 ns at 100 MHz, and 0.4 ns after its skew at 125 MHz, for the
+wire from the macro pins. The macros' inputs need
 about 1 ns of hold at the slow corner, and the flow leaves room for the hold
 buffers in the keep-out round each macro.
 
@@ -297,28 +337,28 @@ Mode   Exception                              Matches                         En
 =====  =====================================  ==============================  =========  ===========================================
 func   ``set_case_analysis 0``                ``scan_en``                     none       Functional mode, no shift
 func   ``set_case_analysis 0``                ``test_mode``                   none       Functional mode, reset synchronizers in use
-func   ``set_max_delay 10.0`` from ports      ``rst_n``, ``reg_rst_n``        8          Asynchronous assertion, release through a
+func   ``set_max_delay P``    from ports      ``rst_n``, ``reg_rst_n``        8          Asynchronous assertion, release through a
                                                                                          two-stage synchronizer
 func   ``set_false_path -hold`` from ports    ``rst_n``, ``reg_rst_n``        8          No hold relation at an asynchronous input
-func   ``set_max_delay 10.0``                 ``reg_clk`` to ``clk``          50         Register-port crossing, captured after the
+func   ``set_max_delay P``                    ``reg_clk`` to ``clk``          50         Register-port crossing, captured after the
                                                                                          synchronized request level
-func   ``set_max_delay 10.0``                 ``clk`` to ``reg_clk``          33         Register-port crossing, captured after the
+func   ``set_max_delay P``                    ``clk`` to ``reg_clk``          33         Register-port crossing, captured after the
                                                                                          synchronized acknowledge level
 func   ``set_false_path -hold``               ``reg_clk`` to ``clk``          50         Asynchronous clocks have no hold relation
 func   ``set_false_path -hold``               ``clk`` to ``reg_clk``          33         Asynchronous clocks have no hold relation
 shift  ``set_case_analysis 1``                ``scan_en``                     none       Every scan flop takes its scan input
 shift  ``set_case_analysis 1``                ``test_mode``                   none       Reset synchronizers bypassed
-shift  ``set_max_delay 10.0`` from ports      ``rst_n``, ``reg_rst_n``        524        As in func, and through the bypass to
+shift  ``set_max_delay P``    from ports      ``rst_n``, ``reg_rst_n``        524        As in func, and through the bypass to
                                                                                          every reset pin
 shift  ``set_false_path -hold`` from ports    ``rst_n``, ``reg_rst_n``        524        As in func
-shift  ``set_max_delay 10.0``                 ``reg_clk`` to ``clk``          50         As in func
-shift  ``set_max_delay 10.0``                 ``clk`` to ``reg_clk``          33         As in func
+shift  ``set_max_delay P``                    ``reg_clk`` to ``clk``          50         As in func
+shift  ``set_max_delay P``                    ``clk`` to ``reg_clk``          33         As in func
 shift  ``set_false_path -hold``               ``reg_clk`` to ``clk``          50         As in func
 shift  ``set_false_path -hold``               ``clk`` to ``reg_clk``          33         As in func
 =====  =====================================  ==============================  =========  ===========================================
 
-No exception lies inside one clock, so none needs a proof or a testbench
-assertion of its own. The reset exceptions start at inputs that have no input
+P is the grade's ``clk`` period, 10 ns or 8 ns. No exception lies inside one
+clock, so none needs a proof or a testbench assertion of its own. The reset exceptions start at inputs that have no input
 delay, and the clock-to-clock exceptions join the two asynchronous clocks.
 
 The clock-to-clock bounds name the clocks rather than registers, so they would
@@ -442,15 +482,15 @@ West   The first site of every row holds no cell (hard placement blockage),
 East   Rows end 0.40 um short of the edge, so NWell stays 0.16 um inside.
 =====  ==================================================================
 
-Release 1.1 reached this state by an ECO on the release 1.0 layout, which kept
-the core area equal to the die with rows on the outline. The outer rows stay
-in the database under their blockages, so the core area and the TopMetal2
-supply pins, whose offset counts from the core edge, did not move. The next
-full implementation should start the core one row inside the north and south
-edges and one site inside the west edge, and end the top's TopMetal1 straps at
-their last via, so that the flow keeps these edges without an ECO. Its grid
-offsets must then be recounted so that the TopMetal2 pins stay where the chip
-grid lands on them.
+The floorplan builds these edges. The core area stays equal to the die, so
+the rows keep their grid and the TopMetal2 supply pins, whose offset counts
+from the core edge, stay where the chip grid lands on them. Once the rows are
+cut round the partitions and the ingress table, the outermost north and south
+rows are removed, so the grid draws no rail, via stack or patch there and ends
+each TopMetal1 strap at its last via, 3.15 um inside the south edge and 7.11 um
+inside the north edge. A hard keep-out one site wide covers the west end of
+every row. Release 1.1 reached the same edges by an ECO on the release 1.0
+layout, and release 2.0 needs none.
 
 Test
 ----
