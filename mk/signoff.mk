@@ -291,21 +291,63 @@ own-checks-bad:
 	if [ -n "$$failed" ]; then echo "own checks on bad inputs: FAIL$$failed"; exit 1; fi; \
 	echo "own checks on bad inputs: every check failed as it must"
 
-# Every level to GDS, the sign-off command on each, then the own checks
-# The top's run reads the partition's report, so the partition goes first. Only SIGNOFF PASS counts, since an
-# open run also exits 0. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# Every level to GDS, the sign-off command at both grades, then the own checks
+# Each level is built once, and its 100 MHz and 125 MHz configurations run side by side on that build. The
+# partition goes first, since each top configuration reads its partition's report. The second run of a pair
+# starts once the first has finished its DRC, because two DRC runs of the top need more memory than the machine
+# has (25 GB each), and the two runs then write runs/signoff.csv at different times. Only SIGNOFF PASS counts,
+# since an open run also exits 0. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_PAIRS := core_router:core_router_125 pleione_er:pleione_er_125
 
 signoff:
 	failed=""; \
-	for target in final-core_router final-pleione_er; do \
+	for target in final-core_router views-partition-core_router final-pleione_er; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	mkdir -p $(ROOT)/build; \
-	for level in core_router pleione_er; do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(ROOT)/build/signoff_$$level.log; \
-	  grep -q "^SIGNOFF PASS" $(ROOT)/build/signoff_$$level.log || failed="$$failed signoff-$$level"; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  first=$${pair%%:*}; second=$${pair##*:}; \
+	  echo "signoff: $$first started at $$(date +%T)"; \
+	  signoff run signoff/$$first.toml $(SIGNOFF_FLAGS) >$(ROOT)/build/signoff_$$first.log 2>&1 & \
+	  running=$$!; \
+	  while kill -0 $$running 2>/dev/null && ! grep -qE "^[A-Z/]+ +drc " $(ROOT)/build/signoff_$$first.log; do \
+	    sleep 20; \
+	  done; \
+	  echo "signoff: $$second started at $$(date +%T)"; \
+	  signoff run signoff/$$second.toml $(SIGNOFF_FLAGS) >$(ROOT)/build/signoff_$$second.log 2>&1 & \
+	  wait; \
+	  for config in $${pair%%:*} $${pair##*:}; do \
+	    echo "== $$config, ended at $$(date +%T)"; \
+	    grep -E "^(PASS|FAIL|OPEN|N/A) |^figures:|^SIGNOFF" $(ROOT)/build/signoff_$$config.log; \
+	    grep -q "^SIGNOFF PASS" $(ROOT)/build/signoff_$$config.log || failed="$$failed signoff-$$config"; \
+	  done; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS on every level, and the own checks pass"
+	echo "signoff: SIGNOFF PASS on every configuration, and the own checks pass"
+
+# Release bars on the same build, once make signoff has run
+# Each configuration writes to a folder of its own, so the whole runs' reports stay for the top and the records.
+# A pair is staggered as in make signoff.
+.PHONY: signoff-release
+signoff-release:
+	failed=""; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  first=$${pair%%:*}; second=$${pair##*:}; \
+	  signoff run signoff/$$first.toml --release --out build/signoff/release_$$first \
+	    >$(ROOT)/build/release_$$first.log 2>&1 & \
+	  running=$$!; \
+	  while kill -0 $$running 2>/dev/null && ! grep -qE "^[A-Z/]+ +drc " $(ROOT)/build/release_$$first.log; do \
+	    sleep 20; \
+	  done; \
+	  signoff run signoff/$$second.toml --release --out build/signoff/release_$$second \
+	    >$(ROOT)/build/release_$$second.log 2>&1 & \
+	  wait; \
+	  for config in $${pair%%:*} $${pair##*:}; do \
+	    echo "== $$config"; grep -E "^(FAIL|OPEN) |^SIGNOFF" $(ROOT)/build/release_$$config.log; \
+	    grep -q "^SIGNOFF PASS" $(ROOT)/build/release_$$config.log || failed="$$failed $$config"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-release: not released:$$failed"; exit 1; fi; \
+	echo "signoff-release: every configuration passes the release bars"
