@@ -43,16 +43,18 @@ pin-order-update:
 	$(call pin_order_files,$(PIN_ORDER_BUILD))
 	cp $(addprefix $(PIN_ORDER_BUILD)/,$(PIN_ORDER_FILES)) $(ROOT)/doc/
 
-# The comparison must fail on a copy of the committed files with one pin moved by a site
+# The comparison must fail on a copy of the fresh files with one pin moved by a site, and on that file alone
+# The copy is taken from the fresh files rather than from doc/, so the case holds whether or not doc/ is current.
 pin-order-bad:
 	$(call pin_order_files,$(PIN_ORDER_BUILD))
 	mkdir -p $(PIN_ORDER_BUILD)/bad
-	cp $(addprefix $(ROOT)/doc/,$(PIN_ORDER_FILES)) $(PIN_ORDER_BUILD)/bad/
+	cp $(addprefix $(PIN_ORDER_BUILD)/,$(PIN_ORDER_FILES)) $(PIN_ORDER_BUILD)/bad/
 	sed -i '0,/800\.160 to/s//800.640 to/' $(PIN_ORDER_BUILD)/bad/pins_core_router.rst
 	grep -q "800.640 to" $(PIN_ORDER_BUILD)/bad/pins_core_router.rst
 	$(MAKE) --no-print-directory pin-order-compare-bad >$(PIN_ORDER_BUILD)/bad.log 2>&1; \
 	  status=$$?; cat $(PIN_ORDER_BUILD)/bad.log; \
-	  if [ $$status -ne 0 ] && grep -q "FAIL .*pins_core_router.rst differs" $(PIN_ORDER_BUILD)/bad.log; then \
+	  if [ $$status -ne 0 ] && grep -q "FAIL .*pins_core_router.rst differs" $(PIN_ORDER_BUILD)/bad.log && \
+	    grep -q "pins_pleione_er.rst matches" $(PIN_ORDER_BUILD)/bad.log; then \
 	    echo "pin-order-bad: the comparison failed on the moved pin, as it must"; \
 	  else \
 	    echo "pin-order-bad: FAIL the comparison passed or failed for another reason (exit $$status)"; exit 1; \
@@ -145,13 +147,18 @@ risks:
 risks-picture:
 	convert $(RISK_BUILD)/cross_congestion.png -colors 32 $(ROOT)/runs/cross_congestion.png
 
-# Edge pictures of releases 1.0 and 1.1
-# The south edge at the TopMetal1 strap over x = 674.4 um, with the outline drawn in black.
+# Edge picture of the present layout
+# The south edge at the TopMetal1 strap over x = 674.4 um, with the outline drawn in black. The pictures of
+# releases 1.0 and 1.1 in runs/ were drawn from layouts that no longer build, and stay as they are. The layout is
+# not a prerequisite, so that the picture never rebuilds it.
+EDGE_RELEASE := 2.0
+EDGE_PICTURE_DIR ?= $(ROOT)/runs
 EDGE_WINDOW := 664 -3 686 12
 EDGE_PICTURE = $${PYTHON_EXE:-python3} $(ROOT)/scripts/doc/edge_picture.py --top pleione_er \
   --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --window $(EDGE_WINDOW) --outline 0 0 2699.44 2695.32
 .PHONY: edge-pictures
 
-edge-pictures: $(ROOT)/build/pleione_er/final_1.0/pleione_er.gds $(ROOT)/build/pleione_er/final/pleione_er.gds
-	$(EDGE_PICTURE) --gds $(TOP_RELEASE_10)/pleione_er.gds --output $(ROOT)/runs/edge_south_1.0.png
-	$(EDGE_PICTURE) --gds $(TOP_FINAL)/pleione_er.gds --output $(ROOT)/runs/edge_south_1.1.png
+edge-pictures:
+	test -e $(TOP_FINAL)/pleione_er.gds || { echo "edge pictures: FAIL $(TOP_FINAL)/pleione_er.gds is missing"; exit 1; }
+	mkdir -p $(EDGE_PICTURE_DIR)
+	$(EDGE_PICTURE) --gds $(TOP_FINAL)/pleione_er.gds --output $(EDGE_PICTURE_DIR)/edge_south_$(EDGE_RELEASE).png

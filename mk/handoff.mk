@@ -13,6 +13,7 @@ HANDOFF_PARTITIONS := u_core0 u_core1 u_core2 u_core3
 HANDOFF_MEMORIES := $(CORE_MEMORIES) $(TOP_MEMORIES)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+HANDOFF_GRADES := 100 125
 
 # Every session of the hand-off uses four threads
 $(HANDOFF)/%: TOOL_THREADS := $(HANDOFF_THREADS)
@@ -37,17 +38,19 @@ HANDOFF_LIBS_fast = $(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 HANDOFF_NETLISTS := $(foreach level,pleione_er core_router,$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_pg.v)
 HANDOFF_SPEFS := $(foreach level,pleione_er core_router,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef))
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/pleione_er_$(corner).lib)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/pleione_er_$(mode).sdc)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/sdc/pleione_er_$(mode)_$(grade).sdc))
 HANDOFF_REFERENCES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/reference_$(corner).txt)
 HANDOFF_VIEWS := $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_NETLISTS) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS) \
   $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_REFERENCES)
 
 .PHONY: handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-check \
-  handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad handoff-outline handoff-outline-bad
+  handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad handoff-outline handoff-outline-bad \
+  handoff-pins-1.1 handoff-pins-1.1-bad
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-outline
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-pins-1.1
 	ls -l $(HANDOFF_VIEWS)
 
 handoff-gds: $(HANDOFF)/gds/pleione_er.gds
@@ -105,17 +108,15 @@ handoff-outline: $(HANDOFF)/gds/pleione_er.gds $(HANDOFF)/lef/pleione_er.lef
 	$(OUTLINE_CHECK) --gds $(HANDOFF)/gds/pleione_er.gds --top pleione_er --def $(TOP_FINAL)/pleione_er.def \
 	  --lef $(HANDOFF)/lef/pleione_er.lef $(OUTLINE_CLEARANCE)
 
-# The outline check must fail on the release 1.0 GDS against the same abstract
-handoff-outline-bad: $(TOP_RELEASE_10)/pleione_er.gds $(HANDOFF)/lef/pleione_er.lef
-	mkdir -p $(HANDOFF_BAD)
-	$(OUTLINE_CHECK) --gds $(TOP_RELEASE_10)/pleione_er.gds --top pleione_er --def $(TOP_RELEASE_10)/pleione_er.def \
-	  --lef $(HANDOFF)/lef/pleione_er.lef >$(HANDOFF_BAD)/outline.log 2>&1; status=$$?; grep "FAIL\|extent" $(HANDOFF_BAD)/outline.log; \
-	  if [ $$status -eq 1 ] && grep -q "FAIL the abstract's outline differs from the GDS extent" $(HANDOFF_BAD)/outline.log && \
-	    grep -q "FAIL pleione_er with 17 faults" $(HANDOFF_BAD)/outline.log; then \
-	    echo "handoff-outline-bad: the check failed on the release 1.0 GDS, as it must"; \
-	  else \
-	    echo "handoff-outline-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
-	  fi
+# The outline check must fail on a copy of the merged GDS with shapes past the outline, against the same abstract
+handoff-outline-bad: $(HANDOFF)/gds/pleione_er.gds $(HANDOFF)/lef/pleione_er.lef
+	mkdir -p $(OUTLINE_CASES)
+	$(OUTLINE_FAULTS) --input $(HANDOFF)/gds/pleione_er.gds --def $(TOP_FINAL)/pleione_er.def \
+	  --output $(OUTLINE_CASES)/handoff_faults.gds
+	$(call outline_expect_failure,handoff-outline,"FAIL the abstract's outline differs from the GDS extent" \
+	  "FAIL pleione_er with 7 faults in 38 layers",\
+	  $(OUTLINE_CHECK) --gds $(OUTLINE_CASES)/handoff_faults.gds --top pleione_er --def $(TOP_FINAL)/pleione_er.def \
+	  --lef $(HANDOFF)/lef/pleione_er.lef $(OUTLINE_CLEARANCE))
 
 # Netlists, logical and with supplies
 $(HANDOFF)/netlist/%_pg.v: $(HANDOFF)/netlist/%.v ;
@@ -168,60 +169,87 @@ $(HANDOFF)/lib/pleione_er_%.lib: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF)/netl
 	  $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/write_model.tcl >$(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
 	grep "^model:\|^worst slack" $(@D)/model_$*.log
 
-# Constraints by mode, resolved for the chip
-# Each mode is read on the routed top with the partitions' models at the slow corner, as sign-off reads it, and
-# its port timing references are written out as register pins. The copy is then read back in a session of its
-# own, and must give the same slack and match every name.
+# Constraints by mode and grade, resolved for the chip
+# Each mode is read on the routed top with the partitions' models at the slow corner, as sign-off reads it, once
+# for each grade: the level's file alone for 100 MHz, and the grade file ahead of it for 125 MHz. The copy holds
+# the grade's period as a plain value and its port timing references as register pins. It is then read back in a
+# session of its own, and must give the same slack and match every name.
 HANDOFF_SDC_ENV = HANDOFF_ODB=$(handoff_odb_pleione_er) HANDOFF_SPEF=$(HANDOFF)/spef/pleione_er_slow.spef \
   HANDOFF_LIBS="$(call slow_libs,$(TOP_MEMORIES)) $(CORE_VIEWS)/core_router_slow.lib"
+HANDOFF_SDC_INPUTS = $(HANDOFF)/layouts.sha256 $(HANDOFF)/spef/pleione_er_slow.spef $(HANDOFF_SCRIPTS)/resolve_sdc.tcl \
+  $(HANDOFF_SCRIPTS)/read_sdc.tcl
+handoff_grade_sdc_100 :=
+handoff_grade_sdc_125 = $(GRADE_SDC)
+handoff_period_100 := 10.0
+handoff_period_125 = $$(sed -n 's/^set ::pleione_clk_period_ns //p' $(GRADE_SDC))
 
-# Arguments: mode, constraint copy, log folder
+# Arguments: copy name (mode_grade), mode, constraint copy, log folder
 define handoff_read_back
-	$(HANDOFF_SDC_ENV) HANDOFF_MODE=$(1) HANDOFF_SDC_OUT=$(2) $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/read_sdc.tcl \
-	  >$(3)/read_$(1).log 2>&1 || { tail -20 $(3)/read_$(1).log; echo "handoff: FAIL the $(1) copy cannot be read"; exit 1; }; \
-	grep -h "^resolve_sdc:\|^read_sdc:" $(HANDOFF)/sdc/resolve_$(1).log $(3)/read_$(1).log; \
-	if grep -HE "$(UNMATCHED_NAMES)" $(3)/read_$(1).log; then \
+	$(HANDOFF_SDC_ENV) HANDOFF_MODE=$(2) HANDOFF_SDC_OUT=$(3) $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/read_sdc.tcl \
+	  >$(4)/read_$(1).log 2>&1 || { tail -20 $(4)/read_$(1).log; echo "handoff: FAIL the $(1) copy cannot be read"; exit 1; }; \
+	grep -h "^resolve_sdc:\|^read_sdc:" $(HANDOFF)/sdc/resolve_$(1).log $(4)/read_$(1).log; \
+	if grep -HE "$(UNMATCHED_NAMES)" $(4)/read_$(1).log; then \
 	  echo "handoff: FAIL the $(1) copy names objects that do not exist"; exit 1; \
 	fi; \
 	source=$$(sed -n 's/^resolve_sdc: .* source slack //p' $(HANDOFF)/sdc/resolve_$(1).log); \
-	copy=$$(sed -n 's/^read_sdc: .* copy slack //p' $(3)/read_$(1).log); \
+	copy=$$(sed -n 's/^read_sdc: .* copy slack //p' $(4)/read_$(1).log); \
 	if [ -z "$$source" ] || [ "$$source" != "$$copy" ]; then \
 	  echo "handoff: FAIL the $(1) copy gives slack $$copy, the source $$source"; exit 1; \
 	fi
 endef
 
-$(HANDOFF)/sdc/pleione_er_%.sdc: $(ROOT)/constraints/pleione_er_%.sdc $(HANDOFF)/layouts.sha256 \
-  $(HANDOFF)/spef/pleione_er_slow.spef $(HANDOFF_SCRIPTS)/resolve_sdc.tcl $(HANDOFF_SCRIPTS)/read_sdc.tcl
+# Arguments: mode, grade
+define handoff_resolve
 	mkdir -p $(@D)
-	$(HANDOFF_SDC_ENV) HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@.partial $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/resolve_sdc.tcl \
-	  >$(@D)/resolve_$*.log 2>&1 || { tail -20 $(@D)/resolve_$*.log; exit 1; }
-	$(call handoff_read_back,$*,$@.partial,$(@D))
+	$(HANDOFF_SDC_ENV) HANDOFF_MODE=$(1) HANDOFF_GRADE=$(2) HANDOFF_GRADE_SDC=$(handoff_grade_sdc_$(2)) \
+	  HANDOFF_SDC=$(ROOT)/constraints/pleione_er_$(1).sdc HANDOFF_SDC_OUT=$@.partial \
+	  $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/resolve_sdc.tcl >$(@D)/resolve_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(@D)/resolve_$(1)_$(2).log; exit 1; }
+	period=$(handoff_period_$(2)); \
+	  if [ -z "$$period" ] || ! grep -qx "set clk_period $$period" $@.partial; then \
+	    echo "handoff: FAIL the $(1)_$(2) copy does not set clk_period to the grade's $$period ns"; exit 1; \
+	  fi
+	$(call handoff_read_back,$(1)_$(2),$(1),$@.partial,$(@D))
 	mv $@.partial $@
+endef
+
+$(HANDOFF)/sdc/pleione_er_%_100.sdc: $(ROOT)/constraints/pleione_er_%.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_resolve,$*,100)
+
+$(HANDOFF)/sdc/pleione_er_%_125.sdc: $(ROOT)/constraints/pleione_er_%.sdc $(GRADE_SDC) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_resolve,$*,125)
 
 # Port timing reference at each corner
-# Each corner is read in a session of its own, with the partitions' models of that corner.
+# Each corner is read in a session of its own, with the partitions' models of that corner, at the layout's grade.
+# The tree's arrivals do not depend on the period, so both grades' functional copies must name the same registers.
+handoff_references = grep -o "reference_pin \[get_pins {[^}]*}\]" $(1)
 
-$(HANDOFF)/sdc/reference_%.txt: $(HANDOFF)/sdc/pleione_er_func.sdc $(HANDOFF)/spef/pleione_er_%.spef \
-  $(HANDOFF_SCRIPTS)/port_reference.tcl
+$(HANDOFF)/sdc/reference_%.txt: $(HANDOFF)/sdc/pleione_er_func_125.sdc $(HANDOFF)/sdc/pleione_er_func_100.sdc \
+  $(HANDOFF)/spef/pleione_er_%.spef $(HANDOFF_SCRIPTS)/port_reference.tcl
+	if [ -z "$$($(call handoff_references,$<))" ] || \
+	  [ "$$($(call handoff_references,$<))" != "$$($(call handoff_references,$(word 2,$^)))" ]; then \
+	  echo "handoff: FAIL the 100 and 125 MHz functional copies count from different registers"; exit 1; \
+	fi
 	HANDOFF_ODB=$(handoff_odb_pleione_er) HANDOFF_SPEF=$(HANDOFF)/spef/pleione_er_$*.spef HANDOFF_CORNER=$* \
-	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*) $(CORE_VIEWS)/core_router_$*.lib" HANDOFF_SDC=$(ROOT)/constraints/pleione_er_func.sdc \
-	  HANDOFF_SDC_OUT=$< $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/port_reference.tcl >$(@D)/reference_$*.log 2>&1 \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*) $(CORE_VIEWS)/core_router_$*.lib" HANDOFF_GRADE_SDC=$(GRADE_SDC) \
+	  HANDOFF_SDC=$(ROOT)/constraints/pleione_er_func.sdc HANDOFF_SDC_OUT=$< \
+	  $(ROUTER_RUN) $(HANDOFF_SCRIPTS)/port_reference.tcl >$(@D)/reference_$*.log 2>&1 \
 	  || { tail -20 $(@D)/reference_$*.log; exit 1; }
 	grep "^port_reference:" $(@D)/reference_$*.log >$@
 	cat $@
 
-# The read-back must fail on a functional copy whose clk reference names a register that does not exist, and on one
-# whose mesh inputs arrive 2 ns later
-handoff-sdc-bad: $(HANDOFF)/sdc/pleione_er_func.sdc
+# The read-back must fail on a 125 MHz functional copy whose clk reference names a register that does not exist,
+# and on one whose mesh inputs arrive 2 ns later
+handoff-sdc-bad: $(HANDOFF)/sdc/pleione_er_func_125.sdc
 	mkdir -p $(HANDOFF_BAD)/misnamed $(HANDOFF_BAD)/moved
-	sed 's/storage\[3\]\[16\]/storage[3][99]/' $< >$(HANDOFF_BAD)/misnamed/pleione_er_func.sdc
-	sed 's/-max 4.0 $$mesh_inputs/-max 6.0 $$mesh_inputs/' $< >$(HANDOFF_BAD)/moved/pleione_er_func.sdc
+	sed '/^set clk_outside /s/-reference_pin \[get_pins {/&absent_/' $< >$(HANDOFF_BAD)/misnamed/pleione_er_func_125.sdc
+	sed 's/-max 4.0 $$mesh_inputs/-max 6.0 $$mesh_inputs/' $< >$(HANDOFF_BAD)/moved/pleione_er_func_125.sdc
 	for case in misnamed:"cannot be read" moved:"gives slack"; do \
 	  folder=$(HANDOFF_BAD)/$${case%%:*}; \
-	  if cmp -s $< $$folder/pleione_er_func.sdc; then echo "handoff-sdc-bad: FAIL the $${case%%:*} copy is unchanged"; exit 1; fi; \
-	  ( $(call handoff_read_back,func,$$folder/pleione_er_func.sdc,$$folder) ) >$$folder/sdc.log 2>&1; \
+	  if cmp -s $< $$folder/pleione_er_func_125.sdc; then echo "handoff-sdc-bad: FAIL the $${case%%:*} copy is unchanged"; exit 1; fi; \
+	  ( $(call handoff_read_back,func_125,func,$$folder/pleione_er_func_125.sdc,$$folder) ) >$$folder/sdc.log 2>&1; \
 	  status=$$?; grep "^read_sdc:\|FAIL" $$folder/sdc.log; \
-	  if [ $$status -ne 0 ] && grep -q "handoff: FAIL the func copy $${case#*:}" $$folder/sdc.log; then \
+	  if [ $$status -ne 0 ] && grep -q "handoff: FAIL the func_125 copy $${case#*:}" $$folder/sdc.log; then \
 	    echo "handoff-sdc-bad: the read-back failed on the $${case%%:*} copy, as it must"; \
 	  else \
 	    echo "handoff-sdc-bad: FAIL the read-back of the $${case%%:*} copy passed or failed for another reason"; exit 1; \
@@ -298,3 +326,45 @@ handoff-pins-bad: $(HANDOFF_TABLES) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODE
 	  else \
 	    echo "handoff-pins-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
 	  fi
+
+# Pins against release 1.1
+# Release 2.0 keeps every signal pin and the 148 TopMetal2 supply pin shapes of release 1.1, so both abstracts are
+# compared with the pin tables of release 1.1. The partition's supply pins and the top's Metal1 rail ends, read
+# from its DEF since the abstract leaves them out, are only reported.
+HANDOFF_RELEASE_11 := $(ROOT)/tests/cases/release_1.1
+HANDOFF_PINS_11 = $(PYTHON) $(HANDOFF_CHECKS)/compare_pins.py --release 1.1
+handoff_pins_partition = $(HANDOFF_PINS_11) --table $(HANDOFF_RELEASE_11)/pins_core_router.rst --lef $(1) --macro core_router
+handoff_pins_top = $(HANDOFF_PINS_11) --table $(HANDOFF_RELEASE_11)/pins_pleione_er.rst --lef $(1) --macro pleione_er \
+  --supply-layer TopMetal2 --supply-shapes 148 --def $(TOP_FINAL)/pleione_er.def
+
+handoff-pins-1.1: $(HANDOFF)/lef/pleione_er.lef
+	status=0; \
+	  $(call handoff_pins_partition,$(CORE_VIEWS)/core_router.lef) || status=1; \
+	  $(call handoff_pins_top,$(HANDOFF)/lef/pleione_er.lef) || status=1; \
+	  if [ $$status -ne 0 ]; then echo "handoff-pins-1.1: FAIL the pins differ from release 1.1"; exit 1; fi; \
+	  echo "handoff-pins-1.1: both abstracts keep the pins of release 1.1"
+
+# The comparison must fail on a partition abstract whose array_spike_id[0] is moved by one Metal4 track, and on a
+# top abstract with one TopMetal2 strap of VDD moved by as much
+handoff-pins-1.1-bad: $(HANDOFF)/lef/pleione_er.lef
+	mkdir -p $(HANDOFF_BAD)/release_1.1
+	$(PYTHON) $(HANDOFF_CASES)/move_pin.py --input $(CORE_VIEWS)/core_router.lef \
+	  --output $(HANDOFF_BAD)/release_1.1/core_router.lef --pin "array_spike_id[0]" --dx 0.48
+	$(PYTHON) $(HANDOFF_CASES)/move_pin.py --input $(HANDOFF)/lef/pleione_er.lef \
+	  --output $(HANDOFF_BAD)/release_1.1/pleione_er.lef --pin VDD --shape 3 --dy 0.48
+	for case in \
+	  core_router:"FAIL array_spike_id\[0\] is input at north 800.640 um on Metal4, release 1.1 input at north 800.160 um on Metal4" \
+	  pleione_er:"FAIL the supply pin shapes on TopMetal2 differ from release 1.1"; do \
+	  name=$${case%%:*}; log=$(HANDOFF_BAD)/release_1.1/$$name.log; \
+	  if [ $$name = core_router ]; then \
+	    $(call handoff_pins_partition,$(HANDOFF_BAD)/release_1.1/core_router.lef) >$$log 2>&1; status=$$?; \
+	  else \
+	    $(call handoff_pins_top,$(HANDOFF_BAD)/release_1.1/pleione_er.lef) >$$log 2>&1; status=$$?; \
+	  fi; \
+	  grep "FAIL\|only:" $$log; \
+	  if [ $$status -eq 1 ] && grep -q "$${case#*:}" $$log && grep -q "FAIL $$name with 1 faults" $$log; then \
+	    echo "handoff-pins-1.1-bad: the comparison failed on the moved $$name pin, as it must"; \
+	  else \
+	    echo "handoff-pins-1.1-bad: FAIL the comparison of $$name passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi; \
+	done

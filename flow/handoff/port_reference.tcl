@@ -10,6 +10,9 @@ read_spef $::env(HANDOFF_SPEF)
 # Read the source constraints behind the tree, with this corner alone loaded
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
+if {$::env(HANDOFF_GRADE_SDC) ne ""} {
+  read_sdc $::env(HANDOFF_GRADE_SDC)
+}
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
