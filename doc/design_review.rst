@@ -106,3 +106,32 @@ E5     The port delays count from a register chosen at the slow    moderate  The
        corner, whose arrival differs at the others, so hold at               the reference's arrival at every corner.                    (fast: mean 0.664 ns, reference
        the ports cannot be judged from the fast model alone.                                                                             0.657 ns)
 =====  ==========================================================  ========  ==========================================================  ==========================================
+
+Review of the 125 MHz grade
+---------------------------
+
+These findings on the plan for release 2.0, the 125 MHz grade, each name the
+run that answers it, in the run record "Release 2.0, the 125 MHz grade".
+
+=====  ==========================================================  ========  ==========================================================  ==========================================
+ID     Failing case                                                Severity  Fix or reason for none                                      Covered by
+=====  ==========================================================  ========  ==========================================================  ==========================================
+G1     A two-cycle ingress read would be a false path, since the   serious   No multicycle path. The ingress table's capture registers   Sign-off ``slack`` of ``pleione_er_125``
+       table is read in every cycle at full ejection.                        are clocked 0.7 ns after the table by a delay cell and      (setup +0.504 ns), ``make own-macro-skew``
+                                                                             an edge buffer on each of their leaf nets.
+G2     Placement cannot judge skew or repair at this top: at       moderate  Ideas are judged after the tree and at global route, with   Stage table of the run record (placed
+       10 ns it read -0.288 ns placed and +1.565 ns at sign-off.             sign-off's timing runs where its view is needed.            -1.954 ns, tree +0.491 ns, sign-off
+                                                                                                                                         +0.504 ns)
+G3     A trial from a netlist mapped for 10 ns overstates the      moderate  Both levels are synthesized against 8 ns. The mesh loop     Trial of the run record: mesh loop
+       misses, and the mesh router's loop gains nothing from                 met 8 ns after the tree with synthesis and repair alone,    +0.259 ns after the tree; no RTL change
+       skew.                                                                 so it has no skew and the RTL is unchanged.
+G4     Four configurations and four release runs in sequence       moderate  Each level is built once and its two configurations run     Clean ``make signoff`` of the run record
+       leave no room for a repeat.                                           side by side on that build, the second once the first has   and ``make signoff-release``
+                                                                             finished its DRC, since two top DRC runs need more memory
+                                                                             than the machine has.
+G5     Skewing only part of what a tag bank's output reaches       serious   Each group is every register that the memory's output       ``make own-macro-skew``: skew built per
+       leaves the rest on a path that misses, and a delayed                  reaches, found by query: 63 ``bank_read_data`` and 64       group, setup out of the groups, hold into
+       capture register can miss hold from its scan neighbour.               ``config_read_data`` registers per bank. Hold into every    them at the fast corner in ``func`` and
+                                                                             group is repaired and checked at the fast corner in both    ``shift``
+                                                                             modes.
+=====  ==========================================================  ========  ==========================================================  ==========================================

@@ -37,8 +37,13 @@ Mesh links
 
 Mesh neighbors are joined port to port, ``mesh_e_out_*`` of one cluster to
 ``mesh_w_in_*`` of its east neighbor and so on, with no register between
-them. Each side has 4.0 ns of the 10 ns cycle, so the inter-cluster wire and
-repeaters must fit in the remaining 1.7 ns after uncertainty. Neighbors must
+them. Each side has 4.0 ns of the cycle whatever the grade. At 100 MHz the
+inter-cluster wire and repeaters fit in the remaining 1.7 ns after
+uncertainty. At 125 MHz the two budgets fill the 8 ns cycle, so the wire must
+fit in what the clusters leave of their budgets. The slowest mesh output uses
+2.58 ns of its 4.0 ns at the slow corner (``pleione_er_125`` sign-off timing
+run, output setup slack 1.419 ns), and the timing models give each port's
+own figure. Neighbors must
 share ``rst_n`` and ``clk``. A mesh port at the chip's edge is tied off with
 ``mesh_D_in_valid`` and ``mesh_D_out_credit`` at 0, and its bit in
 ``MESH_CONNECT`` is left at 0 so that flits routed off the mesh are dropped and
@@ -74,7 +79,7 @@ Instance      Orientation  Lower-left corner (um)
 
 Every shape of the cluster, the partitions' and memories' included, lies
 inside its outline on every layer, and the abstract's outline equals the GDS's
-extent (``make handoff``, run record "Release 1.1 edge ECO"). An array can
+extent (``make handoff``, run record "Release 2.0, the 125 MHz grade"). An array can
 abut the north or south edge with its own shapes drawn up to its edge:
 
 =====  =====================================================================
@@ -84,7 +89,7 @@ North  Only the signal pins on Metal2 and Metal4 and their wires. The
        outermost row holds no cell, rail or supply via. The nearest other
        shape is a Metal2 wire 0.455 um inside, and cell layers and Metal1
        start 3.74 um inside.
-South  As north. The nearest other shape is a Metal2 wire 0.275 um inside,
+South  As north. The nearest other shape is a Metal2 wire 0.320 um inside,
        and cell layers and Metal1 start 3.39 um inside.
 West   The pins of ``clk``, the register port, the test ports and the west
        mesh port on Metal3, the Metal1 rails with their pin shapes, and the
@@ -112,9 +117,10 @@ Partition pins
 Cluster pins
 ~~~~~~~~~~~~
 
-These tables are read from the top's final DEF. The cluster's abstract is
-written from the same layout, and its pins were not compared with these
-tables.
+These tables are read from the top's final DEF. ``make handoff-pins-1.1``
+compares the cluster's hand-off abstract, and the partition's abstract, with
+the tables of release 1.1: every signal pin and the 148 TopMetal2 supply pin
+shapes are unchanged in release 2.0.
 
 .. include:: pins_pleione_er.rst
 
@@ -232,21 +238,27 @@ nearest the mean at the slow corner, and count every port delay from it. The
 tree is faster at the other corners, so the reference moves with the corner.
 Read each port budget at a corner from that corner's mean, for example hold
 at the ports with the fast model from the fast row. The figures come from
-``make handoff`` on the release 1.1 layouts, one corner per session, with the
-partitions' models of that corner:
+``make handoff`` on the release 2.0 layouts, one corner per session, with the
+partitions' models of that corner. They hold at both grades, since the tree is
+the same:
 
 ======  =================  ======================  =================  ======================
 Corner  ``clk`` mean       ``clk`` reference       ``reg_clk`` mean   ``reg_clk`` reference
         register arrival   register's arrival      register arrival   register's arrival
 ======  =================  ======================  =================  ======================
-Slow    1.617 ns           1.617 ns                0.398 ns           0.399 ns
-Typ     1.008 ns           1.003 ns                0.248 ns           0.248 ns
-Fast    0.664 ns           0.657 ns                0.163 ns           0.163 ns
+Slow    2.255 ns           2.255 ns                0.392 ns           0.392 ns
+Typ     1.391 ns           1.395 ns                0.244 ns           0.245 ns
+Fast    0.900 ns           0.904 ns                0.161 ns           0.161 ns
 ======  =================  ======================  =================  ======================
 
 The ``clk`` reference is
-``u_mesh_router.g_input[0].u_buffer.storage[3][16]$_DFFE_PP_/CLK`` and the
-``reg_clk`` reference ``u_reg_port.reg_rdata[8]$_DFFE_PP0P_/CLK``.
+``u_mesh_router.g_input[3].u_buffer.storage[1][2]$_DFFE_PP_/CLK`` and the
+``reg_clk`` reference ``u_reg_port.reg_rdata[18]$_DFFE_PP0P_/CLK``.
+
+The registers that capture a memory's output are clocked later than the
+memory on purpose: 0.7 ns after the ingress table and 0.3 ns after each tag
+bank (specification, Memory read skew). None of them is a port register, so
+the port budgets and the reference above do not see this skew.
 
 Timing models
 -------------

@@ -472,7 +472,7 @@ North  The outermost row holds no cell (hard placement blockage). It has
 and    no Metal1 rail, no supply via stack and no Metal5 patch. The top's
 south  TopMetal1 strap ends stop at their last via, at least 1.0 um inside.
        Every other shape except the signal pins on Metal2 and Metal4 and
-       their wires keeps at least 0.275 um from the edge, more than the
+       their wires keeps at least 0.32 um from the edge, more than the
        0.21 um spacing of Metal2 to Metal5, so an array may draw up to its
        own edge.
 West   The first site of every row holds no cell (hard placement blockage),
