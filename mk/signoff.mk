@@ -64,10 +64,29 @@ OWN_SPEF_READY :=
 else
 $(error OWN_PARASITICS must be signoff or flow)
 endif
-FLAT_ENV = FLAT_TOP=pleione_er FLAT_NETLISTS="$(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST)" \
-  FLAT_SDC_func=$(ROOT)/constraints/pleione_er_func.sdc FLAT_SDC_shift=$(ROOT)/constraints/pleione_er_shift.sdc \
+
+# Speed grades
+# The same layouts are signed off at 100 MHz, with a level's constraints alone, and at 125 MHz, with the grade
+# file read just ahead of the top's functional and shift constraints. The partition's shift constraints do not
+# take the grade. Every check whose figure follows the clk period runs at each grade, and the scripts print the
+# period that the constraints or the bench took.
+OWN_GRADES := 100 125
+OWN_PERIOD_100 := 10.0
+OWN_PERIOD_125 := 8.0
+OWN_GRADE_SDC_100 :=
+OWN_GRADE_SDC_125 := $(ROOT)/constraints/grade_125.sdc
+# rst_n is held for its minimum of two clk periods, reg_rst_n for two reg_clk periods.
+OWN_RESETS_100 := rst_n=20,reg_rst_n=80
+OWN_RESETS_125 := rst_n=16,reg_rst_n=80
+
+# Argument: grade
+flat_env = FLAT_GRADE="$(1) MHz" FLAT_PERIOD_NS=$(OWN_PERIOD_$(1)) \
+  FLAT_TOP=pleione_er FLAT_NETLISTS="$(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST)" \
+  FLAT_SDC_func="$(strip $(OWN_GRADE_SDC_$(1)) $(ROOT)/constraints/pleione_er_func.sdc)" \
+  FLAT_SDC_shift="$(strip $(OWN_GRADE_SDC_$(1)) $(ROOT)/constraints/pleione_er_shift.sdc)" \
   FLAT_LIBS_slow="$(OWN_LIBS_slow)" FLAT_LIBS_fast="$(OWN_LIBS_fast)" FLAT_LIBS_typ="$(OWN_LIBS_typ)" \
   FLAT_SPEF_slow="$(call own_spef,slow)" FLAT_SPEF_fast="$(call own_spef,fast)" FLAT_SPEF_typ="$(call own_spef,typ)"
+FLAT_ENV = $(call flat_env,100)
 PARTITION_ENV = FLAT_TOP=core_router FLAT_NETLISTS="$(FLAT_PARTITION_NETLIST)" \
   FLAT_SDC_func=$(ROOT)/constraints/core_router_func.sdc FLAT_SDC_shift=$(ROOT)/constraints/core_router_shift.sdc \
   FLAT_LIBS_slow="$(OWN_LIBS_slow)" FLAT_LIBS_fast="$(OWN_LIBS_fast)" \
@@ -140,20 +159,35 @@ own-insertion-delay-bad: $(OWN_SPEF_READY)
 	  $(FLAT_ENV) FLAT_SDC_func=$(OWN_CASES)/late_clock.sdc INSERTION_LIMIT_NS=5.1 INSERTION_PIN_LIMIT_NS=2.0 \
 	  $(OWN_ROUTER) $(OWN_SCRIPTS)/insertion_delay.tcl)
 
-# Flat timing at each corner and mode
+# Flat timing at each grade, corner and mode
 own-flat-timing: $(OWN_SPEF_READY)
+	mkdir -p $(OWN_BUILD)
 	status=0; \
-	for corner in slow fast; do for mode in func shift; do \
-	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(OWN_ROUTER) $(OWN_SCRIPTS)/flat_timing.tcl \
-	    >$(OWN_BUILD)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep "^flat_timing\|^flat:.*cells" $(OWN_BUILD)/flat_timing_$${mode}_$$corner.log; \
-	done; done; exit $$status
+	$(foreach grade,$(OWN_GRADES),for corner in slow fast; do for mode in func shift; do \
+	  log=$(OWN_BUILD)/flat_timing_$(grade)_$${mode}_$$corner.log; \
+	  $(call flat_env,$(grade)) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(OWN_ROUTER) $(OWN_SCRIPTS)/flat_timing.tcl \
+	    >$$log 2>&1 || status=1; \
+	  grep "^flat_timing\|^flat: clk period\|^flat:.*cells\|^flat: FAIL" $$log; \
+	done; done;) \
+	exit $$status
 
 # The check must fail on 6 ns of setup uncertainty, on the partition alone
 own-flat-timing-bad:
 	$(call expect_failure,flat_timing,FAIL func slow setup slack,\
 	  $(PARTITION_ENV) FLAT_SDC_func=$(OWN_CASES)/wide_uncertainty.sdc FLAT_CORNER=slow FLAT_MODE=func \
 	  $(OWN_ROUTER) $(OWN_SCRIPTS)/flat_timing.tcl)
+
+# A 125 MHz run must stop where its constraints give another period: the grade file left out, and the grade
+# file ahead of the partition's shift constraints, which do not take it
+	$(call flat_env,125) FLAT_SDC_func=$(ROOT)/constraints/pleione_er_func.sdc FLAT_CORNER=slow FLAT_MODE=func \
+	  $(OWN_ROUTER) $(OWN_SCRIPTS)/flat_timing.tcl >$(OWN_BUILD)/bad/grade_left_out.log 2>&1; test $$? -eq 2
+	grep "flat: FAIL cannot run, the constraints give 10.000 ns where 125 MHz asks for 8.000 ns" \
+	  $(OWN_BUILD)/bad/grade_left_out.log
+	$(PARTITION_ENV) FLAT_SDC_shift="$(OWN_GRADE_SDC_125) $(ROOT)/constraints/core_router_shift.sdc" \
+	  FLAT_CORNER=slow FLAT_MODE=shift $(OWN_ROUTER) $(OWN_SCRIPTS)/flat_timing.tcl \
+	  >$(OWN_BUILD)/bad/grade_not_taken.log 2>&1; test $$? -eq 2
+	grep "flat: FAIL cannot run, no constraint file took the grade's period of 8.0 ns" $(OWN_BUILD)/bad/grade_not_taken.log
+	@echo "flat_timing-bad: both runs at the wrong period stopped, as they must"
 
 # Partition utilization and channels
 FLOORPLAN_FIGURES = $(PYTHON) $(OWN_SCRIPTS)/floorplan_figures.py --lef $(OWN_LEFS)
@@ -205,10 +239,15 @@ own-scan-shift-bad:
 RESET_UNKNOWNS = $(PYTHON) $(OWN_SCRIPTS)/reset_unknowns.py --liberty $(OWN_LIBS_slow) --simulator "$(OWN_SIMULATOR)" \
   --macros $(ALL_MEMORIES) --work $(OWN_BUILD)/simulation
 
+# Argument: grade
+reset_unknowns_at = $(RESET_UNKNOWNS) --periods clk=$(OWN_PERIOD_$(1)),reg_clk=40 --resets $(OWN_RESETS_$(1)) \
+  --label "$(1) MHz" --work $(OWN_BUILD)/simulation/grade_$(1)
+
 own-reset-unknowns:
 	status=0; \
-	$(RESET_UNKNOWNS) --level core_router $(PARTITION_NETLIST) || status=1; \
-	$(RESET_UNKNOWNS) $(OWN_LEVELS) || status=1; \
+	$(foreach grade,$(OWN_GRADES),\
+	  $(call reset_unknowns_at,$(grade)) --level core_router $(PARTITION_NETLIST) || status=1; \
+	  $(call reset_unknowns_at,$(grade)) $(OWN_LEVELS) || status=1;) \
 	exit $$status
 
 # The check must fail on a partition whose cfg_ack flop has lost its reset
@@ -235,19 +274,28 @@ own-clock-slew-bad:
 	  $(PARTITION_ENV) FLAT_SDC_func=$(OWN_CASES)/clock_slew_limit.sdc CLOCK_SLEW_SDCS=$(OWN_CASES)/clock_slew_limit.sdc \
 	  FLAT_CORNER=slow FLAT_MODE=func $(OWN_ROUTER) $(OWN_SCRIPTS)/clock_slew.tcl)
 
-# Idle standard-cell power, from the workload run on the final netlists
-IDLE_POWER = $(FLAT_ENV) $(PYTHON) $(OWN_SCRIPTS)/idle_power.py --design $(ROOT)/design.json \
-  --macros $(ALL_MEMORIES) --simulator "$(OWN_SIMULATOR)" --router "$(OWN_ROUTER)" --scope pleione_er_tb/dut
+# Idle standard-cell power at each grade, from the workload run on the final netlists at the grade's period
+# Argument: grade
+idle_power_at = $(call flat_env,$(1)) $(PYTHON) $(OWN_SCRIPTS)/idle_power.py --design $(ROOT)/design.json \
+  --macros $(ALL_MEMORIES) --simulator "$(OWN_SIMULATOR)" --router "$(OWN_ROUTER)" --scope pleione_er_tb/dut \
+  --period $(OWN_PERIOD_$(1)) --label "$(1) MHz" --netlists $(PARTITION_NETLIST) $(TOP_NETLIST)
 
 own-idle-power: $(OWN_SPEF_READY)
-	$(IDLE_POWER) --netlists $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(OWN_BUILD)/power
+	status=0; \
+	$(foreach grade,$(OWN_GRADES),$(call idle_power_at,$(grade)) --work $(OWN_BUILD)/power_$(grade) || status=1;) \
+	exit $$status
 
-# The check must fail when the idle window is the workload's own, on the dump of the run above
+# The check must fail when the idle window is the workload's own, on the 100 MHz dump of the run above
 own-idle-power-bad:
-	@test -f $(OWN_BUILD)/power/workload.vcd || { echo "idle_power-bad: FAIL run make own-idle-power first"; exit 1; }
+	@test -f $(OWN_BUILD)/power_100/workload.vcd || { echo "idle_power-bad: FAIL run make own-idle-power first"; exit 1; }
 	$(call expect_failure,idle_power,FAIL idle power is over the limit,\
-	  $(IDLE_POWER) --netlists $(PARTITION_NETLIST) $(TOP_NETLIST) --vcd $(OWN_BUILD)/power/workload.vcd \
+	  $(call idle_power_at,100) --vcd $(OWN_BUILD)/power_100/workload.vcd \
 	  --figures $(OWN_CASES)/busy_as_idle.log --work $(OWN_BUILD)/bad/power)
+
+# The 100 MHz dump taken as the 125 MHz grade's must stop the check before any power is read
+	$(call idle_power_at,125) --vcd $(OWN_BUILD)/power_100/workload.vcd --work $(OWN_BUILD)/bad/power \
+	  >$(OWN_BUILD)/bad/idle_power_grade.log 2>&1; test $$? -eq 2
+	grep "FAIL cannot run, the workload ran at 10.00 ns, not 8 ns" $(OWN_BUILD)/bad/idle_power_grade.log
 
 # Withdrawn memory in every netlist, DEF and GDS under build/, the kit's own copy aside
 own-withdrawn-macro-all:
@@ -271,6 +319,16 @@ own-mutant-proofs-bad:
 	  $(MUTANT_PROOFS) --cases $(MUTANT_CASES)/bad.toml --work $(OWN_BUILD)/mutant_proofs/bad)
 	$(call expect_failure,mutant_proofs_hold,mutant  15 (all): FAILED,\
 	  $(MUTANT_PROOFS) --cases $(MUTANT_CASES)/bad_hold.toml --work $(OWN_BUILD)/mutant_proofs/bad_hold)
+
+# Clock-gate closing at the 125 MHz grade, every bench run at 8 ns
+# own_gate_closing.mk runs the check at design.json's 10 ns, and its bad inputs there.
+own-checks: OWN_CHECKS += gate-closing-125
+.PHONY: own-gate-closing-125
+
+own-gate-closing-125:
+	$(GATE_CLOSING) --period $(OWN_PERIOD_125) --label "125 MHz" --rtl \
+	  --netlist-form synth $(CORE_BUILD)/synth/core_router.v $(TOP_BUILD)/synth/pleione_er.v \
+	  --netlist-form final $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(GATE_CLOSING_BUILD)/grade_125
 
 # Every check, each run even when one before it fails
 own-checks:

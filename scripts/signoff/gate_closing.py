@@ -41,6 +41,7 @@ parser.add_argument("--simulator", required=True)
 parser.add_argument("--jobs", type=int, default=2)
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for one run")
 parser.add_argument("--label", default="", help="name of the design variant in the report")
+parser.add_argument("--period", type=float, help="clk period in ns of the bench runs, design.json's by default")
 parser.add_argument("--work", required=True)
 arguments = parser.parse_args()
 os.makedirs(arguments.work, exist_ok=True)
@@ -66,7 +67,8 @@ with open(arguments.design) as handle:
     design = json.load(handle)
 bench = design["bench"]
 root = os.path.abspath(os.path.dirname(arguments.design))
-period_ns = design["clocks"][0]["period_ns"]
+period_ns = arguments.period or design["clocks"][0]["period_ns"]
+say(f"clk period {period_ns:g} ns in every bench run{' (' + arguments.label + ')' if arguments.label else ''}")
 
 # Name the runs by their test
 runs = {}
@@ -429,6 +431,10 @@ def judge(form, run, status, text, seconds, log_path, gates):
         fail(f"{label}: the monitor watched {count} gates, expected {len(gates)}")
     if status != 0 or not passed:
         fail(f"{label}: the bench did not pass (simulator exit {status}), see {log_path}")
+    bench_period = re.search(r"run \w+, seed -?\d+, clk ([0-9.]+) ns", text)
+    if not bench_period or abs(float(bench_period.group(1)) - period_ns) > 1e-6:
+        fail(f"{label}: the bench ran clk at {bench_period.group(1) if bench_period else 'no stated'} ns, "
+             f"not {period_ns:g} ns")
 
     # Failures as the monitor found them
     faults = []

@@ -17,8 +17,10 @@ parser.add_argument("--periods", default="clk=10,reg_clk=40")
 parser.add_argument("--resets", default="rst_n=20,reg_rst_n=80",
                     help="each reset's minimum length in ns, from the interface specification")
 parser.add_argument("--cycles", type=int, default=2000, help="clk cycles watched after reset")
+parser.add_argument("--label", default="", help="speed grade named in the verdict")
 parser.add_argument("--work", required=True)
 arguments = parser.parse_args()
+grade = f" at {arguments.label}" if arguments.label else ""
 
 boxes = [path for _, path in arguments.level[:-1]]
 module, path = arguments.level[-1]
@@ -45,6 +47,8 @@ settings = [f"    {name} = 1'b0;" for name in clocks]
 settings += [f"    {name} = '0;" for name in sim.inputs_of(design) if name not in clocks]
 clock_lines = "\n".join(f"  always #{float(periods[name]) / 2} {name} = ~{name};" for name in clocks)
 reset_ns = max(lengths[name] for name in resets)
+print(f"reset_unknowns: {module}{grade}: periods {', '.join(f'{name} {float(periods[name]):g} ns' for name in clocks)}, "
+      f"resets held {', '.join(f'{name} {lengths[name]:g} ns' for name in resets)}")
 releases = "\n".join(f"  initial #({lengths[name]}) {name} = 1'b1;" for name in resets)
 watch = " || ".join(f"$isunknown({name})" for name in controls)
 report = " ".join(f"{name}=%b" for name in controls)
@@ -104,6 +108,6 @@ list_path = sim.write_files(arguments.work, f"reset_unknowns_{module}", bench, n
 status, log = sim.run(arguments.simulator, list_path, "reset_unknowns_bench",
                       os.path.join(arguments.work, f"reset_unknowns_{module}.log"), "reset_unknowns")
 if status != 0 or "reset_unknowns: RESET PASS" not in log:
-    print(f"reset_unknowns: FAIL {module}")
+    print(f"reset_unknowns: FAIL {module}{grade}")
     sys.exit(1)
-print(f"reset_unknowns: PASS {module}")
+print(f"reset_unknowns: PASS {module}{grade}")

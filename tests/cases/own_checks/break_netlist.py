@@ -18,6 +18,8 @@ fault = parser.add_mutually_exclusive_group(required=True)
 fault.add_argument("--cut-chain", action="store_true", help="tie the scan input of the first scan flop low")
 fault.add_argument("--bypass-gates", action="store_true", help="replace every clock gate by a buffer")
 fault.add_argument("--lose-reset", metavar="PORT", help="take the reset off the flop behind PORT and make it hold")
+fault.add_argument("--bypass-skew", metavar="MEMORY",
+                   help="replace the skew delay cells of the memory instance named so by buffers")
 arguments = parser.parse_args()
 
 with open(arguments.input) as handle:
@@ -77,6 +79,15 @@ if arguments.lose_reset:
     statement = re.sub(r"\.D\([^()]*\)", f".D({output})", statement)
     text = text[:start] + statement + text[end:]
     print(f"break_netlist: flop {cell} behind {arguments.lose_reset} has no reset and holds its value")
+
+# Bypass a memory's skew delay cells
+# The cells and nets keep their names, so the parasitics still annotate every net.
+if arguments.bypass_skew:
+    label = re.sub(r"[^A-Za-z0-9]+", "_", arguments.bypass_skew)
+    text, count = re.subn(rf"\bsg13g2_dlygate4sd\d_1 (skew_{label}_\d+ )", r"sg13g2_buf_1 \1", text)
+    if not count:
+        sys.exit(f"break_netlist: no skew delay cell of {arguments.bypass_skew} found")
+    print(f"break_netlist: {count} skew delay cells of {arguments.bypass_skew} replaced by buffers")
 
 with open(arguments.output, "w") as handle:
     handle.write(text)
