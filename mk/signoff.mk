@@ -350,13 +350,15 @@ own-checks-bad:
 	echo "own checks on bad inputs: every check failed as it must"
 
 # Every level to GDS, the sign-off command at both grades, then the own checks
-# Each level is built once, and its 100 MHz and 125 MHz configurations run side by side on that build. The
-# partition goes first, since each top configuration reads its partition's report. The second run of a pair
-# starts once the first has finished its DRC, because two DRC runs of the top need more memory than the machine
-# has (25 GB each), and the two runs then write runs/signoff.csv at different times. Only SIGNOFF PASS counts,
-# since an open run also exits 0. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# Each level is built once, and its 100 MHz and 125 MHz configurations run side by side on that build. A top
+# configuration reads its partition's report, so pleione_er starts when core_router ends, and pleione_er_125
+# when core_router_125 has ended and pleione_er has finished its DRC, because two DRC runs of the top need more
+# memory than the machine has (25 GB each). The own checks read the 100 MHz runs' parasitics and start when
+# pleione_er ends. Only SIGNOFF PASS counts, since an open run also exits 0. SIGNOFF_FLAGS=--record writes the
+# runs' figures to runs/signoff.csv; the partition's two runs start a minute apart so that they write it apart.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PAIRS := core_router:core_router_125 pleione_er:pleione_er_125
+SIGNOFF_CONFIGS := core_router core_router_125 pleione_er pleione_er_125
 
 signoff:
 	failed=""; \
@@ -364,24 +366,29 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	mkdir -p $(ROOT)/build; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	  first=$${pair%%:*}; second=$${pair##*:}; \
-	  echo "signoff: $$first started at $$(date +%T)"; \
-	  signoff run signoff/$$first.toml $(SIGNOFF_FLAGS) >$(ROOT)/build/signoff_$$first.log 2>&1 & \
-	  running=$$!; \
-	  while kill -0 $$running 2>/dev/null && ! grep -qE "^[A-Z/]+ +drc " $(ROOT)/build/signoff_$$first.log; do \
-	    sleep 20; \
-	  done; \
-	  echo "signoff: $$second started at $$(date +%T)"; \
-	  signoff run signoff/$$second.toml $(SIGNOFF_FLAGS) >$(ROOT)/build/signoff_$$second.log 2>&1 & \
-	  wait; \
-	  for config in $${pair%%:*} $${pair##*:}; do \
-	    echo "== $$config, ended at $$(date +%T)"; \
-	    grep -E "^(PASS|FAIL|OPEN|N/A) |^figures:|^SIGNOFF" $(ROOT)/build/signoff_$$config.log; \
-	    grep -q "^SIGNOFF PASS" $(ROOT)/build/signoff_$$config.log || failed="$$failed signoff-$$config"; \
-	  done; \
+	run() { \
+	  echo "signoff: $$1 started at $$(date +%T)"; \
+	  signoff run signoff/$$1.toml $(SIGNOFF_FLAGS) >$(ROOT)/build/signoff_$$1.log 2>&1; \
+	  echo "signoff: $$1 ended at $$(date +%T)"; \
+	}; \
+	run core_router & core=$$!; \
+	sleep 60; \
+	run core_router_125 & core_125=$$!; \
+	wait $$core; \
+	run pleione_er & top=$$!; \
+	wait $$core_125; \
+	while kill -0 $$top 2>/dev/null && ! grep -qE "^[A-Z/]+ +drc " $(ROOT)/build/signoff_pleione_er.log; do \
+	  sleep 20; \
 	done; \
+	run pleione_er_125 & top_125=$$!; \
+	wait $$top; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	wait $$top_125; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== $$config"; \
+	  grep -E "^(PASS|FAIL|OPEN|N/A) |^figures:|^SIGNOFF" $(ROOT)/build/signoff_$$config.log; \
+	  grep -q "^SIGNOFF PASS" $(ROOT)/build/signoff_$$config.log || failed="$$failed signoff-$$config"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS on every configuration, and the own checks pass"
 
