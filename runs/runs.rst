@@ -31,6 +31,31 @@ core_router  336f101   Sign-off       +2.296  0.000   +0.075  0         0    359
 pleione_er   336f101   Sign-off       +1.565  0.000   +0.093  0         0    274,834    Release 1.1 edge ECO (SIGNOFF OPEN)
 core_router  336f101   Release        +2.296  0.000   +0.075  0         0    359,238    Release 1.1 edge ECO (PASS)
 pleione_er   336f101   Release        +1.565  0.000   +0.093  0         0    274,834    Release 1.1 edge ECO (FAIL)
+core_router  5ffc4d7+  Sign-off at    +0.408  0.000   +0.056  0         n/a  n/a        Release 2.0, the 125 MHz grade
+                       8 ns (trial)                                                       (trial, no skew)
+pleione_er   5ffc4d7+  Tree at 8 ns   -0.895  n/a     +0.244  n/a       n/a  n/a        Release 2.0, the 125 MHz grade
+                       (trial)                                                            (trial, test controls in repair)
+core_router  5ffc4d7+  Sign-off at    -0.185  n/a     n/a     0         n/a  n/a        Release 2.0, the 125 MHz grade
+                       8 ns                                                               (skew, no repair margin)
+pleione_er   14408ee   Tree at 8 ns   +0.491  0.000   +0.102  n/a       n/a  n/a        Release 2.0, the 125 MHz grade
+pleione_er   14408ee   Global route   +0.506  0.000   +0.085  0         n/a  n/a        Release 2.0, the 125 MHz grade
+                       at 8 ns
+core_router  e138e68   Sign-off,      +2.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
+                       100 MHz                                                            (SIGNOFF PASS)
+core_router  e138e68   Sign-off,      +0.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
+                       125 MHz                                                            (SIGNOFF PASS)
+pleione_er   e138e68   Sign-off,      +2.504  0.000   +0.078  0         0    280,864    Release 2.0, the 125 MHz grade
+                       100 MHz                                                            (SIGNOFF OPEN)
+pleione_er   e138e68   Sign-off,      +0.504  0.000   +0.078  0         0    280,864    Release 2.0, the 125 MHz grade
+                       125 MHz                                                            (SIGNOFF OPEN)
+core_router  e138e68   Release,       +2.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
+                       100 MHz                                                            (PASS)
+core_router  e138e68   Release,       +0.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
+                       125 MHz                                                            (PASS)
+pleione_er   e138e68   Release,       +2.504  0.000   +0.078  0         0    280,864    Release 2.0, the 125 MHz grade
+                       100 MHz                                                            (FAIL, mutants)
+pleione_er   e138e68   Release,       +0.504  0.000   +0.078  0         0    280,864    Release 2.0, the 125 MHz grade
+                       125 MHz                                                            (FAIL, mutants)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
