@@ -7,10 +7,12 @@ It is delivered with its GDS, netlist, SPEF and SDC by mode from the top's
 final run, with its abstract and timing models. This page lists what the chip
 around it must do, and where its pins, memories, clocks and supplies are.
 
-Every figure below names the run that made it. "Own checks" is the run of the
-project's own checks on the layouts of the frozen outline (run record "Own
-sign-off checks on the first routed cluster"), and "risks" is the run recorded
-in "Risks measured on the final layout".
+The cluster comes in two speed grades, ``clk`` at 10 ns (100 MHz) and at 8 ns
+(125 MHz), from the same layout and views; only the constraints differ. Every
+figure below names the run that made it. "Own checks" is the own-check stage
+of the clean ``make signoff`` of release 2.0 (run record "Release 2.0, the
+125 MHz grade"), and "risks" is the run recorded in "Risks measured on the
+final layout", on release 1.0.
 
 Neuron arrays
 -------------
@@ -212,20 +214,20 @@ and SRAM clock pin of the partition sits behind one of them.
 
 The insertion delay from the ``clk`` pin to every register and SRAM clock pin
 must be at most 5.1 ns at the slow corner, measured flat, with at most 2.0 ns
-to a partition clock pin and 3.1 ns inside. The slow corner was read with the
-flow's extraction scaled for that corner:
+to a partition clock pin and 3.1 ns inside. The figures are from the own
+checks of the clean ``make signoff`` of release 2.0, on sign-off's extraction
+at the slow corner:
 
 =========================  ===========================================  =======  ===========
 Level                      Slow-corner insertion                        Limit    Run
 =========================  ===========================================  =======  ===========
-Cluster, flat              1.744 ns at most over 15,568 sinks           5.1 ns   Own checks
-Top, to each partition     0.429 to 0.432 ns, read at the partition's   2.0 ns   Own checks
+Cluster, flat              3.117 ns at most over 15,568 sinks, at the   5.1 ns   Own checks
+                           ingress table's delayed capture registers
+Top, to each partition     0.600 to 0.611 ns, read at the partition's   2.0 ns   Own checks
                            first clock loads
-Partition, inside          1.245 ns in the flat run, 1.272 ns over      3.1 ns   Own checks
-                           3,254 sinks for the partition alone
-Partition root gates,      0.696 to 0.830 ns to the gates, 1.408 to     5.1 ns   Risks
-flat                       1.677 ns to their registers, at most
-                           0.267 ns of skew in one partition
+Partition, inside          1.680 ns in the flat run, 1.700 ns over      3.1 ns   Own checks
+                           3,254 sinks for the partition alone, at a
+                           tag bank's delayed capture registers
 =========================  ===========================================  =======  ===========
 
 Port budgets count from the mean clock arrival at the registers, so the
