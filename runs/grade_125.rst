@@ -240,6 +240,35 @@ comparison with the release 1.1 pin tables (every signal pin and the 148
 TopMetal2 supply shapes unchanged). Its four constraint copies, func and
 shift at 100 and 125 MHz, each gave the source's slack when read back.
 
+Own checks
+----------
+
+The own-check stage of the clean run, on sign-off's extraction. Checks whose
+figure follows the clock period ran at both grades and printed the period that
+they read.
+
+=========================  =======  ===============================================================
+Check                      Verdict  Figures
+=========================  =======  ===============================================================
+Gated flops                PASS     15,551 of 15,642 flops behind a gate (99.4%)
+Insertion delay            PASS     3.117 ns flat, 0.600 to 0.611 ns to a partition, 1.680 ns inside
+Flat timing                FAIL     setup +2.487 ns (100 MHz) and +0.487 ns (125 MHz); hold
+                                    -0.091 ns slow and -0.047 ns fast at both grades, at the mesh
+                                    inputs (Not checked, and misses)
+Floorplan figures          PASS     partition utilization 51.90%, channels 40.00 um
+Scan chains and shift      PASS     four chains of at most 813 flops in the partition, 638 and 87
+                                    at the top; shift passes on both levels
+Reset unknowns             PASS     both levels at both grades (``rst_n`` held 20 and 16 ns)
+Clock slew                 PASS     no SDC sets a limit
+Idle power                 PASS     2.8% at both grades (1.711 of 61.185 mW, 2.108 of 76.511 mW)
+Withdrawn macro            PASS     in none of 157 netlists, DEFs and GDS
+Mutant proofs              PASS     3 survivors proved in their units
+Strict antenna deck        PASS     0 markers in the top's GDS (1,737 s)
+Gate closing               PASS     at both grades, on the RTL, synthesized and final netlists
+Outline                    PASS     every shape of both levels inside the outline
+Memory read skew           PASS     every group, table above
+=========================  =======  ===============================================================
+
 Not checked, and misses
 -----------------------
 
