@@ -19,10 +19,12 @@ views-core_router outline-pleione_er floorplan-pleione_er place-pleione_er repor
   synth-pleione_er $(TOP_BUILD)/synth/pleione_er.v: TOOL_THREADS := $(TOP_THREADS)
 
 # Partition views
-# The top takes the routed partition's abstract, its three timing views and its GDS. The list of their
-# checksums changes only when one of them does, so a rebuilt partition with the same views leaves the top alone.
+# The top takes the routed partition's abstract, its three timing views with their tree copies, and its GDS. The
+# list of their checksums changes only when one of them does, so a rebuilt partition with the same views leaves the
+# top alone.
 TOP_PARTITION_FILES = $(CORE_VIEWS)/core_router.lef $(CORE_VIEWS)/core_router_slow.lib \
-  $(CORE_VIEWS)/core_router_typ.lib $(CORE_VIEWS)/core_router_fast.lib $(CORE_FINAL)/core_router.gds
+  $(CORE_VIEWS)/core_router_typ.lib $(CORE_VIEWS)/core_router_fast.lib \
+  $(foreach corner,slow typ fast,$(CORE_VIEWS)/core_router_$(corner)_tree.lib) $(CORE_FINAL)/core_router.gds
 TOP_PARTITION_SUMS := $(TOP_BUILD)/partition/core_router.sha256
 
 views-core_router: $(TOP_PARTITION_SUMS)

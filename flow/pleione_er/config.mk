@@ -7,12 +7,15 @@ MEMORIES = RM_IHPSG13_1P_1024x32_c2_bm_bist
 include $(FLOW_ROOT)/flow/common/ihp-sg13g2.mk
 
 # Partition views
-# The core routers enter as the routed partition's abstract, one timing model for each corner and its GDS.
+# The core routers enter as the routed partition's abstract, one timing model for each corner and its GDS. The
+# flow reads each model's tree copy, whose only change is the internal latency that the tree builder balances the
+# top's registers against: the mean over the partition's registers outside the memory skew groups, in place of the
+# delayed group registers' latest (flow/common/write_views.tcl).
 PARTITION_VIEWS = $(BUILD_ROOT)/core_router/views
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/core_router.lef
-export SLOW_LIB_FILES += $(PARTITION_VIEWS)/core_router_slow.lib
-export FAST_LIB_FILES += $(PARTITION_VIEWS)/core_router_fast.lib
-export TYP_LIB_FILES += $(PARTITION_VIEWS)/core_router_typ.lib
+export SLOW_LIB_FILES += $(PARTITION_VIEWS)/core_router_slow_tree.lib
+export FAST_LIB_FILES += $(PARTITION_VIEWS)/core_router_fast_tree.lib
+export TYP_LIB_FILES += $(PARTITION_VIEWS)/core_router_typ_tree.lib
 export ADDITIONAL_GDS += $(BUILD_ROOT)/core_router/final/core_router.gds
 
 # Synthesis
