@@ -144,8 +144,10 @@ risks:
 	echo "risks: every measurement ran"
 
 # Congestion picture for the run record
+# runs/cross_congestion.png was drawn from the frozen outline's layout, which no longer builds, and stays as it is.
+RISK_RELEASE := 2.0
 risks-picture:
-	convert $(RISK_BUILD)/cross_congestion.png -colors 32 $(ROOT)/runs/cross_congestion.png
+	convert $(RISK_BUILD)/cross_congestion.png -colors 32 $(ROOT)/runs/cross_congestion_$(RISK_RELEASE).png
 
 # Edge picture of the present layout
 # The south edge at the TopMetal1 strap over x = 674.4 um, with the outline drawn in black. The pictures of

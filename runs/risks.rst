@@ -5,7 +5,8 @@ The requirements name three risks of the floorplan: the 128 bits of tag bank
 read data that must reach the compare while the macros block Metal1 to Metal4,
 the four core links and the crossbar that meet in the central cross, and the
 few root-level clock gates that each partition's tree hangs from. Each was
-measured once with ``make risks`` at commit 1e3cd1b, on four threads, in 11 s.
+measured with ``make risks`` at commit 1e3cd1b, on four threads, in 11 s, and
+again on release 2.0 (section Release 2.0).
 The bad input of the gate check ran with ``make risk-root-gates-bad``.
 
 The layouts are those of the frozen outline, the same files that the own
@@ -135,6 +136,78 @@ flops.
 With the cap set to 1.5 ns, ``make risk-root-gates-bad`` failed as it must,
 with 16 lines such as ``FAIL u_core0/u_tag_gate insertion 1.672 ns is over
 1.5 ns``.
+
+Release 2.0
+-----------
+
+The three risks were measured again with ``make risks`` on the release 2.0
+layouts (both levels built from commit d01cb5d), on four threads. The
+partition's read paths were timed with the slow extraction of a sign-off run
+on that partition layout and with the flow's final SDC at 8 ns,
+so every slack below is at the 125 MHz grade, slow corner, ``func``. The root
+gates were read flat with the flow's extraction scaled by 1.12, as before.
+
+Tag bank read data, worst path of each group:
+
+=============================  =======  ====  =========  ==================================  =============
+Path (worst of its group)      Slack    Nets  Wire (um)  By layer (um)                       Over macros
+=============================  =======  ====  =========  ==================================  =============
+Bank 0 to its read register    0.561    4     347.9      Metal2 19.4, Metal3 18.3,           Metal2 0.1
+                                                         Metal4 70.7, Metal5 239.4
+Bank 0 register to the match   2.713    15    598.5      Metal2 185.9, Metal3 348.3,         none
+register                                                 Metal4 64.3
+Bank 1 to its read register    0.534    5     487.6      Metal2 38.2, Metal3 93.9,           Metal2 0.2
+                                                         Metal4 66.7, Metal5 288.9
+Bank 1 register to the match   2.391    15    1702.5     Metal2 179.3, Metal3 497.9,         none
+register                                                 Metal4 900.0, Metal5 125.3
+=============================  =======  ====  =========  ==================================  =============
+
+The read data still never crosses a macro beyond the Metal2 access at each pin
+(15.8 um over the 64 pins of each bank). At 8 ns the read holds 0.53 ns of
+slack only because its capture registers are clocked later by design (run
+record "Release 2.0, the 125 MHz grade", Memory reads); the compare, one
+cycle later, keeps 2.4 ns.
+
+Central cross, from the top's global route:
+
+==============  ======  ====================================  ============  ===========
+Region          Gcells  Mean usage (Metal2, 3, 4, 5,          At 90% or     At 100%
+                        TopMetal1)                            more
+==============  ======  ====================================  ============  ===========
+Band            18,486  76, 64, 36, 40, 57%                   2,276         716
+Center          5,301   82, 74, 49, 53, 61%                   1,472         492
+North channel   775     100, 55, 92, 26, 88%                  775           770
+South channel   775     100, 54, 92, 25, 89%                  775           772
+Ingress table   2,622   Metal5 55%, at most 82%               0             0
+==============  ======  ====================================  ============  ===========
+
+.. code-block:: text
+
+   [INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 0 edges short of tracks.
+   Total           909164        181343           19.95%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (691.2, 1310.4) (720.0, 1339.2) um: 101% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+.. image:: cross_congestion_2.0.png
+   :width: 480
+
+Root clock gates of ``u_core0`` (the other three within 11 ps), insertion
+counted from the cluster's ``clk`` port:
+
+=================  =========  ==========  =====  ============================  =====
+Gate               To the     Gated       Sinks  Insertion at the sinks (ns),  Skew
+                   gate (ns)  clock (ns)         earliest to latest, mean      (ns)
+=================  =========  ==========  =====  ============================  =====
+``u_tag_gate``     0.857      1.046       613    1.482 to 2.058, 1.799         0.576
+``u_source_gate``  0.888      1.092       185    1.485 to 1.747, 1.687         0.262
+``u_queue_gate``   0.716      0.916       2,192  1.542 to 1.625, 1.583         0.083
+``u_config_gate``  0.888      1.064       264    1.548 to 1.585, 1.565         0.038
+=================  =========  ==========  =====  ============================  =====
+
+The longest insertion behind a root gate is 2.069 ns (``u_core3``), against
+the cap of 5.1 ns. The tag gate's spread of 0.576 ns is the designed delay of
+the two bank groups' registers (``bank_read_data`` and ``config_read_data``),
+not skew of the tree; the queue and configuration gates, which hold no delayed
+register, spread by 83 and 38 ps.
 
 Not measured
 ------------
