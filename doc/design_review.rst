@@ -111,17 +111,18 @@ Review of the 125 MHz grade
 ---------------------------
 
 These findings on the plan for release 2.0, the 125 MHz grade, each name the
-run that answers it, in the run record "Release 2.0, the 125 MHz grade".
+run that answers it, in the run record "Release 2.0, the 125 MHz grade". G6
+was found later, by the own flat timing check on the first build of the top.
 
 =====  ==========================================================  ========  ==========================================================  ==========================================
 ID     Failing case                                                Severity  Fix or reason for none                                      Covered by
 =====  ==========================================================  ========  ==========================================================  ==========================================
 G1     A two-cycle ingress read would be a false path, since the   serious   No multicycle path. The ingress table's capture registers   Sign-off ``slack`` of ``pleione_er_125``
-       table is read in every cycle at full ejection.                        are clocked 0.7 ns after the table by a delay cell and      (setup +0.504 ns), ``make own-macro-skew``
+       table is read in every cycle at full ejection.                        are clocked 0.7 ns after the table by a delay cell and      (setup +0.534 ns), ``make own-macro-skew``
                                                                              an edge buffer on each of their leaf nets.
 G2     Placement cannot judge skew or repair at this top: at       moderate  Ideas are judged after the tree and at global route, with   Stage table of the run record (placed
-       10 ns it read -0.288 ns placed and +1.565 ns at sign-off.             sign-off's timing runs where its view is needed.            -1.954 ns, tree +0.491 ns, sign-off
-                                                                                                                                         +0.504 ns)
+       10 ns it read -0.288 ns placed and +1.565 ns at sign-off.             sign-off's timing runs where its view is needed.            -1.917 ns, tree +0.533 ns, sign-off
+                                                                                                                                         +0.534 ns)
 G3     A trial from a netlist mapped for 10 ns overstates the      moderate  Both levels are synthesized against 8 ns. The mesh loop     Trial of the run record: mesh loop
        misses, and the mesh router's loop gains nothing from                 met 8 ns after the tree with synthesis and repair alone,    +0.259 ns after the tree; no RTL change
        skew.                                                                 so it has no skew and the RTL is unchanged.
@@ -134,4 +135,9 @@ G5     Skewing only part of what a tag bank's output reaches       serious   Eac
        capture register can miss hold from its scan neighbour.               ``config_read_data`` registers per bank. Hold into every    them at the fast corner in ``func`` and
                                                                              group is repaired and checked at the fast corner in both    ``shift``
                                                                              modes.
+G6     The partition's model gives the top's tree the latency of   serious   The top flow reads a tree copy of each model whose          Own flat timing of the clean run: hold
+       its latest register, a delayed bank register, so the top's            ``max_clock_tree_path`` is the mean latency of the          +0.210 ns slow, +0.076 ns fast (first
+       registers are clocked 0.5 ns after the partitions' bulk               partition's registers outside the skew groups; every        build -0.091 and -0.047 ns); section
+       and flat hold at the mesh inputs misses.                              timing arc is the model's own.                              The top's tree and the partitions'
+                                                                                                                                         latency
 =====  ==========================================================  ========  ==========================================================  ==========================================

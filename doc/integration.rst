@@ -221,11 +221,11 @@ at the slow corner:
 =========================  ===========================================  =======  ===========
 Level                      Slow-corner insertion                        Limit    Run
 =========================  ===========================================  =======  ===========
-Cluster, flat              3.117 ns at most over 15,568 sinks, at the   5.1 ns   Own checks
+Cluster, flat              2.401 ns at most over 15,568 sinks, at the   5.1 ns   Own checks
                            ingress table's delayed capture registers
-Top, to each partition     0.600 to 0.611 ns, read at the partition's   2.0 ns   Own checks
+Top, to each partition     0.446 to 0.458 ns, read at the partition's   2.0 ns   Own checks
                            first clock loads
-Partition, inside          1.680 ns in the flat run, 1.700 ns over      3.1 ns   Own checks
+Partition, inside          1.673 ns in the flat run, 1.700 ns over      3.1 ns   Own checks
                            3,254 sinks for the partition alone, at a
                            tag bank's delayed capture registers
 =========================  ===========================================  =======  ===========
@@ -248,14 +248,14 @@ the same:
 Corner  ``clk`` mean       ``clk`` reference       ``reg_clk`` mean   ``reg_clk`` reference
         register arrival   register's arrival      register arrival   register's arrival
 ======  =================  ======================  =================  ======================
-Slow    2.255 ns           2.255 ns                0.392 ns           0.392 ns
-Typ     1.391 ns           1.395 ns                0.244 ns           0.245 ns
-Fast    0.900 ns           0.904 ns                0.161 ns           0.161 ns
+Slow    1.532 ns           1.532 ns                0.410 ns           0.410 ns
+Typ     0.964 ns           0.973 ns                0.255 ns           0.255 ns
+Fast    0.638 ns           0.648 ns                0.167 ns           0.166 ns
 ======  =================  ======================  =================  ======================
 
 The ``clk`` reference is
-``u_mesh_router.g_input[3].u_buffer.storage[1][2]$_DFFE_PP_/CLK`` and the
-``reg_clk`` reference ``u_reg_port.reg_rdata[18]$_DFFE_PP0P_/CLK``.
+``u_mesh_router.g_input[3].u_buffer.storage[2][5]$_DFFE_PP_/CLK`` and the
+``reg_clk`` reference ``u_reg_port.u_acknowledge_sync.first_stage$_DFF_PP0_/CLK``.
 
 The registers that capture a memory's output are clocked later than the
 memory on purpose: 0.7 ns after the ingress table and 0.3 ns after each tag

@@ -255,9 +255,11 @@ inside a partition. ``clk`` enters on the west edge and runs along the band,
 in the strip on the ingress table's pin side, to a root at the cluster center.
 From there it branches to the four partition clock pins, which sit near the
 center, and to the top's own gated groups. The top balances its branches to
-the partitions' internal latency from their timing views. Port budgets count
-from the mean clock arrival at the registers, so insertion does not use them
-up, but port registers must stay within 500 ps of that mean.
+the partitions' internal latency from their timing views: the mean latency of
+a partition's registers outside the memory skew groups below, since those are
+delayed on purpose. Port budgets count from the mean clock arrival at the
+registers, so insertion does not use them up, but port registers must stay
+within 500 ps of that mean.
 
 Memory read skew
 ~~~~~~~~~~~~~~~~

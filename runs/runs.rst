@@ -45,16 +45,36 @@ core_router  e138e68   Sign-off,      +2.488  0.000   +0.076  0         0    361
 core_router  e138e68   Sign-off,      +0.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
                        125 MHz                                                            (SIGNOFF PASS)
 pleione_er   e138e68   Sign-off,      +2.504  0.000   +0.078  0         0    280,864    Release 2.0, the 125 MHz grade
-                       100 MHz                                                            (SIGNOFF OPEN)
+                       100 MHz                                                            (first build, SIGNOFF OPEN)
 pleione_er   e138e68   Sign-off,      +0.504  0.000   +0.078  0         0    280,864    Release 2.0, the 125 MHz grade
-                       125 MHz                                                            (SIGNOFF OPEN)
+                       125 MHz                                                            (first build, SIGNOFF OPEN)
 core_router  e138e68   Release,       +2.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
                        100 MHz                                                            (PASS)
 core_router  e138e68   Release,       +0.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
                        125 MHz                                                            (PASS)
 pleione_er   e138e68   Release,       +2.504  0.000   +0.078  0         0    280,864    Release 2.0, the 125 MHz grade
-                       100 MHz                                                            (FAIL, mutants)
+                       100 MHz                                                            (first build, FAIL, mutants)
 pleione_er   e138e68   Release,       +0.504  0.000   +0.078  0         0    280,864    Release 2.0, the 125 MHz grade
+                       125 MHz                                                            (first build, FAIL, mutants)
+pleione_er   d01cb5d   Tree at 8 ns   +0.533  0.000   +0.100  n/a       n/a  n/a        Release 2.0, the 125 MHz grade
+                                                                                          (tree copy of the models)
+pleione_er   d01cb5d   Global route   +0.524  0.000   +0.102  0         n/a  n/a        Release 2.0, the 125 MHz grade
+                       at 8 ns
+core_router  d01cb5d   Sign-off,      +2.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
+                       100 MHz                                                            (SIGNOFF PASS)
+core_router  d01cb5d   Sign-off,      +0.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
+                       125 MHz                                                            (SIGNOFF PASS)
+pleione_er   d01cb5d   Sign-off,      +2.534  0.000   +0.090  0         0    276,466    Release 2.0, the 125 MHz grade
+                       100 MHz                                                            (SIGNOFF OPEN)
+pleione_er   d01cb5d   Sign-off,      +0.534  0.000   +0.090  0         0    276,466    Release 2.0, the 125 MHz grade
+                       125 MHz                                                            (SIGNOFF OPEN)
+core_router  d01cb5d   Release,       +2.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
+                       100 MHz                                                            (PASS)
+core_router  d01cb5d   Release,       +0.488  0.000   +0.076  0         0    361,969    Release 2.0, the 125 MHz grade
+                       125 MHz                                                            (PASS)
+pleione_er   d01cb5d   Release,       +2.534  0.000   +0.090  0         0    276,466    Release 2.0, the 125 MHz grade
+                       100 MHz                                                            (FAIL, mutants)
+pleione_er   d01cb5d   Release,       +0.534  0.000   +0.090  0         0    276,466    Release 2.0, the 125 MHz grade
                        125 MHz                                                            (FAIL, mutants)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 

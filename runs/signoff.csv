@@ -50,19 +50,19 @@ pleione_er,bench_mesh_hop_cycles,2
 pleione_er,bench_spike_latency_cycles,17
 pleione_er,bench_tag_latency_cycles,7
 pleione_er,bench_tag_rate_mps,100
-pleione_er,cell_area_um2,280864
+pleione_er,cell_area_um2,276466
 pleione_er,core_area_um2,7.25389e+06
 pleione_er,die_area_um2,7.27585e+06
 pleione_er,excepted_endpoints,1396
 pleione_er,exceptions,16
-pleione_er,hold_slack_ns,0.078484
+pleione_er,hold_slack_ns,0.089533
 pleione_er,max_delays_ns,10
 pleione_er,period_ns,10
-pleione_er,power_mw,24.2628
-pleione_er,setup_slack_ns,2.50393
+pleione_er,power_mw,24.128
+pleione_er,setup_slack_ns,2.53357
 pleione_er,synth_cells,11584
 pleione_er,timed_endpoints,12928
-pleione_er,wire_length_um,1.30747e+06
+pleione_er,wire_length_um,1.27604e+06
 pleione_er_125,bench_busy_end_ns,116564
 pleione_er_125,bench_busy_start_ns,97364
 pleione_er_125,bench_cycles,18596
@@ -72,16 +72,16 @@ pleione_er_125,bench_mesh_hop_cycles,2
 pleione_er_125,bench_spike_latency_cycles,17
 pleione_er_125,bench_tag_latency_cycles,7
 pleione_er_125,bench_tag_rate_mps,125
-pleione_er_125,cell_area_um2,280864
+pleione_er_125,cell_area_um2,276466
 pleione_er_125,core_area_um2,7.25389e+06
 pleione_er_125,die_area_um2,7.27585e+06
 pleione_er_125,excepted_endpoints,1396
 pleione_er_125,exceptions,16
-pleione_er_125,hold_slack_ns,0.078484
+pleione_er_125,hold_slack_ns,0.089533
 pleione_er_125,max_delays_ns,8
 pleione_er_125,period_ns,8
-pleione_er_125,power_mw,26.9423
-pleione_er_125,setup_slack_ns,0.503933
+pleione_er_125,power_mw,26.7808
+pleione_er_125,setup_slack_ns,0.53357
 pleione_er_125,synth_cells,11584
 pleione_er_125,timed_endpoints,12928
-pleione_er_125,wire_length_um,1.30747e+06
+pleione_er_125,wire_length_um,1.27604e+06
