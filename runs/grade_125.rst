@@ -355,8 +355,8 @@ Not checked, and misses
   the queue gate, more behind the gates that hold delayed groups) is not seen
   by the top's tree; the flat check is what judges the result.
 * The named risks were measured again on release 2.0 (run record "Risks
-  measured on the final layout", section Release 2.0), on the working build of
-  d01cb5d and not on the clean one.
+  measured on the final layout", section Release 2.0), on a working build of
+  d01cb5d and on the clean build, with identical output.
 * No array layout was abutted and checked with the deck, and metal fill and
   density stay with the chip.
 * Only one attempt was needed at 125 MHz; the mesh router's loop was left as

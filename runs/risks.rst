@@ -141,7 +141,9 @@ Release 2.0
 -----------
 
 The three risks were measured again with ``make risks`` on the release 2.0
-layouts (both levels built from commit d01cb5d), on four threads. The
+layouts (both levels built from commit d01cb5d), on four threads, first on a
+working build and then on the clean build of the release sign-off, whose
+output was identical line for line. The
 partition's read paths were timed with the slow extraction of a sign-off run
 on that partition layout and with the flow's final SDC at 8 ns,
 so every slack below is at the 125 MHz grade, slow corner, ``func``. The root
