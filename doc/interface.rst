@@ -174,10 +174,15 @@ C x 0x1000 + w  Core C window, word w (w = 0x000 to 0xFFF), C = 0 to 3
 0x4800          ``MESH_CONNECT``: bits 3:0 connect the north, east, south and west
                 outputs (bit 0 is north), reset 0, read and write
 0x4801          ``DROP_COUNT``: flits dropped at unconnected outputs, read only
-0x4802          ``TOP_STATUS``: bit 0 ingress clear busy, read only
+0x4802          ``TOP_STATUS``: bit 0 ingress clear busy (read only), bit 1 access
+                time-out (sticky, write 1 to clear)
 0x4803          ``FLITS_INJECTED``: flits written into the mesh router's local
                 input FIFO, read only
 0x4804          ``FLITS_EJECTED``: flits leaving on the local output, read only
+0x4805          ``CORE_ENABLE``: bit C enables core C (bits 3:0), reset 0xF, read
+                and write
+0x4806          ``FENCE_DROPS``: tags and events dropped by the core fence, read
+                only
 ==============  ==================================================================
 
 The core windows start at 0x0000, 0x1000, 0x2000 and 0x3000. Within a window:
@@ -200,6 +205,10 @@ Word        Contents
 Counters are 32 bits, wrap, and reset to 0 with ``rst_n``. A read returns
 the count of the events in the cycles before the cycle in which it is read. Other words of the
 window are unmapped.
+
+``DROP_COUNT``, ``FLITS_INJECTED``, ``FLITS_EJECTED`` and ``FENCE_DROPS``
+follow the same rules. Only ``rst_n`` resets ``CORE_ENABLE`` and the
+``TOP_STATUS`` time-out bit; ``reg_rst_n`` leaves them alone.
 
 Writing a 64-bit row
 ~~~~~~~~~~~~~~~~~~~~
@@ -516,6 +525,132 @@ alternating priority: the preferred source is taken if it has an entry, else
 the other, and after a load the other source becomes preferred. The ingress
 FIFO is preferred after reset. An entry with mask 0 is loaded and leaves in
 the next cycle without being sent.
+
+Core fence
+----------
+
+The fence takes one core or several out of the cluster's traffic, so that a
+core whose array has stopped taking synapse words no longer holds up the
+others. ``CORE_ENABLE`` bit C is 1 for a core in service and 0 for a fenced
+core. With every bit at 1, its reset value, the cluster behaves exactly as
+without the fence.
+
+A fenced core receives nothing and sends nothing. Its bit is cleared from
+every delivery mask, so the tags of the other cores go on, and the events on
+its event link are taken, their credits returned, and discarded. Each tag
+that is not sent to a fenced core and each discarded event adds one to
+``FENCE_DROPS``. The partition itself is not told: its lookups, counters and
+configuration words stay as they are.
+
+Write timing
+~~~~~~~~~~~~
+
+A write to ``CORE_ENABLE`` is a top register access, so it is performed in
+cycle w = t+1 after a capture in cycle t (Access latency). The new value
+acts from cycle w+1. Below, E(C) is bit C in the cycle under discussion, and
+a cycle u <= w uses the old value.
+
+Tag delivery
+~~~~~~~~~~~~
+
+In each cycle the delivery register sends its tag only to cores whose bit is
+1, and the set of cores still to receive it loses every core whose bit is 0.
+An entry loaded at the end of cycle u keeps only the cores of its mask whose
+bit is 1 in cycle u. In detail, for core C:
+
+=====================================  ===================================================
+State when E(C) falls in cycle w+1     Outcome
+=====================================  ===================================================
+Tag on C's ``link_tag`` in cycle w+1   Delivered. It was sent in cycle w, and its credit
+or earlier                             returns as usual.
+Delivery register holds C in its set   C leaves the set in cycle w+1 without a send and
+in cycle w+1                           counts one drop. If C was the last core of the
+                                       set, the register loads its next entry at the end
+                                       of cycle w+1.
+Entry with C in its mask loaded at     The entry is loaded without C, one drop in the
+the end of cycle w+1 or later          load cycle. An entry whose mask has no enabled
+                                       core loads with an empty set, is not sent, and the
+                                       register loads again in the next cycle.
+C's credit returns in cycle w+1, or    The credit is counted as usual. It does not send a
+C's last credit returns in cycle w     tag to C, because from cycle w+1 C is in no set.
+=====================================  ===================================================
+
+The top keeps counting C's tag credits while C is fenced, so its counter
+always equals ``EVENT_QUEUE_DEPTH`` less the tags that C has taken and not
+yet credited.
+
+Event links
+~~~~~~~~~~~
+
+In each cycle u in which E(C) is 0 and C's link FIFO holds an event, its head
+is popped and discarded, C's ``link_event_credit`` is 1 in cycle u+1, and one
+drop is counted. C takes no part in the round robin, whose pointer moves as
+if C never requested. Events in the FIFO when E(C) falls are therefore
+discarded one a cycle from cycle w+1, the head first, and an event that
+arrives on the link in cycle u >= w is discarded in cycle u+1. An event
+granted in cycle w or earlier has left the FIFO and goes on as usual. The
+FIFO never holds more than ``EVENT_LINK_CREDITS`` events, because credits are
+returned for discarded events as for forwarded ones.
+
+Re-enabling
+~~~~~~~~~~~
+
+When E(C) rises in cycle w+1, C takes part again from that cycle. An entry
+loaded at the end of cycle w+1 or later includes C where its mask does, and
+C's tags are sent under the credits that its counter holds, which is its full
+``EVENT_QUEUE_DEPTH`` once C has returned every credit. Tags dropped for C
+while it was fenced are not sent again. The head of C's link FIFO in cycle
+w+1 joins the round robin in that cycle, and is no longer discarded.
+
+Drop count
+~~~~~~~~~~
+
+The drops of a cycle are counted in the next one, as the other top counters
+count their events, so a read of ``FENCE_DROPS`` in cycle r returns every
+drop of cycles r-1 and earlier. The counter counts when the rest of the top
+is idle, for example while a fenced core sends events and nothing else moves.
+
+Register accesses and the time-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A table word of a core (words 0x000 to 0x9FF of its window) is served by the
+core only while the core is enabled. An access to a table word of a core
+whose bit is 0 in the access's issue cycle t+1 completes at the top in that
+cycle, as a top register access does: a read returns 0, a write changes
+nothing, and nothing is sent on ``cfg_req``. The core's other words (0xA00
+and up) are served by the core whether it is fenced or not, so the host can
+read ``STATUS`` and the counters of a fenced core.
+
+A core access that is still waiting ``ACCESS_TIMEOUT_CYCLES`` (4,096) cycles
+after its issue cycle completes at the top in that cycle, enabled core or
+not. A read then returns 0, and ``TOP_STATUS`` bit 1 is set. The top
+remembers that the core still owes a ``cfg_ack``, and holds the next access
+to that core in its issue cycle, without ``cfg_req``, until that ``cfg_ack``
+has reached the top's input register. The held access counts toward its own
+time-out from its issue cycle. A write that timed out may still be performed
+by the core later, when its lookup stall ends.
+
+A working array never holds an access that long. It must take each synapse
+word within 1,000 cycles (Neuron arrays in the integration notes), and a
+table access waits only for a stall of the lookup that serves it. Only a
+core whose array has stopped, or a stall kept up by the array for thousands
+of cycles on end, reaches the time-out. Because the register port serves one
+access at a time, the time-out is also what frees the port for the write to
+``CORE_ENABLE`` when the host's last access went to a stuck core.
+
+Finding a stopped core
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core whose array has stopped taking words stops its own ``WORD_COUNT``,
+and soon every core's ``TAG_COUNT``, because the deliveries wait on its
+credits. A read of one table word of each core then tells which core it is:
+the stopped core's read times out and sets ``TOP_STATUS`` bit 1, while the
+others complete. To take it out, the host clears the
+core's bit in ``CORE_ENABLE``, clears ``TOP_STATUS`` bit 1, and may read
+``FENCE_DROPS`` to see what the cluster lost. To return it, the host waits
+until the array takes words again (``WORD_COUNT`` of the core moves), and
+sets the bit. The table of a fenced core cannot be read or written through
+the fence. ``rst_n`` enables every core again.
 
 Clocks, resets and modes
 ------------------------
