@@ -621,9 +621,9 @@ nothing, and nothing is sent on ``cfg_req``. The core's other words (0xA00
 and up) are served by the core whether it is fenced or not, so the host can
 read ``STATUS`` and the counters of a fenced core.
 
-A core access that is still waiting ``ACCESS_TIMEOUT_CYCLES`` (4,096) cycles
-after its issue cycle completes at the top in that cycle, enabled core or
-not. A read then returns 0, and ``TOP_STATUS`` bit 1 is set. The top
+A core access that has not completed in the ``ACCESS_TIMEOUT_CYCLES``
+(4,096) cycles that start with its issue cycle t+1 completes at the top in
+the last of them, cycle t+4096, enabled core or not. A read then returns 0, and ``TOP_STATUS`` bit 1 is set. The top
 remembers that the core still owes a ``cfg_ack``, and holds the next access
 to that core in its issue cycle, without ``cfg_req``, until that ``cfg_ack``
 has reached the top's input register. The held access counts toward its own

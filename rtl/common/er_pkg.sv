@@ -49,6 +49,9 @@ package er_pkg;
   // configuration wait bound at the ingress table
   parameter int INGRESS_CFG_WAIT_LIMIT = 16;
 
+  // core access time-out at the register port
+  parameter int ACCESS_TIMEOUT_CYCLES = 4096;
+
   // scan chains
   parameter int CORE_SCAN_CHAINS = 4;
   parameter int TOP_SCAN_CHAINS = 21;

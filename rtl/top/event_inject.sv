@@ -5,6 +5,7 @@ module event_inject
   input  logic                                        clk,
   input  logic                                        rst_n,
   input  logic                                        running,
+  input  logic [NUM_CORES-1:0]                        core_enable,
 
   // event links from the cores
   input  logic [NUM_CORES-1:0][EVENT_WIDTH-1:0]       link_event,
@@ -22,6 +23,9 @@ module event_inject
   output logic [TAG_WIDTH+NUM_CORES-1:0]              delivery_head,
   output logic                                        delivery_ready,
 
+  // events discarded from fenced cores, counted a cycle late
+  output logic [2:0]                                  fence_drops,
+
   output logic                                        clock_enable
 );
 
@@ -36,6 +40,8 @@ module event_inject
   logic [NUM_CORES-1:0]                       local_event;
   logic [NUM_CORES-1:0]                       can_go;
   logic [NUM_CORES-1:0]                       grant;
+  logic [NUM_CORES-1:0]                       discard;
+  logic [NUM_CORES-1:0]                       pop;
   logic [STORED_WIDTH-1:0]                    chosen;
   logic                                       chosen_local;
   logic                                       delivery_push;
@@ -53,21 +59,27 @@ module event_inject
       .rst_n     (rst_n),
       .push      (link_event_valid[core]),
       .push_data (stored_event[core]),
-      .pop       (grant[core]),
+      .pop       (pop[core]),
       .head      (head[core]),
       .count     (count[core])
     );
 
     assign local_event[core] = head[core][STORED_WIDTH-1];
+
+    // Discard a fenced core's events, one a cycle
+    assign discard[core] = !core_enable[core] && (count[core] != '0);
+    assign pop[core] = grant[core] || discard[core];
   end
 
   // Heads with room downstream
   always_comb begin
     for (int core = 0; core < NUM_CORES; core++) begin
       if (local_event[core]) begin
-        can_go[core] = running && (count[core] != '0) && (delivery_count < DELIVERY_COUNT_WIDTH'(DELIVERY_FIFO_DEPTH));
+        can_go[core] = running && core_enable[core] && (count[core] != '0)
+                       && (delivery_count < DELIVERY_COUNT_WIDTH'(DELIVERY_FIFO_DEPTH));
       end else begin
-        can_go[core] = running && (count[core] != '0) && (local_count < ($clog2(MESH_BUFFER_DEPTH+1))'(MESH_BUFFER_DEPTH));
+        can_go[core] = running && core_enable[core] && (count[core] != '0)
+                       && (local_count < ($clog2(MESH_BUFFER_DEPTH+1))'(MESH_BUFFER_DEPTH));
       end
     end
   end
@@ -113,20 +125,23 @@ module event_inject
 
   assign delivery_ready = (delivery_count != '0);
 
-  // Link credits and counter pulse
+  // Link credits and counter pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_event_credit <= '0;
       inject_pulse <= 1'b0;
+      fence_drops <= '0;
     end else begin
-      link_event_credit <= grant;
+      link_event_credit <= pop;
       inject_pulse <= local_push;
+      fence_drops <= 3'($countones(discard));
     end
   end
 
   // Clock enable
   always_comb begin
-    clock_enable = (|link_event_valid) || (|link_event_credit) || delivery_ready || inject_pulse;
+    clock_enable = (|link_event_valid) || (|link_event_credit) || delivery_ready || inject_pulse
+                   || (fence_drops != '0);
     for (int core = 0; core < NUM_CORES; core++) begin
       clock_enable = clock_enable || (count[core] != '0);
     end

@@ -95,6 +95,10 @@ module pleione_er
   logic                                        resetting;
   logic                                        running;
   logic [NUM_MESH_PORTS-1:0]                   mesh_connect;
+  logic [NUM_CORES-1:0]                        core_enable;
+  logic [3:0]                                  delivery_drops;
+  logic [2:0]                                  inject_drops;
+  logic                                        access_timeout;
 
   logic [NUM_MESH_PORTS-1:0][FLIT_WIDTH-1:0]   mesh_in_flit;
   logic [NUM_MESH_PORTS-1:0]                   mesh_in_valid;
@@ -250,6 +254,7 @@ module pleione_er
     .clk               (inject_clock),
     .rst_n             (core_reset_n),
     .running           (running),
+    .core_enable       (core_enable),
     .link_event        (link_event),
     .link_event_valid  (link_event_valid),
     .link_event_credit (link_event_credit),
@@ -260,6 +265,7 @@ module pleione_er
     .delivery_pop      (local_pop),
     .delivery_head     (local_head),
     .delivery_ready    (local_ready),
+    .fence_drops       (inject_drops),
     .clock_enable      (inject_enable)
   );
 
@@ -286,6 +292,7 @@ module pleione_er
     .clk             (inject_clock),
     .rst_n           (core_reset_n),
     .running         (running),
+    .core_enable     (core_enable),
     .ingress_head    (ingress_head),
     .ingress_ready   (ingress_ready),
     .ingress_pop     (ingress_pop),
@@ -295,6 +302,7 @@ module pleione_er
     .link_tag        (link_tag),
     .link_tag_valid  (link_tag_valid),
     .link_tag_credit (link_tag_credit),
+    .fence_drops     (delivery_drops),
     .clock_enable    (delivery_enable)
   );
 
@@ -303,6 +311,7 @@ module pleione_er
     .gated_clk          (register_clock),
     .rst_n              (core_reset_n),
     .running            (running),
+    .core_enable        (core_enable),
     .reg_clk            (reg_clk),
     .reg_rst_n          (register_reset_n),
     .reg_req            (reg_req),
@@ -327,6 +336,7 @@ module pleione_er
     .status_select      (status_select),
     .status_write_data  (status_write_data),
     .status_read_data   (status_read_data),
+    .access_timeout     (access_timeout),
     .clock_enable       (register_enable)
   );
 
@@ -341,7 +351,11 @@ module pleione_er
     .flit_injected (inject_pulse),
     .flit_ejected  (eject_pulse),
     .clear_busy    (clear_busy),
+    .delivery_drops (delivery_drops),
+    .inject_drops  (inject_drops),
+    .access_timeout (access_timeout),
     .mesh_connect  (mesh_connect),
+    .core_enable   (core_enable),
     .clock_enable  (status_enable)
   );
 

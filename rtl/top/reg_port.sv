@@ -7,6 +7,7 @@ module reg_port
   input  logic                                    gated_clk,
   input  logic                                    rst_n,
   input  logic                                    running,
+  input  logic [NUM_CORES-1:0]                    core_enable,
 
   // host side
   input  logic                                    reg_clk,
@@ -39,9 +40,12 @@ module reg_port
   output logic [2:0]                              status_select,
   output logic [NUM_MESH_PORTS-1:0]               status_write_data,
   input  logic [DATA_WIDTH-1:0]                   status_read_data,
+  output logic                                    access_timeout,
 
   output logic                                    clock_enable
 );
+
+  localparam int WAIT_WIDTH = $clog2(ACCESS_TIMEOUT_CYCLES);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -78,6 +82,12 @@ module reg_port
   logic                          finish;
   logic                          acknowledge;
   logic [DATA_WIDTH-1:0]         read_value;
+  logic                          table_word;
+  logic                          fenced_table;
+  logic                          held_back;
+  logic                          core_acknowledged;
+  logic [WAIT_WIDTH-1:0]         wait_cycles;
+  logic [NUM_CORES-1:0]          acknowledge_owed;
 
   // Host side
   sync_2ff u_acknowledge_sync (
@@ -146,9 +156,15 @@ module reg_port
 
   assign issue = (state == ISSUE);
 
+  // Table words of a fenced core complete here, and a core that owes an acknowledge gets nothing new
+  assign table_word = !capture_address[11] || (capture_address[11:9] == 3'b100);
+  assign fenced_table = core_target && table_word && !core_enable[core_index];
+  assign held_back = core_target && acknowledge_owed[core_index];
+
   // Configuration bus output registers
   for (genvar core = 0; core < NUM_CORES; core++) begin : g_issue
-    assign issue_core[core] = issue && core_target && (core_index == 2'(core));
+    assign issue_core[core] = issue && core_target && (core_index == 2'(core)) && !fenced_table
+                              && !acknowledge_owed[core];
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -201,11 +217,41 @@ module reg_port
   assign status_select = capture_address[2:0];
   assign status_write_data = capture_write_data[NUM_MESH_PORTS-1:0];
 
+  // Core access time-out, counted from the issue cycle
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_cycles <= '0;
+    end else if (capture) begin
+      wait_cycles <= '0;
+    end else if (issue || (state == WAIT)) begin
+      wait_cycles <= wait_cycles + 1'b1;
+    end
+  end
+
+  assign core_acknowledged = (state == WAIT) && cfg_ack_in[core_index];
+  assign access_timeout = core_target && (issue || (state == WAIT)) && !core_acknowledged && !(issue && fenced_table)
+                          && (wait_cycles == WAIT_WIDTH'(ACCESS_TIMEOUT_CYCLES - 1));
+
+  // Acknowledges still owed by cores after a time-out
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge_owed <= '0;
+    end else begin
+      for (int core = 0; core < NUM_CORES; core++) begin
+        if (access_timeout && (state == WAIT) && (core_index == 2'(core))) begin
+          acknowledge_owed[core] <= 1'b1;
+        end else if (cfg_ack_in[core]) begin
+          acknowledge_owed[core] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Completion
   always_comb begin
     if (core_target) begin
-      done = cfg_ack_in[core_index];
-      read_value = cfg_rdata_in[core_index];
+      done = (issue && fenced_table) || core_acknowledged || access_timeout;
+      read_value = core_acknowledged ? cfg_rdata_in[core_index] : '0;
     end else if (ingress_target) begin
       done = ingress_done;
       read_value = ingress_read_data;
@@ -238,6 +284,8 @@ module reg_port
             acknowledge_level <= 1'b1;
           end else if (finish) begin
             state <= IDLE;
+          end else if (issue && held_back) begin
+            request_fell <= request_fell || !request_seen;
           end else begin
             state <= WAIT;
             request_fell <= request_fell || !request_seen;
@@ -261,6 +309,6 @@ module reg_port
   end
 
   // Clock enable
-  assign clock_enable = (state != IDLE) || request_seen;
+  assign clock_enable = (state != IDLE) || request_seen || (|(acknowledge_owed & (cfg_ack | cfg_ack_in)));
 
 endmodule
