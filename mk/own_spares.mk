@@ -1,0 +1,44 @@
+# Spare cells of both levels, and the scan check's unchained flop
+
+# Read before signoff.mk, so OWN_BUILD, OWN_LIBS_slow, OWN_NETLIST_ARGS and expect_failure are used in recipes only.
+SPARE_CASES := $(ROOT)/tests/cases/spares
+SPARE_PARTITION_DEF := $(ROOT)/build/core_router/eco/final/core_router.def
+SPARE_PARTITION_NETLIST := $(ROOT)/build/core_router/eco/final/core_router.v
+SPARE_TOP_DEF := $(ROOT)/build/pleione_er/eco/final/pleione_er.def
+# The top's DEF needs the partition's size and class only, which every abstract of release 2.0 and later gives.
+SPARE_LEFS = $(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES) $(TOP_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef) \
+  $(ROOT)/build/core_router/views/core_router.lef
+# The specification's group (Spare cells), tie cells aside, and its distance in um
+SPARE_KIT := sg13g2_inv_2=2 sg13g2_nand2_2=2 sg13g2_nor2_2=2 sg13g2_a21oi_2=1 sg13g2_mux2_2=1 sg13g2_dfrbp_1=2
+SPARE_DISTANCE := 150
+SPARE_CHECK = $(PYTHON) $(OWN_SCRIPTS)/spares.py --lef $(SPARE_LEFS) \
+  --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --kit $(SPARE_KIT) --distance $(SPARE_DISTANCE)
+SPARE_BAD = $(PYTHON) $(SPARE_CASES)/make_bad.py
+
+.PHONY: own-spares own-spares-bad own-scan-unchained-bad
+
+# Both levels, the top's ECO included: a level without its final DEF fails
+own-spares:
+	status=0; \
+	for layout in $(SPARE_PARTITION_DEF) $(SPARE_TOP_DEF); do \
+	  echo "== $$layout"; \
+	  $(SPARE_CHECK) --def $$layout || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail on a spare output that drives a net, and on a missing group in the logic column
+own-spares-bad:
+	mkdir -p $(OWN_BUILD)/bad
+	$(SPARE_BAD) --input $(SPARE_PARTITION_DEF) --output $(OWN_BUILD)/bad/spare_drives_net.def --drive-net
+	$(call expect_failure,spares_drive,FAIL spare_g[0-9]*_inv_0/Y drives,\
+	  $(SPARE_CHECK) --def $(OWN_BUILD)/bad/spare_drives_net.def)
+	$(SPARE_BAD) --input $(SPARE_PARTITION_DEF) --output $(OWN_BUILD)/bad/spare_group_missing.def --drop-group 1050 560
+	$(call expect_failure,spares_distance,FAIL [0-9]* standard cells lie farther than $(SPARE_DISTANCE) um,\
+	  $(SPARE_CHECK) --def $(OWN_BUILD)/bad/spare_group_missing.def)
+
+# The scan check must fail on a functional flop that its chain skips
+own-scan-unchained-bad:
+	mkdir -p $(OWN_BUILD)/bad
+	$(SPARE_BAD) --input $(SPARE_PARTITION_NETLIST) --output $(OWN_BUILD)/bad/unchained_flop.v --unchain-flop
+	$(call expect_failure,scan_chains_unchained,FAIL core_router: 1 functional flops on no chain,\
+	  $(PYTHON) $(OWN_SCRIPTS)/scan_chains.py --level core_router $(OWN_BUILD)/bad/unchained_flop.v $(OWN_NETLIST_ARGS))
