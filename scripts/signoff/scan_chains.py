@@ -14,6 +14,7 @@ parser.add_argument("--limit", type=int, default=1000)
 parser.add_argument("--per-partition", type=int, default=4, help="top chains 4C to 4C+3 pass through partition C")
 parser.add_argument("--work", required=True)
 parser.add_argument("--output", help="chain lengths and inversions as JSON, for the shift simulation")
+parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which need no chain")
 arguments = parser.parse_args()
 
 failures = 0
@@ -23,6 +24,15 @@ def miss(message):
     global failures
     failures += 1
     print(f"scan_chains: FAIL {message}")
+
+
+def drives_nothing(design, cell):
+    """A cell whose outputs reach no pin and no port"""
+    directions = design.cells[cell].get("port_directions", {})
+    for pin, bits in design.cells[cell]["connections"].items():
+        if directions.get(pin) == "output" and any(design.loads.get(bit) for bit in bits if not isinstance(bit, str)):
+            return False
+    return True
 
 
 def trace(design, chain, partitions):
@@ -75,8 +85,11 @@ for module, path in arguments.level:
     if "scan_in" not in design.ports or "scan_out" not in design.ports:
         miss(f"{module} has no scan ports")
         continue
-    scan_flops = set(design.cells_of(nl.SCAN_FLOP))
-    plain_flops = set(design.cells_of(nl.FLOP)) - scan_flops
+    # A spare flop is left out by its name only while it drives nothing
+    spare_flops = {cell for cell in design.cells_of(nl.FLOP)
+                   if cell.startswith(arguments.spare_prefix) and drives_nothing(design, cell)}
+    scan_flops = set(design.cells_of(nl.SCAN_FLOP)) - spare_flops
+    plain_flops = set(design.cells_of(nl.FLOP)) - scan_flops - spare_flops
     chained = set()
     chains = []
     for chain in range(design.port_width("scan_in")):
@@ -116,9 +129,12 @@ for module, path in arguments.level:
         if report and any(owners) and not owners[0].endswith(str(chain // arguments.per_partition)):
             miss(f"{module} chain {chain} passes through {owners[0]}, not partition {chain // arguments.per_partition}")
     report[module] = chains
-    unchained = len(scan_flops - chained)
+    unchained = sorted((scan_flops | plain_flops) - chained)
     print(f"scan_chains: {module}: {len(chained)} of {len(scan_flops)} scan flops on {len(chains)} chains, "
-          f"{unchained} scan flops and {len(plain_flops)} plain flops on no chain")
+          f"{len(scan_flops - chained)} scan flops and {len(plain_flops)} plain flops on no chain, "
+          f"{len(spare_flops)} unused spare flops ({arguments.spare_prefix}*) left out")
+    if unchained:
+        miss(f"{module}: {len(unchained)} functional flops on no chain, such as {unchained[0]}")
 
 if arguments.output:
     with open(arguments.output, "w") as handle:
