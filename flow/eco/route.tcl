@@ -155,16 +155,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Write the result before extraction, which drops the router's patches
+# Write the result
+# The flow's final report extracts it and gives the stage's slack.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/$sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "eco route: wrote $::env(RESULTS_DIR)/6_1_fill.odb and 6_1_fill.sdc"
-
-# Time the result on its own extraction
-# The kit's extraction rules are nominal, so both corners take the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack "routed, extracted"
 
 if {$violations || $antennas || $unrouted} {
   error "eco route: the routed database has $violations routing violations, $antennas antenna violations and\
