@@ -506,6 +506,69 @@ Scan flops are swapped in after the floorplan and stitched by location after
 global placement, both by script. No chain ends on a synchronizer's first
 stage.
 
+Spare cells
+-----------
+
+From release 2.1 on, both levels carry spare cells, so that you can make the
+next fix in the metal layers alone. The spares stand in groups, and every
+group holds the same cells.
+
+==================  =====  ===============================================
+Cell                Count  Inputs
+==================  =====  ===============================================
+``sg13g2_inv_2``    2      Tied low
+``sg13g2_nand2_2``  2      Tied high
+``sg13g2_nor2_2``   2      Tied low
+``sg13g2_a21oi_2``  1      Tied low
+``sg13g2_mux2_2``   1      Tied low
+``sg13g2_dfrbp_1``  2      ``D``, ``RESET_B`` and ``CLK`` tied low
+``sg13g2_tielo``    3      Drive the low inputs
+``sg13g2_tiehi``    1      Drives the NAND2 inputs
+==================  =====  ===============================================
+
+The gates are the x2 sizes. A metal-only fix cannot resize a spare, and the
+net that it adds may run twice the group distance, about 300 um, which an x1
+gate drives slowly at the slow corner. The flop is ``sg13g2_dfrbp_1``, because
+synthesis may not use the x2 size, and it gives both ``Q`` and ``Q_N``. Every
+input is on a net that one tie cell of its own group drives, and a tie cell
+drives at most eight inputs, the Liberty fanout limit. Outputs are left open,
+and no spare is on a scan chain. A fix that puts a spare flop to use must
+stitch it into a chain, because the scan check then counts it as a functional
+flop. Every spare instance and net is named ``spare_gNNN_``, with NNN the
+group, so that checks and the frozen comparison can name them.
+
+A spare flop is held in reset with its clock pin tied low, so it never
+switches and draws no clock power, and the clock tree stays as it was.
+Sign-off's timing checks (slack, clocks, constrained and electrical) pass with
+the clock pin tied low or tied high. With each spare flop on the nearest leaf
+of the tree that had room under the fanout limit, some leaves ran up to 555 um
+to their spare, and the clock slew at the typical corner reached 190 ps against
+the 150 ps limit (run record Spare cells of release 2.1).
+
+Every standard cell of a level, fill, tap, antenna and spare cells aside, must
+lie within 150 um of a group. The distance runs from the cell's center to the
+mean of the group's cell centers, along x plus along y. Groups are planned on a
+staggered grid whose points lie 2P apart across and P apart up, every other
+row shifted by P, which leaves no point farther than P from a grid point. P is
+kept below 150 um, because the legalizer moves a group's center by a few
+microns. A grid point that falls on a macro or a partition moves to the nearest
+row, and a group that no standard cell needs is dropped, so the top's groups
+stand in the band, the vertical channel and the edge margins. Spares take free
+sites only. The fill is taken out, every cell of the start layout stays where
+it was, and the rows are filled again.
+
+=================  =============  ============  ======  =====  =============
+Level              Grid (2P x P)  Origin        Groups  Cells  Farthest cell
+=================  =============  ============  ======  =====  =============
+``core_router``    270 x 135 um   4.80, 3.78    34      476    145.9 um
+``pleione_er``     200 x 100 um   0, 0          66      924    126.4 um
+=================  =============  ============  ======  =====  =============
+
+The origin is the core's lower left corner. The figures come from the run
+record Spare cells of release 2.1, the top's from a placement on its patched
+database ahead of its own ECO run. The partition's groups add 7,700 um2, and
+its utilization rises from 51.90% to 52.43%, inside the 2-point window.
+
 RTL freeze
 ----------
 
