@@ -60,6 +60,41 @@ counter updates. The boundary between a core and the top is kept as in the
 specification: every link and configuration signal is a register on both
 sides.
 
+Core fence
+----------
+
+The top holds ``CORE_ENABLE``, ``FENCE_DROPS`` and the time-out bit of
+``TOP_STATUS``, which only ``rst_n`` resets. A write to ``CORE_ENABLE`` or
+``TOP_STATUS`` is applied at the end of its top register cycle w, after every
+decision of that cycle, so the new value acts from cycle w+1.
+
+In each cycle the delivery step first takes every fenced core out of the
+delivery register's set, counting one drop for each, and then sends to the
+cores left. An entry is loaded with the cores of its mask that are enabled in
+its load cycle, and each fenced core of its mask counts one drop. Before the
+event round robin, the head of each fenced core's link FIFO is popped, its
+credit is returned in the next cycle and one drop is counted. The round robin
+passes over fenced cores and moves its pointer as if they had not requested.
+``FENCE_DROPS`` counts in the cycle of the drop, and a read takes the value
+at the start of its cycle, so it returns the drops of every earlier cycle, as
+the other top counters do.
+
+A core access issues in cycle t+1 after its capture. If it addresses a table
+word (below 0xA00) of a fenced core, it completes in that cycle with read data
+0 and sends nothing. Otherwise it is sent on ``cfg_req``, unless its core
+still owes the acknowledge of a timed-out access, in which case it is held. An
+access that is still waiting in cycle t+1+4,096, sent or held, completes with
+read data 0 and sets ``TOP_STATUS`` bit 1, and one that had been sent leaves
+its core owing an acknowledge. When the owed ``cfg_ack`` is in the top's
+input register it completes nothing and ends the hold, and a held access is
+sent in that same cycle (reading 16 below).
+
+For the bench, the model also counts the drops of each kind (``set_drops``,
+``load_drops``, ``event_drops``), the entries that load with an empty set
+(``empty_loads``) and every entry loaded (``entry_loads``). The fence_change
+run reads these, with the delivery register, credit counters and link FIFO
+counts, to tell which case of the write timing each fence met.
+
 How it differs from the design
 ------------------------------
 
@@ -144,6 +179,14 @@ No.   Question                                      Reading in the model        
       bits stored?                                  lookup ignores bit 63.
 15    Does ``link_event`` carry the reserved bits   Yes, because an event is the valid entry unchanged. "Not    Open
       22:15 of a fan-out entry?                     sent" is read as "not put into the flit".
+16    In which cycle is an access that was held     In the cycle in which the owed ``cfg_ack`` is in the top's  Open
+      behind an owed ``cfg_ack`` sent?              input register, so its ``cfg_req`` is on the partition
+                                                    port in the next cycle. The RTL sends it one cycle later.
+17    Which wins when a core's ``cfg_ack`` is in    The acknowledge. The access completes with the core's       Open
+      the top's input register in the cycle in      data, sets no time-out and leaves nothing owed.
+      which its access reaches the time-out?
+18    Is an access that timed out while held sent   No. It completes at the top and owes nothing.               Open
+      to the core later?
 ====  ============================================  ==========================================================  ============================
 
 Checks
@@ -166,5 +209,12 @@ model, fail on the core access and ingress write timing and on ``reg_rdata``
 after writes. The random-traffic testbench passed with seeds 1 to 5 in
 Verilator and seed 3 in the project simulator.
 
-Those testbenches are not part of the repository. The model has not yet been
-compared with the RTL.
+Those testbenches are not part of the repository. The cluster testbench
+(Pleione-ER test plan) runs the model beside the RTL and compares their ports
+in every cycle.
+
+The fence was added to the model from the interface specification alone. On
+the fence RTL of commit 5e19aea every existing run passes with it, and so do
+the fence and fence_change runs. fence_return fails on reading 16 above, and
+passes when the model sends the held access one cycle later (Pleione-ER test
+plan, Fence runs on the RTL).

@@ -14,16 +14,22 @@ Testbench structure
 
 You run the bench through sign-off (``signoff run signoff/pleione_er.toml
 --only design,bench``), which builds it from ``design.json`` and runs each
-entry of its plusargs list with ``+period_ns=10`` added. The runs take about
-8 seconds of simulation together in the two-state simulator that sign-off
-uses (sign-off bench check of this revision). They also
-pass in the four-state simulator from an unknown start state, with the SRAM
-models' timing checks off.
+entry of its plusargs list with ``+period_ns=10`` added. An entry may name
+several runs separated by commas (``+test=wrap,regreset_stall``). They run in
+turn in one simulation, each after its own reset and from the random state in
+which the first one began, so a run draws the same numbers in a list as
+alone. Sign-off takes at most twelve entries, so wrap and regreset_stall share
+one entry and the three fence runs share another. The entries take about 13
+seconds of simulation together in the two-state simulator that sign-off uses
+(sign-off bench check of commit 0d094d6, in which fence_return stops at its
+first mismatch). The runs before the fence also pass in the four-state
+simulator from an unknown start state, with the SRAM models' timing checks
+off.
 
 ======================  ================  ===================================================================
 Part                    File              Job
 ======================  ================  ===================================================================
-Bench top               pleione_er_tb.sv  Clocks, resets, scoreboard, expected traffic, the twelve runs
+Bench top               pleione_er_tb.sv  Clocks, resets, scoreboard, expected traffic, the runs
 Register host           er_host.sv        Four-phase accesses on ``reg_clk``, dropped at ``reg_rst_n``
 Mesh partner (x4)       er_mesh_partner   Sends only against credits, buffers ``MESH_BUFFER_DEPTH`` flits and
                                           returns a credit per flit it drains, has its own reset synchronizer,
@@ -91,7 +97,8 @@ A run passes when its last line is ``BENCH PASS``.
 Runs
 ----
 
-The runs are chosen with ``+test=NAME``. ``+seed=N`` seeds the bench's own
+The runs are chosen with ``+test=NAME``, or with a comma-separated list of
+names. ``+seed=N`` seeds the bench's own
 random numbers (default 1), so each run repeats exactly for a seed. The
 resets and crossing runs start from a random state of the design
 (``+verilator+rand+reset+2 +verilator+seed+N``). The findings are those of the
@@ -168,6 +175,46 @@ model               Directed cases from the mesh router and link models: three i
                     order of one source's tags at every core, masks of zero, and credits
                     returned late around a disconnect. Then the four counterexample
                     cases below, each after its own reset.
+fence               Array 2 holds ``syn_ready`` low under full traffic (flits from every     core fence
+                    side for all four cores, local events from cores 0, 1 and 3, flits east
+                    from core 2, and a lone tag for core 2 alone), so every core stalls on
+                    core 2's credits. The host finds the core as the interface's "Finding a
+                    stopped core" says. Every ``TAG_COUNT`` must stand still over 200
+                    cycles, and of one table read of each core only core 2's may time out,
+                    reading 0 after at least 4,096 cycles with ``TOP_STATUS`` 0x2 after it.
+                    The host writes ``CORE_ENABLE`` 0xB and clears ``TOP_STATUS``. A table
+                    read and a row write to core 2 must then complete in the time of a top
+                    register access, the read returning 0, with no time-out. Cores 0, 1 and
+                    3 must each run at 25 million tags per second or more over 1,200
+                    cycles. A ``STATUS`` read of core 2 must wait behind the owed
+                    acknowledge and time out. After draining, cores 0, 1 and 3 must match
+                    their totals and counters in full. The events missing at the east side
+                    are core 2's discarded ones, and ``FENCE_DROPS`` less those must leave
+                    core 2 with its 48 credits plus at most 4 lookups.
+fence_change        Core 1's array and the east neighbor stop, so a broadcast waits in the   core fence
+                    delivery register for core 1's credits and core 1's link FIFO fills
+                    with flits bound east. Then 28 times, array 1 resumes at clk cycle n
+                    after a ``reg_clk`` edge (n = 0 to 27) and the east side at cycle 11n
+                    modulo 28, and the write of ``CORE_ENABLE`` 0xD starts three
+                    ``reg_clk`` edges after that edge, so its cycle w meets the returning
+                    credits and events at every offset. Core 1 is enabled again while its
+                    events are still being discarded and tags are being loaded. Each case
+                    under Fence cases must be met at least once, and the scoreboard
+                    compares every cycle. After draining, every core's totals and counters
+                    must match, with core 1's ``TAG_COUNT`` equal to its tags less the tag
+                    drops that ``FENCE_DROPS`` gives.
+fence_return        Array 2 stops under traffic, its table read times out, and the host      core fence
+                    fences core 2 and writes a row of it through the fence. Core 2 has a
+                    word in all four buckets of each tag, so its ``WORD_COUNT`` moves in
+                    every cycle while it works off its backlog. A ``WORD_COUNT`` read of
+                    core 2 must wait behind the owed acknowledge until array 2 takes words
+                    again 400 cycles later, and then complete without a time-out. The host
+                    sees ``WORD_COUNT`` move and enables core 2 again in mid-traffic. From
+                    then on ``FENCE_DROPS`` must not move, every core's totals and counters
+                    must match with core 2's tags less its tag drops, the row written
+                    through the fence and ``STATUS`` must read as before, and a further
+                    phase with every core must match in full. Fails on the RTL, see Fence
+                    runs on the RTL.
 ==================  =======================================================================  ===================
 
 R10 to R15 concern scan, utilization, clock insertion, chain counts and the
@@ -224,6 +271,41 @@ In the array rule case the spike that is on the port at cycle 4000 stays valid
 until it is taken, as the spike handshake requires, and the expected words are
 worked out from the spikes and flits that were accepted.
 
+Fence cases
+~~~~~~~~~~~
+
+The fence_change run tells which case of the write timing (Pleione-ER
+interface, Core fence) each fence met from the reference model's state, read
+2 ns after each ``clk`` edge, and fails if a case is never met. Cycle w is the
+write's top register cycle, so w+1 is the first cycle with core 1's bit at 0.
+The interface's "C's last credit returns in cycle w" is read as a credit
+counted in cycle w that would have let a waiting tag go in cycle w+1. The
+counts are those of the sign-off run of commit 0d094d6.
+
+==================================  ==========================================================  =====
+Case                                Seen when                                                   Met
+==================================  ==========================================================  =====
+Tag sent in cycle w (delivered)     A tag is on core 1's ``link_tag`` in cycle w+1              5
+Core in the set in cycle w+1        The delivery register's set holds core 1                    27
+Core the last of its set            The set is core 1 alone, so the register loads again at     25
+                                    the end of w+1
+Entry loaded at the end of w+1      A load drop is counted in cycle w+1                         26
+without the core
+Entry with no enabled core          An entry with a mask other than 0 loads with an empty set   21
+                                    while core 1 is fenced
+Credit returns in cycle w+1         A credit pulse of core 1 is counted in cycle w+1            4
+Last credit returns in cycle w      A credit pulse is counted in cycle w, with core 1's         4
+                                    counter at 0 in w and core 1 still in the set in w+1
+Link FIFO holds events at the       Core 1's link FIFO is not empty at the start of w+1         24
+fence
+Link FIFO full at the fence         It holds ``EVENT_LINK_CREDITS`` events                      12
+Event arrives in cycle w            ``link_event_valid`` of core 1 is 1 in cycle w              9
+Event granted in cycle w            Core 1's ``link_event_credit`` is 1 in cycle w+1            10
+Link FIFO head at the re-enable     The FIFO is not empty in the first cycle with the bit at 1  24
+Entry loaded with the core at the   An entry loaded at the end of that cycle has core 1 in its  20
+re-enable                           set
+==================================  ==========================================================  =====
+
 Figures
 -------
 
@@ -269,6 +351,32 @@ Figure                    Run                 Value     Limit
 ``mesh_hop_cycles``       test=latency        2         <= 4
 ``spike_latency_cycles``  test=latency        17
 ========================  ==================  ========  ======
+
+Fence runs on the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The three fence runs were run on the fence RTL of commit 5e19aea with the
+reference model beside it (sign-off bench check of commit 0d094d6, seed 1).
+Every other run passes there unchanged. The fence and fence_change runs pass:
+cores 0, 1 and 3 run at 25.0 million tags per second each once core 2 is
+fenced, the fence run's ``FENCE_DROPS`` rises by 559 (16 events and 543 of 594
+tags of core 2), and fence_change meets every case above, with
+``FENCE_DROPS`` rising by 1,118.
+
+fence_return fails, and is kept as a listed miss. Core 2's table read timed
+out before the fence, so the top holds the next access to core 2, a
+``WORD_COUNT`` read, until core 2's owed ``cfg_ack`` reaches the top's input
+register. In the sign-off run that acknowledge is in the input register in the
+``clk`` cycle that ends at 353,715 ns. The model sends the held read in that
+cycle, as it reads "holds the next access to that core in its issue cycle,
+without ``cfg_req``, until that ``cfg_ack`` has reached the top's input
+register" (Pleione-ER interface, Register accesses and the time-out). The RTL
+sends it one cycle later, so the core reads ``WORD_COUNT`` one word later, and
+at the ``reg_clk`` sample of 353,855 ns ``reg_rdata`` is 0xB in the design and
+0xA in the model. With the model changed to send the held access in the cycle
+after the acknowledge, the whole run passes on the RTL (the project
+simulator, seed 1). The sentence allows both readings, and the specification
+must choose one before the run can pass.
 
 Checks seen to fail
 -------------------
@@ -345,10 +453,42 @@ lets the sixth flit go early trips the partner's full-buffer check first,
 which ends the run. The drain limits use the same wait as the array rule
 case's quiet check, which did fail.
 
+Fence checks
+~~~~~~~~~~~~
+
+The checks of the fence runs were run in the same way in the project
+simulator, each fault in a copy of the reference model placed as the design
+alone or as both instances, and the case coverage with a copy of the bench
+whose sweep was cut short.
+
+===============================================  ==============  ======================================================
+Fault                                            Run             Failure
+===============================================  ==============  ======================================================
+Fenced core kept in the delivery set (both)      test=fence      Core 0 at 0.0 million tags per second
+Discarded events not counted in ``FENCE_DROPS``  test=fence      Core 2 took 67 tags by ``FENCE_DROPS``, expected 48
+(both)                                                           credits and at most 4 lookups
+Fenced core's events kept in its link FIFO       test=fence      Core 2 took 67 tags by ``FENCE_DROPS``
+(both)
+Fenced core's events kept in its link FIFO       test=fence_cha  Mismatch on ``mesh_e_out_flit`` (scoreboard)
+(design only)                                    nge
+Entry loaded with its fenced cores, dropped a    test=fence      ``FENCE_DROPS`` counts more tags than the 594 sent
+cycle later (both)                                               toward core 2
+Entry loaded with its fenced cores, dropped a    test=fence_cha  Mismatch on ``array1_syn_word`` (scoreboard)
+cycle later (design only)                        nge
+Table words of a fenced core sent to the core    test=fence      A table read of the fenced core took 41,120 ns, a top
+(both)                                                           register 160 ns
+Time-out leaves ``TOP_STATUS`` bit 1 at 0        test=fence      Core 2 bucket 3 read 0, expected 0xFFE00C08 (no core
+(both)                                                           found)
+Access sent while its core owes an acknowledge   test=fence_ret  The held read timed out
+(both)                                           urn
+Sweep cut to 6 steps (bench)                     test=fence_cha  1 case of the write timing never met (link FIFO full)
+                                                 nge
+===============================================  ==============  ======================================================
+
 Mutants
 -------
 
-Sign-off runs the twelve runs against mutants of the RTL (``signoff run
+Sign-off runs the twelve run entries against mutants of the RTL (``signoff run
 signoff/pleione_er.toml --only mutants`` for the cluster and ``signoff run
 signoff/core_router.toml --only mutants`` for the partition). Partition mutants
 sit in ``u_core0`` and are run through this cluster bench. A surviving mutant
@@ -884,3 +1024,13 @@ Limits of the bench
   event link.
 * Outputs are not compared in cycles in which their valid is 0, because the
   interface specification does not fix their value then.
+* The tag links, the configuration bus and the completion cycle of a register
+  access are not visible at the ports. A one-cycle error in a completion, such
+  as the time-out's cycle or a fenced table word's, shows only when it moves
+  ``reg_ack`` across a ``reg_clk`` edge or changes the data read, which holds
+  for about one access in four at a fixed phase. fence_return reads a counter
+  that moves in every cycle for that reason, and the other fence checks rest
+  on the scoreboard at one ``reg_clk`` phase a seed.
+* Which fence case each write met is read from the reference model's state,
+  so the case coverage holds for the design only as far as the scoreboard
+  shows the two agree.
