@@ -1,6 +1,6 @@
 # Spare cells of both levels, and the scan check's unchained flop
 
-# Read before signoff.mk, so OWN_BUILD, OWN_LIBS_slow, OWN_NETLIST_ARGS and expect_failure are used in recipes only.
+# Read before signoff.mk, so its variables and expect_failure are used in recipes only.
 SPARE_CASES := $(ROOT)/tests/cases/spares
 SPARE_PARTITION_DEF := $(ROOT)/build/core_router/eco/final/core_router.def
 SPARE_PARTITION_NETLIST := $(ROOT)/build/core_router/eco/final/core_router.v
@@ -42,3 +42,7 @@ own-scan-unchained-bad:
 	$(SPARE_BAD) --input $(SPARE_PARTITION_NETLIST) --output $(OWN_BUILD)/bad/unchained_flop.v --unchain-flop
 	$(call expect_failure,scan_chains_unchained,FAIL core_router: 1 functional flops on no chain,\
 	  $(PYTHON) $(OWN_SCRIPTS)/scan_chains.py --level core_router $(OWN_BUILD)/bad/unchained_flop.v $(OWN_NETLIST_ARGS))
+
+# Join the own checks and their bad inputs, only for the targets that read the list, as the other own checks do
+own-checks own-checks-bad: OWN_CHECKS += spares
+own-checks-bad: OWN_CHECKS += scan-unchained

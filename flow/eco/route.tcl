@@ -142,13 +142,28 @@ set report [open $::env(REPORTS_DIR)/6_0_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
 set unrouted 0
+set undriven 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+  if {[$net isSpecial]} continue
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
     incr unrouted
+  }
+  set drivers [llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] ne "OUTPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers == 0 && [$net getITermCount] > 0} {
+    incr undriven
   }
 }
 puts "eco route: $violations routing violations, $antennas antenna violations after $rounds rounds of repair,\
   $unrouted nets unrouted"
+
+# Count the nets that an edit left without a driver
+# Routing cannot mend them, so they are reported for the edit step and left to sign-off's structure check.
+puts "eco route: $undriven nets with loads and no driver"
 
 # Fill the rows again and connect the supplies
 filler_placement $::env(FILL_CELLS)
