@@ -95,7 +95,7 @@ $(ECO_CORE_VIEWS)/core_router.lef: $(ECO_CORE_FINAL)/core_router.gds $(ECO_VIEW_
 # The stage's figures
 eco-core_router:
 	@echo "== partition ECO"
-	@grep -h -E "^spares: (created|[0-9]+ standard cells)|^eco route: (rerouting|[0-9]+ routing|global route)" \
+	@grep -h -E "^spares: (created|[0-9]+ standard cells)|^eco route: (rerouting|[0-9]+ (routing|nets with)|global route)" \
 	  $(ECO_CORE_RESULTS)/spares.log $(ECO_CORE_RESULTS)/route.log
 	@grep -h -E '"finish__timing__(setup|hold)__ws"' $(ECO_CORE_LOGS)/6_report.json \
 	  | sed -e 's/^[[:space:]]*"finish__timing__\(.*\)__ws": \(.*\),/eco final report: worst \1 slack \2 ns/'

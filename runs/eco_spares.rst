@@ -18,7 +18,7 @@ build/core_router/eco/final/ and build/core_router/eco/views/.
 The partition
 -------------
 
-From the logs of ``make eco-core_router`` at commit 9fc66fa::
+From the logs of ``make eco-core_router`` at commit 263f220::
 
     spares: core_router, distance 150.0 um, grid 270.0 x 135.0 um from (4.8, 3.8)
     spares: 54 groups on the grid, 27 grid points moved to a row, 6 dropped beside another
@@ -29,6 +29,7 @@ From the logs of ``make eco-core_router`` at commit 9fc66fa::
     spares: 20570 standard cells, farthest 145.9 um from a group, 0 beyond 150.0 um
     eco route: rerouting 136 nets, 136 new, 0 with their wires destroyed, 476 cells new or moved
     eco route: 0 routing violations, 0 antenna violations after 0 rounds of repair, 0 nets unrouted
+    eco route: 0 nets with loads and no driver
     eco final report: worst setup slack 0.573696 ns
     eco final report: worst hold slack 0.0858617 ns
 
@@ -45,7 +46,12 @@ release 2.0 top, the spares stage at the partition's settings placed 47 groups
 (658 cells, farthest cell 142.8 um), and the routing stage routed their 188 tie
 nets with no violation and no antenna fault. On the top's patched database at
 the top's own grid (SPARE_PITCH=100) it placed 66 groups (924 cells, farthest
-cell 126.4 um). The top's own ECO run gives its final figures.
+cell 126.4 um). The routing stage also ran on a copy of the top's database
+after its patch and spares, with 5,921 nets rerouted (4,044 new, 1,418 with
+their wires destroyed) in 2 min 15 s on four threads, and ended with no routing
+or antenna violation. It counted 63 nets with loads and no driver there, all on
+the patch's cells and none on a spare. The top's own ECO run gives its final
+figures.
 
 How the spare flop's clock pin is held
 --------------------------------------
