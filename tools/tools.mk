@@ -28,3 +28,7 @@ EQUIVALENCE_RUN = bash $(ROOT)/tools/equivalence.sh
 # Gate-level simulation
 # Arguments: file list, top, plusargs. GATE_SIM_THREADS and GATE_SIM_VCD come from the environment.
 GATE_SIM_RUN = bash $(ROOT)/tools/gate_sim.sh
+
+# ECO timing repair
+# Sourced by the ECO's patch and repair steps for the router's own repair options.
+ECO_REPAIR_HOOK := $(ROOT)/tools/eco_repair.tcl
