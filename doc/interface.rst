@@ -625,9 +625,14 @@ A core access that has not completed in the ``ACCESS_TIMEOUT_CYCLES``
 (4,096) cycles that start with its issue cycle t+1 completes at the top in
 the last of them, cycle t+4096, enabled core or not. A read then returns 0, and ``TOP_STATUS`` bit 1 is set. The top
 remembers that the core still owes a ``cfg_ack``, and holds the next access
-to that core in its issue cycle, without ``cfg_req``, until that ``cfg_ack``
-has reached the top's input register. The held access counts toward its own
-time-out from its issue cycle. A write that timed out may still be performed
+to that core in its issue cycle, without ``cfg_req``. In the cycle u in which the owed
+``cfg_ack`` is in the top's input register (the cycle after it is on the
+partition port), the held access is issued as a fresh one would be, so it is
+on ``cfg_req`` in cycle u+1, and then waits as usual. The held access counts
+toward its own time-out from its first issue cycle t+1. If cycle u is not before
+cycle t+4096, the access completes at the top in cycle t+4096 without being
+sent. A held access to a table word completes at the top in the first cycle
+of its wait in which the core's bit is 0. A write that timed out may still be performed
 by the core later, when its lookup stall ends.
 
 A working array never holds an access that long. It must take each synapse

@@ -87,6 +87,7 @@ module reg_port
   logic                          held_back;
   logic                          core_acknowledged;
   logic [WAIT_WIDTH-1:0]         wait_cycles;
+  logic                          timeout_due;
   logic [NUM_CORES-1:0]          acknowledge_owed;
 
   // Host side
@@ -159,12 +160,12 @@ module reg_port
   // Table words of a fenced core complete here, and a core that owes an acknowledge gets nothing new
   assign table_word = !capture_address[11] || (capture_address[11:9] == 3'b100);
   assign fenced_table = core_target && table_word && !core_enable[core_index];
-  assign held_back = core_target && acknowledge_owed[core_index];
+  assign held_back = core_target && acknowledge_owed[core_index] && !cfg_ack_in[core_index];
 
   // Configuration bus output registers
   for (genvar core = 0; core < NUM_CORES; core++) begin : g_issue
     assign issue_core[core] = issue && core_target && (core_index == 2'(core)) && !fenced_table
-                              && !acknowledge_owed[core];
+                              && (!acknowledge_owed[core] || cfg_ack_in[core]) && !timeout_due;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -228,9 +229,10 @@ module reg_port
     end
   end
 
+  assign timeout_due = (wait_cycles == WAIT_WIDTH'(ACCESS_TIMEOUT_CYCLES - 1));
   assign core_acknowledged = (state == WAIT) && cfg_ack_in[core_index];
   assign access_timeout = core_target && (issue || (state == WAIT)) && !core_acknowledged && !(issue && fenced_table)
-                          && (wait_cycles == WAIT_WIDTH'(ACCESS_TIMEOUT_CYCLES - 1));
+                          && timeout_due;
 
   // Acknowledges still owed by cores after a time-out
   always_ff @(posedge gated_clk or negedge rst_n) begin
