@@ -9,10 +9,34 @@ TOP_BUILD := $(ROOT)/build/pleione_er
 TEST_BUILD := $(ROOT)/build/core_router/tests
 
 # Sources
-RTL_PACKAGE := $(ROOT)/rtl/common/er_pkg.sv
-RTL_COMMON := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(ROOT)/rtl/common/*.sv)))
-CORE_SOURCES := $(RTL_COMMON) $(sort $(wildcard $(ROOT)/rtl/core/*.sv))
-TOP_SOURCES := $(CORE_SOURCES) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
+# rtl/ holds release 2.1. Both levels' release 2.0 databases are built from the 2.0 sources, which are rtl/ with
+# the ECO's change, eco/fence.patch, taken back out, and checked against the sums of release 2.0. A file is
+# rewritten only when its content changes, so the 2.0 layouts stay built while rtl/ moves on.
+rtl_files = $(1)/common/er_pkg.sv $(filter-out $(1)/common/er_pkg.sv,$(sort $(wildcard $(1)/common/*.sv))) \
+  $(sort $(wildcard $(1)/core/*.sv))
+RTL_21 := $(ROOT)/rtl
+RTL_20 := $(ROOT)/build/release_2.0/rtl
+RTL_20_CHECK := $(ROOT)/build/release_2.0/sources.ok
+RTL_PACKAGE := $(RTL_20)/common/er_pkg.sv
+RTL_COMMON := $(filter $(RTL_20)/common/%,$(call rtl_files,$(RTL_20)))
+CORE_SOURCES := $(patsubst $(RTL_21)/%,$(RTL_20)/%,$(call rtl_files,$(RTL_21)))
+TOP_SOURCES := $(CORE_SOURCES) $(patsubst $(RTL_21)/%,$(RTL_20)/%,$(sort $(wildcard $(RTL_21)/top/*.sv)))
+TOP_SOURCES_21 := $(call rtl_files,$(RTL_21)) $(sort $(wildcard $(RTL_21)/top/*.sv))
+
+$(RTL_20_CHECK): $(TOP_SOURCES_21) $(ROOT)/eco/fence.patch $(ROOT)/eco/release_2.0/sources.sha256
+	rm -rf $(@D)/copy
+	mkdir -p $(@D)/copy $(RTL_20)
+	cp -r $(RTL_21) $(@D)/copy/rtl
+	patch -s -R -p1 -d $(@D)/copy <$(ROOT)/eco/fence.patch
+	cd $(@D)/copy && sha256sum --quiet -c $(ROOT)/eco/release_2.0/sources.sha256
+	cd $(@D)/copy && find rtl -name '*.sv' | sort | diff - <(cut -c67- $(ROOT)/eco/release_2.0/sources.sha256)
+	cd $(@D)/copy/rtl && for file in */*.sv; do \
+	  mkdir -p $(RTL_20)/$$(dirname $$file); cmp -s $$file $(RTL_20)/$$file || cp $$file $(RTL_20)/$$file; \
+	done
+	echo "release 2.0: sources rebuilt from rtl/ and eco/fence.patch, equal to the release's sums"
+	touch $@
+
+$(RTL_20)/%.sv: $(RTL_20_CHECK) ;
 # Speed grade of the layout
 # Release 2.0 closes both levels at 8 ns (125 MHz). Synthesis and the flow read the grade file and a level's
 # functional constraints as one file, joined here; sign-off reads the two files in that order. The level's file
@@ -218,8 +242,8 @@ ci-core_router: check-withdrawn-macro-bad check-core_router check-core_router-ba
 
 # Core router from placement to GDS
 # Each stage reruns the flow's step unconditionally, so a changed hook takes effect from its own stage on.
-CORE_FINAL := $(CORE_BUILD)/final
-CORE_VIEWS := $(CORE_BUILD)/views
+CORE_FINAL_20 := $(CORE_BUILD)/final
+CORE_VIEWS_20 := $(CORE_BUILD)/views
 CORE_TYP_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach memory,$(CORE_MEMORIES),$(FLOW_PLATFORM)/lib/$(memory)_typ_1p20V_25C.lib)
 
@@ -229,8 +253,8 @@ CORE_TYP_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 cts-core_router: $(CORE_RESULTS)/4_cts.odb
 grt-core_router: $(CORE_RESULTS)/5_1_grt.odb
 route-core_router: $(CORE_RESULTS)/5_route.odb
-gds-core_router: $(CORE_FINAL)/core_router.gds
-final-core_router: $(CORE_FINAL)/core_router.gds $(CORE_VIEWS)/core_router.lef
+gds-core_router: $(CORE_FINAL_20)/core_router.gds
+final-core_router: $(CORE_FINAL_20)/core_router.gds $(CORE_VIEWS_20)/core_router.lef
 
 $(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(ROOT)/flow/common/post_cts.tcl $(ROOT)/flow/common/macro_skew.tcl \
   $(ROOT)/tools/tools.mk
@@ -246,7 +270,7 @@ $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb
 	grep -E "DRT-0199|violations|antenna" $(CORE_LOGS)/5_2_route.log | tail -6
 
 # Final database, netlist, parasitics and GDS
-$(CORE_FINAL)/core_router.gds: $(CORE_RESULTS)/5_route.odb
+$(CORE_FINAL_20)/core_router.gds: $(CORE_RESULTS)/5_route.odb
 	$(CORE_FLOW) do-finish do-gds
 	mkdir -p $(@D)
 	cp $(CORE_RESULTS)/6_final.def $(@D)/core_router.def
@@ -259,9 +283,9 @@ $(CORE_FINAL)/core_router.gds: $(CORE_RESULTS)/5_route.odb
 # Each corner is written in a session of its own, from the constraints less their drivers. The extraction rules
 # are nominal, so the wire capacitance is scaled by 1.12 for the slow view and by 0.88 for the fast one, as
 # sign-off does for its slow and fast corners.
-views-partition-core_router: $(CORE_VIEWS)/core_router.lef
+views-partition-core_router: $(CORE_VIEWS_20)/core_router.lef
 
-$(CORE_VIEWS)/core_router.lef: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common/write_views.tcl \
+$(CORE_VIEWS_20)/core_router.lef: $(CORE_FINAL_20)/core_router.gds $(ROOT)/flow/common/write_views.tcl \
   $(ROOT)/flow/common/scale_spef.py $(CORE_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(CORE_SDC) >$(@D)/core_router_views.sdc
@@ -271,7 +295,7 @@ $(CORE_VIEWS)/core_router.lef: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common
 	    typ) libs="$(CORE_TYP_LIBS)"; factor=1.0;; \
 	    fast) libs="$(CORE_FAST_LIBS)"; factor=0.88;; \
 	  esac; \
-	  $(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $(CORE_FINAL)/core_router.spef \
+	  $(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $(CORE_FINAL_20)/core_router.spef \
 	    --output $(@D)/core_router_$$corner.spef --factor $$factor || exit 1; \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DESIGN=core_router VIEW_LIB_FILES="$$libs" \
 	    VIEW_ODB=$(CORE_RESULTS)/6_final.odb VIEW_SPEF=$(@D)/core_router_$$corner.spef VIEW_SDC=$(@D)/core_router_views.sdc \
@@ -283,8 +307,8 @@ $(CORE_VIEWS)/core_router.lef: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common
 # Routed picture
 routed-picture-core_router: $(CORE_BUILD)/routed.png
 
-$(CORE_BUILD)/routed.png: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(CORE_FINAL)/core_router.def PICTURE_PNG=$@ \
+$(CORE_BUILD)/routed.png: $(CORE_FINAL_20)/core_router.gds $(ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(CORE_FINAL_20)/core_router.def PICTURE_PNG=$@ \
 	  PICTURE_SIGNALS=1 openroad -no_splash -no_init -exit $(ROOT)/flow/common/picture.tcl
 
 # Reduce it for the run records
@@ -297,22 +321,22 @@ runs-picture-core_router: $(CORE_BUILD)/routed.png
 STAGE_REPORT = PLATFORM_DIR=$(FLOW_PLATFORM) SLOW_LIB_FILES="$(CORE_SLOW_LIBS)" FAST_LIB_FILES="$(CORE_FAST_LIBS)" \
   STAGE_SDC=$(CORE_SDC) $(ROUTER_RUN) $(ROOT)/flow/common/report_stage.tcl
 
-report-core_router: $(CORE_FINAL)/core_router.gds $(ROOT)/flow/common/report_stage.tcl
+report-core_router: $(CORE_FINAL_20)/core_router.gds $(ROOT)/flow/common/report_stage.tcl
 	mkdir -p $(CORE_REPORTS)
 	STAGE_ODB=$(CORE_RESULTS)/4_cts.odb STAGE_PARASITICS=placement $(STAGE_REPORT) >$(CORE_REPORTS)/stage_cts.txt 2>&1
 	STAGE_ODB=$(CORE_RESULTS)/5_1_grt.odb STAGE_PARASITICS=global_routing $(STAGE_REPORT) >$(CORE_REPORTS)/stage_grt.txt 2>&1
-	STAGE_ODB=$(CORE_RESULTS)/6_final.odb STAGE_PARASITICS=$(CORE_FINAL)/core_router.spef $(STAGE_REPORT) \
+	STAGE_ODB=$(CORE_RESULTS)/6_final.odb STAGE_PARASITICS=$(CORE_FINAL_20)/core_router.spef $(STAGE_REPORT) \
 	  >$(CORE_REPORTS)/stage_final.txt 2>&1
 	for stage in cts grt final; do echo "== $$stage"; sed -n '/^stage:/,$$p' $(CORE_REPORTS)/stage_$$stage.txt; done
 
 # Macro supply straps on the routed partition
 STRAP_CHECK = STRAP_ODB=$(CORE_RESULTS)/6_final.odb $(ROUTER_RUN) $(ROOT)/flow/common/check_macro_straps.tcl
 
-check-macro-straps: $(CORE_FINAL)/core_router.gds
+check-macro-straps: $(CORE_FINAL_20)/core_router.gds
 	$(STRAP_CHECK)
 
 # The check must fail once the vias over one macro are gone
-check-macro-straps-bad: $(CORE_FINAL)/core_router.gds
+check-macro-straps-bad: $(CORE_FINAL_20)/core_router.gds
 	mkdir -p $(TEST_BUILD)
 	STRAP_REMOVE_ONE=1 $(STRAP_CHECK) >$(TEST_BUILD)/check_macro_straps_bad.log 2>&1; status=$$?; \
 	  cat $(TEST_BUILD)/check_macro_straps_bad.log; \
@@ -324,5 +348,5 @@ check-macro-straps-bad: $(CORE_FINAL)/core_router.gds
 
 # Withdrawn memory in the routed partition
 .PHONY: check-withdrawn-macro-routed
-check-withdrawn-macro-routed: $(CORE_FINAL)/core_router.gds
-	$(WITHDRAWN_CHECK) $(CORE_FINAL)/core_router.def $(CORE_FINAL)/core_router.v $(CORE_FINAL)/core_router.gds
+check-withdrawn-macro-routed: $(CORE_FINAL_20)/core_router.gds
+	$(WITHDRAWN_CHECK) $(CORE_FINAL_20)/core_router.def $(CORE_FINAL_20)/core_router.v $(CORE_FINAL_20)/core_router.gds

@@ -5,7 +5,7 @@ TOP_FLOW_HOME := $(TOP_BUILD)/flow
 TOP_RESULTS := $(TOP_FLOW_HOME)/results/ihp-sg13g2/pleione_er/base
 TOP_LOGS := $(TOP_FLOW_HOME)/logs/ihp-sg13g2/pleione_er/base
 TOP_PLACED := $(TOP_BUILD)/placed
-TOP_FINAL := $(TOP_BUILD)/final
+TOP_FINAL_20 := $(TOP_BUILD)/final
 TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
 TOP_REPORTS := $(TOP_BUILD)/reports
 
@@ -22,14 +22,14 @@ views-core_router outline-pleione_er floorplan-pleione_er place-pleione_er repor
 # The top takes the routed partition's abstract, its three timing views with their tree copies, and its GDS. The
 # list of their checksums changes only when one of them does, so a rebuilt partition with the same views leaves the
 # top alone.
-TOP_PARTITION_FILES = $(CORE_VIEWS)/core_router.lef $(CORE_VIEWS)/core_router_slow.lib \
-  $(CORE_VIEWS)/core_router_typ.lib $(CORE_VIEWS)/core_router_fast.lib \
-  $(foreach corner,slow typ fast,$(CORE_VIEWS)/core_router_$(corner)_tree.lib) $(CORE_FINAL)/core_router.gds
+TOP_PARTITION_FILES = $(CORE_VIEWS_20)/core_router.lef $(CORE_VIEWS_20)/core_router_slow.lib \
+  $(CORE_VIEWS_20)/core_router_typ.lib $(CORE_VIEWS_20)/core_router_fast.lib \
+  $(foreach corner,slow typ fast,$(CORE_VIEWS_20)/core_router_$(corner)_tree.lib) $(CORE_FINAL_20)/core_router.gds
 TOP_PARTITION_SUMS := $(TOP_BUILD)/partition/core_router.sha256
 
 views-core_router: $(TOP_PARTITION_SUMS)
 
-$(TOP_PARTITION_SUMS): $(CORE_VIEWS)/core_router.lef $(CORE_FINAL)/core_router.gds FORCE
+$(TOP_PARTITION_SUMS): $(CORE_VIEWS_20)/core_router.lef $(CORE_FINAL_20)/core_router.gds FORCE
 	mkdir -p $(@D)
 	sha256sum $(TOP_PARTITION_FILES) >$@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: the partition's views changed"; fi
@@ -41,7 +41,7 @@ FORCE:
 outline-pleione_er: $(TOP_BUILD)/outline.mk
 
 $(TOP_BUILD)/outline.mk: $(TOP_PARTITION_SUMS) $(ROOT)/flow/pleione_er/outline.tcl
-	tclsh $(ROOT)/flow/pleione_er/outline.tcl $(CORE_VIEWS)/core_router.lef >$@
+	tclsh $(ROOT)/flow/pleione_er/outline.tcl $(CORE_VIEWS_20)/core_router.lef >$@
 	cat $@
 
 # Floorplan and placement
@@ -70,14 +70,14 @@ report-pleione_er: $(TOP_PLACED)/pleione_er.def
 
 $(TOP_PLACED)/pleione_er.def: $(TOP_RESULTS)/3_place.odb $(ROOT)/flow/pleione_er/report_place.tcl
 	mkdir -p $(@D)
-	PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DB=$< PLACED_DIR=$(@D) SDC_FILE=$(TOP_SDC) VIEW_DIR=$(CORE_VIEWS) \
+	PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DB=$< PLACED_DIR=$(@D) SDC_FILE=$(TOP_SDC) VIEW_DIR=$(CORE_VIEWS_20) \
 	  $(ROUTER_RUN) $(ROOT)/flow/pleione_er/report_place.tcl >$(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
 	grep -E "^placed:" $(@D)/report.log
 
 picture-pleione_er: $(TOP_PLACED)/pleione_er.png
 
 $(TOP_PLACED)/pleione_er.png: $(TOP_PLACED)/pleione_er.def $(ROOT)/flow/pleione_er/picture.tcl
-	PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$< VIEW_DIR=$(CORE_VIEWS) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$< VIEW_DIR=$(CORE_VIEWS_20) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(ROOT)/flow/pleione_er/picture.tcl >$(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
@@ -85,7 +85,7 @@ $(TOP_PLACED)/pleione_er.png: $(TOP_PLACED)/pleione_er.def $(ROOT)/flow/pleione_
 cts-pleione_er: $(TOP_RESULTS)/4_cts.odb
 grt-pleione_er: $(TOP_RESULTS)/5_1_grt.odb
 route-pleione_er: $(TOP_RESULTS)/5_route.odb
-final-pleione_er: $(TOP_FINAL)/pleione_er.gds
+final-pleione_er: $(TOP_FINAL_20)/pleione_er.gds
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(ROOT)/flow/pleione_er/post_cts.tcl
 	$(TOP_FLOW) do-cts
@@ -102,7 +102,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # Final database, netlist, parasitics and GDS
 # The floorplan keeps the specification's edges, so the routed database is the release. The GDS merge takes the
 # partition's GDS and the ingress table's beside the cells'.
-$(TOP_FINAL)/pleione_er.gds: $(TOP_RESULTS)/5_route.odb
+$(TOP_FINAL_20)/pleione_er.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish do-gds
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $(@D)/pleione_er.def
@@ -113,13 +113,13 @@ $(TOP_FINAL)/pleione_er.gds: $(TOP_RESULTS)/5_route.odb
 
 # Stage figures: slack, latency at the partition clock pins, scan enable and register clock trees
 # Each corner is timed in a session of its own, as sign-off does.
-TOP_STAGE_REPORT = PLATFORM_DIR=$(FLOW_PLATFORM) VIEW_DIR=$(CORE_VIEWS) STAGE_SDC=$(TOP_SDC) \
+TOP_STAGE_REPORT = PLATFORM_DIR=$(FLOW_PLATFORM) VIEW_DIR=$(CORE_VIEWS_20) STAGE_SDC=$(TOP_SDC) \
   $(ROUTER_RUN) $(ROOT)/flow/pleione_er/report_stage.tcl
 
-stages-pleione_er: $(TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleione_er/report_stage.tcl
+stages-pleione_er: $(TOP_FINAL_20)/pleione_er.gds $(ROOT)/flow/pleione_er/report_stage.tcl
 	mkdir -p $(TOP_REPORTS)
 	for corner in slow fast; do \
-	  for stage in 4_cts:placement 5_1_grt:global_routing 6_final:$(TOP_FINAL)/pleione_er.spef; do \
+	  for stage in 4_cts:placement 5_1_grt:global_routing 6_final:$(TOP_FINAL_20)/pleione_er.spef; do \
 	    name=$${stage%%:*}; odb=$(TOP_RESULTS)/$$name.odb; \
 	    report=$(TOP_REPORTS)/stage_$${name}_$$corner.txt; \
 	    STAGE_CORNER=$$corner STAGE_ODB=$$odb STAGE_PARASITICS=$${stage#*:} \
@@ -131,8 +131,8 @@ stages-pleione_er: $(TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleione_er/report_st
 # Routed picture, reduced for the run records
 routed-picture-pleione_er: $(TOP_BUILD)/routed.png
 
-$(TOP_BUILD)/routed.png: $(TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleione_er/picture.tcl
-	PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$(TOP_FINAL)/pleione_er.def VIEW_DIR=$(CORE_VIEWS) PICTURE=$@ \
+$(TOP_BUILD)/routed.png: $(TOP_FINAL_20)/pleione_er.gds $(ROOT)/flow/pleione_er/picture.tcl
+	PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$(TOP_FINAL_20)/pleione_er.def VIEW_DIR=$(CORE_VIEWS_20) PICTURE=$@ \
 	  PICTURE_SIGNALS=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_THREADS) \
 	  -exit $(ROOT)/flow/pleione_er/picture.tcl >$(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 

@@ -23,7 +23,7 @@ handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff
 
 # Final databases of both levels
 handoff_odb_pleione_er := $(TOP_FINAL_ODB)
-handoff_odb_core_router := $(CORE_RESULTS)/6_final.odb
+handoff_odb_core_router := $(ECO_CORE_RESULTS)/6_final.odb
 HANDOFF_LAYOUTS = $(handoff_odb_pleione_er) $(handoff_odb_core_router) $(TOP_FINAL)/pleione_er.gds \
   $(TOP_FINAL)/pleione_er.def $(CORE_VIEWS)/core_router_slow.lib
 

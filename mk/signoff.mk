@@ -10,9 +10,9 @@ OWN_SIMULATOR = env GATE_SIM_THREADS=$(OWN_THREADS) $(GATE_SIM_RUN)
 # Final views of each level
 # OWN_SNAPSHOT=1 takes them from the copy that own-snapshot made, so that a flow that rewrites its level
 # while the checks run cannot mix two layouts in one run.
-OWN_CORE_FINAL := $(CORE_BUILD)/final
-OWN_CORE_VIEWS := $(CORE_BUILD)/views
-OWN_TOP_FINAL := $(TOP_BUILD)/final
+OWN_CORE_FINAL := $(CORE_FINAL)
+OWN_CORE_VIEWS := $(CORE_VIEWS)
+OWN_TOP_FINAL := $(TOP_FINAL)
 OWN_SPEF_DIR := $(OWN_BUILD)/parasitics
 OWN_SNAPSHOT_DIR := $(OWN_BUILD)/snapshot
 ifdef OWN_SNAPSHOT
@@ -93,7 +93,7 @@ PARTITION_ENV = FLAT_TOP=core_router FLAT_NETLISTS="$(FLAT_PARTITION_NETLIST)" \
   FLAT_SPEF_slow=$(call partition_spef,slow) FLAT_SPEF_fast=$(call partition_spef,fast)
 
 OWN_CHECKS := gated-flops insertion-delay flat-timing floorplan-figures scan-chains scan-shift reset-unknowns \
-  clock-slew idle-power withdrawn-macro-all mutant-proofs
+  idle-power withdrawn-macro-all mutant-proofs
 .PHONY: signoff own-checks own-checks-bad own-spef own-snapshot $(addprefix own-,$(OWN_CHECKS)) \
   $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
 
@@ -256,24 +256,6 @@ own-reset-unknowns-bad:
 	$(call expect_failure,reset_unknowns,cfg_ack=x,\
 	  $(RESET_UNKNOWNS) --level core_router $(OWN_BUILD)/bad/lost_reset.v --work $(OWN_BUILD)/bad)
 
-# Clock-path slew, measured only where an SDC limits it
-CLOCK_SLEW_SDCS := $(sort $(wildcard $(ROOT)/constraints/*.sdc))
-
-own-clock-slew: $(OWN_SPEF_READY)
-	status=0; \
-	for corner in slow fast; do for mode in func shift; do \
-	  $(FLAT_ENV) CLOCK_SLEW_SDCS="$(CLOCK_SLEW_SDCS)" FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	    $(OWN_ROUTER) $(OWN_SCRIPTS)/clock_slew.tcl >$(OWN_BUILD)/clock_slew.log 2>&1 || status=1; \
-	  grep "^clock_slew" $(OWN_BUILD)/clock_slew.log; \
-	  if grep -q "PASS with no limit set" $(OWN_BUILD)/clock_slew.log; then exit $$status; fi; \
-	done; done; exit $$status
-
-# The check must fail on a 50 ps limit, on the partition alone
-own-clock-slew-bad:
-	$(call expect_failure,clock_slew,FAIL .* pins over 0.050 ns,\
-	  $(PARTITION_ENV) FLAT_SDC_func=$(OWN_CASES)/clock_slew_limit.sdc CLOCK_SLEW_SDCS=$(OWN_CASES)/clock_slew_limit.sdc \
-	  FLAT_CORNER=slow FLAT_MODE=func $(OWN_ROUTER) $(OWN_SCRIPTS)/clock_slew.tcl)
-
 # Idle standard-cell power at each grade, from the workload run on the final netlists at the grade's period
 # Argument: grade
 idle_power_at = $(call flat_env,$(1)) $(PYTHON) $(OWN_SCRIPTS)/idle_power.py --design $(ROOT)/design.json \
@@ -327,7 +309,7 @@ own-checks: OWN_CHECKS += gate-closing-125
 
 own-gate-closing-125:
 	$(GATE_CLOSING) --period $(OWN_PERIOD_125) --label "125 MHz" --rtl \
-	  --netlist-form synth $(CORE_BUILD)/synth/core_router.v $(TOP_BUILD)/synth/pleione_er.v \
+	  --netlist-form synth $(CORE_BUILD)/synth/core_router.v $(TOP_SYNTH_21) \
 	  --netlist-form final $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(GATE_CLOSING_BUILD)/grade_125
 
 # Every check, each run even when one before it fails
@@ -350,6 +332,8 @@ own-checks-bad:
 	echo "own checks on bad inputs: every check failed as it must"
 
 # Every level to GDS, the sign-off command at both grades, then the own checks
+# Both levels are built as release 2.0 from its sources, then taken to release 2.1 by their ECO stages, and
+# sign-off judges the ECO's layouts.
 # Each level is built once, and its 100 MHz and 125 MHz configurations run side by side on that build. A top
 # configuration reads its partition's report, so pleione_er starts when core_router ends, and pleione_er_125
 # when core_router_125 has ended and pleione_er has finished its DRC, because two DRC runs of the top need more
@@ -362,7 +346,7 @@ SIGNOFF_CONFIGS := core_router core_router_125 pleione_er pleione_er_125
 
 signoff:
 	failed=""; \
-	for target in final-core_router views-partition-core_router final-pleione_er; do \
+	for target in final-core_router views-partition-core_router final-pleione_er eco-core_router eco-pleione_er; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	mkdir -p $(ROOT)/build; \

@@ -247,4 +247,6 @@ Known weaknesses
 * The withdrawn macro check reads every netlist, DEF and GDS under ``build/``,
   bench and trial outputs included, except the platform copy.
 * The clock slew measurement has run only on the bad input, since no SDC sets a
-  limit.
+  limit. The check was removed for release 2.1, because a pass with no limit
+  set measures nothing. Sign-off's timing judges the clock pins' slew against
+  the Liberty limits.

@@ -6,8 +6,8 @@ patience = 2
 
 [files]
 synth = "build/core_router/synth/core_router.v"
-def = "build/core_router/final/core_router.def"
-gds = "build/core_router/final/core_router.gds"
+def = "build/core_router/eco/final/core_router.def"
+gds = "build/core_router/eco/final/core_router.gds"
 
 [[mode]]
 name = "func"
@@ -57,3 +57,10 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Release 2.1: spare cells laid into the release 2.0 database
+[frozen]
+start = "build/core_router/eco/start/core_router.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "spare_* are the spare groups, inputs tied and outputs open"

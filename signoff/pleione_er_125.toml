@@ -5,9 +5,9 @@ design = "designs/pleione_er_125.json"
 patience = 3
 
 [files]
-synth = "build/pleione_er/synth/pleione_er.v"
-def = "build/pleione_er/final/pleione_er.def"
-gds = "build/pleione_er/final/pleione_er.gds"
+synth = "build/pleione_er/eco/synth/pleione_er.v"
+def = "build/pleione_er/eco/final/pleione_er.def"
+gds = "build/pleione_er/eco/final/pleione_er.gds"
 
 [[mode]]
 name = "func"
@@ -28,9 +28,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "core_router"
-lef = "build/core_router/views/core_router.lef"
-gds = "build/core_router/final/core_router.gds"
-lib = { slow = "build/core_router/views/core_router_slow.lib", typical = "build/core_router/views/core_router_typ.lib", fast = "build/core_router/views/core_router_fast.lib" }
+lef = "build/core_router/eco/views/core_router.lef"
+gds = "build/core_router/eco/final/core_router.gds"
+lib = { slow = "build/core_router/eco/views/core_router_slow.lib", typical = "build/core_router/eco/views/core_router_typ.lib", fast = "build/core_router/eco/views/core_router_fast.lib" }
 report = "build/signoff/core_router_125/report.json"
 
 [[inserted]]
@@ -63,3 +63,10 @@ scheme = "other"
 from = ["reg_rst_n", "rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, so the resets come straight from their ports"
+
+# Release 2.1: the core fence patched into the release 2.0 database, with spare cells
+[frozen]
+start = "build/pleione_er/eco/start/pleione_er.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*", "eco_*"]
+reason = "spare_* are the spare groups; eco_* are the patch's new logic, ties and clock leaves; the new registers and the repair's buffers are named below"

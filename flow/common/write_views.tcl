@@ -38,7 +38,8 @@ set latest ""
 set outside {}
 set grouped 0
 foreach pin [all_registers -clock_pins] {
-  if {[lsearch -exact [get_full_name [get_property $pin clocks]] $tree_clock] < 0} continue
+  set clocks [get_property $pin clocks]
+  if {$clocks eq "" || [lsearch -exact [get_full_name $clocks] $tree_clock] < 0} continue
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
     puts "views: FAIL no arrival at [get_full_name $pin]"
