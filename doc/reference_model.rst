@@ -83,11 +83,12 @@ A core access issues in cycle t+1 after its capture. If it addresses a table
 word (below 0xA00) of a fenced core, it completes in that cycle with read data
 0 and sends nothing. Otherwise it is sent on ``cfg_req``, unless its core
 still owes the acknowledge of a timed-out access, in which case it is held. An
-access that is still waiting in cycle t+1+4,096, sent or held, completes with
-read data 0 and sets ``TOP_STATUS`` bit 1, and one that had been sent leaves
-its core owing an acknowledge. When the owed ``cfg_ack`` is in the top's
-input register it completes nothing and ends the hold, and a held access is
-sent in that same cycle (reading 16 below).
+access that has not completed by cycle t+4,096, the last of the 4,096 cycles
+from its issue cycle, completes in that cycle with read data 0 and sets
+``TOP_STATUS`` bit 1, whether it was sent or held, and one that had been sent
+leaves its core owing an acknowledge. When the owed ``cfg_ack`` is in the
+top's input register it completes nothing and ends the hold, and a held
+access is sent in that same cycle, unless that cycle is its cycle t+4,096.
 
 For the bench, the model also counts the drops of each kind (``set_drops``,
 ``load_drops``, ``event_drops``), the entries that load with an empty set
@@ -179,14 +180,14 @@ No.   Question                                      Reading in the model        
       bits stored?                                  lookup ignores bit 63.
 15    Does ``link_event`` carry the reserved bits   Yes, because an event is the valid entry unchanged. "Not    Open
       22:15 of a fan-out entry?                     sent" is read as "not put into the flit".
-16    In which cycle is an access that was held     In the cycle in which the owed ``cfg_ack`` is in the top's  Open
-      behind an owed ``cfg_ack`` sent?              input register, so its ``cfg_req`` is on the partition
-                                                    port in the next cycle. The RTL sends it one cycle later.
-17    Which wins when a core's ``cfg_ack`` is in    The acknowledge. The access completes with the core's       Open
-      the top's input register in the cycle in      data, sets no time-out and leaves nothing owed.
+16    In which cycle is an access that was held     In the cycle in which the owed ``cfg_ack`` is in the top's  Register accesses and the
+      behind an owed ``cfg_ack`` sent?              input register, so its ``cfg_req`` is on the partition      time-out
+                                                    port in the next cycle.
+17    Which wins when a core's ``cfg_ack`` is in    The acknowledge. The access completes with the core's       Register accesses and the
+      the top's input register in the cycle in      data, sets no time-out and leaves nothing owed.             time-out
       which its access reaches the time-out?
-18    Is an access that timed out while held sent   No. It completes at the top and owes nothing.               Open
-      to the core later?
+18    Is an access that timed out while held sent   No. It completes at the top and owes nothing.               Register accesses and the
+      to the core later?                                                                                        time-out
 ====  ============================================  ==========================================================  ============================
 
 Checks
@@ -213,8 +214,11 @@ Those testbenches are not part of the repository. The cluster testbench
 (Pleione-ER test plan) runs the model beside the RTL and compares their ports
 in every cycle.
 
-The fence was added to the model from the interface specification alone. On
-the fence RTL of commit 5e19aea every existing run passes with it, and so do
-the fence and fence_change runs. fence_return fails on reading 16 above, and
-passes when the model sends the held access one cycle later (Pleione-ER test
-plan, Fence runs on the RTL).
+The fence was added to the model from the interface specification alone. The
+model first timed an access out one cycle after cycle t+4,096, which the
+bench could not see until it moved ``reg_clk`` against the time-out cycle.
+On the first fence RTL (commit 5e19aea) every run passed with the model except
+fence_return, on reading 16 above, which the RTL read as the cycle after. The
+interface then settled readings 16 and 18 as the model has them, and every run
+passes on the RTL of commit 93c964e (Pleione-ER test plan, Fence runs on the
+RTL).

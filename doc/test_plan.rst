@@ -20,11 +20,11 @@ turn in one simulation, each after its own reset and from the random state in
 which the first one began, so a run draws the same numbers in a list as
 alone. Sign-off takes at most twelve entries, so wrap and regreset_stall share
 one entry and the three fence runs share another. The entries take about 13
-seconds of simulation together in the two-state simulator that sign-off uses
-(sign-off bench check of commit 0d094d6, in which fence_return stops at its
-first mismatch). The runs before the fence also pass in the four-state
-simulator from an unknown start state, with the SRAM models' timing checks
-off.
+seconds of simulation together in the two-state simulator that sign-off uses,
+of which the fence entry takes 1.7 s for 39,201 cycles (sign-off bench check
+of the bench of commit beaf23e on the RTL of commit 93c964e). The runs also
+pass in the four-state simulator from an unknown start state, with the SRAM
+models' timing checks off.
 
 ======================  ================  ===================================================================
 Part                    File              Job
@@ -187,10 +187,13 @@ fence               Array 2 holds ``syn_ready`` low under full traffic (flits fr
                     register access, the read returning 0, with no time-out. Cores 0, 1 and
                     3 must each run at 25 million tags per second or more over 1,200
                     cycles. A ``STATUS`` read of core 2 must wait behind the owed
-                    acknowledge and time out. After draining, cores 0, 1 and 3 must match
-                    their totals and counters in full. The events missing at the east side
-                    are core 2's discarded ones, and ``FENCE_DROPS`` less those must leave
-                    core 2 with its 48 credits plus at most 4 lookups.
+                    acknowledge and time out. Before each time-out ``reg_clk`` is moved so
+                    that one of its edges falls 5 ns before (table read) or after
+                    (``STATUS`` read) the end of the time-out cycle, so that a time-out a
+                    cycle early or late moves ``reg_ack``. After draining, cores 0, 1 and 3
+                    must match their totals and counters in full. The events missing at the
+                    east side are core 2's discarded ones, and ``FENCE_DROPS`` less those
+                    must leave core 2 with its 48 credits plus at most 4 lookups.
 fence_change        Core 1's array and the east neighbor stop, so a broadcast waits in the   core fence
                     delivery register for core 1's credits and core 1's link FIFO fills
                     with flits bound east. Then 28 times, array 1 resumes at clk cycle n
@@ -203,18 +206,19 @@ fence_change        Core 1's array and the east neighbor stop, so a broadcast wa
                     compares every cycle. After draining, every core's totals and counters
                     must match, with core 1's ``TAG_COUNT`` equal to its tags less the tag
                     drops that ``FENCE_DROPS`` gives.
-fence_return        Array 2 stops under traffic, its table read times out, and the host      core fence
-                    fences core 2 and writes a row of it through the fence. Core 2 has a
-                    word in all four buckets of each tag, so its ``WORD_COUNT`` moves in
-                    every cycle while it works off its backlog. A ``WORD_COUNT`` read of
-                    core 2 must wait behind the owed acknowledge until array 2 takes words
-                    again 400 cycles later, and then complete without a time-out. The host
-                    sees ``WORD_COUNT`` move and enables core 2 again in mid-traffic. From
-                    then on ``FENCE_DROPS`` must not move, every core's totals and counters
-                    must match with core 2's tags less its tag drops, the row written
-                    through the fence and ``STATUS`` must read as before, and a further
-                    phase with every core must match in full. Fails on the RTL, see Fence
-                    runs on the RTL.
+fence_return        Array 2 stops under traffic, its table read times out (with ``reg_clk``  core fence
+                    moved as in the fence run, edge after), and the host fences core 2 and
+                    writes a row of it through the fence. Core 2 has a word in all four
+                    buckets of each tag, so its ``WORD_COUNT`` moves in every cycle while
+                    it works off its backlog. A ``WORD_COUNT`` read of core 2 must wait
+                    behind the owed acknowledge until array 2 takes words again 400 cycles
+                    later, and then complete without a time-out, and the scoreboard
+                    compares the count it returns. The host sees ``WORD_COUNT`` move and
+                    enables core 2 again in mid-traffic. From then on ``FENCE_DROPS`` must
+                    not move, every core's totals and counters must match with core 2's
+                    tags less its tag drops, the row written through the fence and
+                    ``STATUS`` must read as before, and a further phase with every core
+                    must match in full.
 ==================  =======================================================================  ===================
 
 R10 to R15 concern scan, utilization, clock insertion, chain counts and the
@@ -280,7 +284,7 @@ interface, Core fence) each fence met from the reference model's state, read
 write's top register cycle, so w+1 is the first cycle with core 1's bit at 0.
 The interface's "C's last credit returns in cycle w" is read as a credit
 counted in cycle w that would have let a waiting tag go in cycle w+1. The
-counts are those of the sign-off run of commit 0d094d6.
+counts are those of the run under Fence runs on the RTL.
 
 ==================================  ==========================================================  =====
 Case                                Seen when                                                   Met
@@ -355,28 +359,27 @@ Figure                    Run                 Value     Limit
 Fence runs on the RTL
 ~~~~~~~~~~~~~~~~~~~~~
 
-The three fence runs were run on the fence RTL of commit 5e19aea with the
-reference model beside it (sign-off bench check of commit 0d094d6, seed 1).
-Every other run passes there unchanged. The fence and fence_change runs pass:
-cores 0, 1 and 3 run at 25.0 million tags per second each once core 2 is
-fenced, the fence run's ``FENCE_DROPS`` rises by 559 (16 events and 543 of 594
-tags of core 2), and fence_change meets every case above, with
-``FENCE_DROPS`` rising by 1,118.
+The bench of commit beaf23e passes every run on the RTL of commit 93c964e,
+seed 1, in sign-off's bench check and in the four-state simulator. Cores 0, 1
+and 3 run at 25.0 million tags per second each once core 2 is fenced, both
+time-outs of the fence run complete in cycle t+4096 as the interface gives
+it, seen to the cycle through the moved ``reg_clk`` edges, and the fence run's
+``FENCE_DROPS`` rises by 559 (16 events and 543 of the 594 tags of core 2).
+fence_change meets every case above, with ``FENCE_DROPS`` rising by 1,118.
 
-fence_return fails, and is kept as a listed miss. Core 2's table read timed
-out before the fence, so the top holds the next access to core 2, a
-``WORD_COUNT`` read, until core 2's owed ``cfg_ack`` reaches the top's input
-register. In the sign-off run that acknowledge is in the input register in the
-``clk`` cycle that ends at 353,715 ns. The model sends the held read in that
-cycle, as it reads "holds the next access to that core in its issue cycle,
-without ``cfg_req``, until that ``cfg_ack`` has reached the top's input
-register" (Pleione-ER interface, Register accesses and the time-out). The RTL
-sends it one cycle later, so the core reads ``WORD_COUNT`` one word later, and
-at the ``reg_clk`` sample of 353,855 ns ``reg_rdata`` is 0xB in the design and
-0xA in the model. With the model changed to send the held access in the cycle
-after the acknowledge, the whole run passes on the RTL (the project
-simulator, seed 1). The sentence allows both readings, and the specification
-must choose one before the run can pass.
+On the first fence RTL (commit 5e19aea) every run passed except
+fence_return. Core 2's table read had timed out before the fence, so the top
+held the next access to core 2, a ``WORD_COUNT`` read, until core 2's owed
+``cfg_ack`` reached the top's input register, which it did in the ``clk``
+cycle that ends at 353,705 ns. The model sent the held read in that cycle,
+reading "holds the next access to that core in its issue cycle, without
+``cfg_req``, until that ``cfg_ack`` has reached the top's input register" as
+the issue of a new access. The RTL sent it one cycle later, so the core
+counted one more word, and at the ``reg_clk`` sample of 353,852 ns
+``reg_rdata`` was 0xB in the design and 0xA in the model. The interface now
+gives that cycle, and the time-out of a held access that is never sent
+(Pleione-ER interface, Register accesses and the time-out), and commit
+93c964e changed the RTL to match.
 
 Checks seen to fail
 -------------------
@@ -458,32 +461,36 @@ Fence checks
 
 The checks of the fence runs were run in the same way in the project
 simulator, each fault in a copy of the reference model placed as the design
-alone or as both instances, and the case coverage with a copy of the bench
-whose sweep was cut short.
+alone or as both instances, or as the reference beside the RTL of commit
+5e19aea, and the case coverage with a copy of the bench whose sweep was cut
+short.
 
-===============================================  ==============  ======================================================
-Fault                                            Run             Failure
-===============================================  ==============  ======================================================
-Fenced core kept in the delivery set (both)      test=fence      Core 0 at 0.0 million tags per second
-Discarded events not counted in ``FENCE_DROPS``  test=fence      Core 2 took 67 tags by ``FENCE_DROPS``, expected 48
-(both)                                                           credits and at most 4 lookups
-Fenced core's events kept in its link FIFO       test=fence      Core 2 took 67 tags by ``FENCE_DROPS``
+===============================================  ==================  ======================================================
+Fault                                            Run                 Failure
+===============================================  ==================  ======================================================
+Fenced core kept in the delivery set (both)      test=fence          Core 0 at 0.0 million tags per second
+Discarded events not counted in ``FENCE_DROPS``  test=fence          Core 2 took 67 tags by ``FENCE_DROPS``, expected 48
+(both)                                                               credits and at most 4 lookups
+Fenced core's events kept in its link FIFO       test=fence          Core 2 took 67 tags by ``FENCE_DROPS``
 (both)
-Fenced core's events kept in its link FIFO       test=fence_cha  Mismatch on ``mesh_e_out_flit`` (scoreboard)
-(design only)                                    nge
-Entry loaded with its fenced cores, dropped a    test=fence      ``FENCE_DROPS`` counts more tags than the 594 sent
-cycle later (both)                                               toward core 2
-Entry loaded with its fenced cores, dropped a    test=fence_cha  Mismatch on ``array1_syn_word`` (scoreboard)
-cycle later (design only)                        nge
-Table words of a fenced core sent to the core    test=fence      A table read of the fenced core took 41,120 ns, a top
-(both)                                                           register 160 ns
-Time-out leaves ``TOP_STATUS`` bit 1 at 0        test=fence      Core 2 bucket 3 read 0, expected 0xFFE00C08 (no core
-(both)                                                           found)
-Access sent while its core owes an acknowledge   test=fence_ret  The held read timed out
-(both)                                           urn
-Sweep cut to 6 steps (bench)                     test=fence_cha  1 case of the write timing never met (link FIFO full)
-                                                 nge
-===============================================  ==============  ======================================================
+Fenced core's events kept in its link FIFO       test=fence_change   Mismatch on ``mesh_e_out_flit`` (scoreboard)
+(design only)
+Entry loaded with its fenced cores, dropped a    test=fence          ``FENCE_DROPS`` counts more tags than the 594 sent
+cycle later (both)                                                   toward core 2
+Entry loaded with its fenced cores, dropped a    test=fence_change   Mismatch on ``array1_syn_word`` (scoreboard)
+cycle later (design only)
+Table words of a fenced core sent to the core    test=fence          A table read of the fenced core took 41,120 ns, a top
+(both)                                                               register 160 ns
+Time-out leaves ``TOP_STATUS`` bit 1 at 0        test=fence          Core 2 bucket 3 read 0, expected 0xFFE00C08 (no core
+(both)                                                               found)
+Access sent while its core owes an acknowledge   test=fence_return   The held read timed out
+(both)
+Time-out one cycle late, in t+4097 (reference    test=fence          Mismatch on ``reg_ack`` after the held ``STATUS`` read
+only)                                                                (scoreboard)
+Time-out one cycle early, in t+4095 (reference   test=fence          Mismatch on ``reg_ack`` after the table read of core 2
+only)                                                                (scoreboard)
+Sweep cut to 6 steps (bench)                     test=fence_change   1 case of the write timing never met (link FIFO full)
+===============================================  ==================  ======================================================
 
 Mutants
 -------
@@ -1025,12 +1032,14 @@ Limits of the bench
 * Outputs are not compared in cycles in which their valid is 0, because the
   interface specification does not fix their value then.
 * The tag links, the configuration bus and the completion cycle of a register
-  access are not visible at the ports. A one-cycle error in a completion, such
-  as the time-out's cycle or a fenced table word's, shows only when it moves
-  ``reg_ack`` across a ``reg_clk`` edge or changes the data read, which holds
-  for about one access in four at a fixed phase. fence_return reads a counter
-  that moves in every cycle for that reason, and the other fence checks rest
-  on the scoreboard at one ``reg_clk`` phase a seed.
+  access are not visible at the ports. The completion shows through
+  ``reg_ack``, which the ``reg_clk`` side samples every 40 ns. With
+  ``reg_clk`` at exactly four ``clk`` periods every access is captured at the
+  same place in the ``reg_clk`` period, so a completion one cycle early or late
+  either always or never moves ``reg_ack``, whatever the phase. A top register
+  access, and so a fenced table word, completing one cycle early is never
+  seen. The fence runs move ``reg_clk`` before each time-out for this reason,
+  and fence_return reads a counter that moves in every cycle.
 * Which fence case each write met is read from the reference model's state,
   so the case coverage holds for the design only as far as the scoreboard
   shows the two agree.
