@@ -1,5 +1,5 @@
 # Pleione-ER cluster top
-include = "signoff/pleione_er.limits.toml"
+include = ["signoff/pleione_er.limits.toml", "signoff/pleione_er.frozen.toml"]
 design = "design.json"
 patience = 3
 
@@ -67,5 +67,4 @@ reason = "test_mode bypasses the reset synchronizers in shift, so the resets com
 [frozen]
 start = "build/pleione_er/eco/start/pleione_er.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "eco_*"]
-reason = "spare_* are the spare groups; eco_* are the patch's new logic, ties and clock leaves; the new registers and the repair's buffers are named below"
+reason = "the ECO's new and removed cells and the spare groups, listed with their reasons in signoff/pleione_er.frozen.toml"

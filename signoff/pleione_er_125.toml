@@ -1,6 +1,6 @@
 # Pleione-ER cluster top, 125 MHz speed grade: the same layout and netlists as the 100 MHz configuration,
 # with clk at 8 ns
-include = "signoff/pleione_er_125.limits.toml"
+include = ["signoff/pleione_er_125.limits.toml", "signoff/pleione_er.frozen.toml"]
 design = "designs/pleione_er_125.json"
 patience = 3
 
@@ -68,5 +68,4 @@ reason = "test_mode bypasses the reset synchronizers in shift, so the resets com
 [frozen]
 start = "build/pleione_er/eco/start/pleione_er.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "eco_*"]
-reason = "spare_* are the spare groups; eco_* are the patch's new logic, ties and clock leaves; the new registers and the repair's buffers are named below"
+reason = "the ECO's new and removed cells and the spare groups, listed with their reasons in signoff/pleione_er.frozen.toml"

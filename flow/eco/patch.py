@@ -297,9 +297,27 @@ def statement_of(words):
 
 
 # Bit-vector signatures: equal leaves get equal random vectors in both netlists
+# Uniform bits alone leave a wide OR (a clock-gate enable) at 1 in every sample. After two uniform blocks,
+# every leaf takes one strong bias towards 0 or 1 in each of six blocks, and a bias of its own in each of the
+# last eight. A bias is made by ANDing or ORing uniform words. Signatures only find logic to reuse and confirm
+# what is unchanged; every net that a new register reaches is built anew (depends_on_new below).
+BLOCK = 1024
+BIASES = [("any", 1), ("any", 1), ("and", 2), ("or", 2), ("and", 4), ("or", 4), ("and", 8), ("or", 8),
+          ("and", 6), ("or", 6), ("and", 3), ("or", 3), ("and", 5), ("or", 5), ("and", 7), ("or", 7)]
+
+
 def leaf_vector(key):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "big")
-    return random.Random(seed).getrandbits(BITS)
+    source = random.Random(seed)
+    vector = 0
+    for index in range(len(BIASES)):
+        kind, words = BIASES[index] if index < 9 else source.choice(BIASES)
+        block = source.getrandbits(BLOCK)
+        for _ in range(words - 1):
+            word = source.getrandbits(BLOCK)
+            block = block & word if kind == "and" else block | word
+        vector |= block << (index * BLOCK)
+    return vector
 
 
 class Simulator:
@@ -426,6 +444,24 @@ def main():
         added.append((name, SCAN_FLOPS[new.instances[inst]], "new register"))
         flop_q[inst] = f"eco_{plain(new.connections[inst]['Q']).replace('.', '_').replace('[', '_').replace(']', '')}"
 
+    new_flop_set = set(new_flops)
+    dependence = {}
+
+    def depends_on_new(net):
+        if net in dependence:
+            return dependence[net]
+        dependence[net] = False
+        driver = new.driver.get(net)
+        result = False
+        if driver and driver[0] != "PIN":
+            inst = driver[0]
+            if inst in new_flop_set:
+                result = True
+            elif not is_sequential(new, inst) and new.instances[inst] in logic_masters:
+                result = any(depends_on_new(other) for pin, other in new.connections[inst].items() if pin != driver[1])
+        dependence[net] = result
+        return result
+
     def realize(net, near):
         driver = new.driver.get(net)
         if net in ("const0", "const1") or (driver and new.instances.get(driver[0], "").startswith("sg13g2_tie")):
@@ -452,7 +488,7 @@ def main():
                 edits.append(("connect", old_inst, pin, old_net))
             return old_net
         value = new_sim.value(net)
-        if value in reuse:
+        if value in reuse and not depends_on_new(net):
             return reuse[value]
         if net in created_nets:
             return created_nets[net]
@@ -480,7 +516,7 @@ def main():
                 sys.exit(f"patch: FAIL endpoint {inst}/{pin} is not in the start database")
             old_net = old.connections[old_inst].get(pin)
             target = (old_inst, pin)
-        if old_net is not None and new_sim.value(net) == old_sim.value(old_net):
+        if old_net is not None and not depends_on_new(net) and new_sim.value(net) == old_sim.value(old_net):
             continue
         changed.append(f"{plain(target[0])}/{pin}")
         realized = realize(net, plain(target[0]))
@@ -505,23 +541,10 @@ def main():
         same_unit = [s for s in siblings if s.startswith(unit + ".")] or siblings
         enable = old.connections[old_by_plain[same_unit[0]]][args.scan_enable_pin]
         edits.append(("connect", escaped(inst), args.scan_enable_pin, enable))
+    # The router hangs each group of new flops on a leaf buffer of its own, next to the tree's first leaf net
     for nets, flops in leaves.items():
-        room = sorted(((args.fanout - len(old.loads[net]), net) for net in nets), reverse=True)
-        leaf_driver = old.driver[nets[0]]
-        parent_net = old.connections[leaf_driver[0]]["A"]
         for inst in flops:
-            space, net = room[0]
-            if space <= 0:
-                buffer = new_name("eco_clkbuf")
-                added.append((buffer, old.instances[leaf_driver[0]], "clock leaf for new registers"))
-                net = buffer + "_net"
-                edits.append(("connect", buffer, "A", parent_net))
-                edits.append(("connect", buffer, leaf_driver[1], net))
-                space = args.fanout
-            edits.append(("connect", escaped(inst), "CLK", net))
-            room[0] = (space - 1, net)
-            room.sort(reverse=True)
-            print(f"patch: clock of {inst} on {net}, {args.fanout - space + 1} sinks")
+            edits.append(("connect", escaped(inst), "CLK", nets[0]))
 
     # Scan: append the new flops to the shortest of the given chains
     chains = []
@@ -544,7 +567,8 @@ def main():
     # Sweep start cells left without loads
     connected = {}
     for kind, inst, pin, net in edits:
-        connected[(inst, pin)] = net
+        if kind == "connect":
+            connected[(inst, pin)] = net
     antennas = {inst for inst, master in old.instances.items() if master.startswith("sg13g2_antenna")}
     loads = defaultdict(set)
     for net, items in old.loads.items():
@@ -581,7 +605,7 @@ def main():
     for net in sorted(dead_nets):
         for inst, pin in old.loads.get(net, []):
             if inst in antennas:
-                removed.append((inst, old.instances[inst], "antenna diode of a removed cell's output"))
+                edits.append(("disconnect", inst, pin, None))
 
     # Tcl for the router
     with open(args.tcl, "w") as tcl:
@@ -589,7 +613,9 @@ def main():
         for name, master, reason in added:
             tcl.write(f"eco_add {{{name}}} {master}\n")
         for kind, inst, pin, net in edits:
-            if kind == "connect" and inst == "PIN":
+            if kind == "disconnect":
+                tcl.write(f"eco_disconnect {{{inst}}} {{{pin}}}\n")
+            elif kind == "connect" and inst == "PIN":
                 tcl.write(f"eco_connect_port {{{pin}}} {{{net}}}\n")
             elif kind == "connect":
                 tcl.write(f"eco_connect {{{inst}}} {{{pin}}} {{{net}}}\n")

@@ -29,7 +29,7 @@ foreach corner {slow fast} {
 # Repair with the new cells only, then put back any start cell that moved
 remove_fillers
 hold_start_cells $block $start 1
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) {*}$::eco_repair_options
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::eco_repair_options
 hold_start_cells $block $start 0
