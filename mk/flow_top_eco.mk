@@ -134,3 +134,16 @@ eco-fence-patch:
 .PHONY: eco-frozen-list
 eco-frozen-list:
 	$(PYTHON) $(ROOT)/scripts/eco/frozen_list.py --report $(ECO_TOP_RESULTS)/patch.json --output $(ECO_TOP_FROZEN)
+
+# Picture of release 2.1 with the patch's cells and the spares highlighted, reduced for the run records
+.PHONY: routed-picture-pleione_er-eco runs-picture-pleione_er-eco
+routed-picture-pleione_er-eco: $(ECO_TOP_BUILD)/routed.png
+
+$(ECO_TOP_BUILD)/routed.png: $(ECO_TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleione_er/picture.tcl
+	PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$(ECO_TOP_FINAL)/pleione_er.def VIEW_DIR=$(ECO_CORE_VIEWS) PICTURE=$@ \
+	  PICTURE_HIGHLIGHT="eco_* spare_*" QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_THREADS) \
+	  -exit $(ROOT)/flow/pleione_er/picture.tcl >$(ECO_TOP_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_BUILD)/picture.log; exit 1; }
+
+runs-picture-pleione_er-eco: $(ECO_TOP_BUILD)/routed.png
+	convert $< -resize 800x800 -colors 64 $(ROOT)/runs/pleione_er_routed_2.1.png

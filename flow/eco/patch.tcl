@@ -247,18 +247,22 @@ restore_start_cells $block $start "placement"
 # Repair the new logic, start cells untouched
 # Estimates at placement read about 1 ns better than the extracted route on the patch's paths, so setup is
 # repaired with that much more margin than the flow's.
-hold_start_cells $block $start 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {slow fast} {
   puts [format "eco patch: placed, %s corner, setup %.3f ns, hold %.3f ns" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_options
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::eco_repair_options
-hold_start_cells $block $start 0
-restore_start_cells $block $start "repair"
+# Legalizing around the start cells can move a new cell some rows away, so the repair runs a second time
+# on the legal placement.
+foreach pass {1 2} {
+  hold_start_cells $block $start 1
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_options
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::eco_repair_options
+  hold_start_cells $block $start 0
+  restore_start_cells $block $start "repair pass $pass"
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   puts [format "eco patch: repaired, %s corner, setup %.3f ns, hold %.3f ns" $corner \

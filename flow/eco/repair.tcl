@@ -28,12 +28,16 @@ foreach corner {slow fast} {
 
 # Repair with the new cells only, then put back any start cell that moved
 remove_fillers
-hold_start_cells $block $start 1
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) {*}$::eco_repair_options
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::eco_repair_options
-hold_start_cells $block $start 0
-restore_start_cells $block $start "repair"
+# Legalizing around the start cells can move a new cell some rows away, so the repair runs a second time
+# on the legal placement.
+foreach pass {1 2} {
+  hold_start_cells $block $start 1
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) {*}$::eco_repair_options
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::eco_repair_options
+  hold_start_cells $block $start 0
+  restore_start_cells $block $start "repair pass $pass"
+}
 foreach corner {slow fast} {
   puts [format "eco repair: repaired, %s corner, setup %.3f ns, hold %.3f ns" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
