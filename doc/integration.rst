@@ -22,7 +22,7 @@ or the south edge (cores 2 and 3). Its ports pass through the top with port
 buffers only and are registered inside the partition, so the array sees a
 3.5 ns budget on each side of the clock edge.
 
-The array must accept every synapse word within a bounded time whatever
+The array must accept every synapse word within 1,000 cycles whatever
 ``arrayC_spike_ready`` is doing. An array that holds ``arrayC_syn_ready`` low
 while it waits for a spike to be accepted closes a loop through the event
 queue, the event link, the mesh, the tag link and the tag queue of this or
@@ -63,6 +63,20 @@ The host drives the four-phase port on ``reg_clk`` and must wait for
 ``reg_ack`` at 0 before it raises ``reg_req`` again. After a core-domain
 reset, ``STATUS`` bit 1 of each core reads 1 and the tables read empty: the
 host must reload them.
+
+A core whose array stops taking synapse words (a defective array, or one that
+the chip holds in reset) soon stops every delivery of the cluster, and through
+the mesh credits the traffic between clusters. You find it by its
+``WORD_COUNT``, which no longer moves, and by reading one table word of each
+core: the stopped core's read times out after 4,096 ``clk`` cycles and sets
+``TOP_STATUS`` bit 1, and the others return data. Clear its bit in
+``CORE_ENABLE`` (0x4805) to fence it, write 1 to ``TOP_STATUS`` bit 1, and
+read ``FENCE_DROPS`` (0x4806) to see how many tags and events the fence has
+dropped. The other three cores then run at their full rate. A fenced core's
+table words read 0 and ignore writes, while its ``STATUS`` and counters can
+still be read. Once the array takes words again, set the bit: the core
+receives and sends from the cycle after the write. ``reg_rst_n`` leaves the
+fence as it is, and ``rst_n`` enables every core.
 
 Placement and pin order
 -----------------------

@@ -144,6 +144,23 @@ Accesses have no side effects on repeat, and no register clears on read,
 because a core-domain reset can make the ``clk`` side run an access a second
 time.
 
+Core fence
+~~~~~~~~~~
+
+Release 2.1 adds a fence, so that one core whose array has stopped no longer
+holds up the cluster. ``CORE_ENABLE`` (one bit a core, reset to all ones by
+``rst_n`` only) masks each core out of every delivery and makes the top take
+and discard its events, and ``FENCE_DROPS`` counts what the fence drops. No
+port, pin or crossing is added, and the partition is unchanged. A core
+access that waits 4,096 cycles completes at the top with a sticky flag in
+``TOP_STATUS``, so that a stuck core never holds the register port. A host
+finds a stopped core by its ``WORD_COUNT``, which stops, and by a read of one
+of its table words, which times out where the other cores' complete. It then
+clears the core's enable bit, and sets it again once ``WORD_COUNT`` moves.
+With every bit at 1 the cluster behaves as release 2.0 at every port. The
+interface specification (Core fence) gives the outcome of a write in every
+state.
+
 Sizes and parameters
 --------------------
 
