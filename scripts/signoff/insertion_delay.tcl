@@ -10,9 +10,11 @@ set inside_limit [setting INSERTION_INSIDE_LIMIT_NS 0]
 set failures 0
 
 # Collect the sinks of the clock: register and SRAM clock pins
+# A spare flop's clock pin is held at a constant and carries no clock, so it is no sink.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
+  if {$clocks eq ""} continue
   if {[lsearch -exact [get_property $clocks full_name] $clock_port] >= 0} {
     lappend sinks $pin
   }
