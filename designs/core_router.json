@@ -64,9 +64,9 @@
       "+test=ingress",
       "+test=offmesh",
       "+test=rowreset",
-      "+test=wrap",
-      "+test=regreset_stall",
-      "+test=model"
+      "+test=wrap,regreset_stall",
+      "+test=model",
+      "+test=fence,fence_change,fence_return"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_core0"
