@@ -19,10 +19,11 @@ several runs separated by commas (``+test=wrap,regreset_stall``). They run in
 turn in one simulation, each after its own reset and from the random state in
 which the first one began, so a run draws the same numbers in a list as
 alone. Sign-off takes at most twelve entries, so wrap and regreset_stall share
-one entry and the three fence runs share another. The entries take about 13
+one entry and the three fence runs share another. The entries take about 16
 seconds of simulation together in the two-state simulator that sign-off uses,
-of which the fence entry takes 1.7 s for 39,201 cycles (sign-off bench check
-of the bench of commit beaf23e on the RTL of commit 93c964e). The runs also
+of which the fence entry takes 2.5 s for 39,437 cycles (sign-off bench check
+of the bench of commit 9ac0871 on the RTL of commit 93c964e, on a machine
+shared with other runs). The runs also
 pass in the four-state simulator from an unknown start state, with the SRAM
 models' timing checks off.
 
@@ -193,7 +194,10 @@ fence               Array 2 holds ``syn_ready`` low under full traffic (flits fr
                     cycle early or late moves ``reg_ack``. After draining, cores 0, 1 and 3
                     must match their totals and counters in full. The events missing at the
                     east side are core 2's discarded ones, and ``FENCE_DROPS`` less those
-                    must leave core 2 with its 48 credits plus at most 4 lookups.
+                    must leave core 2 with its 48 credits plus at most 4 lookups. Last,
+                    core 2, still fenced, takes eight spikes on a row that was written
+                    before the fence with a local event for every core. No array may take
+                    a word, and ``FENCE_DROPS`` must rise by eight.
 fence_change        Core 1's array and the east neighbor stop, so a broadcast waits in the   core fence
                     delivery register for core 1's credits and core 1's link FIFO fills
                     with flits bound east. Then 28 times, array 1 resumes at clk cycle n
@@ -501,10 +505,11 @@ signoff/core_router.toml --only mutants`` for the partition). Partition mutants
 sit in ``u_core0`` and are run through this cluster bench. A surviving mutant
 gets a better test, and the design is never changed to remove one.
 
-The first runs of both levels left the survivors below. Each was answered by a
-check added to an existing run, or found to change no output that the cluster
-ports can show. The run named for a caught mutant is the one that the second
-sign-off mutant run records, and the failure is that run's message.
+The first runs of both levels on the release 2.0 RTL left the survivors below,
+numbered as in that release's draw. Each was answered by a check added to an
+existing run, or found to change no output that the cluster ports can show. The
+run named for a caught mutant is the one that the second sign-off mutant run
+records, and the failure is that run's message.
 
 =============  ===================================================  ===========================================
 Mutant         Change                                               Outcome
@@ -669,25 +674,120 @@ register-port reset. Both pass with this mutant in place.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The cluster's second sign-off mutant run leaves seven survivors among its thirty
-mutants over all modules (15, 16, 17, 20, 23, 26, 28) and three among its twenty
-in control logic (90, 100, 103). Sign-off tries to prove each one equivalent on the
-whole flattened cluster, and every such proof ends undecided there, so the cluster's
-bar stays open in ``signoff/pending``. The project runs its own proof of each survivor
-instead, in the smallest unit that holds the mutant and everything it drives. You
-run the proofs with ``make own-mutant-proofs``, and ``make own-mutant-proofs-bad``
-passes only when the same script fails on a mutant that the bench catches. The run
-record "Mutant proofs" gives the last run.
+Release 2.1 adds the core fence to the top's RTL, so sign-off draws a new set of
+cluster mutants and numbers them afresh. The partition's RTL, and with it the
+partition's draw, is unchanged. Every number below is of the release 2.1 draw,
+and every case file names the lines of the release 2.1 RTL. You run the cluster's
+check with ``signoff run signoff/pleione_er.toml --only mutants -j 8`` and the
+same for ``signoff/pleione_er_125.toml``. Each run takes six to eight minutes.
 
-Seven of the ten survivors (15, 16, 17, 20, 26, 90 and 103) leave a root clock
-gate open while its unit is idle. The clock-gate closing check fails on each of
-them (section Clock-gate closing), so the cases file marks them as caught, and
-``make own-mutant-proofs`` proves only 23, 28 and 100. The sign-off command's
+The first runs used the bench of commit d75513c. The 125 MHz design file still
+listed the twelve entries of release 2.0 then, without the fence runs, so its run
+also left mutants 13 (the ``CORE_ENABLE`` select) and 92 (bit 3 of the access
+time-out counter), which the fence runs catch at 10 ns. The second runs used the
+bench of commit 9ac0871, which adds the fence run's local-event check below and
+gives every configuration the bench list of ``design.json``. With it, sign-off's
+lock, design, bench and coverage checks pass in all four configurations (output
+folders ``mut21_fn_pleione_er``, ``mut21_fn_pleione_er_125``,
+``mut21_fn_core_router`` and ``mut21_fn_core_router_125``). Line coverage is 737
+of 737 at the top and 341 of 341 in the partition, and branch coverage 355 of 356
+and 182 of 182. The branch not reached is the ``test_mode`` bypass of the reset
+synchronizer.
+
+==============================  =====  ==============  ==============  ===========================
+Run (output folder)             clk    All modules     Control         Survivors
+==============================  =====  ==============  ==============  ===========================
+First (``mut21_top_1``)         10 ns  23 of 30 (77%)  17 of 20 (85%)  14, 16, 17, 20, 23, 26, 28,
+                                                                       90, 101, 104
+First (``mut21_top125_1``)      8 ns   22 of 30 (73%)  16 of 20 (80%)  the same and 13, 92
+Second (``mut21_top_2``)        10 ns  24 of 30 (80%)  17 of 20 (85%)  16, 17, 20, 23, 26, 28,
+                                                                       90, 101, 104
+Second (``mut21_top125_2``)     8 ns   24 of 30 (80%)  17 of 20 (85%)  the same
+==============================  =====  ==============  ==============  ===========================
+
+Every run also proved mutant 27 equivalent, which is not counted. The bar over all
+modules (85%, 26 of 30) is missed by two. Each survivor that is left either leaves
+a root clock gate open while its unit is idle or changes no output of its unit, and
+sign-off can judge neither kind, so the bar stays open in ``signoff/pending`` as a
+``tool:`` row at both grades.
+
+=======  =====  ====================================================  ==================  =============================
+Mutant   2.0    Change                                                Kind                Shown by
+=======  =====  ====================================================  ==================  =============================
+14       none   A fenced core's local event at the head of its link   Untested behaviour  Fence run, second sign-off
+                FIFO can be granted as well as discarded                                  runs
+16       15     Source-path gate of core 1 open out of reset          Gate left open      ``make own-gate-closing-bad``
+17       16     Register-port gate's test enable inverted             Gate left open      ``make own-gate-closing-bad``
+20       20     Mesh gate's enable held at 1                          Gate left open      ``make own-gate-closing-bad``
+23       23     Register-request synchronizer's second stage not      No output changes   ``make own-mutant-proofs``
+                reset by ``rst_n``
+26       26     Mesh router's gate enable held at 1                   Gate left open      ``make own-gate-closing-bad``
+28       28     Configuration gate of core 2 without its term for     No output changes   ``make own-mutant-proofs``
+                the cycle in which an event is counted
+90       90     Top gates open out of reset and following their       Gate left open      ``make own-gate-closing-bad``
+                enables in reset
+101      100    Tag bank enables of core 1 not reset                  No output changes   ``make own-mutant-proofs``
+104      103    Source-path gate of core 1 open in every cycle        Gate left open      ``make own-gate-closing-bad``
+=======  =====  ====================================================  ==================  =============================
+
+Cluster 17 of release 2.0, the top register gate's enable held at 1, is not drawn
+from release 2.1, and its cases were removed.
+
+The partition's check was run once on release 2.1 with the bench list of commit
+9ac0871 (``signoff run signoff/core_router.toml --only mutants -j 8``, output
+``mut21_core_1``). It passed with 27 of 30 (90%) over all modules and 17 of 20
+(85%) in control logic, with the partition's own survivors 4, 12 and 29 and
+control 95, 100 and 105, and control 94 and 97 set aside by sign-off's rule. The
+second release 2.0 run in the table above had 28 of 30, because sign-off set
+partition 29 and 30 aside there. Sign-off's setting aside differs between runs of
+the same partition RTL. Two other runs with the partition's earlier bench list
+(``release_core_11`` at 10 ns and ``try_core125_whole`` at 8 ns) set nothing aside
+and gave 27 of 30 and 15 of 20, with 94 and 97 as survivors, and both bars still
+met. The fence runs caught no partition mutant that those runs left.
+
+Mutant 14 holds the first term of ``can_go`` at 1 for a local event, so a
+fenced core's local event takes part in the round robin while it is also
+discarded. When it is granted, its tag goes to the enabled cores of its mask.
+The interface specification says that a fenced core sends nothing (Pleione-ER
+interface, Core fence), but the fence runs gave the fenced core only events
+bound east, so no run offered a local event from a fenced core. The fence run
+now writes source row 4 of core 2 before the fence, with one local event of tag
+3 for mask 0xF. At its end, with core 2 still fenced and the other cores
+drained, it sends eight spikes on that row. No array may take a word,
+``FENCE_DROPS`` must rise by exactly eight, and the scoreboard compares every
+cycle. The check was seen to fail on the mutant in a copy of the RTL in the
+two-state simulator, first on the scoreboard::
+
+    169277.0 ns  mismatch on array0_syn_valid: dut 0000000000000001, reference 0000000000000000
+
+and, in a copy of the bench with the scoreboard turned off for the check, on the
+bench's own count::
+
+    170385.0 ns  fence: core 0 synapse words from the local events of fenced core 2: 8 seen, 0 expected
+
+The unmutated RTL passes it (``fence: 8 local events of fenced core 2 discarded,
+no core took a word``), and both second sign-off runs record mutant 14 as caught
+by the fence entry. The ``FENCE_DROPS`` count of the check has not been seen to
+fail, because the mutant still counts every discarded event.
+
+Sign-off tries to prove each survivor equivalent on the whole flattened cluster.
+Over the four runs it proved none of the nine. It ended without a verdict, or
+reported a difference, and for 20, 26, 90, 101 and 104 the outcome changed from
+one run to the next. The project runs its own proof of each survivor instead, in
+the smallest unit that holds the mutant and everything it drives. You run the
+proofs with ``make own-mutant-proofs``, and ``make own-mutant-proofs-bad``
+passes only when the same script fails on a mutant that the bench catches and on
+a hold form with a wrong activity. The run record "Mutant proofs" gives the last
+runs.
+
+Six of the nine survivors (16, 17, 20, 26, 90 and 104) leave a root clock gate
+open while its unit is idle. The clock-gate closing check fails on each of them
+(section Clock-gate closing), so the cases file marks them as caught, and
+``make own-mutant-proofs`` proves only 23, 28 and 101. The sign-off command's
 mutant runs cannot count that check: its bench may not reach inside the design,
 and its mutants are simulated as a flattened netlist, so no run of the bench can
-see a gate. The cluster's score in sign-off therefore stays at 23 of 30, and the
-bar stays open in ``signoff/pending``. The proofs of the seven are kept in the
-cases file and run with ``--only``.
+see a gate. The cluster's score in sign-off therefore stays at 24 of 30. The
+proofs of the six are kept in the cases file and run with ``--only``.
 
 ``scripts/signoff/mutant_proofs.py`` reads ``tests/cases/mutant_proofs/survivors.toml``,
 which gives each mutant as a literal edit of one line of a copy of ``rtl/`` (the
@@ -708,10 +808,10 @@ Most mutants are proved with a miter: the original and the mutated unit share ev
 input, and every output of the unit is compared in every step, half clock periods
 included, from the first step on. ABC's sequential equivalence check proves every
 comparison equal in every reachable state, or finds the step of a difference, which
-is then replayed into a waveform. Cluster 15 and 103 are proved in the hold form,
+is then replayed into a waveform. Cluster 16 and 104 are proved in the hold form,
 on the mutated unit alone: at every ``clk`` edge that follows a cycle in which the
 source path has no activity, every register behind its gate keeps its value, the
-source table's words and outputs included, and for 15 the activity is 1 in every
+source table's words and outputs included, and for 16 the activity is 1 in every
 cycle of reset. The original and the mutant then load the same values at every
 edge.
 
@@ -732,7 +832,7 @@ Start                  Every register and memory word at 0, ``rst_n`` and ``reg_
 Every other input      Free in every step, ``scan_en`` included
 =====================  =======================================================================
 
-The register units of cluster 16 and 90 add two rules for the instances that they
+The register units of cluster 17 and 90 add two rules for the instances that they
 cut out. Under the configuration bus rule (Interface specification, Partition ports
 and Configuration bus timing), a partition acknowledges only an access that it has
 received and not yet acknowledged, and its reset loses the access. Without it a free
@@ -743,45 +843,50 @@ reset is asserted, and once it has fallen it stays 0 until the next reset, so th
 register port starts only after the clear. The ingress lookup's own clear does the
 same. The other proofs use no rule of this kind.
 
-Each survivor, why it changes no output, and the proof (commit 6bcd022, one run
-of ``make own-mutant-proofs``, 300 s for each unit):
+Each survivor, why it changes no output, and the proof. The results are those
+of the RTL of commit 93c964e with the cases of commit fc06b1e, 300 s for each
+unit: one run of ``make own-mutant-proofs`` for 23, 28 and 101, and one run of
+the same script with ``--only 16 17 20 26 90 104`` for the caught ones.
 
 =======  ==========================================================  ================  ==========================
 Mutant   Why no output changes                                       Unit, form        Result
 =======  ==========================================================  ================  ==========================
-15       Source-path gate open in every cycle out of reset. In       Source, hold      Proved, 8 s
+16       Source-path gate open in every cycle out of reset. In       Source, hold      Proved, 7 s
          reset it follows the path's activity, which holds
          ``clear_busy``, set at once by the reset. In a cycle with
          no activity no spike is accepted or taken, the table is
          not enabled and ``array_spike_ready`` already holds the
          value that it would load.
-16       Register-port gate open in every cycle with ``scan_en``     Register, miter   Proved, 16 s
+17       Register-port gate open in every cycle with ``scan_en``     Register, miter   Proved, 11 s
          at 0, and following its enable with ``scan_en`` at 1,
          where the original is open. Both add or drop edges only
          while the ``clk`` side is idle.
-17       Top register gate open in every cycle. The registers load   Status, miter     Proved, 7 s
-         only on a write or a counted event, which are the enable's
-         terms.
-20, 26   Mesh gate open in every cycle. The router's registers       Mesh, miter       Proved, 35 s and 42 s
+20, 26   Mesh gate open in every cycle. The router's registers       Mesh, miter       Proved, 36 s and 34 s
          hold while no flit, credit, drop or eject pulse is
          pending, which are the enable's terms.
-23       Request synchronizer's second stage without reset. It is    Register, miter   Proved, 15 s
+23       Request synchronizer's second stage without reset. It is    Register, miter   Proved, 16 s
          loaded from the reset first stage at every ``clk`` edge,
          the ``clk`` side is in reset meanwhile with its gate held
          open by ``resetting``, and nothing is captured before the
          top's clear ends.
-28       Configuration gate without its term for the cycle after     Partition, miter  Proved, 181 s
+28       Configuration gate without its term for the cycle after     Partition, miter  Proved, 199 s
          an event. The count of a lone event waits for the gate's
          next edge, and a read adds the pending event.
 90       Every top gate open in every cycle out of reset, and        Mesh, register,   Mesh, register and status
-         following its own enable in reset, where every register     delivery and      proved (38 s, 11 s,
-         that a reset must clear has an asynchronous reset.          status, miters    7 s), delivery undecided
-                                                                                       (314 s)
-100      Tag bank enables without reset. The bank write and read     Tag, miter        Proved, 15 s
+         following its own enable in reset, where every register     delivery and      proved (34 s, 10 s, 8 s),
+         that a reset must clear has an asynchronous reset.          status, miters    delivery undecided (314 s)
+101      Tag bank enables without reset. The bank write and read     Tag, miter        Proved, 14 s
          enables keep theirs, so an enable loaded in reset makes
          no access.
-103      Source-path gate open in every cycle, as 15 out of reset.   Source, hold      Proved, 6 s
+104      Source-path gate open in every cycle, as 16 out of reset.   Source, hold      Proved, 7 s
 =======  ==========================================================  ================  ==========================
+
+In release 2.1 the register port also takes ``CORE_ENABLE`` from the top
+registers, which the register units cut out, so it is a free input there, and
+the access time-out and the owed acknowledges are inside those units. The event
+inject and delivery of cluster 90's delivery unit take ``CORE_ENABLE`` as a free
+input in the same way, and its status unit takes the fence's drop counts and
+time-out as free inputs.
 
 The units keep these instances, with the rest of their top cut out:
 
@@ -800,14 +905,14 @@ Delivery    pleione_er    ``u_core_reset``, ``u_inject_clock_gate``, ``u_event_i
                           ``u_event_delivery``, ``u_ingress_clock_gate``, ``u_ingress_lookup``
 ==========  ============  ======================================================================
 
-The delivery unit of cluster 90 is neither proved nor shown to differ, so cluster 90
-remains a survivor that needs a proof or a better test. The mutant opens the gates of
-the event inject and delivery and of the ingress lookup together, and the solver
-settled the unit neither in 300 s nor in 600 s in an earlier run. The event inject
-and delivery alone were proved in 213 s in an earlier run, and the ingress lookup
-alone, with its FIFO pops held to the delivery's rule, was undecided in 300 s.
-Sign-off mutates one instance of a shared
-module, so cluster 16 is applied to a copy of ``clock_gate`` that only
+The delivery unit of cluster 90 is neither proved nor shown to differ. Cluster 90
+needs no proof, because the clock-gate closing check fails on it at all five top
+gates. The mutant opens the gates of the event inject and delivery and of the
+ingress lookup together, and on release 2.0 the solver settled the unit neither in
+300 s nor in 600 s or 2,400 s. The event inject and delivery alone were proved in
+213 s on release 2.0, and the ingress lookup alone, with its FIFO pops held to the
+delivery's rule, was undecided in 300 s. Sign-off mutates one instance of a shared
+module, so cluster 17 is applied to a copy of ``clock_gate`` that only
 ``u_register_clock_gate`` uses, and cluster 23 to a copy of ``sync_2ff`` that only
 ``u_request_sync`` uses.
 
@@ -957,23 +1062,24 @@ open to a copy of the RTL (``tests/cases/gate_closing/mutants.toml``, applied
 by ``run_mutants.py`` in the same folder) and runs the RTL form of the workload
 run on it. The target passes only when the check exits with 1 and names the
 gate listed below. Where sign-off mutated one instance of a shared module, the
-instance gets a renamed copy of the module, so only that instance changes.
+instance gets a renamed copy of the module, so only that instance changes. The
+mutants are those of the release 2.1 draw, and each edit names its line in the
+release 2.1 RTL.
 
 =======  ================================================  ==========================
 Mutant   Change                                            Gate that must be named
 =======  ================================================  ==========================
-15       Source-path gate of core 1 open out of reset      ``u_core1.u_source_gate``
-16       Register-port gate's test enable inverted         ``u_register_clock_gate``
-17       Top register gate's enable held at 1              ``u_status_clock_gate``
+16       Source-path gate of core 1 open out of reset      ``u_core1.u_source_gate``
+17       Register-port gate's test enable inverted         ``u_register_clock_gate``
 20       Mesh gate's enable held at 1                      ``u_mesh_clock_gate``
 26       Mesh router's gate enable held at 1               ``u_mesh_clock_gate``
 90       Top gates open out of reset and following         ``u_mesh_clock_gate``
          their enables in reset
-103      Source-path gate of core 1 open in every cycle    ``u_core1.u_source_gate``
+104      Source-path gate of core 1 open in every cycle    ``u_core1.u_source_gate``
 =======  ================================================  ==========================
 
 Mutant 90 also fails the reset rule at four of the top gates. The same target
-runs survivors 23, 28 and 100, which need not leave a gate open, and reports
+runs survivors 23, 28 and 101, which need not leave a gate open, and reports
 whether the check fails on them without requiring it. Because the workload
 resets both domains together only, the mutant runs require the ``both`` kind
 alone.

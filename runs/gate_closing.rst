@@ -314,3 +314,58 @@ Not checked
 * The rule between 1,101 and about 1,257 cycles after a reset of ``rst_n``
   alone, which the stretch does not reach.
 * ``scan_en`` at 1, delays and random start states, as in the first round.
+
+Release 2.1 draw
+================
+
+Release 2.1 adds the core fence to the top's RTL, and sign-off drew a new set of
+cluster mutants from it (test plan, Surviving mutants). Six of its survivors leave
+a root gate open: 16, 17, 20 and 26 over all modules and 90 and 104 of the control
+draw. They are release 2.0's 15, 16, 20, 26, 90 and 103. Release 2.0's 17, the top
+register gate held open, is not drawn any more, and its case was removed. The
+cases file now carries the 2.1 numbers and the lines of the 2.1 RTL, where the
+instances of ``pleione_er.sv`` moved by four to eleven lines (``u_core1`` to line
+390, ``u_core2`` to 417, ``u_register_clock_gate`` to 194, the mesh gate's enable to
+175 and ``resetting`` to 170) and the request synchronizer of ``reg_port.sv`` to
+line 134.
+
+``make own-gate-closing-bad`` passed on the RTL of commit 93c964e with the cases of
+commit fc06b1e, on 25 December 2026 (exit 0, 26 s, work folder under
+``build/mut21/own``). Each mutant ran the workload on the RTL with the mutant
+applied:
+
+=======  ========  ==========================  ===================================================
+Mutant   Draw      Required                    Check
+=======  ========  ==========================  ===================================================
+16       all       ``u_core1.u_source_gate``   Failed at ``u_core1.u_source_gate``, 3 s
+17       all       ``u_register_clock_gate``   Failed at ``u_register_clock_gate``, 2 s
+20       all       ``u_mesh_clock_gate``       Failed at ``u_mesh_clock_gate``, 2 s
+26       all       ``u_mesh_clock_gate``       Failed at ``u_mesh_clock_gate``, 2 s
+90       control   ``u_mesh_clock_gate``       Failed at all five top gates, and the reset rule
+                                               at every top gate but ``u_ingress_clock_gate``, 2 s
+104      control   ``u_core1.u_source_gate``   Failed at ``u_core1.u_source_gate``, 2 s
+23       all       none                        Passed, 2 s
+28       all       none                        Passed, 2 s
+101      control   none                        Passed, 2 s
+=======  ========  ==========================  ===================================================
+
+The closing failures came at the first cycle under the rule, as on release 2.0::
+
+    gate_closing: FAIL rtl workload: u_register_clock_gate open at 143255.0 ns after 200 quiet cycles,
+      14323 cycles after rst_n rose (closing rule: closed after 200 quiet cycles, from 1100 cycles after rst_n)
+
+The two runs of the unmutated RTL on too few runs failed as they must.
+
+The fence run gained a check in the same change (the fenced core's local events).
+Its entry was run once in the four-state simulator on the RTL form with
+``--runs fence``. The bench passed (``BENCH PASS``, 39,421 cycles), no gate broke
+either rule, and the run was not exercised, with a longest all-ports-quiet stretch
+of 68 cycles. The form failed only for the kinds of reset and the idle window
+that the other runs give.
+
+Not checked on release 2.1
+--------------------------
+
+* ``make own-gate-closing`` over all twelve runs and the three forms was not run
+  here.
+* The mutant cases on the netlist forms, as before.

@@ -112,3 +112,94 @@ December 2026, with the same four proofs at once and 300 s a unit, passed
 Cluster 90's delivery unit is still undecided when its proof is run on its own
 (``--only 90``), as above. It no longer needs a proof, since the gate-closing
 check fails on it at all five top gates.
+
+Release 2.1 draw
+================
+
+Release 2.1 adds the core fence to the top's RTL, so sign-off drew a new set of
+cluster mutants (test plan, Surviving mutants). Nine survivors are left once the
+fence run catches mutant 14, and each of them is a release 2.0 survivor: 2.0's 15,
+16, 100 and 103 are now 16, 17, 101 and 104, and 20, 23, 26, 28 and 90 keep their
+numbers. 2.0's 17, the top register gate held open, is
+not drawn any more. The cases file was rebuilt with the new numbers and with the
+lines of the 2.1 RTL. In ``pleione_er.sv`` the mesh gate's enable moved from line 171
+to 175, ``resetting`` from 166 to 170 and ``u_register_clock_gate`` from 190 to 194,
+and the request synchronizer in ``reg_port.sv`` from line 123 to 134. The partition's
+lines did not move. The survivor proofs cut the partitions out as before, so the
+register port's new ``CORE_ENABLE`` input and the status unit's new drop and time-out
+inputs are free inputs of their units.
+
+The runs below were made on the RTL of commit 93c964e with the cases of commit
+fc06b1e, on 25 December 2026, four proofs at once and 300 s for each unit, with the
+work folders under ``build/mut21/own`` (``make ... OWN_BUILD=...``).
+``make own-mutant-proofs`` passed (exit 0, 3 min 20 s)::
+
+    mutant  16 (all): CAUGHT by the clock-gate closing check (make own-gate-closing-bad), not proved
+    ...
+    mutant 104 (control): CAUGHT by the clock-gate closing check (make own-gate-closing-bad), not proved
+    mutant  23 (all): PROVED        16 s  register PROVED
+    mutant  28 (all): PROVED       199 s  core PROVED
+    mutant 101 (control): PROVED        14 s  tag PROVED
+    mutant_proofs: PASS 3 PROVED, 6 CAUGHT
+
+The proofs of the six caught mutants were run once as well, with ``--only 16 17 20
+26 90 104`` (exit 1, 5 min 36 s). Cluster 90's delivery unit is undecided again, as
+on release 2.0, and every other unit is proved::
+
+    mutant  16 (all): PROVED         7 s  source PROVED
+    mutant  17 (all): PROVED        11 s  register PROVED
+    mutant  20 (all): PROVED        36 s  mesh PROVED
+    mutant  26 (all): PROVED        34 s  mesh PROVED
+    mutant  90 (control): UNDECIDED    366 s  mesh PROVED, register PROVED, delivery UNDECIDED, status PROVED
+    mutant 104 (control): PROVED         7 s  source PROVED
+    mutant_proofs: FAIL 5 PROVED, 1 UNDECIDED
+
+Bad inputs
+----------
+
+The bad inputs are named by their draw number, and ``make own-mutant-proofs-bad``
+looks for ``mutant  95 (control): FAILED`` and ``mutant  15 (all): FAILED``. In the
+2.1 draw those numbers are other mutants, so both cases were rebuilt on the 2.1
+mutants that carry them. Control 95 inverts the acknowledge term that clears
+``reg_ack`` (``reg_port.sv`` line 127), which test=ingress catches, and its miter
+is the register unit. Mutant 15 of the draw over all modules leaves the register
+reset synchronizer's second stage without reset, which test=crossing catches. Its
+bad input is the hold form on the register unit with the gate's activity given as
+``register_enable`` alone, without ``resetting``, so the check that the activity
+is 1 in reset must fail. The hold form's bad input therefore no longer sits on the
+source path, where the hold proofs of 16 and 104 run.
+
+``make own-mutant-proofs-bad`` passed (exit 0, 2 min 3 s)::
+
+    mutant  95 (control): FAILED       118 s  register FAILED
+    mutant_proofs-bad: the check failed on the bad input, as it must
+    mutant  15 (all): FAILED         4 s  register FAILED
+    mutant_proofs_hold-bad: the check failed on the bad input, as it must
+
+Mutant 95 passed the first four steps and was failed by ABC's check, which wrote
+its counterexample (``trace.aiw``) but no waveform, because the replay looks for an
+SMT2 model that the model stage does not write. Mutant 15 failed in the first step
+on the assertion that the activity is 1 during reset.
+
+====================================  ============================  ============================
+Figure                                Release 2.0 (commit 54f6870)  Release 2.1
+====================================  ============================  ============================
+Survivors of the cluster's draws      10                            9 (after mutant 14 was
+                                                                    caught)
+Caught by the clock-gate check        7                             6
+Proved by ``make own-mutant-proofs``  3 (13 s, 175 s, 14 s)         3 (16 s, 199 s, 14 s)
+Miter bad input                       95 FAILED in 7 s              95 FAILED in 118 s
+Hold bad input                        15 FAILED in 4 s              15 FAILED in 4 s
+====================================  ============================  ============================
+
+Not run or open
+---------------
+
+* Cluster 90's delivery unit is undecided, as on release 2.0. The mutant needs no
+  proof, since the clock-gate closing check fails on it.
+* The sign-off command proved none of the nine survivors on the flattened top. In
+  its four release 2.1 runs it ended without a verdict or reported a difference, and
+  for 20, 26, 90, 101 and 104 the outcome changed between runs. Its proofs are not
+  examined here.
+* The proofs rest on the environment, the two-word memory models and the
+  reasoning that the test plan lists. The partition's own survivors are not proved.
