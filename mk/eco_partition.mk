@@ -32,8 +32,11 @@ $(ECO_CORE_RELEASE)/6_final.odb:
 	@echo "eco: $@ is missing; build release 2.0 of the partition first (make final-core_router)"; exit 1
 
 # Copy the release database, its constraints and its DEF, which sign-off's frozen check reads as the start
-$(ECO_CORE_START)/core_router.odb: $(ECO_CORE_RELEASE)/6_final.odb
+$(ECO_CORE_START)/core_router.odb: $(ECO_CORE_RELEASE)/6_final.odb $(ROOT)/eco/release_2.0/core_router.json \
+  $(ROOT)/scripts/eco/start_record.py
 	mkdir -p $(@D)
+	$(PYTHON) $(ROOT)/scripts/eco/start_record.py --def $(ECO_CORE_RELEASE)/6_final.def \
+	  --record $(ROOT)/eco/release_2.0/core_router.json --label "eco start"
 	cp $(ECO_CORE_RELEASE)/6_final.sdc $(@D)/core_router.sdc
 	cp $(ECO_CORE_RELEASE)/6_final.def $(@D)/core_router.def
 	cp $< $@.partial

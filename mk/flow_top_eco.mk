@@ -147,3 +147,15 @@ $(ECO_TOP_BUILD)/routed.png: $(ECO_TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleion
 
 runs-picture-pleione_er-eco: $(ECO_TOP_BUILD)/routed.png
 	convert $< -resize 800x800 -colors 64 $(ROOT)/runs/pleione_er_routed_2.1.png
+
+# The start check must fail on a database that already holds the fence: the top's ECO result
+.PHONY: eco-start-check-bad
+eco-start-check-bad: $(ECO_TOP_FINAL)/pleione_er.gds
+	$(PYTHON) $(ROOT)/scripts/eco/start_record.py --def $(ECO_TOP_FINAL)/pleione_er.def \
+	  --record $(ROOT)/eco/release_2.0/pleione_er.json --label "eco start (bad)" \
+	  >$(ECO_TOP_BUILD)/start_check_bad.log 2>&1; status=$$?; cat $(ECO_TOP_BUILD)/start_check_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL the start holds 60 fence registers" $(ECO_TOP_BUILD)/start_check_bad.log; then \
+	    echo "eco-start-check-bad: the check failed on the patched top, as it must"; \
+	  else \
+	    echo "eco-start-check-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
