@@ -25,8 +25,14 @@ for module, path in arguments.level:
         nl.fail(f"gated_flops: FAIL {module} has no flops, so the netlist was not read as expected", 1)
     gated = 0
     roots = {}
-    for flop in flops:
+    held = 0
+    for flop in list(flops):
         root, gates = design.clock_root(flop)
+        # A spare flop's clock pin is held at a constant by a tie cell: it is no clocked flop
+        if not gates and str(root).startswith("sg13g2_tie"):
+            held += 1
+            flops.remove(flop)
+            continue
         # A gate whose enable is tied high stops nothing, so it does not count
         if any(not design.tied_high(gate, "GATE") for gate in gates):
             gated += 1
@@ -38,6 +44,8 @@ for module, path in arguments.level:
     boxes.append(path)
     fraction = gated / len(flops)
     print(f"gated_flops: {module}: {gated} of {len(flops)} flops behind a clock gate ({100 * fraction:.1f} %)")
+    if held:
+        print(f"gated_flops: {module}: {held} spare flops with the clock pin held by a tie cell left out")
     for root, count in sorted(roots.items()):
         print(f"gated_flops: {module}:   {count} flops clocked straight from {root}")
     if fraction < arguments.minimum:
