@@ -431,7 +431,7 @@ def judge(form, run, status, text, seconds, log_path, gates):
         fail(f"{label}: the monitor watched {count} gates, expected {len(gates)}")
     if status != 0 or not passed:
         fail(f"{label}: the bench did not pass (simulator exit {status}), see {log_path}")
-    bench_period = re.search(r"run \w+, seed -?\d+, clk ([0-9.]+) ns", text)
+    bench_period = re.search(r"run [\w,]+, seed -?\d+, clk ([0-9.]+) ns", text)
     if not bench_period or abs(float(bench_period.group(1)) - period_ns) > 1e-6:
         fail(f"{label}: the bench ran clk at {bench_period.group(1) if bench_period else 'no stated'} ns, "
              f"not {period_ns:g} ns")
