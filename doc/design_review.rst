@@ -141,3 +141,36 @@ G6     The partition's model gives the top's tree the latency of   serious   The
        and flat hold at the mesh inputs misses.                              timing arc is the model's own.                              The top's tree and the partitions'
                                                                                                                                          latency
 =====  ==========================================================  ========  ==========================================================  ==========================================
+
+Review of release 2.1, the core fence ECO
+-----------------------------------------
+
+These findings on the plan for release 2.1 each name the run that answers
+it, in the run record "Release 2.1, the core fence ECO".
+
+=====  ==========================================================  ========  ==========================================================  ==========================================
+ID     Failing case                                                Severity  Fix or reason for none                                      Covered by
+=====  ==========================================================  ========  ==========================================================  ==========================================
+H1     An ECO start rebuilt from main's RTL would already hold     serious   The release 2.0 databases are built from the 2.0 sources,   ``eco start`` of the clean ``make
+       the fence, so ``frozen`` would pass on nothing.                       rtl/ with eco/fence.patch taken back out and held to the    signoff`` (cell count, registers and
+                                                                             release's sums. The ECO stage stops on a fence register     placement equal to the 2.0 record) and
+                                                                             or on a start that differs from the 2.0 record in cell      ``frozen`` of all four configurations
+                                                                             count, register list or placement.
+H2     The bench was locked, and changing it for the fence could   serious   The bench is unlocked for this change only. Every           Sign-off ``bench`` on the RTL and
+       lose what it checked before.                                          existing run keeps its expectations; three runs are         ``gatesim`` of the clean run; the bench's
+                                                                             added, written from the interface text, and the record      diff in the record
+                                                                             lists the bench's diff against release 2.0.
+H3     An access to a stuck core's table hangs the register port,  serious   A core access completes at the top after 4,096 cycles       Bench runs ``fence`` and ``fence_return``
+       and only ``rst_n`` frees it, which clears the fence.                  with a sticky ``TOP_STATUS`` flag, and a fenced core's      (time-outs seen to the cycle); interface
+                                                                             table words complete at the top, so the ``CORE_ENABLE``     specification, Core fence
+                                                                             write always gets through.
+H4     Copying register cones alone misses clock-gate enables,     serious   The patch compares every sequential input, gate enables     Sign-off ``equiv``, ``rtl`` and
+       and new flops need scan, a gate and a leaf.                           included (four root gates changed), builds anew all logic   ``clocks``; ``make own-gate-closing``,
+                                                                             that a new register reaches, puts new registers on scan     ``own-scan-chains`` and ``own-scan-shift``
+                                                                             flops of a ``clk`` chain and on leaf buffers of their       of the clean run
+                                                                             gate's tree, eight sinks at most.
+H5     The mutant row's own cases are keyed to 2.0 lines, and the  moderate  The gate-closing and mutant-proof cases are rebuilt         ``make own-gate-closing-bad`` and
+       top stays open on that row.                                           against the 2.1 draw, and the ``tool:`` rows are            ``own-mutant-proofs`` of the clean run;
+                                                                             rewritten with its score and survivors. The top is not      signoff/pending
+                                                                             signed off while the row is open.
+=====  ==========================================================  ========  ==========================================================  ==========================================

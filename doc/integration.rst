@@ -229,17 +229,17 @@ and SRAM clock pin of the partition sits behind one of them.
 The insertion delay from the ``clk`` pin to every register and SRAM clock pin
 must be at most 5.1 ns at the slow corner, measured flat, with at most 2.0 ns
 to a partition clock pin and 3.1 ns inside. The figures are from the own
-checks of the clean ``make signoff`` of release 2.0, on sign-off's extraction
+checks of the clean ``make signoff`` of release 2.1, on sign-off's extraction
 at the slow corner:
 
 =========================  ===========================================  =======  ===========
 Level                      Slow-corner insertion                        Limit    Run
 =========================  ===========================================  =======  ===========
-Cluster, flat              2.401 ns at most over 15,568 sinks, at the   5.1 ns   Own checks
+Cluster, flat              2.554 ns at most over 15,628 sinks, at the   5.1 ns   Own checks
                            ingress table's delayed capture registers
-Top, to each partition     0.446 to 0.458 ns, read at the partition's   2.0 ns   Own checks
+Top, to each partition     0.525 to 0.537 ns, read at the partition's   2.0 ns   Own checks
                            first clock loads
-Partition, inside          1.673 ns in the flat run, 1.700 ns over      3.1 ns   Own checks
+Partition, inside          1.677 ns in the flat run, 1.700 ns over      3.1 ns   Own checks
                            3,254 sinks for the partition alone, at a
                            tag bank's delayed capture registers
 =========================  ===========================================  =======  ===========
@@ -254,7 +254,7 @@ nearest the mean at the slow corner, and count every port delay from it. The
 tree is faster at the other corners, so the reference moves with the corner.
 Read each port budget at a corner from that corner's mean, for example hold
 at the ports with the fast model from the fast row. The figures come from
-``make handoff`` on the release 2.0 layouts, one corner per session, with the
+``make handoff`` on the release 2.1 layouts, one corner per session, with the
 partitions' models of that corner. They hold at both grades, since the tree is
 the same:
 
@@ -262,14 +262,17 @@ the same:
 Corner  ``clk`` mean       ``clk`` reference       ``reg_clk`` mean   ``reg_clk`` reference
         register arrival   register's arrival      register arrival   register's arrival
 ======  =================  ======================  =================  ======================
-Slow    1.532 ns           1.532 ns                0.410 ns           0.410 ns
-Typ     0.964 ns           0.973 ns                0.255 ns           0.255 ns
-Fast    0.638 ns           0.648 ns                0.167 ns           0.166 ns
+Slow    1.581 ns           1.581 ns                0.411 ns           0.410 ns
+Typ     0.996 ns           0.996 ns                0.255 ns           0.256 ns
+Fast    0.659 ns           0.655 ns                0.167 ns           0.168 ns
 ======  =================  ======================  =================  ======================
 
 The ``clk`` reference is
-``u_mesh_router.g_input[3].u_buffer.storage[2][5]$_DFFE_PP_/CLK`` and the
-``reg_clk`` reference ``u_reg_port.u_acknowledge_sync.first_stage$_DFF_PP0_/CLK``.
+``u_mesh_router.g_input[4].u_buffer.storage[1][18]$_DFFE_PP_/CLK`` and the
+``reg_clk`` reference ``u_reg_port.held_write_data[19]$_DFFE_PP_/CLK``. Release
+2.0's were 1.532, 0.964 and 0.638 ns for ``clk``. The ECO added leaf buffers
+to the top's gated trees and routed those nets again; which net of the tree
+moved the mean was not traced.
 
 The registers that capture a memory's output are clocked later than the
 memory on purpose: 0.7 ns after the ingress table and 0.3 ns after each tag

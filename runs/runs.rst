@@ -76,6 +76,27 @@ pleione_er   d01cb5d   Release,       +2.534  0.000   +0.090  0         0    276
                        100 MHz                                                            (FAIL, mutants)
 pleione_er   d01cb5d   Release,       +0.534  0.000   +0.090  0         0    276,466    Release 2.0, the 125 MHz grade
                        125 MHz                                                            (FAIL, mutants)
+pleione_er   fc06b1e   ECO, first     -1.835  n/a     +0.275  0         0    n/a        Release 2.1, the core fence ECO
+                       route (as                                                          (repair timed as sign-off)
+                       sign-off)
+pleione_er   fc06b1e   ECO, second    -0.163  n/a     +0.392  0         0    n/a        Release 2.1, the core fence ECO
+                       route                                                              (repair timed as sign-off)
+core_router  fc06b1e   Sign-off,      +2.484  0.000   +0.076  0         0    369,680    Release 2.1, the core fence ECO
+                       100 MHz                                                            (SIGNOFF PASS)
+core_router  fc06b1e   Sign-off,      +0.484  0.000   +0.076  0         0    369,680    Release 2.1, the core fence ECO
+                       125 MHz                                                            (SIGNOFF PASS)
+pleione_er   fc06b1e   Sign-off,      +2.346  0.000   +0.133  0         0    306,210    Release 2.1, the core fence ECO
+                       100 MHz                                                            (SIGNOFF OPEN)
+pleione_er   fc06b1e   Sign-off,      +0.346  0.000   +0.133  0         0    306,210    Release 2.1, the core fence ECO
+                       125 MHz                                                            (SIGNOFF OPEN)
+core_router  fc06b1e   Release,       +2.484  0.000   +0.076  0         0    369,680    Release 2.1, the core fence ECO
+                       100 MHz                                                            (PASS)
+core_router  fc06b1e   Release,       +0.484  0.000   +0.076  0         0    369,680    Release 2.1, the core fence ECO
+                       125 MHz                                                            (PASS)
+pleione_er   fc06b1e   Release,       +2.346  0.000   +0.133  0         0    306,210    Release 2.1, the core fence ECO
+                       100 MHz                                                            (FAIL, mutants)
+pleione_er   fc06b1e   Release,       +0.346  0.000   +0.133  0         0    306,210    Release 2.1, the core fence ECO
+                       125 MHz                                                            (FAIL, mutants)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
