@@ -613,27 +613,59 @@ is idle, for example while a fenced core sends events and nothing else moves.
 Register accesses and the time-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A table word of a core (words 0x000 to 0x9FF of its window) is served by the
-core only while the core is enabled. An access to a table word of a core
-whose bit is 0 in the access's issue cycle t+1 completes at the top in that
-cycle, as a top register access does: a read returns 0, a write changes
-nothing, and nothing is sent on ``cfg_req``. The core's other words (0xA00
-and up) are served by the core whether it is fenced or not, so the host can
-read ``STATUS`` and the counters of a fenced core.
+A core access is sent on ``cfg_req`` and completes when the core acknowledges
+it, whether the core is enabled or fenced, with one exception for table words
+(words 0x000 to 0x9FF of a core's window). An access to a table word of a
+fenced core completes at the top in its issue cycle t+1 when, in that cycle,
+the core owes the ``cfg_ack`` of a timed-out access and that ``cfg_ack`` is not
+in the top's input register. Such a core is known to be stuck. A read then
+returns 0, a write changes nothing, and nothing is sent on ``cfg_req``. The
+core's other words (0xA00 and up) never complete this way, so the host can
+always read ``STATUS`` and the counters of a fenced core.
 
 A core access that has not completed in the ``ACCESS_TIMEOUT_CYCLES``
 (4,096) cycles that start with its issue cycle t+1 completes at the top in
-the last of them, cycle t+4096, enabled core or not. A read then returns 0, and ``TOP_STATUS`` bit 1 is set. The top
-remembers that the core still owes a ``cfg_ack``, and holds the next access
-to that core in its issue cycle, without ``cfg_req``. In the cycle u in which the owed
-``cfg_ack`` is in the top's input register (the cycle after it is on the
-partition port), the held access is issued as a fresh one would be, so it is
-on ``cfg_req`` in cycle u+1, and then waits as usual. The held access counts
-toward its own time-out from its first issue cycle t+1. If cycle u is not before
-cycle t+4096, the access completes at the top in cycle t+4096 without being
-sent. A held access to a table word completes at the top in the first cycle
-of its wait in which the core's bit is 0. A write that timed out may still be performed
-by the core later, when its lookup stall ends.
+the last of them, cycle t+4096, enabled core or not. A read then returns 0,
+and ``TOP_STATUS`` bit 1 is set. The top remembers that the core still owes a
+``cfg_ack``, and holds the next access to that core in its issue cycle,
+without ``cfg_req``. In the cycle u in which the owed ``cfg_ack`` is in the
+top's input register (the cycle after it is on the partition port), the held
+access is issued as a fresh one would be, so it is on ``cfg_req`` in cycle
+u+1, and then waits as usual. From cycle u+1 the core owes nothing. The held
+access counts toward its own time-out from its first issue cycle t+1. If
+cycle u is not before cycle t+4096, the access completes at the top in cycle
+t+4096 without being sent. A write that timed out may still be performed by
+the core later, when its lookup stall ends.
+
+The outcome of an access to core C, by C's state in the access's issue cycle
+t+1:
+
+==========================================  ======================================  ======================================
+State of C in cycle t+1                     Table word (0x000 to 0x9FF)             Other word (0xA00 and up)
+==========================================  ======================================  ======================================
+Enabled or fenced, owes nothing             On ``cfg_req`` in t+2, waits for        Same
+                                            ``cfg_ack``, times out in t+4096
+Enabled, owes a ``cfg_ack`` that is not     Held until cycle u, then sent (above)   Same
+in the input register
+Fenced, owes a ``cfg_ack`` that is not      Completes at the top in t+1, read 0     Held until cycle u, then sent
+in the input register
+Enabled or fenced, the owed ``cfg_ack`` is  On ``cfg_req`` in t+2, waits            Same
+in the input register (t+1 = u)
+==========================================  ======================================  ======================================
+
+A fenced core whose array has stopped but whose access has not yet timed out
+owes nothing, so a table access to it is sent and times out in cycle t+4096.
+The next table access to it then completes at the top in its issue cycle, for
+as long as the owed ``cfg_ack`` has not arrived. For accesses issued around
+the arrival, with the owed ``cfg_ack`` in the input register in cycle u, a
+table access to the fenced core issued in cycle u-1 completes at the top, one
+issued in cycle u is sent, and one issued in cycle u+1 is sent, since the
+core owes nothing from then on.
+
+``CORE_ENABLE`` cannot change while an access is under way. The port serves
+one access at a time, and only a port access writes ``CORE_ENABLE``, so the
+bit that decides an access's outcome in its issue cycle holds until it
+completes.
 
 A working array never holds an access that long. It must take each synapse
 word within 1,000 cycles (Neuron arrays in the integration notes), and a
@@ -650,12 +682,32 @@ A core whose array has stopped taking words stops its own ``WORD_COUNT``,
 and soon every core's ``TAG_COUNT``, because the deliveries wait on its
 credits. A read of one table word of each core then tells which core it is:
 the stopped core's read times out and sets ``TOP_STATUS`` bit 1, while the
-others complete. To take it out, the host clears the
-core's bit in ``CORE_ENABLE``, clears ``TOP_STATUS`` bit 1, and may read
-``FENCE_DROPS`` to see what the cluster lost. To return it, the host waits
-until the array takes words again (``WORD_COUNT`` of the core moves), and
-sets the bit. The table of a fenced core cannot be read or written through
-the fence. ``rst_n`` enables every core again.
+others complete. To take it out, the host clears the core's bit in
+``CORE_ENABLE``, clears ``TOP_STATUS`` bit 1, and may read ``FENCE_DROPS``
+to see what the cluster lost. To return it, the host waits until the array
+takes words again (``WORD_COUNT`` of the core moves), and sets the bit.
+``rst_n`` enables every core again.
+
+Reloading a fenced core's tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fenced core keeps the tags that it already holds, up to
+``EVENT_QUEUE_DEPTH`` in its queue and its lookup pipeline, and goes on
+sending their synapse words. A table write while it drains can give a lookup
+that reads some old and some new buckets. To reload the tables of a core and
+return it:
+
+1. Clear its bit in ``CORE_ENABLE``.
+2. Read its ``TAG_COUNT`` and ``WORD_COUNT`` twice, more than 1,000 cycles
+   apart, until both are unchanged between the two reads.
+3. Write its source and tag tables, and read them back.
+4. Set its bit in ``CORE_ENABLE``. Its first delivery then uses the new
+   tables.
+
+A table access to a drained, fenced core is served by the core, since the
+core owes nothing. If a table access times out in step 3, the array has
+stopped, and the next table access completes at the top until the owed
+``cfg_ack`` arrives.
 
 Clocks, resets and modes
 ------------------------

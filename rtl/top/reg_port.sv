@@ -157,9 +157,11 @@ module reg_port
 
   assign issue = (state == ISSUE);
 
-  // Table words of a fenced core complete here, and a core that owes an acknowledge gets nothing new
+  // Table words of a fenced core complete here only while the core owes the acknowledge of a timed-out access
+  // that is not in the input register, and a core that owes an acknowledge gets nothing new
   assign table_word = !capture_address[11] || (capture_address[11:9] == 3'b100);
-  assign fenced_table = core_target && table_word && !core_enable[core_index];
+  assign fenced_table = core_target && table_word && !core_enable[core_index] && acknowledge_owed[core_index]
+                        && !cfg_ack_in[core_index];
   assign held_back = core_target && acknowledge_owed[core_index] && !cfg_ack_in[core_index];
 
   // Configuration bus output registers
