@@ -9,32 +9,48 @@ TOP_BUILD := $(ROOT)/build/pleione_er
 TEST_BUILD := $(ROOT)/build/core_router/tests
 
 # Sources
-# rtl/ holds release 2.1. Both levels' release 2.0 databases are built from the 2.0 sources, which are rtl/ with
-# the ECO's change, eco/fence.patch, taken back out, and checked against the sums of release 2.0. A file is
-# rewritten only when its content changes, so the 2.0 layouts stay built while rtl/ moves on.
+# rtl/ holds release 2.2. Release 2.1's sources are rtl/ with 2.2's change, eco/access.patch, taken back out, and
+# release 2.0's are those with 2.1's change, eco/fence.patch, taken back out; each set is checked against its
+# release's sums. Both levels' release 2.0 databases are built from the 2.0 sources, and the 2.1 ECO synthesizes
+# the 2.1 sources. A file is rewritten only when its content changes, so the older layouts stay built while rtl/
+# moves on.
 rtl_files = $(1)/common/er_pkg.sv $(filter-out $(1)/common/er_pkg.sv,$(sort $(wildcard $(1)/common/*.sv))) \
   $(sort $(wildcard $(1)/core/*.sv))
-RTL_21 := $(ROOT)/rtl
+RTL_22 := $(ROOT)/rtl
+RTL_21 := $(ROOT)/build/release_2.1/rtl
+RTL_21_CHECK := $(ROOT)/build/release_2.1/sources.ok
 RTL_20 := $(ROOT)/build/release_2.0/rtl
 RTL_20_CHECK := $(ROOT)/build/release_2.0/sources.ok
 RTL_PACKAGE := $(RTL_20)/common/er_pkg.sv
 RTL_COMMON := $(filter $(RTL_20)/common/%,$(call rtl_files,$(RTL_20)))
-CORE_SOURCES := $(patsubst $(RTL_21)/%,$(RTL_20)/%,$(call rtl_files,$(RTL_21)))
-TOP_SOURCES := $(CORE_SOURCES) $(patsubst $(RTL_21)/%,$(RTL_20)/%,$(sort $(wildcard $(RTL_21)/top/*.sv)))
-TOP_SOURCES_21 := $(call rtl_files,$(RTL_21)) $(sort $(wildcard $(RTL_21)/top/*.sv))
+CORE_SOURCES := $(patsubst $(RTL_22)/%,$(RTL_20)/%,$(call rtl_files,$(RTL_22)))
+TOP_SOURCES := $(CORE_SOURCES) $(patsubst $(RTL_22)/%,$(RTL_20)/%,$(sort $(wildcard $(RTL_22)/top/*.sv)))
+TOP_SOURCES_21 := $(patsubst $(RTL_22)/%,$(RTL_21)/%,$(call rtl_files,$(RTL_22)) $(sort $(wildcard $(RTL_22)/top/*.sv)))
+TOP_SOURCES_22 := $(call rtl_files,$(RTL_22)) $(sort $(wildcard $(RTL_22)/top/*.sv))
+
+# rebuild_sources TARGET_RTL,FROM_RTL,PATCH,SUMS,RELEASE: take PATCH back out of a copy of FROM_RTL, check the copy
+# against SUMS, and write the files that differ into TARGET_RTL
+define rebuild_sources
+rm -rf $(@D)/copy
+mkdir -p $(@D)/copy $(1)
+cp -r $(2) $(@D)/copy/rtl
+patch -s -R -p1 -d $(@D)/copy <$(3)
+cd $(@D)/copy && sha256sum --quiet -c $(4)
+cd $(@D)/copy && find rtl -name '*.sv' | sort | diff - <(cut -c67- $(4))
+cd $(@D)/copy/rtl && for file in */*.sv; do \
+  mkdir -p $(1)/$$(dirname $$file); cmp -s $$file $(1)/$$file || cp $$file $(1)/$$file; \
+done
+echo "release $(5): sources rebuilt from $(notdir $(2))/ and $(notdir $(3)), equal to the release's sums"
+touch $@
+endef
+
+$(RTL_21_CHECK): $(TOP_SOURCES_22) $(ROOT)/eco/access.patch $(ROOT)/eco/release_2.1/sources.sha256
+	$(call rebuild_sources,$(RTL_21),$(RTL_22),$(ROOT)/eco/access.patch,$(ROOT)/eco/release_2.1/sources.sha256,2.1)
+
+$(RTL_21)/%.sv: $(RTL_21_CHECK) ;
 
 $(RTL_20_CHECK): $(TOP_SOURCES_21) $(ROOT)/eco/fence.patch $(ROOT)/eco/release_2.0/sources.sha256
-	rm -rf $(@D)/copy
-	mkdir -p $(@D)/copy $(RTL_20)
-	cp -r $(RTL_21) $(@D)/copy/rtl
-	patch -s -R -p1 -d $(@D)/copy <$(ROOT)/eco/fence.patch
-	cd $(@D)/copy && sha256sum --quiet -c $(ROOT)/eco/release_2.0/sources.sha256
-	cd $(@D)/copy && find rtl -name '*.sv' | sort | diff - <(cut -c67- $(ROOT)/eco/release_2.0/sources.sha256)
-	cd $(@D)/copy/rtl && for file in */*.sv; do \
-	  mkdir -p $(RTL_20)/$$(dirname $$file); cmp -s $$file $(RTL_20)/$$file || cp $$file $(RTL_20)/$$file; \
-	done
-	echo "release 2.0: sources rebuilt from rtl/ and eco/fence.patch, equal to the release's sums"
-	touch $@
+	$(call rebuild_sources,$(RTL_20),$(RTL_21),$(ROOT)/eco/fence.patch,$(ROOT)/eco/release_2.0/sources.sha256,2.0)
 
 $(RTL_20)/%.sv: $(RTL_20_CHECK) ;
 # Speed grade of the layout
