@@ -151,15 +151,31 @@ Release 2.1 adds a fence, so that one core whose array has stopped no longer
 holds up the cluster. ``CORE_ENABLE`` (one bit a core, reset to all ones by
 ``rst_n`` only) masks each core out of every delivery and makes the top take
 and discard its events, and ``FENCE_DROPS`` counts what the fence drops. No
-port, pin or crossing is added, and the partition is unchanged. A core
-access that waits 4,096 cycles completes at the top with a sticky flag in
-``TOP_STATUS``, so that a stuck core never holds the register port. A host
-finds a stopped core by its ``WORD_COUNT``, which stops, and by a read of one
-of its table words, which times out where the other cores' complete. It then
-clears the core's enable bit, and sets it again once ``WORD_COUNT`` moves.
-With every bit at 1 the cluster behaves as release 2.0 at every port. The
-interface specification (Core fence) gives the outcome of a write in every
-state.
+port, pin or crossing is added, and the partition is unchanged. With every bit
+at 1 the cluster behaves as release 2.0 at every port.
+
+A core access that waits 4,096 cycles completes at the top with a sticky flag
+in ``TOP_STATUS``, so that a stuck core never holds the register port. The top
+then notes that the core owes an acknowledge and holds the next access to it
+until that acknowledge arrives. In release 2.1 every access to a table word
+(0x000 to 0x9FF of a core's window) of a fenced core completes at the top.
+Release 2.2 narrows this rule. Such an access completes at the top only while
+the core owes the acknowledge of a timed-out access and that acknowledge is
+not in the top's input register in the access's issue cycle. Otherwise it is
+sent to the core and waits, time-out included, as any core access does.
+Table accesses to a fenced core that is known to be stuck still return at
+once, and a fenced core that has drained serves its own table words, so the
+host can reload its tables through the fence before it returns the core to
+service.
+
+The host finds a stopped core by its ``WORD_COUNT``, which stops, and by a
+read of a word of its tag table, which times out where the other cores'
+complete. It then clears the core's enable bit, and sets it again once
+``WORD_COUNT`` moves. The interface specification (Core fence) gives the
+outcome of a ``CORE_ENABLE`` write and of a core access in every state, and
+the procedure to reload a fenced core's tables. Release 2.2 changes only the
+top's register port, and is made in the metal layers alone with the spare
+cells of release 2.1 (Spare cells).
 
 Sizes and parameters
 --------------------
@@ -585,6 +601,33 @@ The origin is the core's lower left corner. The figures come from the run
 record Spare cells of release 2.1, the top's from a placement on its patched
 database ahead of its own ECO run. The partition's groups add 7,700 um2, and
 its utilization rises from 51.90% to 52.43%, inside the 2-point window.
+
+Spares in use
+~~~~~~~~~~~~~
+
+A metal-only fix puts spares to use in place of new cells. The table below
+lists every spare that a release puts to use, with the net that its output
+drives, and a release's layout holds the spares of its own rows and of every
+earlier release. Release 2.1 uses none. The rows of release 2.2 give its patch
+as planned ahead of routing, and the routed patch may still correct them.
+
+======================  ==============  =======  ===========  ========================================
+Instance                Level           Release  Net          Function
+======================  ==============  =======  ===========  ========================================
+``spare_g018_nand2_0``  ``pleione_er``  2.2      New net      NAND of the table-word decode and the
+                                                              selected core's acknowledge that is not
+                                                              in the input register
+``spare_g018_nor2_0``   ``pleione_er``  2.2      ``net5457``  Narrowed fenced-table term, in place of
+                                                              the net's former driver
+======================  ==============  =======  ===========  ========================================
+
+The spare check (``make own-spares``) reads this table for its level and
+release, so keep it a simple table with these five columns and one row per
+spare, the instance first. A net name in literal text means that the spare
+must drive that net, and any other text in the Net column accepts any net. A
+listed spare must drive its net alone, with at least one load, and every input
+must be on a driven net. Every other spare keeps its output open and its
+inputs on its own group's tie cells, as above.
 
 RTL freeze
 ----------
