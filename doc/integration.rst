@@ -64,19 +64,54 @@ The host drives the four-phase port on ``reg_clk`` and must wait for
 reset, ``STATUS`` bit 1 of each core reads 1 and the tables read empty: the
 host must reload them.
 
+Stopped cores and the fence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 A core whose array stops taking synapse words (a defective array, or one that
 the chip holds in reset) soon stops every delivery of the cluster, and through
 the mesh credits the traffic between clusters. You find it by its
-``WORD_COUNT``, which no longer moves, and by reading one table word of each
-core: the stopped core's read times out after 4,096 ``clk`` cycles and sets
-``TOP_STATUS`` bit 1, and the others return data. Clear its bit in
-``CORE_ENABLE`` (0x4805) to fence it, write 1 to ``TOP_STATUS`` bit 1, and
-read ``FENCE_DROPS`` (0x4806) to see how many tags and events the fence has
-dropped. The other three cores then run at their full rate. A fenced core's
-table words read 0 and ignore writes, while its ``STATUS`` and counters can
-still be read. Once the array takes words again, set the bit: the core
-receives and sends from the cycle after the write. ``reg_rst_n`` leaves the
-fence as it is, and ``rst_n`` enables every core.
+``WORD_COUNT``, which no longer moves, and by reading one word of each core's
+tag table (0x000 to 0x7FF of its window). The stopped core's read times out
+after 4,096 ``clk`` cycles, returns 0 and sets ``TOP_STATUS`` bit 1, while the
+others return data. Read a tag-table word rather than a source row, because a
+stopped array does not hold up the source table.
+
+To fence the core, clear its bit in ``CORE_ENABLE`` (0x4805) and write 1 to
+``TOP_STATUS`` bit 1. ``FENCE_DROPS`` (0x4806) tells you how many tags and
+events the fence has dropped. The other three cores then run at their full
+rate. Once the array takes words again, set the bit, and the core receives
+and sends from the cycle after the write. ``reg_rst_n`` leaves the fence as it
+is, and ``rst_n`` enables every core.
+
+After a time-out the core owes the acknowledge of the timed-out access until
+its lookup stall ends. While it owes it, a table access to the fenced core
+completes at once, reads 0 and changes nothing, and any other access to the
+core (``STATUS`` and the counters included) waits for that acknowledge and
+times out again if it does not come. Once the acknowledge has arrived, every
+access is served by the core. In release 2.1 every table access to a fenced
+core completes at once, so its tables cannot be written there.
+
+Reloading a fenced core's tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.2 you can reload a core's tables while it is fenced and then
+return it. A fenced core goes on sending the synapse words of the tags that it
+already holds, so you must let it drain first:
+
+1. Clear its bit in ``CORE_ENABLE`` and write 1 to ``TOP_STATUS`` bit 1.
+2. Read its ``TAG_COUNT`` (0xA03) and ``WORD_COUNT`` (0xA04) twice, more than
+   1,000 ``clk`` cycles apart (10 us at 100 MHz), until both are unchanged
+   between the two reads.
+3. Write its source and tag tables, and read them back.
+4. Check that ``TOP_STATUS`` bit 1 is still 0 and that every word read back
+   equals what you wrote, then set its bit in ``CORE_ENABLE``. Its first
+   delivery uses the new tables.
+
+A core whose array is still stopped also leaves both counts unchanged, so
+step 2 alone does not tell a drained core from a stopped one. Such a core
+shows itself in step 2 or 3 by a time-out, or by table reads of 0 while it
+owes an acknowledge, and must stay fenced. The interface specification (Core
+fence) gives the outcome of each access in every state.
 
 Placement and pin order
 -----------------------
@@ -136,7 +171,7 @@ Cluster pins
 These tables are read from the top's final DEF. ``make handoff-pins-1.1``
 compares the cluster's hand-off abstract, and the partition's abstract, with
 the tables of release 1.1: every signal pin and the 148 TopMetal2 supply pin
-shapes are unchanged in release 2.0.
+shapes are unchanged in releases 2.0 and 2.1.
 
 .. include:: pins_pleione_er.rst
 
@@ -279,16 +314,94 @@ memory on purpose: 0.7 ns after the ingress table and 0.3 ns after each tag
 bank (specification, Memory read skew). None of them is a port register, so
 the port budgets and the reference above do not see this skew.
 
-Timing models
--------------
+Hand-off views
+--------------
 
-The models' setup and hold arcs at the inputs include the 5% on-chip
-variation derate of the cluster's constraints. Their delay arcs, clock to
-output, do not, and must take the 5% cell-delay derate that the chip applies
-to its own cells. This is the usual split between a block's check and delay
-arcs and stays in later releases. The models hold no ``set_max_delay``
-bound, so the register port's crossing bounds are timed only inside the
-cluster.
+``make handoff`` writes the views of the cluster into ``build/handoff/`` and
+ends with the view check. It reads the final databases of both levels, so you
+must build them first (``make eco-core_router eco-pleione_er``), and it never
+rebuilds a layout.
+
+======================  =========================================  ==========================
+View                    Path under build/handoff/                  Command
+======================  =========================================  ==========================
+GDS                     gds/pleione_er.gds, with the partitions    ``make handoff-gds``
+                        and memories merged, and its cell list
+                        gds/pleione_er_cells.txt
+Netlist                 netlist/pleione_er.v (top) and             ``make handoff-netlist``
+                        netlist/core_router.v (partition)
+Netlist with supplies   netlist/pleione_er_pg.v and                ``make handoff-netlist``
+                        netlist/core_router_pg.v, for LVS
+Abstract                lef/pleione_er.lef                         ``make handoff-lef``
+Timing models           lib/pleione_er_slow.lib, _typ.lib and      ``make handoff-lib``
+                        _fast.lib
+Parasitics              spef/pleione_er_CORNER.spef (top) and      ``make handoff-spef``
+                        spef/core_router_CORNER.spef (partition),
+                        CORNER being slow, typ or fast
+Constraints             sdc/pleione_er_func_100.sdc,               ``make handoff-sdc``
+                        _func_125.sdc, _shift_100.sdc and
+                        _shift_125.sdc
+Port timing reference   sdc/reference_slow.txt, _typ.txt and       ``make handoff-sdc``
+                        _fast.txt
+View check              check/                                     ``make handoff-check``
+======================  =========================================  ==========================
+
+The top netlist instantiates ``core_router`` as ``u_core0`` to ``u_core3``, so
+you read both netlist files, and the partition's SPEF once under each instance
+(``read_spef -path u_core0`` and so on). The kit has one nominal set of
+extraction rules, so the typical SPEF is the extraction itself, and the slow
+and fast files scale its capacitance by 1.12 and 0.88, as sign-off does.
+
+Timing models
+~~~~~~~~~~~~~
+
+The timing models are written from the flat routed cluster, one corner at a
+time, with the functional constraints less their ``set_driving_cell`` lines
+and with scan left free. Their setup and hold arcs at the inputs include the
+5% on-chip variation derate of the cluster's constraints. Their delay arcs,
+clock to output, do not, and you must apply the 5% cell-delay derate that the
+chip applies to its own cells to get the cluster's own clock-to-output. This
+is the usual split between a block's check and delay arcs and stays in later
+releases. The models hold no ``set_max_delay`` bound, so the register port's
+crossing bounds are timed only inside the cluster, and no hold arc at
+``rst_n`` and ``reg_rst_n``.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints are resolved copies of the cluster's own, one for each mode
+and grade, with the mode's case analysis in place. The 100 MHz and 125 MHz
+copies differ only in the ``clk`` period and in the crossing and reset bounds,
+which follow it. Their port delays count from the clock arrival at one named
+register pin, which exists in the netlist but not in the timing model. With
+the model, count them from the clock port plus the mean register arrival at
+the model's corner, which ``make handoff`` writes to sdc/reference_CORNER.txt.
+Both register pins and the arrivals at each corner are given in the section
+Clock.
+
+Checks
+~~~~~~
+
+``make handoff-check`` times every port of each timing model and of the flat
+routed cluster at that corner with the same constraints, and fails on a
+difference over 50 ps. It also compares the ports of the netlist, the abstract
+and the three models. Each constraint file is read back after it is written
+and must give the source's slack.
+
+``make handoff-outline`` checks every shape of the merged GDS, and of the
+partition's own GDS, against its level's outline layer by layer, and the
+abstract's outline against the GDS's extent, with the edge rule of the section
+Placement and pin order. ``make handoff-pins-1.1`` compares both levels'
+abstracts with the pin tables of release 1.1 (every signal pin and the 148
+TopMetal2 supply pin shapes).
+
+``make handoff-check-bad``, ``handoff-pins-bad``, ``handoff-sdc-bad``,
+``handoff-gds-bad``, ``handoff-outline-bad`` and ``handoff-pins-1.1-bad`` show
+the checks failing on a moved arc, a missing pin, two edited constraint
+copies, an unmerged partition, a copy of the GDS with shapes past the outline,
+and a moved pin and supply strap. The run record Hand-off views gives the
+figures of the first hand-off and what the views leave out, and the run record
+"Release 2.1, the core fence ECO" those of release 2.1.
 
 Resets
 ------
@@ -377,3 +490,31 @@ gate that a cluster input port drives has an antenna diode beside it, because
 the partition abstract carries no antenna data. The cluster's GDS passes the
 kit's antenna deck as edited to count only diodes joined on the checked layer
 (``make own-antenna-strict``).
+
+Masks changed by release 2.2
+----------------------------
+
+Release 2.2 is a metal-only change of the release 2.1 layouts. Every cell
+keeps its place, and the spare cells of release 2.1 are wired in where new
+logic is needed. The table gives the layers that the change may touch. The
+hand-off's mask list (``make handoff``) gives the layers that actually differ
+from release 2.1.
+
+========================================================  ============
+Layer                                                     Changed
+========================================================  ============
+Base layers (NWell, Activ, GatPoly, implants and Cont)    unchanged
+Metal1                                                    may change
+Via1                                                      may change
+Metal2                                                    may change
+Via2                                                      may change
+Metal3                                                    may change
+Via3                                                      may change
+Metal4                                                    may change
+Via4                                                      unchanged
+Metal5                                                    unchanged
+TopVia1                                                   unchanged
+TopMetal1                                                 unchanged
+TopVia2                                                   unchanged
+TopMetal2                                                 unchanged
+========================================================  ============
