@@ -216,6 +216,17 @@ delay, floorplan figures, scan chains and shift, reset unknowns, idle power,
 the withdrawn macro, the mutant proofs (3 proved, 6 caught), the strict
 antenna check, the memory skew, the outline and the spares.
 
+Release runs and hand-off
+-------------------------
+
+The release runs (the commands of ``make signoff-release``, on the clean
+build) gave PASS on ``core_router`` and ``core_router_125`` and FAIL on
+``pleione_er`` and ``pleione_er_125``. The tops' only failing item is the open
+mutant score, since a release admits no open item. ``make handoff`` then built
+every view (integration notes, Hand-off views) from the release 2.1 layouts in
+1 min 14 s, and its view check (every port within 9.7 ps), outline check and
+comparison with the release 1.1 pins passed.
+
 Before and after the ECO
 ------------------------
 

@@ -103,3 +103,45 @@ The synthesis rows were made before the RTL was committed, on the RTL of the
 working tree after the commit named with a plus. The placement row at a0ffdaf+
 was on an RTL that was changed the same hour, so its paths are described in
 the record but the run cannot be repeated from a commit.
+
+Releases
+--------
+
+Each release is the layouts of one commit, and its hand-off views come from
+the same commit.
+
+=======  =============  ============  ==============================================  ===============================
+Release  Layout commit  Views commit  Change                                          Records
+=======  =============  ============  ==============================================  ===============================
+1.0      22e57a3        22e57a3       The frozen outline's layouts after closure.     Closure run and release 1.0,
+                                                                                      Hand-off views
+1.1      336f101        336f101       The edge ECO on the release 1.0 top. No shape   Release 1.1 edge ECO
+                                      lies past the outline, the edge rule of the
+                                      specification holds, and the port reference
+                                      is given at every corner.
+2.0      d01cb5d        d01cb5d       A new implementation of both levels, closed at  Release 2.0, the 125 MHz grade
+                                      8 ns and signed off at 100 and 125 MHz, with
+                                      memory read skew, the edge rule in the
+                                      floorplan, the partition's pins fixed at
+                                      release 1.1, the top's tree balanced against
+                                      the partition's registers outside the skew
+                                      groups, and the 125 MHz constraints and
+                                      configurations.
+2.1      fc06b1e        fc06b1e       The core fence (``CORE_ENABLE``,                Release 2.1, the core fence
+                                      ``FENCE_DROPS``, the access time-out) by        ECO; Spare cells of release 2.1
+                                      functional ECO on the 2.0 databases of the
+                                      top, and spare cells in both levels.
+=======  =============  ============  ==============================================  ===============================
+
+A release is built by ``make signoff`` and then ``make handoff`` from a clean
+checkout of its commit. For release 2.1, ``make signoff`` first builds both
+levels' release 2.0 databases from the 2.0 sources, which it rebuilds from
+rtl/ and eco/fence.patch, and then runs the ECO stages on them. Releases 2.0,
+1.1 and 1.0 stay buildable from their own commits (d01cb5d, 336f101 and
+22e57a3) in the same way. In a checkout of release 1.1, ``make
+final-pleione_er`` builds the release 1.0 top and then runs the edge ECO on
+it.
+
+Release 2.0's top was built twice, at e138e68 and at d01cb5d, and the record
+"Release 2.0, the 125 MHz grade" gives both builds. Release 2.1's patch
+converged over six trial runs on the working build, which its record lists.
