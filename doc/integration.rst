@@ -363,7 +363,7 @@ clock to output, do not, and you must apply the 5% cell-delay derate that the
 chip applies to its own cells to get the cluster's own clock-to-output. This
 is the usual split between a block's check and delay arcs and stays in later
 releases. The models hold no ``set_max_delay`` bound, so the register port's
-crossing bounds are timed only inside the cluster, and no hold arc at
+crossing bounds are timed only inside the cluster. They have no hold arc at
 ``rst_n`` and ``reg_rst_n``.
 
 Constraints
@@ -436,7 +436,8 @@ The cluster has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``,
 all on the west edge. In the ``shift`` mode both clocks run at 40 ns with
 ``scan_en`` and ``test_mode`` at 1. In the ``func`` mode both are 0.
 ``scan_en`` is also the test enable of every clock gate, so it opens them all
-while you shift. The chains, from the scan chain check of the own checks:
+while you shift. The chains, from the scan chain check of the own checks of
+the clean ``make signoff`` of release 2.1:
 
 =============  ===========  ===========  ===============
 Chains         Clock        Partition    Flops per chain
@@ -444,12 +445,14 @@ Chains         Clock        Partition    Flops per chain
 4C to 4C+2     ``clk``      ``u_coreC``  813
 4C+3           ``clk``      ``u_coreC``  812
 16 to 18       ``clk``      top          638
-19             ``clk``      top          637
+19             ``clk``      top          697
 20             ``reg_clk``  top          87
 =============  ===========  ===========  ===============
 
 C is 0 to 3, so chains 0 to 15 run through the partitions, one partition
-chain each, and no chain crosses a partition boundary.
+chain each, and no chain crosses a partition boundary. Chain 19 took the 60 new
+flops of release 2.1's fence and grew from 637 flops. The spare flops are on
+no chain.
 
 Power grid
 ----------
