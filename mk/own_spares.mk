@@ -4,37 +4,64 @@
 SPARE_CASES := $(ROOT)/tests/cases/spares
 SPARE_PARTITION_DEF := $(ROOT)/build/core_router/eco/final/core_router.def
 SPARE_PARTITION_NETLIST := $(ROOT)/build/core_router/eco/final/core_router.v
-SPARE_TOP_DEF := $(ROOT)/build/pleione_er/eco/final/pleione_er.def
+SPARE_TOP_DEF_21 := $(ROOT)/build/pleione_er/eco/final/pleione_er.def
+
+# Layouts and release that own-spares checks
+# Release 2.2 changes the top alone, by a metal-only ECO that writes build/pleione_er/eco22/final/pleione_er.def.
+SPARE_TOP_DEF ?= $(SPARE_TOP_DEF_21)
+SPARE_RELEASE ?= 2.1
+
 # The top's DEF needs the partition's size and class only, which every abstract of release 2.0 and later gives.
 SPARE_LEFS = $(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES) $(TOP_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef) \
   $(ROOT)/build/core_router/views/core_router.lef
 # The specification's group (Spare cells), tie cells aside, and its distance in um
 SPARE_KIT := sg13g2_inv_2=2 sg13g2_nand2_2=2 sg13g2_nor2_2=2 sg13g2_a21oi_2=1 sg13g2_mux2_2=1 sg13g2_dfrbp_1=2
 SPARE_DISTANCE := 150
-SPARE_CHECK = $(PYTHON) $(OWN_SCRIPTS)/spares.py --lef $(SPARE_LEFS) \
+SPARE_CHECK = $(PYTHON) $(OWN_SCRIPTS)/spares.py --spec $(ROOT)/doc/specification.rst --lef $(SPARE_LEFS) \
   --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --kit $(SPARE_KIT) --distance $(SPARE_DISTANCE)
 SPARE_BAD = $(PYTHON) $(SPARE_CASES)/make_bad.py
 
-.PHONY: own-spares own-spares-bad own-scan-unchained-bad
+.PHONY: own-spares own-spares-bad own-spares-unlisted-bad own-spares-listed-bad own-spares-untied-bad \
+  own-spares-distance-bad own-scan-unchained-bad
 
-# Both levels, the top's ECO included: a level without its final DEF fails
+# Both levels against the spares that the specification lists up to SPARE_RELEASE
+# A level without its final DEF fails.
 own-spares:
 	status=0; \
-	for layout in $(SPARE_PARTITION_DEF) $(SPARE_TOP_DEF); do \
-	  echo "== $$layout"; \
-	  $(SPARE_CHECK) --def $$layout || status=1; \
+	for entry in core_router:$(SPARE_PARTITION_DEF) pleione_er:$(SPARE_TOP_DEF); do \
+	  echo "== $${entry#*:}, release $(SPARE_RELEASE)"; \
+	  $(SPARE_CHECK) --level $${entry%%:*} --release $(SPARE_RELEASE) --def $${entry#*:} || status=1; \
 	done; \
 	exit $$status
 
-# The check must fail on a spare output that drives a net, and on a missing group in the logic column
-own-spares-bad:
+# Bad inputs, each made from a release 2.1 DEF
+own-spares-bad: own-spares-unlisted-bad own-spares-listed-bad own-spares-untied-bad own-spares-distance-bad
+
+# An unlisted spare that drives a net must fail
+own-spares-unlisted-bad:
 	mkdir -p $(OWN_BUILD)/bad
-	$(SPARE_BAD) --input $(SPARE_PARTITION_DEF) --output $(OWN_BUILD)/bad/spare_drives_net.def --drive-net
-	$(call expect_failure,spares_drive,FAIL spare_g[0-9]*_inv_0/Y drives,\
-	  $(SPARE_CHECK) --def $(OWN_BUILD)/bad/spare_drives_net.def)
+	$(SPARE_BAD) --input $(SPARE_TOP_DEF_21) --output $(OWN_BUILD)/bad/spare_unlisted_drives.def --drive-net
+	$(call expect_failure,spares_unlisted,FAIL spare_g[0-9]*_inv_0/Y drives .* is not listed for pleione_er,\
+	  $(SPARE_CHECK) --level pleione_er --release 2.1 --def $(OWN_BUILD)/bad/spare_unlisted_drives.def)
+
+# Spares that release 2.2 lists must fail on the 2.1 top, where they drive nothing
+own-spares-listed-bad:
+	$(call expect_failure,spares_listed,FAIL spare_g[0-9]*_[a-z0-9]*_[0-9]* (listed for release 2.2) drives no net,\
+	  $(SPARE_CHECK) --level pleione_er --release 2.2 --def $(SPARE_TOP_DEF_21))
+
+# An unused spare with an input on a signal net must fail
+own-spares-untied-bad:
+	mkdir -p $(OWN_BUILD)/bad
+	$(SPARE_BAD) --input $(SPARE_PARTITION_DEF) --output $(OWN_BUILD)/bad/spare_untied.def --untie-input
+	$(call expect_failure,spares_untied,FAIL spare_g[0-9]*_nor2_0/A is on .* not by one tie cell alone,\
+	  $(SPARE_CHECK) --level core_router --release 2.1 --def $(OWN_BUILD)/bad/spare_untied.def)
+
+# A missing group must leave cells beyond the distance
+own-spares-distance-bad:
+	mkdir -p $(OWN_BUILD)/bad
 	$(SPARE_BAD) --input $(SPARE_PARTITION_DEF) --output $(OWN_BUILD)/bad/spare_group_missing.def --drop-group 1050 560
 	$(call expect_failure,spares_distance,FAIL [0-9]* standard cells lie farther than $(SPARE_DISTANCE) um,\
-	  $(SPARE_CHECK) --def $(OWN_BUILD)/bad/spare_group_missing.def)
+	  $(SPARE_CHECK) --level core_router --release 2.1 --def $(OWN_BUILD)/bad/spare_group_missing.def)
 
 # The scan check must fail on a functional flop that its chain skips
 own-scan-unchained-bad:

@@ -7,6 +7,9 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="layout", required=True, help="final DEF of the level")
+parser.add_argument("--level", required=True, help="design name of the level, as the DEF gives it")
+parser.add_argument("--release", required=True, help="release of the layout, such as 2.1")
+parser.add_argument("--spec", required=True, help="specification, whose section Spares in use lists the used spares")
 parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and partition LEFs")
 parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files, for pin directions")
 parser.add_argument("--prefix", default="spare_")
@@ -19,6 +22,8 @@ TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
 SCAN_PIN = re.compile(r"^(SCD|SCE)$")
 SCAN_PORT = re.compile(r"^scan_")
 LEFT_OUT = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL")
+USED_TITLE = "Spares in use"
+USED_COLUMNS = ["instance", "level", "release", "net", "function"]
 failures = 0
 
 
@@ -33,9 +38,24 @@ def cannot_run(message):
     sys.exit(1)
 
 
-for path in [arguments.layout, *arguments.lef, *arguments.liberty]:
+def verdict(item, start, passed):
+    """One line per checked item, with the faults found since start"""
+    faults = failures - start
+    if faults:
+        print(f"spares: FAIL {item}: {faults} faults")
+    else:
+        print(f"spares: PASS {item}: {passed}")
+
+
+def release_key(text):
+    return tuple(int(part) for part in text.split("."))
+
+
+for path in [arguments.layout, arguments.spec, *arguments.lef, *arguments.liberty]:
     if not os.path.isfile(path):
         cannot_run(f"{path} is missing")
+if not re.fullmatch(r"\d+(\.\d+)+", arguments.release):
+    cannot_run(f"release {arguments.release} is not of the form 2.1")
 kit = {}
 for entry in arguments.kit:
     cell, _, count = entry.partition("=")
@@ -44,11 +64,64 @@ for entry in arguments.kit:
     kit[cell] = int(count)
 
 
+def read_used(path):
+    """Rows of the simple table in the specification's section Spares in use"""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    heading = re.compile(r"^([=\-~^\"'`#*+])\1{2,}\s*$")
+    start = next((index for index in range(len(lines) - 1)
+                  if lines[index].strip() == USED_TITLE and heading.match(lines[index + 1])), None)
+    if start is None:
+        cannot_run(f"{path} has no section {USED_TITLE}")
+    end = next((index for index in range(start + 3, len(lines))
+                if heading.match(lines[index]) and lines[index - 1].strip()), len(lines) + 1) - 1
+    border = re.compile(r"^=+( +=+)+\s*$")
+    borders = [index for index in range(start + 2, end) if border.match(lines[index])]
+    if len(borders) != 3:
+        cannot_run(f"section {USED_TITLE} holds {len(borders)} table borders, not the 3 of one simple table")
+    spans = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
+
+    def cells(number):
+        line = lines[number]
+        text = []
+        for column, (left, right) in enumerate(spans):
+            last = column == len(spans) - 1
+            text.append(line[left:] if last else line[left:right])
+            gap = "" if last else line[right:spans[column + 1][0]]
+            if gap.strip():
+                cannot_run(f"{path} line {number + 1} has text between the table's columns: {line.strip()}")
+        if line[:spans[0][0]].strip():
+            cannot_run(f"{path} line {number + 1} starts left of the table: {line.strip()}")
+        return [cell.strip() for cell in text]
+
+    header = [cell.lower() for cell in cells(borders[0] + 1)]
+    if borders[1] != borders[0] + 2 or header != USED_COLUMNS:
+        cannot_run(f"section {USED_TITLE} has the columns {header}, not {USED_COLUMNS}")
+    rows = []
+    for number in range(borders[1] + 1, borders[2]):
+        if not lines[number].strip():
+            continue
+        row = cells(number)
+        if not row[0]:
+            if not rows:
+                cannot_run(f"{path} line {number + 1} continues no row")
+            rows[-1]["function"] += " " + " ".join(cell for cell in row if cell)
+            if any(row[1:-1]):
+                cannot_run(f"{path} line {number + 1} continues a column other than Function")
+            continue
+        literal = [re.fullmatch(r"``(\S+)``", cell) for cell in row]
+        if not (literal[0] and literal[1] and re.fullmatch(r"\d+(\.\d+)+", row[2])):
+            cannot_run(f"{path} line {number + 1} is not a ``spare``, ``level``, release row: {lines[number].strip()}")
+        rows.append({"instance": literal[0].group(1), "level": literal[1].group(1), "release": row[2],
+                     "net": literal[3].group(1) if literal[3] else None, "function": row[4], "line": number + 1})
+    return rows
+
+
 def read_lefs(paths):
-    """Size and class of every macro, in um"""
+    """Size, class and pin directions of every macro, in um"""
     masters = {}
     for path in paths:
-        name = None
+        name = pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -56,13 +129,19 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO" and len(words) == 2:
                     name = words[1]
-                    masters[name] = {"class": "", "size": None}
-                elif name and words[0] == "CLASS":
+                    masters[name] = {"class": "", "size": None, "pins": {}}
+                elif name and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION" and len(words) > 1:
+                    masters[name]["pins"][pin] = words[1].rstrip(";").lower()
+                elif name and words[0] == "CLASS" and pin is None:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;").strip()
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
+                    name = pin = None
     return masters
 
 
@@ -106,16 +185,20 @@ def statements(path, section):
 
 
 def read_def(path):
-    """Units, components, port directions and net connections of a DEF"""
-    units = None
+    """Design, units, components, port directions and net connections of a DEF"""
+    design = units = None
     with open(path) as handle:
         for line in handle:
+            found = re.match(r"\s*DESIGN (\S+)", line)
+            if found:
+                design = found.group(1)
             found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
             if found:
                 units = int(found.group(1))
+            if design and units:
                 break
-    if units is None:
-        cannot_run(f"{path} has no UNITS line")
+    if design is None or units is None:
+        cannot_run(f"{path} has no DESIGN or UNITS line")
     components = {}
     placed = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
     for statement in statements(path, "COMPONENTS"):
@@ -149,14 +232,32 @@ def read_def(path):
                 body = body[:index]
                 break
         nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
-    return units, components, ports, nets
+    return design, units, components, ports, nets
 
 
+# Read the list of used spares
+used_rows = read_used(arguments.spec)
+print(f"spares: section {USED_TITLE} of {arguments.spec} lists {len(used_rows)} used spares in all")
+listed = {}
+for row in used_rows:
+    if row["level"] != arguments.level or release_key(row["release"]) > release_key(arguments.release):
+        continue
+    if row["instance"] in listed:
+        cannot_run(f"{row['instance']} is listed twice for {arguments.level}, on lines "
+                   f"{listed[row['instance']]['line']} and {row['line']}")
+    listed[row["instance"]] = row
+print(f"spares: {len(listed)} of them used in {arguments.level} up to release {arguments.release}"
+      + "".join(f"\nspares:   {name}, release {row['release']}, drives {row['net'] or 'a new net'}: {row['function']}"
+                for name, row in sorted(listed.items())))
+
+# Read the layout
 print(f"spares: reading {arguments.layout}")
 masters = read_lefs(arguments.lef)
 directions = read_directions(arguments.liberty)
-units, components, ports, nets = read_def(arguments.layout)
-print(f"spares: {len(components)} components, {len(nets)} nets, {len(masters)} LEF macros, "
+design, units, components, ports, nets = read_def(arguments.layout)
+if design != arguments.level:
+    cannot_run(f"{arguments.layout} holds {design}, not the level {arguments.level}")
+print(f"spares: {design}, {len(components)} components, {len(nets)} nets, {len(masters)} LEF macros, "
       f"{len(directions)} Liberty cells")
 
 
@@ -176,7 +277,14 @@ def direction(instance, pin):
     if instance == "PIN":
         return {"INPUT": "output", "OUTPUT": "input"}.get(ports.get(pin), "inout")
     master = components[instance]["master"]
-    return directions.get(master, {}).get(pin, "unknown")
+    found = directions.get(master, {}).get(pin)
+    if found is None:
+        found = masters.get(master, {}).get("pins", {}).get(pin, "unknown")
+    return found
+
+
+def drivers_of(net):
+    return [end for end in nets[net] if direction(*end) in ("output", "inout", "unknown")]
 
 
 # Pins of every instance, by net
@@ -186,26 +294,34 @@ for net, ends in nets.items():
         if instance != "PIN":
             pins_of.setdefault(instance, {})[pin] = net
 
-# Groups
+# Sort the spares into groups
 spares = sorted(name for name in components if name.startswith(arguments.prefix))
+groups = {}
+group_of = {}
+pattern = re.compile(re.escape(arguments.prefix) + r"(g\d+)_")
+start = failures
 if not spares:
     miss(f"no instance named {arguments.prefix}*")
-groups = {}
-pattern = re.compile(re.escape(arguments.prefix) + r"(g\d+)_")
 for name in spares:
     found = pattern.match(name)
     if not found:
         miss(f"{name} belongs to no group ({arguments.prefix}gNNN_*)")
         continue
     groups.setdefault(found.group(1), []).append(name)
-print(f"spares: {len(spares)} spare cells in {len(groups)} groups")
+    group_of[name] = found.group(1)
+verdict("named groups", start, f"{len(spares)} spare cells in {len(groups)} groups")
 
-# Each spare placed, each group complete
+# Check that every spare is placed
+start = failures
 unplaced = [name for name in spares if not components[name]["placed"]]
 for name in unplaced[:10]:
     miss(f"{name} is not placed")
-if unplaced:
-    print(f"spares: {len(unplaced)} spare cells not placed")
+if len(unplaced) > 10:
+    miss(f"{len(unplaced) - 10} more spare cells are not placed")
+verdict("placement", start, "every spare cell placed")
+
+# Check every group against the kit
+start = failures
 for group, members in sorted(groups.items()):
     counts = {}
     for name in members:
@@ -216,48 +332,108 @@ for group, members in sorted(groups.items()):
         miss(f"group {group} holds {logic}, not the kit {kit}")
     if ties == 0:
         miss(f"group {group} has no tie cell")
-print(f"spares: every group checked against the kit of {sum(kit.values())} cells and its tie cells")
+verdict("groups", start, f"{len(groups)} groups hold the kit of {sum(kit.values())} cells and their tie cells")
 
-# Inputs tied, outputs open, no scan
-tied = 0
+# Check the listed spares
+# A listed spare drives its net alone and with a load, the listed net where the list names one, and each input
+# is on a net with exactly one driver.
+start = failures
+for name, row in sorted(listed.items()):
+    where = f"{name} (listed for release {row['release']})"
+    if name not in components:
+        miss(f"{where} is not in {arguments.layout}")
+        continue
+    master = components[name]["master"]
+    if master not in directions:
+        miss(f"{where} is a {master}, which no Liberty file gives")
+        continue
+    driven = []
+    inputs = 0
+    for pin, pin_direction in sorted(directions[master].items()):
+        net = pins_of.get(name, {}).get(pin)
+        if pin_direction == "input":
+            drivers = drivers_of(net) if net else []
+            if len(drivers) != 1:
+                miss(f"{where} input {pin} is on {net or 'no net'}, driven by {drivers or 'nothing'}, not by one driver")
+            else:
+                inputs += 1
+        elif pin_direction == "output" and net:
+            others = [end for end in nets[net] if end != (name, pin)]
+            loads = [end for end in others if direction(*end) == "input"]
+            drivers = [end for end in others if direction(*end) != "input"]
+            if drivers:
+                miss(f"{where} output {pin} shares {net} with {drivers}")
+            elif loads:
+                driven.append((pin, net, len(loads)))
+    named = [entry for entry in driven if row["net"] in (None, entry[1])]
+    if not driven:
+        miss(f"{where} drives no net, its outputs are open or reach no load")
+    elif not named:
+        miss(f"{where} drives {', '.join(net for _, net, _ in driven)}, not the listed {row['net']}")
+    else:
+        pin, net, loads = named[0]
+        print(f"spares: PASS {where}: {pin} drives {net} with {loads} loads, {inputs} inputs driven")
+verdict("listed spares", start, f"{len(listed)} listed spares each drive their net" if listed else "none listed")
+
+# Check that every unlisted spare leaves its outputs open
+start = failures
 opened = 0
 for name in spares:
     master = components[name]["master"]
+    if name in listed or TIE_CELL.match(master) or master not in directions:
+        continue
+    for pin, pin_direction in sorted(directions[master].items()):
+        net = pins_of.get(name, {}).get(pin)
+        if pin_direction != "output":
+            continue
+        loads = [end for end in nets[net] if end != (name, pin)] if net else []
+        if loads:
+            miss(f"{name}/{pin} drives {net} with {len(loads)} pins, such as {loads[0][0]}/{loads[0][1]}, "
+                 f"and is not listed for {arguments.level} up to release {arguments.release}")
+        else:
+            opened += 1
+verdict("unlisted spare outputs", start, f"{opened} outputs of unlisted spares open")
+
+# Check that every input of an unused spare is tied by its own group
+start = failures
+tied = 0
+for name in spares:
+    master = components[name]["master"]
+    if name in listed:
+        continue
     if master not in directions:
         miss(f"{name} is a {master}, which no Liberty file gives")
         continue
-    group = pattern.match(name).group(1) if pattern.match(name) else ""
-    for pin, pin_direction in directions[master].items():
+    for pin, pin_direction in sorted(directions[master].items()):
+        if pin_direction != "input":
+            continue
         net = pins_of.get(name, {}).get(pin)
-        if SCAN_PIN.match(pin):
-            miss(f"{name} is a scan cell")
-        if pin_direction == "input":
-            if net is None:
-                miss(f"{name}/{pin} is on no net")
-                continue
-            drivers = [end for end in nets[net] if direction(*end) in ("output", "inout", "unknown")]
-            ties = [end for end in drivers if end[0] != "PIN" and TIE_CELL.match(components[end[0]]["master"])]
-            if len(drivers) != 1 or len(ties) != 1:
-                miss(f"{name}/{pin} is on {net}, driven by {drivers or 'nothing'}, not by one tie cell alone")
-            elif not ties[0][0].startswith(f"{arguments.prefix}{group}_"):
-                miss(f"{name}/{pin} is tied by {ties[0][0]}, outside its group")
-            else:
-                tied += 1
-        elif pin_direction == "output" and not TIE_CELL.match(master):
-            if net is None:
-                opened += 1
-                continue
-            loads = [end for end in nets[net] if end != (name, pin)]
-            if loads:
-                miss(f"{name}/{pin} drives {net} with {len(loads)} pins, such as {loads[0][0]}/{loads[0][1]}")
-            else:
-                opened += 1
-        if net is not None and any(SCAN_PIN.match(end[1]) or (end[0] == "PIN" and SCAN_PORT.match(end[1]))
-                                   for end in nets[net]):
-            miss(f"{name}/{pin} is on {net}, which reaches a scan pin or port")
-print(f"spares: {tied} spare inputs tied, each by one tie cell of its group, {opened} spare outputs open")
+        if net is None:
+            miss(f"{name}/{pin} is on no net")
+            continue
+        drivers = drivers_of(net)
+        ties = [end for end in drivers if end[0] != "PIN" and TIE_CELL.match(components[end[0]]["master"])]
+        if len(drivers) != 1 or len(ties) != 1:
+            miss(f"{name}/{pin} is on {net}, driven by {drivers or 'nothing'}, not by one tie cell alone")
+        elif group_of.get(ties[0][0]) != group_of.get(name):
+            miss(f"{name}/{pin} is tied by {ties[0][0]}, outside its group")
+        else:
+            tied += 1
+verdict("unused spare inputs", start, f"{tied} inputs of unused spares tied, each by one tie cell of its group")
 
-# Distance from every standard cell to its nearest group
+# Check that no spare is a scan cell and no unused spare reaches a scan pin
+start = failures
+for name in spares:
+    if any(SCAN_PIN.match(pin) for pin in directions.get(components[name]["master"], {})):
+        miss(f"{name} is a scan cell")
+    if name in listed:
+        continue
+    for pin, net in sorted(pins_of.get(name, {}).items()):
+        if any(SCAN_PIN.match(end[1]) or (end[0] == "PIN" and SCAN_PORT.match(end[1])) for end in nets[net]):
+            miss(f"{name}/{pin} is on {net}, which reaches a scan pin or port")
+verdict("scan", start, "no spare is a scan cell, and no unused spare is on a net that reaches a scan pin or port")
+
+# Check the distance from every standard cell to its nearest group
 centers = {}
 spread = (0.0, None)
 for group, members in groups.items():
@@ -267,6 +443,7 @@ for group, members in groups.items():
         centers[group] = (cx, cy)
         spread = max(spread, max((abs(x - cx) + abs(y - cy), group) for x, y in places))
 print(f"spares: a group's cells lie up to {spread[0]:.1f} um from its center ({spread[1]})")
+start = failures
 worst = 0.0
 farthest = None
 beyond = 0
@@ -289,15 +466,13 @@ for name, component in components.items():
         worst, farthest = gap, name
     if gap > arguments.distance:
         beyond += 1
-print(f"spares: {logic_cells} standard cells (fill, tap, antenna and spare cells aside), farthest {worst:.1f} um "
-      f"from a group ({farthest})")
-if beyond:
+if worst > arguments.distance:
     miss(f"{beyond} standard cells lie farther than {arguments.distance:.0f} um from every group, "
          f"the farthest {worst:.1f} um ({farthest})")
-else:
-    print(f"spares: every standard cell within {arguments.distance:.0f} um of a group")
+verdict("distance", start, f"{logic_cells} standard cells (fill, tap, antenna and spare cells aside) within "
+        f"{arguments.distance:.0f} um of a group, the farthest {worst:.1f} um ({farthest})")
 
 if failures:
-    print(f"spares: FAIL {failures} faults")
+    print(f"spares: FAIL {arguments.level} release {arguments.release}, {failures} faults")
     sys.exit(1)
-print("spares: PASS")
+print(f"spares: PASS {arguments.level} release {arguments.release}")

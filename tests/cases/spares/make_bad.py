@@ -10,6 +10,8 @@ parser.add_argument("--output", required=True)
 parser.add_argument("--prefix", default="spare_")
 fault = parser.add_mutually_exclusive_group(required=True)
 fault.add_argument("--drive-net", action="store_true", help="put the first spare gate's output on a functional net")
+fault.add_argument("--untie-input", action="store_true",
+                   help="move input A of the first spare NOR2 from its tie net onto a functional net")
 fault.add_argument("--drop-group", nargs=2, type=float, metavar=("X", "Y"),
                    help="remove the spare group nearest to X Y (um) with its tie nets")
 fault.add_argument("--unchain-flop", action="store_true",
@@ -41,6 +43,16 @@ def replace_section(name, kept):
     text = text[:head] + f"{name} {len(kept)} ;\n" + "".join(kept) + text[end:]
 
 
+def functional_net(nets):
+    """Index of the first net outside the spares with two pins or more, no clock, port or scan pin"""
+    for index, statement in enumerate(nets):
+        words = statement.split()
+        if (not words[1].startswith(arguments.prefix) and statement.count("(") >= 2
+                and "+ USE CLOCK" not in statement and not re.search(r"\( \S+ (SCD|SCE) \)|\( PIN ", statement)):
+            return index
+    sys.exit("make_bad: no functional net found")
+
+
 # Put a spare gate's output on a functional net
 if arguments.drive_net:
     gate = None
@@ -52,13 +64,30 @@ if arguments.drive_net:
     if gate is None:
         sys.exit("make_bad: no spare gate found")
     nets = statements("NETS")
-    for index, statement in enumerate(nets):
-        words = statement.split()
-        if not words[1].startswith(arguments.prefix) and statement.count("(") >= 2 and "+ USE CLOCK" not in statement:
-            nets[index] = statement.replace(f"- {words[1]} ", f"- {words[1]} ( {gate} Y ) ", 1)
-            print(f"make_bad: {gate}/Y now drives {words[1]}")
-            break
+    index = functional_net(nets)
+    words = nets[index].split()
+    nets[index] = nets[index].replace(f"- {words[1]} ", f"- {words[1]} ( {gate} Y ) ", 1)
     replace_section("NETS", nets)
+    print(f"make_bad: {gate}/Y now drives {words[1]}")
+
+# Move a spare input off its tie net
+if arguments.untie_input:
+    spare = next((statement.split()[1] for statement in statements("COMPONENTS")
+                  if statement.split()[1].startswith(arguments.prefix) and statement.split()[2].startswith("sg13g2_nor2_")),
+                 None)
+    if spare is None:
+        sys.exit("make_bad: no spare NOR2 found")
+    end = re.compile(rf"\( {re.escape(spare)} A \) ?")
+    nets = statements("NETS")
+    tie = next((index for index, statement in enumerate(nets) if end.search(statement)), None)
+    if tie is None:
+        sys.exit(f"make_bad: {spare}/A is on no net")
+    nets[tie] = end.sub("", nets[tie], count=1)
+    index = functional_net(nets)
+    words = nets[index].split()
+    nets[index] = nets[index].replace(f"- {words[1]} ", f"- {words[1]} ( {spare} A ) ", 1)
+    replace_section("NETS", nets)
+    print(f"make_bad: {spare}/A moved from {nets[tie].split()[1]} to {words[1]}")
 
 # Remove a group
 if arguments.drop_group:
