@@ -621,7 +621,9 @@ the core owes the ``cfg_ack`` of a timed-out access and that ``cfg_ack`` is not
 in the top's input register. Such a core is known to be stuck. A read then
 returns 0, a write changes nothing, and nothing is sent on ``cfg_req``. The
 core's other words (0xA00 and up) never complete this way, so the host can
-always read ``STATUS`` and the counters of a fenced core.
+read ``STATUS`` and the counters of a fenced core that owes nothing. While a
+core owes a ``cfg_ack``, these reads are held like any other access to it,
+and time out if it does not arrive.
 
 A core access that has not completed in the ``ACCESS_TIMEOUT_CYCLES``
 (4,096) cycles that start with its issue cycle t+1 completes at the top in
@@ -680,7 +682,8 @@ Finding a stopped core
 
 A core whose array has stopped taking words stops its own ``WORD_COUNT``,
 and soon every core's ``TAG_COUNT``, because the deliveries wait on its
-credits. A read of one table word of each core then tells which core it is:
+credits. A read of one tag-table word of each core then tells which core it
+is, since the source table is read without the array:
 the stopped core's read times out and sets ``TOP_STATUS`` bit 1, while the
 others complete. To take it out, the host clears the core's bit in
 ``CORE_ENABLE``, clears ``TOP_STATUS`` bit 1, and may read ``FENCE_DROPS``
@@ -697,15 +700,20 @@ sending their synapse words. A table write while it drains can give a lookup
 that reads some old and some new buckets. To reload the tables of a core and
 return it:
 
-1. Clear its bit in ``CORE_ENABLE``.
+1. Clear its bit in ``CORE_ENABLE``, and clear ``TOP_STATUS`` bit 1.
 2. Read its ``TAG_COUNT`` and ``WORD_COUNT`` twice, more than 1,000 cycles
    apart, until both are unchanged between the two reads.
-3. Write its source and tag tables, and read them back.
-4. Set its bit in ``CORE_ENABLE``. Its first delivery then uses the new
+3. Read ``TOP_STATUS``. Bit 1 must be 0. A 1 means that a read of step 2
+   timed out, so the array has stopped and the core owes a ``cfg_ack``,
+   and its table writes would complete at the top without effect. Wait
+   until its ``WORD_COUNT`` moves again, and start over from step 1.
+4. Write its source and tag tables, and read them back. Every word must
+   read back as written, and ``TOP_STATUS`` bit 1 must still be 0.
+5. Set its bit in ``CORE_ENABLE``. Its first delivery then uses the new
    tables.
 
 A table access to a drained, fenced core is served by the core, since the
-core owes nothing. If a table access times out in step 3, the array has
+core owes nothing. If a table access times out in step 4, the array has
 stopped, and the next table access completes at the top until the owed
 ``cfg_ack`` arrives.
 
