@@ -115,14 +115,8 @@ $(ECO_TOP_FINAL)/pleione_er.gds: $(ECO_TOP_RESULTS)/6_1_fill.odb
 	cp $(ECO_TOP_RESULTS)/6_final.sdc $(@D)/pleione_er.sdc
 	cp $(ECO_TOP_RESULTS)/6_final.gds $@
 
-# Shipped layouts
-# Release 2.1 is the ECO of both levels. Sign-off, the own checks and the hand-off read these; the release 2.0
-# flows keep their own folders (CORE_FINAL_20, CORE_VIEWS_20, TOP_FINAL_20).
-CORE_FINAL := $(ECO_CORE_FINAL)
-CORE_VIEWS := $(ECO_CORE_VIEWS)
-TOP_FINAL := $(ECO_TOP_FINAL)
-TOP_FINAL_ODB := $(ECO_TOP_RESULTS)/6_final.odb
-TOP_SYNTH_21 := $(ECO_TOP_SYNTH)/pleione_er.v
+# Release 2.1's final database, which release 2.2 starts from
+ECO_TOP_FINAL_ODB := $(ECO_TOP_RESULTS)/6_final.odb
 
 # Release 2.1's change to the RTL, from release 2.0 (d01cb5d) to release 2.1 (fc06b1e), for the release 2.0 build to
 # take back out

@@ -1,14 +1,42 @@
 # Release 2.2: table access through the core fence, a metal-only ECO on the release 2.1 layouts
 
-# This file is read before flow.mk, so its paths are spelled from ROOT. Recipes use flow.mk's variables.
+# This file is read after flow.mk and flow_top_eco.mk. Recipes use their variables.
 ECO22_TOP_BUILD := $(ROOT)/build/pleione_er/eco22
 ECO22_TOP_SYNTH := $(ECO22_TOP_BUILD)/synth
+ECO22_TOP_START := $(ECO22_TOP_BUILD)/start
+ECO22_TOP_PATCH := $(ECO22_TOP_BUILD)/patch
+ECO22_TOP_FINAL := $(ECO22_TOP_BUILD)/final
+ECO22_TOP_VARIANT := ihp-sg13g2/pleione_er/eco22
+ECO22_TOP_RESULTS := $(ECO_TOP_FLOW_HOME)/results/$(ECO22_TOP_VARIANT)
+ECO22_TOP_LOGS := $(ECO_TOP_FLOW_HOME)/logs/$(ECO22_TOP_VARIANT)
+ECO22_TOP_REPORTS := $(ECO_TOP_FLOW_HOME)/reports/$(ECO22_TOP_VARIANT)
+ECO22_CORE_BUILD := $(ROOT)/build/core_router/eco22
+ECO22_CORE_FINAL := $(ECO22_CORE_BUILD)/final
+ECO22_CORE_VIEWS := $(ECO22_CORE_BUILD)/views
+ECO22_SCRIPTS := $(addprefix $(ROOT)/flow/eco/,metal_patch.py metal_route.py metal_route.tcl metal_load.tcl patch.py)
+RELEASE_RECORD = $${PYTHON_EXE:-python3} $(ROOT)/scripts/eco/release_record.py
 
-.PHONY: eco22-synth-pleione_er
+# The partition is unchanged, so the top's flow reads its release 2.1 views and GDS
+ECO22_TOP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco22 PARTITION_VIEWS=$(ECO22_CORE_VIEWS) \
+  ADDITIONAL_GDS="$(foreach memory,$(TOP_MEMORIES),$(FLOW_PLATFORM)/gds/$(memory).gds) $(ECO22_CORE_FINAL)/core_router.gds"
+ECO22_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach memory,$(TOP_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef) \
+  $(ECO22_CORE_VIEWS)/core_router.lef
+ECO22_TECH_LEF := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef
 
-eco22-synth-pleione_er $(ECO22_TOP_SYNTH)/pleione_er.v: TOOL_THREADS := 4
+.PHONY: eco22 eco22-synth-pleione_er eco22-core_router eco22-start-pleione_er eco22-patch-pleione_er \
+  eco22-pleione_er
 
+eco22 eco22-synth-pleione_er eco22-core_router eco22-start-pleione_er eco22-patch-pleione_er eco22-pleione_er \
+  $(ECO22_TOP_SYNTH)/pleione_er.v $(ECO22_TOP_START)/pleione_er.def $(ECO22_TOP_PATCH)/edits.json \
+  $(ECO22_TOP_RESULTS)/6_1_fill.odb $(ECO22_TOP_FINAL)/pleione_er.gds $(ECO22_CORE_VIEWS)/core_router.lef: \
+  TOOL_THREADS := 4
+
+eco22: eco22-core_router eco22-pleione_er
 eco22-synth-pleione_er: $(ECO22_TOP_SYNTH)/pleione_er.v
+eco22-core_router: $(ECO22_CORE_VIEWS)/core_router.lef
+eco22-start-pleione_er: $(ECO22_TOP_START)/pleione_er.def
+eco22-patch-pleione_er: $(ECO22_TOP_PATCH)/edits.json
+eco22-pleione_er: $(ECO22_TOP_FINAL)/pleione_er.gds
 
 # Release 2.2 synthesized at 8 ns: the netlist that the patch is found from and sign-off's equivalence checks take
 $(ECO22_TOP_SYNTH)/pleione_er.v: $(TOP_SOURCES_22) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(FLOW_PLATFORM)/memories.txt
@@ -18,3 +46,93 @@ $(ECO22_TOP_SYNTH)/pleione_er.v: $(TOP_SOURCES_22) $(TOP_SDC) $(ROOT)/tools/synt
 	  SYNTH_SDC=$(TOP_SDC) SYNTH_DONT_USE="$$(cat $(ROOT)/flow/common/dont_use.txt)" \
 	  $(SYNTH_RUN) >$(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E "^cells|^registers|^area|worst slack" $(@D)/synth.log
+
+# Partition: its release 2.1 layout and views, held to the record of 2.1 as delivered
+# The DEF is read and written again by the router, so that sign-off's frozen check compares two files.
+$(ECO22_CORE_VIEWS)/core_router.lef: $(ECO_CORE_VIEWS)/core_router.lef $(ECO_CORE_FINAL)/core_router.gds \
+  $(ROOT)/eco/release_2.1/core_router.json $(ROOT)/scripts/eco/release_record.py $(ROOT)/flow/eco/carry.tcl
+	$(RELEASE_RECORD) --def $(ECO_CORE_FINAL)/core_router.def --gds $(ECO_CORE_FINAL)/core_router.gds \
+	  --record $(ROOT)/eco/release_2.1/core_router.json
+	mkdir -p $(ECO22_CORE_FINAL) $(@D)
+	CARRY_LEFS="$(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef)" \
+	  CARRY_DEF=$(ECO_CORE_FINAL)/core_router.def CARRY_OUTPUT=$(ECO22_CORE_FINAL)/core_router \
+	  $(ROUTER_RUN) $(ROOT)/flow/eco/carry.tcl >$(ECO22_CORE_FINAL)/carry.log 2>&1 \
+	  || { tail -20 $(ECO22_CORE_FINAL)/carry.log; exit 1; }
+	grep "^carry:" $(ECO22_CORE_FINAL)/carry.log
+	for suffix in gds v spef sdc; do cp $(ECO_CORE_FINAL)/core_router.$$suffix $(ECO22_CORE_FINAL)/; done
+	cp $(ECO_CORE_VIEWS)/core_router* $(@D)/
+	echo "release 2.2: the partition is its release 2.1 layout"
+
+# Top start: the release 2.1 layout, held to the record of 2.1 as delivered on every record, layers included
+$(ECO22_TOP_START)/pleione_er.def: $(ECO_TOP_FINAL)/pleione_er.gds $(ROOT)/eco/release_2.1/pleione_er.json \
+  $(ROOT)/scripts/eco/release_record.py
+	$(RELEASE_RECORD) --def $(ECO_TOP_FINAL)/pleione_er.def --gds $(ECO_TOP_FINAL)/pleione_er.gds \
+	  --record $(ROOT)/eco/release_2.1/pleione_er.json
+	mkdir -p $(@D)
+	cp $(ECO_TOP_FINAL)/pleione_er.sdc $(@D)/pleione_er.sdc
+	cp $(ECO_TOP_FINAL)/pleione_er.def $@
+
+# Patch: the spare gates and connections that give the 2.2 function
+$(ECO22_TOP_PATCH)/edits.json: $(ECO22_TOP_START)/pleione_er.def $(ECO22_TOP_SYNTH)/pleione_er.v $(ECO22_SCRIPTS) \
+  $(ECO22_CORE_VIEWS)/core_router.lef
+	mkdir -p $(@D)
+	$(PYTHON) $(ROOT)/flow/eco/metal_patch.py --new $(ECO22_TOP_SYNTH)/pleione_er.v --def $< \
+	  --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lef $(foreach memory,$(TOP_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef) $(ECO22_CORE_VIEWS)/core_router.lef \
+	  --edits $@.partial --report $(@D)/patch.json >$(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	grep -E "^metal patch: (chose|spare|all|[0-9]+ (endpoints|connections))|every endpoint" $(@D)/patch.log
+	mv $@.partial $@
+
+# Route: trim the wires that the moved pins leave, route the branches alone on Metal1 to Metal4 with every other
+# wire as a blockage, splice them in, and check that only the patch's nets changed and only on those layers
+$(ECO22_TOP_RESULTS)/6_1_fill.odb: $(ECO22_TOP_PATCH)/edits.json
+	rm -rf $(ECO22_TOP_RESULTS) $(ECO22_TOP_LOGS) $(ECO22_TOP_REPORTS) $(ECO_TOP_FLOW_HOME)/objects/$(ECO22_TOP_VARIANT)
+	mkdir -p $(@D) $(ECO22_TOP_REPORTS)
+	$(PYTHON) $(ROOT)/flow/eco/metal_route.py edit --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
+	  --def $(ECO22_TOP_START)/pleione_er.def --edits $< --patched $(@D)/6_0_patched.def \
+	  --scratch $(@D)/6_0_scratch.def --report $(ECO22_TOP_PATCH)/route.json
+	$(ECO22_TOP_FLOW) RUN_SCRIPT=$(ROOT)/flow/eco/metal_route.tcl RUN_LOG_NAME_STEM=6_0_metal_route \
+	  METAL_SCRATCH_DEF=$(@D)/6_0_scratch.def METAL_ROUTED_DEF=$(@D)/6_0_branches.def \
+	  METAL_REPORTS=$(ECO22_TOP_REPORTS) run >$(ECO22_TOP_PATCH)/route.log 2>&1 \
+	  || { tail -30 $(ECO22_TOP_PATCH)/route.log; exit 1; }
+	grep -E "^metal route:" $(ECO22_TOP_PATCH)/route.log
+	$(PYTHON) $(ROOT)/flow/eco/metal_route.py splice --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
+	  --patched $(@D)/6_0_patched.def --routed $(@D)/6_0_branches.def --output $(@D)/6_0_spliced.def \
+	  --report $(ECO22_TOP_PATCH)/route.json
+	$(PYTHON) $(ROOT)/flow/eco/metal_route.py compare --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
+	  --start $(ECO22_TOP_START)/pleione_er.def --final $(@D)/6_0_spliced.def --expect $(ECO22_TOP_PATCH)/route.json
+	$(ECO22_TOP_FLOW) RUN_SCRIPT=$(ROOT)/flow/eco/metal_load.tcl RUN_LOG_NAME_STEM=6_0_metal_load \
+	  METAL_FINAL_DEF=$(@D)/6_0_spliced.def run >$(ECO22_TOP_PATCH)/load.log 2>&1 \
+	  || { tail -30 $(ECO22_TOP_PATCH)/load.log; exit 1; }
+	grep -E "^metal load:" $(ECO22_TOP_PATCH)/load.log
+	cp $(ECO22_TOP_START)/pleione_er.sdc $(@D)/6_1_fill.sdc
+
+# Final database, netlist, parasitics and GDS, checked against the start once more as the flow wrote them
+$(ECO22_TOP_FINAL)/pleione_er.gds: $(ECO22_TOP_RESULTS)/6_1_fill.odb
+	$(ECO22_TOP_FLOW) do-6_report do-gds >$(ECO22_TOP_RESULTS)/finish.log 2>&1 \
+	  || { tail -30 $(ECO22_TOP_RESULTS)/finish.log; exit 1; }
+	cp $(ECO22_TOP_RESULTS)/6_1_fill.sdc $(ECO22_TOP_RESULTS)/6_final.sdc
+	$(PYTHON) $(ROOT)/flow/eco/metal_route.py compare --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
+	  --start $(ECO22_TOP_START)/pleione_er.def --final $(ECO22_TOP_RESULTS)/6_final.def \
+	  --expect $(ECO22_TOP_PATCH)/route.json
+	mkdir -p $(@D)
+	cp $(ECO22_TOP_RESULTS)/6_final.def $(@D)/pleione_er.def
+	cp $(ECO22_TOP_RESULTS)/6_final.v $(@D)/pleione_er.v
+	cp $(ECO22_TOP_RESULTS)/6_final.spef $(@D)/pleione_er.spef
+	cp $(ECO22_TOP_RESULTS)/6_final.sdc $(@D)/pleione_er.sdc
+	cp $(ECO22_TOP_RESULTS)/6_final.gds $@
+
+# Shipped layouts
+# Release 2.2 is the metal-only ECO of the top on the 2.1 layouts, whose partition it keeps. Sign-off, the own
+# checks and the hand-off read these; the older releases keep their own folders.
+CORE_FINAL := $(ECO22_CORE_FINAL)
+CORE_VIEWS := $(ECO22_CORE_VIEWS)
+TOP_FINAL := $(ECO22_TOP_FINAL)
+TOP_FINAL_ODB := $(ECO22_TOP_RESULTS)/6_final.odb
+TOP_SYNTH := $(ECO22_TOP_SYNTH)/pleione_er.v
+
+# Release 2.2's change to the RTL, from release 2.1 (fc06b1e), for the release 2.1 build to take back out
+.PHONY: eco-access-patch
+eco-access-patch:
+	{ echo "Release 2.2's change to the RTL of release 2.1 (commit fc06b1e), generated by make eco-access-patch"; \
+	  echo; git -C $(ROOT) diff --no-color fc06b1e -- rtl/; } >$(ROOT)/eco/access.patch

@@ -12,7 +12,7 @@ GATE_CLOSING = $(PYTHON) $(OWN_SCRIPTS)/gate_closing.py --design $(ROOT)/design.
 .PHONY: own-gate-closing own-gate-closing-bad
 
 own-gate-closing:
-	$(GATE_CLOSING) --rtl --netlist-form synth $(CORE_BUILD)/synth/core_router.v $(TOP_SYNTH_21) \
+	$(GATE_CLOSING) --rtl --netlist-form synth $(CORE_BUILD)/synth/core_router.v $(TOP_SYNTH) \
 	  --netlist-form final $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(GATE_CLOSING_BUILD)
 
 # The check must fail at the named gate on each sign-off survivor that leaves a gate open, in the workload run.

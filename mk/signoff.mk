@@ -309,7 +309,7 @@ own-checks: OWN_CHECKS += gate-closing-125
 
 own-gate-closing-125:
 	$(GATE_CLOSING) --period $(OWN_PERIOD_125) --label "125 MHz" --rtl \
-	  --netlist-form synth $(CORE_BUILD)/synth/core_router.v $(TOP_SYNTH_21) \
+	  --netlist-form synth $(CORE_BUILD)/synth/core_router.v $(TOP_SYNTH) \
 	  --netlist-form final $(PARTITION_NETLIST) $(TOP_NETLIST) --work $(GATE_CLOSING_BUILD)/grade_125
 
 # Every check, each run even when one before it fails
