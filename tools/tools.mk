@@ -32,3 +32,7 @@ GATE_SIM_RUN = bash $(ROOT)/tools/gate_sim.sh
 # ECO timing repair
 # Sourced by the ECO's patch and repair steps for the router's own repair options.
 ECO_REPAIR_HOOK := $(ROOT)/tools/eco_repair.tcl
+
+# Metal-only ECO wiring check
+# Sourced by the load step of release 2.2's ECO for the router's own check of the spliced wiring.
+ECO_WIRING_HOOK := $(ROOT)/tools/eco_wiring.tcl
