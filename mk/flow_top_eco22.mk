@@ -13,7 +13,8 @@ ECO22_TOP_REPORTS := $(ECO_TOP_FLOW_HOME)/reports/$(ECO22_TOP_VARIANT)
 ECO22_CORE_BUILD := $(ROOT)/build/core_router/eco22
 ECO22_CORE_FINAL := $(ECO22_CORE_BUILD)/final
 ECO22_CORE_VIEWS := $(ECO22_CORE_BUILD)/views
-ECO22_SCRIPTS := $(addprefix $(ROOT)/flow/eco/,metal_patch.py metal_route.py metal_route.tcl metal_load.tcl patch.py)
+ECO22_SCRIPTS := $(addprefix $(ROOT)/flow/eco/,metal_patch.py metal_route.py metal_route.tcl metal_load.tcl patch.py) \
+  $(ECO_WIRING_HOOK)
 RELEASE_RECORD = $${PYTHON_EXE:-python3} $(ROOT)/scripts/eco/release_record.py
 
 # The partition is unchanged, so the top's flow reads its release 2.1 views and GDS
@@ -102,7 +103,7 @@ $(ECO22_TOP_RESULTS)/6_1_fill.odb: $(ECO22_TOP_PATCH)/edits.json
 	$(PYTHON) $(ROOT)/flow/eco/metal_route.py compare --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
 	  --start $(ECO22_TOP_START)/pleione_er.def --final $(@D)/6_0_spliced.def --expect $(ECO22_TOP_PATCH)/route.json
 	$(ECO22_TOP_FLOW) RUN_SCRIPT=$(ROOT)/flow/eco/metal_load.tcl RUN_LOG_NAME_STEM=6_0_metal_load \
-	  METAL_FINAL_DEF=$(@D)/6_0_spliced.def run >$(ECO22_TOP_PATCH)/load.log 2>&1 \
+	  METAL_FINAL_DEF=$(@D)/6_0_spliced.def ECO_WIRING_HOOK=$(ECO_WIRING_HOOK) run >$(ECO22_TOP_PATCH)/load.log 2>&1 \
 	  || { tail -30 $(ECO22_TOP_PATCH)/load.log; exit 1; }
 	grep -E "^metal load:" $(ECO22_TOP_PATCH)/load.log
 	cp $(ECO22_TOP_START)/pleione_er.sdc $(@D)/6_1_fill.sdc

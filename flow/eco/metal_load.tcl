@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/metal_antennas.log]
 
 # Check that every net's wiring joins its pins, with no open, dead end or ring
-set wiring [check_wiring]
+source $::env(ECO_WIRING_HOOK)
+set wiring [eco_wiring_faults]
 puts "metal load: [llength [$block getInsts]] cells, [llength [$block getNets]] nets, $antennas antenna violations,\
   $wiring wiring faults"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
