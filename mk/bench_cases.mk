@@ -1,0 +1,49 @@
+# Bench checks on faulty inputs
+# A case patches a copy of rtl/ and tb/ and runs one bench run in the four-state simulator. It passes only
+# when the run ends with BENCH FAIL on the line that the case names, so a simulator that cannot run fails it.
+
+BENCH_CASES := $(ROOT)/tests/cases/bench_fence_drops
+BENCH_CASES_BUILD ?= $(ROOT)/build/bench_cases
+BENCH_CASES_PDK ?= $(or $(PDK_ROOT),/opt/pdk)
+BENCH_CASES_THREADS := 4
+BENCH_CASES_COMMA := ,
+BENCH_CASES_SRAMS = $(BENCH_CASES_PDK)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_CASES_CELLS = $(BENCH_CASES_PDK)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_CASES_SIMULATOR = env GATE_SIM_THREADS=$(BENCH_CASES_THREADS) $(GATE_SIM_RUN)
+.PHONY: bench-fence-drops-bad
+
+# Copy the sources, apply the patches and list the kit's SRAM models, its cells as a library and the
+# design's RTL and bench files from the copy, in design.json's order.
+# Arguments: case folder, patch files.
+define bench_case_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(1)/
+	for patch in $(2); do patch -p1 -d $(1) < $$patch || exit 1; done
+	{ for memory in RM_IHPSG13_1P_core_behavioral_bm_bist $(CORE_MEMORIES) $(TOP_MEMORIES); do \
+	    echo $(BENCH_CASES_SRAMS)/$$memory.v; done; \
+	  echo "-v $(BENCH_CASES_CELLS)/sg13g2_stdcell.v"; echo "-v $(BENCH_CASES_CELLS)/sg13g2_udp.v"; \
+	  $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    print("\n".join(sys.argv[2] + "/" + name for name in design["files"] + design["bench"]["files"]))' \
+	    $(ROOT)/design.json $(1); } > $(1)/files.f
+endef
+
+# Run the case and require BENCH FAIL with the named line.
+# Arguments: case folder, bench plusargs, line that must be printed, line that must not.
+define bench_case_run
+	@echo "bench case $(notdir $(1)): $(2)"
+	$(BENCH_CASES_SIMULATOR) $(1)/files.f pleione_er_tb $(2) +period_ns=10 > $(1)/run.log 2>&1; status=$$?; \
+	  grep -E "BENCH (PASS|FAIL)|$(3)|$(4)" $(1)/run.log; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH FAIL" $(1)/run.log && grep -qE "$(3)" $(1)/run.log \
+	    && ! grep -qE "$(4)" $(1)/run.log; then \
+	    echo "bench case $(notdir $(1)): failed on the named check, as it must"; \
+	  else \
+	    echo "bench case $(notdir $(1)): FAIL the run passed, did not run or failed elsewhere (exit $$status)"; exit 1; \
+	  fi
+endef
+
+# The fence run's FENCE_DROPS check of a fenced core's local events. The bench reads the count one step
+# before the scoreboard samples reg_rdata, so its own check is the one that fails.
+bench-fence-drops-bad:
+	$(call bench_case_sources,$(BENCH_CASES_BUILD)/local_drops,$(BENCH_CASES)/local_drops.patch)
+	$(call bench_case_run,$(BENCH_CASES_BUILD)/local_drops,+test=fence,fence: FENCE_DROPS for the local events of core 2: 0 seen$(BENCH_CASES_COMMA) 8 expected,mismatch on)
