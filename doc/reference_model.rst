@@ -79,10 +79,14 @@ passes over fenced cores and moves its pointer as if they had not requested.
 at the start of its cycle, so it returns the drops of every earlier cycle, as
 the other top counters do.
 
-A core access issues in cycle t+1 after its capture. If it addresses a table
-word (below 0xA00) of a fenced core, it completes in that cycle with read data
-0 and sends nothing. Otherwise it is sent on ``cfg_req``, unless its core
-still owes the acknowledge of a timed-out access, in which case it is held. An
+A core access issues in cycle t+1 after its capture. In each cycle the model
+first takes an owed ``cfg_ack`` that is in the top's input register, which ends
+that core's debt, and then issues the access. An access to a table word (below
+0xA00) of a fenced core that still owes an acknowledge completes in its issue
+cycle with read data 0 and sends nothing. Any other access is sent on
+``cfg_req``, unless its core still owes the acknowledge of a timed-out access,
+in which case it is held. A table access to a fenced core issued in the cycle in
+which the owed ``cfg_ack`` is in the input register is therefore sent. An
 access that has not completed by cycle t+4,096, the last of the 4,096 cycles
 from its issue cycle, completes in that cycle with read data 0 and sets
 ``TOP_STATUS`` bit 1, whether it was sent or held, and one that had been sent
@@ -135,10 +139,8 @@ Readings of the specification
 
 Where the interface specification left a point open, the model took the
 reading below. The interface specification (Pleione-ER interface) now settles
-most of them, and the last column names the section that settles each one. In
-each settled point the model does what that section says. An open point is
-still a question for the specification, and the model changes if the answer
-differs.
+every one of them, and the last column names the section that settles each. In
+each point the model does what that section says.
 
 ====  ============================================  ==========================================================  ============================
 No.   Question                                      Reading in the model                                        Settled by
@@ -164,22 +166,25 @@ No.   Question                                      Reading in the model        
 6     Which flits does ``FLITS_INJECTED`` count?    Each flit that event inject writes into the mesh router's   Register map
                                                     local input FIFO.
 7     When does ``EVENT_COUNT`` count?              In each cycle in which the event output register loads.     Spike path
-8     Which source is preferred after a             The source that was not loaded from.                        Open
-      delivery-register load?
-9     Does a request level seen at 0 in the         Yes. The access completes without acknowledge.              Open
+8     Which source is preferred after a             The source that was not loaded from. The ingress FIFO is    Event delivery
+      delivery-register load?                       preferred after reset.
+9     Does a request level seen at 0 in the         Yes. The access completes without acknowledge.              Crossing
       completion cycle count as fallen?
 10    What does ``reg_rdata`` hold after            ``reg_rst_n`` clears it to 0. It changes only when a read   Access latency
       ``reg_rst_n`` or a write?                     is acknowledged and keeps its value through writes.
-11    Does the ``reg_clk`` side drop the request    It drops the level at any ``reg_clk`` edge at which         Open
-      level only after ``reg_ack``?                 ``reg_req`` is 0 and the level is 1.
-12    Does the top register the event link before   No. The FIFO is written at the end of the cycle in which    Open
-      its FIFO?                                     ``link_event_valid`` is 1 at the partition port.
+11    Does the ``reg_clk`` side drop the request    It drops the level at any ``reg_clk`` edge at which         Crossing
+      level only after ``reg_ack``?                 ``reg_req`` is 0 and the level is 1. A host that keeps the
+                                                    protocol drops ``reg_req`` only after ``reg_ack``, so the
+                                                    level falls early only after ``reg_rst_n``.
+12    Does the top register the event link before   No. The FIFO is written at the end of the cycle in which    Event inject, and Event
+      its FIFO?                                     ``link_event_valid`` is 1 at the partition port, and an     links under Core fence
+                                                    event that arrives in cycle u can be discarded in u+1.
 13    Does an idle lookup head load a tag during a  No. A stall freezes the head register whether it holds a    Output and stall
       stall?                                        tag or not.
 14    Are bucket bit 63 and the reserved fan-out    Yes. They are stored as written and read back, and the      Formats
       bits stored?                                  lookup ignores bit 63.
-15    Does ``link_event`` carry the reserved bits   Yes, because an event is the valid entry unchanged. "Not    Open
-      22:15 of a fan-out entry?                     sent" is read as "not put into the flit".
+15    Does ``link_event`` carry the reserved bits   Yes, because an event is the valid entry unchanged. They    Formats
+      22:15 of a fan-out entry?                     are never put into a flit.
 16    In which cycle is an access that was held     In the cycle in which the owed ``cfg_ack`` is in the top's  Register accesses and the
       behind an owed ``cfg_ack`` sent?              input register, so its ``cfg_req`` is on the partition      time-out
                                                     port in the next cycle.
@@ -222,3 +227,9 @@ fence_return, on reading 16 above, which the RTL read as the cycle after. The
 interface then settled readings 16 and 18 as the model has them, and every run
 passes on the RTL of commit 93c964e (Pleione-ER test plan, Fence runs on the
 RTL).
+
+Release 2.2 changed when a table access to a fenced core completes at the top,
+and the model took the change from the interface text alone, as one more
+condition at issue. With it the bench passes every run on the RTL of commit
+714fc25, and fence_reload fails on release 2.1's RTL and with release 2.1's
+rule in the model (Pleione-ER test plan, Release 2.2).

@@ -19,11 +19,11 @@ several runs separated by commas (``+test=wrap,regreset_stall``). They run in
 turn in one simulation, each after its own reset and from the random state in
 which the first one began, so a run draws the same numbers in a list as
 alone. Sign-off takes at most twelve entries, so wrap and regreset_stall share
-one entry and the three fence runs share another. The entries take about 16
+one entry and the four fence runs share another. The entries take about 21
 seconds of simulation together in the two-state simulator that sign-off uses,
-of which the fence entry takes 2.5 s for 39,437 cycles (sign-off bench check
-of the bench of commit 9ac0871 on the RTL of commit 93c964e, on a machine
-shared with other runs). The runs also
+of which the fence entry takes 3.9 s for 68,633 cycles (sign-off bench check
+``build/bench_22/signoff_bench_1``, bench of commit 2432f77 on the RTL of
+commit 714fc25, on a machine shared with other runs). The runs also
 pass in the four-state simulator from an unknown start state, with the SRAM
 models' timing checks off.
 
@@ -183,9 +183,10 @@ fence               Array 2 holds ``syn_ready`` low under full traffic (flits fr
                     stopped core" says. Every ``TAG_COUNT`` must stand still over 200
                     cycles, and of one table read of each core only core 2's may time out,
                     reading 0 after at least 4,096 cycles with ``TOP_STATUS`` 0x2 after it.
-                    The host writes ``CORE_ENABLE`` 0xB and clears ``TOP_STATUS``. A table
-                    read and a row write to core 2 must then complete in the time of a top
-                    register access, the read returning 0, with no time-out. Cores 0, 1 and
+                    The host writes ``CORE_ENABLE`` 0xB and clears ``TOP_STATUS``. Core 2
+                    still owes the read's acknowledge, so a table read and a row write to
+                    it must then complete in the time of a top register access, the read
+                    returning 0, with no time-out. Cores 0, 1 and
                     3 must each run at 25 million tags per second or more over 1,200
                     cycles. A ``STATUS`` read of core 2 must wait behind the owed
                     acknowledge and time out. Before each time-out ``reg_clk`` is moved so
@@ -223,6 +224,27 @@ fence_return        Array 2 stops under traffic, its table read times out (with 
                     tags less its tag drops, the row written through the fence and
                     ``STATUS`` must read as before, and a further phase with every core
                     must match in full.
+fence_reload        Array 3 takes words in 15% of cycles at random under full traffic        core fence
+                    (flits from every side for all four cores, local events from cores 0,
+                    1 and 2), so its 48 credits run out. The host fences core 3 and
+                    follows the interface's "Reloading a fenced core's tables": it reads
+                    ``TAG_COUNT`` and ``WORD_COUNT`` twice, 1,050 cycles apart, until
+                    neither moves, rewrites 20 buckets and four source rows and reads
+                    every word back through the fence, and sets the bit again in
+                    mid-traffic. The run fails if array 3 takes a word from the first
+                    table write to cycle w of the enable. Cores 0 to 2 must run at one tag
+                    per four cycles while core 3 is reloaded. Every word that array 3
+                    takes after the enable must come from the new tables (neurons from
+                    0x80 up in slot 1, four words a tag), and ``WORD_COUNT`` must rise by
+                    exactly those words. A further phase with spikes on every core must
+                    match in full on the new source rows. Then, three times, array 3
+                    stops under a lone tag and core 3 is fenced before any time-out. A
+                    table read is sent and times out (``reg_clk`` edge before), the next
+                    table read completes at the top, and a source-row read is planned to
+                    issue in cycle u-1, u or u+1, where u is the cycle in which the owed
+                    acknowledge is in the top's input register. The read in u-1 must
+                    return 0 at the top, and those in u and u+1 the row, with ``reg_clk``
+                    moved so that a completion one cycle late moves ``reg_ack``.
 ==================  =======================================================================  ===================
 
 R10 to R15 concern scan, utilization, clock insertion, chain counts and the
@@ -385,6 +407,80 @@ gives that cycle, and the time-out of a held access that is never sent
 (Pleione-ER interface, Register accesses and the time-out), and commit
 93c964e changed the RTL to match.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 changes one outcome of the fence (Pleione-ER interface, Register
+accesses and the time-out). An access to a table word of a fenced core
+completes at the top only while the core owes the ``cfg_ack`` of a timed-out
+access and that ``cfg_ack`` is not in the top's input register in the access's
+issue cycle. Any other table access to a fenced core is sent on ``cfg_req`` and
+waits as an access to an enabled core does, time-out included. The reference
+model takes the rule as one more condition at issue (Pleione-ER reference
+model, Core fence).
+
+No run of release 2.1 changes its outcome, so every run keeps its
+expectations. Only the fence runs clear a ``CORE_ENABLE`` bit, and the others
+run a cluster that is cycle-equal to release 2.1. In the fence runs every
+table access to a fenced core is issued while that core owes the ``cfg_ack``
+of a timed-out table read that is not yet in the input register, which gives
+the same outcome in both releases, and no table access is issued in a cycle u.
+This was read from a copy of the model that prints the state of the core in
+the issue cycle of every access to a fenced core, at the ``clk`` edge that ends
+that cycle (seed 1, RTL of commit 714fc25, each run alone). fence_change issues no access to a fenced core.
+
+============  ==========  ===========================  ==================================  ============================
+Run           Issue (ns)  Access to core 2             State of core 2 in the issue cycle  Outcome in 2.1 and 2.2
+============  ==========  ===========================  ==================================  ============================
+fence         105,505     Bucket 3, high word, read    Owes, ``cfg_ack`` not in register   Completes at the top, 0
+fence         105,825     Bucket 700, low word write   Owes, ``cfg_ack`` not in register   Completes at the top
+fence         106,145     Bucket 700, high word write  Owes, ``cfg_ack`` not in register   Completes at the top
+fence         120,625     ``STATUS`` read              Owes, ``cfg_ack`` not in register   Held, times out (other word)
+fence_return  99,195      Bucket 700, low word write   Owes, ``cfg_ack`` not in register   Completes at the top
+fence_return  99,515      Bucket 700, high word write  Owes, ``cfg_ack`` not in register   Completes at the top
+fence_return  102,675     ``WORD_COUNT`` read          Owes, ``cfg_ack`` not in register   Held until u, then sent
+fence_return  107,635     ``WORD_COUNT`` read          Owes nothing                        Sent (other word)
+============  ==========  ===========================  ==================================  ============================
+
+The outcomes that release 2.2 changes are met only by fence_reload: table
+accesses to a fenced core that owes nothing (the 48 table writes and 48 reads
+of the reload, and each round's table read that times out), and the read
+issued in cycle u. The bench of commit 2432f77 passes every
+run on the RTL of commit 714fc25, seed 1, in sign-off's bench check
+(``build/bench_22/signoff_bench_1``) and in the four-state simulator. In the
+fence entry, fence_reload gives:
+
+===================================================  ==================================================
+Step                                                 Result
+===================================================  ==================================================
+Drain                                                ``TAG_COUNT`` 43 to 86 in the first pass, 86 to 86
+                                                     and ``WORD_COUNT`` 86 to 86 in the second
+Cores 0 to 2 during the 3,680 cycles of the reload   25.00 million tags per second each
+Words of array 3 from the first write to cycle w     0
+Core 3 after the enable                              150 tags, 600 words, all from the new tables
+``FENCE_DROPS``                                      1,564 of core 3's 1,800 tags, no event
+Owed ``cfg_ack`` arrival                             8 cycles after the array's release in each round
+Read issued in u-1, u and u+1                        Met once each in three rounds, ``reg_clk`` edge
+                                                     5.0 ns after the end of each completion cycle
+===================================================  ==================================================
+
+These runs were made for release 2.2. Sign-off's bench check ran as
+``signoff run signoff/pleione_er.toml --only bench -j 4 --out
+build/bench_22/signoff_bench_1`` and passed all twelve entries in 400 s of
+wall time, 20.8 s of it simulation. The fence entry also ran once in the
+four-state simulator through the wrapper in tools/, where it passed in 5.7 s.
+The table above and the runs against release 2.1 below used the two-state
+simulator with sign-off's build options on copies of the sources, each run
+alone. No other sign-off group was run.
+
+The same bench fails fence_reload on release 2.1 in every combination. With
+the RTL of release 2.1 (this RTL with ``eco/access.patch`` taken back out) the
+scoreboard sees ``reg_ack`` at 1 in the design and 0 in the model at 70,695 ns,
+when the first table write of the reload completes at the top. With release
+2.1's rule in the model and this RTL it sees the opposite. With both at
+release 2.1 the bench's own read-back fails (``fence_reload: low word read back
+through the fence: read 00000000 from 3006, expected c01fffff``).
+
 Checks seen to fail
 -------------------
 
@@ -495,6 +591,41 @@ Time-out one cycle early, in t+4095 (reference   test=fence          Mismatch on
 only)                                                                (scoreboard)
 Sweep cut to 6 steps (bench)                     test=fence_change   1 case of the write timing never met (link FIFO full)
 ===============================================  ==================  ======================================================
+
+The checks that release 2.2 adds, and the local-event count of the fence run,
+were run against a faulty copy of the bench, the RTL or the model, the first
+row in the four-state simulator and the others in the two-state simulator.
+
+===============================================  ==================  ======================================================
+Fault                                            Run                 Failure
+===============================================  ==================  ======================================================
+Discarded local events of a fenced core not      test=fence          ``FENCE_DROPS`` for the local events of core 2: 0 seen,
+counted (RTL, ``make bench-fence-drops-bad``)                        8 expected
+RTL of release 2.1                               test=fence_reload   Mismatch on ``reg_ack`` (scoreboard)
+Release 2.1's rule in the model                  test=fence_reload   Mismatch on ``reg_ack`` (scoreboard)
+RTL and model of release 2.1                     test=fence_reload   Low word read back through the fence read 0
+Drain skipped, and its own check that the core   test=fence_reload   Array 3 took 45 words between the first table write
+offers no word removed (bench)                                       and the enable
+Enable written before the table writes, with     test=fence_reload   200 words after the enable are not from the new
+the check of words until the enable removed                          tables
+(bench)
+===============================================  ==================  ======================================================
+
+``make bench-fence-drops-bad`` patches a copy of the RTL with
+``tests/cases/bench_fence_drops/local_drops.patch``, so that the event inject
+unit leaves discarded local events out of its drop count, and runs the fence
+run in the four-state simulator. It passes only when the run ends with
+``BENCH FAIL`` on the count above and no scoreboard mismatch comes first. The
+bench reads ``FENCE_DROPS`` 1 ns after the ``reg_clk`` edge at which
+``reg_ack`` rises, before the scoreboard samples ``reg_rdata``, so its own count
+is the check that fails. Set ``BENCH_CASES_BUILD`` to choose its work folder
+(``build/bench_cases`` by default). The run took 3 s.
+
+The check that the drained core offers no word, the rate of cores 0 to 2
+during the reload, the count of four words a tag and the outcome checks of the
+reads around u have not been seen to fail on their own. The reads around u
+are also compared by the scoreboard in every ``reg_clk`` cycle, which the runs
+against release 2.1 show failing.
 
 Mutants
 -------
@@ -767,8 +898,9 @@ bench's own count::
 
 The unmutated RTL passes it (``fence: 8 local events of fenced core 2 discarded,
 no core took a word``), and both second sign-off runs record mutant 14 as caught
-by the fence entry. The ``FENCE_DROPS`` count of the check has not been seen to
-fail, because the mutant still counts every discarded event.
+by the fence entry. The mutant still counts every discarded event, so the
+``FENCE_DROPS`` count of the check was first seen to fail with ``make
+bench-fence-drops-bad`` (Fence checks).
 
 Sign-off tries to prove each survivor equivalent on the whole flattened cluster.
 Over the four runs it proved none of the nine. It ended without a verdict, or
@@ -1148,4 +1280,28 @@ Limits of the bench
   and fence_return reads a counter that moves in every cycle.
 * Which fence case each write met is read from the reference model's state,
   so the case coverage holds for the design only as far as the scoreboard
-  shows the two agree.
+  shows the two agree. fence_reload likewise plans its reads around u from the
+  model's cycle count and its record of the owed acknowledge, and reads u and
+  the completion cycle from the model.
+* The reads around u are source-row reads, which the core serves in their
+  arrival cycle when no spike is read. A tag-bank read issued in u or u+1 is
+  not run.
+
+Bench diff against release 2.1
+------------------------------
+
+``git diff --stat fc06b1e -- tb/ design.json`` gives::
+
+     design.json            |   2 +-
+     tb/pleione_er_tb.sv    | 392 +++++++++++++++++++++++++++++++++++++++++++++++++
+     tb/ref/er_ref_model.sv |   6 +-
+     3 files changed, 397 insertions(+), 3 deletions(-)
+
+================================  ==============================================================
+File                              Change
+================================  ==============================================================
+``design.json``                   fence_reload joins the fence entry of the bench list
+``tb/pleione_er_tb.sv``           The fence_reload run and its helpers, no change to other runs
+``tb/ref/er_ref_model.sv``        A table access to a fenced core completes at the top only
+                                  while the core owes an acknowledge not in the input register
+================================  ==============================================================
