@@ -78,7 +78,7 @@
       "+test=rowreset",
       "+test=wrap,regreset_stall",
       "+test=model",
-      "+test=fence,fence_change,fence_return"
+      "+test=fence,fence_change,fence_return,fence_reload"
     ],
     "timescale": "1ns/1ps"
   },
