@@ -23,7 +23,7 @@ handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff
 
 # Final databases of both levels
 handoff_odb_pleione_er := $(TOP_FINAL_ODB)
-handoff_odb_core_router := $(ECO_CORE_RESULTS)/6_final.odb
+handoff_odb_core_router := $(ECO22_CORE_FINAL)/core_router.odb
 HANDOFF_LAYOUTS = $(handoff_odb_pleione_er) $(handoff_odb_core_router) $(TOP_FINAL)/pleione_er.gds \
   $(TOP_FINAL)/pleione_er.def $(CORE_VIEWS)/core_router_slow.lib
 
@@ -51,7 +51,8 @@ handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-outline
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory handoff-pins-1.1
-	ls -l $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory $(HANDOFF)/mask_list.txt
+	ls -l $(HANDOFF_VIEWS) $(HANDOFF)/mask_list.txt
 
 handoff-gds: $(HANDOFF)/gds/pleione_er.gds
 handoff-netlist: $(HANDOFF_NETLISTS)

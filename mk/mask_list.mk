@@ -11,15 +11,17 @@ RELEASE_RECORD = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/release_record.py
 # Streams
 # MASK_LIST_GDS is the stream to list. MASK_LIST_SOURCE is a release 2.1 stream that the bad inputs start from, and
 # MASK_LIST_REFERENCE a rebuilt one that the changed areas are measured against. Both are held to the record.
+# The build holds release 2.1 as the start of release 2.2, and its stream is the flow's merged stream, which the
+# hand-off copies.
 MASK_LIST_GDS ?= $(HANDOFF)/gds/pleione_er.gds
-MASK_LIST_SOURCE ?= $(HANDOFF)/gds/pleione_er.gds
-MASK_LIST_REFERENCE ?= $(HANDOFF)/gds/pleione_er.gds
+MASK_LIST_SOURCE ?= $(ECO_TOP_FINAL)/pleione_er.gds
+MASK_LIST_REFERENCE ?= $(ECO_TOP_FINAL)/pleione_er.gds
 
-# Levels of the release records: DEF and stream
-RECORD_DEF_pleione_er = $(TOP_FINAL)/pleione_er.def
-RECORD_GDS_pleione_er = $(HANDOFF)/gds/pleione_er.gds
-RECORD_DEF_core_router = $(CORE_FINAL)/core_router.def
-RECORD_GDS_core_router = $(CORE_FINAL)/core_router.gds
+# Levels of the release records: release 2.1's DEF and stream in the build
+RECORD_DEF_pleione_er = $(ECO_TOP_FINAL)/pleione_er.def
+RECORD_GDS_pleione_er = $(ECO_TOP_FINAL)/pleione_er.gds
+RECORD_DEF_core_router = $(ECO_CORE_FINAL)/core_router.def
+RECORD_GDS_core_router = $(ECO_CORE_FINAL)/core_router.gds
 
 .PHONY: mask-list mask-list-release-2.1 mask-list-metal2 mask-list-bad-cell mask-list-bad-metal5 mask-list-bad \
   release-records release-records-bad
@@ -27,6 +29,13 @@ RECORD_GDS_core_router = $(CORE_FINAL)/core_router.gds
 mask-list:
 	mkdir -p $(MASK_LIST_BUILD)
 	$(MASK_LIST) --gds $(MASK_LIST_GDS) --reference $(MASK_LIST_REFERENCE) --output $(MASK_LIST_BUILD)/mask_list.txt
+
+# The hand-off's mask list of release 2.2
+$(HANDOFF)/mask_list.txt: $(HANDOFF)/gds/pleione_er.gds $(MASK_LIST_REFERENCE) $(MASK_LIST_RECORDS)/pleione_er.json \
+  $(ROOT)/scripts/handoff/mask_list.py
+	$(MASK_LIST) --gds $< --reference $(MASK_LIST_REFERENCE) --label "release 2.2" --output $@.partial \
+	  >$(HANDOFF)/mask_list.log 2>&1; status=$$?; cat $(HANDOFF)/mask_list.log; test $$status -eq 0
+	mv $@.partial $@
 
 # Hold both levels of the build to the release 2.1 records
 release-records:

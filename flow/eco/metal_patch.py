@@ -28,6 +28,10 @@ def use_samples(salts):
     signatures.MASK = MASK = (1 << signatures.BITS) - 1
 
 
+# Delay estimates for ranking fixes by timing: a spare gate of x2 size, and a wire on Metal2 to Metal4
+GATE_NS = 0.35
+WIRE_NS_PER_UM = 0.001
+
 # Data inputs of a multiplexer tried for each select, besides the constants and the old function
 LIMIT = 16
 
@@ -53,6 +57,14 @@ def main():
     parser.add_argument("--edits", required=True, help="JSON of the connections to change")
     parser.add_argument("--report", required=True)
     parser.add_argument("--reach", type=float, default=150, help="um from the cut point to a net that a fix may use")
+    parser.add_argument("--timing", help="the start's slow-corner arrival and slack of each net, in ns (net, arrival, "
+                        "slack; tab-separated)")
+    parser.add_argument("--margin", type=float, default=0.1, help="setup slack in ns that a fix must leave at its cut")
+    parser.add_argument("--cut", help="take this cut point alone, where timing has decided it")
+    parser.add_argument("--group", help="take this spare group alone, where routing has decided it")
+    parser.add_argument("--select-terms", help="A,B: a fix that ANDs the cut with the term A[c] & !B[c] of the core c "
+                        "that the index selects, built as a tree of spare multiplexers from early nets")
+    parser.add_argument("--select-index", help="HIGH,LOW: the registers of the core index that selects the term")
     args = parser.parse_args()
     use_samples(SEARCH_SALTS)
 
@@ -189,6 +201,11 @@ def main():
               f"({old.instances[driver[0]]}), {len(old.loads[net])} loads, reaches {len(reached)} endpoints")
     if not cuts:
         sys.exit("metal patch: FAIL no single net can take the change; a patch of several cut points is needed")
+    if args.cut:
+        cuts = [cut for cut in cuts if cut["net"] == args.cut]
+        if not cuts:
+            sys.exit(f"metal patch: FAIL {args.cut} is not a cut point")
+        print(f"metal patch: cut point {args.cut} taken as given")
 
     # Spares free for the fix: output unloaded, every input on a tie net
     ties = {net for net, driver in old.driver.items()
@@ -230,7 +247,7 @@ def main():
     # Realizations of a cut point's new function from spare gates
     # One gate first, then a gate of a gate. Inputs are start nets outside the cut's fan-out, or the cut net's old
     # function, which its old driver keeps giving on a new net.
-    def search(cut, two_gates):
+    def search(cut, two_gates, both=False):
         care, required = cut["care"], cut["required"]
         origin = old.locations[old.driver[cut["net"]][0]]
         reach = args.reach * 1000
@@ -281,7 +298,7 @@ def main():
 
         solutions = [[(role, inputs)] for role, inputs in one_gate(required, care)]
         print(f"metal patch: {cut['net']}: {len(solutions)} realizations of one gate")
-        if solutions or not two_gates:
+        if (solutions and not both) or not two_gates:
             return solutions
         for outer in ("nand2", "nor2"):
             for other in pool:
@@ -319,6 +336,13 @@ def main():
                 if plain(inst).startswith(f"{args.spare_prefix}{group}_{role}"):
                     ties[level] = next(net for pin, net in old.connections[inst].items()
                                        if direction(old, inst, pin) == "output")
+        level_of = {"<tie0>": "tielo", "<tie1>": "tiehi"}
+
+        def tie_level(spare, pin):
+            driver = old.driver.get(old.connections[spare][pin])
+            master = old.instances.get(driver[0], "") if driver else ""
+            return "tiehi" if master.startswith("sg13g2_tiehi") else "tielo" if master.startswith("sg13g2_tielo") else None
+
         old_driver = old.driver[cut_net]
         needs_old = any(net == "<cut>" for role, inputs in solution for net in inputs)
         old_function_net = new_net() if needs_old else None
@@ -330,8 +354,12 @@ def main():
             output = cut_net if position == len(solution) - 1 else new_net()
             pins = GATES[role][0]
             sources = [{"<cut>": old_function_net, "<inner>": inner_net, **ties}.get(net, net) for net in inputs]
+            # A pin that needs its group's constant and is tied to it already stays as it is
+            sources = [old.connections[spare][pin] if net in level_of and level_of[net] == tie_level(spare, pin)
+                       else source for pin, net, source in zip(pins, inputs, sources)]
             for pin, source in zip(pins, sources):
-                edits.append({"instance": spare, "pin": pin, "from": old.connections[spare][pin], "to": source})
+                if source != old.connections[spare][pin]:
+                    edits.append({"instance": spare, "pin": pin, "from": old.connections[spare][pin], "to": source})
             edits.append({"instance": spare, "pin": OUTPUTS[role], "from": old.connections[spare].get(OUTPUTS[role]),
                           "to": output})
             used.append({"instance": plain(spare), "master": old.instances[spare], "role": role,
@@ -342,9 +370,12 @@ def main():
     # Check each option against the new netlist with fresh samples, and take the first that holds
     # The cut point's free bits come from samples, so an option may lean on a bit that other samples need.
     def holds(cut_net, solution, salts):
+        edits, used = connections(cut_net, solution, group_of[id(solution)])
+        return differ_after(edits, salts)
+
+    def differ_after(edits, salts):
         use_samples(salts)
         try:
-            edits, used = connections(cut_net, solution, group_of[id(solution)])
             new_check = Simulator(new, cells, functions)
             old_check = Simulator(old, cells, functions)
             patched = read_def(args.def_file)
@@ -368,7 +399,33 @@ def main():
         finally:
             use_samples(SEARCH_SALTS)
 
+    # Timing of the start, where given: a fix's arrival is its latest input's, with a gate delay for each level
+    # and a wire delay for the distance to the group, and the cut keeps what is left of its slack
+    timing = {}
+    if args.timing:
+        for line in open(args.timing):
+            name, arrival, slack = line.rstrip("\n").split("\t")
+            timing[name] = (float(arrival), float(slack))
+
+    def slack_left(cut, solution, group):
+        if not timing:
+            return 0.0
+        arrival = 0.0
+        for role, inputs in solution:
+            for net in inputs:
+                if net in ("<tie0>", "<tie1>", "<inner>"):
+                    continue
+                source = cut["net"] if net == "<cut>" else net
+                wire = min(distance(places[group], place) for place in pins_of(source)) / 1000
+                arrival = max(arrival, timing.get(source, (0.0, 0.0))[0] + WIRE_NS_PER_UM * wire)
+        arrival += GATE_NS * len(solution)
+        arrival += WIRE_NS_PER_UM * sum(distance(places[group], place) for place in pins_of(cut["net"])) / 1000
+        before, slack = timing.get(cut["net"], (arrival, 0.0))
+        return slack - (arrival - before)
+
     # Cost: gates first, then the wire from the group to each net that the patch reaches
+    # With timing, a fix must leave the margin at its cut: among those, the fewest gates and the shortest wire
+    # win, and without one, the most slack.
     def ranked_options(options):
         ranked = []
         for cut, solution in options:
@@ -381,14 +438,180 @@ def main():
             for group, roles in free.items():
                 if any(len(roles.get(role, [])) < count for role, count in needs.items()):
                     continue
+                if args.group and group != args.group:
+                    continue
                 wire = sum(min(distance(places[group], place) for place in pins_of(net)) for net in nets)
                 wire += sum(distance(places[group], place) for place in cut_places)
-                ranked.append(((len(solution), wire, cut["net"], group, str(solution)), cut, solution, group))
+                left = slack_left(cut, solution, group)
+                late = 1 if timing and left < args.margin else 0
+                ranked.append(((late, len(solution), wire if not late else -left, cut["net"], group, str(solution),
+                                left, wire), cut, solution, group))
         ranked.sort(key=lambda item: item[0])
-        for cost, cut, solution, group in ranked[:5]:
-            print(f"metal patch: option {cost[2]} in {group}, {cost[0]} gates, estimated wire "
-                  f"{cost[1] / 1000:.1f} um, {solution}")
+        shown = []
+        for item in ranked:
+            if (item[0][3], item[3]) not in [(entry[0][3], entry[3]) for entry in shown]:
+                shown.append(item)
+        for cost, cut, solution, group in shown[:6]:
+            print(f"metal patch: option {cost[3]} in {group}, {cost[1]} gates, estimated wire "
+                  f"{cost[7] / 1000:.1f} um, estimated slack {cost[6]:.2f} ns, {solution}")
         return ranked
+
+    def register_value(name):
+        for inst in old.instances:
+            if plain(inst).startswith(name + "$"):
+                return old_sim.value(old.connections[inst]["Q"])
+        sys.exit(f"metal patch: FAIL no register {name}")
+
+    def nets_with(value):
+        found = [net for net, driver in old.driver.items() if driver[0] != "PIN" and not net.startswith("clknet")
+                 and old_sim.value(net) == value]
+        return found
+
+    def arrival(net):
+        return timing.get(net, (0.0, 0.0))[0]
+
+    def place_of(net):
+        driver = old.driver[net]
+        return old.locations[driver[0]]
+
+    def selection_tree():
+        cut = next(c for c in cuts if c["net"] == args.cut)
+        first, second = args.select_terms.split(",")
+        high, low = args.select_index.split(",")
+        index = (register_value(high), register_value(low))
+        term_value, negated = {}, {}
+        chosen_index = {}
+        for bit, value in (("high", index[0]), ("low", index[1])):
+            options = [(net, False) for net in nets_with(value)] + [(net, True) for net in nets_with(MASK & ~value)]
+            if not options:
+                sys.exit(f"metal patch: FAIL no net carries the index's {bit} bit")
+            chosen_index[bit] = options
+        selected = 0
+        for core in range(4):
+            owes = register_value(f"{first}[{core}]")
+            acked = register_value(f"{second}[{core}]")
+            term_value[core] = owes & (MASK & ~acked)
+            select = (index[0] if core & 2 else MASK & ~index[0]) & (index[1] if core & 1 else MASK & ~index[1])
+            selected |= select & term_value[core]
+        # The cut's new function must be the old one ANDed with the selected term
+        if (cut["required"] ^ (old_sim.value(cut["net"]) & selected)) & cut["care"]:
+            sys.exit(f"metal patch: FAIL the cut's new function is not its old one ANDed with the selected term")
+        print(f"metal patch: {args.cut}: new function is the old one ANDed with the selected {first} & !{second}")
+        gates, edits_plan = [], []
+        # Each core's inverted term: an existing net, or a NAND2 of the register and the inverted acknowledge
+        terms = {}
+        for core in range(4):
+            inverted = nets_with(MASK & ~term_value[core])
+            if inverted:
+                terms[core] = min(inverted, key=arrival)
+                continue
+            owes_nets = nets_with(register_value(f"{first}[{core}]"))
+            acked_nets = nets_with(MASK & ~register_value(f"{second}[{core}]"))
+            if not owes_nets or not acked_nets:
+                sys.exit(f"metal patch: FAIL no nets to build core {core}'s term")
+            a, b = min(owes_nets, key=arrival), min(acked_nets, key=arrival)
+            gates.append(("nand2", (a, b), f"term{core}"))
+            terms[core] = f"term{core}"
+        # Multiplexers: low bit for cores 0/1 and 2/3, high bit for the pairs, then the cut
+        gates.append(("mux2", (terms[0], terms[1], "low"), "pair01"))
+        gates.append(("mux2", (terms[2], terms[3], "low"), "pair23"))
+        gates.append(("mux2", ("pair01", "pair23", "high"), "selected"))
+        gates.append(("mux2", ("<cut>", "<tie0>", "selected"), "<out>"))
+        return cut, gates, chosen_index
+
+    def tie_low(net):
+        driver = old.driver.get(net)
+        return bool(driver) and old.instances.get(driver[0], "").startswith("sg13g2_tielo")
+
+    def return_tree(plan):
+        cut, gates, chosen_index = plan
+        cut_net = cut["net"]
+        taken = set()
+        located = {}
+        edits, used = [], []
+        counter = [0]
+
+        def new_net():
+            counter[0] += 1
+            return f"{args.net_prefix}net_{counter[0]}"
+
+        nets = {}
+        old_driver = old.driver[cut_net]
+        nets["<cut>"] = new_net()
+        edits.append({"instance": old_driver[0], "pin": old_driver[1], "from": cut_net, "to": nets["<cut>"]})
+        located["<cut>"] = old.locations[old_driver[0]]
+        for role, inputs, output in gates:
+            spots = [located[name] if name in located else place_of(name) for name in inputs
+                     if name not in ("low", "high", "<tie0>")]
+            # The last gate drives the cut's loads, so it goes among them and the cut's old driver
+            if output == "<out>":
+                spots = pins_of(cut_net)
+            centre = (sum(x for x, y in spots) // len(spots), sum(y for x, y in spots) // len(spots))
+            choice = min((distance(places[group], centre), group, inst) for group, roles in free.items()
+                         for inst in roles.get(role, []) if inst not in taken)
+            inst = choice[2]
+            taken.add(inst)
+            group = choice[1]
+            located[output] = places[group]
+            sources = []
+            pins = GATES[role][0]
+            swap = False
+            for pin, name in zip(pins, inputs):
+                if name in ("low", "high"):
+                    # The nearest copies within reach, so that no register drives a long new wire
+                    options = [item for item in chosen_index[name]
+                               if distance(place_of(item[0]), places[group]) <= args.reach * 1000]
+                    if not options:
+                        options = [min(chosen_index[name], key=lambda item: distance(place_of(item[0]), places[group]))]
+                    net, inverted = min(options, key=lambda item: arrival(item[0]) + WIRE_NS_PER_UM *
+                                        distance(place_of(item[0]), places[group]) / 1000)
+                    swap = inverted
+                    sources.append(net)
+                elif name == "<tie0>" and tie_low(old.connections[inst][pin]):
+                    sources.append(old.connections[inst][pin])
+                elif name == "<tie0>":
+                    sources.append(next(old.connections[tie][pin_name] for tie in old.instances
+                                        if plain(tie).startswith(f"{args.spare_prefix}{group}_tielow")
+                                        for pin_name in old.connections[tie]))
+                elif name in nets:
+                    sources.append(nets[name])
+                else:
+                    sources.append(name)
+            if swap:
+                sources[0], sources[1] = sources[1], sources[0]
+            output_net = cut_net if output == "<out>" else new_net()
+            nets[output] = output_net
+            # A pin that stays on its tie net is joined to it again, since the tie wiring that reached it would
+            # otherwise cross the pins that leave
+            for pin, source in zip(pins, sources):
+                edits.append({"instance": inst, "pin": pin, "from": old.connections[inst][pin], "to": source})
+            edits.append({"instance": inst, "pin": OUTPUTS[role], "from": old.connections[inst].get(OUTPUTS[role]),
+                          "to": output_net})
+            used.append({"instance": plain(inst), "master": old.instances[inst], "role": role, "group": group,
+                         "inputs": dict(zip(pins, sources)), "output": output_net})
+            print(f"metal patch: {plain(inst)} in {group} ({role}) {dict(zip(pins, sources))} drives {output_net}")
+        for salts in (SEARCH_SALTS,) + CHECK_SALTS:
+            differ = differ_after(edits, salts)
+            if differ:
+                sys.exit(f"metal patch: FAIL {len(differ)} endpoints differ from the new netlist in sample set "
+                         f"{salts}, such as {differ[:3]}")
+        print(f"metal patch: every endpoint equals the new netlist in {1 + len(CHECK_SALTS)} sample sets")
+        json.dump(edits, open(args.edits, "w"), indent=1)
+        report = {"changed_endpoints": [name for name, net, target in changed], "cut_points": [c["net"] for c in cuts],
+                  "cut": cut_net, "cut_timing": timing.get(cut_net), "spares": used, "edits": edits,
+                  "input_timing": {net: timing.get(net) for item in used for net in item["inputs"].values()}}
+        json.dump(report, open(args.report, "w"), indent=1)
+        print(f"metal patch: {len(edits)} connections changed, {len(used)} spare gates, no cell added, removed, "
+              f"moved or resized")
+
+    # Selection tree: the cut ANDed with the selected core's term, from nets that arrive early
+    # The single gates above take the term from the one net that holds it already selected, which may arrive late.
+    # The tree selects the term from each core's own net instead: two multiplexers on the index's low bit, one on
+    # its high bit, and one that passes the cut's old function or 0. Each net is found by its function, and each
+    # gate goes to the free group nearest its inputs.
+    if args.select_terms:
+        return_tree(selection_tree())
+        return
 
     # Every cut point is tried with one gate before any is tried with two
     group_of = {}
@@ -396,28 +619,33 @@ def main():
     tried = {}
     for two_gates in (False, True):
         ranked = ranked_options([(cut, solution) for cut in cuts for solution in search(cut, two_gates)])
+        if timing and not two_gates and ranked and ranked[0][0][0]:
+            print("metal patch: no fix of one gate leaves the setup margin, so fixes of two gates are searched too")
+            ranked = ranked_options([(cut, solution) for cut in cuts for solution in search(cut, True, both=True)])
         for cost, cut, solution, group in ranked:
             group_of[id(solution)] = group
-            key = (cost[2], cost[4])
+            key = (cost[3], cost[5])
             if key not in tried:
-                tried[key] = {salts: holds(cost[2], solution, salts) for salts in CHECK_SALTS}
+                tried[key] = {salts: holds(cost[3], solution, salts) for salts in CHECK_SALTS}
                 bad = {salts: names for salts, names in tried[key].items() if names}
                 if bad:
                     salts, names = next(iter(bad.items()))
-                    print(f"metal patch: {cost[2]} {cost[4]} rejected: {len(names)} endpoints differ in sample "
+                    print(f"metal patch: {cost[3]} {cost[5]} rejected: {len(names)} endpoints differ in sample "
                           f"set {salts}, such as {names[:2]}")
             if not any(tried[key].values()):
                 chosen = (cost, cut, solution, group)
-                print(f"metal patch: {cost[2]} {cost[4]} in {group}: every endpoint equals the new netlist in "
+                print(f"metal patch: {cost[3]} {cost[5]} in {group}: every endpoint equals the new netlist in "
                       f"{len(CHECK_SALTS)} further sample sets of {signatures.BITS}")
                 break
         if chosen:
             break
     if chosen is None:
         sys.exit("metal patch: FAIL no option holds in every sample set")
-    (gates, wire, cut_net, group, _), cut, solution, group = chosen
+    (late, gates, _, cut_net, group, _, left, wire), cut, solution, group = chosen
     print(f"metal patch: chose cut point {cut_net}, {gates} gates in spare group {group}, "
-          f"estimated wire {wire / 1000:.1f} um")
+          f"estimated wire {wire / 1000:.1f} um" + (f", estimated slack {left:.2f} ns" if timing else ""))
+    if timing and late:
+        print(f"metal patch: no fix leaves the setup margin of {args.margin} ns; this one leaves the most")
 
     edits, used = connections(cut_net, solution, group)
     for item in used:
@@ -426,7 +654,10 @@ def main():
     json.dump(edits, open(args.edits, "w"), indent=1)
     report = {"changed_endpoints": [name for name, net, target in changed], "cut_points": [c["net"] for c in cuts],
               "cut": cut_net, "group": group, "group_place_um": [v / 1000 for v in places[group]],
-              "estimated_wire_um": wire / 1000, "spares": used, "edits": edits}
+              "estimated_wire_um": wire / 1000, "estimated_slack_ns": left if timing else None,
+              "cut_timing": timing.get(cut_net), "input_timing": {net: timing.get(net) for item in used
+                                                                  for net in item["inputs"].values()},
+              "spares": used, "edits": edits}
     json.dump(report, open(args.report, "w"), indent=1)
     print(f"metal patch: {len(edits)} connections changed, no cell added, removed, moved or resized")
 

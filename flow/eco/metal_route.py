@@ -278,7 +278,8 @@ def trim(net, geometry, departed):
         else:
             edges[index] = [(first, second)]
     # Pins reached at each node
-    remaining = [(inst, pin) for inst, pin in net.pins]
+    # A pin that leaves and joins the net again gets a new branch, so its old one goes like any leaving pin's.
+    remaining = [(inst, pin) for inst, pin in net.pins if (inst, pin) not in departed]
     terminal = defaultdict(set)
     touched_departed = []
     for index, element in enumerate(net.elements):
@@ -509,19 +510,95 @@ def covered(element, wiring):
     return False
 
 
+# An element that the given wiring holds: the same via or patch, or a segment that collinear segments span
+def spanned(element, wiring):
+    if any(other.key() == element.key() for other in wiring):
+        return True
+    if element.via or element.rect or len(element.points) != 2:
+        return False
+    (x1, y1), (x2, y2) = element.points
+    vertical = x1 == x2
+    low, high = (min(y1, y2), max(y1, y2)) if vertical else (min(x1, x2), max(x1, x2))
+    pieces = []
+    for other in wiring:
+        if other.via or other.rect or other.layer != element.layer or len(other.points) != 2:
+            continue
+        (a1, b1), (a2, b2) = other.points
+        if vertical and a1 == a2 == x1:
+            pieces.append((min(b1, b2), max(b1, b2)))
+        elif not vertical and b1 == b2 == y1:
+            pieces.append((min(a1, a2), max(a1, a2)))
+    reach = low
+    for start, end in sorted(pieces):
+        if start > reach:
+            break
+        reach = max(reach, end)
+    return reach >= high
+
+
+# What of a new element the net's own wiring does not hold already: nothing, the element, or the stretches of a
+# segment that its collinear segments leave free
+def uncovered(element, wiring):
+    if covered(element, wiring) or spanned(element, wiring):
+        return []
+    if element.via or element.rect or len(element.points) != 2:
+        return [element]
+    (x1, y1), (x2, y2) = element.points
+    vertical = x1 == x2
+    low, high = (min(y1, y2), max(y1, y2)) if vertical else (min(x1, x2), max(x1, x2))
+    pieces = []
+    for other in wiring:
+        if other.via or other.rect or other.layer != element.layer or len(other.points) != 2:
+            continue
+        (a1, b1), (a2, b2) = other.points
+        if vertical and a1 == a2 == x1:
+            pieces.append((min(b1, b2), max(b1, b2)))
+        elif not vertical and b1 == b2 == y1:
+            pieces.append((min(a1, a2), max(a1, a2)))
+    free, reach = [], low
+    for start, end in sorted(pieces):
+        if end <= reach or start >= high:
+            continue
+        if start > reach:
+            free.append((reach, start))
+        reach = max(reach, end)
+    if reach < high:
+        free.append((reach, high))
+    stretches = []
+    for start, end in free:
+        points = [(x1, start), (x1, end)] if vertical else [(start, y1), (end, y1)]
+        piece = Element(element.layer, " ".join(f"( {x} {y} )" for x, y in points), None)
+        piece.taper = element.taper
+        stretches.append(piece)
+    return stretches
+
+
 def splice(args):
     design = Def(args.patched)
     routed = Def(args.routed)
     geometry = Geometry(args.tech_lef, args.lef, design)
     whole = set(json.load(open(args.report))["joined_whole"])
     for name, net in routed.nets.items():
-        kept = {element.key() for element in design.nets[name].elements} if name in whole else set()
-        routed_keys = {element.key() for element in net.elements}
-        if kept and not kept <= routed_keys:
-            sys.exit(f"metal route: FAIL the router changed {len(kept - routed_keys)} wire elements of {name}")
-        added = [element for element in net.elements if element.key() not in kept]
-        if name not in whole:
-            added = [element for element in added if not covered(element, design.nets[name].elements)]
+        # The router may split a kept segment where a branch joins it, and drop a patch where a branch adds metal,
+        # but must keep every other wire and via; the splice keeps all of them
+        # A tie net, whose stub at a spare the router may route again to reach the pin that stays on it, takes the
+        # router's wiring as it is
+        if name in whole:
+            lost = [element for element in design.nets[name].elements
+                    if not element.rect and not spanned(element, net.elements)]
+            tie = any(design.components.get(inst, ("",))[0].startswith(("sg13g2_tiehi", "sg13g2_tielo"))
+                      for inst, pin in design.nets[name].pins)
+            if lost and tie:
+                kept = [element for element in design.nets[name].elements if spanned(element, net.elements)]
+                print(f"metal route: {name}: tie net routed again at its spares, {len(lost)} of its wire elements "
+                      f"replaced")
+                design.nets[name].elements = kept
+            elif lost:
+                sys.exit(f"metal route: FAIL the router changed {len(lost)} wire elements of {name}, such as "
+                         f"{lost[0].text()}")
+        added = []
+        for element in net.elements:
+            added.extend(uncovered(element, design.nets[name].elements))
         for element in added:
             outside = element.layers(geometry.vias) - set(ALLOWED_LAYERS)
             if outside:
