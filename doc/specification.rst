@@ -608,18 +608,27 @@ Spares in use
 A metal-only fix puts spares to use in place of new cells. The table below
 lists every spare that a release puts to use, with the net that its output
 drives, and a release's layout holds the spares of its own rows and of every
-earlier release. Release 2.1 uses none. The rows of release 2.2 give its patch
-as planned ahead of routing, and the routed patch may still correct them.
+earlier release. Release 2.1 uses none. Release 2.2 narrows the fenced-table
+term by ANDing it with the owed, unacknowledged term of the indexed core,
+selected by a tree of multiplexers from each core's own term.
 
-======================  ==============  =======  ===========  ========================================
-Instance                Level           Release  Net          Function
-======================  ==============  =======  ===========  ========================================
-``spare_g018_nand2_0``  ``pleione_er``  2.2      New net      NAND of the table-word decode and the
-                                                              selected core's acknowledge that is not
-                                                              in the input register
-``spare_g018_nor2_0``   ``pleione_er``  2.2      ``net5457``  Narrowed fenced-table term, in place of
-                                                              the net's former driver
-======================  ==============  =======  ===========  ========================================
+========================  ==============  =======  ===============  ========================================
+Instance                  Level           Release  Net              Function
+========================  ==============  =======  ===============  ========================================
+``spare_g028_nand2_0``    ``pleione_er``  2.2      ``eco22_net_2``  Core 0's inverted term: NAND of its
+                                                                    owed acknowledge and its inverted
+                                                                    input-register acknowledge
+``spare_g028_mux2_0``     ``pleione_er``  2.2      ``eco22_net_3``  Inverted term of core 0 or 1, by index
+                                                                    bit 12
+``spare_g019_mux2_0``     ``pleione_er``  2.2      ``eco22_net_4``  Inverted term of core 2 or 3, by index
+                                                                    bit 12
+``spare_g011_mux2_0``     ``pleione_er``  2.2      ``eco22_net_5``  Inverted term of the indexed core, by
+                                                                    index bit 13
+``spare_g018_mux2_0``     ``pleione_er``  2.2      ``eco_84_net``   Narrowed fenced-table term: the former
+                                                                    term where the indexed core owes an
+                                                                    acknowledge that is not in the input
+                                                                    register, 0 elsewhere
+========================  ==============  =======  ===============  ========================================
 
 The spare check (``make own-spares``) reads this table for its level and
 release, so keep it a simple table with these five columns and one row per

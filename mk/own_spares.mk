@@ -7,9 +7,9 @@ SPARE_PARTITION_NETLIST := $(ROOT)/build/core_router/eco/final/core_router.v
 SPARE_TOP_DEF_21 := $(ROOT)/build/pleione_er/eco/final/pleione_er.def
 
 # Layouts and release that own-spares checks
-# Release 2.2 changes the top alone, by a metal-only ECO that writes build/pleione_er/eco22/final/pleione_er.def.
-SPARE_TOP_DEF ?= $(SPARE_TOP_DEF_21)
-SPARE_RELEASE ?= 2.1
+# Release 2.2 changes the top alone, by a metal-only ECO, and keeps the partition of release 2.1.
+SPARE_TOP_DEF ?= $(ROOT)/build/pleione_er/eco22/final/pleione_er.def
+SPARE_RELEASE ?= 2.2
 
 # The top's DEF needs the partition's size and class only, which every abstract of release 2.0 and later gives.
 SPARE_LEFS = $(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES) $(TOP_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef) \
