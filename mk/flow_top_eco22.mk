@@ -89,7 +89,9 @@ $(ECO22_TOP_PATCH)/start_timing.tsv: $(ECO22_TOP_START)/pleione_er.def $(ROOT)/f
 # which the 2.1 patch builds late; they missed setup by 2.8 ns at 8 ns and 0.8 ns at 10 ns. The fix is therefore
 # the selection tree at the latest cut point, built from each core's own term (release 2.2's run record gives
 # the attempts and their slack).
-ECO22_PATCH_CHOICE := --cut eco_84_net --timing $(ECO22_TOP_PATCH)/start_timing.tsv \
+# Group g008 is left out: its multiplexer's pins lie under other nets' Metal2 and Metal3, and in three routes the
+# router could not reach them clean.
+ECO22_PATCH_CHOICE := --cut eco_84_net --timing $(ECO22_TOP_PATCH)/start_timing.tsv --avoid g008 \
   --select-terms u_reg_port.acknowledge_owed,u_reg_port.cfg_ack_in \
   --select-index "u_reg_port.capture_address[13],u_reg_port.capture_address[12]"
 $(ECO22_TOP_PATCH)/edits.json: $(ECO22_TOP_START)/pleione_er.def $(ECO22_TOP_SYNTH)/pleione_er.v $(ECO22_SCRIPTS) \
@@ -169,4 +171,21 @@ eco22-start-check-bad: $(ECO22_TOP_FINAL)/pleione_er.gds
 	    echo "eco22-start-check-bad: the check failed on the patched top, on its connectivity, as it must"; \
 	  else \
 	    echo "eco22-start-check-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
+
+# Sign-off's frozen check must fail on the 2.2 top with one spare resized
+.PHONY: eco22-frozen-bad
+eco22-frozen-bad: $(ECO22_TOP_FINAL)/pleione_er.gds
+	mkdir -p $(ECO22_TOP_BUILD)/frozen_bad
+	sed 's/^\(    - spare_g026_inv_0\) sg13g2_inv_2 /\1 sg13g2_inv_1 /' $(ECO22_TOP_FINAL)/pleione_er.def \
+	  >$(ECO22_TOP_BUILD)/frozen_bad/pleione_er.def
+	! cmp -s $(ECO22_TOP_FINAL)/pleione_er.def $(ECO22_TOP_BUILD)/frozen_bad/pleione_er.def
+	cd $(ROOT) && signoff run signoff/pleione_er.toml --only frozen -j 2 --out build/pleione_er/eco22/frozen_bad/signoff \
+	  -D top_def=build/pleione_er/eco22/frozen_bad/pleione_er.def >$(ECO22_TOP_BUILD)/frozen_bad/signoff.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|fail |SIGNOFF" $(ECO22_TOP_BUILD)/frozen_bad/signoff.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  frozen" $(ECO22_TOP_BUILD)/frozen_bad/signoff.log \
+	    && grep -q "spare_g026_inv_0" $(ECO22_TOP_BUILD)/frozen_bad/signoff.log; then \
+	    echo "eco22-frozen-bad: frozen failed on the resized spare, as it must"; \
+	  else \
+	    echo "eco22-frozen-bad: FAIL frozen passed or failed for another reason (exit $$status)"; exit 1; \
 	  fi

@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--margin", type=float, default=0.1, help="setup slack in ns that a fix must leave at its cut")
     parser.add_argument("--cut", help="take this cut point alone, where timing has decided it")
     parser.add_argument("--group", help="take this spare group alone, where routing has decided it")
+    parser.add_argument("--avoid", default="", help="spare groups, with commas between them, whose pins the router "
+                        "could not reach")
     parser.add_argument("--select-terms", help="A,B: a fix that ANDs the cut with the term A[c] & !B[c] of the core c "
                         "that the index selects, built as a tree of spare multiplexers from early nets")
     parser.add_argument("--select-index", help="HIGH,LOW: the registers of the core index that selects the term")
@@ -540,18 +542,32 @@ def main():
         nets["<cut>"] = new_net()
         edits.append({"instance": old_driver[0], "pin": old_driver[1], "from": cut_net, "to": nets["<cut>"]})
         located["<cut>"] = old.locations[old_driver[0]]
-        for role, inputs, output in gates:
-            spots = [located[name] if name in located else place_of(name) for name in inputs
-                     if name not in ("low", "high", "<tie0>")]
-            # The last gate drives the cut's loads, so it goes among them and the cut's old driver
-            if output == "<out>":
-                spots = pins_of(cut_net)
+        # Place the gates from the output back: each goes to the free group nearest the centre of its consumer and
+        # of the early nets that its inputs come from, so that the tree leans towards its output
+        producer = {output: (role, inputs) for role, inputs, output in gates}
+        consumer = {name: output for role, inputs, output in gates for name in inputs if name in producer}
+
+        def origin(name):
+            if name == "<cut>":
+                return [old.locations[old_driver[0]]]
+            if name in producer:
+                return [spot for other in producer[name][1] if other not in ("low", "high", "<tie0>")
+                        for spot in origin(other)]
+            return [place_of(name)]
+
+        loads = pins_of(cut_net)
+        avoided = set(args.avoid.split(",")) - {""}
+        placed = {}
+        for role, inputs, output in reversed(gates):
+            spots = list(loads) if output == "<out>" else [places[placed[consumer[output]][0]]]
+            spots += [spot for name in inputs if name not in ("low", "high", "<tie0>") for spot in origin(name)]
             centre = (sum(x for x, y in spots) // len(spots), sum(y for x, y in spots) // len(spots))
             choice = min((distance(places[group], centre), group, inst) for group, roles in free.items()
-                         for inst in roles.get(role, []) if inst not in taken)
-            inst = choice[2]
-            taken.add(inst)
-            group = choice[1]
+                         for inst in roles.get(role, []) if inst not in taken and group not in avoided)
+            taken.add(choice[2])
+            placed[output] = (choice[1], choice[2])
+        for role, inputs, output in gates:
+            group, inst = placed[output]
             located[output] = places[group]
             sources = []
             pins = GATES[role][0]

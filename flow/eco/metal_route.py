@@ -497,6 +497,10 @@ def covered(element, wiring):
     for other in wiring:
         if other.key() == element.key():
             return True
+        # A via of the same cut layer at the same point joins the same metal
+        if element.via and other.via and element.points[-1] == other.points[-1] and \
+                element.via.split("_")[0] == other.via.split("_")[0]:
+            return True
         if element.via or element.rect or other.via or other.rect or other.layer != element.layer:
             continue
         if len(element.points) != 2 or len(other.points) != 2:
@@ -573,6 +577,37 @@ def uncovered(element, wiring):
     return stretches
 
 
+# A branch routed apart from its net's wiring can land a via a few nanometres from the net's own via on the same
+# pin. Such a via and every point of the branch at it move onto the old via, so that the two cuts coincide.
+def snapped(elements, wiring, geometry):
+    moves = {}
+    for element in elements:
+        if not element.via:
+            continue
+        cuts = [rect for layer, rect in element.shapes(geometry.widths, geometry.vias, {}) if layer.startswith("Via")]
+        for other in wiring:
+            if not other.via or other.points[-1] == element.points[-1]:
+                continue
+            other_cuts = [rect for layer, rect in other.shapes(geometry.widths, geometry.vias, {})
+                          if layer.startswith("Via")]
+            if any(touches(a, b) for a in cuts for b in other_cuts) and \
+                    {layer for layer, rect in element.shapes(geometry.widths, geometry.vias, {})} == \
+                    {layer for layer, rect in other.shapes(geometry.widths, geometry.vias, {})}:
+                moves[element.points[-1]] = other.points[-1]
+    if not moves:
+        return elements
+    result = []
+    for element in elements:
+        points = [moves.get(point, point) for point in element.points]
+        if len(points) == 2 and points[0] == points[1]:
+            continue
+        moved = Element(element.layer, " ".join(f"( {x} {y} )" for x, y in points),
+                        element.via or (f"RECT ( {' '.join(str(v) for v in element.rect)} )" if element.rect else None))
+        moved.taper = element.taper
+        result.append(moved)
+    return result
+
+
 def splice(args):
     design = Def(args.patched)
     routed = Def(args.routed)
@@ -596,8 +631,9 @@ def splice(args):
             elif lost:
                 sys.exit(f"metal route: FAIL the router changed {len(lost)} wire elements of {name}, such as "
                          f"{lost[0].text()}")
+        elements = net.elements if name in whole else snapped(net.elements, design.nets[name].elements, geometry)
         added = []
-        for element in net.elements:
+        for element in elements:
             added.extend(uncovered(element, design.nets[name].elements))
         for element in added:
             outside = element.layers(geometry.vias) - set(ALLOWED_LAYERS)
