@@ -1,13 +1,13 @@
 # Pleione-ER cluster top, 125 MHz speed grade: the same layout and netlists as the 100 MHz configuration,
 # with clk at 8 ns
-include = ["signoff/pleione_er_125.limits.toml", "signoff/pleione_er.frozen.toml"]
+include = ["signoff/pleione_er_125.limits.toml"]
 design = "designs/pleione_er_125.json"
 patience = 3
 
 [files]
-synth = "build/pleione_er/eco/synth/pleione_er.v"
-def = "build/pleione_er/eco/final/pleione_er.def"
-gds = "build/pleione_er/eco/final/pleione_er.gds"
+synth = "build/pleione_er/eco22/synth/pleione_er.v"
+def = "build/pleione_er/eco22/final/pleione_er.def"
+gds = "build/pleione_er/eco22/final/pleione_er.gds"
 
 [[mode]]
 name = "func"
@@ -28,9 +28,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "core_router"
-lef = "build/core_router/eco/views/core_router.lef"
-gds = "build/core_router/eco/final/core_router.gds"
-lib = { slow = "build/core_router/eco/views/core_router_slow.lib", typical = "build/core_router/eco/views/core_router_typ.lib", fast = "build/core_router/eco/views/core_router_fast.lib" }
+lef = "build/core_router/eco22/views/core_router.lef"
+gds = "build/core_router/eco22/final/core_router.gds"
+lib = { slow = "build/core_router/eco22/views/core_router_slow.lib", typical = "build/core_router/eco22/views/core_router_typ.lib", fast = "build/core_router/eco22/views/core_router_fast.lib" }
 report = "build/signoff/core_router_125/report.json"
 
 [[inserted]]
@@ -64,8 +64,8 @@ from = ["reg_rst_n", "rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, so the resets come straight from their ports"
 
-# Release 2.1: the core fence patched into the release 2.0 database, with spare cells
+# Release 2.2: a metal-only ECO on the release 2.1 layout, with spare gates rewired and no cell added
 [frozen]
-start = "build/pleione_er/eco/start/pleione_er.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO's new and removed cells and the spare groups, listed with their reasons in signoff/pleione_er.frozen.toml"
+start = "build/pleione_er/eco/final/pleione_er.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
