@@ -89,9 +89,9 @@ $(ECO22_TOP_PATCH)/start_timing.tsv: $(ECO22_TOP_START)/pleione_er.def $(ROOT)/f
 # which the 2.1 patch builds late; they missed setup by 2.8 ns at 8 ns and 0.8 ns at 10 ns. The fix is therefore
 # the selection tree at the latest cut point, built from each core's own term (release 2.2's run record gives
 # the attempts and their slack).
-# Group g008 is left out: its multiplexer's pins lie under other nets' Metal2 and Metal3, and in three routes the
-# router could not reach them clean.
-ECO22_PATCH_CHOICE := --cut eco_84_net --timing $(ECO22_TOP_PATCH)/start_timing.tsv --avoid g008 \
+# Groups g008 and g027 are left out: their multiplexers' pins lie under other nets' Metal2 and Metal3, which the
+# router could not keep clear of (three routes through g008 and one through g027).
+ECO22_PATCH_CHOICE := --cut eco_84_net --timing $(ECO22_TOP_PATCH)/start_timing.tsv --avoid g008,g027 \
   --select-terms u_reg_port.acknowledge_owed,u_reg_port.cfg_ack_in \
   --select-index "u_reg_port.capture_address[13],u_reg_port.capture_address[12]"
 $(ECO22_TOP_PATCH)/edits.json: $(ECO22_TOP_START)/pleione_er.def $(ECO22_TOP_SYNTH)/pleione_er.v $(ECO22_SCRIPTS) \
@@ -110,17 +110,23 @@ $(ECO22_TOP_PATCH)/edits.json: $(ECO22_TOP_START)/pleione_er.def $(ECO22_TOP_SYN
 $(ECO22_TOP_RESULTS)/6_1_fill.odb: $(ECO22_TOP_PATCH)/edits.json
 	rm -rf $(ECO22_TOP_RESULTS) $(ECO22_TOP_LOGS) $(ECO22_TOP_REPORTS) $(ECO_TOP_FLOW_HOME)/objects/$(ECO22_TOP_VARIANT)
 	mkdir -p $(@D) $(ECO22_TOP_REPORTS)
-	$(PYTHON) $(ROOT)/flow/eco/metal_route.py edit --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
-	  --def $(ECO22_TOP_START)/pleione_er.def --edits $< --patched $(@D)/6_0_patched.def \
-	  --scratch $(@D)/6_0_scratch.def --report $(ECO22_TOP_PATCH)/route.json
-	$(ECO22_TOP_FLOW) RUN_SCRIPT=$(ROOT)/flow/eco/metal_route.tcl RUN_LOG_NAME_STEM=6_0_metal_route \
-	  METAL_SCRATCH_DEF=$(@D)/6_0_scratch.def METAL_ROUTED_DEF=$(@D)/6_0_branches.def \
-	  METAL_REPORTS=$(ECO22_TOP_REPORTS) run >$(ECO22_TOP_PATCH)/route.log 2>&1 \
-	  || { tail -30 $(ECO22_TOP_PATCH)/route.log; exit 1; }
-	grep -E "^metal route:" $(ECO22_TOP_PATCH)/route.log
-	$(PYTHON) $(ROOT)/flow/eco/metal_route.py splice --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
-	  --patched $(@D)/6_0_patched.def --routed $(@D)/6_0_branches.def --output $(@D)/6_0_spliced.def \
-	  --report $(ECO22_TOP_PATCH)/route.json
+	rm -f $(ECO22_TOP_PATCH)/apart.txt
+	for round in 1 2 3; do \
+	  apart=$$(paste -sd, $(ECO22_TOP_PATCH)/apart.txt 2>/dev/null); \
+	  $(PYTHON) $(ROOT)/flow/eco/metal_route.py edit --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
+	    --def $(ECO22_TOP_START)/pleione_er.def --edits $< --patched $(@D)/6_0_patched.def --apart "$$apart" \
+	    --scratch $(@D)/6_0_scratch.def --report $(ECO22_TOP_PATCH)/route.json || exit 1; \
+	  $(ECO22_TOP_FLOW) RUN_SCRIPT=$(ROOT)/flow/eco/metal_route.tcl RUN_LOG_NAME_STEM=6_0_metal_route \
+	    METAL_SCRATCH_DEF=$(@D)/6_0_scratch.def METAL_ROUTED_DEF=$(@D)/6_0_branches.def \
+	    METAL_REPORTS=$(ECO22_TOP_REPORTS) run >$(ECO22_TOP_PATCH)/route_$$round.log 2>&1 \
+	    || { tail -30 $(ECO22_TOP_PATCH)/route_$$round.log; exit 1; }; \
+	  grep -E "^metal route:" $(ECO22_TOP_PATCH)/route_$$round.log; \
+	  status=0; $(PYTHON) $(ROOT)/flow/eco/metal_route.py splice --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
+	    --patched $(@D)/6_0_patched.def --routed $(@D)/6_0_branches.def --output $(@D)/6_0_spliced.def \
+	    --report $(ECO22_TOP_PATCH)/route.json --apart-list $(ECO22_TOP_PATCH)/apart.txt || status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -eq 3 ]; then echo "metal route: FAIL the branches could not be spliced"; exit 1; fi; \
+	done
 	$(PYTHON) $(ROOT)/flow/eco/metal_route.py compare --tech-lef $(ECO22_TECH_LEF) --lef $(ECO22_LEFS) \
 	  --start $(ECO22_TOP_START)/pleione_er.def --final $(@D)/6_0_spliced.def --expect $(ECO22_TOP_PATCH)/route.json
 	$(ECO22_TOP_FLOW) RUN_SCRIPT=$(ROOT)/flow/eco/metal_load.tcl RUN_LOG_NAME_STEM=6_0_metal_load \

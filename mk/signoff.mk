@@ -346,7 +346,8 @@ SIGNOFF_CONFIGS := core_router core_router_125 pleione_er pleione_er_125
 
 signoff:
 	failed=""; \
-	for target in final-core_router views-partition-core_router final-pleione_er eco-core_router eco-pleione_er; do \
+	for target in final-core_router views-partition-core_router final-pleione_er eco-core_router eco-pleione_er \
+	  eco22-core_router eco22-pleione_er; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	mkdir -p $(ROOT)/build; \

@@ -2,6 +2,7 @@
 # Metal-only patch from spare cells
 
 import argparse
+import itertools
 import json
 import os
 import sys
@@ -30,7 +31,10 @@ def use_samples(salts):
 
 # Delay estimates for ranking fixes by timing: a spare gate of x2 size, and a wire on Metal2 to Metal4
 GATE_NS = 0.35
-WIRE_NS_PER_UM = 0.001
+WIRE_NS_PER_UM = 0.002
+
+# Free multiplexer groups nearest the cut's loads that the selection tree's placement tries
+TREE_GROUPS = 10
 
 # Data inputs of a multiplexer tried for each select, besides the constants and the old function
 LIMIT = 16
@@ -542,30 +546,55 @@ def main():
         nets["<cut>"] = new_net()
         edits.append({"instance": old_driver[0], "pin": old_driver[1], "from": cut_net, "to": nets["<cut>"]})
         located["<cut>"] = old.locations[old_driver[0]]
-        # Place the gates from the output back: each goes to the free group nearest the centre of its consumer and
-        # of the early nets that its inputs come from, so that the tree leans towards its output
+        # Place the gates where the tree's latest arrival is earliest
+        # Each input's path to the output is timed with the start's arrivals, a gate delay a level and a wire delay
+        # for each stretch between groups. The multiplexers try every set of free groups near the cut's loads; a
+        # gate that builds a core's term goes to the free group nearest its two inputs.
         producer = {output: (role, inputs) for role, inputs, output in gates}
         consumer = {name: output for role, inputs, output in gates for name in inputs if name in producer}
-
-        def origin(name):
-            if name == "<cut>":
-                return [old.locations[old_driver[0]]]
-            if name in producer:
-                return [spot for other in producer[name][1] if other not in ("low", "high", "<tie0>")
-                        for spot in origin(other)]
-            return [place_of(name)]
-
         loads = pins_of(cut_net)
         avoided = set(args.avoid.split(",")) - {""}
+        centre = (sum(x for x, y in loads) // len(loads), sum(y for x, y in loads) // len(loads))
         placed = {}
-        for role, inputs, output in reversed(gates):
-            spots = list(loads) if output == "<out>" else [places[placed[consumer[output]][0]]]
-            spots += [spot for name in inputs if name not in ("low", "high", "<tie0>") for spot in origin(name)]
-            centre = (sum(x for x, y in spots) // len(spots), sum(y for x, y in spots) // len(spots))
-            choice = min((distance(places[group], centre), group, inst) for group, roles in free.items()
+        for role, inputs, output in gates:
+            if role == "mux2":
+                continue
+            spots = [place_of(name) for name in inputs]
+            middle = (sum(x for x, y in spots) // len(spots), sum(y for x, y in spots) // len(spots))
+            choice = min((distance(places[group], middle), group, inst) for group, roles in free.items()
                          for inst in roles.get(role, []) if inst not in taken and group not in avoided)
             taken.add(choice[2])
             placed[output] = (choice[1], choice[2])
+        muxes = [output for role, inputs, output in gates if role == "mux2"]
+        nearby = sorted((distance(places[group], centre), group, inst) for group, roles in free.items()
+                        for inst in roles.get("mux2", []) if inst not in taken and group not in avoided)[:TREE_GROUPS]
+
+        def source_time(name, group):
+            if name == "<cut>":
+                return arrival(cut_net) - GATE_NS + WIRE_NS_PER_UM * distance(
+                    old.locations[old_driver[0]], places[group]) / 1000
+            if name in producer and name in placed:
+                other = placed[name][0]
+                return finish[name] + WIRE_NS_PER_UM * distance(places[other], places[group]) / 1000
+            return arrival(name) + WIRE_NS_PER_UM * distance(place_of(name), places[group]) / 1000
+
+        best = None
+        for assignment in itertools.permutations(nearby, len(muxes)):
+            for output, (d, group, inst) in zip(muxes, assignment):
+                placed[output] = (group, inst)
+            finish = {}
+            for role, inputs, output in gates:
+                group = placed[output][0]
+                finish[output] = max(source_time(name, group) for name in inputs
+                                     if name not in ("low", "high", "<tie0>")) + GATE_NS
+            last = finish["<out>"] + WIRE_NS_PER_UM * max(distance(places[placed["<out>"][0]], spot)
+                                                           for spot in loads) / 1000
+            if best is None or last < best[0]:
+                best = (last, {output: placed[output] for output in muxes})
+        placed.update(best[1])
+        for output in muxes:
+            taken.add(placed[output][1])
+        print(f"metal patch: tree placed for an estimated arrival of {best[0]:.2f} ns at the cut's loads")
         for role, inputs, output in gates:
             group, inst = placed[output]
             located[output] = places[group]

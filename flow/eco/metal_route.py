@@ -433,8 +433,9 @@ def edit(args):
     # A branch net whose wiring lies on Metal1 to Metal4 keeps it and every pin, so that the router joins the new
     # pin to that wiring. The router would route a net with wiring above Metal4 anew, so such a branch joins its
     # nearest wired pin alone, with the net's wiring as a blockage except where it lands on that pin.
-    whole = {name for name in branches
-             if all(element.layers(geometry.vias) <= set(ALLOWED_LAYERS) for element in nets[name].elements)}
+    apart = set(args.apart.split(",")) - {""}
+    whole = {name for name in branches if name not in apart
+             and all(element.layers(geometry.vias) <= set(ALLOWED_LAYERS) for element in nets[name].elements)}
     for name in sorted(whole):
         print(f"metal route: {name}: routed with its wiring, which the router must keep")
     near = round(0.6 * design.dbu)
@@ -577,22 +578,20 @@ def uncovered(element, wiring):
     return stretches
 
 
-# A branch routed apart from its net's wiring can land a via a few nanometres from the net's own via on the same
-# pin. Such a via and every point of the branch at it move onto the old via, so that the two cuts coincide.
+# A branch routed apart from its net's wiring can land a via beside the net's own via on the same pin, their metal
+# touching. Such a via and every point of the branch at it move onto the old via, so that the two coincide.
 def snapped(elements, wiring, geometry):
     moves = {}
     for element in elements:
         if not element.via:
             continue
-        cuts = [rect for layer, rect in element.shapes(geometry.widths, geometry.vias, {}) if layer.startswith("Via")]
+        shapes = element.shapes(geometry.widths, geometry.vias, {})
         for other in wiring:
             if not other.via or other.points[-1] == element.points[-1]:
                 continue
-            other_cuts = [rect for layer, rect in other.shapes(geometry.widths, geometry.vias, {})
-                          if layer.startswith("Via")]
-            if any(touches(a, b) for a in cuts for b in other_cuts) and \
-                    {layer for layer, rect in element.shapes(geometry.widths, geometry.vias, {})} == \
-                    {layer for layer, rect in other.shapes(geometry.widths, geometry.vias, {})}:
+            other_shapes = other.shapes(geometry.widths, geometry.vias, {})
+            if {layer for layer, rect in shapes} == {layer for layer, rect in other_shapes} and \
+                    any(a_layer == b_layer and touches(a, b) for a_layer, a in shapes for b_layer, b in other_shapes):
                 moves[element.points[-1]] = other.points[-1]
     if not moves:
         return elements
@@ -629,8 +628,11 @@ def splice(args):
                       f"replaced")
                 design.nets[name].elements = kept
             elif lost:
-                sys.exit(f"metal route: FAIL the router changed {len(lost)} wire elements of {name}, such as "
-                         f"{lost[0].text()}")
+                print(f"metal route: the router changed {len(lost)} wire elements of {name}, such as "
+                      f"{lost[0].text()}; route its branch apart from its wiring")
+                with open(args.apart_list, "a") as listing:
+                    listing.write(name + "\n")
+                sys.exit(3)
         elements = net.elements if name in whole else snapped(net.elements, design.nets[name].elements, geometry)
         added = []
         for element in elements:
@@ -735,10 +737,14 @@ def main():
     commands.choices["edit"].add_argument("--scratch", required=True)
     commands.choices["edit"].add_argument("--report", required=True)
     commands.choices["edit"].add_argument("--margin", type=float, default=30)
+    commands.choices["edit"].add_argument("--apart", default="", help="nets, with commas between them, whose branch "
+                                          "is routed apart from their wiring")
     commands.choices["splice"].add_argument("--patched", required=True)
     commands.choices["splice"].add_argument("--routed", required=True)
     commands.choices["splice"].add_argument("--output", required=True)
     commands.choices["splice"].add_argument("--report", required=True, help="the edit step's report")
+    commands.choices["splice"].add_argument("--apart-list", required=True, help="file that collects the nets whose "
+                                            "wiring the router changed")
     commands.choices["compare"].add_argument("--start", required=True)
     commands.choices["compare"].add_argument("--final", required=True)
     commands.choices["compare"].add_argument("--expect")
