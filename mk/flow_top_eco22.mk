@@ -90,8 +90,11 @@ $(ECO22_TOP_PATCH)/start_timing.tsv: $(ECO22_TOP_START)/pleione_er.def $(ROOT)/f
 # the selection tree at the latest cut point, built from each core's own term (release 2.2's run record gives
 # the attempts and their slack).
 # Groups g008 and g027 are left out: their multiplexers' pins lie under other nets' Metal2 and Metal3, which the
-# router could not keep clear of (three routes through g008 and one through g027).
+# router could not keep clear of (three routes through g008 and one through g027). Of the placements that routed,
+# the one that keeps the first multiplexers beside their small drivers timed best at sign-off (-0.075 ns at 8 ns,
+# +1.92 ns at 10 ns, against -0.26 and -0.28 ns for the estimate's own choices), so it is given.
 ECO22_PATCH_CHOICE := --cut eco_84_net --timing $(ECO22_TOP_PATCH)/start_timing.tsv --avoid g008,g027 \
+  --place pair01=g028,pair23=g019,selected=g011,out=g018 \
   --select-terms u_reg_port.acknowledge_owed,u_reg_port.cfg_ack_in \
   --select-index "u_reg_port.capture_address[13],u_reg_port.capture_address[12]"
 $(ECO22_TOP_PATCH)/edits.json: $(ECO22_TOP_START)/pleione_er.def $(ECO22_TOP_SYNTH)/pleione_er.v $(ECO22_SCRIPTS) \

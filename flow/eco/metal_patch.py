@@ -32,6 +32,8 @@ def use_samples(salts):
 # Delay estimates for ranking fixes by timing: a spare gate of x2 size, and a wire on Metal2 to Metal4
 GATE_NS = 0.35
 WIRE_NS_PER_UM = 0.002
+# A wire that a start net's own driver, often a small cell, must take to a spare
+WEAK_WIRE_NS_PER_UM = 0.006
 
 # Free multiplexer groups nearest the cut's loads that the selection tree's placement tries
 TREE_GROUPS = 10
@@ -66,6 +68,8 @@ def main():
     parser.add_argument("--margin", type=float, default=0.1, help="setup slack in ns that a fix must leave at its cut")
     parser.add_argument("--cut", help="take this cut point alone, where timing has decided it")
     parser.add_argument("--group", help="take this spare group alone, where routing has decided it")
+    parser.add_argument("--place", default="", help="GATE=GROUP pairs, with commas between them, that place the "
+                        "selection tree's multiplexers (pair01, pair23, selected, out) as a measured run decided")
     parser.add_argument("--avoid", default="", help="spare groups, with commas between them, whose pins the router "
                         "could not reach")
     parser.add_argument("--select-terms", help="A,B: a fix that ANDs the cut with the term A[c] & !B[c] of the core c "
@@ -548,7 +552,7 @@ def main():
         located["<cut>"] = old.locations[old_driver[0]]
         # Place the gates where the tree's latest arrival is earliest
         # Each input's path to the output is timed with the start's arrivals, a gate delay a level and a wire delay
-        # for each stretch between groups. The multiplexers try every set of free groups near the cut's loads; a
+        # for each stretch between groups, three times as much from a start net's own, often small, driver. The multiplexers try every set of free groups near the cut's loads; a
         # gate that builds a core's term goes to the free group nearest its two inputs.
         producer = {output: (role, inputs) for role, inputs, output in gates}
         consumer = {name: output for role, inputs, output in gates for name in inputs if name in producer}
@@ -576,10 +580,17 @@ def main():
             if name in producer and name in placed:
                 other = placed[name][0]
                 return finish[name] + WIRE_NS_PER_UM * distance(places[other], places[group]) / 1000
-            return arrival(name) + WIRE_NS_PER_UM * distance(place_of(name), places[group]) / 1000
+            return arrival(name) + WEAK_WIRE_NS_PER_UM * distance(place_of(name), places[group]) / 1000
 
         best = None
+        given = dict(item.split("=") for item in args.place.split(",") if item)
+        if given:
+            given = {("<out>" if name == "out" else name): group for name, group in given.items()}
+            nearby = [min((distance(places[group], centre), group, inst) for inst in free[group].get("mux2", [])
+                          if inst not in taken) for group in (given[output] for output in muxes)]
         for assignment in itertools.permutations(nearby, len(muxes)):
+            if given and [group for d, group, inst in assignment] != [given[output] for output in muxes]:
+                continue
             for output, (d, group, inst) in zip(muxes, assignment):
                 placed[output] = (group, inst)
             finish = {}
