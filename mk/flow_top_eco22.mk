@@ -198,3 +198,15 @@ eco22-frozen-bad: $(ECO22_TOP_FINAL)/pleione_er.gds
 	  else \
 	    echo "eco22-frozen-bad: FAIL frozen passed or failed for another reason (exit $$status)"; exit 1; \
 	  fi
+
+# Close-up of the register port's patch, with the used spares and the rerouted nets marked, for the run record
+.PHONY: runs-picture-eco22-closeup
+runs-picture-eco22-closeup: $(ECO22_TOP_FINAL)/pleione_er.gds
+	cells=$$(python3 -c "import json; print(' '.join(s['instance'] for s in json.load(open('$(ECO22_TOP_PATCH)/patch.json'))['spares']))"); \
+	nets=$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO22_TOP_PATCH)/route.json'))['touched']))"); \
+	area=$$(python3 -c "import json; w=json.load(open('$(ECO22_TOP_PATCH)/route.json'))['window']; print(' '.join(str(v / 1000) for v in w))"); \
+	PLATFORM_DIR=$(FLOW_PLATFORM) VIEW_DIR=$(ECO22_CORE_VIEWS) CLOSEUP_DEF=$(ECO22_TOP_FINAL)/pleione_er.def \
+	  CLOSEUP_CELLS="$$cells" CLOSEUP_NETS="$$nets" CLOSEUP_AREA="$$area" CLOSEUP_PICTURE=$(ECO22_TOP_BUILD)/closeup.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 4 $(ROOT)/flow/eco/closeup.tcl \
+	  >$(ECO22_TOP_BUILD)/closeup.log 2>&1 || { tail -20 $(ECO22_TOP_BUILD)/closeup.log; exit 1; }
+	convert $(ECO22_TOP_BUILD)/closeup.png -resize 1200x1200 -colors 64 $(ROOT)/runs/pleione_er_eco22_closeup.png
