@@ -174,3 +174,35 @@ H5     The mutant row's own cases are keyed to 2.0 lines, and the  moderate  The
                                                                              rewritten with its score and survivors. The top is not      signoff/pending
                                                                              signed off while the row is open.
 =====  ==========================================================  ========  ==========================================================  ==========================================
+
+Review of release 2.2, table access through the fence
+-----------------------------------------------------
+
+These findings on the plan for release 2.2 each name the run that answers
+it, in the run record "Release 2.2, table access through the fence".
+
+=====  ==========================================================  ========  ==========================================================  ==========================================
+ID     Failing case                                                Severity  Fix or reason for none                                      Covered by
+=====  ==========================================================  ========  ==========================================================  ==========================================
+J1     The ECO route destroys the wires of touched nets, reroutes  serious   Only the patch's nets are routed, in a scratch layout       ``metal compare`` of the clean run (only
+       neighbours and inserts diodes, so Metal5 and TopMetal1 and            where every other wire of the window is a blockage, on      the patch's nets changed, on Metal1 to
+       the base layers change.                                               Metal2 to Metal4. Wires that moved pins leave are trimmed,  Metal4 only); sign-off ``frozen`` with
+                                                                             branches are added, and the rest of each net stays. No      ``base_layers`` and the six upper layers
+                                                                             cell is inserted, and antennas are checked on the whole     kept; the hand-off's mask list
+                                                                             layout.
+J2     With no record of 2.1 as delivered, a metal-only fix is     serious   eco/release_2.1/ records both levels from the hand-off of   The start checks of the clean run (every
+       judged against a rebuild that may differ in a filler or a             the clean build of fc06b1e: cells, registers, every cell's  record, layer digests included); the
+       buffer.                                                               master and place, every net's pins and a digest of each     second rebuild of 2.1 at 4 threads; ``make
+                                                                             GDS layer. The 2.2 stage starts only from a 2.1 equal to    eco22-start-check-bad``
+                                                                             them, and the check fails on the patched top.
+J3     The access issued in the cycle in which the owed            moderate  The interface gives the outcome at u-1, u and u+1, and      Bench run ``fence_reload`` (accesses at
+       acknowledge arrives changes outcome, and ``CORE_ENABLE``              says that ``CORE_ENABLE`` cannot change during an access,   u-1, u and u+1 in three rounds); interface
+       cannot change during an access.                                       since the port serves one access at a time.                 specification, Core fence
+J4     A table reload while the fenced core drains gives its       moderate  The integration notes and the interface give the reload     Bench run ``fence_reload`` (no word taken
+       array words of mixed tables.                                          procedure: fence, wait for both counts to stand still over  between the first table write and the
+                                                                             1,000 cycles, check ``TOP_STATUS`` bit 1, write and read    enable, and every word after it from the
+                                                                             back, enable.                                               new tables)
+J5     The included 2.1 exception list would excuse the spares     serious   The 2.2 configurations include none of it and name no       Sign-off ``frozen`` of both tops; ``make
+       that 2.2 rewires.                                                     exception. signoff/pleione_er.frozen.toml serves the 2.1    eco22-frozen-bad`` (one spare resized)
+                                                                             stage alone.
+=====  ==========================================================  ========  ==========================================================  ==========================================
