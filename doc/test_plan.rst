@@ -805,17 +805,38 @@ register-port reset. Both pass with this mutant in place.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Release 2.1 adds the core fence to the top's RTL, so sign-off draws a new set of
-cluster mutants and numbers them afresh. The partition's RTL, and with it the
-partition's draw, is unchanged. Every number below is of the release 2.1 draw,
-and every case file names the lines of the release 2.1 RTL. You run the cluster's
-check with ``signoff run signoff/pleione_er.toml --only mutants -j 8`` and the
-same for ``signoff/pleione_er_125.toml``. Each run takes six to eight minutes.
+Release 2.2 changes one statement of the register port, the condition under
+which a fenced core's table word completes at the top (Pleione-ER interface,
+Register accesses and the time-out), and the statement gains a line. Sign-off
+draws each mutant from the text of its own expression, so the cluster's draw of
+release 2.2 holds the same mutants as release 2.1's under the same numbers. Only
+three caught mutants of ``reg_port.sv`` moved down by two lines: 7 (line 187),
+92 (line 230) and 102 (line 268). No mutant is drawn from the changed statement,
+and no line that the case files name has moved, so every case keeps its edit.
+The partition's RTL, and with it the partition's draw, is unchanged. You run the
+cluster's check with ``signoff run signoff/pleione_er.toml --only mutants -j 4``
+and the same for ``signoff/pleione_er_125.toml``. At four cores a run takes 16
+minutes.
 
-The first runs used the bench of commit d75513c. The 125 MHz design file still
-listed the twelve entries of release 2.0 then, without the fence runs, so its run
-also left mutants 13 (the ``CORE_ENABLE`` select) and 92 (bit 3 of the access
-time-out counter), which the fence runs catch at 10 ns. The second runs used the
+The release 2.2 runs used the RTL of commit 714fc25. The first used the bench
+of commit 2432f77 with the bench list of commit e5a7581, before fence_reload
+joined the fence entry, and the second the bench and list of commit 2432f77.
+Both gave the verdicts of the second release 2.1 runs, mutant for mutant. The
+125 MHz run used the design file of commit af09957, which adds fence_reload
+to its fence entry too, and stopped before any mutant, because with no mutant
+on that entry fails at 8 ns::
+
+    451417.0 ns  fence_reload: core 0 runs 27.91 million tags per second over the 4600 cycles of the reload
+    451417.0 ns  fence_reload: core 0 below one tag per four cycles while core 3 was reloaded
+
+The same run passes at 10 ns, where the cores run at 25.00 million tags per
+second over 3,680 cycles. Release 2.2 therefore has no mutant score at 8 ns, and
+the partition's 125 MHz run stops on the same entry.
+
+In release 2.1 the first runs used the bench of commit d75513c. The 125 MHz
+design file still listed the twelve entries of release 2.0 then, without the
+fence runs, so its run also left mutants 13 (the ``CORE_ENABLE`` select) and
+92 (bit 3 of the access time-out counter), which the fence runs catch at 10 ns. The second runs used the
 bench of commit 9ac0871, which adds the fence run's local-event check below and
 gives every configuration the bench list of ``design.json``. With it, sign-off's
 lock, design, bench and coverage checks pass in all four configurations (output
@@ -825,22 +846,29 @@ of 737 at the top and 341 of 341 in the partition, and branch coverage 355 of 35
 and 182 of 182. The branch not reached is the ``test_mode`` bypass of the reset
 synchronizer.
 
-==============================  =====  ==============  ==============  ===========================
-Run (output folder)             clk    All modules     Control         Survivors
-==============================  =====  ==============  ==============  ===========================
-First (``mut21_top_1``)         10 ns  23 of 30 (77%)  17 of 20 (85%)  14, 16, 17, 20, 23, 26, 28,
-                                                                       90, 101, 104
-First (``mut21_top125_1``)      8 ns   22 of 30 (73%)  16 of 20 (80%)  the same and 13, 92
-Second (``mut21_top_2``)        10 ns  24 of 30 (80%)  17 of 20 (85%)  16, 17, 20, 23, 26, 28,
-                                                                       90, 101, 104
-Second (``mut21_top125_2``)     8 ns   24 of 30 (80%)  17 of 20 (85%)  the same
-==============================  =====  ==============  ==============  ===========================
+================================  =====  ==============  ==============  ===========================
+Run (output folder)               clk    All modules     Control         Survivors
+================================  =====  ==============  ==============  ===========================
+2.1 first (``mut21_top_1``)       10 ns  23 of 30 (77%)  17 of 20 (85%)  14, 16, 17, 20, 23, 26, 28,
+                                                                         90, 101, 104
+2.1 first (``mut21_top125_1``)    8 ns   22 of 30 (73%)  16 of 20 (80%)  the same and 13, 92
+2.1 second (``mut21_top_2``)      10 ns  24 of 30 (80%)  17 of 20 (85%)  16, 17, 20, 23, 26, 28,
+                                                                         90, 101, 104
+2.1 second (``mut21_top125_2``)   8 ns   24 of 30 (80%)  17 of 20 (85%)  the same
+2.2 first (``prelim/top``)        10 ns  24 of 30 (80%)  17 of 20 (85%)  the same
+2.2 second (``top``)              10 ns  24 of 30 (80%)  17 of 20 (85%)  the same
+2.2 (``top125``)                  8 ns   not run         not run         the bench fails without
+                                                                         a mutant
+================================  =====  ==============  ==============  ===========================
 
-Every run also proved mutant 27 equivalent, which is not counted. The bar over all
-modules (85%, 26 of 30) is missed by two. Each survivor that is left either leaves
-a root clock gate open while its unit is idle or changes no output of its unit, and
-sign-off can judge neither kind, so the bar stays open in ``signoff/pending`` as a
-``tool:`` row at both grades.
+The output folders of release 2.1 are under ``build/signoff`` and those of
+release 2.2 under ``build/mut22``. Every run that judged mutants also proved
+mutant 27 equivalent, which is not counted. The bar over all modules (85%, 26 of
+30) is missed by two. Each survivor that is left either leaves a root clock gate
+open while its unit is idle or changes no output of its unit, and sign-off can
+judge neither kind, so the bar stays open in ``signoff/pending`` as a ``tool:``
+row at 10 ns. The row at 8 ns gives the failing bench entry instead, until the
+check runs there.
 
 =======  =====  ====================================================  ==================  =============================
 Mutant   2.0    Change                                                Kind                Shown by
@@ -862,7 +890,7 @@ Mutant   2.0    Change                                                Kind      
 =======  =====  ====================================================  ==================  =============================
 
 Cluster 17 of release 2.0, the top register gate's enable held at 1, is not drawn
-from release 2.1, and its cases were removed.
+from release 2.1 or 2.2, and its cases were removed.
 
 The partition's check was run once on release 2.1 with the bench list of commit
 9ac0871 (``signoff run signoff/core_router.toml --only mutants -j 8``, output
@@ -875,6 +903,16 @@ the same partition RTL. Two other runs with the partition's earlier bench list
 (``release_core_11`` at 10 ns and ``try_core125_whole`` at 8 ns) set nothing aside
 and gave 27 of 30 and 15 of 20, with 94 and 97 as survivors, and both bars still
 met. The fence runs caught no partition mutant that those runs left.
+
+On release 2.2 the partition's check ran with the bench list of commit af09957
+(``signoff run signoff/core_router.toml --only mutants -j 4``, output
+``mut22/core``, 10 minutes) and passed with 27 of 30 (90%) over all modules and
+16 of 20 (80%) in control logic. Its survivors are 4, 12 and 29 and control 95,
+97, 100 and 105, with control 94 set aside. Control 97 was set aside in the
+release 2.1 run and is a survivor here, so the control count fell by one with
+no change to the partition's RTL. The 125 MHz configuration
+(``signoff/core_router_125.toml``) stopped with no mutant on, at the fence
+entry's fence_reload as above.
 
 Mutant 14 holds the first term of ``can_go`` at 1 for a local event, so a
 fenced core's local event takes part in the round robin while it is also
@@ -902,12 +940,65 @@ by the fence entry. The mutant still counts every discarded event, so the
 ``FENCE_DROPS`` count of the check was first seen to fail with ``make
 bench-fence-drops-bad`` (Fence checks).
 
+No mutant of the release 2.2 draw is in the changed statement
+(``fenced_table``), so eight mutants of it were made by hand, each term held at
+1 or 0 or inverted as sign-off does, in copies of the RTL of commit 714fc25.
+Each copy was built with sign-off's simulator options and run on the fence entry
+of the bench of commit 2432f77, seed 1, at 10 ns. At 8 ns the unmutated copy
+already fails, as above, so no mutant was judged there.
+
+==============================  ========================================  ===================================
+Edit                            Change                                    Result at 10 ns
+==============================  ========================================  ===================================
+``acknowledge_owed`` term at 1  Release 2.1's rule, every table word      Caught by fence_reload, ``reg_ack``
+                                of a fenced core completes at the top     at 465,092 ns
+``acknowledge_owed`` term at 0  No table word completes at the top        Caught by fence, ``reg_ack`` at
+                                                                          105,592 ns
+``!cfg_ack_in`` term at 1       A table read issued in cycle u            Caught by fence_reload's own check,
+                                completes at the top                      the read in u returned 0
+``!cfg_ack_in`` term inverted   Completes only with the owed              Caught by fence, ``reg_ack`` at
+                                ``cfg_ack`` in the input register         105,592 ns
+``!core_enable`` term at 1      A table word of an enabled core that      Not caught by any of the twelve
+                                owes a ``cfg_ack`` completes at the top   entries
+``!core_enable`` term inverted  Fenced cores lose the rule, and           Caught by fence, ``reg_ack`` at
+                                enabled cores that owe take it            105,592 ns
+``table_word`` term at 1        Other words of a fenced core that         Caught by fence, ``reg_ack`` at
+                                owes a ``cfg_ack`` complete at the top    120,712 ns
+``table_word`` term at 0        No table word completes at the top        Caught by fence, ``reg_ack`` at
+                                                                          105,592 ns
+==============================  ========================================  ===================================
+
+The survivor changes an output. The interface holds a table access to an
+enabled core that owes a ``cfg_ack`` until the cycle u in which that ``cfg_ack``
+is in the input register, and sends it then (Pleione-ER interface, Register
+accesses and the time-out). The mutant completes it at the top in its issue
+cycle with a read of 0. No run of the bench makes that access, because every
+time-out of the fence runs is followed by a fence before the next table access.
+The mutant was run on all twelve entries at 10 ns and passed each of them.
+
+The case that the bench needs is a time-out of an enabled core followed by a
+table access to it. With every core enabled, stop array 3 under a lone tag, let
+a tag-table read of core 3 time out, clear ``TOP_STATUS`` bit 1, then read
+another tag-table word of core 3 and let the array take words again 300 cycles
+later. The read must wait for the owed ``cfg_ack``, return the word, and leave
+``TOP_STATUS`` at 0. A copy of the bench with this step ahead of fence_reload's
+time-out rounds passed on the RTL of commit 714fc25 (``probe: held table read
+returned 7ffffc21 after 3080.0 ns``) and failed on the mutant, on the
+scoreboard::
+
+    586792.0 ns  mismatch on reg_ack: dut 0000000000000001, reference 0000000000000000
+
+The bench of commit 2432f77 does not hold this case, so the mutant stays a known
+gap of the bench until it does.
+
 Sign-off tries to prove each survivor equivalent on the whole flattened cluster.
-Over the four runs it proved none of the nine. It ended without a verdict, or
-reported a difference, and for 20, 26, 90, 101 and 104 the outcome changed from
-one run to the next. The project runs its own proof of each survivor instead, in
-the smallest unit that holds the mutant and everything it drives. You run the
-proofs with ``make own-mutant-proofs``, and ``make own-mutant-proofs-bad``
+Over the four runs of release 2.1 it proved none of the nine. It ended without a
+verdict, or reported a difference, and for 20, 26, 90, 101 and 104 the outcome
+changed from one run to the next. In the two release 2.2 runs at 10 ns it proved
+none either. It reported a difference for 17 in both, and for 20 in the second,
+and ended without a verdict for the others. The project runs its own proof of
+each survivor instead, in the smallest unit that holds the mutant and everything
+it drives. You run the proofs with ``make own-mutant-proofs``, and ``make own-mutant-proofs-bad``
 passes only when the same script fails on a mutant that the bench catches and on
 a hold form with a wrong activity. The run record "Mutant proofs" gives the last
 runs.
@@ -976,9 +1067,14 @@ register port starts only after the clear. The ingress lookup's own clear does t
 same. The other proofs use no rule of this kind.
 
 Each survivor, why it changes no output, and the proof. The results are those
-of the RTL of commit 93c964e with the cases of commit fc06b1e, 300 s for each
-unit: one run of ``make own-mutant-proofs`` for 23, 28 and 101, and one run of
-the same script with ``--only 16 17 20 26 90 104`` for the caught ones.
+of the release 2.2 RTL (commit 714fc25) with the edits of commit fc06b1e, which
+release 2.2 keeps, 300 s for each unit: one run of ``make own-mutant-proofs``
+for 23, 28 and 101, and one run of the same script with ``--only 16 17 20 26 90
+104`` for the caught ones. The release 2.1 runs gave the same verdicts in
+similar times. In the same round ``make own-mutant-proofs-bad`` passed, with
+mutant 95 FAILED in 139 s and the hold form of mutant 15 FAILED in 5 s, and
+``make own-gate-closing-bad`` passed, naming the listed gate for each of the six
+gate mutants, in 17 s.
 
 =======  ==========================================================  ================  ==========================
 Mutant   Why no output changes                                       Unit, form        Result
@@ -989,25 +1085,25 @@ Mutant   Why no output changes                                       Unit, form 
          no activity no spike is accepted or taken, the table is
          not enabled and ``array_spike_ready`` already holds the
          value that it would load.
-17       Register-port gate open in every cycle with ``scan_en``     Register, miter   Proved, 11 s
+17       Register-port gate open in every cycle with ``scan_en``     Register, miter   Proved, 14 s
          at 0, and following its enable with ``scan_en`` at 1,
          where the original is open. Both add or drop edges only
          while the ``clk`` side is idle.
-20, 26   Mesh gate open in every cycle. The router's registers       Mesh, miter       Proved, 36 s and 34 s
+20, 26   Mesh gate open in every cycle. The router's registers       Mesh, miter       Proved, 46 s and 38 s
          hold while no flit, credit, drop or eject pulse is
          pending, which are the enable's terms.
-23       Request synchronizer's second stage without reset. It is    Register, miter   Proved, 16 s
+23       Request synchronizer's second stage without reset. It is    Register, miter   Proved, 21 s
          loaded from the reset first stage at every ``clk`` edge,
          the ``clk`` side is in reset meanwhile with its gate held
          open by ``resetting``, and nothing is captured before the
          top's clear ends.
-28       Configuration gate without its term for the cycle after     Partition, miter  Proved, 199 s
+28       Configuration gate without its term for the cycle after     Partition, miter  Proved, 186 s
          an event. The count of a lone event waits for the gate's
          next edge, and a read adds the pending event.
 90       Every top gate open in every cycle out of reset, and        Mesh, register,   Mesh, register and status
-         following its own enable in reset, where every register     delivery and      proved (34 s, 10 s, 8 s),
-         that a reset must clear has an asynchronous reset.          status, miters    delivery undecided (314 s)
-101      Tag bank enables without reset. The bank write and read     Tag, miter        Proved, 14 s
+         following its own enable in reset, where every register     delivery and      proved (43 s, 11 s, 11 s),
+         that a reset must clear has an asynchronous reset.          status, miters    delivery undecided (317 s)
+101      Tag bank enables without reset. The bank write and read     Tag, miter        Proved, 17 s
          enables keep theirs, so an enable loaded in reset makes
          no access.
 104      Source-path gate open in every cycle, as 16 out of reset.   Source, hold      Proved, 7 s
