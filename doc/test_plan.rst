@@ -245,6 +245,8 @@ fence_reload        Array 3 takes words in 15% of cycles at random under full tr
                     acknowledge is in the top's input register. The read in u-1 must
                     return 0 at the top, and those in u and u+1 the row, with ``reg_clk``
                     moved so that a completion one cycle late moves ``reg_ack``.
+                    At 8 ns no legal ``reg_clk`` shows the u-1 read's completion cycle at
+                    ``reg_ack``, so its read data and the model alone check it.
 ==================  =======================================================================  ===================
 
 R10 to R15 concern scan, utilization, clock insertion, chain counts and the
