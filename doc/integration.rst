@@ -302,12 +302,15 @@ Typ     0.996 ns           0.996 ns                0.255 ns           0.256 ns
 Fast    0.659 ns           0.655 ns                0.167 ns           0.168 ns
 ======  =================  ======================  =================  ======================
 
-The ``clk`` reference is
-``u_mesh_router.g_input[4].u_buffer.storage[1][18]$_DFFE_PP_/CLK`` and the
-``reg_clk`` reference ``u_reg_port.held_write_data[19]$_DFFE_PP_/CLK``. Release
-2.0's were 1.532, 0.964 and 0.638 ns for ``clk``. The ECO added leaf buffers
-to the top's gated trees and routed those nets again; which net of the tree
-moved the mean was not traced.
+The figures are those of release 2.2's hand-off, whose clock tree is release
+2.1's. The ``clk`` reference is
+``u_mesh_router.g_input[4].u_buffer.storage[2][18]$_DFFE_PP_/CLK`` (2.1 named
+its neighbour ``storage[1][18]``, at the same arrival) and the ``reg_clk``
+reference ``u_reg_port.held_write_data[19]$_DFFE_PP_/CLK``. Release 2.0's were
+1.532, 0.964 and 0.638 ns for ``clk``. The 2.1 ECO's routing rebuilt the trunk
+net ``clknet_1_0_0_clk`` with jogs and more vias, which makes most of the
+difference (run record "Clock arrival after the release 2.1 ECO"); release
+2.2 moves no clock wire.
 
 The registers that capture a memory's output are clocked later than the
 memory on purpose: 0.7 ns after the ingress table and 0.3 ns after each tag
@@ -498,26 +501,30 @@ Masks changed by release 2.2
 ----------------------------
 
 Release 2.2 is a metal-only change of the release 2.1 layouts. Every cell
-keeps its place, and the spare cells of release 2.1 are wired in where new
-logic is needed. The table gives the layers that the change may touch. The
-hand-off's mask list (``make handoff``) gives the layers that actually differ
-from release 2.1.
+keeps its master and place, and five spare cells of release 2.1 are wired in
+(specification, Spares in use). The hand-off's mask list (``make handoff``)
+compares the merged stream layer by layer with the record of release 2.1 as
+delivered and gives the area that changed against a rebuilt 2.1 stream. Six
+masks change, all in the register port's region (x 989 to 1308 um, y 1141 to
+1308 um):
 
-========================================================  ============
-Layer                                                     Changed
-========================================================  ============
-Base layers (NWell, Activ, GatPoly, implants and Cont)    unchanged
-Metal1                                                    may change
-Via1                                                      may change
-Metal2                                                    may change
-Via2                                                      may change
-Metal3                                                    may change
-Via3                                                      may change
-Metal4                                                    may change
-Via4                                                      unchanged
-Metal5                                                    unchanged
-TopVia1                                                   unchanged
-TopMetal1                                                 unchanged
-TopVia2                                                   unchanged
-TopMetal2                                                 unchanged
-========================================================  ============
+============  ==================  =============
+Layer         Changed             XOR area
+============  ==================  =============
+Metal1        no (same shapes)    0
+Via1          yes                 0.331 um2
+Metal2        yes                 38.541 um2
+Via2          yes                 1.841 um2
+Metal3        yes                 304.082 um2
+Via3          yes                 1.227 um2
+Metal4        yes                 71.936 um2
+Via4 and up   no                  0
+Base layers   no                  0
+============  ==================  =============
+
+Base layers are NWell, Activ, GatPoly, the implants and Cont, and the layers
+from Via4 up are Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. A
+chip that holds release 2.1 therefore takes release 2.2 with new Via1, Metal2,
+Via2, Metal3, Via3 and Metal4 masks alone. Release 2.2 is released at 100 MHz
+only: at 125 MHz two paths of the register port miss setup by 0.075 ns, so a
+chip built for the 125 MHz grade stays on release 2.1.
