@@ -10,7 +10,7 @@ BENCH_CASES_COMMA := ,
 BENCH_CASES_SRAMS = $(BENCH_CASES_PDK)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_CASES_CELLS = $(BENCH_CASES_PDK)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_CASES_SIMULATOR = env GATE_SIM_THREADS=$(BENCH_CASES_THREADS) $(GATE_SIM_RUN)
-.PHONY: bench-fence-drops-bad
+.PHONY: bench-fence-drops-bad bench-fence-enabled-owed-bad
 
 # Copy the sources, apply the patches and list the kit's SRAM models, its cells as a library and the
 # design's RTL and bench files from the copy, in design.json's order.
@@ -47,3 +47,12 @@ endef
 bench-fence-drops-bad:
 	$(call bench_case_sources,$(BENCH_CASES_BUILD)/local_drops,$(BENCH_CASES)/local_drops.patch)
 	$(call bench_case_run,$(BENCH_CASES_BUILD)/local_drops,+test=fence,fence: FENCE_DROPS for the local events of core 2: 0 seen$(BENCH_CASES_COMMA) 8 expected,mismatch on)
+
+# The fence_reload run's held table read of an enabled core that owes a cfg_ack. The mutant completes it at
+# the top in its issue cycle, so the scoreboard fails on reg_ack before the read returns, and the log must show
+# that the run had reached that step.
+bench-fence-enabled-owed-bad:
+	$(call bench_case_sources,$(BENCH_CASES_BUILD)/enabled_owed,$(BENCH_CASES)/enabled_owed.patch)
+	$(call bench_case_run,$(BENCH_CASES_BUILD)/enabled_owed,+test=fence_reload,mismatch on reg_ack,fence_reload: (held table read|round 0))
+	@grep -q "fence_reload: array 3 stops under a lone tag, every core enabled" $(BENCH_CASES_BUILD)/enabled_owed/run.log \
+	  || { echo "bench case enabled_owed: FAIL the run did not reach the held read of the enabled core"; exit 1; }
