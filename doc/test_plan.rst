@@ -990,8 +990,17 @@ scoreboard::
 
     586792.0 ns  mismatch on reg_ack: dut 0000000000000001, reference 0000000000000000
 
-The bench of commit 2432f77 does not hold this case, so the mutant stays a known
-gap of the bench until it does.
+The fence_reload entry now holds this case, as a step ahead of its time-out
+rounds, so the row above stands for the bench of commit 2432f77 only. The
+unmutated RTL passes the step in both bench sign-off runs, at 10 ns on the top
+and at 8 ns on the core router partition's 125 MHz grade (``fence_reload: held
+table read of the enabled core returned 7ffffc21 after 3080.0 ns`` at 10 ns).
+``make bench-fence-enabled-owed-bad`` patches a copy of the RTL with the
+``!core_enable`` term held at 1 and runs fence_reload alone at 10 ns. It passes
+only when the run fails in that step, and the mutant fails it on the
+scoreboard::
+
+    192712.0 ns  mismatch on reg_ack: dut 0000000000000001, reference 0000000000000000
 
 Sign-off tries to prove each survivor equivalent on the whole flattened cluster.
 Over the four runs of release 2.1 it proved none of the nine. It ended without a
