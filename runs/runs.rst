@@ -97,6 +97,23 @@ pleione_er   fc06b1e   Release,       +2.346  0.000   +0.133  0         0    306
                        100 MHz                                                            (FAIL, mutants)
 pleione_er   fc06b1e   Release,       +0.346  0.000   +0.133  0         0    306,210    Release 2.1, the core fence ECO
                        125 MHz                                                            (FAIL, mutants)
+pleione_er   d924fc3   ECO, one mux,  -2.771  -361.6  +0.133  0         0    306,210    Release 2.2, table access through
+                       125 MHz                                                            the fence
+pleione_er   d924fc3   ECO, one mux,  -0.771  n/a     +0.133  0         0    306,210    Release 2.2, table access through
+                       100 MHz                                                            the fence
+pleione_er   30c31d7   ECO, tree by   -0.275  -0.584  +0.133  0         0    306,210    Release 2.2, table access through
+                       estimate,                                                          the fence
+                       125 MHz
+core_router  40ec0d4   Sign-off,      +2.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
+                       100 MHz                                                            the fence (SIGNOFF PASS)
+core_router  a3a3755   Sign-off,      +0.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
+                       125 MHz                                                            the fence (SIGNOFF PASS)
+pleione_er   40ec0d4   Sign-off,      +1.925  0.000   +0.133  0         0    306,210    Release 2.2, table access through
+                       100 MHz                                                            the fence (SIGNOFF OPEN)
+pleione_er   a3a3755   Sign-off,      -0.075  -0.116  +0.133  0         0    306,210    Release 2.2, table access through
+                       125 MHz                                                            the fence (SIGNOFF OPEN)
+core_router  40ec0d4   Release,       +2.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
+                       100 MHz                                                            the fence (PASS)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
@@ -131,10 +148,18 @@ Release  Layout commit  Views commit  Change                                    
                                       ``FENCE_DROPS``, the access time-out) by        ECO; Spare cells of release 2.1
                                       functional ECO on the 2.0 databases of the
                                       top, and spare cells in both levels.
+2.2      40ec0d4        40ec0d4       Table access through the fence, by a            Release 2.2, table access
+                                      metal-only ECO on the 2.1 layouts: five spare   through the fence; Clock
+                                      gates of the top wired in on Metal1 to          arrival after the release 2.1
+                                      Metal4. Released at 100 MHz; 125 MHz misses     ECO
+                                      setup by 0.075 ns.
 =======  =============  ============  ==============================================  ===============================
 
 A release is built by ``make signoff`` and then ``make handoff`` from a clean
-checkout of its commit. For release 2.1, ``make signoff`` first builds both
+checkout of its commit. For release 2.2, ``make signoff`` rebuilds 2.0 and 2.1
+as below from the 2.1 sources, which it rebuilds from rtl/ and
+eco/access.patch, holds the rebuilt 2.1 to eco/release_2.1/, and then runs
+the metal-only stage. Release 2.1 stays buildable from fc06b1e. For release 2.1, ``make signoff`` first builds both
 levels' release 2.0 databases from the 2.0 sources, which it rebuilds from
 rtl/ and eco/fence.patch, and then runs the ECO stages on them. Releases 2.0,
 1.1 and 1.0 stay buildable from their own commits (d01cb5d, 336f101 and

@@ -55,14 +55,14 @@ pleione_er,core_area_um2,7.25389e+06
 pleione_er,die_area_um2,7.27585e+06
 pleione_er,excepted_endpoints,1516
 pleione_er,exceptions,16
-pleione_er,hold_slack_ns,0.133376
+pleione_er,hold_slack_ns,0.132628
 pleione_er,max_delays_ns,10
 pleione_er,period_ns,10
-pleione_er,power_mw,24.285
-pleione_er,setup_slack_ns,2.34564
-pleione_er,synth_cells,11918
+pleione_er,power_mw,24.2855
+pleione_er,setup_slack_ns,1.9247
+pleione_er,synth_cells,11908
 pleione_er,timed_endpoints,13288
-pleione_er,wire_length_um,1.71033e+06
+pleione_er,wire_length_um,1.71232e+06
 pleione_er_125,bench_busy_end_ns,116564
 pleione_er_125,bench_busy_start_ns,97364
 pleione_er_125,bench_cycles,18596
@@ -77,11 +77,11 @@ pleione_er_125,core_area_um2,7.25389e+06
 pleione_er_125,die_area_um2,7.27585e+06
 pleione_er_125,excepted_endpoints,1516
 pleione_er_125,exceptions,16
-pleione_er_125,hold_slack_ns,0.133376
+pleione_er_125,hold_slack_ns,0.132628
 pleione_er_125,max_delays_ns,8
 pleione_er_125,period_ns,8
-pleione_er_125,power_mw,26.9678
-pleione_er_125,setup_slack_ns,0.345641
-pleione_er_125,synth_cells,11918
+pleione_er_125,power_mw,26.9684
+pleione_er_125,setup_slack_ns,-0.075296
+pleione_er_125,synth_cells,11908
 pleione_er_125,timed_endpoints,13288
-pleione_er_125,wire_length_um,1.71033e+06
+pleione_er_125,wire_length_um,1.71232e+06
