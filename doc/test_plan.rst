@@ -817,36 +817,37 @@ three caught mutants of ``reg_port.sv`` moved down by two lines: 7 (line 187),
 and no line that the case files name has moved, so every case keeps its edit.
 The partition's RTL, and with it the partition's draw, is unchanged. You run the
 cluster's check with ``signoff run signoff/pleione_er.toml --only mutants -j 4``
-and the same for ``signoff/pleione_er_125.toml``. At four cores a run takes 16
-minutes.
+and the same for ``signoff/pleione_er_125.toml``. At four cores a run takes 10
+to 16 minutes.
 
-The release 2.2 runs used the RTL of commit 714fc25. The first used the bench
-of commit 2432f77 with the bench list of commit e5a7581, before fence_reload
-joined the fence entry, and the second the bench and list of commit 2432f77.
-Both gave the verdicts of the second release 2.1 runs, mutant for mutant. The
-125 MHz run used the design file of commit af09957, which adds fence_reload
-to its fence entry too, and stopped before any mutant, because with no mutant
-on that entry fails at 8 ns::
-
-    451417.0 ns  fence_reload: core 0 runs 27.91 million tags per second over the 4600 cycles of the reload
-    451417.0 ns  fence_reload: core 0 below one tag per four cycles while core 3 was reloaded
-
-The same run passes at 10 ns, where the cores run at 25.00 million tags per
-second over 3,680 cycles. Release 2.2 therefore has no mutant score at 8 ns, and
-the partition's 125 MHz run stops on the same entry.
+The release 2.2 runs used the RTL of commit 714fc25 and the bench as it grew.
+At 10 ns every run caught the same 24 of 30. The first two, on the bench of
+commit 2432f77 (the first with the bench list of commit e5a7581, before
+fence_reload joined the fence entry), also left control 101, so they gave the
+verdicts of the second release 2.1 runs, mutant for mutant. In the later runs
+sign-off set 101 aside by its rule for RAM pins and drew a caught mutant (110)
+in its place, which gives 18 of 20 in control logic. At 8 ns the check first
+stopped before any mutant, because with no mutant on the fence entry failed in
+fence_reload. On the bench of commit 2432f77 the other cores ran out of queued
+traffic during the reload (``fence_reload: core 0 below one tag per four cycles
+while core 3 was reloaded``), and on the bench of commit e38a86e no ``reg_clk``
+edge fell within one ``clk`` period of a completion (``fence_reload: a
+completion one cycle late would not move reg_ack``). The bench of commit 19ae580
+passes at both grades, and with it the runs at 10 ns and 8 ns give the same
+verdicts, mutant for mutant.
 
 In release 2.1 the first runs used the bench of commit d75513c. The 125 MHz
 design file still listed the twelve entries of release 2.0 then, without the
-fence runs, so its run also left mutants 13 (the ``CORE_ENABLE`` select) and
-92 (bit 3 of the access time-out counter), which the fence runs catch at 10 ns. The second runs used the
-bench of commit 9ac0871, which adds the fence run's local-event check below and
-gives every configuration the bench list of ``design.json``. With it, sign-off's
-lock, design, bench and coverage checks pass in all four configurations (output
-folders ``mut21_fn_pleione_er``, ``mut21_fn_pleione_er_125``,
-``mut21_fn_core_router`` and ``mut21_fn_core_router_125``). Line coverage is 737
-of 737 at the top and 341 of 341 in the partition, and branch coverage 355 of 356
-and 182 of 182. The branch not reached is the ``test_mode`` bypass of the reset
-synchronizer.
+fence runs, so its run also left mutants 13 (the ``CORE_ENABLE`` select) and 92
+(bit 3 of the access time-out counter), which the fence runs catch at 10 ns. The
+second runs used the bench of commit 9ac0871, which adds the fence run's
+local-event check below and gives every configuration the bench list of
+``design.json``. With it, sign-off's lock, design, bench and coverage checks
+pass in all four configurations (output folders ``mut21_fn_pleione_er``,
+``mut21_fn_pleione_er_125``, ``mut21_fn_core_router`` and
+``mut21_fn_core_router_125``). Line coverage is 737 of 737 at the top and 341 of
+341 in the partition, and branch coverage 355 of 356 and 182 of 182. The branch
+not reached is the ``test_mode`` bypass of the reset synchronizer.
 
 ================================  =====  ==============  ==============  ===========================
 Run (output folder)               clk    All modules     Control         Survivors
@@ -857,20 +858,21 @@ Run (output folder)               clk    All modules     Control         Survivo
 2.1 second (``mut21_top_2``)      10 ns  24 of 30 (80%)  17 of 20 (85%)  16, 17, 20, 23, 26, 28,
                                                                          90, 101, 104
 2.1 second (``mut21_top125_2``)   8 ns   24 of 30 (80%)  17 of 20 (85%)  the same
-2.2 first (``prelim/top``)        10 ns  24 of 30 (80%)  17 of 20 (85%)  the same
-2.2 second (``top``)              10 ns  24 of 30 (80%)  17 of 20 (85%)  the same
-2.2 (``top125``)                  8 ns   not run         not run         the bench fails without
-                                                                         a mutant
+2.2, 2432f77 (``prelim/top``)     10 ns  24 of 30 (80%)  17 of 20 (85%)  the same
+2.2, e38a86e (``top_3``)          10 ns  24 of 30 (80%)  18 of 20 (90%)  16, 17, 20, 23, 26, 28,
+                                                                         90, 104
+2.2, 19ae580 (``top``)            10 ns  24 of 30 (80%)  18 of 20 (90%)  the same
+2.2, 19ae580 (``top125``)         8 ns   24 of 30 (80%)  18 of 20 (90%)  the same
 ================================  =====  ==============  ==============  ===========================
 
 The output folders of release 2.1 are under ``build/signoff`` and those of
-release 2.2 under ``build/mut22``. Every run that judged mutants also proved
-mutant 27 equivalent, which is not counted. The bar over all modules (85%, 26 of
-30) is missed by two. Each survivor that is left either leaves a root clock gate
-open while its unit is idle or changes no output of its unit, and sign-off can
-judge neither kind, so the bar stays open in ``signoff/pending`` as a ``tool:``
-row at 10 ns. The row at 8 ns gives the failing bench entry instead, until the
-check runs there.
+release 2.2 under ``build/mut22``. A second run on the bench of commit 2432f77
+gave the same as the first, and its folder was reused. Every run that judged
+mutants also proved mutant 27 equivalent, which is not counted. The bar over all
+modules (85%, 26 of 30) is missed by two. Each survivor that is left either
+leaves a root clock gate open while its unit is idle or changes no output of its
+unit, and sign-off can judge neither kind, so the bar stays open in
+``signoff/pending`` as a ``tool:`` row at both grades.
 
 =======  =====  ====================================================  ==================  =============================
 Mutant   2.0    Change                                                Kind                Shown by
@@ -891,8 +893,10 @@ Mutant   2.0    Change                                                Kind      
 104      103    Source-path gate of core 1 open in every cycle        Gate left open      ``make own-gate-closing-bad``
 =======  =====  ====================================================  ==================  =============================
 
-Cluster 17 of release 2.0, the top register gate's enable held at 1, is not drawn
-from release 2.1 or 2.2, and its cases were removed.
+Control 101 was a survivor in the first two release 2.2 runs and set aside in
+the last three, as cluster 100 moved between the release 2.0 runs, so its proof
+stays. Cluster 17 of release 2.0, the top register gate's enable held at 1, is
+not drawn from release 2.1 or 2.2, and its cases were removed.
 
 The partition's check was run once on release 2.1 with the bench list of commit
 9ac0871 (``signoff run signoff/core_router.toml --only mutants -j 8``, output
@@ -906,15 +910,17 @@ the same partition RTL. Two other runs with the partition's earlier bench list
 and gave 27 of 30 and 15 of 20, with 94 and 97 as survivors, and both bars still
 met. The fence runs caught no partition mutant that those runs left.
 
-On release 2.2 the partition's check ran with the bench list of commit af09957
+On release 2.2 the partition's check ran last with the bench of commit 19ae580
 (``signoff run signoff/core_router.toml --only mutants -j 4``, output
-``mut22/core``, 10 minutes) and passed with 27 of 30 (90%) over all modules and
-16 of 20 (80%) in control logic. Its survivors are 4, 12 and 29 and control 95,
-97, 100 and 105, with control 94 set aside. Control 97 was set aside in the
-release 2.1 run and is a survivor here, so the control count fell by one with
-no change to the partition's RTL. The 125 MHz configuration
-(``signoff/core_router_125.toml``) stopped with no mutant on, at the fence
-entry's fence_reload as above.
+``mut22/core``, and the same for ``signoff/core_router_125.toml``, output
+``mut22/core125``, under 8 minutes each). Both grades passed with 28 of 30 (93%)
+over all modules and 17 of 20 (85%) in control logic, with survivors 4 and 12
+and control 95, 100 and 105, and 29, 30, 94 and 97 set aside by sign-off's rule.
+The first run at 10 ns, with the bench list of commit af09957, set only 94
+aside and passed with 27 of 30 and 16 of 20, with 29 and control 97 as
+survivors besides. The partition's RTL is unchanged, so the difference is
+sign-off's setting aside alone. The first run at 8 ns stopped at fence_reload,
+as the cluster's did.
 
 Mutant 14 holds the first term of ``can_go`` at 1 for a local event, so a
 fenced core's local event takes part in the round robin while it is also
@@ -946,8 +952,9 @@ No mutant of the release 2.2 draw is in the changed statement
 (``fenced_table``), so eight mutants of it were made by hand, each term held at
 1 or 0 or inverted as sign-off does, in copies of the RTL of commit 714fc25.
 Each copy was built with sign-off's simulator options and run on the fence entry
-of the bench of commit 2432f77, seed 1, at 10 ns. At 8 ns the unmutated copy
-already fails, as above, so no mutant was judged there.
+of the bench of commit 2432f77, seed 1, at 10 ns, which gives the table below.
+At 8 ns that bench already fails with no mutant, as above, so no mutant was
+judged there.
 
 ==============================  ========================================  ===================================
 Edit                            Change                                    Result at 10 ns
@@ -1002,17 +1009,26 @@ scoreboard::
 
     192712.0 ns  mismatch on reg_ack: dut 0000000000000001, reference 0000000000000000
 
+The eight copies were run again on the fence entry of the bench of commit
+19ae580, seed 1, at 10 ns and at 8 ns. The unmutated RTL passes at both grades,
+and every one of the eight fails at both. The ``!core_enable`` term at 1 now
+fails in the new step, on the scoreboard's ``reg_ack`` at 587,112 ns at 10 ns
+and at 525,282 ns at 8 ns. The other seven fail on the checks of the table, at
+10 ns at the same times and at 8 ns earlier.
+
 Sign-off tries to prove each survivor equivalent on the whole flattened cluster.
 Over the four runs of release 2.1 it proved none of the nine. It ended without a
 verdict, or reported a difference, and for 20, 26, 90, 101 and 104 the outcome
-changed from one run to the next. In the two release 2.2 runs at 10 ns it proved
-none either. It reported a difference for 17 in both, and for 20 in the second,
-and ended without a verdict for the others. The project runs its own proof of
-each survivor instead, in the smallest unit that holds the mutant and everything
-it drives. You run the proofs with ``make own-mutant-proofs``, and ``make own-mutant-proofs-bad``
-passes only when the same script fails on a mutant that the bench catches and on
-a hold form with a wrong activity. The run record "Mutant proofs" gives the last
-runs.
+changed from one run to the next. It proved none in the release 2.2 runs either.
+In the first two it reported a difference for 17, and for 20 in the second, and
+ended without a verdict for the others. In the last three it reported a
+difference for the six that leave a gate open (16, 17, 20, 26, 90 and 104) and
+ended without a verdict for 23 and 28. The project runs its own proof of each
+survivor instead, in the smallest unit that holds the mutant and everything it
+drives. You run the proofs with ``make own-mutant-proofs``, and ``make
+own-mutant-proofs-bad`` passes only when the same script fails on a mutant that
+the bench catches and on a hold form with a wrong activity. The run record
+"Mutant proofs" gives the last runs.
 
 Six of the nine survivors (16, 17, 20, 26, 90 and 104) leave a root clock gate
 open while its unit is idle. The clock-gate closing check fails on each of them
@@ -1083,9 +1099,10 @@ release 2.2 keeps, 300 s for each unit: one run of ``make own-mutant-proofs``
 for 23, 28 and 101, and one run of the same script with ``--only 16 17 20 26 90
 104`` for the caught ones. The release 2.1 runs gave the same verdicts in
 similar times. In the same round ``make own-mutant-proofs-bad`` passed, with
-mutant 95 FAILED in 139 s and the hold form of mutant 15 FAILED in 5 s, and
-``make own-gate-closing-bad`` passed, naming the listed gate for each of the six
-gate mutants, in 17 s.
+mutant 95 FAILED in 139 s and the hold form of mutant 15 FAILED in 5 s.
+``make own-gate-closing-bad`` passed on the bench of commit 2432f77 in 17 s and
+on that of commit 19ae580 in 14 s, each time naming the listed gate for each of
+the six gate mutants.
 
 =======  ==========================================================  ================  ==========================
 Mutant   Why no output changes                                       Unit, form        Result
