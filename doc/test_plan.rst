@@ -246,7 +246,9 @@ fence_reload        Array 3 takes words in 15% of cycles at random under full tr
                     return 0 at the top, and those in u and u+1 the row, with ``reg_clk``
                     moved so that a completion one cycle late moves ``reg_ack``.
                     At 8 ns no legal ``reg_clk`` shows the u-1 read's completion cycle at
-                    ``reg_ack``, so its read data and the model alone check it.
+                    ``reg_ack``, so its read data and the model alone check it, and a
+                    completion one cycle late with the right data is not seen there
+                    (``make bench-fence-early-ack-bad``).
 ==================  =======================================================================  ===================
 
 R10 to R15 concern scan, utilization, clock insertion, chain counts and the
@@ -623,9 +625,23 @@ bench reads ``FENCE_DROPS`` 1 ns after the ``reg_clk`` edge at which
 is the check that fails. Set ``BENCH_CASES_BUILD`` to choose its work folder
 (``build/bench_cases`` by default). The run took 3 s.
 
+``make bench-fence-early-ack-bad`` patches a copy of the RTL with
+``tests/cases/bench_fence_drops/early_ack.patch``, in which ``fenced_table``
+looks at the ``cfg_ack`` input ahead of its register. The read issued in u-1
+then waits and completes one cycle later, on the owed ``cfg_ack``, with the same
+read data of 0, and the read issued in u completes at the top with 0. The case
+runs fence_reload alone at both grades. At 10 ns the run must fail at the u-1
+read on the scoreboard (``mismatch on reg_ack: dut 0000000000000000, reference
+0000000000000001`` at 240,252 ns). At 8 ns the bench skips the u-1 read's
+``reg_ack`` guard, and the read passes on its data; the case requires the note
+of that skip and of the u-1 read, and the failure at the u read (``read issued 0
+cycles after u returned 00000000, expected the row's f0800083`` at 248,970 ns).
+So at 8 ns the bench does not see a u-1 read that completes one cycle late with
+the right data, and this mutant is caught one read later. Both runs took 3 s.
+
 The check that the drained core offers no word, the rate of cores 0 to 2
 during the reload, the count of four words a tag and the outcome checks of the
-reads around u have not been seen to fail on their own. The reads around u
+reads around u have not been seen to fail on their own, other than as above. The reads around u
 are also compared by the scoreboard in every ``reg_clk`` cycle, which the runs
 against release 2.1 show failing.
 

@@ -10,7 +10,7 @@ BENCH_CASES_COMMA := ,
 BENCH_CASES_SRAMS = $(BENCH_CASES_PDK)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_CASES_CELLS = $(BENCH_CASES_PDK)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_CASES_SIMULATOR = env GATE_SIM_THREADS=$(BENCH_CASES_THREADS) $(GATE_SIM_RUN)
-.PHONY: bench-fence-drops-bad bench-fence-enabled-owed-bad
+.PHONY: bench-fence-drops-bad bench-fence-enabled-owed-bad bench-fence-early-ack-bad
 
 # Copy the sources, apply the patches and list the kit's SRAM models, its cells as a library and the
 # design's RTL and bench files from the copy, in design.json's order.
@@ -29,10 +29,11 @@ define bench_case_sources
 endef
 
 # Run the case and require BENCH FAIL with the named line.
-# Arguments: case folder, bench plusargs, line that must be printed, line that must not.
+# Arguments: case folder, bench plusargs, line that must be printed, line that must not, clk period in ns
+# (10 when left out).
 define bench_case_run
-	@echo "bench case $(notdir $(1)): $(2)"
-	$(BENCH_CASES_SIMULATOR) $(1)/files.f pleione_er_tb $(2) +period_ns=10 > $(1)/run.log 2>&1; status=$$?; \
+	@echo "bench case $(notdir $(1)): $(2) +period_ns=$(or $(5),10)"
+	$(BENCH_CASES_SIMULATOR) $(1)/files.f pleione_er_tb $(2) +period_ns=$(or $(5),10) > $(1)/run.log 2>&1; status=$$?; \
 	  grep -E "BENCH (PASS|FAIL)|$(3)|$(4)" $(1)/run.log; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH FAIL" $(1)/run.log && grep -qE "$(3)" $(1)/run.log \
 	    && ! grep -qE "$(4)" $(1)/run.log; then \
@@ -56,3 +57,21 @@ bench-fence-enabled-owed-bad:
 	$(call bench_case_run,$(BENCH_CASES_BUILD)/enabled_owed,+test=fence_reload,mismatch on reg_ack,fence_reload: (held table read|round 0))
 	@grep -q "fence_reload: array 3 stops under a lone tag, every core enabled" $(BENCH_CASES_BUILD)/enabled_owed/run.log \
 	  || { echo "bench case enabled_owed: FAIL the run did not reach the held read of the enabled core"; exit 1; }
+
+# The fence_reload read issued in u-1, which completes at the top in its issue cycle. The mutant looks at the
+# cfg_ack input ahead of its register, so that read waits and completes one cycle later, on the owed cfg_ack,
+# with the same read data of 0.
+# At clk 10 ns the run must fail on reg_ack at that read. At clk 8 ns no legal reg_clk edge falls within one clk
+# period of its completion, the bench skips its reg_ack timing guard, and the read passes on its data: the run
+# must show that skip and the u-1 read passed, and fail at the next read, issued in u, which the mutant
+# completes at the top with 0. The 8 ns run so shows what the skip leaves unseen.
+bench-fence-early-ack-bad:
+	$(call bench_case_sources,$(BENCH_CASES_BUILD)/early_ack_10,$(BENCH_CASES)/early_ack.patch)
+	$(call bench_case_run,$(BENCH_CASES_BUILD)/early_ack_10,+test=fence_reload,mismatch on reg_ack,read issued in u-1|fence_reload: reads in u-1,10)
+	@grep -q "fence_reload: read issued in cycle [0-9]*, expected to complete in" $(BENCH_CASES_BUILD)/early_ack_10/run.log \
+	  || { echo "bench case early_ack_10: FAIL the run did not reach the u-1 read"; exit 1; }
+	$(call bench_case_sources,$(BENCH_CASES_BUILD)/early_ack_8,$(BENCH_CASES)/early_ack.patch)
+	$(call bench_case_run,$(BENCH_CASES_BUILD)/early_ack_8,+test=fence_reload,read issued 0 cycles after u returned 00000000,mismatch on|fence_reload: reads in u-1,8)
+	@grep -q "fence_reload: that cycle is not observable at reg_ack at this clk period" $(BENCH_CASES_BUILD)/early_ack_8/run.log \
+	  && grep -q "read issued in u-1$$" $(BENCH_CASES_BUILD)/early_ack_8/run.log \
+	  || { echo "bench case early_ack_8: FAIL the run did not pass the u-1 read under the skipped reg_ack guard"; exit 1; }
