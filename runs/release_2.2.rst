@@ -7,9 +7,11 @@ master, the base layers, Metal5, TopMetal1, TopMetal2 and their vias are those
 of release 2.1, and five spare gates of the top are wired in on Metal1 to
 Metal4. The partition is unchanged. Release 2.2 closes 100 MHz and misses
 setup at 125 MHz by 0.075 ns, so it is released at 100 MHz alone. Unless a
-line names another run, the figures come from the clean ``make signoff
-SIGNOFF_FLAGS=--record`` of commit 40ec0d4, with the runs that the section
-Sign-off names and the release runs and ``make handoff`` on that build.
+line names another run, the figures come from one clean run of commit
+d6ce44f: ``make signoff SIGNOFF_FLAGS=--record``, then ``make
+signoff-release`` and ``make handoff`` on the same build (section Sign-off).
+Its 2.2 layouts equal those of the earlier clean run of commit 40ec0d4 on
+every record.
 
 The change
 ----------
@@ -158,30 +160,55 @@ removed 2,402, and rerouted 9,370 nets; release 2.2 adds no cell and changes
 Sign-off
 --------
 
-The clean run cloned commit 40ec0d4 into an empty folder with an empty home
-and ran ``make signoff SIGNOFF_FLAGS=--record``. It rebuilt releases 2.0 and
-2.1, held 2.1 to its records, built 2.2 to GDS in about 20 minutes, and took
-2 h 9 min in all, own checks included. The
-bench of that commit passed at 10 ns and failed at 8 ns in its new run
-(``fence_reload`` ran out of traffic, and its guard for the read at u-1 cannot
-be met with a legal ``reg_clk``). The bench was fixed for 8 ns (e38a86e,
-2518e45) and both 125 MHz configurations were run again on the same build from
-commit a3a3755. ``make handoff`` ran on the same build. The release bars were
-run for ``core_router`` alone (SIGNOFF PASS, 31 passed): the other three
-release runs were stopped to give the machine to the runs above, and were not
-run again. The summary of ``make signoff`` itself reads ``own checks: FAIL
-flat-timing gate-closing-125`` and ``core_router_125`` FAIL on the bench. The
-flat-timing miss is the 125 MHz setup miss; the runs on the fixed bench below
-replace the other two.
+The clean run cloned commit d6ce44f into an empty folder with an empty home
+and ran ``make signoff SIGNOFF_FLAGS=--record``, then ``make signoff-release``
+and ``make handoff`` on the same build. ``make signoff`` rebuilt releases 2.0
+and 2.1, held 2.1 to its records (the partition's start check included), built
+2.2 to GDS in about 11 minutes, ran the four configurations side by side and
+then the own checks, and took 1 h 55 min. The release bars took 56 min and
+the hand-off 2 min. The run's 2.2 top equals the top of the earlier clean run
+of 40ec0d4 on every record of scripts/eco/release_record.py (cells, registers,
+masters and places, connectivity, and each of the 38 layer digests of the
+stream), and it wrote the same figures to runs/signoff.csv. The summary of
+``make signoff`` reads ``own checks: FAIL flat-timing``, the 125 MHz setup miss,
+and ``not signed off: own-checks signoff-pleione_er signoff-pleione_er_125``.
 
-=================  ===============  ===========  ===========  =========  =======================
-Configuration      Verdict          Setup        Hold         Power      Commit of the run
-=================  ===============  ===========  ===========  =========  =======================
-core_router        PASS, 30 passed  +2.484 ns    +0.076 ns    4.81 mW    40ec0d4
-core_router_125    PASS, 30 passed  +0.484 ns    +0.076 ns    5.27 mW    a3a3755
-pleione_er         OPEN, 30 passed  +1.925 ns    +0.133 ns    24.29 mW   40ec0d4
-pleione_er_125     OPEN, 29 passed  -0.075 ns    +0.133 ns    26.97 mW   a3a3755
-=================  ===============  ===========  ===========  =========  =======================
+=================  ===============  ===========  ===========  =========  ===================
+Configuration      Verdict          Setup        Hold         Power      Release bars
+=================  ===============  ===========  ===========  =========  ===================
+core_router        PASS, 30 passed  +2.484 ns    +0.076 ns    4.81 mW    PASS, 31 passed
+core_router_125    PASS, 30 passed  +0.484 ns    +0.076 ns    5.27 mW    PASS, 31 passed
+pleione_er         OPEN, 30 passed  +1.925 ns    +0.133 ns    24.29 mW   FAIL, 31 passed
+pleione_er_125     OPEN, 29 passed  -0.075 ns    +0.133 ns    26.97 mW   FAIL, 30 passed
+=================  ===============  ===========  ===========  =========  ===================
+
+The verdicts, from the logs of ``make signoff`` and ``make signoff-release``::
+
+    SIGNOFF PASS core_router: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS core_router_125: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN pleione_er (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+    SIGNOFF OPEN pleione_er_125 (not signed off): 29 passed; open: mutants, slack; not applicable: rebuilt,
+      faults, record
+    OPEN  slack  fail setup/func/slow_1p08V_125C: -0.075296 ns (at least 0),
+      u_reg_port.acknowledge_owed[3]$_DFFE_PP0P_/Q to u_reg_port.held_read_data[4]$_DFFE_PP_/D;
+      2 of 5744 endpoints miss, by 0.1156 ns in all
+    OPEN  mutants  fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    release: SIGNOFF PASS core_router: 31 passed; not applicable: rebuilt, levels, faults
+    release: SIGNOFF PASS core_router_125: 31 passed; not applicable: rebuilt, levels, faults
+    release: SIGNOFF FAIL pleione_er (not signed off): 31 passed; failed: mutants; not applicable: rebuilt,
+      faults
+    release: SIGNOFF FAIL pleione_er_125 (not signed off): 30 passed; failed: mutants, slack; not
+      applicable: rebuilt, faults
+
+Under the release bars, where nothing may be open, ``pleione_er`` fails on the
+mutant score alone and ``pleione_er_125`` on the mutant score and the setup
+miss: the same rows that are open in the runs above.
+
+The earlier clean run of 40ec0d4 (2 h 9 min) built the same layouts. Its bench
+failed at 8 ns in ``fence_reload``, which ran out of traffic and held a guard
+for the read at u-1 that no legal ``reg_clk`` can meet; the bench was fixed in
+e38a86e and 2518e45, and then in 19ae580 for the held read of an enabled core.
+Its release runs of the tops were stopped for machine time.
 
 ``pleione_er`` is open on the mutant score alone, a ``tool:`` row. ``frozen``
 passes on both tops with ``base_layers`` and the six upper layers kept, and
@@ -227,16 +254,15 @@ Own checks of the clean run: gated flops 99.4%; insertion delay 2.554 ns flat,
 (-0.077 ns, the paths above; an own row in signoff/pending), passing in shift
 and at the fast corner; floorplan figures, scan chains (813 flops at most),
 the scan shift and the reset simulation on both levels pass; idle power is
-2.8% of the workload's at both grades; no file of 230 names the withdrawn
+2.8% of the workload's at both grades; no file of 192 names the withdrawn
 memory; ``make own-mutant-proofs`` proves 23, 28 and 101 and names the six
 gate survivors; the strict antenna deck finds 0 markers in the top's stream
-(1,427 s); memory read skew passes in 13 groups (ingress 0.983 ns); the outline
+(1,405 s); memory read skew passes in 13 groups (ingress 0.983 ns); the outline
 check passes on both levels; the spare check passes on both levels. The
-clock-gate closing check passed at 10 ns in the clean run and failed at 8 ns
-on the old bench's fence entry; run again on the same build from commit
-047bb63, whose bench holds the fixes for 8 ns, no run broke the rule at either
-grade, on the RTL, the 2.2 synthesized netlist and the routed one.
-On the 2.2 top the spare check finds the five listed spares driving their
+clock-gate closing check passed at both grades, on the RTL, the 2.2
+synthesized netlist and the routed one: no run broke the rule, and the rule
+was exercised in the workload and reset runs (99.2% of the idle window at 10
+ns, 99.0% at 8 ns). On the 2.2 top the spare check finds the five listed spares driving their
 nets, 751 unlisted outputs open and 1,372 unused inputs tied.
 
 The hand-off passed: the outline check on both levels, the view check (0
@@ -255,5 +281,11 @@ Not checked
   is released at 100 MHz alone.
 * The placement of the tree is given in mk/flow_top_eco22.mk from the
   measured runs, since the script's own estimate placed it worse.
+* At 8 ns the bench skips the ``reg_ack`` timing guard of the read issued in
+  u-1, since no legal ``reg_clk`` edge falls within one clk period of its
+  completion. ``make bench-fence-early-ack-bad`` shows what that leaves
+  unseen: a mutant that completes that read one cycle late with the same read
+  data fails at 10 ns at that read, and at 8 ns only at the next read (test
+  plan, Fence checks).
 * Metal fill and density stay with the chip, and no array was abutted with
   the deck.

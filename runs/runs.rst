@@ -104,16 +104,23 @@ pleione_er   d924fc3   ECO, one mux,  -0.771  n/a     +0.133  0         0    306
 pleione_er   30c31d7   ECO, tree by   -0.275  -0.584  +0.133  0         0    306,210    Release 2.2, table access through
                        estimate,                                                          the fence
                        125 MHz
-core_router  40ec0d4   Sign-off,      +2.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
+core_router  d6ce44f   Sign-off,      +2.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
                        100 MHz                                                            the fence (SIGNOFF PASS)
-core_router  a3a3755   Sign-off,      +0.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
+core_router  d6ce44f   Sign-off,      +0.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
                        125 MHz                                                            the fence (SIGNOFF PASS)
-pleione_er   40ec0d4   Sign-off,      +1.925  0.000   +0.133  0         0    306,210    Release 2.2, table access through
+pleione_er   d6ce44f   Sign-off,      +1.925  0.000   +0.133  0         0    306,210    Release 2.2, table access through
                        100 MHz                                                            the fence (SIGNOFF OPEN)
-pleione_er   a3a3755   Sign-off,      -0.075  -0.116  +0.133  0         0    306,210    Release 2.2, table access through
+pleione_er   d6ce44f   Sign-off,      -0.075  -0.116  +0.133  0         0    306,210    Release 2.2, table access through
                        125 MHz                                                            the fence (SIGNOFF OPEN)
-core_router  40ec0d4   Release,       +2.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
+core_router  d6ce44f   Release,       +2.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
                        100 MHz                                                            the fence (PASS)
+core_router  d6ce44f   Release,       +0.484  0.000   +0.076  0         0    369,680    Release 2.2, table access through
+                       125 MHz                                                            the fence (PASS)
+pleione_er   d6ce44f   Release,       +1.925  0.000   +0.133  0         0    306,210    Release 2.2, table access through
+                       100 MHz                                                            the fence (FAIL, mutants)
+pleione_er   d6ce44f   Release,       -0.075  -0.116  +0.133  0         0    306,210    Release 2.2, table access through
+                       125 MHz                                                            the fence (FAIL, mutants,
+                                                                                          slack)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
@@ -148,11 +155,12 @@ Release  Layout commit  Views commit  Change                                    
                                       ``FENCE_DROPS``, the access time-out) by        ECO; Spare cells of release 2.1
                                       functional ECO on the 2.0 databases of the
                                       top, and spare cells in both levels.
-2.2      40ec0d4        40ec0d4       Table access through the fence, by a            Release 2.2, table access
+2.2      d6ce44f        d6ce44f       Table access through the fence, by a            Release 2.2, table access
                                       metal-only ECO on the 2.1 layouts: five spare   through the fence; Clock
                                       gates of the top wired in on Metal1 to          arrival after the release 2.1
                                       Metal4. Released at 100 MHz; 125 MHz misses     ECO
-                                      setup by 0.075 ns.
+                                      setup by 0.075 ns. The layouts equal those of
+                                      40ec0d4 on every record.
 =======  =============  ============  ==============================================  ===============================
 
 A release is built by ``make signoff`` and then ``make handoff`` from a clean
