@@ -3,14 +3,14 @@ include = ["signoff/pleione_er.limits.toml"]
 design = "design.json"
 patience = 3
 
-# The top's DEF, which make eco22-frozen-bad replaces by one with a resized spare
+# The top's DEF, which make frozen-pin-bad replaces by one with a signal pin moved
 [vars]
-top_def = "build/pleione_er/eco22/final/pleione_er.def"
+top_def = "build/pleione_er/r30/final/pleione_er.def"
 
 [files]
-synth = "build/pleione_er/eco22/synth/pleione_er.v"
+synth = "build/pleione_er/r30/synth/pleione_er.v"
 def = "$top_def"
-gds = "build/pleione_er/eco22/final/pleione_er.gds"
+gds = "build/pleione_er/r30/final/pleione_er.gds"
 
 [[mode]]
 name = "func"
@@ -67,8 +67,8 @@ from = ["reg_rst_n", "rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, so the resets come straight from their ports"
 
-# Release 2.2: a metal-only ECO on the release 2.1 layout, with spare gates rewired and no cell added
+# Release 3.0: a new layout of the top in release 2.2's outline and pins
 [frozen]
-start = "build/pleione_er/eco/final/pleione_er.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+start = "eco/release_2.2/pleione_er_outline.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 3.0 lays the top out anew from the release 2.2 RTL, and chip integration sees no change but timing"
