@@ -2,8 +2,9 @@
 
 # This file is read after flow.mk, flow_top.mk and the ECO files, and ahead of the hand-off and sign-off files.
 # Release 3.0 takes both ECOs into synthesis, scan, placement and the clock tree. Its flow is the release 2.0
-# top's (flow/pleione_er/config.mk) with three changes given here: the 2.2 netlist, the partition's release 2.1
-# views and GDS, and the spare groups laid by the floorplan (flow/pleione_er/post_pdn_30.tcl).
+# top's (flow/pleione_er/config.mk) with four changes given here: the 2.2 netlist, the partition's release 2.1
+# views and GDS, the spare groups laid by the floorplan (flow/pleione_er/post_pdn_30.tcl), and the clock nets
+# routed on Metal5 and TopMetal1 (flow/pleione_er/pre_grt_30.tcl).
 R30_TOP_BUILD := $(ROOT)/build/pleione_er/r30
 R30_TOP_SYNTH := $(R30_TOP_BUILD)/synth
 R30_TOP_FINAL := $(R30_TOP_BUILD)/final
@@ -22,9 +23,10 @@ R30_TOP_FLOW = $(MAKE) --no-print-directory -C $(R30_FLOW_HOME) -f $(FLOW_HOME)/
   WORK_HOME=$(R30_FLOW_HOME) YOSYS_EXE=$$(command -v yosys) $(ROUTER_FLOW_VARS) $(ROUTER_TREE_VARS) \
   SYNTH_NETLIST_FILES=$(R30_TOP_SYNTH)/pleione_er.v PARTITION_VIEWS=$(R30_CORE_VIEWS) \
   ADDITIONAL_GDS="$(foreach memory,$(TOP_MEMORIES),$(FLOW_PLATFORM)/gds/$(memory).gds) $(R30_CORE_FINAL)/core_router.gds" \
-  POST_PDN_TCL=$(ROOT)/flow/pleione_er/post_pdn_30.tcl $(R30_FLOW_ARGS)
-R30_LATE_SCRIPTS := $(addprefix $(ROOT)/flow/pleione_er/,post_cts.tcl antennas.tcl report_stage.tcl \
-  report_place.tcl picture.tcl)
+  POST_PDN_TCL=$(ROOT)/flow/pleione_er/post_pdn_30.tcl PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pleione_er/pre_grt_30.tcl \
+  $(R30_FLOW_ARGS)
+R30_LATE_SCRIPTS := $(addprefix $(ROOT)/flow/pleione_er/,post_cts.tcl antennas.tcl pre_grt_30.tcl report_stage.tcl \
+  report_place.tcl picture.tcl picture_marked.tcl)
 R30_FLOW_INPUTS := $(R30_TOP_SYNTH)/pleione_er.v $(TOP_BUILD)/outline.mk $(TOP_SDC) $(R30_CORE_VIEWS)/core_router.lef \
   $(wildcard $(ROOT)/flow/common/*) $(filter-out $(R30_LATE_SCRIPTS),$(wildcard $(ROOT)/flow/pleione_er/*))
 
@@ -82,7 +84,8 @@ $(R30_TOP_RESULTS)/4_cts.odb: $(R30_TOP_RESULTS)/3_place.odb $(ROOT)/flow/pleion
 	$(R30_TOP_FLOW) do-cts
 	grep -E "^post cts:" $(R30_TOP_LOGS)/4_1_cts.log
 
-$(R30_TOP_RESULTS)/5_1_grt.odb: $(R30_TOP_RESULTS)/4_cts.odb $(ROOT)/flow/pleione_er/antennas.tcl
+$(R30_TOP_RESULTS)/5_1_grt.odb: $(R30_TOP_RESULTS)/4_cts.odb $(ROOT)/flow/pleione_er/antennas.tcl \
+  $(ROOT)/flow/pleione_er/pre_grt_30.tcl
 	$(R30_TOP_FLOW) do-5_1_grt
 	grep -E "^antennas:|Total.*Overflow|GRT-0096|worst slack" $(R30_TOP_LOGS)/5_1_grt.log | tail -8
 
@@ -96,15 +99,15 @@ $(R30_TOP_FINAL)/pleione_er.gds: $(R30_TOP_RESULTS)/5_route.odb
 	mkdir -p $(@D)
 	for suffix in def v spef sdc gds; do cp $(R30_TOP_RESULTS)/6_final.$$suffix $(@D)/pleione_er.$$suffix; done
 
-# Stage figures at 8 ns, each corner in a session of its own: placed (after the tree's placement estimate), tree,
-# global route and routed
+# Stage figures at 8 ns, each corner in a session of its own: tree, global route and routed; the placed figures,
+# with ideal clocks, come from the placed report
 R30_STAGE_REPORT = PLATFORM_DIR=$(FLOW_PLATFORM) VIEW_DIR=$(R30_CORE_VIEWS) STAGE_SDC=$(TOP_SDC) \
   $(ROUTER_RUN) $(ROOT)/flow/pleione_er/report_stage.tcl
 
 r30-stages: $(R30_TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleione_er/report_stage.tcl
 	mkdir -p $(R30_TOP_REPORTS)
 	for corner in slow fast; do \
-	  for stage in 3_place:placement 4_cts:placement 5_1_grt:global_routing 6_final:$(R30_TOP_FINAL)/pleione_er.spef; do \
+	  for stage in 4_cts:placement 5_1_grt:global_routing 6_final:$(R30_TOP_FINAL)/pleione_er.spef; do \
 	    name=$${stage%%:*}; odb=$(R30_TOP_RESULTS)/$$name.odb; \
 	    report=$(R30_TOP_REPORTS)/stage_$${name}_$$corner.txt; \
 	    STAGE_CORNER=$$corner STAGE_ODB=$$odb STAGE_PARASITICS=$${stage#*:} \
@@ -113,17 +116,21 @@ r30-stages: $(R30_TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleione_er/report_stage
 	  done; \
 	done
 
-# Routed picture with the spare groups and the register port marked, reduced for the run records
+# Routed pictures with the spare groups (first color) and the register port's registers (second color) marked,
+# the whole top and the band, reduced for the run records
+R30_PICTURE = PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$(R30_TOP_FINAL)/pleione_er.def VIEW_DIR=$(R30_CORE_VIEWS) \
+  PICTURE_HIGHLIGHT="spare_* u_reg_port*" QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(R30_TOP_THREADS) \
+  $(ROOT)/flow/pleione_er/picture_marked.tcl
 r30-picture: $(R30_TOP_BUILD)/routed.png
 
-$(R30_TOP_BUILD)/routed.png: $(R30_TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleione_er/picture.tcl
-	PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$(R30_TOP_FINAL)/pleione_er.def VIEW_DIR=$(R30_CORE_VIEWS) PICTURE=$@ \
-	  PICTURE_HIGHLIGHT="spare_* u_reg_port*" QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(R30_TOP_THREADS) \
-	  -exit $(ROOT)/flow/pleione_er/picture.tcl >$(R30_TOP_BUILD)/picture.log 2>&1 \
+$(R30_TOP_BUILD)/routed.png: $(R30_TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleione_er/picture_marked.tcl
+	PICTURE=$(R30_TOP_BUILD)/band.png PICTURE_AREA="0 1100 2699.44 1600" $(R30_PICTURE) >$(R30_TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(R30_TOP_BUILD)/picture.log; exit 1; }
+	PICTURE=$@ $(R30_PICTURE) >>$(R30_TOP_BUILD)/picture.log 2>&1 || { tail -20 $(R30_TOP_BUILD)/picture.log; exit 1; }
 
 runs-picture-r30: $(R30_TOP_BUILD)/routed.png
 	convert $< -resize 800x800 -colors 64 $(ROOT)/runs/pleione_er_routed_3.0.png
+	convert $(R30_TOP_BUILD)/band.png -resize 1600x -colors 64 $(ROOT)/runs/pleione_er_band_3.0.png
 
 # Shipped layouts
 # Release 3.0 is the new top on the release 2.1 partition. Sign-off, the own checks and the hand-off read these;

@@ -4,9 +4,13 @@ include = ["signoff/pleione_er_125.limits.toml"]
 design = "designs/pleione_er_125.json"
 patience = 3
 
+# The top's DEF, which a trial layout can replace
+[vars]
+top_def = "build/pleione_er/r30/final/pleione_er.def"
+
 [files]
 synth = "build/pleione_er/r30/synth/pleione_er.v"
-def = "build/pleione_er/r30/final/pleione_er.def"
+def = "$top_def"
 gds = "build/pleione_er/r30/final/pleione_er.gds"
 
 [[mode]]
