@@ -3,50 +3,82 @@
 MASK_LIST_PYTHON = $${PYTHON_EXE:-python3}
 MASK_LIST_BUILD := $(ROOT)/build/records/mask_list
 MASK_LIST_CASES := $(ROOT)/tests/cases/mask_list
-MASK_LIST_RECORDS := $(ROOT)/eco/release_2.1
-MASK_LIST = $(MASK_LIST_PYTHON) $(ROOT)/scripts/handoff/mask_list.py --record $(MASK_LIST_RECORDS)/pleione_er.json \
-  --partition-record $(MASK_LIST_RECORDS)/core_router.json
 RELEASE_RECORD = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/release_record.py
+OUTLINE_DEF = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/outline_def.py
 
-# Streams
-# MASK_LIST_GDS is the stream to list. MASK_LIST_SOURCE is a release 2.1 stream that the bad inputs start from, and
-# MASK_LIST_REFERENCE a rebuilt one that the changed areas are measured against. Both are held to the record.
-# The build holds release 2.1 as the start of release 2.2, and its stream is the flow's merged stream, which the
-# hand-off copies.
+# Records
+# Release 3.0 lays the top out anew, so its masks are listed against the top of release 2.2, the last release
+# made. The partition is that of release 2.1, which release 2.2 shipped unchanged.
+MASK_LIST_RELEASE := 2.2
+MASK_LIST_RECORD := $(ROOT)/eco/release_2.2/pleione_er.json
+PARTITION_RECORD := $(ROOT)/eco/release_2.1/core_router.json
+RECORDS_30 := $(ROOT)/eco/release_3.0
+
+# A full mask set may change every layer. Set MASK_LIST_FLAGS=--metal-only for a metal-only release, which must
+# change Metal1 to Metal4 and Via1 to Via3 alone.
+MASK_LIST_FLAGS ?=
+MASK_LIST = $(MASK_LIST_PYTHON) $(ROOT)/scripts/handoff/mask_list.py --partition-record $(PARTITION_RECORD)
+
+# Stream to list, the hand-off's by default
 MASK_LIST_GDS ?= $(HANDOFF)/gds/pleione_er.gds
-MASK_LIST_SOURCE ?= $(ECO_TOP_FINAL)/pleione_er.gds
-MASK_LIST_REFERENCE ?= $(ECO_TOP_FINAL)/pleione_er.gds
 
-# Levels of the release records: release 2.1's DEF and stream in the build
-RECORD_DEF_pleione_er = $(ECO_TOP_FINAL)/pleione_er.def
-RECORD_GDS_pleione_er = $(ECO_TOP_FINAL)/pleione_er.gds
-RECORD_DEF_core_router = $(ECO_CORE_FINAL)/core_router.def
-RECORD_GDS_core_router = $(ECO_CORE_FINAL)/core_router.gds
+# Layouts that the records hold
+RECORD_DEF_pleione_er = $(TOP_FINAL)/pleione_er.def
+RECORD_GDS_pleione_er = $(HANDOFF)/gds/pleione_er.gds
+RECORD_DEF_core_router = $(CORE_FINAL)/core_router.def
+RECORD_GDS_core_router = $(CORE_FINAL)/core_router.gds
 
-.PHONY: mask-list mask-list-release-2.1 mask-list-metal2 mask-list-bad-cell mask-list-bad-metal5 mask-list-bad \
-  release-records release-records-bad
+.PHONY: mask-list mask-list-metal2 mask-list-bad-layer mask-list-bad-cell mask-list-bad-metal5 mask-list-bad \
+  release-records release-records-bad release-records-3.0 release-records-3.0-write
 
 mask-list:
 	mkdir -p $(MASK_LIST_BUILD)
-	$(MASK_LIST) --gds $(MASK_LIST_GDS) --reference $(MASK_LIST_REFERENCE) --output $(MASK_LIST_BUILD)/mask_list.txt
+	$(MASK_LIST) --gds $(MASK_LIST_GDS) --record $(MASK_LIST_RECORD) --against "release $(MASK_LIST_RELEASE)" $(MASK_LIST_FLAGS) \
+	  --output $(MASK_LIST_BUILD)/mask_list.txt
 
-# The hand-off's mask list of release 2.2
-$(HANDOFF)/mask_list.txt: $(HANDOFF)/gds/pleione_er.gds $(MASK_LIST_REFERENCE) $(MASK_LIST_RECORDS)/pleione_er.json \
+# The hand-off's mask list of release 3.0
+$(HANDOFF)/mask_list.txt: $(HANDOFF)/gds/pleione_er.gds $(MASK_LIST_RECORD) $(PARTITION_RECORD) \
   $(ROOT)/scripts/handoff/mask_list.py
-	$(MASK_LIST) --gds $< --reference $(MASK_LIST_REFERENCE) --label "release 2.2" --output $@.partial \
-	  >$(HANDOFF)/mask_list.log 2>&1; status=$$?; cat $(HANDOFF)/mask_list.log; test $$status -eq 0
+	$(MASK_LIST) --gds $< --record $(MASK_LIST_RECORD) --against "release $(MASK_LIST_RELEASE)" $(MASK_LIST_FLAGS) \
+	  --label "release 3.0" --output $@.partial >$(HANDOFF)/mask_list.log 2>&1; status=$$?; \
+	  cat $(HANDOFF)/mask_list.log; test $$status -eq 0
 	mv $@.partial $@
 
-# Hold both levels of the build to the release 2.1 records
+# Hold the build's partition to the release 2.1 record
+# The top of release 3.0 has no record until its clean build writes one (release-records-3.0-write).
 release-records:
+	$(RELEASE_RECORD) --def $(RECORD_DEF_core_router) --gds $(RECORD_GDS_core_router) --record $(PARTITION_RECORD) \
+	  --label "release 2.1 core_router"
+
+# Write the records of release 3.0 from the hand-off
+# RECORD_SOURCE names the clean build and its commit, such as "clean build of commit 0123abc".
+release-records-3.0-write: $(HANDOFF)/gds/pleione_er.gds
+	@test -n "$(RECORD_SOURCE)" || { echo "release-records-3.0-write: FAIL set RECORD_SOURCE to the build and commit"; exit 1; }
+	mkdir -p $(RECORDS_30)
+	$(RELEASE_RECORD) --write --source "$(RECORD_SOURCE), the hand-off of release 3.0" \
+	  --def $(RECORD_DEF_pleione_er) --gds $(RECORD_GDS_pleione_er) --record $(RECORDS_30)/pleione_er.json \
+	  --label "release 3.0 pleione_er"
+	$(RELEASE_RECORD) --write --source "$(RECORD_SOURCE), the hand-off of release 3.0; the partition is its release 2.1 layout" \
+	  --def $(RECORD_DEF_core_router) --gds $(RECORD_GDS_core_router) --record $(RECORDS_30)/core_router.json \
+	  --label "release 3.0 core_router"
+	$(OUTLINE_DEF) --def $(RECORD_DEF_pleione_er) --output $(RECORDS_30)/pleione_er_outline.def \
+	  --source "release 3.0's top, the $(RECORD_SOURCE)"
+
+# Hold both levels of a build to the release 3.0 records
+release-records-3.0: $(HANDOFF)/gds/pleione_er.gds
+	@test -d $(RECORDS_30) || { echo "release-records-3.0: FAIL $(RECORDS_30) does not exist; write it from the clean build first"; exit 1; }
+	status=0; \
 	for level in pleione_er core_router; do \
 	  case $$level in \
 	    pleione_er) def=$(RECORD_DEF_pleione_er); gds=$(RECORD_GDS_pleione_er);; \
 	    core_router) def=$(RECORD_DEF_core_router); gds=$(RECORD_GDS_core_router);; \
 	  esac; \
-	  $(RELEASE_RECORD) --def $$def --gds $$gds --record $(MASK_LIST_RECORDS)/$$level.json \
-	    --label "release 2.1 $$level" || exit 1; \
-	done
+	  $(RELEASE_RECORD) --def $$def --gds $$gds --record $(RECORDS_30)/$$level.json \
+	    --label "release 3.0 $$level" || status=1; \
+	done; \
+	$(OUTLINE_DEF) --check --def $(RECORD_DEF_pleione_er) --output $(RECORDS_30)/pleione_er_outline.def \
+	  --source "release 3.0's top" || status=1; \
+	exit $$status
 
 # Run a command that must fail with exit 1 and print every given line
 # Arguments: case name, command, expected lines separated by |.
@@ -60,52 +92,64 @@ define mask_list_expect_failure
 	  fi
 endef
 
-# The release 2.1 stream itself lists nothing
-mask-list-release-2.1:
+# A stream that lost GatPoly must fail against release 2.2
+mask-list-bad-layer: $(HANDOFF)/gds/pleione_er.gds
 	mkdir -p $(MASK_LIST_BUILD)
-	$(MASK_LIST) --gds $(MASK_LIST_SOURCE) --reference $(MASK_LIST_REFERENCE) \
-	  --output $(MASK_LIST_BUILD)/release_2.1.txt | tee $(MASK_LIST_BUILD)/release_2.1.log
-	grep -q "PASS the stream's masks equal release 2.1's on every layer" $(MASK_LIST_BUILD)/release_2.1.log
+	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $< --drop-layer 5/0 --output $(MASK_LIST_BUILD)/no_gatpoly.gds
+	$(call mask_list_expect_failure,mask-list-bad-layer,\
+	  $(MASK_LIST) --gds $(MASK_LIST_BUILD)/no_gatpoly.gds --record $(MASK_LIST_RECORD) --against "release $(MASK_LIST_RELEASE)" \
+	  --output $(MASK_LIST_BUILD)/no_gatpoly.txt,\
+	  "FAIL the stream lacks 1 layers of release $(MASK_LIST_RELEASE): GatPoly (5/0)")
+
+# Metal-only bar
+# Its cases change the hand-off stream and list it against a record of the unchanged stream, written here, so
+# that the change alone is listed. They read no earlier release's layout.
+MASK_LIST_OWN_RECORD := $(MASK_LIST_BUILD)/pleione_er.json
+MASK_LIST_METAL_ONLY = $(MASK_LIST) --record $(MASK_LIST_OWN_RECORD) --against "the hand-off stream as built" --metal-only
+
+$(MASK_LIST_OWN_RECORD): $(HANDOFF)/gds/pleione_er.gds $(ROOT)/scripts/eco/release_record.py
+	mkdir -p $(@D)
+	$(RELEASE_RECORD) --write --source "the build's hand-off stream, for the mask list's cases" \
+	  --def $(RECORD_DEF_pleione_er) --gds $< --record $@.partial --label "mask list record"
+	mv $@.partial $@
 
 # A Metal2 wire moved by 1 um is listed, and passes
-mask-list-metal2:
-	mkdir -p $(MASK_LIST_BUILD)
-	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $(MASK_LIST_SOURCE) --layer 10/0 --dy 1.0 \
+mask-list-metal2: $(MASK_LIST_OWN_RECORD)
+	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $(HANDOFF)/gds/pleione_er.gds --layer 10/0 --dy 1.0 \
 	  --output $(MASK_LIST_BUILD)/metal2.gds
-	$(MASK_LIST) --gds $(MASK_LIST_BUILD)/metal2.gds --reference $(MASK_LIST_REFERENCE) \
+	$(MASK_LIST_METAL_ONLY) --gds $(MASK_LIST_BUILD)/metal2.gds \
 	  --output $(MASK_LIST_BUILD)/metal2.txt | tee $(MASK_LIST_BUILD)/metal2.log
 	grep -q "PASS every listed layer lies within Metal1 to Metal4" $(MASK_LIST_BUILD)/metal2.log
 	test "$$(grep -v '^#' $(MASK_LIST_BUILD)/metal2.txt | cut -d' ' -f1-2)" = "Metal2 (10/0)"
 
 # One inverter of the top moved by one site
-mask-list-bad-cell:
-	mkdir -p $(MASK_LIST_BUILD)
-	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $(MASK_LIST_SOURCE) --cell sg13g2_inv_1 --dx 0.48 \
-	  --output $(MASK_LIST_BUILD)/bad_cell.gds
+mask-list-bad-cell: $(MASK_LIST_OWN_RECORD)
+	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $(HANDOFF)/gds/pleione_er.gds --cell sg13g2_inv_1 \
+	  --dx 0.48 --output $(MASK_LIST_BUILD)/bad_cell.gds
 	$(call mask_list_expect_failure,mask-list-bad-cell,\
-	  $(MASK_LIST) --gds $(MASK_LIST_BUILD)/bad_cell.gds --reference $(MASK_LIST_REFERENCE) \
-	  --output $(MASK_LIST_BUILD)/bad_cell.txt,\
-	  "FAIL 4 listed layers lie outside Metal1 to Metal4 and Via1 to Via3: Activ (1/0)|NWell (31/0) differs in hierarchy alone")
+	  $(MASK_LIST_METAL_ONLY) --gds $(MASK_LIST_BUILD)/bad_cell.gds --output $(MASK_LIST_BUILD)/bad_cell.txt,\
+	  "layers lie outside Metal1 to Metal4 and Via1 to Via3: Activ (1/0)")
 
 # One Metal5 wire of the top moved by 1 um
-mask-list-bad-metal5:
-	mkdir -p $(MASK_LIST_BUILD)
-	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $(MASK_LIST_SOURCE) --layer 67/0 --dy 1.0 \
+mask-list-bad-metal5: $(MASK_LIST_OWN_RECORD)
+	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $(HANDOFF)/gds/pleione_er.gds --layer 67/0 --dy 1.0 \
 	  --output $(MASK_LIST_BUILD)/bad_metal5.gds
 	$(call mask_list_expect_failure,mask-list-bad-metal5,\
-	  $(MASK_LIST) --gds $(MASK_LIST_BUILD)/bad_metal5.gds --reference $(MASK_LIST_REFERENCE) \
-	  --output $(MASK_LIST_BUILD)/bad_metal5.txt,\
+	  $(MASK_LIST_METAL_ONLY) --gds $(MASK_LIST_BUILD)/bad_metal5.gds --output $(MASK_LIST_BUILD)/bad_metal5.txt,\
 	  "FAIL 1 listed layers lie outside Metal1 to Metal4 and Via1 to Via3: Metal5 (67/0)")
 
-mask-list-bad: mask-list-bad-cell mask-list-bad-metal5
+mask-list-bad: mask-list-bad-layer mask-list-bad-cell mask-list-bad-metal5
 
-# The record check must fail on the stream with the moved inverter, and on the top's release 2.0 layouts
-release-records-bad: mask-list-bad-cell
+# The partition's record check must fail on its GDS with one inverter moved, and on the release 2.0 partition
+release-records-bad:
+	mkdir -p $(MASK_LIST_BUILD)
+	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $(RECORD_GDS_core_router) --top core_router \
+	  --cell sg13g2_inv_1 --dx 0.48 --output $(MASK_LIST_BUILD)/partition_bad_cell.gds
 	$(call mask_list_expect_failure,release-records-bad-cell,\
-	  $(RELEASE_RECORD) --def $(RECORD_DEF_pleione_er) --gds $(MASK_LIST_BUILD)/bad_cell.gds \
-	  --record $(MASK_LIST_RECORDS)/pleione_er.json --label "release 2.1 pleione_er (moved inverter)",\
-	  "FAIL layers: 9 of 38 differ|Activ (1/0) differs|PASS placement_sha256")
+	  $(RELEASE_RECORD) --def $(RECORD_DEF_core_router) --gds $(MASK_LIST_BUILD)/partition_bad_cell.gds \
+	  --record $(PARTITION_RECORD) --label "release 2.1 core_router (moved inverter)",\
+	  "Activ (1/0) differs|PASS placement_sha256|FAIL layers:")
 	$(call mask_list_expect_failure,release-records-bad-2.0,\
-	  $(RELEASE_RECORD) --def $(TOP_FINAL_20)/pleione_er.def --gds $(TOP_FINAL_20)/pleione_er.gds \
-	  --record $(MASK_LIST_RECORDS)/pleione_er.json --label "release 2.1 pleione_er (release 2.0)",\
-	  "FAIL cells is 78775|FAIL placement_sha256|FAIL connectivity_sha256|FAIL layers: 21 of 38 differ")
+	  $(RELEASE_RECORD) --def $(CORE_FINAL_20)/core_router.def --gds $(CORE_FINAL_20)/core_router.gds \
+	  --record $(PARTITION_RECORD) --label "release 2.1 core_router (release 2.0)",\
+	  "FAIL cells is|FAIL placement_sha256|FAIL connectivity_sha256|FAIL layers:")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Mask layers that a merged stream changes against release 2.1
+# Mask layers that a merged stream changes against a release record
 
 import argparse
 import json
@@ -123,9 +123,12 @@ def changed_areas(stream, reference, key):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True, help="merged stream to list")
-    parser.add_argument("--record", required=True, help="release 2.1 record of the top")
-    parser.add_argument("--partition-record", help="release 2.1 record of the partition, to name the level that differs")
-    parser.add_argument("--reference", required=True, help="a rebuilt release 2.1 stream, for the changed areas")
+    parser.add_argument("--record", required=True, help="record of the top of the release listed against")
+    parser.add_argument("--against", required=True, help="the layout that the record holds, such as release 2.2")
+    parser.add_argument("--partition-record", help="record of the partition, to name the level that differs")
+    parser.add_argument("--reference", help="a rebuilt stream of the recorded release, to measure changed areas")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail on a listed layer outside Metal1 to Metal4 and Via1 to Via3")
     parser.add_argument("--output", required=True, help="the mask list")
     parser.add_argument("--layer-properties", default=str(LAYER_PROPERTIES), help="the kit's layer properties")
     parser.add_argument("--label", default="mask list")
@@ -133,6 +136,7 @@ def main():
 
     started = time.time()
     label = args.label
+    against = args.against
     try:
         record = json.load(open(args.record))
         expected = record["layers"]
@@ -143,9 +147,11 @@ def main():
     if Path(args.layer_properties).exists():
         names.update(kit_layer_names(args.layer_properties))
 
-    # Digest the stream and the reference
+    # Digest the stream, and the reference where one is given
     streams = {}
     for role, path in (("stream", args.gds), ("reference", args.reference)):
+        if path is None:
+            continue
         try:
             streams[role] = Stream(path, record.get("top"))
         except ImportError:
@@ -156,16 +162,17 @@ def main():
             return 1
         print(f"{label}: read the {role} {path} ({time.time() - started:.0f} s)")
     stream = streams["stream"]
-    reference = streams["reference"]
+    reference = streams.get("reference")
 
     # Hold the reference to the record
-    keys = sorted(set(expected) | set(stream.layers) | set(reference.layers), key=layer_order)
-    off_record = [key for key in keys if reference.layer_digest(key) != (expected.get(key) or {}).get("sha256")]
-    if off_record:
-        print(f"{label}: FAIL the reference differs from the record ({record.get('source', args.record)}) in "
-              f"{len(off_record)} layers, such as {layer_label(off_record[0], names)}; it is not release 2.1")
-        return 1
-    print(f"{label}: the reference equals the record on all {len(expected)} layers")
+    keys = sorted(set(expected) | set(stream.layers) | set(reference.layers if reference else ()), key=layer_order)
+    if reference:
+        off_record = [key for key in keys if reference.layer_digest(key) != (expected.get(key) or {}).get("sha256")]
+        if off_record:
+            print(f"{label}: FAIL the reference differs from the record ({record.get('source', args.record)}) in "
+                  f"{len(off_record)} layers, such as {layer_label(off_record[0], names)}; it is not {against}")
+            return 1
+        print(f"{label}: the reference equals the record on all {len(expected)} layers")
 
     # Find the layers whose digests differ from the record
     differing = [key for key in keys if stream.layer_digest(key) != (expected.get(key) or {}).get("sha256")]
@@ -193,41 +200,72 @@ def main():
         else:
             print(f"{label}: the partition {partition.name} equals its record on all {len(partition_layers)} layers")
 
-    # Measure each against the reference
+    # List each layer, measured against the reference where one is given
     # A digest also follows the hierarchy, so a layer whose merged shapes and texts equal the reference's (a well
-    # under a moved cell that its neighbours cover, say) needs no new mask and is left off the list.
+    # under a moved cell that its neighbours cover, say) needs no new mask and is left off the list. Without a
+    # reference such a layer stays listed.
     listed = []
     lines = []
+    missing = []
     dbu = stream.dbu
+    stream_figures = stream.layer_figures(names)
     for key in differing:
-        candidates, changed, moved_texts = changed_areas(stream, reference, key)
-        if changed.is_empty() and moved_texts == 0:
-            print(f"{label}: {layer_label(key, names)} differs in hierarchy alone, with equal shapes and texts")
-            continue
-        box = changed.bbox() if not changed.is_empty() else candidates.bbox()
-        where = f"({box.left * dbu:.3f},{box.bottom * dbu:.3f};{box.right * dbu:.3f},{box.top * dbu:.3f})"
-        line = (f"{layer_label(key, names):<28} {layer_class(key):<15} {changed.area() * dbu * dbu:12.3f} um2 "
-                f"{changed.count():7d} polygons {moved_texts:5d} texts  in {where}")
+        if reference is None:
+            now = stream_figures.get(key)
+            before = expected.get(key)
+            if now is None:
+                missing.append(key)
+                continue
+            change = "new layer" if before is None else "changed"
+            counts = f"{now['shapes']:10d} shapes {now.get('texts', 0):9d} texts"
+            if before is not None:
+                counts += f", the record {before['shapes']} shapes {before.get('texts', 0)} texts"
+            line = f"{layer_label(key, names):<28} {layer_class(key):<15} {change:<10} {counts}"
+        else:
+            candidates, changed, moved_texts = changed_areas(stream, reference, key)
+            if changed.is_empty() and moved_texts == 0:
+                print(f"{label}: {layer_label(key, names)} differs in hierarchy alone, with equal shapes and texts")
+                continue
+            box = changed.bbox() if not changed.is_empty() else candidates.bbox()
+            where = f"({box.left * dbu:.3f},{box.bottom * dbu:.3f};{box.right * dbu:.3f},{box.top * dbu:.3f})"
+            line = (f"{layer_label(key, names):<28} {layer_class(key):<15} {changed.area() * dbu * dbu:12.3f} um2 "
+                    f"{changed.count():7d} polygons {moved_texts:5d} texts  in {where}")
         listed.append(key)
         lines.append(line)
         print(f"{label}: {line}")
     with open(args.output, "w") as handle:
-        handle.write(f"# Mask layers of {args.gds} that differ from release 2.1 ({args.record})\n")
-        handle.write("# layer, class, XOR area against the reference, XOR polygons, changed texts, extent\n")
+        handle.write(f"# Mask layers of {args.gds} that differ from {against} ({args.record})\n")
+        if reference is None:
+            handle.write("# layer, class, change, shapes and texts of the stream and of the record\n")
+        else:
+            handle.write(f"# layer, class, XOR area against {args.reference}, XOR polygons, changed texts, "
+                         "extent\n")
         for line in lines:
             handle.write(line + "\n")
-    print(f"{label}: list written to {args.output} ({time.time() - started:.0f} s)")
+    print(f"{label}: list of {len(listed)} layers written to {args.output} ({time.time() - started:.0f} s)")
 
-    # Metal-only rule
-    refused = [key for key in listed if layer_class(key) != "metal-only"]
-    if refused:
-        print(f"{label}: FAIL {len(refused)} listed layers lie outside Metal1 to Metal4 and Via1 to Via3: "
-              + ", ".join(layer_label(key, names) for key in refused))
+    # Layers of the record that the stream lacks
+    # Every mask of the recorded release is drawn again by the next, so a layer that the stream lacks means a
+    # stream that lost part of its layout (an unmerged block, say), never a mask to drop.
+    if missing:
+        print(f"{label}: FAIL the stream lacks {len(missing)} layers of {against}: "
+              + ", ".join(layer_label(key, names) for key in missing))
         return 1
-    if listed:
+
+    # Metal-only rule, for a release that changes the metal layers alone
+    if args.metal_only:
+        refused = [key for key in listed if layer_class(key) != "metal-only"]
+        if refused:
+            print(f"{label}: FAIL {len(refused)} listed layers lie outside Metal1 to Metal4 and Via1 to Via3: "
+                  + ", ".join(layer_label(key, names) for key in refused))
+            return 1
+    if not listed:
+        print(f"{label}: PASS the stream's masks equal {against}'s on every layer")
+    elif args.metal_only:
         print(f"{label}: PASS every listed layer lies within Metal1 to Metal4 and Via1 to Via3")
     else:
-        print(f"{label}: PASS the stream's masks equal release 2.1's on every layer")
+        base = sum(1 for key in listed if layer_class(key) == "base or marker")
+        print(f"{label}: PASS {len(listed)} layers listed, {base} of them base or marker layers, on a full mask set")
     return 0
 
 

@@ -9,11 +9,12 @@ import klayout.db as db
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--input", required=True, help="release 2.1 merged stream")
+    parser.add_argument("--input", required=True, help="merged stream")
     parser.add_argument("--output", required=True)
     parser.add_argument("--top", default="pleione_er")
     parser.add_argument("--cell", help="move the lowest-left placement of this cell in the top")
     parser.add_argument("--layer", help="move the lowest-left short wire of this layer (number/datatype) in the top")
+    parser.add_argument("--drop-layer", help="delete this layer (number/datatype) from every cell")
     parser.add_argument("--dx", type=float, default=0.0, help="um")
     parser.add_argument("--dy", type=float, default=0.0, help="um")
     args = parser.parse_args()
@@ -49,6 +50,15 @@ def main():
         before = wire.bbox()
         wire.transform(db.Trans(shift))
         print(f"move: wire on {args.layer} at {before} moved by {args.dx},{args.dy} um to {wire.bbox()}")
+
+    # Delete one layer
+    if args.drop_layer:
+        number, datatype = (int(value) for value in args.drop_layer.split("/"))
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            sys.exit(f"move: {args.input} has no layer {args.drop_layer}")
+        layout.delete_layer(index)
+        print(f"move: layer {args.drop_layer} deleted")
 
     layout.write(args.output)
     print(f"move: written to {args.output}")
