@@ -19,7 +19,8 @@ HANDOFF_GRADES := 100 125
 $(HANDOFF)/%: TOOL_THREADS := $(HANDOFF_THREADS)
 $(HANDOFF_BAD)/%: TOOL_THREADS := $(HANDOFF_THREADS)
 handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-check \
-  handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad: TOOL_THREADS := $(HANDOFF_THREADS)
+  handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad handoff-partition-stream \
+  handoff-partition-stream-bad: TOOL_THREADS := $(HANDOFF_THREADS)
 
 # Final databases of both levels
 handoff_odb_pleione_er := $(TOP_FINAL_ODB)
@@ -45,14 +46,15 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_NETLISTS) $(HANDOFF)/le
 
 .PHONY: handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-check \
   handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad handoff-outline handoff-outline-bad \
-  handoff-pins-1.1 handoff-pins-1.1-bad
+  handoff-pins-1.1 handoff-pins-1.1-bad handoff-partition-stream handoff-partition-stream-bad
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-outline
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory handoff-pins-1.1
+	$(MAKE) --no-print-directory $(HANDOFF)/partition_stream.txt
 	$(MAKE) --no-print-directory $(HANDOFF)/mask_list.txt
-	ls -l $(HANDOFF_VIEWS) $(HANDOFF)/mask_list.txt
+	ls -l $(HANDOFF_VIEWS) $(HANDOFF)/partition_stream.txt $(HANDOFF)/mask_list.txt
 
 handoff-gds: $(HANDOFF)/gds/pleione_er.gds
 handoff-netlist: $(HANDOFF_NETLISTS)
@@ -98,6 +100,36 @@ handoff-gds-bad: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF)/netlist/core_router.
 	    echo "handoff-gds-bad: the check failed on the empty partition and copied nothing, as it must"; \
 	  else \
 	    echo "handoff-gds-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
+
+# Partition in the merged GDS
+# Release 3.0 reuses the partition of release 2.1 as released, so the core_router cell of the merged stream must
+# equal that release's record on every layer, and the top must place it once for each instance.
+HANDOFF_PARTITION_RECORD := $(ROOT)/eco/release_2.1/core_router.json
+PARTITION_STREAM = $(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_CHECKS)/partition_stream.py --record $(HANDOFF_PARTITION_RECORD) \
+  --placements $(words $(HANDOFF_PARTITIONS))
+
+$(HANDOFF)/partition_stream.txt: $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_PARTITION_RECORD) \
+  $(HANDOFF_CHECKS)/partition_stream.py
+	$(PARTITION_STREAM) --gds $< --label "partition stream" >$@.partial 2>&1; status=$$?; cat $@.partial; \
+	  test $$status -eq 0
+	mv $@.partial $@
+
+handoff-partition-stream: $(HANDOFF)/partition_stream.txt
+
+# The check must fail on a merged stream whose core_router cell holds the release 2.0 partition
+handoff-partition-stream-bad: $(HANDOFF)/gds/pleione_er.gds
+	mkdir -p $(HANDOFF_BAD)
+	$(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_CASES)/swap_partition.py --input $< --partition $(CORE_FINAL_20)/core_router.gds \
+	  --cell core_router --output $(HANDOFF_BAD)/partition_2.0.gds
+	$(PARTITION_STREAM) --gds $(HANDOFF_BAD)/partition_2.0.gds --label "partition stream (release 2.0)" \
+	  >$(HANDOFF_BAD)/partition_stream.log 2>&1; status=$$?; cat $(HANDOFF_BAD)/partition_stream.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL layers: .* differ" $(HANDOFF_BAD)/partition_stream.log && \
+	    grep -q "Activ (1/0) differs" $(HANDOFF_BAD)/partition_stream.log && \
+	    grep -q "core_router is placed $(words $(HANDOFF_PARTITIONS)) times" $(HANDOFF_BAD)/partition_stream.log; then \
+	    echo "handoff-partition-stream-bad: the check failed on the release 2.0 partition, as it must"; \
+	  else \
+	    echo "handoff-partition-stream-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
 	  fi
 
 # Outline
