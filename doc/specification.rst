@@ -585,32 +585,73 @@ staggered grid whose points lie 2P apart across and P apart up, every other
 row shifted by P, which leaves no point farther than P from a grid point. P is
 kept below 150 um, because the legalizer moves a group's center by a few
 microns. A grid point that falls on a macro or a partition moves to the nearest
-row, and a group that no standard cell needs is dropped, so the top's groups
-stand in the band, the vertical channel and the edge margins. Spares take free
-sites only. The fill is taken out, every cell of the start layout stays where
-it was, and the rows are filled again.
+row.
 
-=================  =============  ============  ======  =====  =============
-Level              Grid (2P x P)  Origin        Groups  Cells  Farthest cell
-=================  =============  ============  ======  =====  =============
-``core_router``    270 x 135 um   4.80, 3.78    34      476    145.9 um
-``pleione_er``     200 x 100 um   0, 0          66      924    126.4 um
-=================  =============  ============  ======  =====  =============
+The partition's groups were added by its release 2.1 ECO on the routed
+layout. That stage dropped every group that no standard cell needed and took
+free sites only: the fill was taken out, every cell of the start layout stayed
+where it was, and the rows were filled again. From release 3.0 on, the top's
+floorplan places its groups as fixed cells before placement, so that
+placement, the clock tree and routing work round them. No standard cell is
+placed at that point, so every grid point that reaches a row keeps its group,
+and a point that lands within half a pitch of a group already planned is
+dropped. The top's groups then stand in the band, the vertical channel and the
+edge margins.
 
-The origin is the core's lower left corner. The figures come from the run
-record Spare cells of release 2.1, the top's from a placement on its patched
-database ahead of its own ECO run. The partition's groups add 7,700 um2, and
-its utilization rises from 51.90% to 52.43%, inside the 2-point window.
+=================  =======  =============  ============  ======  =====  =============
+Level              Release  Grid (2P x P)  Origin        Groups  Cells  Farthest cell
+=================  =======  =============  ============  ======  =====  =============
+``core_router``    2.1      270 x 135 um   4.80, 3.78    34      476    145.9 um
+``pleione_er``     2.1      200 x 100 um   0, 0          66      924    126.4 um
+``pleione_er``     3.0      TBD            TBD           TBD     TBD    TBD
+=================  =======  =============  ============  ======  =====  =============
+
+(figures of the release 3.0 top follow its clean build)
+
+The origin is the core's lower left corner. The release 2.1 figures come from
+the run record Spare cells of release 2.1, the top's from a placement on its
+patched database ahead of its own ECO run. The partition's groups add
+7,700 um2, and its utilization rises from 51.90% to 52.43%, inside the
+2-point window. Release 3.0 keeps the partition of release 2.1 with its groups.
 
 Spares in use
 ~~~~~~~~~~~~~
 
 A metal-only fix puts spares to use in place of new cells. The table below
 lists every spare that a release puts to use, with the net that its output
-drives, and a release's layout holds the spares of its own rows and of every
-earlier release. Release 2.1 uses none. Release 2.2 narrows the fenced-table
+drives. A release's layout holds the spares of its own rows and of every
+earlier row of the table. The table restarts at every release that lays a
+level out anew, because that layout has new groups, none of them in use.
+Release 3.0 is such a release for the top, and it uses no spare in either
+level.
+
+========================  =================  =======  ===============  ========================================
+Instance                  Level              Release  Net              Function
+========================  =================  =======  ===============  ========================================
+None                      ``core_router``    3.0                       No spare of the partition is in use
+None                      ``pleione_er``     3.0                       No spare of the new top's groups is in
+                                                                       use
+========================  =================  =======  ===============  ========================================
+
+The spare check (``make own-spares``) reads this table for its level and
+release, so keep it a simple table with these five columns and one row per
+spare, the instance first. A net name in literal text means that the spare
+must drive that net, and any other text in the Net column accepts any net. A
+listed spare must drive its net alone, with at least one load, and every input
+must be on a driven net. Every other spare keeps its output open and its
+inputs on its own group's tie cells, as above. A level that uses no spare at a
+release has a row with ``None`` as its instance and an empty Net column. The
+check fails on a level that has no row, and on a release ahead of the level's
+first row.
+
+Spares of earlier layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 2.1 and 2.2 layouts of the top, which release 3.0 replaces, used
+the spares below. Release 2.1 uses none. Release 2.2 narrows the fenced-table
 term by ANDing it with the owed, unacknowledged term of the indexed core,
-selected by a tree of multiplexers from each core's own term.
+selected by a tree of multiplexers from each core's own term. The spare check
+does not read this table.
 
 ========================  ==============  =======  ===============  ========================================
 Instance                  Level           Release  Net              Function
@@ -629,14 +670,6 @@ Instance                  Level           Release  Net              Function
                                                                     acknowledge that is not in the input
                                                                     register, 0 elsewhere
 ========================  ==============  =======  ===============  ========================================
-
-The spare check (``make own-spares``) reads this table for its level and
-release, so keep it a simple table with these five columns and one row per
-spare, the instance first. A net name in literal text means that the spare
-must drive that net, and any other text in the Net column accepts any net. A
-listed spare must drive its net alone, with at least one load, and every input
-must be on a driven net. Every other spare keeps its output open and its
-inputs on its own group's tie cells, as above.
 
 RTL freeze
 ----------

@@ -4,12 +4,12 @@
 SPARE_CASES := $(ROOT)/tests/cases/spares
 SPARE_PARTITION_DEF := $(ROOT)/build/core_router/eco/final/core_router.def
 SPARE_PARTITION_NETLIST := $(ROOT)/build/core_router/eco/final/core_router.v
-SPARE_TOP_DEF_21 := $(ROOT)/build/pleione_er/eco/final/pleione_er.def
 
 # Layouts and release that own-spares checks
-# Release 2.2 changes the top alone, by a metal-only ECO, and keeps the partition of release 2.1.
-SPARE_TOP_DEF ?= $(ROOT)/build/pleione_er/eco22/final/pleione_er.def
-SPARE_RELEASE ?= 2.2
+# Release 3.0 lays the top out anew with new spare groups and keeps the partition of release 2.1, so the
+# specification's table of spares in use starts again at 3.0.
+SPARE_TOP_DEF ?= $(TOP_FINAL)/pleione_er.def
+SPARE_RELEASE ?= 3.0
 
 # The top's DEF needs the partition's size and class only, which every abstract of release 2.0 and later gives.
 SPARE_LEFS = $(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES) $(TOP_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef) \
@@ -22,7 +22,8 @@ SPARE_CHECK = $(PYTHON) $(OWN_SCRIPTS)/spares.py --spec $(ROOT)/doc/specificatio
 SPARE_BAD = $(PYTHON) $(SPARE_CASES)/make_bad.py
 
 .PHONY: own-spares own-spares-bad own-spares-unlisted-bad own-spares-listed-bad own-spares-untied-bad \
-  own-spares-distance-bad own-scan-unchained-bad
+  own-spares-untied-top-bad own-spares-distance-bad own-spares-unstated-bad own-spares-history-bad \
+  own-scan-unchained-bad
 
 # Both levels against the spares that the specification lists up to SPARE_RELEASE
 # A level without its final DEF fails.
@@ -34,34 +35,60 @@ own-spares:
 	done; \
 	exit $$status
 
-# Bad inputs, each made from a release 2.1 DEF
-own-spares-bad: own-spares-unlisted-bad own-spares-listed-bad own-spares-untied-bad own-spares-distance-bad
+# Bad inputs, each made from the partition's DEF, the release 3.0 top's DEF or a copy of the specification
+own-spares-bad: own-spares-unlisted-bad own-spares-listed-bad own-spares-untied-bad own-spares-untied-top-bad \
+  own-spares-distance-bad own-spares-unstated-bad own-spares-history-bad
 
 # An unlisted spare that drives a net must fail
 own-spares-unlisted-bad:
 	mkdir -p $(OWN_BUILD)/bad
-	$(SPARE_BAD) --input $(SPARE_TOP_DEF_21) --output $(OWN_BUILD)/bad/spare_unlisted_drives.def --drive-net
-	$(call expect_failure,spares_unlisted,FAIL spare_g[0-9]*_inv_0/Y drives .* is not listed for pleione_er,\
-	  $(SPARE_CHECK) --level pleione_er --release 2.1 --def $(OWN_BUILD)/bad/spare_unlisted_drives.def)
+	$(SPARE_BAD) --input $(SPARE_PARTITION_DEF) --output $(OWN_BUILD)/bad/spare_unlisted_drives.def --drive-net
+	$(call expect_failure,spares_unlisted,FAIL spare_g[0-9]*_inv_0/Y drives .* is not listed for core_router,\
+	  $(SPARE_CHECK) --level core_router --release $(SPARE_RELEASE) --def $(OWN_BUILD)/bad/spare_unlisted_drives.def)
 
-# Spares that release 2.2 lists must fail on the 2.1 top, where they drive nothing
+# A listed spare that drives nothing must fail
+# The copy of the specification lists one of the partition's spares in place of its None row.
 own-spares-listed-bad:
-	$(call expect_failure,spares_listed,FAIL spare_g[0-9]*_[a-z0-9]*_[0-9]* (listed for release 2.2) drives no net,\
-	  $(SPARE_CHECK) --level pleione_er --release 2.2 --def $(SPARE_TOP_DEF_21))
+	mkdir -p $(OWN_BUILD)/bad
+	sed '/^None  *``core_router``/s/^None                 /``spare_g000_mux2_0``/' \
+	  $(ROOT)/doc/specification.rst >$(OWN_BUILD)/bad/spec_listed.rst
+	grep -q '^``spare_g000_mux2_0``  *``core_router``  *3.0 ' $(OWN_BUILD)/bad/spec_listed.rst
+	$(call expect_failure,spares_listed,FAIL spare_g000_mux2_0 (listed for release 3.0) drives no net,\
+	  $(subst --spec $(ROOT)/doc/specification.rst,--spec $(OWN_BUILD)/bad/spec_listed.rst,$(SPARE_CHECK)) \
+	  --level core_router --release $(SPARE_RELEASE) --def $(SPARE_PARTITION_DEF))
 
-# An unused spare with an input on a signal net must fail
+# An unused spare with an input on a signal net must fail, in the partition and in the release 3.0 top
 own-spares-untied-bad:
 	mkdir -p $(OWN_BUILD)/bad
 	$(SPARE_BAD) --input $(SPARE_PARTITION_DEF) --output $(OWN_BUILD)/bad/spare_untied.def --untie-input
 	$(call expect_failure,spares_untied,FAIL spare_g[0-9]*_nor2_0/A is on .* not by one tie cell alone,\
-	  $(SPARE_CHECK) --level core_router --release 2.1 --def $(OWN_BUILD)/bad/spare_untied.def)
+	  $(SPARE_CHECK) --level core_router --release $(SPARE_RELEASE) --def $(OWN_BUILD)/bad/spare_untied.def)
+
+own-spares-untied-top-bad:
+	mkdir -p $(OWN_BUILD)/bad
+	$(SPARE_BAD) --input $(SPARE_TOP_DEF) --output $(OWN_BUILD)/bad/spare_untied_top.def --untie-input
+	$(call expect_failure,spares_untied_top,FAIL spare_g[0-9]*_nor2_0/A is on .* not by one tie cell alone,\
+	  $(SPARE_CHECK) --level pleione_er --release $(SPARE_RELEASE) --def $(OWN_BUILD)/bad/spare_untied_top.def)
 
 # A missing group must leave cells beyond the distance
 own-spares-distance-bad:
 	mkdir -p $(OWN_BUILD)/bad
 	$(SPARE_BAD) --input $(SPARE_PARTITION_DEF) --output $(OWN_BUILD)/bad/spare_group_missing.def --drop-group 1050 560
 	$(call expect_failure,spares_distance,FAIL [0-9]* standard cells lie farther than $(SPARE_DISTANCE) um,\
-	  $(SPARE_CHECK) --level core_router --release 2.1 --def $(OWN_BUILD)/bad/spare_group_missing.def)
+	  $(SPARE_CHECK) --level core_router --release $(SPARE_RELEASE) --def $(OWN_BUILD)/bad/spare_group_missing.def)
+
+# A level without a row in the table must not pass
+own-spares-unstated-bad:
+	mkdir -p $(OWN_BUILD)/bad
+	grep -v '^None  *``core_router``' $(ROOT)/doc/specification.rst >$(OWN_BUILD)/bad/spec_unstated.rst
+	$(call expect_failure,spares_unstated,FAIL cannot run.* has no row for core_router,\
+	  $(subst --spec $(ROOT)/doc/specification.rst,--spec $(OWN_BUILD)/bad/spec_unstated.rst,$(SPARE_CHECK)) \
+	  --level core_router --release $(SPARE_RELEASE) --def $(SPARE_PARTITION_DEF))
+
+# A release ahead of the table's first row for the level must not pass
+own-spares-history-bad:
+	$(call expect_failure,spares_history,FAIL cannot run.* covers core_router from release 3.0 on,\
+	  $(SPARE_CHECK) --level core_router --release 2.2 --def $(SPARE_PARTITION_DEF))
 
 # The scan check must fail on a functional flop that its chain skips
 own-scan-unchained-bad:

@@ -24,6 +24,7 @@ SCAN_PORT = re.compile(r"^scan_")
 LEFT_OUT = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL")
 USED_TITLE = "Spares in use"
 USED_COLUMNS = ["instance", "level", "release", "net", "function"]
+NONE_ROW = "None"
 failures = 0
 
 
@@ -110,6 +111,15 @@ def read_used(path):
                 cannot_run(f"{path} line {number + 1} continues a column other than Function")
             continue
         literal = [re.fullmatch(r"``(\S+)``", cell) for cell in row]
+
+        # A None row states that the level uses no spare at that release
+        if row[0] == NONE_ROW:
+            if not (literal[1] and re.fullmatch(r"\d+(\.\d+)+", row[2])) or row[3]:
+                cannot_run(f"{path} line {number + 1} is not a None, ``level``, release row with no net: "
+                           f"{lines[number].strip()}")
+            rows.append({"instance": None, "level": literal[1].group(1), "release": row[2], "net": None,
+                         "function": row[4], "line": number + 1})
+            continue
         if not (literal[0] and literal[1] and re.fullmatch(r"\d+(\.\d+)+", row[2])):
             cannot_run(f"{path} line {number + 1} is not a ``spare``, ``level``, release row: {lines[number].strip()}")
         rows.append({"instance": literal[0].group(1), "level": literal[1].group(1), "release": row[2],
@@ -237,16 +247,38 @@ def read_def(path):
 
 # Read the list of used spares
 used_rows = read_used(arguments.spec)
-print(f"spares: section {USED_TITLE} of {arguments.spec} lists {len(used_rows)} used spares in all")
+print(f"spares: section {USED_TITLE} of {arguments.spec} holds {len(used_rows)} rows, "
+      f"{sum(1 for row in used_rows if row['instance'])} of them used spares")
+
+# Find the level's first release in the table
+# The table restarts at a release that lays a level out anew, so a release ahead of the level's first row is not
+# covered, and a level without rows is an omission rather than a level without spares in use.
+level_rows = [row for row in used_rows if row["level"] == arguments.level]
+if not level_rows:
+    cannot_run(f"section {USED_TITLE} has no row for {arguments.level}; a level that uses no spare has a "
+               f"{NONE_ROW} row")
+first = min(level_rows, key=lambda row: release_key(row["release"]))
+if release_key(arguments.release) < release_key(first["release"]):
+    cannot_run(f"section {USED_TITLE} covers {arguments.level} from release {first['release']} on, "
+               f"not release {arguments.release}")
+for row in level_rows:
+    if row["instance"] is None and any(other["instance"] and other["release"] == row["release"]
+                                       for other in level_rows):
+        cannot_run(f"line {row['line']} says that {arguments.level} uses no spare at release {row['release']}, "
+                   "and other rows list spares there")
+
 listed = {}
-for row in used_rows:
-    if row["level"] != arguments.level or release_key(row["release"]) > release_key(arguments.release):
+for row in level_rows:
+    if release_key(row["release"]) > release_key(arguments.release):
+        continue
+    if row["instance"] is None:
+        print(f"spares: no spare of {arguments.level} in use at release {row['release']}: {row['function']}")
         continue
     if row["instance"] in listed:
         cannot_run(f"{row['instance']} is listed twice for {arguments.level}, on lines "
                    f"{listed[row['instance']]['line']} and {row['line']}")
     listed[row["instance"]] = row
-print(f"spares: {len(listed)} of them used in {arguments.level} up to release {arguments.release}"
+print(f"spares: {len(listed)} used in {arguments.level} up to release {arguments.release}"
       + "".join(f"\nspares:   {name}, release {row['release']}, drives {row['net'] or 'a new net'}: {row['function']}"
                 for name, row in sorted(listed.items())))
 
