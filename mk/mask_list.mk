@@ -4,7 +4,7 @@ MASK_LIST_PYTHON = $${PYTHON_EXE:-python3}
 MASK_LIST_BUILD := $(ROOT)/build/records/mask_list
 MASK_LIST_CASES := $(ROOT)/tests/cases/mask_list
 RELEASE_RECORD = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/release_record.py
-OUTLINE_DEF = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/outline_def.py
+OUTLINE_DEF = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/outline_def.py --macros core_router $(TOP_MEMORIES)
 
 # Records
 # Release 3.0 lays the top out anew, so its masks are listed against the top of release 2.2, the last release
