@@ -117,20 +117,27 @@ $(HANDOFF)/partition_stream.txt: $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_PARTITI
 
 handoff-partition-stream: $(HANDOFF)/partition_stream.txt
 
-# The check must fail on a merged stream whose core_router cell holds the release 2.0 partition
+# The check must fail on a merged stream whose core_router cell holds the release 2.0 partition, and on one that
+# places core_router three times
 handoff-partition-stream-bad: $(HANDOFF)/gds/pleione_er.gds
 	mkdir -p $(HANDOFF_BAD)
 	$(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_CASES)/swap_partition.py --input $< --partition $(CORE_FINAL_20)/core_router.gds \
 	  --cell core_router --output $(HANDOFF_BAD)/partition_2.0.gds
-	$(PARTITION_STREAM) --gds $(HANDOFF_BAD)/partition_2.0.gds --label "partition stream (release 2.0)" \
-	  >$(HANDOFF_BAD)/partition_stream.log 2>&1; status=$$?; cat $(HANDOFF_BAD)/partition_stream.log; \
-	  if [ $$status -eq 1 ] && grep -q "FAIL layers: .* differ" $(HANDOFF_BAD)/partition_stream.log && \
-	    grep -q "Activ (1/0) differs" $(HANDOFF_BAD)/partition_stream.log && \
-	    grep -q "core_router is placed $(words $(HANDOFF_PARTITIONS)) times" $(HANDOFF_BAD)/partition_stream.log; then \
-	    echo "handoff-partition-stream-bad: the check failed on the release 2.0 partition, as it must"; \
+	$(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_CASES)/swap_partition.py --input $< --drop-placement --cell core_router \
+	  --output $(HANDOFF_BAD)/partition_dropped.gds
+	for case in "2.0|FAIL layers: .* differ|Activ (1/0) differs" \
+	  "dropped|FAIL core_router is placed 3 times, not 4|PASS layers: all 34"; do \
+	  name=$${case%%|*}; rest=$${case#*|}; first=$${rest%%|*}; second=$${rest#*|}; \
+	  log=$(HANDOFF_BAD)/partition_stream_$$name.log; \
+	  $(PARTITION_STREAM) --gds $(HANDOFF_BAD)/partition_$$name.gds --label "partition stream ($$name)" >$$log 2>&1; \
+	  status=$$?; cat $$log; \
+	  if [ $$status -eq 1 ] && grep -q "$$first" $$log && grep -q "$$second" $$log; then \
+	    echo "handoff-partition-stream-bad: the check failed on the $$name stream, as it must"; \
 	  else \
-	    echo "handoff-partition-stream-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
-	  fi
+	    echo "handoff-partition-stream-bad: FAIL the check passed on the $$name stream or failed for another reason (exit $$status)"; \
+	    exit 1; \
+	  fi; \
+	done
 
 # Outline
 # Every shape of the merged GDS, and of the partition's own, lies inside its level's outline, and each abstract's

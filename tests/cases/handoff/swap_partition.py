@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a merged GDS with one cell's layout replaced by that of another stream."""
+"""Copy a merged GDS with one cell's layout replaced by that of another stream, or with one placement of it gone."""
 
 import argparse
 import sys
@@ -10,7 +10,9 @@ import klayout.db as db
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", required=True, help="merged stream")
-    parser.add_argument("--partition", required=True, help="stream whose top cell replaces the cell")
+    fault = parser.add_mutually_exclusive_group(required=True)
+    fault.add_argument("--partition", help="stream whose top cell replaces the cell")
+    fault.add_argument("--drop-placement", action="store_true", help="delete the cell's lowest-left placement")
     parser.add_argument("--cell", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -21,6 +23,18 @@ def main():
     if old is None or old.is_empty():
         print(f"swap_partition: FAIL {args.input} has no drawn cell {args.cell}")
         return 1
+
+    # Delete one placement
+    if args.drop_placement:
+        placed = [instance for parent in old.each_parent_cell() for instance in layout.cell(parent).each_inst()
+                  if instance.cell_index == old.cell_index()]
+        instance = min(placed, key=lambda item: (item.bbox().left, item.bbox().bottom))
+        where = instance.bbox()
+        instance.delete()
+        layout.write(args.output)
+        print(f"swap_partition: the placement of {args.cell} at {where} deleted, {len(placed) - 1} left, "
+              f"written to {args.output}")
+        return 0
 
     # Read the other stream beside it
     # Every cell name that both streams hold is renamed on reading, so the other stream's tree stays whole.
