@@ -583,9 +583,9 @@ lie within 150 um of a group. The distance runs from the cell's center to the
 mean of the group's cell centers, along x plus along y. Groups are planned on a
 staggered grid whose points lie 2P apart across and P apart up, every other
 row shifted by P, which leaves no point farther than P from a grid point. P is
-kept below 150 um, because the legalizer moves a group's center by a few
-microns. A grid point that falls on a macro or a partition moves to the nearest
-row.
+kept below 150 um, because a group's center ends a few microns off its grid
+point once the group is legalized or moved onto a row. A grid point that falls
+on a macro or a partition moves to the nearest row.
 
 The partition's groups were added by its release 2.1 ECO on the routed
 layout. That stage dropped every group that no standard cell needed and took
