@@ -1,5 +1,5 @@
 .. Generated file, do not edit. Made by scripts/doc/pin_order.py from
-   the top's final DEF build/pleione_er/final/pleione_er.def, read in place of the cluster abstract.
+   the top's final DEF build/pleione_er/r30/final/pleione_er.def, read in place of the cluster abstract.
    make pin-order checks it and make pin-order-update writes it again.
 
 The block is 2699.440 x 2695.320 um. Offsets are pin centers in um from the

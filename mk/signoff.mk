@@ -101,11 +101,11 @@ OWN_CHECKS := gated-flops insertion-delay flat-timing floorplan-figures scan-cha
 own-snapshot:
 	rm -rf $(OWN_SNAPSHOT_DIR)
 	mkdir -p $(OWN_SNAPSHOT_DIR)
-	ls -l --time-style=full-iso $(CORE_BUILD)/final/core_router.{v,def,spef} $(CORE_BUILD)/views/core_router.lef \
-	  $(CORE_BUILD)/views/core_router_{slow,typ,fast}.spef $(TOP_BUILD)/final/pleione_er.{v,def,spef} \
+	ls -l --time-style=full-iso $(CORE_FINAL)/core_router.{v,def,spef} $(CORE_VIEWS)/core_router.lef \
+	  $(CORE_VIEWS)/core_router_{slow,typ,fast}.spef $(TOP_FINAL)/pleione_er.{v,def,spef} \
 	  | tee $(OWN_SNAPSHOT_DIR)/sources.txt
-	cp $(CORE_BUILD)/final/core_router.{v,def,spef} $(CORE_BUILD)/views/core_router.lef \
-	  $(CORE_BUILD)/views/core_router_{slow,typ,fast}.spef $(TOP_BUILD)/final/pleione_er.{v,def,spef} $(OWN_SNAPSHOT_DIR)
+	cp $(CORE_FINAL)/core_router.{v,def,spef} $(CORE_VIEWS)/core_router.lef \
+	  $(CORE_VIEWS)/core_router_{slow,typ,fast}.spef $(TOP_FINAL)/pleione_er.{v,def,spef} $(OWN_SNAPSHOT_DIR)
 
 # Top parasitics by corner
 own-spef: $(OWN_SPEF_READY)
