@@ -158,3 +158,12 @@ frozen-pin-bad: $(R30_TOP_FINAL)/pleione_er.gds
 	  else \
 	    echo "frozen-pin-bad: FAIL frozen passed or failed for another reason (exit $$status)"; exit 1; \
 	  fi
+
+# Worst path and the register port's paths from acknowledge_owed, flat at the slow corner, at each grade
+.PHONY: port-paths
+port-paths: $(OWN_SPEF_READY)
+	mkdir -p $(OWN_BUILD)
+	$(foreach grade,$(OWN_GRADES),\
+	  $(call flat_env,$(grade)) FLAT_CORNER=slow FLAT_MODE=func $(OWN_ROUTER) $(ROOT)/scripts/runs/port_paths.tcl \
+	    >$(OWN_BUILD)/port_paths_$(grade).log 2>&1 || { tail -5 $(OWN_BUILD)/port_paths_$(grade).log; exit 1; }; \
+	  grep "^port_paths" $(OWN_BUILD)/port_paths_$(grade).log;)
