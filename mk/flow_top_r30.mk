@@ -145,8 +145,7 @@ TOP_SYNTH := $(R30_TOP_SYNTH)/pleione_er.v
 .PHONY: frozen-pin-bad
 frozen-pin-bad: $(R30_TOP_FINAL)/pleione_er.gds
 	mkdir -p $(R30_TOP_BUILD)/frozen_bad
-	perl -pe 'if (/^    - mesh_e_in_flit\[0\] /) { $$pin = 1 } \
-	  if ($$pin && s/FIXED \( (\d+) (\d+) \)/"FIXED ( $$1 " . ($$2 + 20000) . " )"/e) { $$pin = 0 }' \
+	perl -pe '$$pin = 1 if /^    - mesh_e_in_flit\[0\] /; $$pin = 0 if $$pin && s/FIXED \( (\d+) (\d+) \)/"FIXED ( $$1 " . ($$2 + 20000) . " )"/e' \
 	  $(R30_TOP_FINAL)/pleione_er.def >$(R30_TOP_BUILD)/frozen_bad/pleione_er.def
 	! cmp -s $(R30_TOP_FINAL)/pleione_er.def $(R30_TOP_BUILD)/frozen_bad/pleione_er.def
 	cd $(ROOT) && signoff run signoff/pleione_er.toml --only frozen -j 2 --out build/pleione_er/r30/frozen_bad/signoff \
