@@ -63,6 +63,7 @@ release-records-3.0-write: $(HANDOFF)/gds/pleione_er.gds
 	  --label "release 3.0 core_router"
 	$(OUTLINE_DEF) --def $(RECORD_DEF_pleione_er) --output $(RECORDS_30)/pleione_er_outline.def \
 	  --source "release 3.0's top, the $(RECORD_SOURCE)"
+	cd $(ROOT) && sha256sum $$(find rtl -name '*.sv' | sort) >$(RECORDS_30)/sources.sha256
 
 # Hold both levels of a build to the release 3.0 records
 release-records-3.0: $(HANDOFF)/gds/pleione_er.gds
