@@ -206,3 +206,32 @@ J5     The included 2.1 exception list would excuse the spares     serious   The
        that 2.2 rewires.                                                     exception. signoff/pleione_er.frozen.toml serves the 2.1    eco22-frozen-bad`` (one spare resized)
                                                                              stage alone.
 =====  ==========================================================  ========  ==========================================================  ==========================================
+
+Review of release 3.0, the top laid out anew
+--------------------------------------------
+
+These findings on the plan for release 3.0 each name the run that answers
+it, in the run record "Release 3.0, the top laid out anew".
+
+=====  ==========================================================  ========  ==========================================================  ==========================================
+ID     Failing case                                                Severity  Fix or reason for none                                      Covered by
+=====  ==========================================================  ========  ==========================================================  ==========================================
+K1     The hand-off's mask list and several bad-input cases need   serious   The mask list compares the 3.0 stream's layer digests with  ``make handoff`` of the clean run (mask
+       a rebuilt 2.1 or 2.2 top, and the Metal1-to-Metal4 bar                eco/release_2.2/ alone and lists every changed layer; the   list); ``make mask-list-bad-layer`` and
+       fails a full mask set.                                                bar applies with ``MASK_LIST_FLAGS=--metal-only`` alone.    ``release-records-bad``; no 3.0 target
+                                                                             The bad inputs come from the hand-off stream and the        builds a 2.1 or 2.2 top
+                                                                             partition, and the cases that need a 2.1 or 2.2 top run at
+                                                                             those releases' commits.
+K2     The spare check holds 3.0 to the 2.2 spares in use.         serious   The spare map restarts at 3.0 with no spare in use. The     ``make own-spares`` of the clean run;
+                                                                             2.1 and 2.2 rows move to a history that the check does not  ``make own-spares-bad`` (a 3.0 spare input
+                                                                             read, and the check takes 3.0 and its final DEF.            moved onto a signal net)
+K3     The top's flow reads the 2.0 partition, so 3.0 would merge  serious   The 3.0 flow reads the partition's release 2.1 views and    ``make handoff`` of the clean run (partition
+       a partition without the 2.1 spares while every check                  GDS from the carry-over folder, held to the 2.1 record,     stream); ``make handoff-partition-stream-bad``
+       passes.                                                               and the hand-off holds the partition cell of the merged     (the 2.0 partition swapped in)
+                                                                             stream to the 2.1 record.
+K4     An RTL edit breaks the rebuild of the older sources from    moderate  rtl/ is unchanged: the new top meets 8 ns without a         The clean ``make signoff`` (2.1 and 2.0
+       rtl/, and with it the partition's build.                              restructure, so no patch is added.                          sources rebuilt and held to their sums)
+K5     Moving the register port toward the west pins lengthens     moderate  Placement keeps the port's ``clk`` side beside the          ``make port-paths`` of the clean run; the
+       the 316 core nets and the 2.2 critical paths.                         partitions' configuration pins at the center, and only its  layout picture of the band
+                                                                             ``reg_clk`` side at the west pins.
+=====  ==========================================================  ========  ==========================================================  ==========================================
