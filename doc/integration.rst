@@ -8,7 +8,11 @@ final run, with its abstract and timing models. This page lists what the chip
 around it must do, and where its pins, memories, clocks and supplies are.
 
 The cluster comes in two speed grades, ``clk`` at 10 ns (100 MHz) and at 8 ns
-(125 MHz), from the same layout and views; only the constraints differ. Every
+(125 MHz), from the same layout and views; only the constraints differ.
+Release 3.0, the current one, lays the top out anew from the release 2.2 RTL
+on the release 2.1 partition. Its function, interface and register map are
+those of release 2.2 at both grades, so a chip built for either grade takes
+release 3.0 in place of 2.1 or 2.2 (Masks of release 3.0). Every
 figure below names the run that made it. "Own checks" is the own-check stage
 of the clean ``make signoff`` of release 2.0 (run record "Release 2.0, the
 125 MHz grade"), and "risks" is the run recorded in "Risks measured on the
@@ -171,7 +175,7 @@ Cluster pins
 These tables are read from the top's final DEF. ``make handoff-pins-1.1``
 compares the cluster's hand-off abstract, and the partition's abstract, with
 the tables of release 1.1: every signal pin and the 148 TopMetal2 supply pin
-shapes are unchanged in releases 2.0 and 2.1.
+shapes are unchanged in every release from 2.0 to 3.0.
 
 .. include:: pins_pleione_er.rst
 
@@ -264,17 +268,17 @@ and SRAM clock pin of the partition sits behind one of them.
 The insertion delay from the ``clk`` pin to every register and SRAM clock pin
 must be at most 5.1 ns at the slow corner, measured flat, with at most 2.0 ns
 to a partition clock pin and 3.1 ns inside. The figures are from the own
-checks of the clean ``make signoff`` of release 2.1, on sign-off's extraction
+checks of the clean ``make signoff`` of release 3.0, on sign-off's extraction
 at the slow corner:
 
 =========================  ===========================================  =======  ===========
 Level                      Slow-corner insertion                        Limit    Run
 =========================  ===========================================  =======  ===========
-Cluster, flat              2.554 ns at most over 15,628 sinks, at the   5.1 ns   Own checks
+Cluster, flat              2.446 ns at most over 15,628 sinks, at the   5.1 ns   Own checks
                            ingress table's delayed capture registers
-Top, to each partition     0.525 to 0.537 ns, read at the partition's   2.0 ns   Own checks
+Top, to each partition     0.472 to 0.477 ns, read at the partition's   2.0 ns   Own checks
                            first clock loads
-Partition, inside          1.677 ns in the flat run, 1.700 ns over      3.1 ns   Own checks
+Partition, inside          1.673 ns in the flat run, 1.700 ns over      3.1 ns   Own checks
                            3,254 sinks for the partition alone, at a
                            tag bank's delayed capture registers
 =========================  ===========================================  =======  ===========
@@ -289,7 +293,7 @@ nearest the mean at the slow corner, and count every port delay from it. The
 tree is faster at the other corners, so the reference moves with the corner.
 Read each port budget at a corner from that corner's mean, for example hold
 at the ports with the fast model from the fast row. The figures come from
-``make handoff`` on the release 2.1 layouts, one corner per session, with the
+``make handoff`` on the release 3.0 layouts, one corner per session, with the
 partitions' models of that corner. They hold at both grades, since the tree is
 the same:
 
@@ -297,20 +301,17 @@ the same:
 Corner  ``clk`` mean       ``clk`` reference       ``reg_clk`` mean   ``reg_clk`` reference
         register arrival   register's arrival      register arrival   register's arrival
 ======  =================  ======================  =================  ======================
-Slow    1.581 ns           1.581 ns                0.411 ns           0.410 ns
-Typ     0.996 ns           0.996 ns                0.255 ns           0.256 ns
-Fast    0.659 ns           0.655 ns                0.167 ns           0.168 ns
+Slow    1.564 ns           1.564 ns                0.404 ns           0.404 ns
+Typ     0.973 ns           0.969 ns                0.251 ns           0.251 ns
+Fast    0.644 ns           0.640 ns                0.164 ns           0.164 ns
 ======  =================  ======================  =================  ======================
 
-The figures are those of release 2.2's hand-off, whose clock tree is release
-2.1's. The ``clk`` reference is
-``u_mesh_router.g_input[4].u_buffer.storage[2][18]$_DFFE_PP_/CLK`` (2.1 named
-its neighbour ``storage[1][18]``, at the same arrival) and the ``reg_clk``
-reference ``u_reg_port.held_write_data[19]$_DFFE_PP_/CLK``. Release 2.0's were
-1.532, 0.964 and 0.638 ns for ``clk``. The 2.1 ECO's routing rebuilt the trunk
-net ``clknet_1_0_0_clk`` with jogs and more vias, which makes most of the
-difference (run record "Clock arrival after the release 2.1 ECO"); release
-2.2 moves no clock wire.
+The ``clk`` reference is
+``u_event_inject.g_link[1].u_buffer.storage[2][0]$_DFFE_PP_/CLK`` and the
+``reg_clk`` reference ``u_reg_port.held_write_data[3]$_DFFE_PP_/CLK``. Release
+3.0 builds a new tree, so its references and arrivals replace those of release
+2.2 (1.581, 0.996 and 0.659 ns for ``clk``) and 2.0 (1.532, 0.964 and
+0.638 ns). Take the new timing models and constraints with the new layout.
 
 The registers that capture a memory's output are clocked later than the
 memory on purpose: 0.7 ns after the ingress table and 0.3 ns after each tag
@@ -322,7 +323,7 @@ Hand-off views
 
 ``make handoff`` writes the views of the cluster into ``build/handoff/`` and
 ends with the view check. It reads the final databases of both levels, so you
-must build them first (``make eco-core_router eco-pleione_er``), and it never
+must build them first (``make eco22-core_router r30-final``), and it never
 rebuilds a layout.
 
 ======================  =========================================  ==========================
@@ -396,13 +397,17 @@ partition's own GDS, against its level's outline layer by layer, and the
 abstract's outline against the GDS's extent, with the edge rule of the section
 Placement and pin order. ``make handoff-pins-1.1`` compares both levels'
 abstracts with the pin tables of release 1.1 (every signal pin and the 148
-TopMetal2 supply pin shapes).
+TopMetal2 supply pin shapes). ``make handoff`` also holds the partition cell of
+the merged stream to the record of release 2.1 (its every layer, placed four
+times), and lists the masks that differ from release 2.2.
 
 ``make handoff-check-bad``, ``handoff-pins-bad``, ``handoff-sdc-bad``,
 ``handoff-gds-bad``, ``handoff-outline-bad`` and ``handoff-pins-1.1-bad`` show
 the checks failing on a moved arc, a missing pin, two edited constraint
 copies, an unmerged partition, a copy of the GDS with shapes past the outline,
-and a moved pin and supply strap. The run record Hand-off views gives the
+and a moved pin and supply strap. ``make handoff-partition-stream-bad`` shows
+the partition check failing on a stream with the release 2.0 partition in
+place of the 2.1 one, and on one with a partition placement deleted. The run record Hand-off views gives the
 figures of the first hand-off and what the views leave out, and the run record
 "Release 2.1, the core fence ECO" those of release 2.1.
 
@@ -440,22 +445,22 @@ all on the west edge. In the ``shift`` mode both clocks run at 40 ns with
 ``scan_en`` and ``test_mode`` at 1. In the ``func`` mode both are 0.
 ``scan_en`` is also the test enable of every clock gate, so it opens them all
 while you shift. The chains, from the scan chain check of the own checks of
-the clean ``make signoff`` of release 2.1:
+the clean ``make signoff`` of release 3.0:
 
 =============  ===========  ===========  ===============
 Chains         Clock        Partition    Flops per chain
 =============  ===========  ===========  ===============
 4C to 4C+2     ``clk``      ``u_coreC``  813
 4C+3           ``clk``      ``u_coreC``  812
-16 to 18       ``clk``      top          638
-19             ``clk``      top          697
+16 to 18       ``clk``      top          653
+19             ``clk``      top          652
 20             ``reg_clk``  top          87
 =============  ===========  ===========  ===============
 
 C is 0 to 3, so chains 0 to 15 run through the partitions, one partition
-chain each, and no chain crosses a partition boundary. Chain 19 took the 60 new
-flops of release 2.1's fence and grew from 637 flops. The spare flops are on
-no chain.
+chain each, and no chain crosses a partition boundary. Release 3.0 stitches the
+fence's flops with the top's others, so chains 16 to 19 are balanced again
+(release 2.1 had appended them to chain 19). The spare flops are on no chain.
 
 Power grid
 ----------
@@ -497,34 +502,27 @@ the partition abstract carries no antenna data. The cluster's GDS passes the
 kit's antenna deck as edited to count only diodes joined on the checked layer
 (``make own-antenna-strict``).
 
-Masks changed by release 2.2
-----------------------------
+Masks of release 3.0
+--------------------
 
-Release 2.2 is a metal-only change of the release 2.1 layouts. Every cell
-keeps its master and place, and five spare cells of release 2.1 are wired in
-(specification, Spares in use). The hand-off's mask list (``make handoff``)
-compares the merged stream layer by layer with the record of release 2.1 as
-delivered and gives the area that changed against a rebuilt 2.1 stream. Six
-masks change, all in the register port's region (x 989 to 1308 um, y 1141 to
-1308 um):
+Release 3.0 lays the top out anew, so it is a full mask set of the top. The
+partition cell inside it is that of release 2.1 on every layer, which the
+hand-off checks against the release 2.1 record. The hand-off's mask list
+(``make handoff``) compares the merged stream layer by layer with the record
+of release 2.2 as delivered, and lists 21 of its 38 layers as changed,
+base layers included. TopVia2 and TopMetal2, which hold only the supply shapes
+of release 1.1 that the chip grid lands on, are unchanged. The outline, every
+pin, the pin order and the partitions' places are those of release 2.2, which
+sign-off's frozen check holds the new layout to.
 
-============  ==================  =============
-Layer         Changed             XOR area
-============  ==================  =============
-Metal1        no (same shapes)    0
-Via1          yes                 0.331 um2
-Metal2        yes                 38.541 um2
-Via2          yes                 1.841 um2
-Metal3        yes                 304.082 um2
-Via3          yes                 1.227 um2
-Metal4        yes                 71.936 um2
-Via4 and up   no                  0
-Base layers   no                  0
-============  ==================  =============
+A chip that holds release 2.1 or 2.2 therefore takes release 3.0 with a new
+mask set for the cluster, new timing models and constraints, and no change to
+its floorplan, pins or supplies. Release 3.0 is signed off at 100 and
+125 MHz with the function of release 2.2 at both grades, so a chip built for
+125 MHz no longer needs release 2.1's older fence rule.
 
-Base layers are NWell, Activ, GatPoly, the implants and Cont, and the layers
-from Via4 up are Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. A
-chip that holds release 2.1 therefore takes release 2.2 with new Via1, Metal2,
-Via2, Metal3, Via3 and Metal4 masks alone. Release 2.2 is released at 100 MHz
-only: at 125 MHz two paths of the register port miss setup by 0.075 ns, so a
-chip built for the 125 MHz grade stays on release 2.1.
+Release 2.2 was a metal-only change of the release 2.1 layouts. Every cell
+kept its master and place, and five spare cells of release 2.1 were wired in.
+It changed Via1, Metal2, Via2, Metal3, Via3 and Metal4 alone, in the register
+port's region, and was released at 100 MHz only (run record "Release 2.2,
+table access through the fence").

@@ -603,14 +603,14 @@ Level              Release  Grid (2P x P)  Origin        Groups  Cells  Farthest
 =================  =======  =============  ============  ======  =====  =============
 ``core_router``    2.1      270 x 135 um   4.80, 3.78    34      476    145.9 um
 ``pleione_er``     2.1      200 x 100 um   0, 0          66      924    126.4 um
-``pleione_er``     3.0      TBD            TBD           TBD     TBD    TBD
+``pleione_er``     3.0      200 x 100 um   0, 0          168     2,352  123.9 um
 =================  =======  =============  ============  ======  =====  =============
-
-(figures of the release 3.0 top follow its clean build)
 
 The origin is the core's lower left corner. The release 2.1 figures come from
 the run record Spare cells of release 2.1, the top's from a placement on its
-patched database ahead of its own ECO run. The partition's groups add
+patched database ahead of its own ECO run. The release 3.0 figures come from
+the own checks of its clean ``make signoff`` (run record "Release 3.0, the top
+laid out anew"), on the routed top with its tree and repair buffers. The partition's groups add
 7,700 um2, and its utilization rises from 51.90% to 52.43%, inside the
 2-point window. Release 3.0 keeps the partition of release 2.1 with its groups.
 

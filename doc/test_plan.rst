@@ -879,10 +879,17 @@ Run (output folder)               clk    All modules     Control         Survivo
                                                                          90, 104
 2.2, 19ae580 (``top``)            10 ns  24 of 30 (80%)  18 of 20 (90%)  the same
 2.2, 19ae580 (``top125``)         8 ns   24 of 30 (80%)  18 of 20 (90%)  the same
+3.0 (``pleione_er``)              10 ns  24 of 30 (80%)  17 of 20 (85%)  16, 17, 20, 23, 26, 28,
+                                                                         90, 101, 104
+3.0 (``pleione_er_125``)          8 ns   24 of 30 (80%)  18 of 20 (90%)  16, 17, 20, 23, 26, 28,
+                                                                         90, 104
 ================================  =====  ==============  ==============  ===========================
 
-The output folders of release 2.1 are under ``build/signoff`` and those of
-release 2.2 under ``build/mut22``. A second run on the bench of commit 2432f77
+Release 3.0 lays the top out anew from the unchanged RTL of release 2.2, so
+its draw is release 2.2's. Its rows are the clean ``make signoff`` of commit
+2b7df63, with output folders under ``build/signoff``. The output folders of
+release 2.1 are under ``build/signoff`` and those of release 2.2 under
+``build/mut22``. A second run on the bench of commit 2432f77
 gave the same as the first, and its folder was reused. Every run that judged
 mutants also proved mutant 27 equivalent, which is not counted. The bar over all
 modules (85%, 26 of 30) is missed by two. Each survivor that is left either

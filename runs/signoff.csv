@@ -50,19 +50,19 @@ pleione_er,bench_mesh_hop_cycles,2
 pleione_er,bench_spike_latency_cycles,17
 pleione_er,bench_tag_latency_cycles,7
 pleione_er,bench_tag_rate_mps,100
-pleione_er,cell_area_um2,306213
+pleione_er,cell_area_um2,320229
 pleione_er,core_area_um2,7.25389e+06
 pleione_er,die_area_um2,7.27585e+06
 pleione_er,excepted_endpoints,1516
 pleione_er,exceptions,16
-pleione_er,hold_slack_ns,0.132628
+pleione_er,hold_slack_ns,0.05572
 pleione_er,max_delays_ns,10
 pleione_er,period_ns,10
-pleione_er,power_mw,24.2855
-pleione_er,setup_slack_ns,1.9247
+pleione_er,power_mw,24.1572
+pleione_er,setup_slack_ns,2.51645
 pleione_er,synth_cells,11908
 pleione_er,timed_endpoints,13288
-pleione_er,wire_length_um,1.71232e+06
+pleione_er,wire_length_um,1.32821e+06
 pleione_er_125,bench_busy_end_ns,116564
 pleione_er_125,bench_busy_start_ns,97364
 pleione_er_125,bench_cycles,18596
@@ -72,16 +72,16 @@ pleione_er_125,bench_mesh_hop_cycles,2
 pleione_er_125,bench_spike_latency_cycles,17
 pleione_er_125,bench_tag_latency_cycles,7
 pleione_er_125,bench_tag_rate_mps,125
-pleione_er_125,cell_area_um2,306213
+pleione_er_125,cell_area_um2,320229
 pleione_er_125,core_area_um2,7.25389e+06
 pleione_er_125,die_area_um2,7.27585e+06
 pleione_er_125,excepted_endpoints,1516
 pleione_er_125,exceptions,16
-pleione_er_125,hold_slack_ns,0.132628
+pleione_er_125,hold_slack_ns,0.05572
 pleione_er_125,max_delays_ns,8
 pleione_er_125,period_ns,8
-pleione_er_125,power_mw,26.9684
-pleione_er_125,setup_slack_ns,-0.075296
+pleione_er_125,power_mw,26.8172
+pleione_er_125,setup_slack_ns,0.516453
 pleione_er_125,synth_cells,11908
 pleione_er_125,timed_endpoints,13288
-pleione_er_125,wire_length_um,1.71232e+06
+pleione_er_125,wire_length_um,1.32821e+06
