@@ -121,6 +121,29 @@ pleione_er   d6ce44f   Release,       +1.925  0.000   +0.133  0         0    306
 pleione_er   d6ce44f   Release,       -0.075  -0.116  +0.133  0         0    306,210    Release 2.2, table access through
                        125 MHz                                                            the fence (FAIL, mutants,
                                                                                           slack)
+pleione_er   e703ff5   Placement at   -1.506  -242.5  -0.499  n/a       n/a  304,382    Release 3.0, the top laid out anew
+                       8 ns
+pleione_er   e703ff5   Tree at 8 ns   +0.485  0.000   +0.085  n/a       n/a  n/a        Release 3.0, the top laid out anew
+pleione_er   e703ff5   Sign-off at    +0.520  0.000   +0.091  0         n/a  n/a        Release 3.0, the top laid out anew
+                       8 ns, timing                                                       (first layout, insertion 2.460 ns)
+pleione_er   1fad6cf   Sign-off at    +0.516  0.000   +0.056  0         n/a  n/a        Release 3.0, the top laid out anew
+                       8 ns, timing                                                       (clock on Metal5 and TopMetal1)
+core_router  2b7df63   Sign-off,      +2.484  0.000   +0.076  0         0    369,680    Release 3.0, the top laid out anew
+                       100 MHz                                                            (SIGNOFF PASS)
+core_router  2b7df63   Sign-off,      +0.484  0.000   +0.076  0         0    369,680    Release 3.0, the top laid out anew
+                       125 MHz                                                            (SIGNOFF PASS)
+pleione_er   2b7df63   Sign-off,      +2.516  0.000   +0.056  0         0    320,229    Release 3.0, the top laid out anew
+                       100 MHz                                                            (SIGNOFF OPEN)
+pleione_er   2b7df63   Sign-off,      +0.516  0.000   +0.056  0         0    320,229    Release 3.0, the top laid out anew
+                       125 MHz                                                            (SIGNOFF OPEN)
+core_router  2b7df63   Release,       +2.484  0.000   +0.076  0         0    369,680    Release 3.0, the top laid out anew
+                       100 MHz                                                            (PASS)
+core_router  2b7df63   Release,       +0.484  0.000   +0.076  0         0    369,680    Release 3.0, the top laid out anew
+                       125 MHz                                                            (PASS)
+pleione_er   2b7df63   Release,       +2.516  0.000   +0.056  0         0    320,229    Release 3.0, the top laid out anew
+                       100 MHz                                                            (FAIL, mutants)
+pleione_er   2b7df63   Release,       +0.516  0.000   +0.056  0         0    320,229    Release 3.0, the top laid out anew
+                       125 MHz                                                            (FAIL, mutants)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
@@ -161,10 +184,19 @@ Release  Layout commit  Views commit  Change                                    
                                       Metal4. Released at 100 MHz; 125 MHz misses     ECO
                                       setup by 0.075 ns. The layouts equal those of
                                       40ec0d4 on every record.
+3.0      2b7df63        2b7df63       The top laid out anew from the 2.2 RTL on the   Release 3.0, the top laid out
+                                      2.1 partition, in the 2.2 outline and pins,     anew
+                                      with the spare groups in the floorplan and the
+                                      clock nets on Metal5 and TopMetal1. Released
+                                      at 100 and 125 MHz. A second build of the same
+                                      commit equals it on every record.
 =======  =============  ============  ==============================================  ===============================
 
 A release is built by ``make signoff`` and then ``make handoff`` from a clean
-checkout of its commit. For release 2.2, ``make signoff`` rebuilds 2.0 and 2.1
+checkout of its commit. For release 3.0, ``make signoff`` builds the partition
+as release 2.0 from the 2.0 sources, takes it to 2.1 by its ECO, holds it to
+eco/release_2.1/, and lays out the 3.0 top from rtl/ on it; it builds no
+older top. For release 2.2, ``make signoff`` rebuilds 2.0 and 2.1
 as below from the 2.1 sources, which it rebuilds from rtl/ and
 eco/access.patch, holds the rebuilt 2.1 to eco/release_2.1/, and then runs
 the metal-only stage. Release 2.1 stays buildable from fc06b1e. For release 2.1, ``make signoff`` first builds both
