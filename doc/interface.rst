@@ -303,9 +303,11 @@ traffic never moves lookup timing.
 Source table
 ~~~~~~~~~~~~
 
-A configuration access to the source table takes it in the first cycle at or
-after its arrival in which the spike path does not issue a read. A spike read
-issued after that cycle sees the new row.
+A configuration access arriving at the source lookup in cycle a takes the
+table in the first cycle t >= a in which the spike path does not issue a read,
+or in cycle a+16 at the latest. In that cycle the spike path issues no read,
+so while the array presents a spike in every cycle a waiting access costs one
+spike read. A spike read issued after the access's cycle sees the new row.
 
 Ingress table
 ~~~~~~~~~~~~~
@@ -671,7 +673,8 @@ completes.
 
 A working array never holds an access that long. It must take each synapse
 word within 1,000 cycles (Neuron arrays in the integration notes), and a
-table access waits only for a stall of the lookup that serves it. Only a
+table access waits longer than 16 cycles only for a stall of the tag lookup
+(Where requests meet). Only a
 core whose array has stopped, or a stall kept up by the array for thousands
 of cycles on end, reaches the time-out. Because the register port serves one
 access at a time, the time-out is also what frees the port for the write to

@@ -46,8 +46,9 @@ package er_pkg;
   parameter int CORE_CLEAR_CYCLES = 512;
   parameter int INGRESS_CLEAR_CYCLES = 1024;
 
-  // configuration wait bound at the ingress table
+  // configuration wait bounds at the ingress table and the source table
   parameter int INGRESS_CFG_WAIT_LIMIT = 16;
+  parameter int SOURCE_CFG_WAIT_LIMIT = 16;
 
   // core access time-out at the register port
   parameter int ACCESS_TIMEOUT_CYCLES = 4096;

@@ -30,6 +30,7 @@ module source_lookup
 );
 
   localparam int ROOM_WIDTH = $clog2(EVENT_QUEUE_DEPTH + 1) + 2;
+  localparam int WAIT_WIDTH = $clog2(SOURCE_CFG_WAIT_LIMIT + 1);
 
   logic                        memory_enable;
   logic                        memory_write;
@@ -42,15 +43,30 @@ module source_lookup
   logic                        spike_at_memory;
   logic                        clear_write;
   logic [ROOM_WIDTH-1:0]       events_reserved;
+  logic [WAIT_WIDTH-1:0]       access_wait;
+  logic                        access_due;
 
   // Issue when the event queue has room for this row and every row in flight
   assign events_reserved = ROOM_WIDTH'(event_count)
                          + 2 * (ROOM_WIDTH'(spike_at_address) + ROOM_WIDTH'(spike_at_memory) + ROOM_WIDTH'(row_valid))
                          + 2;
-  assign spike_take = spike_valid && (events_reserved <= ROOM_WIDTH'(EVENT_QUEUE_DEPTH));
+  // A configuration access that has waited the limit holds the spike read off for one cycle
+  assign access_due = table_request && (access_wait == WAIT_WIDTH'(SOURCE_CFG_WAIT_LIMIT));
+  assign spike_take = spike_valid && (events_reserved <= ROOM_WIDTH'(EVENT_QUEUE_DEPTH)) && !access_due;
 
   // Give free slots to configuration
   assign table_grant = table_request && !spike_take;
+
+  // Cycles that the waiting access has been refused
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_wait <= '0;
+    end else if (!table_request || table_grant) begin
+      access_wait <= '0;
+    end else begin
+      access_wait <= access_wait + 1'b1;
+    end
+  end
 
   // Clear the source rows in the first half of the table clear
   assign clear_write = clear_busy && !clear_row[BANK_ROW_WIDTH-1];
