@@ -66,7 +66,10 @@ Register port
 The host drives the four-phase port on ``reg_clk`` and must wait for
 ``reg_ack`` at 0 before it raises ``reg_req`` again. After a core-domain
 reset, ``STATUS`` bit 1 of each core reads 1 and the tables read empty: the
-host must reload them.
+host must reload them. Write 1 to bits 1 and 0 first, then write the tables,
+then read ``STATUS``. If bit 1 reads 1 again, another reset came in between,
+so start over. After ``reg_rst_n``, write again both words of a row whose
+write was not acknowledged, the low word first.
 
 Stopped cores and the fence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -162,9 +162,12 @@ Register map
 ------------
 
 ``reg_addr`` is a word address. Unmapped addresses read 0, ignore writes and
-acknowledge as usual. Every access is free of side effects on repeat, because a
-core-domain reset can make the core side run an access twice. No register is
-cleared by a read.
+acknowledge as usual. Bits that a register does not name read 0 and ignore
+writes, and ``STATUS`` bits 2 and 3 are read only. No register is cleared by a
+read. Every access is free of side effects on repeat except a committing
+high-word write, whose repeat sets the half error. An access can run twice when
+a core-domain reset meets it, or when the host holds ``reg_req`` at 1 through
+``reg_rst_n`` (Core-domain reset and Register-port reset).
 
 ==============  ==================================================================
 Address         Contents
@@ -207,8 +210,7 @@ the count of the events in the cycles before the cycle in which it is read. Othe
 window are unmapped.
 
 ``DROP_COUNT``, ``FLITS_INJECTED``, ``FLITS_EJECTED`` and ``FENCE_DROPS``
-follow the same rules. Only ``rst_n`` resets ``CORE_ENABLE`` and the
-``TOP_STATUS`` time-out bit; ``reg_rst_n`` leaves them alone.
+follow the same rules. ``reg_rst_n`` resets no register of the map.
 
 Writing a 64-bit row
 ~~~~~~~~~~~~~~~~~~~~
@@ -219,8 +221,10 @@ high-word write, if the flag is set, commits ``{wdata, staging}`` to the row
 that it addresses and clears the flag. A high-word write without the flag
 commits nothing and sets the sticky half error. The staging register and its
 flag serve both tables. ``rst_n`` clears the flag and sets "core reset seen",
-so a host that finds that bit set must reload the core's tables. A read of
-either word reads the row from the table and returns the addressed half.
+so a host that finds that bit set must reload the core's tables in the order
+given in the integration notes (Pleione-ER integration notes, Register port).
+A read of either word reads the row from the table and returns the addressed
+half.
 
 Register port protocol
 ----------------------
@@ -755,7 +759,8 @@ after reset are held in the input FIFOs until the top's clear has ended.
 A register access in flight during ``rst_n`` alone is lost on the ``clk``
 side. If the ``reg_clk`` side is still holding its request, the ``clk`` side
 captures it again after the reset and the clears, and runs it a second time.
-Because no access has a side effect on repeat, the host sees one access.
+The host sees one access, apart from the exception that the register map
+gives for a committing high-word write.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~

@@ -140,9 +140,9 @@ without acknowledge and the next request is captured only after it. This
 keeps a stale acknowledge from completing a new access, however long a stalled
 lookup holds the bank.
 
-Accesses have no side effects on repeat, and no register clears on read,
-because a core-domain reset can make the ``clk`` side run an access a second
-time.
+No register clears on read, and every access but a committing high-word
+write has no side effect on repeat, because a reset can make the ``clk`` side
+run an access a second time (Pleione-ER interface, Register map).
 
 Core fence
 ~~~~~~~~~~
