@@ -140,7 +140,8 @@ type 3) cannot be stored. The table clear writes all ones to every bucket.
 A synapse word carries the matches of one bucket in three 11-bit slots, slot k
 in bits 11k+10 to 11k: valid (bit 11k+10), neuron (11k+9 to 11k+2) and type
 (11k+1 to 11k). Slot k is valid exactly when entry k of the bucket is not empty
-and its tag equals the looked-up tag. A bucket with no match sends no word.
+and its tag equals the looked-up tag. An invalid slot's other bits are 0. A
+bucket with no match sends no word.
 
 Ingress word
 ~~~~~~~~~~~~
@@ -238,8 +239,9 @@ read) and drops ``reg_req``. It may raise ``reg_req`` again once it has seen
 Crossing
 ~~~~~~~~
 
-The ``reg_clk`` side accepts a request at the first ``reg_clk`` edge at which
-``reg_req`` is 1, its own state is idle and its synchronized acknowledge is 0.
+The ``reg_clk`` side is idle when its request level and ``reg_ack`` are
+both 0. It accepts a request at the first ``reg_clk`` edge at which
+``reg_req`` is 1, it is idle and its synchronized acknowledge is 0.
 At that edge it loads the held request (address, data, write) and sets its
 request level. The held request has no reset and changes only at that edge.
 The ``clk`` side synchronizes the level through two registers, so it sees the
@@ -250,10 +252,12 @@ the access in the next cycle.
 
 When the access has completed, the ``clk`` side loads the held read data (no
 reset) and raises its acknowledge level. The ``reg_clk`` side synchronizes the
-acknowledge through two registers and, on seeing it at 1, loads ``reg_rdata``
-from the held read data and sets ``reg_ack``. When the host drops ``reg_req``
-the request level falls, the ``clk`` side then drops its acknowledge level, and
-the ``reg_clk`` side clears ``reg_ack`` once it sees that level at 0.
+acknowledge through two registers. It loads ``reg_rdata`` from the held read
+data and sets ``reg_ack`` at the third ``reg_clk`` edge after the acknowledge
+level rises (a ``reg_clk`` edge at the same instant does not count). When the
+host drops ``reg_req`` the request level falls, the ``clk`` side then drops its
+acknowledge level, and the ``reg_clk`` side clears ``reg_ack`` at the third
+``reg_clk`` edge after that level falls, counted in the same way.
 
 Each access therefore completes as issued or not at all. The ``clk`` side
 records whether the synchronized request fell while the access was in
@@ -294,7 +298,9 @@ bank can be read two cycles running. A configuration access to a tag bank
 (read, or a high-word write that commits) takes the bank in the first cycle at
 or after its arrival in which
 
-* the lookup does not issue a read to that bank, and
+* the lookup does not issue a read to that bank (a lookup issues its read of
+  a bucket in that bucket's offset cycle, at whose end the bank address
+  register loads), and
 * the lookup pipeline is not stalled in this cycle or the next one.
 
 The stall condition stands for "the bank's outputs hold a read that a stalled
@@ -737,15 +743,18 @@ Core-domain reset
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer on ``clk``. It must be held low for at least two ``clk`` periods
 (20 ns). While it is asserted no port of the cluster accepts a transfer, and
-until the clear behind a port has ended that port accepts none either:
-``arrayC_spike_ready`` is 0, register accesses wait, and no flit, tag or
+until the clear behind a port has ended that port accepts none either, except
+the mesh inputs, whose FIFOs hold the flits that a neighbor sends under its
+credits from the release cycle on until the top's clear has ended. In that
+time ``arrayC_spike_ready`` is 0, register accesses wait, and no flit, tag or
 synapse word is sent.
 
 A core-domain reset empties every queue, FIFO and pipeline, returns every
 credit counter to full, clears ``MESH_CONNECT``, the counters, the staging
-flag and the sticky half error, sets "core reset seen", and starts the table
-clears. The synchronized reset is released at the second ``clk`` edge after
-``rst_n`` rises, and the clears start in the cycle that begins at that edge.
+flag, the sticky half error and every owed ``cfg_ack``, sets "core reset
+seen", and starts the table clears. The synchronized reset is released at the
+second ``clk`` edge after ``rst_n`` rises, and the clears start in the cycle
+that begins at that edge (the release cycle).
 They take ``CORE_CLEAR_CYCLES`` (512) cycles in each core (both banks and
 the source table in parallel, writing all ones into the tag banks and zero
 into the source table) and ``INGRESS_CLEAR_CYCLES`` (1024) at the top.
@@ -753,8 +762,7 @@ A core's spike port, configuration accesses and lookups start in the first
 cycle after its clear. The top's mesh router, event inject, ingress lookup and
 event delivery start in the first cycle after the top's clear, as does the ``clk`` side of the register port.
 Mesh neighbors
-are expected to share ``rst_n``. Flits that a neighbor sends under its credits
-after reset are held in the input FIFOs until the top's clear has ended.
+are expected to share ``rst_n``.
 
 A register access in flight during ``rst_n`` alone is lost on the ``clk``
 side. If the ``reg_clk`` side is still holding its request, the ``clk`` side
