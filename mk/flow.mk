@@ -9,24 +9,27 @@ TOP_BUILD := $(ROOT)/build/pleione_er
 TEST_BUILD := $(ROOT)/build/core_router/tests
 
 # Sources
-# rtl/ holds release 2.2. Release 2.1's sources are rtl/ with 2.2's change, eco/access.patch, taken back out, and
-# release 2.0's are those with 2.1's change, eco/fence.patch, taken back out; each set is checked against its
-# release's sums. Both levels' release 2.0 databases are built from the 2.0 sources, and the 2.1 ECO synthesizes
-# the 2.1 sources. A file is rewritten only when its content changes, so the older layouts stay built while rtl/
-# moves on.
+# rtl/ holds release 4.0, from which both levels are laid out. The older releases' sources are rebuilt from it by
+# taking each release's change back out, newest first, and each set is checked against its release's sums:
+# release 3.0's without eco/source_wait.patch, 2.1's without eco/access.patch as well, and 2.0's without
+# eco/fence.patch as well. Only the flows of those releases read them, and make signoff runs none of those.
+# A file is rewritten only when its content changes.
 rtl_files = $(1)/common/er_pkg.sv $(filter-out $(1)/common/er_pkg.sv,$(sort $(wildcard $(1)/common/*.sv))) \
   $(sort $(wildcard $(1)/core/*.sv))
-RTL_22 := $(ROOT)/rtl
+RTL_40 := $(ROOT)/rtl
+RTL_30 := $(ROOT)/build/release_3.0/rtl
+RTL_30_CHECK := $(ROOT)/build/release_3.0/sources.ok
 RTL_21 := $(ROOT)/build/release_2.1/rtl
 RTL_21_CHECK := $(ROOT)/build/release_2.1/sources.ok
 RTL_20 := $(ROOT)/build/release_2.0/rtl
 RTL_20_CHECK := $(ROOT)/build/release_2.0/sources.ok
 RTL_PACKAGE := $(RTL_20)/common/er_pkg.sv
 RTL_COMMON := $(filter $(RTL_20)/common/%,$(call rtl_files,$(RTL_20)))
-CORE_SOURCES := $(patsubst $(RTL_22)/%,$(RTL_20)/%,$(call rtl_files,$(RTL_22)))
-TOP_SOURCES := $(CORE_SOURCES) $(patsubst $(RTL_22)/%,$(RTL_20)/%,$(sort $(wildcard $(RTL_22)/top/*.sv)))
-TOP_SOURCES_21 := $(patsubst $(RTL_22)/%,$(RTL_21)/%,$(call rtl_files,$(RTL_22)) $(sort $(wildcard $(RTL_22)/top/*.sv)))
-TOP_SOURCES_22 := $(call rtl_files,$(RTL_22)) $(sort $(wildcard $(RTL_22)/top/*.sv))
+CORE_SOURCES := $(call rtl_files,$(RTL_40))
+TOP_SOURCES_40 := $(CORE_SOURCES) $(sort $(wildcard $(RTL_40)/top/*.sv))
+TOP_SOURCES := $(patsubst $(RTL_40)/%,$(RTL_20)/%,$(TOP_SOURCES_40))
+TOP_SOURCES_21 := $(patsubst $(RTL_40)/%,$(RTL_21)/%,$(TOP_SOURCES_40))
+TOP_SOURCES_30 := $(patsubst $(RTL_40)/%,$(RTL_30)/%,$(TOP_SOURCES_40))
 
 # rebuild_sources TARGET_RTL,FROM_RTL,PATCH,SUMS,RELEASE: take PATCH back out of a copy of FROM_RTL, check the copy
 # against SUMS, and write the files that differ into TARGET_RTL
@@ -44,8 +47,13 @@ echo "release $(5): sources rebuilt from $(notdir $(2))/ and $(notdir $(3)), equ
 touch $@
 endef
 
-$(RTL_21_CHECK): $(TOP_SOURCES_22) $(ROOT)/eco/access.patch $(ROOT)/eco/release_2.1/sources.sha256
-	$(call rebuild_sources,$(RTL_21),$(RTL_22),$(ROOT)/eco/access.patch,$(ROOT)/eco/release_2.1/sources.sha256,2.1)
+$(RTL_30_CHECK): $(TOP_SOURCES_40) $(ROOT)/eco/source_wait.patch $(ROOT)/eco/release_3.0/sources.sha256
+	$(call rebuild_sources,$(RTL_30),$(RTL_40),$(ROOT)/eco/source_wait.patch,$(ROOT)/eco/release_3.0/sources.sha256,3.0)
+
+$(RTL_30)/%.sv: $(RTL_30_CHECK) ;
+
+$(RTL_21_CHECK): $(TOP_SOURCES_30) $(ROOT)/eco/access.patch $(ROOT)/eco/release_2.1/sources.sha256
+	$(call rebuild_sources,$(RTL_21),$(RTL_30),$(ROOT)/eco/access.patch,$(ROOT)/eco/release_2.1/sources.sha256,2.1)
 
 $(RTL_21)/%.sv: $(RTL_21_CHECK) ;
 

@@ -41,9 +41,9 @@ eco22-patch-pleione_er: $(ECO22_TOP_PATCH)/edits.json
 eco22-pleione_er: $(ECO22_TOP_FINAL)/pleione_er.gds
 
 # Release 2.2 synthesized at 8 ns: the netlist that the patch is found from and sign-off's equivalence checks take
-$(ECO22_TOP_SYNTH)/pleione_er.v: $(TOP_SOURCES_22) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(FLOW_PLATFORM)/memories.txt
+$(ECO22_TOP_SYNTH)/pleione_er.v: $(TOP_SOURCES_30) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(FLOW_PLATFORM)/memories.txt
 	mkdir -p $(@D)
-	SYNTH_TOP=pleione_er SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SOURCES_22)" SYNTH_INCLUDE=$(RTL_22)/common \
+	SYNTH_TOP=pleione_er SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SOURCES_30)" SYNTH_INCLUDE=$(RTL_30)/common \
 	  SYNTH_BLACKBOXES=core_router SYNTH_LIBS="$(call slow_libs,$(TOP_MEMORIES))" SYNTH_LEF="$(TECH_LEFS)" \
 	  SYNTH_SDC=$(TOP_SDC) SYNTH_DONT_USE="$$(cat $(ROOT)/flow/common/dont_use.txt)" \
 	  $(SYNTH_RUN) >$(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }

@@ -47,9 +47,9 @@ r30-route: $(R30_TOP_RESULTS)/5_route.odb
 r30-final: $(R30_TOP_FINAL)/pleione_er.gds
 
 # Release 2.2's RTL synthesized at 8 ns: the netlist that the flow starts from and sign-off's equivalence takes
-$(R30_TOP_SYNTH)/pleione_er.v: $(TOP_SOURCES_22) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(FLOW_PLATFORM)/memories.txt
+$(R30_TOP_SYNTH)/pleione_er.v: $(TOP_SOURCES_30) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(FLOW_PLATFORM)/memories.txt
 	mkdir -p $(@D)
-	SYNTH_TOP=pleione_er SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SOURCES_22)" SYNTH_INCLUDE=$(RTL_22)/common \
+	SYNTH_TOP=pleione_er SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SOURCES_30)" SYNTH_INCLUDE=$(RTL_30)/common \
 	  SYNTH_BLACKBOXES=core_router SYNTH_LIBS="$(call slow_libs,$(TOP_MEMORIES))" SYNTH_LEF="$(TECH_LEFS)" \
 	  SYNTH_SDC=$(TOP_SDC) SYNTH_DONT_USE="$$(cat $(ROOT)/flow/common/dont_use.txt)" \
 	  $(SYNTH_RUN) >$(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
@@ -131,38 +131,3 @@ $(R30_TOP_BUILD)/routed.png: $(R30_TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleion
 runs-picture-r30: $(R30_TOP_BUILD)/routed.png
 	convert $< -resize 800x800 -colors 64 $(ROOT)/runs/pleione_er_routed_3.0.png
 	convert $(R30_TOP_BUILD)/band.png -resize 1600x -colors 64 $(ROOT)/runs/pleione_er_band_3.0.png
-
-# Shipped layouts
-# Release 3.0 is the new top on the release 2.1 partition. Sign-off, the own checks and the hand-off read these;
-# the older releases are built at their own commits.
-CORE_FINAL := $(R30_CORE_FINAL)
-CORE_VIEWS := $(R30_CORE_VIEWS)
-TOP_FINAL := $(R30_TOP_FINAL)
-TOP_FINAL_ODB := $(R30_TOP_RESULTS)/6_final.odb
-TOP_SYNTH := $(R30_TOP_SYNTH)/pleione_er.v
-
-# Sign-off's frozen check must fail on the 3.0 top with one signal pin moved 20 um along its edge
-.PHONY: frozen-pin-bad
-frozen-pin-bad: $(R30_TOP_FINAL)/pleione_er.gds
-	mkdir -p $(R30_TOP_BUILD)/frozen_bad
-	perl -pe '$$pin = 1 if /^    - mesh_e_in_flit\[0\] /; $$pin = 0 if $$pin && s/FIXED \( (\d+) (\d+) \)/"FIXED ( $$1 " . ($$2 + 20000) . " )"/e' \
-	  $(R30_TOP_FINAL)/pleione_er.def >$(R30_TOP_BUILD)/frozen_bad/pleione_er.def
-	! cmp -s $(R30_TOP_FINAL)/pleione_er.def $(R30_TOP_BUILD)/frozen_bad/pleione_er.def
-	cd $(ROOT) && signoff run signoff/pleione_er.toml --only frozen -j 2 --out build/pleione_er/r30/frozen_bad/signoff \
-	  -D top_def=build/pleione_er/r30/frozen_bad/pleione_er.def >$(R30_TOP_BUILD)/frozen_bad/signoff.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)|fail |SIGNOFF" $(R30_TOP_BUILD)/frozen_bad/signoff.log; \
-	  if [ $$status -ne 0 ] && grep -q "^FAIL  frozen" $(R30_TOP_BUILD)/frozen_bad/signoff.log \
-	    && grep -q "mesh_e_in_flit\[0\]" $(R30_TOP_BUILD)/frozen_bad/signoff.log; then \
-	    echo "frozen-pin-bad: frozen failed on the moved pin, as it must"; \
-	  else \
-	    echo "frozen-pin-bad: FAIL frozen passed or failed for another reason (exit $$status)"; exit 1; \
-	  fi
-
-# Worst path and the register port's paths from acknowledge_owed, flat at the slow corner, at each grade
-.PHONY: port-paths
-port-paths: $(OWN_SPEF_READY)
-	mkdir -p $(OWN_BUILD)
-	$(foreach grade,$(OWN_GRADES),\
-	  $(call flat_env,$(grade)) FLAT_CORNER=slow FLAT_MODE=func $(OWN_ROUTER) $(ROOT)/scripts/runs/port_paths.tcl \
-	    >$(OWN_BUILD)/port_paths_$(grade).log 2>&1 || { tail -5 $(OWN_BUILD)/port_paths_$(grade).log; exit 1; }; \
-	  grep "^port_paths" $(OWN_BUILD)/port_paths_$(grade).log;)

@@ -24,7 +24,7 @@ handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff
 
 # Final databases of both levels
 handoff_odb_pleione_er := $(TOP_FINAL_ODB)
-handoff_odb_core_router := $(ECO22_CORE_FINAL)/core_router.odb
+handoff_odb_core_router := $(CORE_FINAL)/core_router.odb
 HANDOFF_LAYOUTS = $(handoff_odb_pleione_er) $(handoff_odb_core_router) $(TOP_FINAL)/pleione_er.gds \
   $(TOP_FINAL)/pleione_er.def $(CORE_VIEWS)/core_router_slow.lib
 
@@ -103,11 +103,17 @@ handoff-gds-bad: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF)/netlist/core_router.
 	  fi
 
 # Partition in the merged GDS
-# Release 3.0 reuses the partition of release 2.1 as released, so the core_router cell of the merged stream must
-# equal that release's record on every layer, and the top must place it once for each instance.
-HANDOFF_PARTITION_RECORD := $(ROOT)/eco/release_2.1/core_router.json
+# The core_router cell of the merged stream must equal the partition's final GDS on every layer, as a record of
+# it written here gives it, and the top must place it once for each instance.
+HANDOFF_PARTITION_RECORD := $(ROOT)/build/records/core_router_final.json
 PARTITION_STREAM = $(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_CHECKS)/partition_stream.py --record $(HANDOFF_PARTITION_RECORD) \
   --placements $(words $(HANDOFF_PARTITIONS))
+
+$(HANDOFF_PARTITION_RECORD): $(CORE_FINAL)/core_router.gds $(ROOT)/scripts/eco/release_record.py
+	mkdir -p $(@D)
+	$(RELEASE_RECORD) --write --source "the build's final partition, for the hand-off's stream check" \
+	  --def $(CORE_FINAL)/core_router.def --gds $< --record $@.partial --label "partition record"
+	mv $@.partial $@
 
 $(HANDOFF)/partition_stream.txt: $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_PARTITION_RECORD) \
   $(HANDOFF_CHECKS)/partition_stream.py
@@ -117,15 +123,15 @@ $(HANDOFF)/partition_stream.txt: $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_PARTITI
 
 handoff-partition-stream: $(HANDOFF)/partition_stream.txt
 
-# The check must fail on a merged stream whose core_router cell holds the release 2.0 partition, and on one that
-# places core_router three times
-handoff-partition-stream-bad: $(HANDOFF)/gds/pleione_er.gds
+# The check must fail on a merged stream whose core_router cell holds the partition as routed, before its spare
+# groups, and on one that places core_router three times
+handoff-partition-stream-bad: $(HANDOFF)/gds/pleione_er.gds $(HANDOFF_PARTITION_RECORD)
 	mkdir -p $(HANDOFF_BAD)
 	$(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_CASES)/swap_partition.py --input $< --partition $(CORE_FINAL_20)/core_router.gds \
-	  --cell core_router --output $(HANDOFF_BAD)/partition_2.0.gds
+	  --cell core_router --output $(HANDOFF_BAD)/partition_unspared.gds
 	$(HANDOFF_PYTHON_KLAYOUT) $(HANDOFF_CASES)/swap_partition.py --input $< --drop-placement --cell core_router \
 	  --output $(HANDOFF_BAD)/partition_dropped.gds
-	for case in "2.0|FAIL layers: .* differ|Activ (1/0) differs" \
+	for case in "unspared|FAIL layers: .* differ|Activ (1/0) differs" \
 	  "dropped|FAIL core_router is placed 3 times, not 4|PASS layers: all 34"; do \
 	  name=$${case%%|*}; rest=$${case#*|}; first=$${rest%%|*}; second=$${rest#*|}; \
 	  log=$(HANDOFF_BAD)/partition_stream_$$name.log; \

@@ -4,15 +4,14 @@ MASK_LIST_PYTHON = $${PYTHON_EXE:-python3}
 MASK_LIST_BUILD := $(ROOT)/build/records/mask_list
 MASK_LIST_CASES := $(ROOT)/tests/cases/mask_list
 RELEASE_RECORD = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/release_record.py
-OUTLINE_DEF = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/outline_def.py --macros core_router $(TOP_MEMORIES)
+OUTLINE_DEF_SCRIPT = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/outline_def.py
 
 # Records
-# Release 3.0 lays the top out anew, so its masks are listed against the top of release 2.2, the last release
-# made. The partition is that of release 2.1, which release 2.2 shipped unchanged.
-MASK_LIST_RELEASE := 2.2
-MASK_LIST_RECORD := $(ROOT)/eco/release_2.2/pleione_er.json
-PARTITION_RECORD := $(ROOT)/eco/release_2.1/core_router.json
-RECORDS_30 := $(ROOT)/eco/release_3.0
+# Release 4.0 lays both levels out anew, so its masks are listed against release 3.0, the last release made.
+MASK_LIST_RELEASE := 3.0
+MASK_LIST_RECORD := $(ROOT)/eco/release_3.0/pleione_er.json
+PARTITION_RECORD := $(ROOT)/eco/release_3.0/core_router.json
+RECORDS_40 := $(ROOT)/eco/release_4.0
 
 # A full mask set may change every layer. Set MASK_LIST_FLAGS=--metal-only for a metal-only release, which must
 # change Metal1 to Metal4 and Via1 to Via3 alone.
@@ -29,56 +28,52 @@ RECORD_DEF_core_router = $(CORE_FINAL)/core_router.def
 RECORD_GDS_core_router = $(CORE_FINAL)/core_router.gds
 
 .PHONY: mask-list mask-list-metal2 mask-list-bad-layer mask-list-bad-cell mask-list-bad-metal5 mask-list-bad \
-  release-records release-records-bad release-records-3.0 release-records-3.0-write
+  release-records-bad release-records-4.0 release-records-4.0-write
 
 mask-list:
 	mkdir -p $(MASK_LIST_BUILD)
 	$(MASK_LIST) --gds $(MASK_LIST_GDS) --record $(MASK_LIST_RECORD) --against "release $(MASK_LIST_RELEASE)" $(MASK_LIST_FLAGS) \
 	  --output $(MASK_LIST_BUILD)/mask_list.txt
 
-# The hand-off's mask list of release 3.0
+# The hand-off's mask list of release 4.0
 $(HANDOFF)/mask_list.txt: $(HANDOFF)/gds/pleione_er.gds $(MASK_LIST_RECORD) $(PARTITION_RECORD) \
   $(ROOT)/scripts/handoff/mask_list.py
 	$(MASK_LIST) --gds $< --record $(MASK_LIST_RECORD) --against "release $(MASK_LIST_RELEASE)" $(MASK_LIST_FLAGS) \
-	  --label "release 3.0" --output $@.partial >$(HANDOFF)/mask_list.log 2>&1; status=$$?; \
+	  --label "release 4.0" --output $@.partial >$(HANDOFF)/mask_list.log 2>&1; status=$$?; \
 	  cat $(HANDOFF)/mask_list.log; test $$status -eq 0
 	mv $@.partial $@
 
-# Hold the build's partition to the release 2.1 record
-# The top of release 3.0 has no record until its clean build writes one (release-records-3.0-write).
-release-records:
-	$(RELEASE_RECORD) --def $(RECORD_DEF_core_router) --gds $(RECORD_GDS_core_router) --record $(PARTITION_RECORD) \
-	  --label "release 2.1 core_router"
-
-# Write the records of release 3.0 from the hand-off
+# Write the records of release 4.0 from the hand-off
 # RECORD_SOURCE names the clean build and its commit, such as "clean build of commit 0123abc".
-release-records-3.0-write: $(HANDOFF)/gds/pleione_er.gds
-	@test -n "$(RECORD_SOURCE)" || { echo "release-records-3.0-write: FAIL set RECORD_SOURCE to the build and commit"; exit 1; }
-	mkdir -p $(RECORDS_30)
-	$(RELEASE_RECORD) --write --source "$(RECORD_SOURCE), the hand-off of release 3.0" \
-	  --def $(RECORD_DEF_pleione_er) --gds $(RECORD_GDS_pleione_er) --record $(RECORDS_30)/pleione_er.json \
-	  --label "release 3.0 pleione_er"
-	$(RELEASE_RECORD) --write --source "$(RECORD_SOURCE), the hand-off of release 3.0; the partition is its release 2.1 layout" \
-	  --def $(RECORD_DEF_core_router) --gds $(RECORD_GDS_core_router) --record $(RECORDS_30)/core_router.json \
-	  --label "release 3.0 core_router"
-	$(OUTLINE_DEF) --def $(RECORD_DEF_pleione_er) --output $(RECORDS_30)/pleione_er_outline.def \
-	  --source "release 3.0's top, the $(RECORD_SOURCE)"
-	cd $(ROOT) && sha256sum $$(find rtl -name '*.sv' | sort) >$(RECORDS_30)/sources.sha256
+release-records-4.0-write: $(HANDOFF)/gds/pleione_er.gds
+	@test -n "$(RECORD_SOURCE)" || { echo "release-records-4.0-write: FAIL set RECORD_SOURCE to the build and commit"; exit 1; }
+	mkdir -p $(RECORDS_40)
+	for level in pleione_er core_router; do \
+	  case $$level in \
+	    pleione_er) def=$(RECORD_DEF_pleione_er); gds=$(RECORD_GDS_pleione_er); macros="core_router $(TOP_MEMORIES)";; \
+	    core_router) def=$(RECORD_DEF_core_router); gds=$(RECORD_GDS_core_router); macros="$(CORE_MEMORIES)";; \
+	  esac; \
+	  $(RELEASE_RECORD) --write --source "$(RECORD_SOURCE), the hand-off of release 4.0" \
+	    --def $$def --gds $$gds --record $(RECORDS_40)/$$level.json --label "release 4.0 $$level" || exit 1; \
+	  $(OUTLINE_DEF_SCRIPT) --macros $$macros --def $$def --output $(RECORDS_40)/$${level}_outline.def \
+	    --source "release 4.0's $$level, the $(RECORD_SOURCE)" || exit 1; \
+	done
+	cd $(ROOT) && sha256sum $$(find rtl -name '*.sv' | sort) >$(RECORDS_40)/sources.sha256
 
-# Hold both levels of a build to the release 3.0 records
-release-records-3.0: $(HANDOFF)/gds/pleione_er.gds
-	@test -d $(RECORDS_30) || { echo "release-records-3.0: FAIL $(RECORDS_30) does not exist; write it from the clean build first"; exit 1; }
+# Hold both levels of a build to the release 4.0 records
+release-records-4.0: $(HANDOFF)/gds/pleione_er.gds
+	@test -d $(RECORDS_40) || { echo "release-records-4.0: FAIL $(RECORDS_40) does not exist; write it from the clean build first"; exit 1; }
 	status=0; \
 	for level in pleione_er core_router; do \
 	  case $$level in \
-	    pleione_er) def=$(RECORD_DEF_pleione_er); gds=$(RECORD_GDS_pleione_er);; \
-	    core_router) def=$(RECORD_DEF_core_router); gds=$(RECORD_GDS_core_router);; \
+	    pleione_er) def=$(RECORD_DEF_pleione_er); gds=$(RECORD_GDS_pleione_er); macros="core_router $(TOP_MEMORIES)";; \
+	    core_router) def=$(RECORD_DEF_core_router); gds=$(RECORD_GDS_core_router); macros="$(CORE_MEMORIES)";; \
 	  esac; \
-	  $(RELEASE_RECORD) --def $$def --gds $$gds --record $(RECORDS_30)/$$level.json \
-	    --label "release 3.0 $$level" || status=1; \
+	  $(RELEASE_RECORD) --def $$def --gds $$gds --record $(RECORDS_40)/$$level.json \
+	    --label "release 4.0 $$level" || status=1; \
+	  $(OUTLINE_DEF_SCRIPT) --check --macros $$macros --def $$def --output $(RECORDS_40)/$${level}_outline.def \
+	    --source "release 4.0's $$level" || status=1; \
 	done; \
-	$(OUTLINE_DEF) --check --def $(RECORD_DEF_pleione_er) --output $(RECORDS_30)/pleione_er_outline.def \
-	  --source "release 3.0's top" || status=1; \
 	exit $$status
 
 # Run a command that must fail with exit 1 and print every given line
@@ -93,7 +88,7 @@ define mask_list_expect_failure
 	  fi
 endef
 
-# A stream that lost GatPoly must fail against release 2.2
+# A stream that lost GatPoly must fail against the last release
 mask-list-bad-layer: $(HANDOFF)/gds/pleione_er.gds
 	mkdir -p $(MASK_LIST_BUILD)
 	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $< --drop-layer 5/0 --output $(MASK_LIST_BUILD)/no_gatpoly.gds
@@ -141,16 +136,24 @@ mask-list-bad-metal5: $(MASK_LIST_OWN_RECORD)
 
 mask-list-bad: mask-list-bad-layer mask-list-bad-cell mask-list-bad-metal5
 
-# The partition's record check must fail on its GDS with one inverter moved, and on the release 2.0 partition
-release-records-bad:
-	mkdir -p $(MASK_LIST_BUILD)
+# The record check must fail on the partition's GDS with one inverter moved, and on the partition as routed,
+# before its spare groups, each against a record of the build's partition written here
+MASK_LIST_PARTITION_RECORD := $(MASK_LIST_BUILD)/core_router.json
+
+$(MASK_LIST_PARTITION_RECORD): $(RECORD_GDS_core_router) $(ROOT)/scripts/eco/release_record.py
+	mkdir -p $(@D)
+	$(RELEASE_RECORD) --write --source "the build's final partition, for the record check's cases" \
+	  --def $(RECORD_DEF_core_router) --gds $< --record $@.partial --label "partition record"
+	mv $@.partial $@
+
+release-records-bad: $(MASK_LIST_PARTITION_RECORD)
 	$(MASK_LIST_PYTHON) $(MASK_LIST_CASES)/move_shape.py --input $(RECORD_GDS_core_router) --top core_router \
 	  --cell sg13g2_inv_1 --dx 0.48 --output $(MASK_LIST_BUILD)/partition_bad_cell.gds
 	$(call mask_list_expect_failure,release-records-bad-cell,\
 	  $(RELEASE_RECORD) --def $(RECORD_DEF_core_router) --gds $(MASK_LIST_BUILD)/partition_bad_cell.gds \
-	  --record $(PARTITION_RECORD) --label "release 2.1 core_router (moved inverter)",\
+	  --record $(MASK_LIST_PARTITION_RECORD) --label "core_router (moved inverter)",\
 	  "Activ (1/0) differs|PASS placement_sha256|FAIL layers:")
-	$(call mask_list_expect_failure,release-records-bad-2.0,\
+	$(call mask_list_expect_failure,release-records-bad-unspared,\
 	  $(RELEASE_RECORD) --def $(CORE_FINAL_20)/core_router.def --gds $(CORE_FINAL_20)/core_router.gds \
-	  --record $(PARTITION_RECORD) --label "release 2.1 core_router (release 2.0)",\
+	  --record $(MASK_LIST_PARTITION_RECORD) --label "core_router (before its spare groups)",\
 	  "FAIL cells is|FAIL placement_sha256|FAIL connectivity_sha256|FAIL layers:")

@@ -2,18 +2,18 @@
 
 # Read before signoff.mk, so its variables and expect_failure are used in recipes only.
 SPARE_CASES := $(ROOT)/tests/cases/spares
-SPARE_PARTITION_DEF := $(ROOT)/build/core_router/eco/final/core_router.def
-SPARE_PARTITION_NETLIST := $(ROOT)/build/core_router/eco/final/core_router.v
+SPARE_PARTITION_DEF := $(CORE_FINAL)/core_router.def
+SPARE_PARTITION_NETLIST := $(CORE_FINAL)/core_router.v
 
 # Layouts and release that own-spares checks
-# Release 3.0 lays the top out anew with new spare groups and keeps the partition of release 2.1, so the
-# specification's table of spares in use starts again at 3.0.
+# Release 4.0 lays both levels out anew with new spare groups, so the specification's table of spares in use
+# starts again at 4.0.
 SPARE_TOP_DEF ?= $(TOP_FINAL)/pleione_er.def
-SPARE_RELEASE ?= 3.0
+SPARE_RELEASE ?= 4.0
 
 # The top's DEF needs the partition's size and class only, which every abstract of release 2.0 and later gives.
 SPARE_LEFS = $(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES) $(TOP_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef) \
-  $(ROOT)/build/core_router/views/core_router.lef
+  $(CORE_VIEWS)/core_router.lef
 # The specification's group (Spare cells), tie cells aside, and its distance in um
 SPARE_KIT := sg13g2_inv_2=2 sg13g2_nand2_2=2 sg13g2_nor2_2=2 sg13g2_a21oi_2=1 sg13g2_mux2_2=1 sg13g2_dfrbp_1=2
 SPARE_DISTANCE := 150
@@ -35,7 +35,7 @@ own-spares:
 	done; \
 	exit $$status
 
-# Bad inputs, each made from the partition's DEF, the release 3.0 top's DEF or a copy of the specification
+# Bad inputs, each made from the partition's DEF, the top's DEF or a copy of the specification
 own-spares-bad: own-spares-unlisted-bad own-spares-listed-bad own-spares-untied-bad own-spares-untied-top-bad \
   own-spares-distance-bad own-spares-unstated-bad own-spares-history-bad
 
@@ -52,12 +52,12 @@ own-spares-listed-bad:
 	mkdir -p $(OWN_BUILD)/bad
 	sed '/^None  *``core_router``/s/^None                 /``spare_g000_mux2_0``/' \
 	  $(ROOT)/doc/specification.rst >$(OWN_BUILD)/bad/spec_listed.rst
-	grep -q '^``spare_g000_mux2_0``  *``core_router``  *3.0 ' $(OWN_BUILD)/bad/spec_listed.rst
-	$(call expect_failure,spares_listed,FAIL spare_g000_mux2_0 (listed for release 3.0) drives no net,\
+	grep -q '^``spare_g000_mux2_0``  *``core_router``  *4.0 ' $(OWN_BUILD)/bad/spec_listed.rst
+	$(call expect_failure,spares_listed,FAIL spare_g000_mux2_0 (listed for release 4.0) drives no net,\
 	  $(subst --spec $(ROOT)/doc/specification.rst,--spec $(OWN_BUILD)/bad/spec_listed.rst,$(SPARE_CHECK)) \
 	  --level core_router --release $(SPARE_RELEASE) --def $(SPARE_PARTITION_DEF))
 
-# An unused spare with an input on a signal net must fail, in the partition and in the release 3.0 top
+# An unused spare with an input on a signal net must fail, in the partition and in the top
 own-spares-untied-bad:
 	mkdir -p $(OWN_BUILD)/bad
 	$(SPARE_BAD) --input $(SPARE_PARTITION_DEF) --output $(OWN_BUILD)/bad/spare_untied.def --untie-input
@@ -87,8 +87,8 @@ own-spares-unstated-bad:
 
 # A release ahead of the table's first row for the level must not pass
 own-spares-history-bad:
-	$(call expect_failure,spares_history,FAIL cannot run.* covers core_router from release 3.0 on,\
-	  $(SPARE_CHECK) --level core_router --release 2.2 --def $(SPARE_PARTITION_DEF))
+	$(call expect_failure,spares_history,FAIL cannot run.* covers core_router from release 4.0 on,\
+	  $(SPARE_CHECK) --level core_router --release 3.0 --def $(SPARE_PARTITION_DEF))
 
 # The scan check must fail on a functional flop that its chain skips
 own-scan-unchained-bad:

@@ -6,8 +6,8 @@ patience = 2
 
 [files]
 synth = "build/core_router/synth/core_router.v"
-def = "build/core_router/eco22/final/core_router.def"
-gds = "build/core_router/eco22/final/core_router.gds"
+def = "build/core_router/r40/final/core_router.def"
+gds = "build/core_router/r40/final/core_router.gds"
 
 [[mode]]
 name = "func"
@@ -58,9 +58,8 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Release 2.2: the partition of release 2.1, unchanged
+# Release 4.0: a new layout of the partition in release 3.0's outline and pins
 [frozen]
-start = "build/core_router/eco/final/core_router.def"
-keep = ["ports", "logic", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "release 2.2 keeps the partition of release 2.1 as it is"
+start = "eco/release_3.0/core_router_outline.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 4.0 lays the partition out anew from rtl/, and chip integration sees no change but timing"
