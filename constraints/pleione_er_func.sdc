@@ -23,17 +23,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Test controls are held at 0 only where the mode is judged on its own. The
-# flow leaves them free so that shift paths get hold repair too.
+# Test controls
+# test_mode is static in this mode, so the flow holds it at 0 as sign-off does. Sign-off holds scan_en at 0 as
+# well, but the flow leaves it free, so that its paths are timed and repaired at this mode's port budget, which
+# is tighter than the shift mode's.
+set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Functional mode: scan shift and the reset bypass are off
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: reset synchronizers in use
-    set_case_analysis 0 [get_ports test_mode]
-} else {
-    # The flow leaves both free for hold repair only. Sign-off holds each at 0 in this mode and times scan_en at
-    # the 40 ns shift period in the shift mode, so their setup at the functional period is not repaired.
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Scan chains 0 to 19 shift on clk, chain 20 on reg_clk

@@ -23,12 +23,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Test controls are held at 1 only where the mode is judged on its own. The
-# flow leaves them free so that one set of constraints closes both modes.
+# Test mode
+# Sign-off holds test_mode at 1, so the reset synchronizers are bypassed. scan_en stays free and is timed as the
+# 16 ns input below, since it switches between shift and capture.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Shift mode: every scan flop takes its scan input
-    set_case_analysis 1 [get_ports scan_en]
-    # Shift mode: reset synchronizers bypassed
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -88,6 +86,13 @@ set_input_delay {*}$clk_outside -max 16.0 $test_controls
 set_input_delay {*}$clk_outside -min 0.0 $test_controls
 set_input_delay {*}$clk_outside -max 16.0 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
+# scan_en also reaches the chain on reg_clk, so it is an input of each clock. The tester gives it against each
+# clock's edge, and its launch against one clock is no path to the other clock's flops, which the crossing bound
+# below would otherwise take.
+set_input_delay {*}$reg_clk_outside -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_clk_outside -min 0.0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 set_input_delay {*}$reg_clk_outside -max 16.0 $reg_clk_scan_inputs
 set_input_delay {*}$reg_clk_outside -min 0.0 $reg_clk_scan_inputs
 set_output_delay {*}$clk_outside -max 16.0 $clk_scan_outputs

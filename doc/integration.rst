@@ -445,7 +445,9 @@ Test
 
 The cluster has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``,
 all on the west edge. In the ``shift`` mode both clocks run at 40 ns with
-``scan_en`` and ``test_mode`` at 1. In the ``func`` mode both are 0.
+``test_mode`` at 1, and ``scan_en`` is 1 while you shift and 0 for a capture
+cycle. It must settle within 16 ns of the ``clk`` edge, as the other inputs
+of that mode must. In the ``func`` mode both are 0.
 ``scan_en`` is also the test enable of every clock gate, so it opens them all
 while you shift. The chains, from the scan chain check of the own checks of
 the clean ``make signoff`` of release 3.0:

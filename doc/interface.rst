@@ -787,9 +787,9 @@ is lost.
 Modes
 ~~~~~
 
-=========  =====  =======  =======  =========
-Mode       clk    reg_clk  scan_en  test_mode
-=========  =====  =======  =======  =========
-``func``   10 ns  40 ns    0        0
-``shift``  40 ns  40 ns    1        1
-=========  =====  =======  =======  =========
+=========  =====  =======  ===================  =========
+Mode       clk    reg_clk  scan_en              test_mode
+=========  =====  =======  ===================  =========
+``func``   10 ns  40 ns    0                    0
+``shift``  40 ns  40 ns    1, 0 for a capture   1
+=========  =====  =======  ===================  =========

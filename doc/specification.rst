@@ -226,8 +226,10 @@ Clock        Period         Domain    Registers
 ``clk`` runs at 10 ns in the 100 MHz grade and at 8 ns in the 125 MHz grade.
 The grades share the layout, the cycle behaviour at every port and every other
 limit, so a 125 MHz cluster drops into a 100 MHz slot unchanged. The two clocks
-are asynchronous, and the only crossing is in the register port. In the ``shift`` mode both clocks run at 40 ns with ``scan_en`` and
-``test_mode`` at 1. Uncertainty is 0.3 ns for setup and 50 ps for hold in
+are asynchronous, and the only crossing is in the register port. In the
+``shift`` mode both clocks run at 40 ns with ``test_mode`` at 1, and
+``scan_en`` is timed as an input like the others of that mode, so that it can
+fall for a capture cycle. Uncertainty is 0.3 ns for setup and 50 ps for hold in
 both modes. Setup is signed off at the slow corner (1.08 V, 125 C) with 5% OCV,
 hold at the slow and fast corners.
 
@@ -365,12 +367,14 @@ The constraints hold the exceptions below and no others. The endpoint counts
 are those that the top's sign-off run from a clean checkout (run record
 Frozen outline, commit 50b7274) gives for each exception at the slow corner,
 1,396 in all out of 12,928 timed endpoints. The partition's constraints hold
-only its two case analyses, which except no endpoint.
+only its functional case analysis of ``scan_en``, which excepts no endpoint.
 
 =====  =====================================  ==============================  =========  ===========================================
 Mode   Exception                              Matches                         Endpoints  Reason
 =====  =====================================  ==============================  =========  ===========================================
-func   ``set_case_analysis 0``                ``scan_en``                     none       Functional mode, no shift
+func   ``set_case_analysis 0``                ``scan_en``                     none       Functional mode, no shift. Sign-off
+                                                                                         only, so the flow times and repairs
+                                                                                         ``scan_en`` at this mode's port budget
 func   ``set_case_analysis 0``                ``test_mode``                   none       Functional mode, reset synchronizers in use
 func   ``set_max_delay P``    from ports      ``rst_n``, ``reg_rst_n``        8          Asynchronous assertion, release through a
                                                                                          two-stage synchronizer
@@ -381,7 +385,6 @@ func   ``set_max_delay P``                    ``clk`` to ``reg_clk``          33
                                                                                          synchronized acknowledge level
 func   ``set_false_path -hold``               ``reg_clk`` to ``clk``          50         Asynchronous clocks have no hold relation
 func   ``set_false_path -hold``               ``clk`` to ``reg_clk``          33         Asynchronous clocks have no hold relation
-shift  ``set_case_analysis 1``                ``scan_en``                     none       Every scan flop takes its scan input
 shift  ``set_case_analysis 1``                ``test_mode``                   none       Reset synchronizers bypassed
 shift  ``set_max_delay P``    from ports      ``rst_n``, ``reg_rst_n``        524        As in func, and through the bypass to
                                                                                          every reset pin
@@ -622,14 +625,14 @@ lists every spare that a release puts to use, with the net that its output
 drives. A release's layout holds the spares of its own rows and of every
 earlier row of the table. The table restarts at every release that lays a
 level out anew, because that layout has new groups, none of them in use.
-Release 3.0 is such a release for the top, and it uses no spare in either
-level.
+Release 4.0 is such a release for both levels, and it uses no spare.
 
 ========================  =================  =======  ===============  ========================================
 Instance                  Level              Release  Net              Function
 ========================  =================  =======  ===============  ========================================
-None                      ``core_router``    3.0                       No spare of the partition is in use
-None                      ``pleione_er``     3.0                       No spare of the new top's groups is in
+None                      ``core_router``    4.0                       No spare of the new partition's groups
+                                                                       is in use
+None                      ``pleione_er``     4.0                       No spare of the new top's groups is in
                                                                        use
 ========================  =================  =======  ===============  ========================================
 

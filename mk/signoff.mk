@@ -92,7 +92,7 @@ PARTITION_ENV = FLAT_TOP=core_router FLAT_NETLISTS="$(FLAT_PARTITION_NETLIST)" \
   FLAT_LIBS_slow="$(OWN_LIBS_slow)" FLAT_LIBS_fast="$(OWN_LIBS_fast)" \
   FLAT_SPEF_slow=$(call partition_spef,slow) FLAT_SPEF_fast=$(call partition_spef,fast)
 
-OWN_CHECKS := gated-flops insertion-delay flat-timing floorplan-figures scan-chains scan-shift reset-unknowns \
+OWN_CHECKS := gated-flops insertion-delay flat-timing scan-en-timing floorplan-figures scan-chains scan-shift reset-unknowns \
   idle-power withdrawn-macro-all mutant-proofs
 .PHONY: signoff own-checks own-checks-bad own-spef own-snapshot $(addprefix own-,$(OWN_CHECKS)) \
   $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
@@ -188,6 +188,23 @@ own-flat-timing-bad:
 	  >$(OWN_BUILD)/bad/grade_not_taken.log 2>&1; test $$? -eq 2
 	grep "flat: FAIL cannot run, no constraint file took the grade's period of 8.0 ns" $(OWN_BUILD)/bad/grade_not_taken.log
 	@echo "flat_timing-bad: both runs at the wrong period stopped, as they must"
+
+# Scan enable timed in the shift mode at both corners, every SCE pin of the flat design from the scan_en port
+own-scan-en-timing: $(OWN_SPEF_READY)
+	mkdir -p $(OWN_BUILD)
+	status=0; \
+	for corner in slow fast; do \
+	  log=$(OWN_BUILD)/scan_en_timing_$$corner.log; \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner $(OWN_ROUTER) $(OWN_SCRIPTS)/scan_en_timing.tcl >$$log 2>&1 || status=1; \
+	  grep "^scan_en_timing\|^flat: FAIL" $$log; \
+	done; \
+	exit $$status
+
+# The check must fail where the shift mode holds scan_en at 1, as release 3.0's constraints did
+own-scan-en-timing-bad: $(OWN_SPEF_READY)
+	$(call expect_failure,scan_en_timing,FAIL 100 MHz shift slow setup: no SCE pin is timed from scan_en,\
+	  $(FLAT_ENV) FLAT_SDC_shift="$(ROOT)/constraints/pleione_er_shift.sdc $(OWN_CASES)/scan_en_held.sdc" \
+	  FLAT_CORNER=slow $(OWN_ROUTER) $(OWN_SCRIPTS)/scan_en_timing.tcl)
 
 # Partition utilization and channels
 FLOORPLAN_FIGURES = $(PYTHON) $(OWN_SCRIPTS)/floorplan_figures.py --lef $(OWN_LEFS)
