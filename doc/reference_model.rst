@@ -113,6 +113,15 @@ read to that bank, the pipeline is not stalled and the skid buffer is empty.
 A write is stored into the single table at the end of that cycle, so a lookup
 that issues later sees it.
 
+A configuration access to the source table counts the cycles in which it is
+refused because the spike path issues a read. When the count reaches 16, the
+spike path issues no read in that cycle and the access takes the table, so an
+access that arrives in cycle a takes it in cycle a+16 at the latest, as the
+interface gives it (Where requests meet, Source table). The count starts in
+the first cycle after the clear and returns to 0 when the access takes the
+table. The model writes the limit as the number 16 from the interface text
+and does not read it from ``er_pkg``.
+
 Source reads and ingress lookups are kept as records with the cycle in which
 their result is written, rather than as address and data registers. The table
 clears write the whole table while reset is asserted and a counter holds every
