@@ -242,3 +242,9 @@ and the model took the change from the interface text alone, as one more
 condition at issue. With it the bench passes every run on the RTL of commit
 714fc25, and fence_reload fails on release 2.1's RTL and with release 2.1's
 rule in the model (Pleione-ER test plan, Release 2.2).
+
+The wait bound of source-table accesses was added to the model from the
+interface text alone. With it every run passes on the RTL of commit 34f6303,
+and the source_wait run fails against the model without the bound and with
+the bound written as 15 or 17 cycles (Pleione-ER test plan, Source-table wait
+checks).

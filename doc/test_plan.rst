@@ -18,14 +18,17 @@ entry of its plusargs list with ``+period_ns=10`` added. An entry may name
 several runs separated by commas (``+test=wrap,regreset_stall``). They run in
 turn in one simulation, each after its own reset and from the random state in
 which the first one began, so a run draws the same numbers in a list as
-alone. Sign-off takes at most twelve entries, so wrap and regreset_stall share
-one entry and the four fence runs share another. The entries take about 21
-seconds of simulation together in the two-state simulator that sign-off uses,
+alone. Sign-off takes at most twelve entries, so wrap, regreset_stall and
+source_wait share one entry and the four fence runs share another. The
+entries take about 21 seconds of simulation together in the two-state
+simulator that sign-off uses,
 of which the fence entry takes 3.9 s for 68,633 cycles (sign-off bench check
 ``build/bench_22/signoff_bench_1``, bench of commit 2432f77 on the RTL of
 commit 714fc25, on a machine shared with other runs). The runs also
 pass in the four-state simulator from an unknown start state, with the SRAM
-models' timing checks off.
+models' timing checks off. The source_wait run adds 5,441 cycles and 0.2 s to
+its entry (sign-off bench check ``build/signoff_hb/pleione_er_bench`` on the
+RTL of commit 34f6303, its simulation timed alone).
 
 ======================  ================  ===================================================================
 Part                    File              Job
@@ -249,6 +252,22 @@ fence_reload        Array 3 takes words in 15% of cycles at random under full tr
                     ``reg_ack``, so its read data and the model alone check it, and a
                     completion one cycle late with the right data is not seen there
                     (``make bench-fence-early-ack-bad``).
+source_wait         After ``rst_n`` alone, every array offers a spike in every cycle from    source-table wait
+                    the first cycle after its clear and takes every word, and every source
+                    row reads 0. The host writes rows 200 and 201 of each core in turn (low
+                    word, then high word) and reads both words back. Each high-word write
+                    and read must have ``reg_ack`` no later than the same access on the
+                    idle cluster plus 16 ``clk`` cycles rounded up to whole ``reg_clk``
+                    periods (160 ns at both grades, far inside the 4,096-cycle time-out),
+                    seen 1 ns after each ``reg_clk`` edge and so ahead of the scoreboard,
+                    and no earlier than plus 16 cycles rounded down, because a spike read
+                    issues in every cycle. Every read must return the data written, and
+                    after each core ``TOP_STATUS`` must read 0 and ``STATUS`` 0x2. Once row
+                    200 of a core is written, one spike in eight of that array hits it and
+                    sends a flit to the core's own side, so row 201 is written while rows
+                    make events, fewer than the event link drains. No array may miss a
+                    spike in any cycle, and the totals and counters since the reset must
+                    match.
 ==================  =======================================================================  ===================
 
 R10 to R15 concern scan, utilization, clock insertion, chain counts and the
@@ -339,6 +358,33 @@ Link FIFO head at the re-enable     The FIFO is not empty in the first cycle wit
 Entry loaded with the core at the   An entry loaded at the end of that cycle has core 1 in its  20
 re-enable                           set
 ==================================  ==========================================================  =====
+
+Source-table wait
+~~~~~~~~~~~~~~~~~
+
+The source_wait run takes its bound from the interface (Where requests meet,
+Source table, and Configuration bus timing). On the idle cluster a table access
+takes the source table in its arrival cycle a. With a spike read issued in every
+cycle it takes the table in cycle a+16, since no cycle before that is free. A
+high-word write completes in the cycle in which it takes the table and a read
+three cycles later, so either completes exactly 16 cycles later than on the
+idle cluster, and so does the ``clk`` side's acknowledge level. The ``reg_clk``
+side samples that level on edges whose phase against ``clk`` is the same for
+every access of the run (``reg_clk`` is 40 ns, four ``clk`` periods at 10 ns
+and five at 8 ns). The host therefore sees ``reg_ack`` at least 16 ``clk``
+cycles rounded down to whole ``reg_clk`` periods later than on the idle
+cluster, and at most 16 cycles rounded up: exactly 160 ns later at 10 ns, and
+120 or 160 ns later at 8 ns. The run measures the idle times on row 200 of
+core 0 after its first reset (a 200 ns high-word write and a 240 ns read at
+10 ns) and checks each access under spikes against them.
+
+Through ``reg_ack`` the bench sees the wait only to a ``reg_clk`` period. The
+cycle in which the access takes the table also shows at ``arrayC_spike_ready``
+once the spike FIFO has filled: each table access costs one spike read, so the
+FIFO, which holds one spike between accesses, holds four after the third table
+access to a core, and ``spike_ready`` falls for one cycle after that access and
+after each further one. The scoreboard compares that cycle with the reference
+model.
 
 Figures
 -------
@@ -644,6 +690,41 @@ during the reload, the count of four words a tag and the outcome checks of the
 reads around u have not been seen to fail on their own, other than as above. The reads around u
 are also compared by the scoreboard in every ``reg_clk`` cycle, which the runs
 against release 2.1 show failing.
+
+Source-table wait checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks of the source_wait run were run against faulty copies of the RTL,
+the reference model or the bench, at 10 ns in the four-state simulator, on the
+RTL of commit 34f6303 unless the row says otherwise. A model fault stands
+beside the unchanged RTL, and a bench fault runs the unchanged RTL and model.
+
+================================================  ======================================================
+Fault                                             Failure
+================================================  ======================================================
+RTL of release 3.0                                Core 0 row 200 high-word write: no ``reg_ack`` 360 ns
+                                                  after the request, bound 360 ns (29,214 ns)
+Model without the bound, as before this run       Mismatch on ``reg_ack`` at the same write (29,215 ns,
+                                                  scoreboard)
+Model bound at 15 cycles                          Mismatch on ``array0_spike_ready`` after the third
+                                                  table access to core 0 (30,177 ns, scoreboard; 25,934
+                                                  ns at 8 ns)
+Model bound at 17 cycles                          Mismatch on ``reg_ack`` at the first high-word write
+                                                  (29,215 ns; at 8 ns on ``array0_spike_ready`` at
+                                                  25,942 ns, scoreboard)
+Array 0 left without a spike while the queue      Core 0 row 200 high-word write acknowledged after 240
+refills, which frees a cycle for the access       ns, so the spikes held it less than 160 ns (lower
+(bench)                                           bound)
+RTL and model of release 3.0, and the bound       The high-word write times out in cycle t+4,096 (69,875
+check taken out of the bench                      ns, ``reg_ack`` 41,120 ns after the request), and the
+                                                  read of the row after it returns 0 (``word 0 read
+                                                  00000000 under spikes``)
+================================================  ======================================================
+
+The last row shows the failure as it was reported, with nothing of this change
+in place. The count of cycles without a spike has not been seen to fail on its
+own, because a pause of the array frees a cycle for the waiting access and the
+lower bound fails first.
 
 Mutants
 -------
