@@ -702,8 +702,8 @@ beside the unchanged RTL, and a bench fault runs the unchanged RTL and model.
 ================================================  ======================================================
 Fault                                             Failure
 ================================================  ======================================================
-RTL of release 3.0                                Core 0 row 200 high-word write: no ``reg_ack`` 360 ns
-                                                  after the request, bound 360 ns (29,214 ns)
+RTL of release 3.0 (``make                        Core 0 row 200 high-word write: no ``reg_ack`` 360 ns
+bench-source-wait-before``)                       after the request, bound 360 ns (29,214 ns)
 Model without the bound, as before this run       Mismatch on ``reg_ack`` at the same write (29,215 ns,
                                                   scoreboard)
 Model bound at 15 cycles                          Mismatch on ``array0_spike_ready`` after the third
@@ -725,6 +725,17 @@ The last row shows the failure as it was reported, with nothing of this change
 in place. The count of cycles without a spike has not been seen to fail on its
 own, because a pause of the array frees a cycle for the waiting access and the
 lower bound fails first.
+
+``make bench-source-wait-before`` copies rtl/ and tb/ under
+``build/bench_cases/source_wait_before``, takes ``eco/source_wait.patch`` back
+out of the copy and runs source_wait in the four-state simulator. The patch is
+the change of rtl/ since release 3.0 (commit a71a549), and ``make
+eco-source-wait-patch`` writes it again. The case passes only when the run ends
+with ``BENCH FAIL`` on the bound of core 0's first high-word write and no
+scoreboard mismatch comes first, as in the first row above, which is its
+result. The run took under a second. ``make bench-source-wait-before-bad``
+runs the same case without taking the patch out, so that source_wait passes,
+and it passes only when the case then fails on that passing run, which it did.
 
 Mutants
 -------

@@ -14,12 +14,12 @@ BENCH_CASES_SIMULATOR = env GATE_SIM_THREADS=$(BENCH_CASES_THREADS) $(GATE_SIM_R
 
 # Copy the sources, apply the patches and list the kit's SRAM models, its cells as a library and the
 # design's RTL and bench files from the copy, in design.json's order.
-# Arguments: case folder, patch files.
+# Arguments: case folder, patch files, options of patch (-R takes them back out).
 define bench_case_sources
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp -r $(ROOT)/rtl $(ROOT)/tb $(1)/
-	for patch in $(2); do patch -p1 -d $(1) < $$patch || exit 1; done
+	for patch in $(2); do patch $(3) -p1 -d $(1) < $$patch || exit 1; done
 	{ for memory in RM_IHPSG13_1P_core_behavioral_bm_bist $(CORE_MEMORIES) $(TOP_MEMORIES); do \
 	    echo $(BENCH_CASES_SRAMS)/$$memory.v; done; \
 	  echo "-v $(BENCH_CASES_CELLS)/sg13g2_stdcell.v"; echo "-v $(BENCH_CASES_CELLS)/sg13g2_udp.v"; \
@@ -75,3 +75,22 @@ bench-fence-early-ack-bad:
 	@grep -q "fence_reload: that cycle is not observable at reg_ack at this clk period" $(BENCH_CASES_BUILD)/early_ack_8/run.log \
 	  && grep -q "read issued in u-1$$" $(BENCH_CASES_BUILD)/early_ack_8/run.log \
 	  || { echo "bench case early_ack_8: FAIL the run did not pass the u-1 read under the skipped reg_ack guard"; exit 1; }
+
+# The source_wait run on release 3.0's RTL: eco/source_wait.patch (made by make eco-source-wait-patch, the diff of
+# rtl/ from release 3.0 to this checkout) is taken back out of the copy. The run must fail at its own bound on the
+# first high-word write, which it checks 1 ns after each reg_clk edge and so ahead of the scoreboard.
+SOURCE_WAIT_PATCHES ?= $(ROOT)/eco/source_wait.patch
+.PHONY: bench-source-wait-before bench-source-wait-before-bad
+bench-source-wait-before:
+	$(call bench_case_sources,$(BENCH_CASES_BUILD)/source_wait_before,$(SOURCE_WAIT_PATCHES),-R)
+	$(call bench_case_run,$(BENCH_CASES_BUILD)/source_wait_before,+test=source_wait,source_wait: core 0 row 200 high-word write: no reg_ack [0-9.]+ ns after the request,mismatch on)
+
+# The same case on this RTL, which holds the bound, so the run passes and the case must fail on that
+bench-source-wait-before-bad:
+	$(MAKE) --no-print-directory bench-source-wait-before SOURCE_WAIT_PATCHES= \
+	  BENCH_CASES_BUILD=$(BENCH_CASES_BUILD)/bad; status=$$?; \
+	  if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(BENCH_CASES_BUILD)/bad/source_wait_before/run.log)" = "BENCH PASS" ]; then \
+	    echo "bench-source-wait-before-bad: the case failed on a run that passed, as it must"; \
+	  else \
+	    echo "bench-source-wait-before-bad: FAIL the case passed, or failed before its run passed (exit $$status)"; exit 1; \
+	  fi
