@@ -386,6 +386,13 @@ access to a core, and ``spike_ready`` falls for one cycle after that access and
 after each further one. The scoreboard compares that cycle with the reference
 model.
 
+Sign-off's bench check passed every entry with the run in place at both
+levels and both grades, on the RTL of commit 34f6303 (``build/signoff_hb``:
+``pleione_er`` and ``core_router`` in 350 and 347 s, ``pleione_er_125`` and
+``core_router_125`` in 172 and 175 s, two runs at a time with four threads
+each). At 8 ns every high-word write under spikes took 320 ns against 200 ns
+idle, and at 10 ns 360 ns.
+
 Figures
 -------
 
@@ -702,8 +709,8 @@ beside the unchanged RTL, and a bench fault runs the unchanged RTL and model.
 ================================================  ======================================================
 Fault                                             Failure
 ================================================  ======================================================
-RTL of release 3.0 (``make                        Core 0 row 200 high-word write: no ``reg_ack`` 360 ns
-bench-source-wait-before``)                       after the request, bound 360 ns (29,214 ns)
+RTL of release 3.0, by the make case below        Core 0 row 200 high-word write: no ``reg_ack`` 360 ns
+                                                  after the request, bound 360 ns (29,214 ns)
 Model without the bound, as before this run       Mismatch on ``reg_ack`` at the same write (29,215 ns,
                                                   scoreboard)
 Model bound at 15 cycles                          Mismatch on ``array0_spike_ready`` after the third
@@ -721,10 +728,40 @@ check taken out of the bench                      ns, ``reg_ack`` 41,120 ns afte
                                                   00000000 under spikes``)
 ================================================  ======================================================
 
-The last row shows the failure as it was reported, with nothing of this change
+The last row shows the failure as it was reported, with nothing of the bound
 in place. The count of cycles without a spike has not been seen to fail on its
 own, because a pause of the array frees a cycle for the waiting access and the
 lower bound fails first.
+
+Because no sign-off mutant lies in the wait logic, twelve mutants of
+``source_lookup`` were made by hand and run through source_wait at both
+grades in the four-state simulator. Eight fail the run, and the four that
+survive change no output in any state that the cluster reaches.
+
+=================================================  =====================================================
+Mutant of the wait logic                           Outcome
+=================================================  =====================================================
+Spike read never held off (release 3.0)            Bound at 10 ns, ``reg_ack`` mismatch at 8 ns
+Spike read held off whenever an access waits       Lower bound: the write ends with the idle time
+Limit 15                                           ``array0_spike_ready`` mismatch at both grades
+Limit 17                                           Bound at 10 ns, ``array0_spike_ready`` mismatch at 8
+                                                   ns
+Count cleared only by a grant                      Lower bound at 10 ns, ``reg_ack`` mismatch at 8 ns
+Count bit 4 held at 0, or bit 0 held at 1          Bound at 10 ns, ``reg_ack`` mismatch at 8 ns
+Hold-off term taken out of the spike read          Bound at 10 ns, ``reg_ack`` mismatch at 8 ns
+Limit compared without the waiting access          Survives: the count is 0 whenever no access waits
+Count compared with >= instead of ==               Survives: the count never passes 16, since the
+                                                   access is granted there
+Count cleared only when no access waits            Survives: it differs only in the cycle after a
+                                                   grant, when the access has left, and the top sends
+                                                   the next access to a core only after its ``cfg_ack``
+Count without its reset                            Survives: the clear starts with no access waiting
+                                                   and the source path's clock running, so the count
+                                                   is cleared at its first edge
+=================================================  =====================================================
+
+The four survivors pass every entry of the bench at 10 ns. That they change
+no output rests on the reasoning above, and was not proved.
 
 ``make bench-source-wait-before`` copies rtl/ and tb/ under
 ``build/bench_cases/source_wait_before``, takes ``eco/source_wait.patch`` back
@@ -975,6 +1012,7 @@ Run (output folder)               clk    All modules     Control         Survivo
                                                                          90, 101, 104
 3.0 (``pleione_er_125``)          8 ns   24 of 30 (80%)  18 of 20 (90%)  16, 17, 20, 23, 26, 28,
                                                                          90, 104
+Wait bound (``pleione_er``)       10 ns  24 of 30 (80%)  18 of 20 (90%)  the same
 ================================  =====  ==============  ==============  ===========================
 
 Release 3.0 lays the top out anew from the unchanged RTL of release 2.2, so
@@ -988,6 +1026,16 @@ modules (85%, 26 of 30) is missed by two. Each survivor that is left either
 leaves a root clock gate open while its unit is idle or changes no output of its
 unit, and sign-off can judge neither kind, so the bar stays open in
 ``signoff/pending`` as a ``tool:`` row at both grades.
+
+The wait bound row is the sign-off bench and mutant run ``signoff run
+signoff/pleione_er.toml --only bench,mutants -j 4 --out
+build/signoff_hb/pleione_er`` on the RTL of commit 34f6303 with the source_wait
+run in the bench (594 s). It left the survivors of release 3.0's run at 8 ns,
+and none of its 50 mutants lies in the wait logic. The partition's run of the same kind
+(``build/signoff_hb/core_router``, 440 s) caught 28 of 30 (93%) and 17 of 20
+(85%), with survivors 4 and 12 and control 95, 100 and 105, control 91 proved
+equivalent, and 29, 30, 94 and 97 set aside, as on release 2.2, and none of its
+mutants lies in the wait logic either.
 
 =======  =====  ====================================================  ==================  =============================
 Mutant   2.0    Change                                                Kind                Shown by
