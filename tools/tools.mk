@@ -19,7 +19,8 @@ ROUTER_FLOW_VARS = OPENROAD_EXE=$(ROUTER_TOOL) NUM_CORES=$(TOOL_THREADS)
 # Clock tree
 # The tree builder spends skew on timing unless -max_skew bounds it. CTS_ARGS replaces the flow's own tree
 # options, so the leaf cluster size of 8, the Liberty fanout limit, is given again.
-ROUTER_TREE_VARS = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.3"
+ROUTER_TREE_ARGS = -sink_clustering_size 8 -max_skew 0.3
+ROUTER_TREE_VARS = CTS_ARGS="$(ROUTER_TREE_ARGS)"
 
 # Equivalence
 # Arguments: work folder, top, netlist, synthesis stages, include folder, "Liberty files", sources.
