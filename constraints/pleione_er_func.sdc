@@ -25,11 +25,14 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test controls
 # test_mode is static in this mode, so the flow holds it at 0 as sign-off does. Sign-off holds scan_en at 0 as
-# well, but the flow leaves it free, so that its paths are timed and repaired at this mode's port budget, which
-# is tighter than the shift mode's.
+# well. The flow leaves scan_en free, so that its hold is repaired, but not its setup: scan_en switches in the
+# shift mode alone, where sign-off times it with 24 ns of the 40 ns cycle. At this mode's 4 ns the flow built a
+# tree of 600 buffers in 20 levels into the partitions' scan_en pins and still missed by 0.09 ns at 8 ns.
 set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Scan chains 0 to 19 shift on clk, chain 20 on reg_clk

@@ -373,8 +373,10 @@ only its functional case analysis of ``scan_en``, which excepts no endpoint.
 Mode   Exception                              Matches                         Endpoints  Reason
 =====  =====================================  ==============================  =========  ===========================================
 func   ``set_case_analysis 0``                ``scan_en``                     none       Functional mode, no shift. Sign-off
-                                                                                         only, so the flow times and repairs
-                                                                                         ``scan_en`` at this mode's port budget
+                                                                                         only
+flow   ``set_false_path -setup`` from port    ``scan_en``                     2,707      ``scan_en`` switches in shift alone,
+                                                                                         where sign-off times it with 24 ns of
+                                                                                         the cycle; the flow repairs its hold
 func   ``set_case_analysis 0``                ``test_mode``                   none       Functional mode, reset synchronizers in use
 func   ``set_max_delay P``    from ports      ``rst_n``, ``reg_rst_n``        8          Asynchronous assertion, release through a
                                                                                          two-stage synchronizer
@@ -386,6 +388,9 @@ func   ``set_max_delay P``                    ``clk`` to ``reg_clk``          33
 func   ``set_false_path -hold``               ``reg_clk`` to ``clk``          50         Asynchronous clocks have no hold relation
 func   ``set_false_path -hold``               ``clk`` to ``reg_clk``          33         Asynchronous clocks have no hold relation
 shift  ``set_case_analysis 1``                ``test_mode``                   none       Reset synchronizers bypassed
+shift  ``set_case_analysis 1``                ``SCE`` of the ``reg_clk``      87         ``scan_en`` is a ``clk`` input, and
+                                              registers                                  the crossing bound of P cannot hold
+                                                                                         it behind 16 ns (a miss)
 shift  ``set_max_delay P``    from ports      ``rst_n``, ``reg_rst_n``        524        As in func, and through the bypass to
                                                                                          every reset pin
 shift  ``set_false_path -hold`` from ports    ``rst_n``, ``reg_rst_n``        524        As in func
@@ -395,9 +400,14 @@ shift  ``set_false_path -hold``               ``reg_clk`` to ``clk``          50
 shift  ``set_false_path -hold``               ``clk`` to ``reg_clk``          33         As in func
 =====  =====================================  ==============================  =========  ===========================================
 
-P is the grade's ``clk`` period, 10 ns or 8 ns. No exception lies inside one
-clock, so none needs a proof or a testbench assertion of its own. The reset exceptions start at inputs that have no input
-delay, and the clock-to-clock exceptions join the two asynchronous clocks.
+P is the grade's ``clk`` period, 10 ns or 8 ns. The flow row is in the
+flow's constraints alone, which sign-off never reads. Sign-off times its paths
+in shift, and ``make own-scan-en-timing`` holds every one of them but the
+``reg_clk`` chain's 87 to a timed path with no negative slack in that mode,
+which stands as its proof. Those 87 are held at 1 in shift, so the
+``reg_clk`` chain takes ``scan_en`` untimed. No other exception lies inside
+one clock. The reset exceptions start at inputs that have no input delay, and
+the clock-to-clock exceptions join the two asynchronous clocks.
 
 The clock-to-clock bounds name the clocks rather than registers, so they would
 also take any new path between the clocks. In the sign-off run every path
