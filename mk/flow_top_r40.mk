@@ -110,9 +110,17 @@ R40_TOP_RESULTS := $(R40_FLOW_HOME)/results/ihp-sg13g2/pleione_er/base
 R40_TOP_LOGS := $(R40_FLOW_HOME)/logs/ihp-sg13g2/pleione_er/base
 R40_TOP_THREADS := 4
 
+# Name the clock tree's cells
+# Left to choose, the tree builder kept to buffers on this placement and came out 0.32 ns later than release 3.0's
+# tree of mostly inverters (1.886 against 1.569 ns at the latest sink), which costs the insertion target. The
+# list is the cells that release 3.0's tree used.
+R40_TREE_CELLS := sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 \
+  sg13g2_buf_8 sg13g2_buf_16
+
 R40_TOP_FLOW = $(MAKE) --no-print-directory -C $(R40_FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/pleione_er/config.mk FLOW_ROOT=$(ROOT) BUILD_ROOT=$(ROOT)/build \
-  WORK_HOME=$(R40_FLOW_HOME) YOSYS_EXE=$$(command -v yosys) $(ROUTER_FLOW_VARS) $(ROUTER_TREE_VARS) \
+  WORK_HOME=$(R40_FLOW_HOME) YOSYS_EXE=$$(command -v yosys) $(ROUTER_FLOW_VARS) \
+  CTS_ARGS="$(ROUTER_TREE_ARGS) -buf_list {$(R40_TREE_CELLS)}" \
   SYNTH_NETLIST_FILES=$(R40_TOP_SYNTH)/pleione_er.v PARTITION_VIEWS=$(R40_CORE_VIEWS) \
   ADDITIONAL_GDS="$(foreach memory,$(TOP_MEMORIES),$(FLOW_PLATFORM)/gds/$(memory).gds) $(R40_CORE_FINAL)/core_router.gds" \
   POST_PDN_TCL=$(ROOT)/flow/pleione_er/post_pdn_30.tcl PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pleione_er/pre_grt_30.tcl \

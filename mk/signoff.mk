@@ -362,7 +362,7 @@ SIGNOFF_CONFIGS := core_router core_router_125 pleione_er pleione_er_125
 
 signoff:
 	failed=""; \
-	for target in r40-core_router r40-final; do \
+	for target in final-core_router r40-core_router r40-final; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	mkdir -p $(ROOT)/build; \
