@@ -235,3 +235,32 @@ K5     Moving the register port toward the west pins lengthens     moderate  Pla
        the 316 core nets and the 2.2 critical paths.                         partitions' configuration pins at the center, and only its  layout picture of the band
                                                                              ``reg_clk`` side at the west pins.
 =====  ==========================================================  ========  ==========================================================  ==========================================
+
+Review of release 4.0, both levels laid out anew
+------------------------------------------------
+
+These findings on release 4.0 each name the run that answers it, in the run
+record "Release 4.0, both levels laid out anew".
+
+=====  ==========================================================  ========  ==========================================================  ==========================================
+ID     Failing case                                                Severity  Fix or reason for none                                      Covered by
+=====  ==========================================================  ========  ==========================================================  ==========================================
+L1     A source-table access waits without bound while the array   serious   The source lookup holds the spike read off once the access  Bench run ``source_wait``; ``make
+       presents a spike in every cycle, and a working core times             has waited 16 cycles, and the interface and the reference   bench-source-wait-before`` (fails on
+       out.                                                                  model state the bound.                                      release 3.0's RTL)
+L2     Another place where configuration yields to traffic has no  serious   The requests in ``core_config``, ``tag_lookup`` and         Bench runs ``ingress`` and
+       bound.                                                                ``ingress_lookup`` were read: the tag banks wait at most    ``source_wait``
+                                                                             two cycles while the array takes every word, the ingress
+                                                                             table 16, and the registers none.
+L3     No run of the top times a path from ``scan_en``.            serious   Sign-off's shift mode times ``scan_en`` as a 16 ns input,   ``make own-scan-en-timing`` (15,656 of
+                                                                             and the flow repairs its hold. The ``reg_clk`` chain's 87   15,743 scan enables timed, the 87 held);
+                                                                             scan enables stay held at 1, because the crossing limit of  ``own-scan-en-timing-bad``; sign-off
+                                                                             P cannot hold a path behind a 16 ns input (a miss).         shift mode of both tops
+L4     Timing the test controls at the functional budget in the    moderate  The flow holds ``test_mode`` at 0 and keeps setup from      The flow's routed report of the 4.0 top
+       flow fails on ``test_mode`` and buries ``scan_en`` under              ``scan_en`` out, and both stand in the exception table.
+       a tree of 600 buffers.
+L5     The new partition's configuration read misses 8 ns at       serious   The partition is repaired as sign-off times it, before its  Sign-off of ``core_router_125`` in the
+       sign-off while the flow reads +0.57 ns.                               spare groups.                                               clean run
+L6     The top's tree builder keeps to buffers on the new          moderate  The 4.0 flow names the cells of release 3.0's tree.         ``make own-insertion-delay`` of the clean
+       placement, 0.32 ns later.                                                                                                         run
+=====  ==========================================================  ========  ==========================================================  ==========================================
