@@ -19,7 +19,7 @@ HANDOFF_GRADES := 100 125
 $(HANDOFF)/%: TOOL_THREADS := $(HANDOFF_THREADS)
 $(HANDOFF_BAD)/%: TOOL_THREADS := $(HANDOFF_THREADS)
 handoff handoff-gds handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-check \
-  handoff-check-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad handoff-partition-stream \
+  handoff-check-bad handoff-held-bad handoff-gds-bad handoff-sdc-bad handoff-pins-bad handoff-partition-stream \
   handoff-partition-stream-bad: TOOL_THREADS := $(HANDOFF_THREADS)
 
 # Final databases of both levels
@@ -304,7 +304,8 @@ handoff-sdc-bad: $(HANDOFF)/sdc/pleione_er_func_125.sdc
 
 # View check
 # Each model and the flat routed cluster are timed port by port with the same constraints at its corner, and the
-# pins of the netlist, the abstract and the three models are compared.
+# pins of the netlist, the abstract and the three models are compared. The functional constraints hold test_mode
+# at 0, so it must have no arc on either side.
 HANDOFF_PORT_SDC = PORT_SDC=$(HANDOFF_WORK)/pleione_er_model.sdc
 handoff_routed_ports = PORT_DESIGN=routed PORT_TOP=pleione_er PORT_LIBS="$(HANDOFF_LIBS_$(1))" \
   PORT_NETLISTS="$(HANDOFF)/netlist/core_router.v $(HANDOFF)/netlist/pleione_er.v" \
@@ -312,7 +313,7 @@ handoff_routed_ports = PORT_DESIGN=routed PORT_TOP=pleione_er PORT_LIBS="$(HANDO
 HANDOFF_MODEL_PORTS = PORT_DESIGN=model PORT_TOP=pleione_er_model PORT_NETLISTS=$(HANDOFF_CHECK)/model_wrapper.v PORT_SPEF=
 HANDOFF_TABLES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/routed_$(corner).tsv $(HANDOFF_CHECK)/model_$(corner).tsv)
 
-# Arguments: slow model, its port timing table, abstract
+# Arguments: slow model, its port timing table, abstract, further options
 define handoff_check_views
 	$(PYTHON) $(HANDOFF_CHECKS)/check_views.py check --top pleione_er --netlist $(HANDOFF)/netlist/pleione_er.v \
 	  --pg-netlist $(HANDOFF)/netlist/pleione_er_pg.v --lef $(3) --def $(TOP_FINAL)/pleione_er.def \
@@ -320,7 +321,7 @@ define handoff_check_views
 	  --timing slow $(HANDOFF_CHECK)/routed_slow.tsv $(2) \
 	  --timing typ $(HANDOFF_CHECK)/routed_typ.tsv $(HANDOFF_CHECK)/model_typ.tsv \
 	  --timing fast $(HANDOFF_CHECK)/routed_fast.tsv $(HANDOFF_CHECK)/model_fast.tsv \
-	  --limit-ps 50 --supplies VDD VSS --supply-layer TopMetal2 --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+	  --limit-ps 50 --held test_mode --supplies VDD VSS --supply-layer TopMetal2 --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 $(4)
 endef
 
 $(HANDOFF_CHECK)/model_wrapper.v: $(HANDOFF)/netlist/pleione_er.v $(HANDOFF_CHECKS)/check_views.py
@@ -358,6 +359,18 @@ handoff-check-bad: $(HANDOFF_TABLES) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MOD
 	    echo "handoff-check-bad: the check failed on the moved arc, as it must"; \
 	  else \
 	    echo "handoff-check-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
+	  fi
+
+# The check must fail where a port that it takes as held has arcs
+.PHONY: handoff-held-bad
+handoff-held-bad: $(HANDOFF_TABLES) $(HANDOFF)/lef/pleione_er.lef $(HANDOFF_MODELS)
+	mkdir -p $(HANDOFF_BAD)
+	$(call handoff_check_views,$(HANDOFF)/lib/pleione_er_slow.lib,$(HANDOFF_CHECK)/model_slow.tsv,$(HANDOFF)/lef/pleione_er.lef,\
+	  --held test_mode reg_req) >$(HANDOFF_BAD)/held.log 2>&1; status=$$?; grep "FAIL" $(HANDOFF_BAD)/held.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL slow: held port reg_req has an arc in the routed cluster" $(HANDOFF_BAD)/held.log; then \
+	    echo "handoff-held-bad: the check failed on a held port with arcs, as it must"; \
+	  else \
+	    echo "handoff-held-bad: FAIL the check passed or failed for another reason (exit $$status)"; exit 1; \
 	  fi
 
 # The pin comparison must fail on an abstract without the pin reg_ack

@@ -182,7 +182,7 @@ def read_table(path):
     return table
 
 
-def check_timing(corner, routed_path, model_path, limit_ps, ports, clocks, failures):
+def check_timing(corner, routed_path, model_path, limit_ps, ports, clocks, held, failures):
     routed = read_table(routed_path)
     model = read_table(model_path)
     limit = limit_ps / 1000.0
@@ -207,8 +207,16 @@ def check_timing(corner, routed_path, model_path, limit_ps, ports, clocks, failu
             failures.append(f"{corner} {kind} at {key[1]} against {key[2]} differs by "
                             f"{abs(model[key] - routed[key]) * 1000:.1f} ps, over {limit_ps:g} ps")
 
-    # Every data port needs an arc on both sides
-    data = {name: direction for name, direction in ports.items() if name not in clocks}
+    # Every data port needs an arc on both sides, and a port that the constraints hold constant has none
+    for name in held:
+        if name not in ports:
+            failures.append(f"{corner}: held port {name} is no port of the netlist")
+        for side, table in (("the routed cluster", routed), ("the model", model)):
+            if any(key[1] == name for key in table):
+                failures.append(f"{corner}: held port {name} has an arc in {side}")
+    if held:
+        print(f"check_views: {corner} held constant by the constraints, no arc on either side: {', '.join(held)}")
+    data = {name: direction for name, direction in ports.items() if name not in clocks and name not in held}
     needed = {"input": ("setup", "hold"), "output": ("clock_to_output", "clock_to_output_min")}
     neither = {}
     for name, direction in sorted(data.items()):
@@ -308,7 +316,7 @@ def check(args):
     failures = []
     ports, clocks = check_pins(args, failures)
     for corner, routed, model in args.timing:
-        check_timing(corner, routed, model, args.limit_ps, ports, clocks, failures)
+        check_timing(corner, routed, model, args.limit_ps, ports, clocks, args.held, failures)
     for failure in failures[:40]:
         print(f"check_views: FAIL {failure}")
     if len(failures) > 40:
@@ -335,6 +343,7 @@ def main():
     views.add_argument("--timing", nargs=3, action="append", required=True, metavar=("CORNER", "ROUTED", "MODEL"),
                        help="port timing tables of the routed cluster and of the model at one corner")
     views.add_argument("--limit-ps", type=float, required=True)
+    views.add_argument("--held", nargs="*", default=[], help="ports that the constraints hold constant by case analysis")
     views.add_argument("--supplies", nargs="+", required=True)
     views.add_argument("--supply-layer", required=True)
     views.add_argument("--obstruction-layers", nargs="+", required=True)
