@@ -640,8 +640,7 @@ Release 4.0 is such a release for both levels, and it uses no spare.
 ========================  =================  =======  ===============  ========================================
 Instance                  Level              Release  Net              Function
 ========================  =================  =======  ===============  ========================================
-None                      ``core_router``    4.0                       No spare of the new partition's groups
-                                                                       is in use
+None                      ``core_router``    4.0                       No spare of the partition is in use
 None                      ``pleione_er``     4.0                       No spare of the new top's groups is in
                                                                        use
 ========================  =================  =======  ===============  ========================================
