@@ -88,12 +88,18 @@ set_input_delay {*}$clk_outside -max 16.0 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
 # The chain on reg_clk takes scan_en, a clk input, across into reg_clk. The crossing bound of P below cannot hold a
 # path behind a 16 ns input, so sign-off holds that chain's 87 scan enables at 1, as while it shifts.
+# A netlist from before the scan swap has no SCE pins, so none is held there.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set reg_clk_enables {}
     foreach register [get_cells [all_registers -clock reg_clk]] {
-        lappend reg_clk_enables "[get_full_name $register]/SCE"
+        set enable "[get_full_name $register]/SCE"
+        if {[get_pins -quiet $enable] ne ""} {
+            lappend reg_clk_enables $enable
+        }
     }
-    set_case_analysis 1 [get_pins $reg_clk_enables]
+    if {[llength $reg_clk_enables]} {
+        set_case_analysis 1 [get_pins $reg_clk_enables]
+    }
 }
 set_input_delay {*}$reg_clk_outside -max 16.0 $reg_clk_scan_inputs
 set_input_delay {*}$reg_clk_outside -min 0.0 $reg_clk_scan_inputs
