@@ -9,10 +9,12 @@ around it must do, and where its pins, memories, clocks and supplies are.
 
 The cluster comes in two speed grades, ``clk`` at 10 ns (100 MHz) and at 8 ns
 (125 MHz), from the same layout and views; only the constraints differ.
-Release 3.0, the current one, lays the top out anew from the release 2.2 RTL
-on the release 2.1 partition. Its function, interface and register map are
-those of release 2.2 at both grades, so a chip built for either grade takes
-release 3.0 in place of 2.1 or 2.2 (Masks of release 3.0). Every
+Release 4.0, the current one, lays both levels out anew. It bounds the wait
+of a source-table access at 16 cycles, so that a core whose array presents a
+spike in every cycle is no longer reported as stuck, and it times ``scan_en``
+in the shift mode. Its interface and register map are those of release 3.0,
+so a chip built for either grade takes release 4.0 in its place (Masks of
+release 4.0). Every
 figure below names the run that made it. "Own checks" is the own-check stage
 of the clean ``make signoff`` of release 2.0 (run record "Release 2.0, the
 125 MHz grade"), and "risks" is the run recorded in "Risks measured on the
@@ -296,7 +298,7 @@ nearest the mean at the slow corner, and count every port delay from it. The
 tree is faster at the other corners, so the reference moves with the corner.
 Read each port budget at a corner from that corner's mean, for example hold
 at the ports with the fast model from the fast row. The figures come from
-``make handoff`` on the release 3.0 layouts, one corner per session, with the
+``make handoff`` on the release 4.0 layouts, one corner per session, with the
 partitions' models of that corner. They hold at both grades, since the tree is
 the same:
 
@@ -304,17 +306,17 @@ the same:
 Corner  ``clk`` mean       ``clk`` reference       ``reg_clk`` mean   ``reg_clk`` reference
         register arrival   register's arrival      register arrival   register's arrival
 ======  =================  ======================  =================  ======================
-Slow    1.564 ns           1.564 ns                0.404 ns           0.404 ns
-Typ     0.973 ns           0.969 ns                0.251 ns           0.251 ns
-Fast    0.644 ns           0.640 ns                0.164 ns           0.164 ns
+Slow    1.613 ns           1.613 ns                0.367 ns           0.367 ns
+Typ     1.001 ns           1.001 ns                0.229 ns           0.229 ns
+Fast    0.657 ns           0.653 ns                0.151 ns           0.152 ns
 ======  =================  ======================  =================  ======================
 
 The ``clk`` reference is
-``u_event_inject.g_link[1].u_buffer.storage[2][0]$_DFFE_PP_/CLK`` and the
-``reg_clk`` reference ``u_reg_port.held_write_data[3]$_DFFE_PP_/CLK``. Release
-3.0 builds a new tree, so its references and arrivals replace those of release
-2.2 (1.581, 0.996 and 0.659 ns for ``clk``) and 2.0 (1.532, 0.964 and
-0.638 ns). Take the new timing models and constraints with the new layout.
+``u_mesh_router.g_input[4].u_buffer.storage[1][23]$_DFFE_PP_/CLK`` and the
+``reg_clk`` reference ``u_reg_port.held_write_data[29]$_DFFE_PP_/CLK``.
+Release 4.0 builds a new tree, so its references and arrivals replace those of
+release 3.0 (1.564, 0.973 and 0.644 ns for ``clk``). Take the new timing
+models and constraints with the new layout.
 
 The registers that capture a memory's output are clocked later than the
 memory on purpose: 0.7 ns after the ingress table and 0.3 ns after each tag
@@ -401,16 +403,18 @@ abstract's outline against the GDS's extent, with the edge rule of the section
 Placement and pin order. ``make handoff-pins-1.1`` compares both levels'
 abstracts with the pin tables of release 1.1 (every signal pin and the 148
 TopMetal2 supply pin shapes). ``make handoff`` also holds the partition cell of
-the merged stream to the record of release 2.1 (its every layer, placed four
-times), and lists the masks that differ from release 2.2.
+the merged stream to the partition's own final GDS (its every layer, placed
+four times), and lists the masks that differ from release 3.0.
 
 ``make handoff-check-bad``, ``handoff-pins-bad``, ``handoff-sdc-bad``,
 ``handoff-gds-bad``, ``handoff-outline-bad`` and ``handoff-pins-1.1-bad`` show
 the checks failing on a moved arc, a missing pin, two edited constraint
 copies, an unmerged partition, a copy of the GDS with shapes past the outline,
 and a moved pin and supply strap. ``make handoff-partition-stream-bad`` shows
-the partition check failing on a stream with the release 2.0 partition in
-place of the 2.1 one, and on one with a partition placement deleted. The run record Hand-off views gives the
+the partition check failing on a stream with the partition as routed, before
+its spare groups, and on one with a partition placement deleted.
+``make handoff-held-bad`` shows the view check failing where a port with arcs
+is taken as held, as ``test_mode`` is. The run record Hand-off views gives the
 figures of the first hand-off and what the views leave out, and the run record
 "Release 2.1, the core fence ECO" those of release 2.1.
 
@@ -507,24 +511,26 @@ the partition abstract carries no antenna data. The cluster's GDS passes the
 kit's antenna deck as edited to count only diodes joined on the checked layer
 (``make own-antenna-strict``).
 
-Masks of release 3.0
+Masks of release 4.0
 --------------------
 
-Release 3.0 lays the top out anew, so it is a full mask set of the top. The
-partition cell inside it is that of release 2.1 on every layer, which the
-hand-off checks against the release 2.1 record. The hand-off's mask list
-(``make handoff``) compares the merged stream layer by layer with the record
-of release 2.2 as delivered, and lists 21 of its 38 layers as changed,
-base layers included. TopVia2 and TopMetal2, which hold only the supply shapes
-of release 1.1 that the chip grid lands on, are unchanged. The outline, every
-pin, the pin order and the partitions' places are those of release 2.2, which
-sign-off's frozen check holds the new layout to.
+Release 4.0 lays both levels out anew, so it is a full mask set of the cluster.
+The hand-off's mask list (``make handoff``) compares the merged stream layer by
+layer with the record of release 3.0 as delivered, and lists 21 of its 38
+layers as changed, base layers included, with the partition cell changed on
+19 of its 34. TopVia2 and TopMetal2, which hold only the supply shapes of
+release 1.1 that the chip grid lands on, are unchanged. The outline, every
+pin, the pin order and the partitions' places are those of release 3.0, which
+sign-off's frozen check holds both levels to.
 
-A chip that holds release 2.1 or 2.2 therefore takes release 3.0 with a new
-mask set for the cluster, new timing models and constraints, and no change to
-its floorplan, pins or supplies. Release 3.0 is signed off at 100 and
-125 MHz with the function of release 2.2 at both grades, so a chip built for
-125 MHz no longer needs release 2.1's older fence rule.
+A chip that holds release 3.0 therefore takes release 4.0 with a new mask set
+for the cluster, new timing models and constraints, and no change to its
+floorplan, pins or supplies. The host software needs no change either: the
+bounded wait only shortens a source-table access that waited on spikes.
+
+Release 3.0 laid the top out anew from the release 2.2 RTL on the release 2.1
+partition, a full mask set of the top with the partition cell of release 2.1
+(run record "Release 3.0, the top laid out anew").
 
 Release 2.2 was a metal-only change of the release 2.1 layouts. Every cell
 kept its master and place, and five spare cells of release 2.1 were wired in.
