@@ -273,18 +273,18 @@ and SRAM clock pin of the partition sits behind one of them.
 The insertion delay from the ``clk`` pin to every register and SRAM clock pin
 must be at most 5.1 ns at the slow corner, measured flat, with at most 2.0 ns
 to a partition clock pin and 3.1 ns inside. The figures are from the own
-checks of the clean ``make signoff`` of release 3.0, on sign-off's extraction
+checks of the clean ``make signoff`` of release 4.0, on sign-off's extraction
 at the slow corner:
 
 =========================  ===========================================  =======  ===========
 Level                      Slow-corner insertion                        Limit    Run
 =========================  ===========================================  =======  ===========
-Cluster, flat              2.446 ns at most over 15,628 sinks, at the   5.1 ns   Own checks
+Cluster, flat              2.516 ns at most over 15,648 sinks, at the   5.1 ns   Own checks
                            ingress table's delayed capture registers
-Top, to each partition     0.472 to 0.477 ns, read at the partition's   2.0 ns   Own checks
+Top, to each partition     0.595 to 0.613 ns, read at the partition's   2.0 ns   Own checks
                            first clock loads
-Partition, inside          1.673 ns in the flat run, 1.700 ns over      3.1 ns   Own checks
-                           3,254 sinks for the partition alone, at a
+Partition, inside          1.618 ns in the flat run, 1.675 ns over      3.1 ns   Own checks
+                           3,259 sinks for the partition alone, at a
                            tag bank's delayed capture registers
 =========================  ===========================================  =======  ===========
 
@@ -454,22 +454,21 @@ cycle. It must settle within 16 ns of the ``clk`` edge, as the other inputs
 of that mode must. In the ``func`` mode both are 0.
 ``scan_en`` is also the test enable of every clock gate, so it opens them all
 while you shift. The chains, from the scan chain check of the own checks of
-the clean ``make signoff`` of release 3.0:
+the clean ``make signoff`` of release 4.0:
 
 =============  ===========  ===========  ===============
 Chains         Clock        Partition    Flops per chain
 =============  ===========  ===========  ===============
-4C to 4C+2     ``clk``      ``u_coreC``  813
-4C+3           ``clk``      ``u_coreC``  812
+4C to 4C+3     ``clk``      ``u_coreC``  814
 16 to 18       ``clk``      top          653
 19             ``clk``      top          652
 20             ``reg_clk``  top          87
 =============  ===========  ===========  ===============
 
 C is 0 to 3, so chains 0 to 15 run through the partitions, one partition
-chain each, and no chain crosses a partition boundary. Release 3.0 stitches the
-fence's flops with the top's others, so chains 16 to 19 are balanced again
-(release 2.1 had appended them to chain 19). The spare flops are on no chain.
+chain each, and no chain crosses a partition boundary. Since release 3.0 the
+fence's flops are stitched with the top's others, so chains 16 to 19 are
+balanced. The spare flops are on no chain.
 
 Power grid
 ----------
