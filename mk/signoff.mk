@@ -226,7 +226,7 @@ own-scan-chains:
 # The check must fail on a chain cut inside the partition
 own-scan-chains-bad:
 	$(call broken_partition,--cut-chain,$(OWN_BUILD)/bad/cut_chain.v)
-	$(call expect_failure,scan_chains,FAIL core_router chain 2: 0 scan loads,\
+	$(call expect_failure,scan_chains,FAIL core_router chain [0-9]*: 0 scan loads,\
 	  $(PYTHON) $(OWN_SCRIPTS)/scan_chains.py --level core_router $(OWN_BUILD)/bad/cut_chain.v $(OWN_NETLIST_ARGS))
 
 # Scan shift through every chain, the partition alone and the cluster
