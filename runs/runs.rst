@@ -144,6 +144,23 @@ pleione_er   2b7df63   Release,       +2.516  0.000   +0.056  0         0    320
                        100 MHz                                                            (FAIL, mutants)
 pleione_er   2b7df63   Release,       +0.516  0.000   +0.056  0         0    320,229    Release 3.0, the top laid out anew
                        125 MHz                                                            (FAIL, mutants)
+core_router  b8774ca   Sign-off,      +1.860  0.000   +0.077  0         0    n/a        Release 4.0, both levels laid
+                       100 MHz                                                            out anew (first layout, -0.14 at 8 ns)
+core_router  4225d36   Sign-off,      +0.219  0.000   +0.134  0         0    370,484    Release 4.0, both levels laid
+                       125 MHz                                                            out anew (repair timed as sign-off)
+pleione_er   b665729   Routed at      -0.087  n/a     +0.093  0         0    n/a        Release 4.0, both levels laid
+                       8 ns, flow                                                         out anew (scan_en timed at 4 ns)
+pleione_er   0ba2232   Sign-off,      +2.465  0.000   +0.053  0         n/a  n/a        Release 4.0, both levels laid
+                       100 MHz,                                                           out anew (tree cells named,
+                       timing                                                             reg_clk chain held)
+core_router  f97c536   Sign-off,      +2.219  0.000   +0.134  0         0    370,484    Release 4.0, both levels laid
+                       100 MHz                                                            out anew (SIGNOFF PASS)
+core_router  f97c536   Sign-off,      +0.219  0.000   +0.134  0         0    370,484    Release 4.0, both levels laid
+                       125 MHz                                                            out anew (SIGNOFF PASS)
+pleione_er   f97c536   Sign-off,      +2.464  0.000   +0.053  0         0    321,110    Release 4.0, both levels laid
+                       100 MHz                                                            out anew (SIGNOFF OPEN)
+pleione_er   f97c536   Sign-off,      +0.464  0.000   +0.053  0         0    321,110    Release 4.0, both levels laid
+                       125 MHz                                                            out anew (SIGNOFF OPEN)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
@@ -190,10 +207,16 @@ Release  Layout commit  Views commit  Change                                    
                                       clock nets on Metal5 and TopMetal1. Released
                                       at 100 and 125 MHz. A second build of the same
                                       commit equals it on every record.
+4.0      f97c536        f97c536       Both levels laid out anew from rtl/ in the 3.0  Release 4.0, both levels laid
+                                      outline and pins: the source-table wait bound,  out anew
+                                      the partition repaired as sign-off times it,
+                                      ``scan_en`` timed in shift, the top's tree
+                                      cells named. Released at 100 and 125 MHz.
 =======  =============  ============  ==============================================  ===============================
 
 A release is built by ``make signoff`` and then ``make handoff`` from a clean
-checkout of its commit. For release 3.0, ``make signoff`` builds the partition
+checkout of its commit. For release 4.0, ``make signoff`` lays both levels out
+anew from rtl/ and builds no older layout. For release 3.0, ``make signoff`` builds the partition
 as release 2.0 from the 2.0 sources, takes it to 2.1 by its ECO, holds it to
 eco/release_2.1/, and lays out the 3.0 top from rtl/ on it; it builds no
 older top. For release 2.2, ``make signoff`` rebuilds 2.0 and 2.1
