@@ -328,7 +328,7 @@ Hand-off views
 
 ``make handoff`` writes the views of the cluster into ``build/handoff/`` and
 ends with the view check. It reads the final databases of both levels, so you
-must build them first (``make eco22-core_router r30-final``), and it never
+must build them first (``make r40-core_router r40-final``), and it never
 rebuilds a layout.
 
 ======================  =========================================  ==========================
