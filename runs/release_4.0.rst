@@ -11,7 +11,10 @@ so both levels are laid out anew, in the outline and pins of release 3.0.
 
 The clean ``make signoff SIGNOFF_FLAGS=--record`` of commit f97c536, from an
 empty folder with an empty home, laid out both levels, ran the four
-configurations and the own checks, and ``make handoff`` ran on the same build.
+configurations and the own checks (68 min), and ``make handoff`` (62 s) and
+``make signoff-release`` (32 min) ran on the same build. Under the release
+bars both partitions pass (31 passed) and both tops fail on the mutant score
+alone (31 passed).
 An earlier clean run of d418804, whose layout files are the same, built layouts
 that equal it in every DEF, and gave the same figures.
 

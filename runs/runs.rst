@@ -161,6 +161,14 @@ pleione_er   f97c536   Sign-off,      +2.464  0.000   +0.053  0         0    321
                        100 MHz                                                            out anew (SIGNOFF OPEN)
 pleione_er   f97c536   Sign-off,      +0.464  0.000   +0.053  0         0    321,110    Release 4.0, both levels laid
                        125 MHz                                                            out anew (SIGNOFF OPEN)
+core_router  f97c536   Release,       +2.219  0.000   +0.134  0         0    370,484    Release 4.0, both levels laid
+                       100 MHz                                                            out anew (PASS)
+core_router  f97c536   Release,       +0.219  0.000   +0.134  0         0    370,484    Release 4.0, both levels laid
+                       125 MHz                                                            out anew (PASS)
+pleione_er   f97c536   Release,       +2.464  0.000   +0.053  0         0    321,110    Release 4.0, both levels laid
+                       100 MHz                                                            out anew (FAIL, mutants)
+pleione_er   f97c536   Release,       +0.464  0.000   +0.053  0         0    321,110    Release 4.0, both levels laid
+                       125 MHz                                                            out anew (FAIL, mutants)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
