@@ -301,14 +301,20 @@ or after its arrival in which
 * the lookup does not issue a read to that bank (a lookup issues its read of
   a bucket in that bucket's offset cycle, at whose end the bank address
   register loads), and
-* the lookup pipeline is not stalled in this cycle or the next one.
+* the lookup pipeline is not stalled.
 
-The stall condition stands for "the bank's outputs hold a read that a stalled
-pipeline still needs". While the array takes every word, a configuration
-access waits at most two cycles. Under a stall it waits until the stall ends.
-A lookup that issues its read of bucket b after the cycle in which a write to
-b took the bank sees the new data. Lookups always win, so configuration
-traffic never moves lookup timing.
+Any three reads that the lookup issues in a row read both banks, so an access
+takes its bank in the third cycle at the latest, counting from its arrival
+only the cycles in which the pipeline is not stalled. While the array takes
+every word, an access waits at most two cycles. The bank performs the access
+in the first cycle after the one in which it took the bank in which the
+pipeline is not stalled, as it performs the lookup's reads, so a stall never
+changes the outputs that a stalled read still needs. A read that took the
+bank in cycle g and was performed in cycle p completes in cycle p+2, which is
+g+3 when cycle g+1 is not stalled (Configuration bus timing). A lookup that
+issues its read of bucket b after the cycle in which a write to b took the
+bank sees the new data. Lookups always win, so configuration traffic never
+moves lookup timing.
 
 Source table
 ~~~~~~~~~~~~
@@ -450,8 +456,11 @@ Configuration bus timing
 An access on ``cfg_req`` in cycle p arrives in cycle p+1. A register read or
 write, an access to an unmapped word, a low-word write and a high-word write
 without the flag complete in their arrival cycle. A high-word write that commits completes in the cycle in
-which it takes its bank. A table read completes three cycles after it takes its
-table. ``cfg_ack`` is 1 in the cycle after completion, with ``cfg_rdata``.
+which it takes its bank. A source-table read completes three cycles after it
+takes its table. A tag-bank read completes two cycles after the bank performs
+it, which is three cycles after it takes its bank unless the next cycle is
+stalled (Where requests meet). ``cfg_ack`` is 1 in the cycle after completion,
+with ``cfg_rdata``.
 During the table clear an access waits and completes after the clear.
 
 Top timing
@@ -681,12 +690,16 @@ one access at a time, and only a port access writes ``CORE_ENABLE``, so the
 bit that decides an access's outcome in its issue cycle holds until it
 completes.
 
-A working array never holds an access that long. It must take each synapse
-word within 1,000 cycles (Neuron arrays in the integration notes), and a
-table access waits longer than 16 cycles only for a stall of the tag lookup
-(Where requests meet). Only a
-core whose array has stopped, or a stall kept up by the array for thousands
-of cycles on end, reaches the time-out. Because the register port serves one
+A working array never holds an access that long. A source-table access
+takes its table within 16 cycles. A tag-bank access takes its bank by the
+third, and a tag-bank read is performed by the fourth, of the cycles after
+its arrival in which the tag lookup is not stalled (Where requests meet). A
+stall ends once the array has taken the words in the skid buffer, two at
+most, so an array that takes each synapse word within 500 cycles never holds
+an access to the time-out. The integration notes allow an array 1,000 cycles
+a word (Neuron arrays), and an array that used all of them on every word
+could; only such a stall, kept up for thousands of cycles on end, or a core
+whose array has stopped, reaches the time-out. Because the register port serves one
 access at a time, the time-out is also what frees the port for the write to
 ``CORE_ENABLE`` when the host's last access went to a stuck core.
 

@@ -24,6 +24,7 @@ module core_config
   output logic [BUCKET_INDEX_WIDTH-1:0] tag_bucket,
   output logic                          tag_request,
   input  logic                          tag_grant,
+  input  logic                          tag_read_done,
   input  logic [BUCKET_WIDTH-1:0]       tag_read_data,
   output logic [SOURCE_ROW_WIDTH-1:0]   source_row,
   output logic                          source_request,
@@ -64,6 +65,7 @@ module core_config
   logic                      register_access;
   logic                      register_done;
   logic [READ_DELAY-1:0]     read_stage;
+  logic                      tag_read_wait;
   logic                      read_done;
   logic                      access_done;
   logic [DATA_WIDTH-1:0]     status_value;
@@ -132,16 +134,24 @@ module core_config
     end
   end
 
-  // Count a table read from the cycle it takes its table
+  // Count a source-table read from the cycle it takes its table
+  // A tag-bank read ends when the lookup reports its data, which a stall of the lookup delays, and keeps this
+  // unit's clock running until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= '0;
+      tag_read_wait <= 1'b0;
     end else begin
-      read_stage <= {read_stage[READ_DELAY-2:0], (tag_grant || source_grant) && !request_write};
+      read_stage <= {read_stage[READ_DELAY-2:0], source_grant && !request_write};
+      if (tag_grant && !request_write) begin
+        tag_read_wait <= 1'b1;
+      end else if (tag_read_done) begin
+        tag_read_wait <= 1'b0;
+      end
     end
   end
 
-  assign read_done = read_stage[READ_DELAY-1];
+  assign read_done = read_stage[READ_DELAY-1] || tag_read_done;
   assign register_done = register_access;
   assign access_done = register_done || read_done || ((tag_grant || source_grant) && request_write);
 
@@ -256,7 +266,7 @@ module core_config
     end
   end
 
-  assign active = cfg_req || request_pending || (read_stage != '0) || cfg_ack || clear_busy
+  assign active = cfg_req || request_pending || (read_stage != '0) || tag_read_wait || cfg_ack || clear_busy
                 || spike_accepted_last || event_sent || event_sent_last || tag_started || tag_started_last
                 || word_taken_last;
 

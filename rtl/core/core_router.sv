@@ -78,7 +78,6 @@ module core_router
   logic [TAG_WIDTH-1:0]          tag;
   logic                          tag_take;
   logic                          stall;
-  logic                          stall_next;
   logic                          match_valid;
   logic [SYN_WORD_WIDTH-1:0]     match_word;
   logic                          word_taken_last;
@@ -89,6 +88,7 @@ module core_router
   logic [BUCKET_INDEX_WIDTH-1:0] tag_bucket;
   logic                          tag_request;
   logic                          tag_grant;
+  logic                          tag_read_done;
   logic [BUCKET_WIDTH-1:0]       tag_read_data;
   logic [SOURCE_ROW_WIDTH-1:0]   source_row;
   logic                          source_request;
@@ -197,7 +197,6 @@ module core_router
     .tag              (tag),
     .tag_take         (tag_take),
     .stall            (stall),
-    .stall_next       (stall_next),
     .match_valid      (match_valid),
     .match_word       (match_word),
     .clear_busy       (clear_busy),
@@ -207,6 +206,7 @@ module core_router
     .table_bucket     (tag_bucket),
     .table_write_data (table_write_data),
     .table_grant      (tag_grant),
+    .table_read_done  (tag_read_done),
     .table_read_data  (tag_read_data),
     .active           (lookup_active)
   );
@@ -217,7 +217,6 @@ module core_router
     .match_valid     (match_valid),
     .match_word      (match_word),
     .stall           (stall),
-    .stall_next      (stall_next),
     .array_syn_word  (array_syn_word),
     .array_syn_valid (array_syn_valid),
     .array_syn_ready (array_syn_ready),
@@ -243,6 +242,7 @@ module core_router
     .tag_bucket          (tag_bucket),
     .tag_request         (tag_request),
     .tag_grant           (tag_grant),
+    .tag_read_done       (tag_read_done),
     .tag_read_data       (tag_read_data),
     .source_row          (source_row),
     .source_request      (source_request),

@@ -9,7 +9,6 @@ module synapse_output
   input  logic                      match_valid,
   input  logic [SYN_WORD_WIDTH-1:0] match_word,
   output logic                      stall,
-  output logic                      stall_next,
 
   // neuron array
   output logic [SYN_WORD_WIDTH-1:0] array_syn_word,
@@ -29,6 +28,7 @@ module synapse_output
   logic                      output_load;
   logic                      match_moves;
   logic                      word_taken;
+  logic                      stall_next;
 
   // Use ready unregistered, so that a word leaves exactly in a cycle where valid and ready meet.
   assign word_taken = array_syn_valid && array_syn_ready;

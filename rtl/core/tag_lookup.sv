@@ -12,7 +12,6 @@ module tag_lookup
 
   // output stage
   input  logic                          stall,
-  input  logic                          stall_next,
   output logic                          match_valid,
   output logic [SYN_WORD_WIDTH-1:0]     match_word,
 
@@ -26,6 +25,7 @@ module tag_lookup
   input  logic [BUCKET_INDEX_WIDTH-1:0] table_bucket,
   input  logic [BUCKET_WIDTH-1:0]       table_write_data,
   output logic                          table_grant,
+  output logic                          table_read_done,
   output logic [BUCKET_WIDTH-1:0]       table_read_data,
 
   output logic                          active
@@ -60,11 +60,11 @@ module tag_lookup
   logic [BANKS-1:0]              bank_enable;
   logic [BANKS-1:0]              bank_write;
   logic [BANKS-1:0]              bank_read;
+  logic [BANKS-1:0]              bank_config_read;
   logic [BANK_ROW_WIDTH-1:0]     bank_address [BANKS];
   logic [BUCKET_WIDTH-1:0]       bank_data [BANKS];
   logic [BUCKET_WIDTH-1:0]       bank_output [BANKS];
   logic [BUCKET_WIDTH-1:0]       bank_read_data [BANKS];
-  logic [BANKS-1:0]              config_read_issued;
   logic [BANKS-1:0]              config_read_done;
   logic [BUCKET_WIDTH-1:0]       config_read_data [BANKS];
 
@@ -138,15 +138,14 @@ module tag_lookup
   end
 
   // Grant free bank slots to configuration
-  // A bank also counts as busy while the output is stalled in this cycle or the next, because its outputs may then
-  // hold a read that the stalled pipeline still needs.
+  // Any three issues in a row read both banks, so an access takes its bank by the third unstalled cycle. A read
+  // that takes the bank is performed in the first unstalled cycle after, as the lookup's reads are.
   assign table_grant = |bank_grant;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
     assign bank_issue[bank] = issue && (issue_bucket[0] == 1'(bank));
-    assign bank_grant[bank] = table_request && (table_bucket[0] == 1'(bank)) && !bank_issue[bank]
-                            && !stall && !stall_next;
+    assign bank_grant[bank] = table_request && (table_bucket[0] == 1'(bank)) && !bank_issue[bank] && !stall;
 
     // Address register at the macro
     always_ff @(posedge clk or negedge rst_n) begin
@@ -154,10 +153,12 @@ module tag_lookup
         bank_enable[bank] <= 1'b0;
         bank_write[bank] <= 1'b0;
         bank_read[bank] <= 1'b0;
+        bank_config_read[bank] <= 1'b0;
       end else if (!stall) begin
         bank_enable[bank] <= clear_busy || bank_issue[bank] || bank_grant[bank];
         bank_write[bank] <= clear_busy || (bank_grant[bank] && table_write);
         bank_read[bank] <= bank_issue[bank] || (bank_grant[bank] && !table_write);
+        bank_config_read[bank] <= bank_grant[bank] && !table_write;
       end
     end
 
@@ -192,13 +193,13 @@ module tag_lookup
     end
 
     // Capture configuration reads in their own register, because a stall can freeze the read data register.
+    // The outputs keep a read until the bank is next enabled, which is in an unstalled cycle after the one that
+    // shows them, so the capture needs no stall term.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        config_read_issued[bank] <= 1'b0;
         config_read_done[bank] <= 1'b0;
       end else begin
-        config_read_issued[bank] <= bank_grant[bank] && !table_write;
-        config_read_done[bank] <= config_read_issued[bank];
+        config_read_done[bank] <= bank_config_read[bank] && !stall;
       end
     end
 
@@ -208,6 +209,15 @@ module tag_lookup
       end
     end
 
+  end
+
+  // Tell the configuration unit that the read data is in its register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_read_done <= 1'b0;
+    end else begin
+      table_read_done <= |config_read_done;
+    end
   end
 
   assign table_read_data = config_read_data[table_bucket[0]];
@@ -242,6 +252,6 @@ module tag_lookup
 
   assign active = clear_busy || tag_available || table_request || head_valid || address_valid
                 || memory_valid || data_valid || match_valid || (bank_enable != '0)
-                || (config_read_issued != '0) || (config_read_done != '0);
+                || (config_read_done != '0) || table_read_done;
 
 endmodule
