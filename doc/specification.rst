@@ -640,13 +640,13 @@ lists every spare that a release puts to use, with the net that its output
 drives. A release's layout holds the spares of its own rows and of every
 earlier row of the table. The table restarts at every release that lays a
 level out anew, because that layout has new groups, none of them in use.
-Release 4.0 is such a release for both levels, and it uses no spare.
+Release 5.0 is such a release for both levels, and it uses no spare.
 
 ========================  =================  =======  ===============  ========================================
 Instance                  Level              Release  Net              Function
 ========================  =================  =======  ===============  ========================================
-None                      ``core_router``    4.0                       No spare of the partition is in use
-None                      ``pleione_er``     4.0                       No spare of the new top's groups is in
+None                      ``core_router``    5.0                       No spare of the partition is in use
+None                      ``pleione_er``     5.0                       No spare of the new top's groups is in
                                                                        use
 ========================  =================  =======  ===============  ========================================
 

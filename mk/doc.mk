@@ -2,8 +2,8 @@
 
 # Pin order of the partition and the cluster
 PIN_ORDER_BUILD := $(ROOT)/build/pin_order
-PIN_ORDER_ABSTRACT := build/core_router/r40/views/core_router.lef
-PIN_ORDER_DEF := build/pleione_er/r40/final/pleione_er.def
+PIN_ORDER_ABSTRACT := build/core_router/r50/views/core_router.lef
+PIN_ORDER_DEF := build/pleione_er/r50/final/pleione_er.def
 PIN_ORDER_FILES := pins_core_router.rst pins_pleione_er.rst
 PIN_ORDER = $(PYTHON) $(ROOT)/scripts/doc/pin_order.py
 
@@ -70,17 +70,17 @@ RISK_INPUTS := $(RISK_BUILD)/inputs
 RISK_THREADS := 4
 RISK_ROUTER = $(ROUTER_TOOL) -exit -no_init -threads $(RISK_THREADS)
 RISK_SCRIPTS := $(ROOT)/scripts/risks
-RISK_CORE_ODB := $(ROOT)/build/core_router/flow/results/ihp-sg13g2/core_router/r40/6_final.odb
-RISK_TOP_GRT_ODB := $(ROOT)/build/pleione_er/r40/flow/results/ihp-sg13g2/pleione_er/base/5_1_grt.odb
-RISK_TOP_GRT_LOG := $(ROOT)/build/pleione_er/r40/flow/logs/ihp-sg13g2/pleione_er/base/5_1_grt.log
+RISK_CORE_ODB := $(ROOT)/build/core_router/flow/results/ihp-sg13g2/core_router/r50/6_final.odb
+RISK_TOP_GRT_ODB := $(ROOT)/build/pleione_er/r50/flow/results/ihp-sg13g2/pleione_er/base/5_1_grt.odb
+RISK_TOP_GRT_LOG := $(ROOT)/build/pleione_er/r50/flow/logs/ihp-sg13g2/pleione_er/base/5_1_grt.log
 RISK_SIGNOFF_SPEF := $(ROOT)/build/signoff/core_router/parasitics/slow_1p08V_125C.spef
-RISK_FLOW_SPEF := $(ROOT)/build/core_router/r40/final/core_router.spef
+RISK_FLOW_SPEF := $(ROOT)/build/core_router/r50/final/core_router.spef
 RISK_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach memory,$(CORE_MEMORIES) $(TOP_MEMORIES),$(FLOW_PLATFORM)/lib/$(memory)_slow_1p08V_125C.lib)
 
 # Flat cluster on the flow's final netlists, the partition's slow view under each instance
 RISK_FLAT_ENV = FLAT_TOP=pleione_er \
-  FLAT_NETLISTS="$(ROOT)/build/core_router/r40/final/core_router.v $(ROOT)/build/pleione_er/r40/final/pleione_er.v" \
+  FLAT_NETLISTS="$(ROOT)/build/core_router/r50/final/core_router.v $(ROOT)/build/pleione_er/r50/final/pleione_er.v" \
   FLAT_SDC_func=$(ROOT)/constraints/pleione_er_func.sdc FLAT_LIBS_slow="$(RISK_LIBS)" \
   FLAT_SPEF_slow="$(RISK_INPUTS)/pleione_er_slow.spef \
   $(foreach instance,u_core0 u_core1 u_core2 u_core3,$(instance)=$(RISK_INPUTS)/core_router_slow_view.spef)"
@@ -92,17 +92,17 @@ risks-inputs:
 	rm -rf $(RISK_INPUTS)
 	mkdir -p $(RISK_INPUTS)
 	if [ -f $(RISK_SIGNOFF_SPEF) ]; then spef=$(RISK_SIGNOFF_SPEF); else spef=$(RISK_FLOW_SPEF); fi; \
-	  ls -l --time-style=full-iso $$spef $(RISK_CORE_ODB) $(RISK_TOP_GRT_ODB) $(ROOT)/build/core_router/r40/final/core_router.sdc \
-	    $(ROOT)/build/core_router/r40/views/core_router_slow.spef $(ROOT)/build/pleione_er/r40/final/pleione_er.spef \
+	  ls -l --time-style=full-iso $$spef $(RISK_CORE_ODB) $(RISK_TOP_GRT_ODB) $(ROOT)/build/core_router/r50/final/core_router.sdc \
+	    $(ROOT)/build/core_router/r50/views/core_router_slow.spef $(ROOT)/build/pleione_er/r50/final/pleione_er.spef \
 	    | tee $(RISK_INPUTS)/sources.txt; \
 	  cp $$spef $(RISK_INPUTS)/core_router_slow.spef
-	cp $(ROOT)/build/core_router/r40/views/core_router_slow.spef $(RISK_INPUTS)/core_router_slow_view.spef
-	$(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $(ROOT)/build/pleione_er/r40/final/pleione_er.spef \
+	cp $(ROOT)/build/core_router/r50/views/core_router_slow.spef $(RISK_INPUTS)/core_router_slow_view.spef
+	$(PYTHON) $(ROOT)/flow/common/scale_spef.py --input $(ROOT)/build/pleione_er/r50/final/pleione_er.spef \
 	  --output $(RISK_INPUTS)/pleione_er_slow.spef --factor 1.12
 
 # Tag bank read data to the compare, in the partition
 risk-bank-paths:
-	RISK_ODB=$(RISK_CORE_ODB) RISK_SDC=$(ROOT)/build/core_router/r40/final/core_router.sdc \
+	RISK_ODB=$(RISK_CORE_ODB) RISK_SDC=$(ROOT)/build/core_router/r50/final/core_router.sdc \
 	  RISK_SPEF=$(RISK_INPUTS)/core_router_slow.spef RISK_LIBS="$(RISK_LIBS)" \
 	  $(RISK_ROUTER) $(RISK_SCRIPTS)/bank_paths.tcl >$(RISK_BUILD)/bank_paths.log 2>&1; status=$$?; \
 	  grep "^bank_paths:" $(RISK_BUILD)/bank_paths.log | grep -v " net "; exit $$status

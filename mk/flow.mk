@@ -9,14 +9,16 @@ TOP_BUILD := $(ROOT)/build/pleione_er
 TEST_BUILD := $(ROOT)/build/core_router/tests
 
 # Sources
-# rtl/ holds release 4.0, from which both levels are laid out. The older releases' sources are rebuilt from it by
+# rtl/ holds release 5.0, from which both levels are laid out. The older releases' sources are rebuilt from it by
 # taking each release's change back out, newest first, and each set is checked against its release's sums:
-# release 3.0's without eco/source_wait.patch, 2.1's without eco/access.patch as well, and 2.0's without
-# eco/fence.patch as well. Only the flows of those releases read them, and make signoff runs none of those.
+# release 4.0's without eco/tag_wait.patch, 3.0's without eco/source_wait.patch as well, 2.1's without
+# eco/access.patch as well, and 2.0's without eco/fence.patch as well. Only the flows of those releases read them, and make signoff runs none of those.
 # A file is rewritten only when its content changes.
 rtl_files = $(1)/common/er_pkg.sv $(filter-out $(1)/common/er_pkg.sv,$(sort $(wildcard $(1)/common/*.sv))) \
   $(sort $(wildcard $(1)/core/*.sv))
-RTL_40 := $(ROOT)/rtl
+RTL_50 := $(ROOT)/rtl
+RTL_40 := $(ROOT)/build/release_4.0/rtl
+RTL_40_CHECK := $(ROOT)/build/release_4.0/sources.ok
 RTL_30 := $(ROOT)/build/release_3.0/rtl
 RTL_30_CHECK := $(ROOT)/build/release_3.0/sources.ok
 RTL_21 := $(ROOT)/build/release_2.1/rtl
@@ -25,11 +27,12 @@ RTL_20 := $(ROOT)/build/release_2.0/rtl
 RTL_20_CHECK := $(ROOT)/build/release_2.0/sources.ok
 RTL_PACKAGE := $(RTL_20)/common/er_pkg.sv
 RTL_COMMON := $(filter $(RTL_20)/common/%,$(call rtl_files,$(RTL_20)))
-CORE_SOURCES := $(call rtl_files,$(RTL_40))
-TOP_SOURCES_40 := $(CORE_SOURCES) $(sort $(wildcard $(RTL_40)/top/*.sv))
-TOP_SOURCES := $(patsubst $(RTL_40)/%,$(RTL_20)/%,$(TOP_SOURCES_40))
-TOP_SOURCES_21 := $(patsubst $(RTL_40)/%,$(RTL_21)/%,$(TOP_SOURCES_40))
-TOP_SOURCES_30 := $(patsubst $(RTL_40)/%,$(RTL_30)/%,$(TOP_SOURCES_40))
+CORE_SOURCES := $(call rtl_files,$(RTL_50))
+TOP_SOURCES_50 := $(CORE_SOURCES) $(sort $(wildcard $(RTL_50)/top/*.sv))
+TOP_SOURCES := $(patsubst $(RTL_50)/%,$(RTL_20)/%,$(TOP_SOURCES_50))
+TOP_SOURCES_21 := $(patsubst $(RTL_50)/%,$(RTL_21)/%,$(TOP_SOURCES_50))
+TOP_SOURCES_30 := $(patsubst $(RTL_50)/%,$(RTL_30)/%,$(TOP_SOURCES_50))
+TOP_SOURCES_40 := $(patsubst $(RTL_50)/%,$(RTL_40)/%,$(TOP_SOURCES_50))
 
 # rebuild_sources TARGET_RTL,FROM_RTL,PATCH,SUMS,RELEASE: take PATCH back out of a copy of FROM_RTL, check the copy
 # against SUMS, and write the files that differ into TARGET_RTL
@@ -46,6 +49,11 @@ done
 echo "release $(5): sources rebuilt from $(notdir $(2))/ and $(notdir $(3)), equal to the release's sums"
 touch $@
 endef
+
+$(RTL_40_CHECK): $(TOP_SOURCES_50) $(ROOT)/eco/tag_wait.patch $(ROOT)/eco/release_4.0/sources.sha256
+	$(call rebuild_sources,$(RTL_40),$(RTL_50),$(ROOT)/eco/tag_wait.patch,$(ROOT)/eco/release_4.0/sources.sha256,4.0)
+
+$(RTL_40)/%.sv: $(RTL_40_CHECK) ;
 
 $(RTL_30_CHECK): $(TOP_SOURCES_40) $(ROOT)/eco/source_wait.patch $(ROOT)/eco/release_3.0/sources.sha256
 	$(call rebuild_sources,$(RTL_30),$(RTL_40),$(ROOT)/eco/source_wait.patch,$(ROOT)/eco/release_3.0/sources.sha256,3.0)

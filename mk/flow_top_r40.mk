@@ -1,4 +1,4 @@
-# Release 4.0: both levels laid out anew from rtl/
+# Release 4.0: both levels laid out anew from rtl/ at commit f97c536
 
 # This file is read after flow.mk, flow_top.mk and the older releases' files, and ahead of the hand-off and
 # sign-off files. The partition is the release 2.0 flow's (flow/core_router/config.mk) run on rtl/, with the spare
@@ -231,38 +231,3 @@ $(R40_TOP_BUILD)/routed.png: $(R40_TOP_FINAL)/pleione_er.gds $(ROOT)/flow/pleion
 runs-picture-r40: $(R40_TOP_BUILD)/routed.png
 	convert $< -resize 800x800 -colors 64 $(ROOT)/runs/pleione_er_routed_4.0.png
 	convert $(R40_TOP_BUILD)/band.png -resize 1600x -colors 64 $(ROOT)/runs/pleione_er_band_4.0.png
-
-# Shipped layouts
-# Release 4.0's layouts of both levels. Sign-off, the own checks and the hand-off read these;
-# the older releases are built at their own commits.
-CORE_FINAL := $(R40_CORE_FINAL)
-CORE_VIEWS := $(R40_CORE_VIEWS)
-TOP_FINAL := $(R40_TOP_FINAL)
-TOP_FINAL_ODB := $(R40_TOP_RESULTS)/6_final.odb
-TOP_SYNTH := $(R40_TOP_SYNTH)/pleione_er.v
-
-# Sign-off's frozen check must fail on the 4.0 top with one signal pin moved 20 um along its edge
-.PHONY: frozen-pin-bad
-frozen-pin-bad: $(R40_TOP_FINAL)/pleione_er.gds
-	mkdir -p $(R40_TOP_BUILD)/frozen_bad
-	perl -pe '$$pin = 1 if /^    - mesh_e_in_flit\[0\] /; $$pin = 0 if $$pin && s/FIXED \( (\d+) (\d+) \)/"FIXED ( $$1 " . ($$2 + 20000) . " )"/e' \
-	  $(R40_TOP_FINAL)/pleione_er.def >$(R40_TOP_BUILD)/frozen_bad/pleione_er.def
-	! cmp -s $(R40_TOP_FINAL)/pleione_er.def $(R40_TOP_BUILD)/frozen_bad/pleione_er.def
-	cd $(ROOT) && signoff run signoff/pleione_er.toml --only frozen -j 2 --out build/pleione_er/r40/frozen_bad/signoff \
-	  -D top_def=build/pleione_er/r40/frozen_bad/pleione_er.def >$(R40_TOP_BUILD)/frozen_bad/signoff.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)|fail |SIGNOFF" $(R40_TOP_BUILD)/frozen_bad/signoff.log; \
-	  if [ $$status -ne 0 ] && grep -q "^FAIL  frozen" $(R40_TOP_BUILD)/frozen_bad/signoff.log \
-	    && grep -q "mesh_e_in_flit\[0\]" $(R40_TOP_BUILD)/frozen_bad/signoff.log; then \
-	    echo "frozen-pin-bad: frozen failed on the moved pin, as it must"; \
-	  else \
-	    echo "frozen-pin-bad: FAIL frozen passed or failed for another reason (exit $$status)"; exit 1; \
-	  fi
-
-# Worst path and the register port's paths from acknowledge_owed, flat at the slow corner, at each grade
-.PHONY: port-paths
-port-paths: $(OWN_SPEF_READY)
-	mkdir -p $(OWN_BUILD)
-	$(foreach grade,$(OWN_GRADES),\
-	  $(call flat_env,$(grade)) FLAT_CORNER=slow FLAT_MODE=func $(OWN_ROUTER) $(ROOT)/scripts/runs/port_paths.tcl \
-	    >$(OWN_BUILD)/port_paths_$(grade).log 2>&1 || { tail -5 $(OWN_BUILD)/port_paths_$(grade).log; exit 1; }; \
-	  grep "^port_paths" $(OWN_BUILD)/port_paths_$(grade).log;)

@@ -7,11 +7,11 @@ RELEASE_RECORD = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/release_record.py
 OUTLINE_DEF_SCRIPT = $(MASK_LIST_PYTHON) $(ROOT)/scripts/eco/outline_def.py
 
 # Records
-# Release 4.0 lays both levels out anew, so its masks are listed against release 3.0, the last release made.
-MASK_LIST_RELEASE := 3.0
-MASK_LIST_RECORD := $(ROOT)/eco/release_3.0/pleione_er.json
-PARTITION_RECORD := $(ROOT)/eco/release_3.0/core_router.json
-RECORDS_40 := $(ROOT)/eco/release_4.0
+# Release 5.0 lays both levels out anew, so its masks are listed against release 4.0, the last release made.
+MASK_LIST_RELEASE := 4.0
+MASK_LIST_RECORD := $(ROOT)/eco/release_4.0/pleione_er.json
+PARTITION_RECORD := $(ROOT)/eco/release_4.0/core_router.json
+RECORDS_50 := $(ROOT)/eco/release_5.0
 
 # A full mask set may change every layer. Set MASK_LIST_FLAGS=--metal-only for a metal-only release, which must
 # change Metal1 to Metal4 and Via1 to Via3 alone.
@@ -28,51 +28,51 @@ RECORD_DEF_core_router = $(CORE_FINAL)/core_router.def
 RECORD_GDS_core_router = $(CORE_FINAL)/core_router.gds
 
 .PHONY: mask-list mask-list-metal2 mask-list-bad-layer mask-list-bad-cell mask-list-bad-metal5 mask-list-bad \
-  release-records-bad release-records-4.0 release-records-4.0-write
+  release-records-bad release-records-5.0 release-records-5.0-write
 
 mask-list:
 	mkdir -p $(MASK_LIST_BUILD)
 	$(MASK_LIST) --gds $(MASK_LIST_GDS) --record $(MASK_LIST_RECORD) --against "release $(MASK_LIST_RELEASE)" $(MASK_LIST_FLAGS) \
 	  --output $(MASK_LIST_BUILD)/mask_list.txt
 
-# The hand-off's mask list of release 4.0
+# The hand-off's mask list of release 5.0
 $(HANDOFF)/mask_list.txt: $(HANDOFF)/gds/pleione_er.gds $(MASK_LIST_RECORD) $(PARTITION_RECORD) \
   $(ROOT)/scripts/handoff/mask_list.py
 	$(MASK_LIST) --gds $< --record $(MASK_LIST_RECORD) --against "release $(MASK_LIST_RELEASE)" $(MASK_LIST_FLAGS) \
-	  --label "release 4.0" --output $@.partial >$(HANDOFF)/mask_list.log 2>&1; status=$$?; \
+	  --label "release 5.0" --output $@.partial >$(HANDOFF)/mask_list.log 2>&1; status=$$?; \
 	  cat $(HANDOFF)/mask_list.log; test $$status -eq 0
 	mv $@.partial $@
 
-# Write the records of release 4.0 from the hand-off
+# Write the records of release 5.0 from the hand-off
 # RECORD_SOURCE names the clean build and its commit, such as "clean build of commit 0123abc".
-release-records-4.0-write: $(HANDOFF)/gds/pleione_er.gds
-	@test -n "$(RECORD_SOURCE)" || { echo "release-records-4.0-write: FAIL set RECORD_SOURCE to the build and commit"; exit 1; }
-	mkdir -p $(RECORDS_40)
+release-records-5.0-write: $(HANDOFF)/gds/pleione_er.gds
+	@test -n "$(RECORD_SOURCE)" || { echo "release-records-5.0-write: FAIL set RECORD_SOURCE to the build and commit"; exit 1; }
+	mkdir -p $(RECORDS_50)
 	for level in pleione_er core_router; do \
 	  case $$level in \
 	    pleione_er) def=$(RECORD_DEF_pleione_er); gds=$(RECORD_GDS_pleione_er); macros="core_router $(TOP_MEMORIES)";; \
 	    core_router) def=$(RECORD_DEF_core_router); gds=$(RECORD_GDS_core_router); macros="$(CORE_MEMORIES)";; \
 	  esac; \
-	  $(RELEASE_RECORD) --write --source "$(RECORD_SOURCE), the hand-off of release 4.0" \
-	    --def $$def --gds $$gds --record $(RECORDS_40)/$$level.json --label "release 4.0 $$level" || exit 1; \
-	  $(OUTLINE_DEF_SCRIPT) --macros $$macros --def $$def --output $(RECORDS_40)/$${level}_outline.def \
-	    --source "release 4.0's $$level, the $(RECORD_SOURCE)" || exit 1; \
+	  $(RELEASE_RECORD) --write --source "$(RECORD_SOURCE), the hand-off of release 5.0" \
+	    --def $$def --gds $$gds --record $(RECORDS_50)/$$level.json --label "release 5.0 $$level" || exit 1; \
+	  $(OUTLINE_DEF_SCRIPT) --macros $$macros --def $$def --output $(RECORDS_50)/$${level}_outline.def \
+	    --source "release 5.0's $$level, the $(RECORD_SOURCE)" || exit 1; \
 	done
-	cd $(ROOT) && sha256sum $$(find rtl -name '*.sv' | sort) >$(RECORDS_40)/sources.sha256
+	cd $(ROOT) && sha256sum $$(find rtl -name '*.sv' | sort) >$(RECORDS_50)/sources.sha256
 
-# Hold both levels of a build to the release 4.0 records
-release-records-4.0: $(HANDOFF)/gds/pleione_er.gds
-	@test -d $(RECORDS_40) || { echo "release-records-4.0: FAIL $(RECORDS_40) does not exist; write it from the clean build first"; exit 1; }
+# Hold both levels of a build to the release 5.0 records
+release-records-5.0: $(HANDOFF)/gds/pleione_er.gds
+	@test -d $(RECORDS_50) || { echo "release-records-5.0: FAIL $(RECORDS_50) does not exist; write it from the clean build first"; exit 1; }
 	status=0; \
 	for level in pleione_er core_router; do \
 	  case $$level in \
 	    pleione_er) def=$(RECORD_DEF_pleione_er); gds=$(RECORD_GDS_pleione_er); macros="core_router $(TOP_MEMORIES)";; \
 	    core_router) def=$(RECORD_DEF_core_router); gds=$(RECORD_GDS_core_router); macros="$(CORE_MEMORIES)";; \
 	  esac; \
-	  $(RELEASE_RECORD) --def $$def --gds $$gds --record $(RECORDS_40)/$$level.json \
-	    --label "release 4.0 $$level" || status=1; \
-	  $(OUTLINE_DEF_SCRIPT) --check --macros $$macros --def $$def --output $(RECORDS_40)/$${level}_outline.def \
-	    --source "release 4.0's $$level" || status=1; \
+	  $(RELEASE_RECORD) --def $$def --gds $$gds --record $(RECORDS_50)/$$level.json \
+	    --label "release 5.0 $$level" || status=1; \
+	  $(OUTLINE_DEF_SCRIPT) --check --macros $$macros --def $$def --output $(RECORDS_50)/$${level}_outline.def \
+	    --source "release 5.0's $$level" || status=1; \
 	done; \
 	exit $$status
 

@@ -6,10 +6,10 @@ SPARE_PARTITION_DEF := $(CORE_FINAL)/core_router.def
 SPARE_PARTITION_NETLIST := $(CORE_FINAL)/core_router.v
 
 # Layouts and release that own-spares checks
-# Release 4.0 lays both levels out anew with new spare groups, so the specification's table of spares in use
-# starts again at 4.0.
+# Release 5.0 lays both levels out anew with new spare groups, so the specification's table of spares in use
+# starts again at 5.0.
 SPARE_TOP_DEF ?= $(TOP_FINAL)/pleione_er.def
-SPARE_RELEASE ?= 4.0
+SPARE_RELEASE ?= 5.0
 
 # The top's DEF needs the partition's size and class only, which every abstract of release 2.0 and later gives.
 SPARE_LEFS = $(TECH_LEFS) $(foreach memory,$(CORE_MEMORIES) $(TOP_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef) \
@@ -52,8 +52,8 @@ own-spares-listed-bad:
 	mkdir -p $(OWN_BUILD)/bad
 	sed '/^None  *``core_router``/s/^None                 /``spare_g000_mux2_0``/' \
 	  $(ROOT)/doc/specification.rst >$(OWN_BUILD)/bad/spec_listed.rst
-	grep -q '^``spare_g000_mux2_0``  *``core_router``  *4.0 ' $(OWN_BUILD)/bad/spec_listed.rst
-	$(call expect_failure,spares_listed,FAIL spare_g000_mux2_0 (listed for release 4.0) drives no net,\
+	grep -q '^``spare_g000_mux2_0``  *``core_router``  *5.0 ' $(OWN_BUILD)/bad/spec_listed.rst
+	$(call expect_failure,spares_listed,FAIL spare_g000_mux2_0 (listed for release 5.0) drives no net,\
 	  $(subst --spec $(ROOT)/doc/specification.rst,--spec $(OWN_BUILD)/bad/spec_listed.rst,$(SPARE_CHECK)) \
 	  --level core_router --release $(SPARE_RELEASE) --def $(SPARE_PARTITION_DEF))
 
@@ -87,8 +87,8 @@ own-spares-unstated-bad:
 
 # A release ahead of the table's first row for the level must not pass
 own-spares-history-bad:
-	$(call expect_failure,spares_history,FAIL cannot run.* covers core_router from release 4.0 on,\
-	  $(SPARE_CHECK) --level core_router --release 3.0 --def $(SPARE_PARTITION_DEF))
+	$(call expect_failure,spares_history,FAIL cannot run.* covers core_router from release 5.0 on,\
+	  $(SPARE_CHECK) --level core_router --release 4.0 --def $(SPARE_PARTITION_DEF))
 
 # The scan check must fail on a functional flop that its chain skips
 own-scan-unchained-bad:

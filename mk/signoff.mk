@@ -349,7 +349,7 @@ own-checks-bad:
 	echo "own checks on bad inputs: every check failed as it must"
 
 # Every level to GDS, the sign-off command at both grades, then the own checks
-# Both levels are release 4.0's, laid out anew from rtl/: the partition with its spare groups, then the top on it.
+# Both levels are release 5.0's, laid out anew from rtl/: the partition with its spare groups, then the top on it.
 # Each level is built once, and its 100 MHz and 125 MHz configurations run side by side on that build. A top
 # configuration reads its partition's report, so pleione_er starts when core_router ends, and pleione_er_125
 # when core_router_125 has ended and pleione_er has finished its DRC, because two DRC runs of the top need more
@@ -362,7 +362,7 @@ SIGNOFF_CONFIGS := core_router core_router_125 pleione_er pleione_er_125
 
 signoff:
 	failed=""; \
-	for target in final-core_router r40-core_router r40-final; do \
+	for target in final-core_router r50-core_router r50-final; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	mkdir -p $(ROOT)/build; \

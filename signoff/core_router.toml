@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/core_router/synth/core_router.v"
-def = "build/core_router/r40/final/core_router.def"
-gds = "build/core_router/r40/final/core_router.gds"
+def = "build/core_router/r50/final/core_router.def"
+gds = "build/core_router/r50/final/core_router.gds"
 
 [[mode]]
 name = "func"
@@ -57,8 +57,8 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Release 4.0: a new layout of the partition in release 3.0's outline and pins
+# Release 5.0: a new layout of the partition in release 4.0's outline and pins
 [frozen]
-start = "eco/release_3.0/core_router_outline.def"
+start = "eco/release_4.0/core_router_outline.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 4.0 lays the partition out anew from rtl/, and chip integration sees no change but timing"
+reason = "release 5.0 lays the partition out anew from rtl/, and chip integration sees no change but timing"

@@ -5,12 +5,12 @@ patience = 3
 
 # The top's DEF, which make frozen-pin-bad replaces by one with a signal pin moved
 [vars]
-top_def = "build/pleione_er/r40/final/pleione_er.def"
+top_def = "build/pleione_er/r50/final/pleione_er.def"
 
 [files]
-synth = "build/pleione_er/r40/synth/pleione_er.v"
+synth = "build/pleione_er/r50/synth/pleione_er.v"
 def = "$top_def"
-gds = "build/pleione_er/r40/final/pleione_er.gds"
+gds = "build/pleione_er/r50/final/pleione_er.gds"
 
 [[mode]]
 name = "func"
@@ -31,9 +31,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "core_router"
-lef = "build/core_router/r40/views/core_router.lef"
-gds = "build/core_router/r40/final/core_router.gds"
-lib = { slow = "build/core_router/r40/views/core_router_slow.lib", typical = "build/core_router/r40/views/core_router_typ.lib", fast = "build/core_router/r40/views/core_router_fast.lib" }
+lef = "build/core_router/r50/views/core_router.lef"
+gds = "build/core_router/r50/final/core_router.gds"
+lib = { slow = "build/core_router/r50/views/core_router_slow.lib", typical = "build/core_router/r50/views/core_router_typ.lib", fast = "build/core_router/r50/views/core_router_fast.lib" }
 report = "build/signoff/core_router/report.json"
 
 [[inserted]]
@@ -67,8 +67,8 @@ from = ["reg_rst_n", "rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, so the resets come straight from their ports"
 
-# Release 4.0: a new layout of the top in release 3.0's outline and pins
+# Release 5.0: a new layout of the top in release 4.0's outline and pins
 [frozen]
-start = "eco/release_3.0/pleione_er_outline.def"
+start = "eco/release_4.0/pleione_er_outline.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 4.0 lays the top out anew on the new partition, and chip integration sees no change but timing"
+reason = "release 5.0 lays the top out anew on the new partition, and chip integration sees no change but timing"
