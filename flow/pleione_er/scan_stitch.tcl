@@ -52,6 +52,31 @@ dict for {clock flops} $domains {
     }
 }
 
+# Put each synchronizer's first stage directly ahead of its second stage
+# A first stage must feed its second stage and nothing else, and a chain that goes on from it to another flop
+# makes that flop a second load in the shift mode.
+foreach first [lsearch -all -inline -glob [lmap inst [concat {*}[dict values $chains]] {$inst getName}] *first_stage*] {
+    set first_inst [$block findInst $first]
+    set second_inst ""
+    foreach iterm [[[$first_inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            set second_inst [$iterm getInst]
+        }
+    }
+    if {$second_inst eq ""} { error "scan stitch: $first drives no scan flop's D" }
+    dict for {chain flops} $chains {
+        set index [lsearch -exact $flops $first_inst]
+        if {$index >= 0} { dict set chains $chain [lreplace $flops $index $index] }
+    }
+    dict for {chain flops} $chains {
+        set index [lsearch -exact $flops $second_inst]
+        if {$index >= 0} {
+            dict set chains $chain [linsert $flops $index $first_inst]
+            puts "scan stitch: $first placed ahead of [$second_inst getName] in chain $chain"
+        }
+    }
+}
+
 # Keep synchronizer first stages off the chain ends
 dict for {chain flops} $chains {
     set names [lmap inst $flops {$inst getName}]
