@@ -76,7 +76,7 @@
       "+test=ingress",
       "+test=offmesh",
       "+test=rowreset",
-      "+test=wrap,regreset_stall,source_wait",
+      "+test=wrap,regreset_stall,source_wait,tag_wait",
       "+test=model",
       "+test=fence,fence_change,fence_return,fence_reload"
     ],

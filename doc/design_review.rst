@@ -264,3 +264,27 @@ L5     The new partition's configuration read misses 8 ns at       serious   The
 L6     The top's tree builder keeps to buffers on the new          moderate  The 4.0 flow names the cells of release 3.0's tree.         ``make own-insertion-delay`` of the clean
        placement, 0.32 ns later.                                                                                                         run
 =====  ==========================================================  ========  ==========================================================  ==========================================
+
+Review of release 5.0, the tag-bank wait
+----------------------------------------
+
+These findings on release 5.0 each name the run that answers it, in the run
+record "Release 5.0, the tag-bank wait".
+
+=====  ==========================================================  ========  ==========================================================  ==========================================
+ID     Failing case                                                Severity  Fix or reason for none                                      Covered by
+=====  ==========================================================  ========  ==========================================================  ==========================================
+M1     A tag-bank access waits without bound while the array       serious   The access takes its bank in any unstalled cycle in which   Bench run ``tag_wait``; ``make
+       takes a word in one cycle of three, and a working core                the lookup does not read it, and the bank performs it in    bench-tag-wait-before`` (fails on
+       times out.                                                            the next unstalled cycle, as it performs the lookup's       release 4.0's RTL)
+                                                                             reads. The interface and the reference model state the
+                                                                             bound: the third and fourth unstalled cycles.
+M2     Finding L2 read the tag banks' bound for an array that      serious   The requests in ``core_config``, ``tag_lookup``,            Bench runs ``ingress``, ``source_wait``
+       takes every word only.                                                ``source_lookup`` and ``ingress_lookup`` were read again.   and ``tag_wait``
+                                                                             The tag banks now wait a bounded number of unstalled
+                                                                             cycles, the source and ingress tables 16 cycles, and the
+                                                                             registers none.
+M3     A read performed after a stall must not change the outputs  serious   A read that took the bank is held in the bank's address     Bench runs ``slots``, ``backpressure``
+       that a stalled lookup read still needs (finding R8).                  register with the lookup's, so it is performed only in an   and ``tag_wait`` against the reference
+                                                                             unstalled cycle, after the stalled read has been captured.  model
+=====  ==========================================================  ========  ==========================================================  ==========================================

@@ -692,7 +692,7 @@ completes.
 
 A working array never holds an access that long. A source-table access
 takes its table within 16 cycles. A tag-bank access takes its bank by the
-third, and a tag-bank read is performed by the fourth, of the cycles after
+third, and a tag-bank read is performed by the fourth, of the cycles at or after
 its arrival in which the tag lookup is not stalled (Where requests meet). A
 stall ends once the array has taken the words in the skid buffer, two at
 most, so an array that takes each synapse word within 500 cycles never holds

@@ -109,9 +109,13 @@ carries it through a four-stage delay line to the match register. The delay
 line advances only in unstalled cycles. A configuration access to the tag
 table checks the slot rule directly: the access takes the bank of its bucket
 (bit 0 of the bucket index) in the first cycle in which the lookup issues no
-read to that bank, the pipeline is not stalled and the skid buffer is empty.
-A write is stored into the single table at the end of that cycle, so a lookup
-that issues later sees it.
+read to that bank and the pipeline is not stalled. A write is stored into the
+single table at the end of that cycle, so a lookup that issues later sees it.
+A read takes its word from the table in that cycle, since nothing else can
+write the bucket while the read waits, and is then held until the first later
+cycle that is not stalled, in which the bank performs it. The read completes
+two cycles after that one, so a read that took its bank in cycle g completes
+in cycle g+3 unless cycle g+1 is stalled.
 
 A configuration access to the source table counts the cycles in which it is
 refused because the spike path issues a read. When the count reaches 16, the

@@ -18,8 +18,9 @@ entry of its plusargs list with ``+period_ns=10`` added. An entry may name
 several runs separated by commas (``+test=wrap,regreset_stall``). They run in
 turn in one simulation, each after its own reset and from the random state in
 which the first one began, so a run draws the same numbers in a list as
-alone. Sign-off takes at most twelve entries, so wrap, regreset_stall and
-source_wait share one entry and the four fence runs share another. The
+alone. Sign-off takes at most twelve entries, so wrap, regreset_stall,
+source_wait and tag_wait share one entry and the four fence runs share
+another. The
 entries take about 21 seconds of simulation together in the two-state
 simulator that sign-off uses,
 of which the fence entry takes 3.9 s for 68,633 cycles (sign-off bench check
@@ -28,7 +29,13 @@ commit 714fc25, on a machine shared with other runs). The runs also
 pass in the four-state simulator from an unknown start state, with the SRAM
 models' timing checks off. The source_wait run adds 5,441 cycles and 0.2 s to
 its entry (sign-off bench check ``build/signoff_hb/pleione_er_bench`` on the
-RTL of commit 34f6303, its simulation timed alone).
+RTL of commit 34f6303, its simulation timed alone). The tag_wait run adds
+18,240 cycles at 10 ns and 19,685 cycles at 8 ns, and took 0.5 to 0.8 s alone.
+With it the twelve entries took 11.1 and 14.1 s together at 10 ns, and 14.8
+and 16.2 s at 8 ns, in two sets of runs, inside sign-off's limit of 40 s
+(each entry alone, in the two-state simulator built outside sign-off with a
+plain model of the gate cell, on the RTL of commit 59c6084 and a machine
+shared with other runs).
 
 ======================  ================  ===================================================================
 Part                    File              Job
@@ -40,7 +47,8 @@ Mesh partner (x4)       er_mesh_partner   Sends only against credits, buffers ``
                                           and can register each credit and count it a cycle later
 Neuron array (x4)       er_array.sv       Holds a spike valid until taken, drives ``syn_ready`` high, low,
                                           at random, low in the first cycle of a new word, or high in one
-                                          cycle of every 64
+                                          cycle of every 64. The bench top can also choose high or low for
+                                          each cycle
 Shared helpers          er_tb_pkg.sv      Formats, register map, routing, match words, random numbers
 ======================  ================  ===================================================================
 
@@ -268,6 +276,28 @@ source_wait         After ``rst_n`` alone, every array offers a spike in every c
                     make events, fewer than the event link drains. No array may miss a
                     spike in any cycle, and the totals and counters since the reset must
                     match.
+tag_wait            After both resets every core holds tag 8 in slot 0 of buckets 8 to 11    tag-bank wait
+                    and tag 9 in slot 1 of buckets 9 to 12, so each lookup makes four
+                    words. For each core C in turn, ingress row 4 sends both tags to C
+                    alone, the four neighbors send zero-offset flits of tag 8 in every
+                    cycle in which they hold a credit, and array C holds ``syn_ready`` at
+                    1 in one cycle of three (core 0), four (core 1) or five (core 2), or
+                    in two of five (core 3), and at 0 in the others. Each pattern runs
+                    from three shifts against the first flit, and every other array
+                    takes every word. After 300 cycles the host reads a word of odd
+                    bucket 563 and of even bucket 200, in an order and a half that
+                    change with the shift. In the last shift it also writes bucket
+                    600+C (low word, then high word) and reads both words back. Core 0
+                    then runs three more shifts at one in three with flits of tags 8
+                    and 9 at random. Each tag-bank read and high-word write must have
+                    ``reg_ack`` within the idle time plus the bound under Tag-bank wait,
+                    seen 1 ns after each ``reg_clk`` edge and so ahead of the
+                    scoreboard, and every read must return the data written. Array C
+                    must be offered a word in every cycle from 150 cycles after the
+                    first flit to the last access, ``TOP_STATUS`` must read 0 and
+                    ``STATUS`` of C 0 after each core, at least one access must wait
+                    longer than on the idle cluster, and the totals and counters of the
+                    run must match.
 ==================  =======================================================================  ===================
 
 R10 to R15 concern scan, utilization, clock insertion, chain counts and the
@@ -392,6 +422,48 @@ levels and both grades, on the RTL of commit 34f6303 (``build/signoff_hb``:
 ``core_router_125`` in 172 and 175 s, two runs at a time with four threads
 each). At 8 ns every high-word write under spikes took 320 ns against 200 ns
 idle, and at 10 ns 360 ns.
+
+Tag-bank wait
+~~~~~~~~~~~~~
+
+The tag_wait run takes its bound from the interface (sections Tag banks,
+Output and stall, and Configuration bus timing). When ``syn_ready`` is 1 at
+least once in every N cycles, a word on the array port is taken within N
+cycles. The skid buffer holds two words at most, so a stall
+lasts at most 2N+1 cycles. An access takes its bank by the third cycle at or
+after its arrival that is not stalled, and a read is performed by the fourth
+and completes two cycles after it. On the idle cluster a high-word write takes
+its bank in its arrival cycle a and completes there, and a read completes in
+a+3. Under the pattern a write can therefore complete at most 3(2N+1)+2
+cycles later than on the idle cluster, and a read at most 4(2N+1)+2 cycles
+later. The run adds that many ``clk`` cycles, rounded up to whole ``reg_clk``
+periods, to the idle times that it measures on core 0 after its reset (a
+200 ns high-word write and a 240 ns read at both grades). N is 3, 4 and 5 for
+one in three, four and five, and 4 for two in five, where the two cycles at 1
+are adjacent.
+
+The table gives the bounds and the longest ``reg_ack`` time that the run saw
+for each pattern, seed 1, on the RTL of commit 59c6084. The figures are the
+same in the four-state and the two-state simulator. With tags 8 and 9 the
+run uses the bounds of one in three.
+
+==========  ===  =================  ==================  =================  ==================
+Pattern     N    Write, 10 ns       Read, 10 ns         Write, 8 ns        Read, 8 ns
+                 (seen / bound)     (seen / bound)      (seen / bound)     (seen / bound)
+==========  ===  =================  ==================  =================  ==================
+1 in 3      3    240 / 440 ns       320 / 560 ns        200 / 400 ns       280 / 480 ns
+1 in 4      4    280 / 520 ns       360 / 640 ns        240 / 440 ns       320 / 560 ns
+1 in 5      5    240 / 560 ns       400 / 720 ns        240 / 480 ns       320 / 640 ns
+2 in 5      4    200 / 520 ns       320 / 640 ns        200 / 440 ns       280 / 560 ns
+Tags 8, 9   3                       320 / 560 ns                           320 / 480 ns
+==========  ===  =================  ==================  =================  ==================
+
+Of the accesses under traffic, 36 at 10 ns and 25 at 8 ns took longer than on
+the idle cluster. Every bound is far inside the 4,096-cycle time-out. The
+bound is a worst case, and the scoreboard compares the exact cycle through
+``reg_ack`` with the reference model, which keeps the rule and the read's
+completion as the interface gives them (Pleione-ER reference model, How it
+differs from the design).
 
 Figures
 -------
@@ -773,6 +845,116 @@ scoreboard mismatch comes first, as in the first row above, which is its
 result. The run took under a second. ``make bench-source-wait-before-bad``
 runs the same case without taking the patch out, so that source_wait passes,
 and it passes only when the case then fails on that passing run, which it did.
+
+Tag-bank wait checks
+~~~~~~~~~~~~~~~~~~~~
+
+The checks of the tag_wait run were run against the RTL of release 4.0 and
+against faulty copies of the tag-bank logic, made by hand in a scratch copy of
+the RTL of commit 59c6084. Each ran through tag_wait alone at 10 ns and 8 ns
+in the four-state simulator, seed 1, with the bench and model that add the
+run. Where the scoreboard failed first, the fault was run again with a bench
+copy whose scoreboard leaves out ``reg_ack`` and ``reg_rdata``, so that the
+run's own checks are seen. The table gives the first failure at 10 ns, and
+the 8 ns run failed at the same access on the same check unless the row says
+otherwise.
+
+================================================  =========================================================
+Fault                                             Failure
+================================================  =========================================================
+RTL of release 4.0, by the make case below        Mismatch on ``reg_ack`` at the first read under traffic,
+                                                  core 0 bucket 563 low word, one in three from shift 0
+                                                  (48,495 ns, scoreboard; 45,812 ns at 8 ns). Without the
+                                                  scoreboard's register compare, the bound of that read:
+                                                  no ``reg_ack`` 560 ns after the request (48,774 ns; 480
+                                                  ns at 8 ns)
+Grant only when the next cycle is not stalled     As release 4.0, on both checks
+either, with the new read completion
+Grant in a cycle in which the lookup reads the    Read data of the first read under traffic at 8 ns (read
+same bank                                         82202041, the low word of bucket 9), and of the
+                                                  high-word read of bucket 563 in shift 1 at 10 ns (read
+                                                  7ffffc04)
+Grant in a stalled cycle                          Mismatch on ``array0_syn_word`` (48,877 ns, scoreboard),
+                                                  because the grant reloads the bank address under the
+                                                  stall. At 8 ns a ``reg_ack`` mismatch at the first read
+                                                  under traffic, and without it the bound
+Completion reported one cycle early, from the     Read data of the idle read of bucket 563 (X, 37,694 ns)
+bank's read flag ahead of the read data register
+Capture of a configuration read without its       Read data of the first read under traffic
+stall term
+Read flag loaded in stalled cycles too            As release 4.0, on both checks
+Tag read completed three cycles after its grant,  Mismatch on ``reg_ack``, the design early (48,455 ns).
+as a source-table read                            Without it, the read data of bucket 600 after its write
+                                                  (the word of an earlier read)
+Grant without the check of its bank, so both      Mismatch on ``array0_syn_word`` at the first lookups
+banks take each access                            (45,337 ns): the table load wrote both banks
+Grant checked against the other bank's read       Read data of the first read under traffic
+Configuration clock not held on while a tag       Mismatch on ``reg_ack`` at the idle read (37,695 ns).
+read waits                                        Without it, no ``reg_ack`` within that read's guard of
+                                                  4,096 cycles (78,414 ns)
+A committing write also raises the read flag      Survives tag_wait at both grades. regreset_stall, in the
+                                                  same bench entry, fails it on ``reg_ack`` (72,815 ns at
+                                                  10 ns, 67,372 ns at 8 ns)
+================================================  =========================================================
+
+The last fault adds a completion two cycles after each committing write, which
+tag_wait cannot see because no access is waiting at the top then. It can show
+only when the next access is already on its way: after a register-port reset,
+as in regreset_stall, or, by reasoning, after a write that timed out and is
+then performed, which no run makes.
+
+On release 4.0 the starved bank depends on the shift. The scratch bench copy
+above was also made to report each failure without ending the run, which
+gives the access that first went past its bound in each phase. Once an access
+has timed out, the top holds the rest of that phase's accesses to the core,
+so only the first one is listed. Both grades give the same table.
+
+========  ================  ================  ================
+Pattern   Shift 0           Shift 1           Shift 2
+========  ================  ================  ================
+1 in 3    Odd (563)         Odd (563)         Even (200)
+1 in 4    Even (200)        Odd (563)         Odd (563)
+1 in 5    Odd (563)         Odd (563)         Odd (563)
+2 in 5    Even (200)        Odd (563)         Odd (563)
+========  ================  ================  ================
+
+Each of these reads timed out at the top in cycle t+4,096. With tags 8 and 9
+at random every release 4.0 read completed. At 10 ns one took 1,160 ns
+against 240 ns idle, some 90 cycles longer, which is past its bound of 560 ns.
+At 8 ns the longest took 400 ns, inside its bound of 480 ns, so there the bound
+alone does not catch release 4.0 with mixed tags.
+
+``make bench-tag-wait-before`` copies rtl/ and tb/ under
+``build/bench_cases/tag_wait_before``, takes ``eco/tag_wait.patch`` back out
+of the copy and runs tag_wait in the four-state simulator. The patch is the
+change of rtl/ since release 4.0 (commit f97c536), and ``make
+eco-tag-wait-patch`` writes it again. The reference model acknowledges the
+starved read 280 ns after its request, within the new rule's wait, and the
+run's own bound would fail only at 560 ns, so the scoreboard fails first. The
+case passes only when the run ends with ``BENCH FAIL`` on a ``reg_ack``
+mismatch with no other mismatch, and the line before it names the read under
+traffic (``tag_wait: core 0 bucket 563 low-word read under ready 1 in 3 from
+shift 0``), which shows that the run had reached the starved access. That is
+its result, at 48,495 ns, and the run took under a second. ``make
+bench-tag-wait-before-bad`` runs the same case without taking the patch out,
+so that tag_wait passes, and it passes only when the case then fails on that
+passing run, which it did.
+
+The run does not check:
+
+* The cycle in which an access takes its bank or completes, other than through
+  the scoreboard. The run's own bound is the worst case of the rule and is
+  seen only to a ``reg_clk`` period, so a wait longer than the rule gives but
+  inside the bound passes its own checks.
+* ``syn_ready`` held at 0 for more than four cycles running, at random or
+  falling on a new word, or the other patterns with tags of both home
+  parities.
+* Traffic on more than one core at a time, or spikes and source-table
+  accesses beside the tag-bank accesses.
+* A tag-bank access around a time-out or a core fence, or one cut by a reset.
+* Other seeds, and other phases of ``reg_clk``.
+
+No sign-off mutant run has been made with tag_wait in the bench.
 
 Mutants
 -------

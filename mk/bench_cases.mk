@@ -94,3 +94,27 @@ bench-source-wait-before-bad:
 	  else \
 	    echo "bench-source-wait-before-bad: FAIL the case passed, or failed before its run passed (exit $$status)"; exit 1; \
 	  fi
+
+# The tag_wait run on release 4.0's RTL: eco/tag_wait.patch (made by make eco-tag-wait-patch, the diff of rtl/ from
+# release 4.0 to this checkout) is taken back out of the copy. The reference model acknowledges the starved read
+# within the new rule's wait, well before the run's own bound runs out, so the scoreboard fails first on reg_ack.
+# The line before that failure must name the read under traffic, which shows that the run had reached it.
+TAG_WAIT_PATCHES ?= $(ROOT)/eco/tag_wait.patch
+TAG_WAIT_STARVED := tag_wait: core 0 bucket 563 low-word read under ready 1 in 3 from shift 0
+.PHONY: bench-tag-wait-before bench-tag-wait-before-bad
+bench-tag-wait-before:
+	$(call bench_case_sources,$(BENCH_CASES_BUILD)/tag_wait_before,$(TAG_WAIT_PATCHES),-R)
+	$(call bench_case_run,$(BENCH_CASES_BUILD)/tag_wait_before,+test=tag_wait,mismatch on reg_ack,mismatch on (array|mesh|reg_rdata))
+	@grep -B 1 "mismatch on reg_ack" $(BENCH_CASES_BUILD)/tag_wait_before/run.log | head -n 1 | grep -q "$(TAG_WAIT_STARVED)$$" \
+	  && echo "bench case tag_wait_before: the failure came at the read under traffic ($(TAG_WAIT_STARVED))" \
+	  || { echo "bench case tag_wait_before: FAIL the run did not fail at the read under traffic"; exit 1; }
+
+# The same case on this RTL, which holds the bound, so the run passes and the case must fail on that
+bench-tag-wait-before-bad:
+	$(MAKE) --no-print-directory bench-tag-wait-before TAG_WAIT_PATCHES= \
+	  BENCH_CASES_BUILD=$(BENCH_CASES_BUILD)/bad; status=$$?; \
+	  if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(BENCH_CASES_BUILD)/bad/tag_wait_before/run.log)" = "BENCH PASS" ]; then \
+	    echo "bench-tag-wait-before-bad: the case failed on a run that passed, as it must"; \
+	  else \
+	    echo "bench-tag-wait-before-bad: FAIL the case passed, or failed before its run passed (exit $$status)"; exit 1; \
+	  fi
