@@ -851,7 +851,10 @@ Tag-bank wait checks
 
 The checks of the tag_wait run were run against the RTL of release 4.0 and
 against faulty copies of the tag-bank logic, made by hand in a scratch copy of
-the RTL of commit 59c6084. Each ran through tag_wait alone at 10 ns and 8 ns
+the RTL of commit 59c6084. That RTL kept the configuration unit's clock on
+through the whole wait of a tag read, and release 5.0 runs it only in the
+cycle in which the lookup reports the read, so the fault of that clock was
+made again on the release's RTL, with the scoreboard in place. Each ran through tag_wait alone at 10 ns and 8 ns
 in the four-state simulator, seed 1, with the bench and model that add the
 run. Where the scoreboard failed first, the fault was run again with a bench
 copy whose scoreboard leaves out ``reg_ack`` and ``reg_rdata``, so that the
@@ -889,9 +892,8 @@ as a source-table read                            Without it, the read data of b
 Grant without the check of its bank, so both      Mismatch on ``array0_syn_word`` at the first lookups
 banks take each access                            (45,337 ns): the table load wrote both banks
 Grant checked against the other bank's read       Read data of the first read under traffic
-Configuration clock not held on while a tag       Mismatch on ``reg_ack`` at the idle read (37,695 ns).
-read waits                                        Without it, no ``reg_ack`` within that read's guard of
-                                                  4,096 cycles (78,414 ns)
+Configuration clock not run in the cycle in       Mismatch on ``reg_ack`` at the idle read (37,695 ns;
+which the lookup reports a tag read               35,612 ns at 8 ns)
 A committing write also raises the read flag      Survives tag_wait at both grades. regreset_stall, in the
                                                   same bench entry, fails it on ``reg_ack`` (72,815 ns at
                                                   10 ns, 67,372 ns at 8 ns)

@@ -65,7 +65,6 @@ module core_config
   logic                      register_access;
   logic                      register_done;
   logic [READ_DELAY-1:0]     read_stage;
-  logic                      tag_read_wait;
   logic                      read_done;
   logic                      access_done;
   logic [DATA_WIDTH-1:0]     status_value;
@@ -135,19 +134,12 @@ module core_config
   end
 
   // Count a source-table read from the cycle it takes its table
-  // A tag-bank read ends when the lookup reports its data, which a stall of the lookup delays, and keeps this
-  // unit's clock running until then.
+  // A tag-bank read ends when the lookup reports its data, which a stall of the lookup delays.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= '0;
-      tag_read_wait <= 1'b0;
     end else begin
       read_stage <= {read_stage[READ_DELAY-2:0], source_grant && !request_write};
-      if (tag_grant && !request_write) begin
-        tag_read_wait <= 1'b1;
-      end else if (tag_read_done) begin
-        tag_read_wait <= 1'b0;
-      end
     end
   end
 
@@ -266,7 +258,9 @@ module core_config
     end
   end
 
-  assign active = cfg_req || request_pending || (read_stage != '0) || tag_read_wait || cfg_ack || clear_busy
+  // Run the clock for a tag-bank read only in the cycle that the lookup reports it, since nothing here moves while
+  // the read waits.
+  assign active = cfg_req || request_pending || (read_stage != '0) || tag_read_done || cfg_ack || clear_busy
                 || spike_accepted_last || event_sent || event_sent_last || tag_started || tag_started_last
                 || word_taken_last;
 
