@@ -76,10 +76,10 @@ bench-fence-early-ack-bad:
 	  && grep -q "read issued in u-1$$" $(BENCH_CASES_BUILD)/early_ack_8/run.log \
 	  || { echo "bench case early_ack_8: FAIL the run did not pass the u-1 read under the skipped reg_ack guard"; exit 1; }
 
-# The source_wait run on release 3.0's RTL: eco/source_wait.patch (made by make eco-source-wait-patch, the diff of
-# rtl/ from release 3.0 to this checkout) is taken back out of the copy. The run must fail at its own bound on the
-# first high-word write, which it checks 1 ns after each reg_clk edge and so ahead of the scoreboard.
-SOURCE_WAIT_PATCHES ?= $(ROOT)/eco/source_wait.patch
+# The source_wait run on release 3.0's RTL: eco/tag_wait.patch and then eco/source_wait.patch (release 4.0's change
+# to release 3.0) are taken back out of the copy. The run must fail at its own bound on the first high-word write,
+# which it checks 1 ns after each reg_clk edge and so ahead of the scoreboard.
+SOURCE_WAIT_PATCHES ?= $(ROOT)/eco/tag_wait.patch $(ROOT)/eco/source_wait.patch
 .PHONY: bench-source-wait-before bench-source-wait-before-bad
 bench-source-wait-before:
 	$(call bench_case_sources,$(BENCH_CASES_BUILD)/source_wait_before,$(SOURCE_WAIT_PATCHES),-R)
