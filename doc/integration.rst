@@ -9,12 +9,11 @@ around it must do, and where its pins, memories, clocks and supplies are.
 
 The cluster comes in two speed grades, ``clk`` at 10 ns (100 MHz) and at 8 ns
 (125 MHz), from the same layout and views; only the constraints differ.
-Release 4.0, the current one, lays both levels out anew. It bounds the wait
-of a source-table access at 16 cycles, so that a core whose array presents a
-spike in every cycle is no longer reported as stuck, and it times ``scan_en``
-in the shift mode. Its interface and register map are those of release 3.0,
-so a chip built for either grade takes release 4.0 in its place (Masks of
-release 4.0). Every
+Release 5.0, the current one, lays both levels out anew. It lets a
+configuration access take a tag bank within three unstalled cycles, so that a
+core whose array takes words in only part of the cycles is no longer reported
+as stuck. Its pins and register map are those of release 4.0, so a chip built
+for either grade takes release 5.0 in its place (Masks of release 5.0). Every
 figure below names the run that made it. "Own checks" is the own-check stage
 of the clean ``make signoff`` of release 2.0 (run record "Release 2.0, the
 125 MHz grade"), and "risks" is the run recorded in "Risks measured on the
@@ -273,18 +272,18 @@ and SRAM clock pin of the partition sits behind one of them.
 The insertion delay from the ``clk`` pin to every register and SRAM clock pin
 must be at most 5.1 ns at the slow corner, measured flat, with at most 2.0 ns
 to a partition clock pin and 3.1 ns inside. The figures are from the own
-checks of the clean ``make signoff`` of release 4.0, on sign-off's extraction
+checks of the clean ``make signoff`` of release 5.0, on sign-off's extraction
 at the slow corner:
 
 =========================  ===========================================  =======  ===========
 Level                      Slow-corner insertion                        Limit    Run
 =========================  ===========================================  =======  ===========
-Cluster, flat              2.516 ns at most over 15,648 sinks, at the   5.1 ns   Own checks
+Cluster, flat              2.655 ns at most over 15,652 sinks, at the   5.1 ns   Own checks
                            ingress table's delayed capture registers
-Top, to each partition     0.595 to 0.613 ns, read at the partition's   2.0 ns   Own checks
+Top, to each partition     0.633 to 0.640 ns, read at the partition's   2.0 ns   Own checks
                            first clock loads
-Partition, inside          1.618 ns in the flat run, 1.675 ns over      3.1 ns   Own checks
-                           3,259 sinks for the partition alone, at a
+Partition, inside          1.668 ns in the flat run, 1.695 ns over      3.1 ns   Own checks
+                           3,260 sinks for the partition alone, at a
                            tag bank's delayed capture registers
 =========================  ===========================================  =======  ===========
 
@@ -298,7 +297,7 @@ nearest the mean at the slow corner, and count every port delay from it. The
 tree is faster at the other corners, so the reference moves with the corner.
 Read each port budget at a corner from that corner's mean, for example hold
 at the ports with the fast model from the fast row. The figures come from
-``make handoff`` on the release 4.0 layouts, one corner per session, with the
+``make handoff`` on the release 5.0 layouts, one corner per session, with the
 partitions' models of that corner. They hold at both grades, since the tree is
 the same:
 
@@ -306,16 +305,16 @@ the same:
 Corner  ``clk`` mean       ``clk`` reference       ``reg_clk`` mean   ``reg_clk`` reference
         register arrival   register's arrival      register arrival   register's arrival
 ======  =================  ======================  =================  ======================
-Slow    1.613 ns           1.613 ns                0.367 ns           0.367 ns
-Typ     1.001 ns           1.001 ns                0.229 ns           0.229 ns
-Fast    0.657 ns           0.653 ns                0.151 ns           0.152 ns
+Slow    1.809 ns           1.809 ns                0.416 ns           0.415 ns
+Typ     1.126 ns           1.134 ns                0.259 ns           0.258 ns
+Fast    0.734 ns           0.745 ns                0.167 ns           0.166 ns
 ======  =================  ======================  =================  ======================
 
 The ``clk`` reference is
-``u_mesh_router.g_input[4].u_buffer.storage[1][23]$_DFFE_PP_/CLK`` and the
-``reg_clk`` reference ``u_reg_port.held_write_data[29]$_DFFE_PP_/CLK``.
-Release 4.0 builds a new tree, so its references and arrivals replace those of
-release 3.0 (1.564, 0.973 and 0.644 ns for ``clk``). Take the new timing
+``u_mesh_router.g_input[1].u_buffer.storage[0][27]$_DFFE_PP_/CLK`` and the
+``reg_clk`` reference ``u_reg_port.reg_rdata[29]$_DFFE_PP0P_/CLK``.
+Release 5.0 builds a new tree, so its references and arrivals replace those of
+release 4.0 (1.613, 1.001 and 0.657 ns for ``clk``). Take the new timing
 models and constraints with the new layout.
 
 The registers that capture a memory's output are clocked later than the
@@ -404,7 +403,7 @@ Placement and pin order. ``make handoff-pins-1.1`` compares both levels'
 abstracts with the pin tables of release 1.1 (every signal pin and the 148
 TopMetal2 supply pin shapes). ``make handoff`` also holds the partition cell of
 the merged stream to the partition's own final GDS (its every layer, placed
-four times), and lists the masks that differ from release 3.0.
+four times), and lists the masks that differ from release 4.0.
 
 ``make handoff-check-bad``, ``handoff-pins-bad``, ``handoff-sdc-bad``,
 ``handoff-gds-bad``, ``handoff-outline-bad`` and ``handoff-pins-1.1-bad`` show
@@ -454,12 +453,13 @@ cycle. It must settle within 16 ns of the ``clk`` edge, as the other inputs
 of that mode must. In the ``func`` mode both are 0.
 ``scan_en`` is also the test enable of every clock gate, so it opens them all
 while you shift. The chains, from the scan chain check of the own checks of
-the clean ``make signoff`` of release 4.0:
+the clean ``make signoff`` of release 5.0:
 
 =============  ===========  ===========  ===============
 Chains         Clock        Partition    Flops per chain
 =============  ===========  ===========  ===============
-4C to 4C+3     ``clk``      ``u_coreC``  814
+4C to 4C+2     ``clk``      ``u_coreC``  815
+4C+3           ``clk``      ``u_coreC``  812
 16 to 18       ``clk``      top          653
 19             ``clk``      top          652
 20             ``reg_clk``  top          87
@@ -468,7 +468,8 @@ Chains         Clock        Partition    Flops per chain
 C is 0 to 3, so chains 0 to 15 run through the partitions, one partition
 chain each, and no chain crosses a partition boundary. Since release 3.0 the
 fence's flops are stitched with the top's others, so chains 16 to 19 are
-balanced. The spare flops are on no chain.
+balanced. Each synchronizer's first stage sits directly ahead of its second
+stage on its chain. The spare flops are on no chain.
 
 Power grid
 ----------
@@ -510,22 +511,29 @@ the partition abstract carries no antenna data. The cluster's GDS passes the
 kit's antenna deck as edited to count only diodes joined on the checked layer
 (``make own-antenna-strict``).
 
-Masks of release 4.0
+Masks of release 5.0
 --------------------
 
-Release 4.0 lays both levels out anew, so it is a full mask set of the cluster.
+Release 5.0 lays both levels out anew, so it is a full mask set of the cluster.
 The hand-off's mask list (``make handoff``) compares the merged stream layer by
-layer with the record of release 3.0 as delivered, and lists 21 of its 38
+layer with the record of release 4.0 as delivered, and lists 21 of its 38
 layers as changed, base layers included, with the partition cell changed on
 19 of its 34. TopVia2 and TopMetal2, which hold only the supply shapes of
 release 1.1 that the chip grid lands on, are unchanged. The outline, every
-pin, the pin order and the partitions' places are those of release 3.0, which
+pin, the pin order and the partitions' places are those of release 4.0, which
 sign-off's frozen check holds both levels to.
 
-A chip that holds release 3.0 therefore takes release 4.0 with a new mask set
+A chip that holds release 4.0 therefore takes release 5.0 with a new mask set
 for the cluster, new timing models and constraints, and no change to its
 floorplan, pins or supplies. The host software needs no change either: the
-bounded wait only shortens a source-table access that waited on spikes.
+new rule only shortens a tag-bank access that waited on a stalled lookup. A
+tag-bank read still completes three cycles after it takes its bank when the
+next cycle is not stalled, and later by the stall otherwise (Pleione-ER
+interface, Configuration bus timing).
+
+Release 4.0 laid both levels out anew from the release 3.0 RTL with the
+source-table wait bound and ``scan_en`` timed in the shift mode (run record
+"Release 4.0, both levels laid out anew").
 
 Release 3.0 laid the top out anew from the release 2.2 RTL on the release 2.1
 partition, a full mask set of the top with the partition cell of release 2.1

@@ -601,8 +601,8 @@ point once the group is legalized or moved onto a row. A grid point that falls
 on a macro or a partition moves to the nearest row.
 
 The partition's groups are added to its routed layout by a stage of their
-own, which release 2.1 ran as an ECO and release 4.0 runs after the repair
-timed as sign-off. That stage drops every group that no standard cell needs
+own, which release 2.1 ran as an ECO and releases 4.0 and 5.0 run after the
+repair timed as sign-off. That stage drops every group that no standard cell needs
 and takes free sites only: the fill is taken out, every cell of the routed
 layout stays where it is, and the rows are filled again. From release 3.0 on, the top's
 floorplan places its groups as fixed cells before placement, so that
@@ -620,6 +620,8 @@ Level              Release  Grid (2P x P)  Origin        Groups  Cells  Farthest
 ``pleione_er``     3.0      200 x 100 um   0, 0          168     2,352  123.9 um
 ``core_router``    4.0      270 x 135 um   4.80, 3.78    35      490    147.6 um
 ``pleione_er``     4.0      200 x 100 um   0, 0          168     2,352  126.2 um
+``core_router``    5.0      270 x 135 um   4.80, 3.78    37      518    145.6 um
+``pleione_er``     5.0      200 x 100 um   0, 0          168     2,352  126.4 um
 =================  =======  =============  ============  ======  =====  =============
 
 The origin is the core's lower left corner. The release 2.1 figures come from
@@ -629,8 +631,9 @@ the own checks of its clean ``make signoff`` (run record "Release 3.0, the top
 laid out anew"), on the routed top with its tree and repair buffers. The partition's groups add
 7,700 um2, and its utilization rises from 51.90% to 52.43%, inside the
 2-point window. Release 3.0 keeps the partition of release 2.1 with its groups.
-The release 4.0 figures come from the own checks of its clean ``make signoff``
-(run record "Release 4.0, both levels laid out anew").
+The release 4.0 and 5.0 figures come from the own checks of each release's
+clean ``make signoff`` (run records "Release 4.0, both levels laid out anew"
+and "Release 5.0, the tag-bank wait").
 
 Spares in use
 ~~~~~~~~~~~~~

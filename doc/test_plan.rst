@@ -956,7 +956,8 @@ The run does not check:
 * A tag-bank access around a time-out or a core fence, or one cut by a reset.
 * Other seeds, and other phases of ``reg_clk``.
 
-No sign-off mutant run has been made with tag_wait in the bench.
+The clean ``make signoff`` of commit 0716ebc ran sign-off's mutants with
+tag_wait in the bench (Surviving mutants).
 
 Mutants
 -------
@@ -1197,6 +1198,8 @@ Run (output folder)               clk    All modules     Control         Survivo
 3.0 (``pleione_er_125``)          8 ns   24 of 30 (80%)  18 of 20 (90%)  16, 17, 20, 23, 26, 28,
                                                                          90, 104
 Wait bound (``pleione_er``)       10 ns  24 of 30 (80%)  18 of 20 (90%)  the same
+5.0 (``pleione_er``)              10 ns  24 of 30 (80%)  18 of 20 (90%)  the same
+5.0 (``pleione_er_125``)          8 ns   24 of 30 (80%)  18 of 20 (90%)  the same
 ================================  =====  ==============  ==============  ===========================
 
 Release 3.0 lays the top out anew from the unchanged RTL of release 2.2, so
@@ -1220,6 +1223,28 @@ and none of its 50 mutants lies in the wait logic. The partition's run of the sa
 (85%), with survivors 4 and 12 and control 95, 100 and 105, control 91 proved
 equivalent, and 29, 30, 94 and 97 set aside, as on release 2.2, and none of its
 mutants lies in the wait logic either.
+
+The 5.0 rows are the clean ``make signoff`` of commit 0716ebc. The cluster's
+draw and verdicts equal release 4.0's, number for number, and none of its
+mutants lies in the new tag-bank logic. The partition's RTL changed, so its
+draw did. Both partition grades caught 28 of 30 (93%) and 17 of 20 (85%), with
+survivors 4 and 12, control 91 proved equivalent, 95 and 98 set aside, and
+control survivors 92, 96 and 107:
+
+* 92 drops the reset of ``bank_config_read``, the flag that marks a
+  configuration read held in a tag bank's address register. The flag loads
+  in every unstalled edge, and the clock runs during reset while the
+  configuration unit's request is held in reset, so the flag is 0 before
+  reset ends and the mutant changes no output. This rests on reading. The own
+  proof ended undecided in 300 s on a unit of the lookup, the output stage and
+  the configuration unit, and in 600 s on the whole partition, and it found a
+  difference on a unit without the configuration unit, whose free request can
+  take a bank during reset.
+* 96 loads the configuration input register in every cycle, which is
+  partition 95 under a new number, and the reasoning under Partition 95 below
+  holds unchanged.
+* 107 holds the source-path gate open, release 4.0's control 105 under a new
+  number, and changes power only.
 
 =======  =====  ====================================================  ==================  =============================
 Mutant   2.0    Change                                                Kind                Shown by

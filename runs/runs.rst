@@ -169,6 +169,25 @@ pleione_er   f97c536   Release,       +2.464  0.000   +0.053  0         0    321
                        100 MHz                                                            out anew (FAIL, mutants)
 pleione_er   f97c536   Release,       +0.464  0.000   +0.053  0         0    321,110    Release 4.0, both levels laid
                        125 MHz                                                            out anew (FAIL, mutants)
+pleione_er   3197264   Sign-off,      +2.542  0.000   +0.089  0         0    n/a        Release 5.0, the tag-bank wait (wait
+                       100 MHz,                                                           flag, synchronizers stitched ahead
+                       working                                                            of their second stages)
+core_router  0716ebc   Sign-off,      +2.331  0.000   +0.057  0         0    373,260    Release 5.0, the tag-bank wait
+                       100 MHz                                                            (SIGNOFF PASS)
+core_router  0716ebc   Sign-off,      +0.331  0.000   +0.057  0         0    373,260    Release 5.0, the tag-bank wait
+                       125 MHz                                                            (SIGNOFF PASS)
+pleione_er   0716ebc   Sign-off,      +2.460  0.000   +0.090  0         0    321,552    Release 5.0, the tag-bank wait
+                       100 MHz                                                            (SIGNOFF OPEN)
+pleione_er   0716ebc   Sign-off,      +0.460  0.000   +0.090  0         0    321,552    Release 5.0, the tag-bank wait
+                       125 MHz                                                            (SIGNOFF OPEN)
+core_router  0716ebc   Release,       +2.331  0.000   +0.057  0         0    373,260    Release 5.0, the tag-bank wait
+                       100 MHz                                                            (PASS)
+core_router  0716ebc   Release,       +0.331  0.000   +0.057  0         0    373,260    Release 5.0, the tag-bank wait
+                       125 MHz                                                            (PASS)
+pleione_er   0716ebc   Release,       +2.460  0.000   +0.090  0         0    321,552    Release 5.0, the tag-bank wait
+                       100 MHz                                                            (FAIL, mutants)
+pleione_er   0716ebc   Release,       +0.460  0.000   +0.090  0         0    321,552    Release 5.0, the tag-bank wait
+                       125 MHz                                                            (FAIL, mutants)
 ===========  ========  =============  ======  ======  ======  ========  ===  =========  =====================================
 
 The synthesis rows were made before the RTL was committed, on the RTL of the
@@ -220,11 +239,16 @@ Release  Layout commit  Views commit  Change                                    
                                       the partition repaired as sign-off times it,
                                       ``scan_en`` timed in shift, the top's tree
                                       cells named. Released at 100 and 125 MHz.
+5.0      0716ebc        0716ebc       Both levels laid out anew from rtl/ in the 4.0  Release 5.0, the tag-bank wait
+                                      outline and pins: the tag-bank wait bound, the
+                                      synchronizers' first stages stitched ahead of
+                                      their second stages. Released at 100 and 125
+                                      MHz.
 =======  =============  ============  ==============================================  ===============================
 
 A release is built by ``make signoff`` and then ``make handoff`` from a clean
-checkout of its commit. For release 4.0, ``make signoff`` lays both levels out
-anew from rtl/ and builds no older layout. For release 3.0, ``make signoff`` builds the partition
+checkout of its commit. For releases 4.0 and 5.0, ``make signoff`` lays both
+levels out anew from rtl/ and builds no older layout. For release 3.0, ``make signoff`` builds the partition
 as release 2.0 from the 2.0 sources, takes it to 2.1 by its ECO, holds it to
 eco/release_2.1/, and lays out the 3.0 top from rtl/ on it; it builds no
 older top. For release 2.2, ``make signoff`` rebuilds 2.0 and 2.1
