@@ -690,18 +690,18 @@ one access at a time, and only a port access writes ``CORE_ENABLE``, so the
 bit that decides an access's outcome in its issue cycle holds until it
 completes.
 
-A working array never holds an access that long. A source-table access
-takes its table within 16 cycles. A tag-bank access takes its bank by the
-third, and a tag-bank read is performed by the fourth, of the cycles at or after
-its arrival in which the tag lookup is not stalled (Where requests meet). A
-stall ends once the array has taken the words in the skid buffer, two at
-most, so an array that takes each synapse word within 500 cycles never holds
-an access to the time-out. The integration notes allow an array 1,000 cycles
-a word (Neuron arrays), and an array that used all of them on every word
-could; only such a stall, kept up for thousands of cycles on end, or a core
-whose array has stopped, reaches the time-out. Because the register port serves one
-access at a time, the time-out is also what frees the port for the write to
-``CORE_ENABLE`` when the host's last access went to a stuck core.
+A working array never holds an access that long. A source-table access takes
+its table within 16 cycles. A tag-bank access takes its bank by the third, and
+a tag-bank read is performed by the fourth, of the cycles at or after its
+arrival in which the tag lookup is not stalled (Where requests meet). A stall
+ends once the array has taken the words in the skid buffer, two at most, and
+the lookup then runs for at least two cycles, so an access waits through two
+stalls at most. An array that takes each synapse word within 1,000 cycles
+(Neuron arrays in the integration notes) therefore never holds an access to
+the time-out. Only an array that breaks that rule, for example one that has
+stopped, reaches it. Because the register port serves one access at a time,
+the time-out is also what frees the port for the write to ``CORE_ENABLE`` when
+the host's last access went to a stuck core.
 
 Finding a stopped core
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -266,8 +266,15 @@ Not checked
   regreset_stall, in the same bench entry, sees it.
 * Partition control survivor 92, the read flag without its reset, is judged
   to change no output by reading; its proof ended undecided.
-* The interface's claim that an array taking each word within 500 cycles
-  never reaches the time-out rests on the derivation there, not on a run.
+* The interface's statement that an array taking each synapse word within
+  1,000 cycles never holds an access to the time-out rests on the derivation
+  in Register accesses and the time-out, not on a run. As released, that
+  section gave 500 cycles and said that an array using all 1,000 could reach
+  the time-out. Because the lookup runs for at least two cycles after each
+  stall, an access waits through two stalls at most (about 4,000 cycles with
+  such an array, against the 4,093 that the time-out leaves from ``cfg_req``),
+  so the section was corrected after the release. The RTL and the layouts
+  did not change.
 * Four hand-made mutants of the source-table wait pass every bench run; that
   they change no reachable output rests on reading, not on a proof.
 * The flat insertion misses release 3.0's target; the top's tree was not
